@@ -15,3 +15,9 @@ verilator --binary --timing --assert -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -W
   > "$out/memory_bist.build.log" 2>&1
 "$out/memory_bist/Vmemory_bist_tb" | tee "$out/memory_bist.log"
 grep -q "^PASS" "$out/memory_bist.log"
+
+verilator --binary --timing --assert -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module jtag_tap_tb -Mdir "$out/jtag_tap" tests/unit/jtag_tap_tb.sv rtl/jtag_tap.sv \
+  > "$out/jtag_tap.build.log" 2>&1
+"$out/jtag_tap/Vjtag_tap_tb" | tee "$out/jtag_tap.log"
+grep -q "^PASS" "$out/jtag_tap.log"
