@@ -21,3 +21,9 @@ verilator --binary --timing --assert -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -W
   > "$out/jtag_tap.build.log" 2>&1
 "$out/jtag_tap/Vjtag_tap_tb" | tee "$out/jtag_tap.log"
 grep -q "^PASS" "$out/jtag_tap.log"
+
+verilator --binary --timing --assert -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module test_control_tb -Mdir "$out/test_control" tests/unit/test_control_tb.sv \
+  rtl/test_control.sv rtl/bit_synchronizer.sv > "$out/test_control.build.log" 2>&1
+"$out/test_control/Vtest_control_tb" | tee "$out/test_control.log"
+grep -q "^PASS" "$out/test_control.log"
