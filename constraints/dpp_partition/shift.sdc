@@ -1,0 +1,13 @@
+# dpp_partition, scan shift at 25 MHz
+
+# clk
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 1.2 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Test controls
+# The tester holds scan_en and test_mode high for the whole shift.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] common.sdc]
