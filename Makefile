@@ -1,0 +1,137 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+PYTHON ?= python3
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+RTL := $(sort $(wildcard rtl/*.sv))
+STAMP := $(PYTHON) flow/common/stamp.py
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_LEFS := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
+SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+
+# A step's log keeps its wall time on the last line.
+run = mkdir -p $(dir $(2)); start=$$(date +%s); $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }; \
+	echo "elapsed $$(( $$(date +%s) - start )) s" | tee -a $(2)
+
+.PHONY: all synth synth-partition synth-top partition-floorplan partition-grid partition-scan \
+	partition-place partition-views partition-image check-floorplan check-floorplan-case early ci FORCE
+
+all: synth partition-views partition-image
+
+# Synthesis
+PARTITION := build/partition
+PARTITION_SYNTH := $(PARTITION)/synth
+TOP_SYNTH := build/synth
+
+synth: synth-partition synth-top
+synth-partition: $(PARTITION_SYNTH)/summary.rpt
+synth-top: $(TOP_SYNTH)/summary.rpt
+
+$(PARTITION_SYNTH)/inputs.sha: $(RTL) $(SYNTH_SCRIPT) $(wildcard constraints/dpp_partition/*.sdc) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(PARTITION_SYNTH)/dpp_partition.v: $(PARTITION_SYNTH)/inputs.sha
+	$(call run,$(SYNTH) $(SYNTH_SCRIPT) dpp_partition constraints/dpp_partition/func.sdc \
+		$(PARTITION_SYNTH) "" $(RTL),$(PARTITION_SYNTH)/synth.log)
+
+$(PARTITION_SYNTH)/summary.rpt: $(PARTITION_SYNTH)/dpp_partition.v flow/common/synth_report.py flow/common/netlist.py
+	$(PYTHON) flow/common/synth_report.py $< --top dpp_partition $(addprefix --liberty ,$(SLOW_LIBS)) \
+		$(addprefix --macro ,$(SRAMS)) --output $@
+
+$(TOP_SYNTH)/inputs.sha: $(RTL) $(SYNTH_SCRIPT) $(wildcard constraints/moraine_dpp/*.sdc) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+# The top is built with the partition as a black box: its own cells only.
+$(TOP_SYNTH)/moraine_dpp.v: $(TOP_SYNTH)/inputs.sha
+	$(call run,$(SYNTH) $(SYNTH_SCRIPT) moraine_dpp constraints/moraine_dpp/func.sdc \
+		$(TOP_SYNTH) dpp_partition $(RTL),$(TOP_SYNTH)/synth.log)
+
+$(TOP_SYNTH)/summary.rpt: $(TOP_SYNTH)/moraine_dpp.v flow/common/synth_report.py flow/common/netlist.py
+	$(PYTHON) flow/common/synth_report.py $< --top moraine_dpp $(addprefix --liberty ,$(SLOW_LIBS)) \
+		$(addprefix --macro ,$(SRAMS)) --output $@
+
+# Partition layout
+PARTITION_SETTINGS := flow/partition/settings.tcl
+PARTITION_COMMON := $(PARTITION_SETTINGS) flow/common/libraries.tcl flow/common/tracks.tcl
+partition_step = $(call run,BUILD_DIR=$(PARTITION) $(PNR) flow/partition/$(1).tcl,$(PARTITION)/logs/$(1).log)
+
+partition-floorplan: $(PARTITION)/1_floorplan.odb
+partition-grid: $(PARTITION)/2_grid.odb
+partition-scan: $(PARTITION)/3_scan.odb
+partition-place: $(PARTITION)/4_place.odb
+partition-views: $(PARTITION)/views/dpp_partition.lef
+partition-image: $(PARTITION)/reports/4_place.png
+
+$(PARTITION)/floorplan/inputs.sha: $(PARTITION_SYNTH)/dpp_partition.v flow/partition/floorplan.py \
+		flow/common/netlist.py $(PARTITION_SETTINGS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(PARTITION)/floorplan/plan.tcl: $(PARTITION)/floorplan/inputs.sha
+	$(PYTHON) flow/partition/floorplan.py --netlist $(PARTITION_SYNTH)/dpp_partition.v \
+		$(addprefix --liberty ,$(SLOW_LIBS)) $(addprefix --lef ,$(SRAM_LEFS)) \
+		--settings $(PARTITION_SETTINGS) --output $(PARTITION)/floorplan
+
+$(PARTITION)/stamps/1_floorplan.sha: $(PARTITION)/floorplan/plan.tcl flow/partition/1_floorplan.tcl \
+		$(PARTITION_COMMON) $(wildcard constraints/dpp_partition/*.sdc) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(PARTITION)/floorplan/pins.tcl
+
+$(PARTITION)/1_floorplan.odb: $(PARTITION)/stamps/1_floorplan.sha
+	@mkdir -p $(PARTITION)/logs
+	$(call partition_step,1_floorplan)
+
+$(PARTITION)/stamps/2_grid.sha: $(PARTITION)/1_floorplan.odb flow/partition/2_grid.tcl $(PARTITION_SETTINGS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(PARTITION)/2_grid.odb: $(PARTITION)/stamps/2_grid.sha
+	$(call partition_step,2_grid)
+
+$(PARTITION)/stamps/3_scan.sha: $(PARTITION)/2_grid.odb flow/partition/3_scan.tcl $(PARTITION_SETTINGS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(PARTITION)/3_scan.odb: $(PARTITION)/stamps/3_scan.sha
+	$(call partition_step,3_scan)
+
+$(PARTITION)/stamps/4_place.sha: $(PARTITION)/3_scan.odb flow/partition/4_place.tcl flow/partition/flow.sdc \
+		$(PARTITION_COMMON) $(wildcard constraints/dpp_partition/*.sdc) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(PARTITION)/4_place.odb: $(PARTITION)/stamps/4_place.sha
+	$(call partition_step,4_place)
+
+$(PARTITION)/stamps/5_views.sha: $(PARTITION)/4_place.odb flow/partition/5_views.tcl \
+		$(PARTITION_COMMON) $(wildcard constraints/dpp_partition/*.sdc) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(PARTITION)/views/dpp_partition.lef: $(PARTITION)/stamps/5_views.sha
+	$(call partition_step,5_views)
+
+$(PARTITION)/reports/%.png: $(PARTITION)/%.odb flow/partition/image.tcl
+	@mkdir -p $(PARTITION)/reports
+	$(call run,BUILD_DIR=$(PARTITION) STAGE=$* $(LAYOUT_IMAGE) flow/partition/image.tcl,$(PARTITION)/logs/image_$*.log)
+
+# Floorplan and scan check
+check-floorplan: $(PARTITION)/4_place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(PARTITION)/4_place.def \
+		--lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(SRAM_LEFS)) \
+		--settings $(PARTITION_SETTINGS)
+
+# The check must fail on the committed bad floorplan.
+check-floorplan-case:
+	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/dpp_partition.def \
+		--lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(SRAM_LEFS)) \
+		--settings $(PARTITION_SETTINGS)
+
+# Constraints and taps before routing
+early: $(PARTITION)/4_place.odb
+	$(SIGNOFF) run signoff/dpp_partition.toml --early $(PARTITION)/4_place.def
+
+ci: synth check-floorplan check-floorplan-case early
+
+-include flow/top.mk

@@ -1,0 +1,34 @@
+source flow/partition/settings.tcl
+set build $::env(BUILD_DIR)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set_thread_count $threads
+
+# Libraries
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
+source flow/common/libraries.tcl
+
+# Netlist
+read_verilog $build/synth/dpp_partition.v
+link_design dpp_partition
+read_sdc constraints/dpp_partition/func.sdc
+
+# Die, rows and SRAM rows
+source $build/floorplan/plan.tcl
+source flow/common/tracks.tcl
+
+# Keep-outs
+# Cutting the rows around each SRAM keeps cells off its pin edge and sides.
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# Pins
+source $build/floorplan/pins.tcl
+
+# Routing layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+report_design_area
+write_db $build/1_floorplan.odb
+write_def $build/1_floorplan.def

@@ -1,0 +1,16 @@
+source flow/partition/settings.tcl
+set build $::env(BUILD_DIR)
+set views $build/views
+file mkdir $views
+set_thread_count $threads
+read_db $build/4_place.odb
+source flow/common/libraries.tcl
+
+# The model would count a port driver into every arc, so the constraints are
+# read without drivers here.
+set port_drivers 0
+read_sdc constraints/dpp_partition/func.sdc
+estimate_parasitics -placement
+
+write_abstract_lef -bloat_occupied_layers $views/dpp_partition.lef
+write_timing_model -library_name dpp_partition_slow $views/dpp_partition_slow.lib

@@ -1,0 +1,44 @@
+# dpp_partition layout settings, read by the stage scripts and by the
+# floorplan and check scripts (plain "set name value" lines only)
+
+# Floorplan
+set core_utilization 0.62
+set core_width 1260.0
+set core_margin_x 2.88
+set core_margin_y 3.78
+set site_width 0.48
+set row_height 3.78
+set macro_halo_x 6.0
+set macro_halo_y 10.0
+set pin_layer Metal3
+set pin_track_pitch 0.42
+set pin_margin 15.0
+
+# Power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set sram_strap_layer Metal5
+set sram_strap_width 2.2
+set sram_strap_pitch 20.0
+set sram_strap_offset 8.0
+
+# Scan
+set scan_segments 4
+set plain_flops_max 8
+
+# Placement
+set place_density 0.60
+set placed_utilization_min 0.60
+set placed_utilization_max 0.68
+set sram_clock_advance 0.4
+
+# Routing
+set min_routing_layer Metal1
+set max_routing_layer Metal5
+set supply_layers Metal1,Metal5,TopMetal1
+
+# Run
+set threads 8
