@@ -1,0 +1,855 @@
+===================================
+Moraine-DPP interface specification
+===================================
+
+Moraine-DPP takes one 14-bit sample per channel per clk cycle, sends trace
+packets and event records on a 64-bit AXI4-Stream port, and is set up through
+a 32-bit AXI4-Lite port. A TAP gives the tester scan mode and the memory BIST.
+This specification gives what is seen at the ports of both levels, the
+registers and the packet formats, and the outcome wherever two requests can
+meet. It is written to be verified from. How the function is built is
+described in the design plan.
+
+
+Conventions
+===========
+
+A cycle is one period of the named clock. "At edge e" means the rising edge
+that ends a cycle, and a register written at edge e shows the new value in the
+cycle after it. Latencies count clk edges unless another clock is named. All
+resets are active low and assert asynchronously. Bit fields are written
+[msb:lsb], and multi-word values are little-endian.
+
+Time stamps and sample numbering
+--------------------------------
+
+The time base T is a 48-bit counter in clk that increments every cycle and is
+0 while the core is in reset. The ADC value captured by the ADC port register
+at clock edge e carries the time stamp T(e), the value that the time base
+register takes at the same edge. Time stamps in packets are therefore the
+stamps of samples, and two samples captured k edges apart differ by exactly k
+unless the time base was loaded between them.
+
+ext_sync is registered at the top. If it is sampled high at edge e after
+being low at edge e - 1, the time base takes TIME_PRESET at edge e + 1, so
+the sample captured at edge e + 1 has the time stamp TIME_PRESET, and counting
+goes on from there. A load restarts the filters of every partition (see
+`Where requests meet`_). The partitions see the load as a break in the
+sequence of time stamps, so a load of exactly the value that T would have
+taken anyway changes nothing and restarts nothing.
+
+ext_veto is registered at the same edge as the ADC port register, so the veto
+of a sample is the level of ext_veto at the edge that captured it. A sample
+with veto cannot trigger and counts as dead.
+
+Channel c of partition p is ADC input ``adc_ch(4p + c)`` with four channels
+per partition. A packet names its partition and its channel within the
+partition.
+
+
+Top-level ports
+===============
+
+The functional budgets apply in modes func, capture and bist. Minimum input
+and output delays are 0 ns. Every port is modelled with an ``sg13g2_buf_2``
+driver and a 20 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 8 12 44
+
+   * - Port
+     - Dir
+     - Width
+     - Budget
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core and ADC sample clock, 7.6923 ns
+   * - ``axil_clk``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, clk divided by 2, rising edges on every other rising
+       edge of clk
+   * - ``tck``
+     - in
+     - 1
+     -
+     - JTAG clock, 50 ns, asynchronous
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, at least 16 clk cycles
+   * - ``axil_rst_n``
+     - in
+     - 1
+     -
+     - AXI4-Lite reset, at least 8 axil_clk cycles
+   * - ``trst_n``
+     - in
+     - 1
+     -
+     - TAP reset, at least 4 tck cycles
+   * - ``adc_ch00`` to ``adc_ch15``
+     - in
+     - 14
+     - 2.7 ns
+     - ADC samples on clk, unsigned offset binary
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - 3.85 ns
+     - stream data on clk
+   * - ``m_axis_tvalid``, ``m_axis_tlast``
+     - out
+     - 1
+     - 3.85 ns
+     - stream valid and last word of a packet
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - 3.85 ns
+     - stream ready
+   * - ``s_axil_awaddr``, ``s_axil_araddr``
+     - in
+     - 16
+     - 6.9 ns
+     - byte addresses on axil_clk, all 16 bits decoded
+   * - ``s_axil_awvalid``, ``s_axil_wvalid``, ``s_axil_bready``,
+       ``s_axil_arvalid``, ``s_axil_rready``
+     - in
+     - 1
+     - 6.9 ns
+     - AXI4-Lite handshakes
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - 6.9 ns
+     - write data
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - 6.9 ns
+     - byte strobes
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
+       ``s_axil_arready``, ``s_axil_rvalid``
+     - out
+     - 1
+     - 6.9 ns
+     - AXI4-Lite handshakes
+   * - ``s_axil_bresp``, ``s_axil_rresp``
+     - out
+     - 2
+     - 6.9 ns
+     - OKAY = 0, SLVERR = 2, DECERR = 3
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - 6.9 ns
+     - read data
+   * - ``ext_sync``, ``ext_veto``
+     - in
+     - 1
+     - 4.2 ns
+     - time base load and veto, synchronous to clk
+   * - ``tms``, ``tdi``
+     - in
+     - 1
+     - 20 ns
+     - JTAG, on tck
+   * - ``tdo``
+     - out
+     - 1
+     - 20 ns
+     - JTAG, changes on the falling edge of tck
+   * - ``scan_in``
+     - in
+     - 16
+     - tester
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - tester
+     - scan chain outputs
+   * - ``scan_en``
+     - in
+     - 1
+     - tester
+     - scan shift enable
+
+Scan timing is set by the tester and given in the project's constraints for
+mode shift. In the RTL, ``scan_in[4p + j]`` is connected to ``scan_in[j]`` of
+partition p and partition ``scan_out[j]`` drives ``scan_out[4p + j]``, and
+the chains are inserted by the flow.
+
+
+Partition ports
+===============
+
+``dpp_partition`` has the parameter ``CHANNELS`` (default 4, range 2 to 4),
+which the top never overrides. All ports are on clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 14 56
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset from the top, already synchronized (asynchronous assertion,
+       synchronous release)
+   * - ``adc_data``
+     - in
+     - 14·CHANNELS
+     - channel c in bits [14c+13:14c], straight from the top's ADC port
+       register (cycle 0)
+   * - ``time_stamp``
+     - in
+     - 48
+     - T of the sample on ``adc_data`` in the same cycle
+   * - ``veto``
+     - in
+     - 1
+     - veto of the sample on ``adc_data`` in the same cycle
+   * - ``cfg_select``
+     - in
+     - 1
+     - this partition is addressed
+   * - ``cfg_address``
+     - in
+     - 8
+     - register index r, no reset
+   * - ``cfg_write_data``
+     - in
+     - 16
+     - write data, no reset
+   * - ``cfg_write``, ``cfg_read``
+     - in
+     - 1
+     - one-cycle strobes, valid only with ``cfg_select``
+   * - ``cfg_read_data``
+     - out
+     - 16
+     - read data, valid with ``cfg_read_valid``
+   * - ``cfg_read_valid``
+     - out
+     - 1
+     - one-cycle pulse exactly 2 cycles after the ``cfg_read`` cycle
+   * - ``event_data``
+     - out
+     - 16
+     - event link word
+   * - ``event_valid``, ``event_last``
+     - out
+     - 1
+     - link valid, and last word of a packet
+   * - ``event_ready``
+     - in
+     - 1
+     - link ready
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - scan segments, ``scan_out`` tied to 0 in the RTL
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - 1 in shift and capture, bypasses the BIST internal reset
+   * - ``bist_start``
+     - in
+     - 1
+     - one-cycle start pulse
+   * - ``bist_done``
+     - out
+     - 1
+     - high from the end of a run until the next ``bist_start``, low after
+       rst_n
+   * - ``bist_fail``
+     - out
+     - 5
+     - [0] history SRAM, [1+c] trace SRAM of channel c, sticky until the next
+       ``bist_start``, unused channel bits 0
+
+A write strobe at edge e changes the register at edge e + 1. A strobe with
+``cfg_select`` low is ignored. The event link follows the AXI4-Stream rules:
+a word moves at an edge where valid and ready are both high, and once valid is
+high, valid, data and last hold until the word moves.
+
+
+AXI4-Lite
+=========
+
+The slave handles one transfer at a time. It raises AWREADY and WREADY
+together, one axil_clk cycle after both AWVALID and WVALID are high, and
+ARREADY one cycle after ARVALID. The response follows after the access is
+done, and the next transfer is accepted once the response has been taken.
+ID, VERSION, STATUS and SCRATCH are answered by the slave itself in the next
+cycle. Every other register lives in the clk domain and is reached through a
+request to the core side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Address
+     - Response
+   * - any address with [1:0] ≠ 0
+     - SLVERR, nothing written, read data 0
+   * - 0x0000 to 0x0028, listed below
+     - OKAY
+   * - 0x1000 to 0x1FFF
+     - partition registers, OKAY. A write needs wstrb[1:0] = 2'b11, or it
+       gets SLVERR and nothing is written.
+   * - any other address
+     - DECERR, nothing written, read data 0
+
+A write to a read-only register gets OKAY and changes nothing. Global
+registers take byte strobes, so a partial write changes only the strobed
+bytes.
+
+Core-side addresses (0x0010 to 0x0024 and the partitions) are accepted only
+while the core is ready (STATUS bit 0). While it is not, AWREADY, WREADY and
+ARREADY stay low for these addresses and the transfer waits. A core-side
+transfer that was accepted before the core dropped out of ready ends with
+SLVERR and read data 0.
+
+Global registers
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 16 48
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x0000
+     - ID
+     - RO
+     - 0x4D445050
+     - "MDPP"
+   * - 0x0004
+     - VERSION
+     - RO
+     - 0x00010000
+     -
+   * - 0x0008
+     - STATUS
+     - RO
+     - 0x00000008
+     - [0] core_ready, [1] bist_done of all five engines, [2] bist_pass (all
+       engines done and no fail bit set), [3] stream_idle (no packet
+       streaming and every queue empty)
+   * - 0x0010
+     - TIME_LO
+     - RO
+     -
+     - T[31:0]. The read latches T[47:32] of the same cycle into TIME_HI.
+   * - 0x0014
+     - TIME_HI
+     - RO
+     - 0
+     - [15:0] the snapshot
+   * - 0x0018
+     - TIME_PRESET_LO
+     - RW
+     - 0
+     - [31:0]
+   * - 0x001C
+     - TIME_PRESET_HI
+     - RW
+     - 0
+     - [15:0]
+   * - 0x0020
+     - FIFO_LEVEL01
+     - RO
+     - 0
+     - [8:0] words in queue 0, [24:16] words in queue 1
+   * - 0x0024
+     - FIFO_LEVEL23
+     - RO
+     - 0
+     - [8:0] words in queue 2, [24:16] words in queue 3
+   * - 0x0028
+     - SCRATCH
+     - RW
+     - 0
+     - [31:0], in the AXI4-Lite domain, reset by axil_rst_n
+
+ID, VERSION, STATUS and SCRATCH can be accessed at any time, also while the
+core is in reset. The STATUS bits come from the clk domain and read as the
+reset value while the core is in reset. A queue level counts every word
+written and not yet read, including a packet that is still being written.
+Unused bits read 0.
+
+Partition registers
+-------------------
+
+The registers of partition p are 16 bits wide at byte address
+0x1000 + 0x400·p + 4·r, with the data in bits [15:0]. Reads return 0 in
+[31:16], and writes ignore those bits. Channel c uses r = 0x10 + 0x10·c plus
+the offsets below. An index that names no register reads 0 and ignores
+writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 14 14 44
+
+   * - r
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - PART_ID
+     - RO
+     - 0x5000 + CHANNELS
+     -
+   * - 0x01
+     - CHANNEL_ENABLE
+     - RW
+     - all ones
+     - [c] lets channel c trigger
+   * - 0x02
+     - FAST_FILTER
+     - RW, restart
+     - 0x0024
+     - [2:0] L, clamped to 2..6, [6:4] G, clamped to 0..4
+   * - 0x03
+     - DECIMATION
+     - RW, restart
+     - 1
+     - [1:0] code, D = 4 << code
+   * - 0x04
+     - ENERGY_RISE
+     - RW, restart
+     - 32
+     - [7:0] k, where 0 is taken as 1
+   * - 0x05
+     - ENERGY_GAP
+     - RW, restart
+     - 48
+     - [8:0] l, clamped to k..511 - k
+   * - 0x06
+     - POLE_ZERO
+     - RW, restart
+     - 0
+     - [15:0] M
+   * - 0x07
+     - TRACE_LENGTH
+     - RW
+     - 256
+     - [8:0] TL, [1:0] forced to 0, clamped to 8..500
+   * - 0x08
+     - PRETRIGGER
+     - RW
+     - 64
+     - [8:0] P, clamped to 0..TL - 4
+   * - 0x09
+     - BASELINE
+     - RW
+     - 8
+     - [3:0] BLR_SHIFT, clamped to 4..12
+   * - 0x0A
+     - RESTART
+     - WO
+     -
+     - any write restarts the filters, reads 0
+   * - 0x0B
+     - STATUS
+     - RO
+     -
+     - [0] restart window active, [1] bist_done, [6:2] bist_fail
+   * - 0x10 + 16c
+     - OFFSET
+     - RW
+     - 8192
+     - [13:0]
+   * - 0x11 + 16c
+     - THRESHOLD
+     - RW
+     - 200
+     - [15:0], unsigned
+   * - 0x12 + 16c
+     - HYSTERESIS
+     - RW
+     - 50
+     - [15:0], unsigned
+   * - 0x13 + 16c
+     - BASELINE_VALUE
+     - RO
+     -
+     - [15:0] current baseline, signed
+   * - 0x14 + 16c
+     - EVENTS_LO
+     - RO
+     - 0
+     - recorded events [15:0]. The read latches [31:16] into EVENTS_HI.
+   * - 0x15 + 16c
+     - EVENTS_HI
+     - RO
+     - 0
+     - snapshot of [31:16]
+   * - 0x16 + 16c
+     - LOST_LO
+     - RO
+     - 0
+     - lost crossings [15:0], snapshot rule as EVENTS
+   * - 0x17 + 16c
+     - LOST_HI
+     - RO
+     - 0
+     - snapshot of [31:16]
+   * - 0x18 + 16c
+     - PILEUP
+     - RO
+     - 0
+     - records with the pile-up flag, saturating at 0xFFFF
+   * - 0x19 + 16c
+     - DEAD_LO
+     - RO
+     - 0
+     - dead samples [15:0], snapshot rule as EVENTS
+   * - 0x1A + 16c
+     - DEAD_HI
+     - RO
+     - 0
+     - snapshot of [31:16]
+   * - 0x1B + 16c
+     - COUNTER_CLEAR
+     - WO
+     -
+     - writing 1 in bit 0 clears the channel's four counters, reads 0
+
+FAST_FILTER, ENERGY_RISE, TRACE_LENGTH and BASELINE store the clamped value
+(ENERGY_RISE stores 1 for a written 0). ENERGY_GAP and PRETRIGGER store the
+written value and are clamped where they are used, against the current k and
+TL, so the result does not depend on the order in which the settings were
+written. A read returns the value in use, clamped. Counters reset to 0 on rst_n. A write
+marked "restart" restarts the filters of the partition even when it leaves
+the value unchanged.
+
+A channel is dead, and every sample counts in DEAD, while it is not armed.
+It is not armed while CHANNEL_ENABLE is 0 for it, while veto is high, during
+a restart window, while its trace waits for readout or refills, while two of
+its events are pending, and while the shared divider works on its last
+fraction. A crossing while the channel is not
+armed counts in LOST.
+
+Latencies
+---------
+
+The figures below bound the latencies that the function leaves to the
+implementation. The reference model accepts any value within each bound, so
+a test must not depend on where inside a bound the design sits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 54 46
+
+   * - From
+     - To, and bound
+   * - AXI4-Lite write handshake of a partition register
+     - the write takes effect in the partition 4 to 40 clk cycles later
+   * - release of the core reset
+     - the first filter restart begins 0 to 4 cycles later
+   * - time base load (first sample with TIME_PRESET)
+     - the filter restart begins 0 to 4 cycles later
+   * - decision of a sample
+     - the counters include it within 10 cycles
+
+
+Packets
+=======
+
+Both packets are whole numbers of 64-bit stream words. On the partition's
+16-bit link, link word 4i + m carries bits [16m+15:16m] of stream word i, and
+the last link word of a packet is marked with ``event_last``. The partition
+sends 0 in the partition field, and the top inserts the partition index.
+
+Trace packet
+------------
+
+A trace packet has 1 + TL/4 stream words.
+
+.. list-table:: Word 0
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - [47:0]
+     - T of the trigger sample n
+   * - [57:48]
+     - TL/4, the number of sample words (at most 125, so [57:55] is 0)
+   * - [59:58]
+     - channel within the partition
+   * - [61:60]
+     - partition
+   * - [63:62]
+     - 2'b01
+
+Words 1 to TL/4 hold the samples n - P to n - P + TL - 1 in time order. Sample
+i of the trace (i = 0 for sample n - P) lies in word 1 + i/4, bits
+[16(i mod 4)+15 : 16(i mod 4)], as {2'b00, a}, the raw 14-bit ADC value.
+
+Event record
+------------
+
+An event record has two stream words.
+
+.. list-table:: Word 0
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - [47:0]
+     - T of the trigger sample n
+   * - [54:48]
+     - 0
+   * - [55]
+     - energy invalid: a restart fell inside the event's window, and the
+       energy reads 0
+   * - [56]
+     - veto was high at some sample of the window
+   * - [57]
+     - pile-up
+   * - [59:58]
+     - channel within the partition
+   * - [61:60]
+     - partition
+   * - [63:62]
+     - 2'b10
+
+.. list-table:: Word 1
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - [47:0]
+     - energy E, 48-bit two's complement
+   * - [55:48]
+     - fraction: the crossing lies frac/256 of a sample period before
+       sample n
+   * - [63:56]
+     - 0
+
+Order
+-----
+
+On one channel the trace packet of an event comes before its record, traces
+keep trigger order, and records keep trigger order. The trace of a later
+event may come before the record of an earlier one. Between channels of a
+partition any interleaving of whole packets is allowed, and each partition's
+packets reach its queue in the order of its link. The stream serves the four
+queues in round robin, one whole packet at a time: after a packet from queue
+q it takes the next of q + 1, q + 2, q + 3 and q (mod 4) that holds a complete
+packet. A packet is never dropped and never split.
+
+AXI4-Stream
+-----------
+
+TVALID rises with the first word of a packet and stays high until the word
+with TLAST has been accepted. While TVALID is high and TREADY low, TDATA and
+TLAST hold. There are no gaps inside a packet, so the link controller can
+count on one word per cycle for as long as it holds TREADY high. Gaps may
+occur between packets.
+
+
+Resets at the ports
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - While asserted
+     - After release
+   * - ``rst_n``
+     - TVALID is low. A packet cut by the reset ends without TLAST, and the
+       link controller must discard it. core_ready is 0, so core-side
+       AXI4-Lite accesses wait, and an accepted one ends with SLVERR. ID,
+       VERSION, STATUS and SCRATCH stay accessible. The TAP works, and
+       BIST_STATUS bit 1 reads 1.
+     - core_ready rises 3 clk cycles after the release. Queues are empty,
+       settings and counters hold their reset values, the filters restart,
+       and every channel refills its trace before it can trigger. The first
+       packet on the stream is a whole packet.
+   * - ``axil_rst_n``
+     - All AXI4-Lite outputs are low. The core runs on, and the stream goes
+       on. A core-side access already handed to the core completes there (a
+       write is performed whole), and its response is lost.
+     - The slave accepts transfers two axil_clk edges after the release, and
+       a core-side transfer as soon as the acknowledge of any earlier one has
+       fallen. SCRATCH is 0.
+   * - ``trst_n``
+     - The TAP is in Test-Logic-Reset with IDCODE selected, and test_mode
+       is 0. A BIST run goes on.
+     - The BIST status can be read as before.
+
+A BIST run holds the core in an internal reset from its start until all five
+engines are done, and the ports then behave as under rst_n, with core_ready
+low. After the run the core starts again as after rst_n. STATUS bits 1 and 2
+and the BIST status of the TAP are not reset by the run.
+
+
+Test access
+===========
+
+The TAP follows IEEE 1149.1 with a 4-bit IR that captures 0001. After
+Test-Logic-Reset the IR holds IDCODE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Instruction
+     - IR
+     - Data register and action
+   * - IDCODE
+     - 0x1
+     - 32 bits, 0x1D445001
+   * - SCAN_MODE
+     - 0x8
+     - 1-bit bypass. test_mode is 1 while the update stage holds this
+       instruction.
+   * - BIST_START
+     - 0x9
+     - 1-bit bypass. Update-DR requests a BIST run of all 22 SRAMs.
+   * - BIST_STATUS
+     - 0xA
+     - 24 bits, captured in Capture-DR, described below
+   * - BYPASS
+     - 0xF
+     - 1-bit bypass, as for every other code
+
+.. list-table:: BIST_STATUS
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - [0]
+     - done: all five engines have finished their last run
+   * - [1]
+     - the core is in reset (rst_n asserted)
+   * - [2], [3]
+     - pass of FIFO 0 and FIFO 1
+   * - [4 + 5p]
+     - pass of the history SRAM of partition p
+   * - [5 + 5p + c]
+     - pass of the trace SRAM of channel c of partition p
+
+The pass bits read 0 until done is 1, so a status captured while a run is in
+progress shows done = 0 and no pass bits. With fewer than four channels the
+bits of missing trace SRAMs read 1 after a run. A run takes about 10,260 clk
+cycles, 79 us at 130 MHz.
+
+In test mode each reset synchronizer is replaced by its pin, so the tester
+holds the resets inactive during shift. Shift uses clk and axil_clk at
+25 MHz.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - A read and a write arrive in the same cycle
+     - The slave serves them one after the other, and a read goes first
+       unless the last transfer it served was a read. If both name the same
+       register, a read served first returns the old value, otherwise the
+       new one.
+   * - A read of a register while a write to it is pending
+     - Transfers are served one at a time, so each sees the register either
+       before or after the whole write.
+   * - A core-side access while the core is in reset or in BIST
+     - READY stays low until core_ready is 1, then the access proceeds. A
+       transfer on the other channel can pass it: a pending core-side read
+       does not block a write, and the other way round.
+   * - rst_n during an accepted core-side transfer
+     - SLVERR, read data 0. A write may have been performed before the reset,
+       which then clears the register in any case.
+   * - axil_rst_n during a core-side transfer
+     - The response is lost. The core side finishes the access, and a write
+       is performed whole or not at all, never in part.
+   * - A configuration write during a restart window
+     - The write is performed. A write to a restart register starts the
+       window again. Any other write takes effect as usual.
+   * - COUNTER_CLEAR while the counters count
+     - The counters restart from 0. A count that falls in the cycle of the
+       clear is not counted.
+   * - A counter read while it counts
+     - The read of \*_LO returns the low half and latches the high half of
+       the same value, so the pair read with \*_HI is coherent even when the
+       counter carries in between. PILEUP saturates.
+   * - A crossing while the channel is dead
+     - Counted in LOST and never recorded. It sets the pile-up flag of every
+       event of the channel whose window is open.
+   * - Crossings on several channels at the same sample
+     - Each channel triggers on its own. Their packets may leave in any order
+       of whole packets.
+   * - Two partitions' packets at one FIFO
+     - Each goes to its own queue. The two links take the write slots in
+       turn, and neither packet is dropped, split or mixed with the other.
+       The stream sends them in round-robin order.
+   * - A full queue
+     - The partition's link is held off until the stream frees room. The
+       channels waiting for readout stay dead meanwhile, and nothing is lost.
+   * - m_axis_tready held low
+     - The stream holds its word, the queues fill, the links are held off,
+       and the channels stay dead while their traces wait. Nothing is lost.
+   * - ext_sync during a pulse
+     - T loads TIME_PRESET and the filters restart. An event whose window
+       contains the restart keeps its trace and gets a record with energy
+       invalid and energy 0. Its time stamps stay in the old time base.
+       Crossings in the restart window are lost.
+   * - TIME_PRESET written as ext_sync loads it
+     - The load takes either the old or the new value, never a mix of
+       bytes, as the two land in the same or in different cycles.
+   * - BIST_START while the core is in reset
+     - Refused. The request is acknowledged without a run, also when it is
+       still pending as rst_n is released. BIST_STATUS bit 1 shows the
+       reset.
+   * - BIST_START while a run is in progress
+     - Ignored. The run goes on.
+   * - BIST_STATUS while a run is in progress
+     - done = 0 and all pass bits 0. The final status appears once done is 1.
+   * - rst_n during a run
+     - The run stops at once, and done and the fail bits are cleared. The
+       SRAM contents are discarded with the reset.
+   * - trst_n during a run
+     - The run goes on, and its status can be read once the TAP is set up
+       again.
+   * - An access in the first cycle after a reset
+     - After axil_rst_n, the slave's own reset is released two axil_clk
+       edges after the pin, and it then answers as usual, with READY one
+       cycle after VALID. After rst_n, core-side addresses wait for
+       core_ready. After trst_n, the first IR scan selects an instruction as
+       usual.

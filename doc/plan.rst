@@ -1,0 +1,1121 @@
+=======================
+Moraine-DPP design plan
+=======================
+
+Moraine-DPP is the pulse processor of a 16-channel germanium digitizer in IHP
+SG13G2. It runs at 130 MHz, which is also the ADC sample clock, and takes one
+14-bit sample per channel per cycle from the ADC bank that sits in the notch of
+its outline. For every pulse it gives a time stamp with a sub-sample fraction,
+an energy from a trapezoidal filter with pole-zero correction, pile-up and veto
+flags, and a raw trace. Records and traces leave on a 64-bit AXI4-Stream port,
+and an AXI4-Lite port holds the settings.
+
+The block has two levels. The top level ``moraine_dpp`` holds the ADC port
+registers, the time base, the two event FIFOs, the stream output, the AXI4-Lite
+register file and the test logic. It instantiates the hardened partition
+``dpp_partition`` four times (``u_partition0`` to ``u_partition3``), and each
+partition serves ``CHANNELS`` channels. ``CHANNELS`` is planned at 4 and may be
+set between 2 and 4 after trial synthesis (see `Area`_). With four channels,
+ADC input ``adc_ch(4p + c)`` is channel c of partition p.
+
+Every port and register, with the packet formats bit by bit, is specified in
+the interface specification (``doc/interface.rst``). This plan gives the
+function, the structure and the budgets behind them.
+
+
+Channel pipeline
+================
+
+Every channel runs the same pipeline at the full clock rate. Cycle 0 is the
+ADC port register at the top level, and a sample moves one cycle further at
+every clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Cycle
+     - Place
+     - Operation
+   * - 0
+     - top
+     - ADC port register (14-bit unsigned sample a[n])
+   * - 1
+     - partition
+     - partition input register, after one cycle of transport across the top
+   * - 2
+     - channel
+     - offset removal x = a - OFFSET (15-bit signed), raw a enters the fast
+       line, the far difference of the fast trapezoid is formed
+   * - 3
+     - channel
+     - whole fast difference, restored sample r[n], threshold comparison on
+       f[n] while it is summed
+   * - 4
+     - channel
+     - fast sum f[n]
+   * - 5
+     - channel
+     - trigger candidate register
+   * - 6
+     - channel
+     - pulse-state register (the one per-sample decision)
+
+The pulse-state register of cycle 6 is the only place where a sample is
+declared the start of a pulse. The baseline restorer, the pile-up logic and the
+dead-time counter all read this register and nothing else, so the three loops
+can never disagree about which samples belong to a pulse. From the ADC port
+register to that decision takes six cycles.
+
+Fast trapezoid
+--------------
+
+The fast trapezoid works on the raw 14-bit samples, because the offset cancels
+in its differences:
+
+.. math::
+
+   f[n] = f[n-1] + (a[n] - a[n-L]) - (a[n-L-G] - a[n-2L-G])
+
+L is 2 to 6 and G is 0 to 4 (register FAST_FILTER), so the deepest tap is
+a[n-16] and the line holds 16 samples of 14 bits in flip-flops. For a step of
+height A the output rises over L samples to L·A, stays there for G samples and
+falls back over L samples. Each of the two sums in f covers L samples of at
+most 16,383, so \|f\| is at most 6 × 16,383 = 98,298 and 18 signed bits hold
+it exactly. The sum is exact integer arithmetic, so it never drifts.
+
+A trigger needs the channel to be armed (pulse state), the comparator to be
+armed, and f[n] >= THRESHOLD while f[n-1] < THRESHOLD. The comparator disarms
+at a crossing and re-arms when f drops below THRESHOLD - HYSTERESIS, which is
+computed as a signed value. With the reset values (THRESHOLD 200, HYSTERESIS
+50) a pulse that triggers must bring f below 150 before the next crossing
+counts. A crossing while the channel is not armed, or at a sample with veto,
+is lost: it is counted in LOST and flags pile-up, but it is never recorded.
+
+The sub-sample fraction places the crossing between samples n-1 and n by
+linear interpolation:
+
+.. math::
+
+   \mathit{frac} = \left\lfloor 256 \cdot \frac{f[n] - \mathrm{THRESHOLD}}{f[n] - f[n-1]} \right\rfloor
+
+The crossing lies frac/256 of a sample period before sample n. Because f[n-1]
+< THRESHOLD <= f[n], the numerator is smaller than the denominator and both
+are positive. The denominator is the fast difference of sample n, which is at
+most 2 × 16,383, so both operands fit in 15 bits. One sequential divider per
+partition (``time_interpolator``) forms the eight quotient bits for each
+trigger. It works off the decision path and only has to finish before the
+event's record is assembled.
+
+Baseline restorer
+-----------------
+
+The restorer keeps a running average of x taken from the fast line at depth
+L + G + 5, that is x_d[n] = a[n - (L + G + 5)] - OFFSET:
+
+.. math::
+
+   b \leftarrow b + x_d[n] - (b \gg s), \qquad \mathit{baseline} = b \gg s,
+   \qquad r[n] = x[n] - \mathit{baseline}
+
+s is BLR_SHIFT (4 to 12, register BASELINE), the shifts are arithmetic, and r
+is saturated to 16 signed bits. The accumulator settles at x · 2^s, so 27
+signed bits hold it at s = 12. It is cleared by the core reset only, not by a
+filter restart, because a settled baseline stays valid across a change of the
+filter settings.
+
+While a pulse is in progress the average is frozen. The freeze starts with the
+decision at cycle 6 and lasts until the energy window of that event has closed
+(see `Energy filter`_), and a later event in the window extends it. The energy
+filter still sees the pulse's decay tail long after the fast trapezoid has
+fallen back, so the freeze has to cover the whole window. Otherwise the
+average would follow the tail and every later energy would read low.
+
+The deep tap keeps the leading edge out of the average. The decision for
+sample n reaches the restorer four cycles after sample n entered the line, and
+by then the sample about to enter the average is n - L - G - 1, which the
+freeze keeps out. A pulse that crosses the threshold within L + G + 1 samples
+of its start therefore never enters the average. For example, with L = 4 and G = 2 the last sample to
+enter the average before a trigger at n is n - 8.
+
+The restored sample leaves the restorer in cycle 3. The crossing of the same
+sample leaves the pulse-state register in cycle 6, three cycles later, and the
+energy side relies on that fixed offset.
+
+
+Partition
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Contents
+   * - ``channel_front_end`` (one per channel)
+     - input register, raw fast line, fast trapezoid, comparator
+   * - ``baseline_restorer`` (one per channel)
+     - frozen running average, restored sample
+   * - ``pulse_inspector`` (one per channel)
+     - pulse state and re-arm rule, pile-up flag, EVENTS, LOST, PILEUP and
+       DEAD counters with their snapshots
+   * - ``trace_buffer`` (one per channel)
+     - control of one two-port 512x16 trace SRAM through ``sram_512x16_2p``
+   * - ``decimator``
+     - sums of D restored samples per channel, one 64-bit word per step
+   * - ``history_buffer``
+     - scheduler of the 512x64 history SRAM through ``sram_512x64``
+   * - ``energy_filter``
+     - shared recursive trapezoid with pole-zero correction, energy sampling,
+       pending events
+   * - ``time_interpolator``
+     - shared divider for the sub-sample fraction
+   * - ``event_builder``
+     - trace packets and event records onto the partition event link
+   * - ``partition_registers``
+     - configuration bus slave, settings, restart requests
+   * - ``memory_bist``
+     - March C- engine for the five SRAMs of the partition
+
+The units fall into a channel side (front end, restorer, inspector, trace
+buffer, interpolator, event builder, registers) and an energy side (decimator,
+history buffer, energy filter). They meet in ``dpp_partition`` through the
+signals below. Every signal is registered at its source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``restart``
+     - to energy
+     - one-cycle pulse that starts a filter restart
+   * - ``decimation_code[1:0]``, ``rise[7:0]``, ``gap[8:0]``,
+       ``pole_zero[15:0]``
+     - to energy
+     - settings D, k, l and M, stable except in the cycle of a restart
+   * - ``restored_sample[16*CHANNELS-1:0]``, ``restored_time[4:0]``
+     - to energy
+     - r[n] of every channel in cycle 3 and the low bits of T(n)
+   * - ``crossing``, ``accepted``, ``crossing_time[4:0]``,
+       ``crossing_veto``
+     - to energy
+     - a crossing of sample n (recorded or lost), whether it is a recorded
+       trigger, the low bits of T(n) and the veto at n, in cycle 6, three
+       cycles after ``restored_sample`` of the same sample
+   * - ``window_open[CHANNELS-1:0]``
+     - to channel
+     - an energy window of a pending event is open (freeze, pile-up)
+   * - ``pending_full[CHANNELS-1:0]``
+     - to channel
+     - two events of the channel are waiting for their energy
+   * - ``filling``
+     - to channel
+     - the restart window is active
+   * - ``result_valid``, ``result_channel``, ``result_energy[47:0]``,
+       ``result_pileup``, ``result_veto``, ``result_invalid``,
+       ``result_ready``
+     - to channel
+     - energy results with a valid and ready handshake, in trigger order per
+       channel
+
+The event builder keeps the time stamp and fraction of every pending event in
+trigger order and pairs each result with the oldest entry of its channel.
+
+
+Decimation and history
+======================
+
+The energy filter runs on decimated samples. All channels of a partition share
+one decimation factor D (4, 8, 16 or 32) and one phase: step j covers the
+samples whose time stamps lie in [jD, jD + D - 1], so a step ends at a sample
+with T mod D = D - 1. Each lane value is the rounded sum of the step:
+
+.. math::
+
+   v_c[j] = \left(\sum r + 2^{\log_2 D - 2}\right) \gg (\log_2 D - 1)
+
+saturated to 16 signed bits. The lane therefore holds twice the mean of the
+restored samples. A sum of 32 samples needs 21 bits, and storing it unshifted
+would wrap a 16-bit lane for any pulse above 1,024 LSB at D = 32. After the
+shift the lane saturates only if the mean of the step lies beyond ±16,383,
+which a 14-bit ADC reaches only with a baseline far from the signal.
+
+The lanes of all channels form one 64-bit word per step (channel c in bits
+[16c+15:16c], unused lanes 0), which is written to the 512x64 history SRAM at
+address j mod 512. The energy filter needs v[j], v[j-k], v[j-l] and v[j-k-l]
+for every channel. v[j] comes straight from the decimator, and the three
+delayed words are read back from the SRAM. Since one word holds all channels,
+every step costs one write and three reads whatever the number of channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Slot of step j + 1
+     - Access
+     - Address
+   * - 0
+     - write v[j]
+     - j mod 512
+   * - 1
+     - read v[j-k]
+     - (j - k) mod 512
+   * - 2
+     - read v[j-l]
+     - (j - l) mod 512
+   * - 3
+     - read v[j-k-l]
+     - (j - k - l) mod 512
+
+The single port does one access per cycle, so the four accesses of a step need
+four cycles. A step lasts D >= 4 cycles, so they always fit, and at D = 4
+every slot is used. The slots of one step never depend on each other's data:
+the reads only need words written in earlier steps, because k >= 1. The
+write of step j replaces v[j - 512], so the longest delay is 511 steps, which
+is why k + l <= 511. At D = 32 that is 126 us. The read data pass straight
+from the macro into the wrapper's output register, and the energy filter takes
+them from there. k is ENERGY_RISE (1 to 255) and l is ENERGY_GAP (k to
+511 - k).
+
+
+Energy filter
+=============
+
+One energy datapath serves every channel of the partition in a fixed
+four-cycle rotation. For each channel and step it evaluates:
+
+.. math::
+
+   d[j] &= v[j] - v[j-k] - v[j-l] + v[j-k-l] \\
+   p[j] &= p[j-1] + d[j] \\
+   s[j] &= s[j-1] + p[j] + M \cdot d[j]
+
+M is POLE_ZERO (16-bit unsigned). Every value is an exact integer and nothing
+is rounded inside the loop: d needs 18 signed bits, p is kept in 32 bits
+(\|p\| is at most 2 × 255 × 32,768, which needs 25), M·d needs 34 bits, and s
+is a 48-bit register that wraps around. Since the energy is a difference of
+two values of s (below), the wrap-around does no harm as long as the true
+energy fits in 48 signed bits, and the largest possible one, about
+255 × 65,535 × 32,767 = 5.5 · 10^11, is far below 2^47. Exactness matters
+because p and s are recursive: a rounding error of one count per step would
+add up without bound, and the pole-zero term is scaled up by M rather than
+the product shifted down for the same reason.
+
+The accumulators p and s of each channel are stored in registers, and the
+datapath visits channel 0, 1, 2 and 3 in four consecutive cycles once the
+step's operands are in. Each channel comes round again four cycles later at
+the earliest (exactly four at D = 4), so the recursion can be split into four
+pipeline stages with no bypass between them: operands and d, then the product
+M·d and p + d, then s, then the write-back. At larger D the rotation runs
+once per step and the datapath idles for D - 4 cycles.
+
+For a step input, p is a trapezoid that rises over k steps, stays flat from
+step k to step l and falls back to its old level at step k + l. For an
+exponential preamplifier pulse with the right M, s has the same shape, with a
+height of about k · M times the pulse height.
+
+Energy of an event
+------------------
+
+An event whose trigger sample n lies in step jt gets the energy
+
+.. math::
+
+   E = s[jt + h] - s[jt - 2], \qquad h = \lfloor (k + l) / 2 \rfloor
+
+in 48-bit two's complement. s[jt + h] lies in the middle of the flat top, which
+leaves (l - k)/2 steps of margin on both sides for the uncertainty of where in
+its step the pulse began. The energy window of the event closes at step
+jt + k + l, when s has returned to its level before the pulse.
+
+The earlier sample is subtracted because s carries everything that happened
+before the pulse: the level left by the restart window, the part of earlier
+pulses' tails that the pole-zero term did not cancel, and the wrap-around of
+the register. s[jt - 2] is the last value that holds none of this pulse. The
+pulse begins before its trigger sample, since the fast trapezoid needs a few
+samples to cross the threshold, and when n falls early in step jt the
+leading edge can already be in step jt - 1. Step jt - 2 ends at least D + 1
+samples before n.
+
+For example, with D = 8, k = 32 and l = 48, a trigger in step jt = 1,000
+gives E = s[1,040] - s[998], and the window closes at step 1,080, 640 samples
+(4.9 us) after the trigger.
+
+Pile-up, freeze and pending events
+----------------------------------
+
+An event is flagged as pile-up when another crossing, recorded or lost, occurs
+between its trigger sample and the end of its window, or when its own trigger
+falls inside the window of an earlier event. Both events get the flag. The
+flag "veto seen" is set when veto is high at any sample of the window. The
+baseline stays frozen while any window of the channel is open
+(``window_open``).
+
+Each channel holds up to two events that wait for their energy. For each of
+them the energy side keeps s[jt - 2], the step tag jt and the flags, and the
+event builder keeps the 48-bit time stamp and the fraction. An event is
+pending from its trigger until the event builder takes its result. A channel
+re-arms only while fewer than two events are pending, in addition to the
+trace rule of the next section. Without the second set, a channel that
+re-arms before its previous window closes would overwrite the waiting event.
+
+In the sustained workload (events every 2,600 cycles on every channel) a third
+event needs the first one's result, so nothing is lost as long as an energy
+window closes within 5,200 cycles of its trigger. The window ends at most
+(k + l + 1) · D samples after the trigger, plus a few tens of cycles of
+pipeline. Every legal filter meets this at D = 4 and D = 8. At D = 16 the
+limit is k + l <= 320, and at D = 32 it is k + l <= 160.
+
+Restart
+-------
+
+The history SRAM holds stale words after power-up and after BIST, and a change
+of L, G, D, k, l or M alters the taps or coefficients under a running
+recursion. Each of these would leave a permanent offset in an accumulator. The
+pole-zero coefficient is included because s contains M · p. With a constant M
+that term vanishes whenever p returns to zero, but if M changes from 800 to
+810 while p = 500,000, s keeps (800 - 810) × 500,000 = -5,000,000 after the
+pulse, and every later energy reads low by that amount divided by the pulse
+gain.
+
+The partition therefore restarts its filters on reset release, at the end of a
+BIST run, when the top loads TIME_PRESET on ext_sync, on every write to
+FAST_FILTER, DECIMATION, ENERGY_RISE, ENERGY_GAP or POLE_ZERO, and on a write
+to RESTART. A write counts even if it leaves the value unchanged. A restart
+does the following:
+
+- f, p and s are cleared, together with the decimator's sums;
+- every delayed operand (a[n-m] in the fast trapezoid, v[j-m] in the energy
+  filter) reads as 0 until m samples or steps have entered since the restart,
+  so the data before the restart count as zero;
+- the restart window begins. It lasts until k + l steps and 2L + G samples have
+  passed. During the window the channels are dead, crossings are lost, and
+  STATUS bit 0 is set;
+- every pending event whose window contains the restart step is reported with
+  ENERGY_INVALID and energy 0.
+
+A restart during a restart window starts the window again.
+
+
+Trace buffer and dead time
+==========================
+
+Each channel writes its raw samples ({2'b00, a[n]}) into its own two-port
+512x16 SRAM on every cycle, circularly, on port A. A trigger at sample n
+captures samples n - P to n - P + TL - 1, where TL is TRACE_LENGTH (8 to 500,
+a multiple of 4) and P is PRETRIGGER (0 to TL - 4). Writing stops after the
+last sample of the trace, so the trace stays intact however long its readout
+waits. The event builder reads it out on port B, one sample per cycle, and
+writing resumes when the readout has finished.
+
+The channel re-arms when P + 4 fresh samples have been written after the
+writing resumed, no more than one event is pending and no restart window is
+active. The decision for sample m is made in the cycle in which sample m + 4
+is written, so P + 4 fresh samples guarantee that every pre-trigger sample
+m - P onward is fresh. The same rule holds after reset, so the first trigger
+after reset also needs P + 4 samples. The limits follow from the same lag: a
+trace must end no earlier than sample n + 3, which gives P <= TL - 4, and the
+samples written up to the decision must not wrap onto the trace, which holds
+for TL <= 500 with room to spare.
+
+A sample counts as dead when the channel is not armed: while a trace waits
+for its readout or refills, while two events are pending, while veto is high,
+during a restart window, while the channel is disabled, and for the few cycles
+in which the shared divider works on the channel's last fraction. DEAD counts dead samples, so the live time of
+a run is its length in samples minus DEAD. While a trace waits for its
+readout the channel is dead, so a slow readout costs dead time and never data.
+
+
+Event packets
+=============
+
+An event leaves its partition as two packets on the 16-bit event link. The
+trace packet (one header word and TL/4 words of samples, in 64-bit stream
+words) goes out as soon as the trace is complete. The event record (two
+stream words with time stamp, fraction, energy and flags) goes out when the
+energy window has closed. The trace readout therefore never waits for the
+energy filter, however long the filter is. On one channel the trace of an
+event precedes its record, traces keep trigger order, and records keep
+trigger order. Packets of different channels may interleave in any order of
+whole packets.
+
+The link carries one 16-bit word per cycle with valid, last and ready, because
+the trace SRAM's read port gives one sample per cycle. A trace packet of
+TL = 256 is 65 stream words or 260 link words, and a record is 8 link words.
+The bit layout of both packets is given in the interface specification.
+
+
+Top level
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Contents
+   * - ``adc_capture`` (two)
+     - ADC port registers, one instance for each notch edge (channels 0 to 7
+       and 8 to 15)
+   * - ``time_base``
+     - 48-bit time stamp with ext_sync load, registered ext_veto
+   * - ``event_merge`` (two)
+     - packs two partition links into 64-bit words, inserts the partition
+       index, grants the FIFO write slots
+   * - ``event_fifo`` (two)
+     - one 512x64 SRAM through ``sram_512x64`` with the queues of two
+       partitions, 256 words each, and their pointers
+   * - ``stream_output``
+     - AXI4-Stream master, packet-level round robin over the four queues
+   * - ``axil_slave``
+     - AXI4-Lite slave in the axil_clk domain, ID, VERSION, STATUS and SCRATCH
+   * - ``register_file``
+     - core-side global registers and the configuration bus master (clk)
+   * - ``jtag_tap``
+     - IEEE 1149.1 TAP with BYPASS, IDCODE, SCAN_MODE, BIST_START and
+       BIST_STATUS
+   * - ``test_control``
+     - test_mode, the BIST start request into clk, the BIST status, the hold
+       of the top core during BIST
+   * - ``memory_bist``
+     - March C- engine for the two FIFO SRAMs
+   * - ``reset_synchronizer`` (three)
+     - one for each reset pin
+
+The time base and the ADC port registers launch on the same clock edge, so a
+sample and its time stamp reach the partition ports in the same cycle without
+any extra delay register.
+
+FIFO 0 holds the queues of partitions 0 and 1, FIFO 1 those of partitions 2
+and 3, with address bit 8 selecting the partition. A packet becomes visible to
+the stream only when its last word has been written (commit). When a queue is
+full its link is held off until the stream frees room, so a packet is never
+dropped. The stream reads whole packets, one word per cycle, with TVALID held
+from the first word to TLAST, and picks the next queue in round robin
+starting after the last one served. The single port of a FIFO SRAM is
+reserved for the stream from the cycle before its first read to the end of
+the packet, and writes to that SRAM wait meanwhile. The stream reads ahead,
+with up to three words in flight and a three-word buffer, which covers the
+three-cycle read loop of the SRAM at full rate and under any pattern of
+m_axis_tready.
+
+The AXI4-Lite slave hands every core-side access to the register file through
+a four-phase request and acknowledge. Because axil_clk is divided from clk and
+its edges coincide with every other clk edge, these paths are timed as
+synchronous and need no synchronizers.
+
+
+Throughput
+==========
+
+The sustained workload is 50,000 events/s on each of the 16 channels with a
+256-sample trace. Each event is 65 + 2 = 67 stream words, so the stream
+carries 16 × 50,000 × 67 = 53.6 M words/s, 41% of its 130 M words/s. Each
+partition link carries 4 × 50,000 × 268 = 53.6 M link words/s, also 41%, and
+each FIFO port sees 26.8 M writes and 26.8 M reads per second, again 41%.
+
+The hardest case is all 16 channels triggering in the same cycle, with
+P = 64. Their traces are complete 192 cycles after the trigger, and each link
+must then send four trace packets and four records. The first trace packet of
+each link takes 260 cycles plus about four cycles of SRAM latency, because no
+FIFO is being read yet. After that the stream reads packets, and a link is
+held off while the stream reads its FIFO. If each link delivers r stream
+words per cycle, the stream reads 4r and each FIFO is read for 2r of the time,
+and a link runs at one link word (a quarter stream word) per cycle only while
+its FIFO is not read:
+
+.. math::
+
+   r = \tfrac{1}{4} (1 - 2r) \quad \Rightarrow \quad r = \tfrac{1}{6}
+
+So each remaining link word costs 1.5 cycles. The rest of a link's load is
+three trace packets and four records, 3 × 260 + 4 × 8 = 812 link words, which
+take 1,218 cycles. The last trace readout therefore ends about
+192 + 264 + 1,218 + 2 = 1,676 cycles after the trigger, and with P + 4 = 68
+fresh samples and a cycle to resume writing, the last channel re-arms at
+about 1,745 cycles. That is inside the 2,600 cycles between events, with 855
+cycles (33%) of margin, for any energy filter that meets the pending-event
+limit above. With random arrivals some dead time is unavoidable, and the DEAD
+counters account for it.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 18 46
+
+   * - Macro
+     - Count
+     - Where
+     - Use
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 1 each
+     - partition
+     - decimation history, one write and three reads per step
+   * - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - CHANNELS each
+     - partition
+     - raw trace of one channel, written on port A every cycle, read on port B
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 2
+     - top
+     - event FIFOs, two queues of 256 words each
+
+With four channels there are 4 × 5 + 2 = 22 SRAMs. Each sits behind a wrapper
+(``sram_512x64``, ``sram_512x16_2p``) that registers the functional enable,
+write, address and data before the macro and takes the macro's output straight
+into a register. A request presented to the wrapper in cycle t gives read data
+in cycle t + 3, and the read data hold until the next read completes. The
+wrappers tie A_DLY and B_DLY to 1 and write full words only. The BIST port of
+each macro is driven from the BIST engine's registers.
+
+The macros set the clock. Their clock-to-output time at the slow corner
+(1.08 V, 125 C) is about 6.45 ns, or 6.75 ns with the 5% late derate. With
+0.23 ns of setup uncertainty and about 0.3 ns of capture setup, only
+7.69 - 0.23 - 6.75 - 0.30 = 0.41 ns remain for wire and skew. Every macro
+output therefore goes straight into a register placed at the macro pins, and
+every SRAM clock pin, functional and BIST, is clocked 0.3 to 0.5 ns early by
+design. The input side has almost a whole period of slack, so it can give up
+that much.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Clock
+     - Source
+     - Func, capture, bist
+     - Shift
+   * - ``clk``
+     - port ``clk``, also the ADC sample clock
+     - 7.6923 ns
+     - 40 ns
+   * - ``axil_clk``
+     - port ``axil_clk``, generated divide-by-2 of clk; its rising edges
+       coincide with every other rising edge of clk
+     - 15.3846 ns
+     - 40 ns
+   * - ``tck``
+     - port ``tck``, asynchronous
+     - 50 ns
+     - 50 ns
+
+Setup uncertainty is 3% of each period and hold uncertainty is 50 ps. The skew
+of axil_clk against clk at the ports is an integration requirement and is
+added to the inter-clock uncertainty. The top balances the axil_clk tree to
+the insertion delay of the clk tree, so that the synchronous crossings need
+few hold buffers. Crossings from and to tck use two-flop synchronizers, except
+test_mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Use
+   * - func
+     - 0
+     - 0
+     - normal operation at 130 MHz
+   * - shift
+     - 1
+     - 1
+     - scan shift, clk and axil_clk at 25 MHz from the tester
+   * - capture
+     - 1
+     - 0
+     - scan capture at the functional clock rates
+   * - bist
+     - 0
+     - 0
+     - BIST engines running at 130 MHz
+
+Resets
+------
+
+There are three reset pins, all active low and asserted asynchronously. Each
+has a ``reset_synchronizer`` in its own clock domain with two outputs: one
+asserts asynchronously and releases after two clock edges, and the other is a
+plain two-flop copy that asserts and releases on clock edges. The synchronous
+copy resets every register that feeds the other domain of the clk and
+axil_clk pair. Such a register can then only change on a clock edge, which the
+other domain's timing covers, whereas an asynchronous clear arriving next to a
+capturing edge would be timed by nothing. In test mode both outputs are
+replaced by the pin, so the tester holds the resets inactive during shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 14 26
+
+   * - Reset
+     - What it clears alone
+     - Minimum
+     - Why that suffices
+   * - ``rst_n``
+     - The core in clk: time base, partitions (filters, traces, counters,
+       settings, BIST engines), event merge, FIFO queues, stream output and
+       the core side of the register bridge. core_ready falls. The AXI4-Lite
+       side, SCRATCH and the TAP are untouched.
+     - 16 clk cycles
+     - The synchronous copy needs two edges to assert, and core_ready then
+       falls. It then stays low for at least 14 cycles, so every axil_clk
+       register sees it at least 7 times and ends a pending core-side
+       transfer with SLVERR.
+   * - ``axil_rst_n``
+     - The AXI4-Lite slave, SCRATCH and the bridge request. The core keeps
+       running, and a core-side access already passed to it completes there.
+     - 8 axil_clk cycles
+     - The request falls two axil_clk edges after the pin. A core-side access
+       completes in at most three axil_clk cycles, so the acknowledge has
+       fallen well before the slave leaves reset.
+   * - ``trst_n``
+     - The TAP: Test-Logic-Reset, IR = IDCODE, test_mode = 0, and the BIST
+       start request. A BIST run goes on.
+     - 4 tck cycles
+     - Two cycles for the release synchronizer. The start request is a level
+       that trst_n can only clear, which the clk side sees within three clk
+       cycles.
+
+Any reset may assert at any time, alone or together with the others. A core
+reset (rst_n, or the internal reset of a BIST run) is seen at the ports as
+specified in the interface specification. After rst_n the partitions restart
+their filters, the FIFOs are empty, and core_ready rises two cycles after the
+synchronized release. A reset of the AXI4-Lite side cannot cut a configuration
+write in half, because the bus's address and data registers have no reset and
+its strobes are cleared on a clk edge.
+
+
+Area
+====
+
+Every flop must serve the function, because the outline is the closest budget
+of the design: a scan flop (``sg13g2_sdfrbpq_1``) is 63.5 um², against 7.3 um²
+for a two-input NAND. The flop budget below is an estimate derived from the
+register widths of the units. Trial synthesis replaces it with counted flops,
+per unit, in the runs record.
+
+.. list-table:: Partition flop budget, CHANNELS = 4 (estimate)
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Unit
+     - Flops
+     - Derivation
+   * - ``channel_front_end`` × 4
+     - 1,160
+     - input register 14, fast line 16 × 14 = 224, differences 15 + 16,
+       f 18, comparator 3, per channel
+   * - ``baseline_restorer`` × 4
+     - 172
+     - accumulator 27, restored sample 16, per channel
+   * - ``pulse_inspector`` × 4
+     - 704
+     - counters 32 + 32 + 32 + 16, snapshots 3 × 16, re-arm count 9, state
+       and flags 7, per channel
+   * - ``trace_buffer`` × 4
+     - 360
+     - wrapper registers 52, pointers and counts 4 × 9, state 2, per channel
+   * - ``decimator``
+     - 150
+     - sums 4 × 21, step word 64, phase 2
+   * - ``history_buffer``
+     - 280
+     - wrapper registers 139, two held read words 128, step pointer and slot
+       13
+   * - ``energy_filter``
+     - 1,160
+     - p 4 × 32, s 4 × 48, previous s 4 × 48, pipeline 120, pending events
+       8 × 58 (start value, step tag, flags), result 54, restart count 10
+   * - ``time_interpolator``
+     - 170
+     - operands 4 × 30, divider 42, fraction 8
+   * - ``event_builder``
+     - 480
+     - pending time stamps and fractions 8 × 56, link register 18, packet
+       counter 9, state 5
+   * - ``partition_registers``
+     - 290
+     - partition settings 65, channel settings 4 × 46, bus 40
+   * - ``memory_bist``
+     - 33
+     - sequence 15, request 5, compare 6, hold and done 2, fail 5. The BIST
+       bundles of all macros are driven from the same registers.
+   * - partition top
+     - 70
+     - time stamp 48, veto 1, restart and fill counters 15, BIST reset 2
+   * - **Total**
+     - **5,029**
+     -
+
+.. list-table:: Top-level flop budget (estimate)
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Unit
+     - Flops
+     - Derivation
+   * - ``adc_capture`` × 2
+     - 224
+     - 16 × 14 port registers
+   * - ``time_base``
+     - 51
+     - T 48, sync 2, veto 1
+   * - ``event_merge`` × 2
+     - 210
+     - assembly 2 × 48, packet position 2 × 2, header flags 2, ready 2,
+       priority 1, per instance
+   * - ``event_fifo`` × 2
+     - 402
+     - wrapper registers 139, queue pointers 6 × 9, read address 8, per
+       instance
+   * - ``stream_output``
+     - 204
+     - buffer 3 × 64, buffer pointers and credit 9, queue 2, active 1
+   * - ``axil_slave``
+     - 125
+     - handshakes 6, responses 36, SCRATCH 32, bridge request, address, data
+       and strobes 49, arbitration 1
+   * - ``register_file``
+     - 108
+     - TIME_PRESET 48, TIME_HI 16, bridge answer 35, strobes 6, status 3
+   * - ``jtag_tap``
+     - 46
+     - state 4, instruction 4, IR shift 4, test_mode 1, data shift 32, tdo 1
+   * - ``test_control``
+     - 13
+     - start request and acknowledge 7, hold 1, done 1, status
+       synchronizers 4
+   * - ``memory_bist``
+     - 30
+     - as in the partition, with two fail bits
+   * - reset synchronizers
+     - 12
+     - three times 4
+   * - **Total**
+     - **1,425**
+     -
+
+The combinational logic is estimated from the datapath: per channel about
+16,000 um² (the adders of the fast trapezoid, offset removal and restorer, the
+tap multiplexers and the counters), about 28,000 um² for the energy filter
+(a 16 × 18 multiplier and 48-bit adders), and about 29,000 um² for the rest,
+plus 15% for buffers and clock gates. That gives about 0.14 mm² per partition
+and, with the repeaters of the spine, about 0.07 mm² at the top. The cell
+area estimates are then 5,029 × 63.5 um² + 0.14 mm² = 0.46 mm² per partition
+and 1,425 × 63.5 um² + 0.07 mm² = 0.16 mm² at the top.
+
+Utilization counts cells and macros over the core. The macro sizes come from
+the kit's LEF views: the 1P 512x64 macro is 784.48 × 191.34 um (0.1501 mm²)
+and the 2P 512x16 macro is 402.61 × 219.77 um (0.0885 mm²). A partition
+holds 0.1501 + 4 × 0.0885 = 0.5040 mm² of macros and the top 0.3002 mm². At
+the starting utilization of 62%:
+
+.. math::
+
+   A_\mathrm{partition} = \frac{C_\mathrm{partition} + 0.5040\ \mathrm{mm^2}}{0.62},
+   \qquad
+   A_\mathrm{top} = \frac{C_\mathrm{top} + 0.3002\ \mathrm{mm^2}}{0.62}
+
+and the outline is at least 4 A_partition + A_top plus the channels between
+partitions. The square outline adds a condition of its own, which `Floorplan`_
+works out: the outline stays within 7 mm² only if a partition is at most
+1.43 mm², which at 62% holds 0.38 mm² of cells. The estimate for four
+channels, 0.46 mm², is 20% over that. Three channels (about 4,000 flops and
+0.37 mm² of cells) would fit.
+
+The estimate is too coarse to decide between them, so trial synthesis
+decides. CHANNELS goes to the value whose partition cell count comes nearest
+27,000 while the outline at 62% stays within 7 mm². If four channels do not
+fit, flops are cut first, unit by unit and without cutting function, and
+three channels are taken only if that is not enough. The first candidates
+are the fast lines, which can shift as their own scan segments with plain
+flops instead of scan flops (about 13,000 um² per partition), and the second
+copy of s in the energy filter, if the event tags can be matched to the
+rotation so that s[jt - 2] is taken as it is computed.
+
+
+Floorplan
+=========
+
+::
+
+   y=S  +----------------+------+----------------+
+        | top region     |      |                |   readout and control
+        | FIFO 1, FIFO 0 |  s   |    P3 (R0)     |   pins on the top edge
+   test | AXI, TAP       |  p   |                |
+   pins +----------------+  i   +----------------+
+   left |                |  n   |                |
+   edge |    P2 (MY)     |  e   |    P0 (R0)     |
+        |                |      |                |
+        +----------------+      +----------------+
+        |                |      | ADC strip 8-15 |
+        |    P1 (MY)     |      +----------------+
+        |                | ADC> |     notch      |   ADC bank
+   y=0  +----------------+------+----------------+
+                      ADC 0-7 enter the spine
+
+The outline is a square with its lower-right corner notched for the ADC bank.
+The partitions stand in two columns on either side of a vertical spine of the
+top level. Each partition has its interface on its west edge, so the right
+column is placed R0 and the left column MY, and every interface faces the
+spine. The spine carries the ADC transport, the time stamp, the configuration
+bus, the event links and all top-level repeaters. P3 is farthest from the
+notch, and its ADC bus runs the length of the spine, about 3 mm of repeated
+wire or 1.5 ns, well inside its one cycle of transport.
+
+Inside a partition the SRAMs lie in two rows along the north and south edges,
+so that every macro's pin edge faces the logic in the middle. The north row
+holds the history SRAM and one trace SRAM (R0, pins down), and the south row
+the other three trace SRAMs (MX, pins up). Three trace SRAMs side by side are
+3 × 402.61 = 1,207.8 um, so a partition is 1,260 um wide, and its height
+follows from its area. The partition's pins lie on its west edge between the
+rows, with the configuration bus and the event link towards the north and
+the samples and time stamp towards the south.
+
+The top region at the upper left holds the two FIFO SRAMs, stacked with their
+pin edges facing each other across a channel of logic that holds the
+wrappers' registers. With the 10 um halos it is at least
+10 + 2 × 191.34 + 20 + 38 = 450 um tall. Next to the SRAMs lie the stream,
+AXI4-Lite and TAP logic. A strip of top-level rows, 11 rows (42 um) tall, runs
+between P0 and the notch's top edge and holds the port registers of channels
+8 to 15. The port registers of channels 0 to 7 sit at the bottom of the
+spine, next to the notch's left edge. Every partition keeps a 10 um halo, so
+the channels between partitions are 20 um wide and carry no logic.
+
+The spine must carry the signal pins of the two partitions above its busiest
+cut, 2 × 186 wires, on Metal2 and Metal4 at a 0.48 um pitch. With at most 60%
+of the tracks given to wires passing through, that takes
+2 × 186 × 0.48 / (2 × 0.6) = 149 um, so the spine is at least 150 um wide.
+The square then requires
+
+.. math::
+
+   S = 2 \cdot 1{,}260 + w = 2H + 20 + H_\mathrm{top}, \qquad
+   H_\mathrm{top} \geq 450\ \mathrm{um}, \qquad w \geq 150\ \mathrm{um}
+
+for a partition of height H, a spine of width w and a top region of height
+H_top. The spine takes what the square leaves, and it also widens until the
+top's own utilization is at most 62%. The notch is 1,260 um wide and
+S - 2H - 72 um tall, and the outline is S² minus the notch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 12 12 16 16
+
+   * - Case
+     - Partition
+     - Spine
+     - Side S
+     - Notch
+     - Outline
+   * - largest within 7 mm²
+     - 1,260 × 1,134 um
+     - 219 um
+     - 2,739 um
+     - 1,260 × 399 um
+     - 7.00 mm²
+   * - estimate, 4 channels
+     - 1,260 × 1,233 um
+     - 417 um
+     - 2,937 um
+     - 1,260 × 399 um
+     - 8.12 mm²
+   * - estimate, 3 channels
+     - 1,260 × 1,009 um
+     - 150 um
+     - 2,670 um
+     - 1,260 × 581 um
+     - 6.40 mm²
+
+A partition taller than 1,134 um makes the left column taller than the
+width, and the square can only balance it with a wider spine, which is
+almost empty. Widening the partitions instead keeps the spine at its routing
+width: for the four-channel estimate, partitions of 1,329 × 1,169 um give a
+side of 2,808 um and an outline of 7.36 mm², against 8.12 mm² at 1,260 um.
+That is still over the limit, so it does not change the sizing rule above,
+but it is the cheaper shape whenever a partition comes out slightly above
+1.43 mm².
+
+The top's own area (spine, top region and strip) is about 1.09 mm² in the
+first case. At 62% that holds 0.37 mm² of top cells, so with the estimated
+0.16 mm² the top starts well below 62% utilization. Its size is set by the
+square and the FIFO stack, not by its cells. The floorplan's dimensions are
+derived again from the synthesized area before placement.
+
+Pins
+----
+
+The readout and control pins (AXI4-Stream, AXI4-Lite, clk, axil_clk, rst_n,
+axil_rst_n, ext_sync and ext_veto, 187 pins) are on the top edge, over the top
+region and the spine. The 38 test pins (JTAG, scan_in, scan_out and scan_en)
+are on the top region's stretch of the left edge. The ADC inputs enter on the
+two inner edges of the notch: channels 0 to 7 on its left edge and channels
+8 to 15 on its top edge, 112 pins on each.
+
+
+Clock distribution
+==================
+
+The clk pin sits on the top edge at the spine. A trunk runs down the spine,
+with a branch to each partition's clk pin at the middle of its west edge. The
+top tree is balanced to the partitions' insertion delay as their Liberty views
+give it, so a path from a top register to a partition register sees the same
+latency on both sides. The axil_clk tree is balanced to the clk tree. The
+SRAM clock pins are clocked early, as described in `Memories`_. The tck tree
+is small and stays in the top region.
+
+
+Power
+=====
+
+The supply enters at five taps per rail from the chip grid, three on the top
+edge and two on the left edge. The top level owns TopMetal2, which runs as
+horizontal straps over the whole die and joins the partitions' TopMetal1
+supply pins. The top also has its own Metal5 and TopMetal1 straps in the
+spine, the top region and the strip. A partition has Metal1 rails, Metal5
+horizontal straps that cross the SRAMs' Metal4 supply pins, and TopMetal1
+vertical straps as its supply pins. TopMetal2 lines keep 5 um apart where one
+is wider than 5 um and they run side by side for more than 50 um (TM2.bR),
+in straps and rings alike.
+
+Static IR drop must stay within 2% per rail at 1.25 times the workload power.
+Static drop scales with current, so that is 1.6% at the workload power that
+sign-off simulates. The drops of the two levels add, so the budget is split:
+1.0% for the top and 0.6% for each partition, which is 12 mV and 7.2 mV at
+1.2 V.
+
+An estimate of the workload power from the kit's Liberty data gives about
+0.17 W at 1.2 V, or 0.14 A. The trace SRAMs, written on every cycle at
+23.5 pJ, take about 49 mW of it, the other SRAM accesses about 31 mW, and the
+flops and clock tree most of the rest.
+
+The TopMetal2 straps are 10 um wide and run the full width of the die, VDD
+and VSS alternating every 20 um, so each rail has a strap every 40 um and
+10 um gaps keep TM2.bR. We check them on the worst case of a die fed from its
+left edge only, with the current spread evenly. For straps of width w at a
+pitch p per rail, the drop at the far edge is
+
+.. math::
+
+   \Delta V = R_\square \cdot \frac{p}{w} \cdot J \cdot \frac{S^2}{2}
+   = 0.0145\ \Omega \cdot 4 \cdot 20\ \mathrm{mA/mm^2} \cdot \frac{(2.74\ \mathrm{mm})^2}{2}
+   = 4.4\ \mathrm{mV}
+
+which leaves 7.6 mV of the top's 12 mV for the taps, the TopMetal1 straps
+that carry the top-edge taps down, and the via stacks. Inside a partition the
+TopMetal1 straps (2.2 um wide, every 75.6 um) are fed from a TopMetal2 strap
+every 40 um, and the Metal1 rails between two TopMetal1 straps drop
+0.307 Ω/um × 0.13 uA/um × (75.6 um)² / 8 = 0.03 mV, so the partition's 0.6%
+goes mainly to via stacks and the SRAM supply pins. The figures rest on an
+estimate of the power. Sign-off measures the static drop of each level at the
+activity of the workload run.
+
+
+Test
+====
+
+Scan
+----
+
+Every flip-flop is a scan flop, except the TAP and the other tck-domain flops,
+and the synchronizer stages that drive resets or test controls. test_mode
+comes straight from the TAP's instruction update stage. It only changes while
+the tester is not shifting, so its crossing into clk is static and carries no
+synchronizer, which would otherwise shift pattern bits into test_mode.
+
+The 16 chains are built from segments. Each partition has four segments of
+equal length and the top has sixteen. Chain i runs from ``scan_in[i]``
+through top segment i, then through segment (i mod 4) of partition (i div 4),
+to ``scan_out[i]``. In the RTL the top connects ``scan_in[4p + j]`` to
+``scan_in[j]`` of partition p and partition ``scan_out[j]`` to
+``scan_out[4p + j]``, and the flow inserts the chains. With segments balanced
+to within one flop, all chains are within two flops of each other, well
+inside the 5% limit. At the flop estimate a partition segment is about 1,260
+flops and a top segment about 90, so a chain is about 1,350 flops long and
+shifts in 54 us at 25 MHz.
+
+A lockup latch sits wherever a chain enters or leaves a partition and wherever
+it passes between clk and axil_clk flops. It is clocked by the launching
+side's clock and is transparent while that clock is low, so the data reach the
+next flop half a cycle after the launching edge. That gives shift half a cycle
+of hold margin across separate clock trees, whatever the skew between them.
+Chains are stitched in placement order within each segment and never end on
+a synchronizer's first stage.
+
+Memory BIST
+-----------
+
+One ``memory_bist`` engine serves each level, with its macros as parameters:
+one 1P and CHANNELS 2P macros in a partition, two 1P macros at the top. All
+five engines start together on one ``bist_start`` pulse and run this
+sequence:
+
+1. assert the internal core reset, which holds functional MEN low;
+2. wait two idle cycles, raise BIST_EN, wait two idle cycles;
+3. run March C- (⇕w0; ⇑r0,w1; ⇑r1,w0; ⇓r0,w1; ⇓r1,w0; ⇕r0) over all its
+   macros in parallel, first with a solid and then with a checkerboard
+   background, writing 2P macros on port A and reading them on port B;
+4. hold BIST_MEN low for two idle cycles, drop BIST_EN, wait two idle cycles;
+5. release the internal reset and set done.
+
+A run takes 2 × 10 × 512 = 10,240 operations plus the idle cycles, about
+79 us at 130 MHz. Each read is compared with the expected word when it reaches
+the wrapper's output register, two edges after the engine's request, and a
+mismatch sets that macro's sticky fail bit. The idle cycles keep the macros'
+rule that no access may happen in the cycle before or after a change of
+BIST_EN, and every wrapper asserts that rule. The status (done and fail bits)
+lies outside the internal reset and is cleared only by the next start and by
+rst_n. trst_n does not abort a run.
+
+On exit the core starts again as after rst_n, with empty queues and restarted
+filters. The top core, and with it core_ready, stays in reset until all five
+engines are done. A partition finishes its three 2P macros no earlier than
+the top finishes its FIFOs, and if the top core came up first, an AXI4-Lite
+read of a partition register would be accepted while the partition's bus
+slave was still in reset, and would never be answered.
+
+Test access port
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Instruction
+     - Code
+     - Data register and action
+   * - IDCODE
+     - 0x1
+     - 32 bits, 0x1D445001. Selected after Test-Logic-Reset.
+   * - SCAN_MODE
+     - 0x8
+     - 1-bit bypass. test_mode is 1 while the update stage holds SCAN_MODE.
+   * - BIST_START
+     - 0x9
+     - 1-bit bypass. Update-DR requests a BIST run.
+   * - BIST_STATUS
+     - 0xA
+     - 24 bits: [0] done (all engines), [1] core in reset, [23:2] pass bit
+       per SRAM
+   * - BYPASS
+     - 0xF
+     - 1-bit bypass, as are all other codes.
+
+The IR is 4 bits and captures 0001. The BIST start crosses into clk as a
+request level with an acknowledge. A toggle would not do, because trst_n,
+which clears the tck side, would flip it and start a run. The clk side
+refuses the request while the core is in reset, both while rst_n is low and
+for a request still high when rst_n is released. The pass bits, the meaning
+of the status while a run is in progress and the bit order are given in the
+interface specification.
