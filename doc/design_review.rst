@@ -1,0 +1,192 @@
+====================
+Design review record
+====================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it, recomputed
+its budgets and reported the faults they could show. R1 to R12 come from that
+review and were fixed in the plan before any RTL was written. R13 to R17 come
+from a second reading of the plan later on, and their fixes are part of the
+design plan and the interface specification. No requirement was eased.
+
+Runs named +test=... are runs of the top-level testbench against the
+reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - All 16 channels trigger together at 50 kHz with an 8 us rise and a
+       1 us flat top. With the record sent after the energy (about 1,150
+       cycles) and the links held off while the stream reads a FIFO, the last
+       channel re-armed at about 2,640 cycles, against 2,600 between events,
+       and 12.5% of the events were lost.
+     - Each event leaves as a trace packet, sent as soon as the trace is
+       complete, and a record, sent when the energy window closes. The worst
+       re-arm is about 1,745 cycles for any filter that meets the pending
+       event limit.
+     - +test=workload (all channels aligned at 50 kHz, longest filter
+       without pile-up): no lost event, at least 50,000 events/s per channel
+   * - R2
+     - serious
+     - Stale words in the history SRAM after power-up or BIST, or a write to
+       k, l or D while running, left a permanent offset in p, and s drifted
+       without bound. A write to L or G did the same to the fast trapezoid.
+     - Filters restart on reset release, BIST exit and every filter-setting
+       write: accumulators and fast line cleared, delayed operands read as 0
+       until filled, restart window counted as dead time. Exact integer
+       recursions.
+     - +test=restart (random SRAM and register start state, filter writes in
+       mid-run, energies against the model)
+   * - R3
+     - serious
+     - A flush pattern in scan shift passed through the test_mode
+       synchronizer and the reset synchronizers, which dropped test_mode or
+       cleared a domain in mid-shift. tck-domain flops could not shift with
+       the 25 MHz clock.
+     - test_mode taken straight from the TAP's update stage. Reset
+       synchronizers bypassed to their pins in test mode. TAP, tck-domain
+       flops and synchronizer stages that drive resets or test controls are
+       not scanned.
+     - scan shift simulation of the final netlist through all 16 chains
+       (flush and random patterns), chain report
+   * - R4
+     - serious
+     - rst_n during a host read of a partition register: the read was
+       accepted and never answered, so the bus hung, and writes in the same
+       window were acknowledged and lost. axil_rst_n in mid-write could leave
+       a partial address on the configuration bus. A BIST start during rst_n
+       was lost.
+     - core_ready returned to the AXI4-Lite side, READY held low for
+       core-side addresses while the core is not ready, an accepted
+       transfer ends with SLVERR. No reset on the configuration address and
+       data. BIST start refused during core reset. Minimum reset lengths.
+     - +test=resets (each reset alone in mid-traffic, an access in the first
+       cycle after each reset, minimum lengths alone and together from a
+       random state, a reset in every cycle of a bridged transfer)
+   * - R5
+     - serious
+     - BIST started through the TAP during traffic broke the macros' rule of
+       no access in the cycle before and after a change of BIST_EN, and the
+       FIFOs afterwards released march data as well-framed records.
+     - A run holds the core in an internal reset with functional MEN low
+       around both BIST_EN changes. Status outside that reset. The core
+       restarts as after rst_n.
+     - +test=bist (start in mid-traffic, no packet until the core restarts),
+       the BIST_EN assertion in every SRAM wrapper, final-netlist BIST
+       through the TAP
+   * - R6
+     - serious
+     - At four channels the plan's registers came to about 3,800 flops a
+       partition, and the outline at 62% to 7.08 to 7.32 mm², over 7 mm².
+     - Fast trapezoid on raw 14-bit samples in a 16-stage line. Flop budget
+       per unit. CHANNELS set after trial synthesis, only where the outline
+       fits, with flops cut before channels. Floorplan derived from the
+       synthesized area.
+     - trial synthesis flop and area counts per level in the runs record,
+       floorplan check of utilization and outline
+   * - R7
+     - serious
+     - SRAM read at the slow corner: 7.69 - 0.23 - 6.75 (clock to output
+       with derate) - 0.30 (setup) left about 0.4 ns for wire and skew, and
+       the path read about -0.25 ns at global route.
+     - Every SRAM clock pin, functional and BIST, clocked 0.3 to 0.5 ns
+       early. Capture register at the macro pins.
+     - placed and global-route timing of every SRAM read path at the slow
+       corner, sign-off slack
+   * - R8
+     - moderate
+     - With L = 1 and G = 0 the baseline tap was only 2L + G deep, so two
+       samples of a fast pulse entered the average before the freeze, an
+       energy error of about 0.8%.
+     - Baseline tap at depth L + G + 5, L at least 2.
+     - +test=fast_pulse (shortest L and G, fast pulses, baseline and energy
+       against the model)
+   * - R9
+     - moderate
+     - At D = 32 the sum of 32 samples needs 20 bits and wrapped in its
+       16-bit lane for pulses above 1,024 LSB.
+     - Step sum stored shifted right by log2(D) - 1, with rounding and
+       saturation.
+     - +test=decimation (D = 32 with full-scale pulses)
+   * - R10
+     - minor
+     - A trigger just after re-arm took up to four pre-trigger samples from
+       the previous frozen trace, because the decision lags the trace write
+       by four cycles.
+     - Re-arm after P + 4 fresh samples.
+     - +test=rearm (trigger at the first armed sample, trace against the
+       model)
+   * - R11
+     - risk
+     - The axil_clk tree, about 2 ns shorter than the clk tree, would have
+       needed hold buffers on about 200 crossing endpoints, most of the 2%
+       hold-buffer budget.
+     - axil_clk tree balanced to the insertion delay of the clk tree.
+     - hold-buffer area check on the routed top (under 2% of cell area)
+   * - R12
+     - risk
+     - The plan did not say which clock runs a lockup latch, and shift hold
+       across separate partition trees holds only with the launching side's.
+     - Lockup latch on the launching side's clock, transparent while it is
+       low.
+     - hold sign-off in mode shift at both levels, scan shift simulation,
+       chain and lockup report
+   * - R13
+     - serious
+     - P = 64, TL = 256 and a window that closes 1,000 cycles after the
+       trigger: the channel re-arms at about 524 and takes a second pulse at
+       600, while the first event still waits for its energy. With one set
+       of event state the first record is lost or carries the second event's
+       data.
+     - Two pending events per channel, in the energy side and in the event
+       builder. A channel re-arms only while fewer than two are pending. The
+       plan states the longest window for which the workload loses nothing.
+     - +test=pending (second trigger inside the first window), +test=workload
+       with the longest allowed window
+   * - R14
+     - serious
+     - Pulses every 20 us with a 50 us decay: the freeze ended with the fast
+       trapezoid, the baseline followed the decay tail, and with D = 8,
+       M = 812 and l = 80 every energy read about 6% low.
+     - E = s[jt + h] - s[jt - 2], which removes the level that earlier tails
+       leave in s, and the baseline frozen through the whole energy window.
+     - +test=baseline (pile-free pulse train on long tails, energies against
+       the model)
+   * - R15
+     - serious
+     - axil_rst_n cleared the configuration strobe asynchronously next to a
+       clk edge, so some register bits loaded and others did not. In the
+       other direction rst_n dropped core_ready next to an axil_clk edge.
+       Neither path was timed.
+     - Every register that feeds the other domain is reset by a synchronously
+       asserted copy of its reset, so it only changes on a clock edge, which
+       static timing covers. The minimum reset lengths include the added
+       cycles.
+     - +test=resets (each reset at every cycle of a bridged write), the
+       clock-domain crossing check in sign-off
+   * - R16
+     - serious
+     - M changed from 800 to 810 while p = 500,000 left s off by -5,000,000,
+       so every later energy read low (about 123 counts at k = 50) until the
+       next restart.
+     - A write to POLE_ZERO restarts the filters, as the other filter
+       settings do.
+     - +test=restart (POLE_ZERO written in mid-pulse)
+   * - R17
+     - serious
+     - After BIST the top finished its two SRAMs first and raised core_ready
+       while the partitions were still in their internal reset. A read of a
+       partition register was accepted and never answered, and a write was
+       lost.
+     - The top core and core_ready stay in reset until all five engines are
+       done.
+     - +test=bist (partition access in the first cycle after core_ready
+       rises)
