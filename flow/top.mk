@@ -1,0 +1,58 @@
+# Top layout: floorplan, power grid and placement of moraine_dpp around the
+# four placed partitions
+
+TOP := build/top
+TOP_NETLIST ?= $(TOP_SYNTH)/moraine_dpp.v
+PARTITION_VIEWS ?= $(PARTITION)/views
+TOP_SETTINGS := flow/top/settings.tcl
+TOP_COMMON := $(TOP_SETTINGS) flow/common/libraries.tcl flow/common/tracks.tcl
+TOP_VIEWS := $(PARTITION_VIEWS)/dpp_partition.lef $(PARTITION_VIEWS)/dpp_partition_slow.lib
+TOP_SDC := $(wildcard constraints/moraine_dpp/*.sdc)
+top_step = $(call run,BUILD_DIR=$(TOP) TOP_NETLIST=$(TOP_NETLIST) PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	$(PNR) flow/top/$(1).tcl,$(TOP)/logs/$(1).log)
+
+.PHONY: top-floorplan top-grid top-place top-image
+
+top-floorplan: $(TOP)/1_floorplan.odb
+top-grid: $(TOP)/2_grid.odb $(TOP)/reports/2_grid.png
+top-place: $(TOP)/3_place.odb
+top-image: $(TOP)/reports/3_place.png
+
+# Floorplan and pin plans
+$(TOP)/floorplan/inputs.sha: $(TOP_NETLIST) $(TOP_VIEWS) flow/top/floorplan.py flow/top/pins.py \
+		flow/common/netlist.py $(TOP_SETTINGS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/floorplan/plan.tcl: $(TOP)/floorplan/inputs.sha
+	$(PYTHON) flow/top/floorplan.py --netlist $(TOP_NETLIST) $(addprefix --liberty ,$(SLOW_LIBS)) \
+		--tech-lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+		--sram-lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+		--partition-lef $(PARTITION_VIEWS)/dpp_partition.lef --settings $(TOP_SETTINGS) --output $(TOP)/floorplan
+	$(PYTHON) flow/top/pins.py --netlist $(TOP_NETLIST) --settings $(TOP_SETTINGS) \
+		--floorplan $(TOP)/floorplan/floorplan.json --output $(TOP)/floorplan/pins.tcl
+
+# Stages
+$(TOP)/stamps/1_floorplan.sha: $(TOP)/floorplan/plan.tcl flow/top/1_floorplan.tcl $(TOP_COMMON) \
+		$(TOP_NETLIST) $(TOP_VIEWS) $(TOP_SDC) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP)/floorplan/pins.tcl
+
+$(TOP)/1_floorplan.odb: $(TOP)/stamps/1_floorplan.sha
+	$(call top_step,1_floorplan)
+
+$(TOP)/stamps/2_grid.sha: $(TOP)/1_floorplan.odb flow/top/2_grid.tcl $(TOP_SETTINGS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP)/floorplan/plan.tcl
+
+$(TOP)/2_grid.odb: $(TOP)/stamps/2_grid.sha
+	$(call top_step,2_grid)
+
+$(TOP)/stamps/3_place.sha: $(TOP)/2_grid.odb flow/top/3_place.tcl flow/top/flow.sdc $(TOP_COMMON) \
+		$(TOP_VIEWS) $(TOP_SDC) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/3_place.odb: $(TOP)/stamps/3_place.sha
+	$(call top_step,3_place)
+
+# Pictures
+$(TOP)/reports/%.png: $(TOP)/%.odb flow/top/image.tcl
+	@mkdir -p $(TOP)/reports
+	$(call run,BUILD_DIR=$(TOP) STAGE=$* PARTITION_VIEWS=$(PARTITION_VIEWS) $(LAYOUT_IMAGE) flow/top/image.tcl,$(TOP)/logs/image_$*.log)

@@ -1,0 +1,86 @@
+source flow/top/settings.tcl
+set build $::env(BUILD_DIR)
+set views $::env(PARTITION_VIEWS)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set_thread_count $threads
+
+# Libraries
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $views/dpp_partition.lef
+source flow/common/libraries.tcl
+read_liberty $views/dpp_partition_slow.lib
+
+# Netlist
+read_verilog $::env(TOP_NETLIST)
+link_design moraine_dpp
+read_sdc constraints/moraine_dpp/func.sdc
+source $build/floorplan/plan.tcl
+
+# Outline
+# The notch is cut from the die polygon. The core follows the die a row in from
+# every horizontal edge, which keeps the outer rails inside the die, and no
+# ring stands between the core and the ports and supply taps.
+initialize_floorplan -site CoreSite -die_area $floorplan(die) -core_area $floorplan(core)
+source flow/common/tracks.tcl
+
+# Partitions
+foreach index {0 1 2 3} {
+    lassign $floorplan(partition,$index) x y orientation
+    place_macro -macro_name u_partition$index -location [list $x $y] -orientation $orientation -exact
+}
+
+# FIFO SRAMs
+# Instance names sort event_fifo 0 ahead of event_fifo 1.
+set fifo_cells [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *]
+set fifo_names [lsort [lmap cell $fifo_cells {get_full_name $cell}]]
+foreach index {0 1} name $fifo_names {
+    lassign $floorplan(fifo,$index) x y orientation
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+}
+
+# Keep-outs
+# Cutting the rows around every macro keeps cells off its pin edge and sides.
+# The channels between partitions get a blockage of their own, so that they
+# stay free of cells whatever the halo.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach channel $floorplan(channels) {
+    create_blockage -region $channel
+}
+
+# Pins
+# The pin plan is off the routing grid: each pin moves to the nearest track
+# along its edge and keeps its depth into the die.
+source $build/floorplan/pins.tcl
+proc nearest_track {layer value} {
+    set block [ord::get_db_block]
+    set grid [$block findTrackGrid $layer]
+    if {[$layer getDirection] eq "VERTICAL"} {
+        set tracks [$grid getGridX]
+    } else {
+        set tracks [$grid getGridY]
+    }
+    set origin [lindex $tracks 0]
+    set step [expr {[lindex $tracks 1] - $origin}]
+    set units [$block getDbUnitsPerMicron]
+    set index [expr {round(($value * $units - $origin) / double($step))}]
+    return [expr {($origin + $index * $step) / double($units)}]
+}
+foreach place $pin_places {
+    lassign $place name layer_name x y width height
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {[$layer getDirection] eq "VERTICAL"} {
+        set x [nearest_track $layer $x]
+    } else {
+        set y [nearest_track $layer $y]
+    }
+    place_pin -pin_name $name -layer $layer_name -location [list $x $y] -pin_size [list $width $height]
+}
+
+# Routing layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+report_design_area
+write_db $build/1_floorplan.odb
+write_def $build/1_floorplan.def

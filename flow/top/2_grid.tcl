@@ -1,0 +1,133 @@
+source flow/top/settings.tcl
+set build $::env(BUILD_DIR)
+set_thread_count $threads
+read_db $build/1_floorplan.odb
+source $build/floorplan/plan.tcl
+
+# Supply nets
+add_global_connection -net VDD -power -pin_pattern {^VDD$}
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -ground -pin_pattern {^VSS$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Top grid
+# Metal5 straps are centred midway between two rails, every 14 rows: one over a
+# rail would block that rail's stacked vias to TopMetal1 along the whole row.
+# TopMetal2 runs over the whole die and carries the partitions' supply. The
+# kit's TM2.bR wants 5 um between TopMetal2 lines where one is wider than 5 um
+# and they run side by side for more than 50 um. Every strap here is 10 um wide
+# and runs the full width, so VDD and VSS alternate at 20 um and leave 10 um.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer Metal5 -width $metal5_strap_width -pitch $metal5_strap_pitch \
+    -offset $metal5_strap_offset
+add_pdn_stripe -grid top -layer TopMetal1 -width $topmetal1_strap_width -pitch $top_strap_pitch \
+    -offset $topmetal1_strap_offset
+add_pdn_stripe -grid top -layer TopMetal2 -width $topmetal2_strap_width -pitch $top_strap_pitch \
+    -offset $topmetal2_strap_offset
+add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+add_pdn_connect -grid top -layers {Metal5 TopMetal1}
+add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
+
+# Partitions
+# Their supply pins are TopMetal1 straps, reached from the TopMetal2 above.
+define_pdn_grid -name partitions -macro -cells dpp_partition -grid_over_boundary
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+# FIFO SRAMs
+# VDD! covers only the 39 um next to the pin edge and VDDARRAY! the rest, so the
+# Metal5 straps over each macro repeat every 20 um to reach both.
+define_pdn_grid -name fifo_srams -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist -grid_over_boundary \
+    -halo $macro_halo
+add_pdn_stripe -grid fifo_srams -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch \
+    -offset $sram_strap_offset
+add_pdn_connect -grid fifo_srams -layers {Metal4 Metal5}
+add_pdn_connect -grid fifo_srams -layers {Metal5 TopMetal1}
+
+pdngen -dont_add_pins
+
+# Supply taps
+# Five taps a rail: three on the top edge, on TopMetal1 straps over the top
+# region and the spine, and two on the left edge, on TopMetal2 straps beside
+# the left column's partitions. The grid trims each strap back to its last
+# via, so a tap runs from the end of its strap out to the die edge.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die_top [[$block getDieArea] yMax]
+set reach [expr {round($top_strap_pitch * $units)}]
+set depth [expr {round($tap_depth * $units)}]
+
+proc strap_boxes {net_name layer_name} {
+    set boxes {}
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq $layer_name} {
+                lappend boxes [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+proc nearest {boxes axis target} {
+    set best {}
+    foreach box $boxes {
+        set centre [expr {([lindex $box $axis] + [lindex $box [expr {$axis + 2}]]) / 2}]
+        set distance [expr {abs($centre - $target)}]
+        if {$best eq {} || $distance < $best_distance} {
+            set best $box
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+proc add_tap {net_name layer_name x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $net_name]
+    if {$bterm eq "NULL"} {
+        set net [$block findNet $net_name]
+        set bterm [odb::dbBTerm_create $net $net_name]
+        $bterm setIoType INOUT
+        $bterm setSigType [$net getSigType]
+        $bterm setSpecial
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer_name] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus FIRM
+}
+
+lassign $floorplan(spine) - - spine_right
+foreach fraction {0.1667 0.5 0.8333} {
+    set target [expr {round($fraction * $spine_right * $units)}]
+    foreach net {VDD VSS} {
+        set straps [lmap box [strap_boxes $net TopMetal1] {
+            if {[lindex $box 3] < $die_top - $reach} continue
+            set box
+        }]
+        lassign [nearest $straps 0 $target] x0 - x1 y1
+        add_tap $net TopMetal1 $x0 [expr {$y1 - $depth}] $x1 $die_top
+    }
+}
+
+lassign $floorplan(partition_size) - partition_height
+foreach index {1 2} {
+    set target [expr {round(([lindex $floorplan(partition,$index) 1] + $partition_height / 2) * $units)}]
+    foreach net {VDD VSS} {
+        set straps [lmap box [strap_boxes $net TopMetal2] {
+            if {[lindex $box 0] > $reach} continue
+            set box
+        }]
+        lassign [nearest $straps 1 $target] x0 y0 - y1
+        add_tap $net TopMetal2 0 $y0 [expr {$x0 + $depth}] $y1
+    }
+}
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build/2_grid.odb
+write_def $build/2_grid.def

@@ -1,0 +1,43 @@
+# moraine_dpp layout settings, read by the stage scripts and by the floorplan
+# and pin scripts (plain "set name value" lines only)
+
+# Floorplan
+set core_utilization 0.62
+set outline_limit 7.0e6
+set site_width 0.48
+set row_height 3.78
+set core_margin_y 3.78
+set macro_halo 10.0
+set channel_width 20.0
+set strip_height 40.0
+set through_track_share 0.6
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_width 0.2
+set pin_length 0.72
+
+# Power grid
+set rail_width 0.44
+set metal5_strap_width 1.8
+set metal5_strap_pitch 52.92
+set metal5_strap_offset 13.23
+set top_strap_pitch 40.0
+set topmetal1_strap_width 5.0
+set topmetal1_strap_offset 10.0
+set topmetal2_strap_width 10.0
+set topmetal2_strap_offset 10.0
+set sram_strap_width 2.2
+set sram_strap_pitch 20.16
+set sram_strap_offset 5.04
+set tap_depth 5.0
+
+# Placement
+set place_density 0.68
+set sram_clock_advance 0.4
+
+# Routing
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+
+# Run
+set threads 8
