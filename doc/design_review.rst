@@ -60,7 +60,7 @@ reference model.
    * - R4
      - serious
      - rst_n during a host read of a partition register: the read was
-       accepted and never answered, so the bus hung, and writes in the same
+       accepted and never answered and the bus hung, and writes in the same
        window were acknowledged and lost. axil_rst_n in mid-write could leave
        a partial address on the configuration bus. A BIST start during rst_n
        was lost.
@@ -103,7 +103,7 @@ reference model.
        corner, sign-off slack
    * - R8
      - moderate
-     - With L = 1 and G = 0 the baseline tap was only 2L + G deep, so two
+     - With L = 1 and G = 0 the baseline tap was only 2L + G deep, and two
        samples of a fast pulse entered the average before the freeze, an
        energy error of about 0.8%.
      - Baseline tap at depth L + G + 5, L at least 2.
@@ -163,7 +163,7 @@ reference model.
    * - R15
      - serious
      - axil_rst_n cleared the configuration strobe asynchronously next to a
-       clk edge, so some register bits loaded and others did not. In the
+       clk edge, and some register bits loaded while others did not. In the
        other direction rst_n dropped core_ready next to an axil_clk edge.
        Neither path was timed.
      - Every register that feeds the other domain is reset by a synchronously

@@ -31,15 +31,15 @@ stamps of samples, and two samples captured k edges apart differ by exactly k
 unless the time base was loaded between them.
 
 ext_sync is registered at the top. If it is sampled high at edge e after
-being low at edge e - 1, the time base takes TIME_PRESET at edge e + 1, so
-the sample captured at edge e + 1 has the time stamp TIME_PRESET, and counting
+being low at edge e - 1, the time base takes TIME_PRESET at edge e + 1. The
+sample captured at edge e + 1 has the time stamp TIME_PRESET, and counting
 goes on from there. A load restarts the filters of every partition (see
 `Where requests meet`_). The partitions see the load as a break in the
-sequence of time stamps, so a load of exactly the value that T would have
-taken anyway changes nothing and restarts nothing.
+sequence of time stamps. A load of exactly the value that T would have taken
+anyway therefore changes nothing and restarts nothing.
 
-ext_veto is registered at the same edge as the ADC port register, so the veto
-of a sample is the level of ext_veto at the edge that captured it. A sample
+ext_veto is registered at the same edge as the ADC port register, and the
+veto of a sample is the level of ext_veto at the edge that captured it. A sample
 with veto cannot trigger and counts as dead.
 
 Channel c of partition p is ADC input ``adc_ch(4p + c)`` with four channels
@@ -321,7 +321,7 @@ request to the core side.
      - DECERR, nothing written, read data 0
 
 A write to a read-only register gets OKAY and changes nothing. Global
-registers take byte strobes, so a partial write changes only the strobed
+registers take byte strobes, and a partial write changes only the strobed
 bytes.
 
 Core-side addresses (0x0010 to 0x0024 and the partitions) are accepted only
@@ -559,7 +559,7 @@ Latencies
 ---------
 
 The figures below bound the latencies that the function leaves to the
-implementation. The reference model accepts any value within each bound, so
+implementation. The reference model accepts any value within each bound, and
 a test must not depend on where inside a bound the design sits.
 
 .. list-table::
@@ -600,7 +600,7 @@ A trace packet has 1 + TL/4 stream words.
    * - [47:0]
      - T of the trigger sample n
    * - [57:48]
-     - TL/4, the number of sample words (at most 125, so [57:55] is 0)
+     - TL/4, the number of sample words (at most 125, with [57:55] = 0)
    * - [59:58]
      - channel within the partition
    * - [61:60]
@@ -672,7 +672,7 @@ AXI4-Stream
 
 TVALID rises with the first word of a packet and stays high until the word
 with TLAST has been accepted. While TVALID is high and TREADY low, TDATA and
-TLAST hold. There are no gaps inside a packet, so the link controller can
+TLAST hold. There are no gaps inside a packet, and the link controller can
 count on one word per cycle for as long as it holds TREADY high. Gaps may
 occur between packets.
 
@@ -689,7 +689,7 @@ Resets at the ports
      - After release
    * - ``rst_n``
      - TVALID is low. A packet cut by the reset ends without TLAST, and the
-       link controller must discard it. core_ready is 0, so core-side
+       link controller must discard it. With core_ready at 0, core-side
        AXI4-Lite accesses wait, and an accepted one ends with SLVERR. ID,
        VERSION, STATUS and SCRATCH stay accessible. The TAP works, and
        BIST_STATUS bit 1 reads 1.
@@ -762,12 +762,12 @@ Test-Logic-Reset the IR holds IDCODE.
    * - [5 + 5p + c]
      - pass of the trace SRAM of channel c of partition p
 
-The pass bits read 0 until done is 1, so a status captured while a run is in
-progress shows done = 0 and no pass bits. With fewer than four channels the
+The pass bits read 0 until done is 1. A status captured while a run is in
+progress therefore shows done = 0 and no pass bits. With fewer than four channels the
 bits of missing trace SRAMs read 1 after a run. A run takes about 10,260 clk
 cycles, 79 us at 130 MHz.
 
-In test mode each reset synchronizer is replaced by its pin, so the tester
+In test mode each reset synchronizer is replaced by its pin, and the tester
 holds the resets inactive during shift. Shift uses clk and axil_clk at
 25 MHz.
 
@@ -787,7 +787,7 @@ Where requests meet
        register, a read served first returns the old value, otherwise the
        new one.
    * - A read of a register while a write to it is pending
-     - Transfers are served one at a time, so each sees the register either
+     - Transfers are served one at a time, and each sees the register either
        before or after the whole write.
    * - A core-side access while the core is in reset or in BIST
      - READY stays low until core_ready is 1, then the access proceeds. A

@@ -5,7 +5,7 @@ Moraine-DPP design plan
 Moraine-DPP is the pulse processor of a 16-channel germanium digitizer in IHP
 SG13G2. It runs at 130 MHz, which is also the ADC sample clock, and takes one
 14-bit sample per channel per cycle from the ADC bank that sits in the notch of
-its outline. For every pulse it gives a time stamp with a sub-sample fraction,
+its outline. For each pulse it gives a time stamp with a sub-sample fraction,
 an energy from a trapezoidal filter with pole-zero correction, pile-up and veto
 flags, and a raw trace. Records and traces leave on a 64-bit AXI4-Stream port,
 and an AXI4-Lite port holds the settings.
@@ -18,7 +18,7 @@ partition serves ``CHANNELS`` channels. ``CHANNELS`` is planned at 4 and may be
 set between 2 and 4 after trial synthesis (see `Area`_). With four channels,
 ADC input ``adc_ch(4p + c)`` is channel c of partition p.
 
-Every port and register, with the packet formats bit by bit, is specified in
+The ports and registers, with the packet formats bit by bit, are specified in
 the interface specification (``doc/interface.rst``). This plan gives the
 function, the structure and the budgets behind them.
 
@@ -26,9 +26,9 @@ function, the structure and the budgets behind them.
 Channel pipeline
 ================
 
-Every channel runs the same pipeline at the full clock rate. Cycle 0 is the
+Each channel runs the same pipeline at the full clock rate. Cycle 0 is the
 ADC port register at the top level, and a sample moves one cycle further at
-every clock edge.
+each clock edge.
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +63,8 @@ every clock edge.
 
 The pulse-state register of cycle 6 is the only place where a sample is
 declared the start of a pulse. The baseline restorer, the pile-up logic and the
-dead-time counter all read this register and nothing else, so the three loops
-can never disagree about which samples belong to a pulse. From the ADC port
+dead-time counter all read this register and nothing else, which keeps the
+three loops in agreement about which samples belong to a pulse. From the ADC port
 register to that decision takes six cycles.
 
 Fast trapezoid
@@ -77,12 +77,12 @@ in its differences:
 
    f[n] = f[n-1] + (a[n] - a[n-L]) - (a[n-L-G] - a[n-2L-G])
 
-L is 2 to 6 and G is 0 to 4 (register FAST_FILTER), so the deepest tap is
-a[n-16] and the line holds 16 samples of 14 bits in flip-flops. For a step of
+L is 2 to 6 and G is 0 to 4 (register FAST_FILTER). The deepest tap is
+therefore a[n-16], and the line holds 16 samples of 14 bits in flip-flops. For a step of
 height A the output rises over L samples to L·A, stays there for G samples and
 falls back over L samples. Each of the two sums in f covers L samples of at
-most 16,383, so \|f\| is at most 6 × 16,383 = 98,298 and 18 signed bits hold
-it exactly. The sum is exact integer arithmetic, so it never drifts.
+most 16,383, which bounds \|f\| by 6 × 16,383 = 98,298, and 18 signed bits
+hold it. The sum is exact integer arithmetic and cannot drift.
 
 A trigger needs the channel to be armed (pulse state), the comparator to be
 armed, and f[n] >= THRESHOLD while f[n-1] < THRESHOLD. The comparator disarms
@@ -90,7 +90,7 @@ at a crossing and re-arms when f drops below THRESHOLD - HYSTERESIS, which is
 computed as a signed value. With the reset values (THRESHOLD 200, HYSTERESIS
 50) a pulse that triggers must bring f below 150 before the next crossing
 counts. A crossing while the channel is not armed, or at a sample with veto,
-is lost: it is counted in LOST and flags pile-up, but it is never recorded.
+is lost. It is counted in LOST and flags pile-up, but it is not recorded.
 
 The sub-sample fraction places the crossing between samples n-1 and n by
 linear interpolation:
@@ -102,7 +102,7 @@ linear interpolation:
 The crossing lies frac/256 of a sample period before sample n. Because f[n-1]
 < THRESHOLD <= f[n], the numerator is smaller than the denominator and both
 are positive. The denominator is the fast difference of sample n, which is at
-most 2 × 16,383, so both operands fit in 15 bits. One sequential divider per
+most 2 × 16,383, and both operands fit in 15 bits. One sequential divider per
 partition (``time_interpolator``) forms the eight quotient bits for each
 trigger. It works off the decision path and only has to finish before the
 event's record is assembled.
@@ -119,8 +119,8 @@ L + G + 5, that is x_d[n] = a[n - (L + G + 5)] - OFFSET:
    \qquad r[n] = x[n] - \mathit{baseline}
 
 s is BLR_SHIFT (4 to 12, register BASELINE), the shifts are arithmetic, and r
-is saturated to 16 signed bits. The accumulator settles at x · 2^s, so 27
-signed bits hold it at s = 12. It is cleared by the core reset only, not by a
+is saturated to 16 signed bits. The accumulator settles at x · 2^s, which
+needs 27 signed bits at s = 12. It is cleared by the core reset only, not by a
 filter restart, because a settled baseline stays valid across a change of the
 filter settings.
 
@@ -128,14 +128,14 @@ While a pulse is in progress the average is frozen. The freeze starts with the
 decision at cycle 6 and lasts until the energy window of that event has closed
 (see `Energy filter`_), and a later event in the window extends it. The energy
 filter still sees the pulse's decay tail long after the fast trapezoid has
-fallen back, so the freeze has to cover the whole window. Otherwise the
-average would follow the tail and every later energy would read low.
+fallen back, and the freeze has to cover the whole window. Otherwise the
+average would follow the tail and the later energies would read low.
 
 The deep tap keeps the leading edge out of the average. The decision for
 sample n reaches the restorer four cycles after sample n entered the line, and
 by then the sample about to enter the average is n - L - G - 1, which the
 freeze keeps out. A pulse that crosses the threshold within L + G + 1 samples
-of its start therefore never enters the average. For example, with L = 4 and G = 2 the last sample to
+of its start therefore does not enter the average. For example, with L = 4 and G = 2 the last sample to
 enter the average before a trigger at n is n - 8.
 
 The restored sample leaves the restorer in cycle 3. The crossing of the same
@@ -180,7 +180,7 @@ Partition
 The units fall into a channel side (front end, restorer, inspector, trace
 buffer, interpolator, event builder, registers) and an energy side (decimator,
 history buffer, energy filter). They meet in ``dpp_partition`` through the
-signals below. Every signal is registered at its source.
+signals below.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,7 @@ signals below. Every signal is registered at its source.
      - settings D, k, l and M, stable except in the cycle of a restart
    * - ``restored_sample[16*CHANNELS-1:0]``, ``restored_time[4:0]``
      - to energy
-     - r[n] of every channel in cycle 3 and the low bits of T(n)
+     - r[n] of all channels in cycle 3 and the low bits of T(n)
    * - ``crossing``, ``accepted``, ``crossing_time[4:0]``,
        ``crossing_veto``
      - to energy
@@ -221,7 +221,7 @@ signals below. Every signal is registered at its source.
      - energy results with a valid and ready handshake, in trigger order per
        channel
 
-The event builder keeps the time stamp and fraction of every pending event in
+The event builder keeps the time stamp and fraction of each pending event in
 trigger order and pairs each result with the oldest entry of its channel.
 
 
@@ -229,8 +229,8 @@ Decimation and history
 ======================
 
 The energy filter runs on decimated samples. All channels of a partition share
-one decimation factor D (4, 8, 16 or 32) and one phase: step j covers the
-samples whose time stamps lie in [jD, jD + D - 1], so a step ends at a sample
+one decimation factor D (4, 8, 16 or 32) and one phase. Step j covers the
+samples whose time stamps lie in [jD, jD + D - 1], and a step ends at a sample
 with T mod D = D - 1. Each lane value is the rounded sum of the step:
 
 .. math::
@@ -246,9 +246,9 @@ which a 14-bit ADC reaches only with a baseline far from the signal.
 The lanes of all channels form one 64-bit word per step (channel c in bits
 [16c+15:16c], unused lanes 0), which is written to the 512x64 history SRAM at
 address j mod 512. The energy filter needs v[j], v[j-k], v[j-l] and v[j-k-l]
-for every channel. v[j] comes straight from the decimator, and the three
+for each channel. v[j] comes straight from the decimator, and the three
 delayed words are read back from the SRAM. Since one word holds all channels,
-every step costs one write and three reads whatever the number of channels.
+each step costs one write and three reads whatever the number of channels.
 
 .. list-table::
    :header-rows: 1
@@ -270,12 +270,12 @@ every step costs one write and three reads whatever the number of channels.
      - read v[j-k-l]
      - (j - k - l) mod 512
 
-The single port does one access per cycle, so the four accesses of a step need
-four cycles. A step lasts D >= 4 cycles, so they always fit, and at D = 4
-every slot is used. The slots of one step never depend on each other's data:
+The single port does one access per cycle, and the four accesses of a step
+need four cycles. A step lasts D >= 4 cycles, which always leaves room for
+them, and at D = 4 all four slots are used. The slots of one step do not depend on each other's data:
 the reads only need words written in earlier steps, because k >= 1. The
-write of step j replaces v[j - 512], so the longest delay is 511 steps, which
-is why k + l <= 511. At D = 32 that is 126 us. The read data pass straight
+write of step j replaces v[j - 512]. The longest delay is therefore 511
+steps, which is why k + l <= 511. At D = 32 that is 126 us. The read data pass straight
 from the macro into the wrapper's output register, and the energy filter takes
 them from there. k is ENERGY_RISE (1 to 255) and l is ENERGY_GAP (k to
 511 - k).
@@ -284,7 +284,7 @@ them from there. k is ENERGY_RISE (1 to 255) and l is ENERGY_GAP (k to
 Energy filter
 =============
 
-One energy datapath serves every channel of the partition in a fixed
+One energy datapath serves all channels of the partition in a fixed
 four-cycle rotation. For each channel and step it evaluates:
 
 .. math::
@@ -293,21 +293,21 @@ four-cycle rotation. For each channel and step it evaluates:
    p[j] &= p[j-1] + d[j] \\
    s[j] &= s[j-1] + p[j] + M \cdot d[j]
 
-M is POLE_ZERO (16-bit unsigned). Every value is an exact integer and nothing
-is rounded inside the loop: d needs 18 signed bits, p is kept in 32 bits
+M is POLE_ZERO (16-bit unsigned). All values are exact integers, and nothing
+is rounded inside the loop. The difference d needs 18 signed bits, p is kept in 32 bits
 (\|p\| is at most 2 × 255 × 32,768, which needs 25), M·d needs 34 bits, and s
 is a 48-bit register that wraps around. Since the energy is a difference of
 two values of s (below), the wrap-around does no harm as long as the true
 energy fits in 48 signed bits, and the largest possible one, about
 255 × 65,535 × 32,767 = 5.5 · 10^11, is far below 2^47. Exactness matters
-because p and s are recursive: a rounding error of one count per step would
-add up without bound, and the pole-zero term is scaled up by M rather than
-the product shifted down for the same reason.
+because p and s are recursive, and a rounding error of one count per step
+would add up without bound. For the same reason the pole-zero term is scaled
+up by M rather than the product shifted down.
 
 The accumulators p and s of each channel are stored in registers, and the
 datapath visits channel 0, 1, 2 and 3 in four consecutive cycles once the
-step's operands are in. Each channel comes round again four cycles later at
-the earliest (exactly four at D = 4), so the recursion can be split into four
+step's operands are in. A channel comes round again four cycles later at the
+earliest (four at D = 4), which lets the recursion be split into four
 pipeline stages with no bypass between them: operands and d, then the product
 M·d and p + d, then s, then the write-back. At larger D the rotation runs
 once per step and the datapath idles for D - 4 cycles.
@@ -362,11 +362,11 @@ re-arms only while fewer than two events are pending, in addition to the
 trace rule of the next section. Without the second set, a channel that
 re-arms before its previous window closes would overwrite the waiting event.
 
-In the sustained workload (events every 2,600 cycles on every channel) a third
-event needs the first one's result, so nothing is lost as long as an energy
+In the sustained workload (events every 2,600 cycles on each channel) a third
+event needs the first one's result. Nothing is lost as long as an energy
 window closes within 5,200 cycles of its trigger. The window ends at most
 (k + l + 1) · D samples after the trigger, plus a few tens of cycles of
-pipeline. Every legal filter meets this at D = 4 and D = 8. At D = 16 the
+pipeline. All legal filters meet this at D = 4 and D = 8. At D = 16 the
 limit is k + l <= 320, and at D = 32 it is k + l <= 160.
 
 Restart
@@ -378,23 +378,23 @@ recursion. Each of these would leave a permanent offset in an accumulator. The
 pole-zero coefficient is included because s contains M · p. With a constant M
 that term vanishes whenever p returns to zero, but if M changes from 800 to
 810 while p = 500,000, s keeps (800 - 810) × 500,000 = -5,000,000 after the
-pulse, and every later energy reads low by that amount divided by the pulse
+pulse, and the later energies read low by that amount divided by the pulse
 gain.
 
 The partition therefore restarts its filters on reset release, at the end of a
-BIST run, when the top loads TIME_PRESET on ext_sync, on every write to
+BIST run, when the top loads TIME_PRESET on ext_sync, on any write to
 FAST_FILTER, DECIMATION, ENERGY_RISE, ENERGY_GAP or POLE_ZERO, and on a write
 to RESTART. A write counts even if it leaves the value unchanged. A restart
 does the following:
 
-- f, p and s are cleared, together with the decimator's sums;
-- every delayed operand (a[n-m] in the fast trapezoid, v[j-m] in the energy
-  filter) reads as 0 until m samples or steps have entered since the restart,
-  so the data before the restart count as zero;
-- the restart window begins. It lasts until k + l steps and 2L + G samples have
-  passed. During the window the channels are dead, crossings are lost, and
-  STATUS bit 0 is set;
-- every pending event whose window contains the restart step is reported with
+- f, p and s are cleared, together with the decimator's sums.
+- A delayed operand (a[n-m] in the fast trapezoid, v[j-m] in the energy
+  filter) reads as 0 until m samples or steps have entered since the restart.
+  The data before the restart thus count as zero.
+- The restart window begins. It lasts until k + l steps and 2L + G samples
+  have passed. During the window the channels are dead, crossings are lost,
+  and STATUS bit 0 is set.
+- A pending event whose window contains the restart step is reported with
   ENERGY_INVALID and energy 0.
 
 A restart during a restart window starts the window again.
@@ -403,30 +403,31 @@ A restart during a restart window starts the window again.
 Trace buffer and dead time
 ==========================
 
-Each channel writes its raw samples ({2'b00, a[n]}) into its own two-port
+Each channel writes its raw samples ({2'b00, a[n]}) into a two-port
 512x16 SRAM on every cycle, circularly, on port A. A trigger at sample n
 captures samples n - P to n - P + TL - 1, where TL is TRACE_LENGTH (8 to 500,
 a multiple of 4) and P is PRETRIGGER (0 to TL - 4). Writing stops after the
-last sample of the trace, so the trace stays intact however long its readout
+last sample of the trace, and the trace stays intact however long its readout
 waits. The event builder reads it out on port B, one sample per cycle, and
 writing resumes when the readout has finished.
 
 The channel re-arms when P + 4 fresh samples have been written after the
 writing resumed, no more than one event is pending and no restart window is
 active. The decision for sample m is made in the cycle in which sample m + 4
-is written, so P + 4 fresh samples guarantee that every pre-trigger sample
-m - P onward is fresh. The same rule holds after reset, so the first trigger
-after reset also needs P + 4 samples. The limits follow from the same lag: a
-trace must end no earlier than sample n + 3, which gives P <= TL - 4, and the
-samples written up to the decision must not wrap onto the trace, which holds
-for TL <= 500 with room to spare.
+is written, and P + 4 fresh samples guarantee that the pre-trigger samples
+from m - P onward are fresh. If writing resumes with sample w, the first
+sample that can trigger is w + P. The same rule holds after reset, and the
+first trigger after reset also needs P + 4 samples. The limits follow from
+the same lag. A trace must end no earlier than sample n + 3, which gives
+P <= TL - 4, and the samples written up to the decision must not wrap onto
+the trace, which holds for TL <= 500 with room to spare.
 
 A sample counts as dead when the channel is not armed: while a trace waits
 for its readout or refills, while two events are pending, while veto is high,
 during a restart window, while the channel is disabled, and for the few cycles
-in which the shared divider works on the channel's last fraction. DEAD counts dead samples, so the live time of
-a run is its length in samples minus DEAD. While a trace waits for its
-readout the channel is dead, so a slow readout costs dead time and never data.
+in which the shared divider works on the channel's last fraction. DEAD
+counts the dead samples, and the live time of a run is its length in samples
+minus DEAD. A slow readout therefore costs dead time but no data.
 
 
 Event packets
@@ -436,7 +437,7 @@ An event leaves its partition as two packets on the 16-bit event link. The
 trace packet (one header word and TL/4 words of samples, in 64-bit stream
 words) goes out as soon as the trace is complete. The event record (two
 stream words with time stamp, fraction, energy and flags) goes out when the
-energy window has closed. The trace readout therefore never waits for the
+energy window has closed. The trace readout therefore does not wait for the
 energy filter, however long the filter is. On one channel the trace of an
 event precedes its record, traces keep trigger order, and records keep
 trigger order. Packets of different channels may interleave in any order of
@@ -485,14 +486,14 @@ Top level
    * - ``reset_synchronizer`` (three)
      - one for each reset pin
 
-The time base and the ADC port registers launch on the same clock edge, so a
+The time base and the ADC port registers launch on the same clock edge, and a
 sample and its time stamp reach the partition ports in the same cycle without
 any extra delay register.
 
 FIFO 0 holds the queues of partitions 0 and 1, FIFO 1 those of partitions 2
 and 3, with address bit 8 selecting the partition. A packet becomes visible to
 the stream only when its last word has been written (commit). When a queue is
-full its link is held off until the stream frees room, so a packet is never
+full its link is held off until the stream frees room, and no packet is
 dropped. The stream reads whole packets, one word per cycle, with TVALID held
 from the first word to TLAST, and picks the next queue in round robin
 starting after the last one served. The single port of a FIFO SRAM is
@@ -502,7 +503,7 @@ with up to three words in flight and a three-word buffer, which covers the
 three-cycle read loop of the SRAM at full rate and under any pattern of
 m_axis_tready.
 
-The AXI4-Lite slave hands every core-side access to the register file through
+The AXI4-Lite slave hands each core-side access to the register file through
 a four-phase request and acknowledge. Because axil_clk is divided from clk and
 its edges coincide with every other clk edge, these paths are timed as
 synchronous and need no synchronizers.
@@ -512,7 +513,7 @@ Throughput
 ==========
 
 The sustained workload is 50,000 events/s on each of the 16 channels with a
-256-sample trace. Each event is 65 + 2 = 67 stream words, so the stream
+256-sample trace. Each event is 65 + 2 = 67 stream words, and the stream
 carries 16 × 50,000 × 67 = 53.6 M words/s, 41% of its 130 M words/s. Each
 partition link carries 4 × 50,000 × 268 = 53.6 M link words/s, also 41%, and
 each FIFO port sees 26.8 M writes and 26.8 M reads per second, again 41%.
@@ -577,10 +578,10 @@ each macro is driven from the BIST engine's registers.
 The macros set the clock. Their clock-to-output time at the slow corner
 (1.08 V, 125 C) is about 6.45 ns, or 6.75 ns with the 5% late derate. With
 0.23 ns of setup uncertainty and about 0.3 ns of capture setup, only
-7.69 - 0.23 - 6.75 - 0.30 = 0.41 ns remain for wire and skew. Every macro
+7.69 - 0.23 - 6.75 - 0.30 = 0.41 ns remain for wire and skew. Each macro
 output therefore goes straight into a register placed at the macro pins, and
-every SRAM clock pin, functional and BIST, is clocked 0.3 to 0.5 ns early by
-design. The input side has almost a whole period of slack, so it can give up
+each SRAM clock pin, functional and BIST, is clocked 0.3 to 0.5 ns early by
+design. The input side has almost a whole period of slack and can give up
 that much.
 
 
@@ -600,8 +601,8 @@ Clocks, resets and modes
      - 7.6923 ns
      - 40 ns
    * - ``axil_clk``
-     - port ``axil_clk``, generated divide-by-2 of clk; its rising edges
-       coincide with every other rising edge of clk
+     - port ``axil_clk``, generated divide-by-2 of clk, with its rising edges
+       on every other rising edge of clk
      - 15.3846 ns
      - 40 ns
    * - ``tck``
@@ -612,7 +613,7 @@ Clocks, resets and modes
 Setup uncertainty is 3% of each period and hold uncertainty is 50 ps. The skew
 of axil_clk against clk at the ports is an integration requirement and is
 added to the inter-clock uncertainty. The top balances the axil_clk tree to
-the insertion delay of the clk tree, so that the synchronous crossings need
+the insertion delay of the clk tree, and the synchronous crossings then need
 few hold buffers. Crossings from and to tck use two-flop synchronizers, except
 test_mode.
 
@@ -645,14 +646,14 @@ Resets
 ------
 
 There are three reset pins, all active low and asserted asynchronously. Each
-has a ``reset_synchronizer`` in its own clock domain with two outputs: one
+has a ``reset_synchronizer`` in its clock domain with two outputs. One
 asserts asynchronously and releases after two clock edges, and the other is a
 plain two-flop copy that asserts and releases on clock edges. The synchronous
-copy resets every register that feeds the other domain of the clk and
+copy resets each register that feeds the other domain of the clk and
 axil_clk pair. Such a register can then only change on a clock edge, which the
 other domain's timing covers, whereas an asynchronous clear arriving next to a
 capturing edge would be timed by nothing. In test mode both outputs are
-replaced by the pin, so the tester holds the resets inactive during shift.
+replaced by the pin, and the tester holds the resets inactive during shift.
 
 .. list-table::
    :header-rows: 1
@@ -669,15 +670,15 @@ replaced by the pin, so the tester holds the resets inactive during shift.
        side, SCRATCH and the TAP are untouched.
      - 16 clk cycles
      - The synchronous copy needs two edges to assert, and core_ready then
-       falls. It then stays low for at least 14 cycles, so every axil_clk
-       register sees it at least 7 times and ends a pending core-side
+       falls. It then stays low for at least 14 cycles, long enough for the
+       axil_clk registers to see it 7 times and end a pending core-side
        transfer with SLVERR.
    * - ``axil_rst_n``
      - The AXI4-Lite slave, SCRATCH and the bridge request. The core keeps
        running, and a core-side access already passed to it completes there.
      - 8 axil_clk cycles
      - The request falls two axil_clk edges after the pin. A core-side access
-       completes in at most three axil_clk cycles, so the acknowledge has
+       completes in at most three axil_clk cycles, and the acknowledge has
        fallen well before the slave leaves reset.
    * - ``trst_n``
      - The TAP: Test-Logic-Reset, IR = IDCODE, test_mode = 0, and the BIST
@@ -699,8 +700,8 @@ its strobes are cleared on a clk edge.
 Area
 ====
 
-Every flop must serve the function, because the outline is the closest budget
-of the design: a scan flop (``sg13g2_sdfrbpq_1``) is 63.5 um², against 7.3 um²
+Each flop must serve the function, because the outline is the closest budget
+of the design. A scan flop (``sg13g2_sdfrbpq_1``) is 63.5 um², against 7.3 um²
 for a two-input NAND. The flop budget below is an estimate derived from the
 register widths of the units. Trial synthesis replaces it with counted flops,
 per unit, in the runs record.
@@ -816,7 +817,7 @@ area estimates are then 5,029 × 63.5 um² + 0.14 mm² = 0.46 mm² per partition
 and 1,425 × 63.5 um² + 0.07 mm² = 0.16 mm² at the top.
 
 Utilization counts cells and macros over the core. The macro sizes come from
-the kit's LEF views: the 1P 512x64 macro is 784.48 × 191.34 um (0.1501 mm²)
+the kit's LEF views. The 1P 512x64 macro is 784.48 × 191.34 um (0.1501 mm²)
 and the 2P 512x16 macro is 402.61 × 219.77 um (0.0885 mm²). A partition
 holds 0.1501 + 4 × 0.0885 = 0.5040 mm² of macros and the top 0.3002 mm². At
 the starting utilization of 62%:
@@ -828,18 +829,18 @@ the starting utilization of 62%:
    A_\mathrm{top} = \frac{C_\mathrm{top} + 0.3002\ \mathrm{mm^2}}{0.62}
 
 and the outline is at least 4 A_partition + A_top plus the channels between
-partitions. The square outline adds a condition of its own, which `Floorplan`_
-works out: the outline stays within 7 mm² only if a partition is at most
+partitions. The square outline adds a further condition, which `Floorplan`_
+works out. The outline stays within 7 mm² only if a partition is at most
 1.43 mm², which at 62% holds 0.38 mm² of cells. The estimate for four
 channels, 0.46 mm², is 20% over that. Three channels (about 4,000 flops and
 0.37 mm² of cells) would fit.
 
-The estimate is too coarse to decide between them, so trial synthesis
+The estimate is too coarse to decide between them, and trial synthesis
 decides. CHANNELS goes to the value whose partition cell count comes nearest
 27,000 while the outline at 62% stays within 7 mm². If four channels do not
 fit, flops are cut first, unit by unit and without cutting function, and
 three channels are taken only if that is not enough. The first candidates
-are the fast lines, which can shift as their own scan segments with plain
+are the fast lines, which can shift as separate scan segments with plain
 flops instead of scan flops (about 13,000 um² per partition), and the second
 copy of s in the energy filter, if the event tags can be matched to the
 rotation so that s[jt - 2] is taken as it is computed.
@@ -867,19 +868,19 @@ Floorplan
 
 The outline is a square with its lower-right corner notched for the ADC bank.
 The partitions stand in two columns on either side of a vertical spine of the
-top level. Each partition has its interface on its west edge, so the right
-column is placed R0 and the left column MY, and every interface faces the
-spine. The spine carries the ADC transport, the time stamp, the configuration
+top level. Each partition has its interface on its west edge. The right
+column is placed R0 and the left column MY, which turns all four interfaces
+towards the spine. The spine carries the ADC transport, the time stamp, the configuration
 bus, the event links and all top-level repeaters. P3 is farthest from the
 notch, and its ADC bus runs the length of the spine, about 3 mm of repeated
 wire or 1.5 ns, well inside its one cycle of transport.
 
 Inside a partition the SRAMs lie in two rows along the north and south edges,
-so that every macro's pin edge faces the logic in the middle. The north row
+so that the pin edges of all macros face the logic in the middle. The north row
 holds the history SRAM and one trace SRAM (R0, pins down), and the south row
 the other three trace SRAMs (MX, pins up). Three trace SRAMs side by side are
-3 × 402.61 = 1,207.8 um, so a partition is 1,260 um wide, and its height
-follows from its area. The partition's pins lie on its west edge between the
+3 × 402.61 = 1,207.8 um, which makes a partition 1,260 um wide, and its
+height follows from its area. The partition's pins lie on its west edge between the
 rows, with the configuration bus and the event link towards the north and
 the samples and time stamp towards the south.
 
@@ -890,13 +891,13 @@ wrappers' registers. With the 10 um halos it is at least
 AXI4-Lite and TAP logic. A strip of top-level rows, 11 rows (42 um) tall, runs
 between P0 and the notch's top edge and holds the port registers of channels
 8 to 15. The port registers of channels 0 to 7 sit at the bottom of the
-spine, next to the notch's left edge. Every partition keeps a 10 um halo, so
-the channels between partitions are 20 um wide and carry no logic.
+spine, next to the notch's left edge. Each partition keeps a 10 um halo, which
+makes the channels between partitions 20 um wide. They carry no logic.
 
 The spine must carry the signal pins of the two partitions above its busiest
 cut, 2 × 186 wires, on Metal2 and Metal4 at a 0.48 um pitch. With at most 60%
 of the tracks given to wires passing through, that takes
-2 × 186 × 0.48 / (2 × 0.6) = 149 um, so the spine is at least 150 um wide.
+2 × 186 × 0.48 / (2 × 0.6) = 149 um, and the spine is at least 150 um wide.
 The square then requires
 
 .. math::
@@ -941,14 +942,14 @@ S - 2H - 72 um tall, and the outline is S² minus the notch.
 A partition taller than 1,134 um makes the left column taller than the
 width, and the square can only balance it with a wider spine, which is
 almost empty. Widening the partitions instead keeps the spine at its routing
-width: for the four-channel estimate, partitions of 1,329 × 1,169 um give a
+width. For the four-channel estimate, partitions of 1,329 × 1,169 um give a
 side of 2,808 um and an outline of 7.36 mm², against 8.12 mm² at 1,260 um.
-That is still over the limit, so it does not change the sizing rule above,
-but it is the cheaper shape whenever a partition comes out slightly above
+That is still over the limit and does not change the sizing rule above, but
+it is the cheaper shape whenever a partition comes out slightly above
 1.43 mm².
 
 The top's own area (spine, top region and strip) is about 1.09 mm² in the
-first case. At 62% that holds 0.37 mm² of top cells, so with the estimated
+first case. At 62% that holds 0.37 mm² of top cells, and with the estimated
 0.16 mm² the top starts well below 62% utilization. Its size is set by the
 square and the FIFO stack, not by its cells. The floorplan's dimensions are
 derived again from the synthesized area before placement.
@@ -970,8 +971,8 @@ Clock distribution
 The clk pin sits on the top edge at the spine. A trunk runs down the spine,
 with a branch to each partition's clk pin at the middle of its west edge. The
 top tree is balanced to the partitions' insertion delay as their Liberty views
-give it, so a path from a top register to a partition register sees the same
-latency on both sides. The axil_clk tree is balanced to the clk tree. The
+give it, and a path from a top register to a partition register sees the same
+latency at both ends. The axil_clk tree is balanced to the clk tree. The
 SRAM clock pins are clocked early, as described in `Memories`_. The tck tree
 is small and stays in the top region.
 
@@ -990,10 +991,10 @@ is wider than 5 um and they run side by side for more than 50 um (TM2.bR),
 in straps and rings alike.
 
 Static IR drop must stay within 2% per rail at 1.25 times the workload power.
-Static drop scales with current, so that is 1.6% at the workload power that
-sign-off simulates. The drops of the two levels add, so the budget is split:
-1.0% for the top and 0.6% for each partition, which is 12 mV and 7.2 mV at
-1.2 V.
+Static drop scales with current, which makes that 1.6% at the workload power
+that sign-off simulates. The drops of the two levels add, and the budget is
+split into 1.0% for the top and 0.6% for each partition, or 12 mV and 7.2 mV
+at 1.2 V.
 
 An estimate of the workload power from the kit's Liberty data gives about
 0.17 W at 1.2 V, or 0.14 A. The trace SRAMs, written on every cycle at
@@ -1001,7 +1002,7 @@ An estimate of the workload power from the kit's Liberty data gives about
 flops and clock tree most of the rest.
 
 The TopMetal2 straps are 10 um wide and run the full width of the die, VDD
-and VSS alternating every 20 um, so each rail has a strap every 40 um and
+and VSS alternating every 20 um. Each rail has a strap every 40 um, and the
 10 um gaps keep TM2.bR. We check them on the worst case of a die fed from its
 left edge only, with the current spread evenly. For straps of width w at a
 pitch p per rail, the drop at the far edge is
@@ -1016,7 +1017,7 @@ which leaves 7.6 mV of the top's 12 mV for the taps, the TopMetal1 straps
 that carry the top-edge taps down, and the via stacks. Inside a partition the
 TopMetal1 straps (2.2 um wide, every 75.6 um) are fed from a TopMetal2 strap
 every 40 um, and the Metal1 rails between two TopMetal1 straps drop
-0.307 Ω/um × 0.13 uA/um × (75.6 um)² / 8 = 0.03 mV, so the partition's 0.6%
+0.307 Ω/um × 0.13 uA/um × (75.6 um)² / 8 = 0.03 mV. The partition's 0.6%
 goes mainly to via stacks and the SRAM supply pins. The figures rest on an
 estimate of the power. Sign-off measures the static drop of each level at the
 activity of the workload run.
@@ -1028,11 +1029,12 @@ Test
 Scan
 ----
 
-Every flip-flop is a scan flop, except the TAP and the other tck-domain flops,
+All flip-flops are scan flops, except the TAP and the other tck-domain flops,
 and the synchronizer stages that drive resets or test controls. test_mode
 comes straight from the TAP's instruction update stage. It only changes while
-the tester is not shifting, so its crossing into clk is static and carries no
-synchronizer, which would otherwise shift pattern bits into test_mode.
+the tester is not shifting. Its crossing into clk is therefore static and
+carries no synchronizer, which would otherwise shift pattern bits into
+test_mode.
 
 The 16 chains are built from segments. Each partition has four segments of
 equal length and the top has sixteen. Chain i runs from ``scan_in[i]``
@@ -1042,15 +1044,15 @@ to ``scan_out[i]``. In the RTL the top connects ``scan_in[4p + j]`` to
 ``scan_out[4p + j]``, and the flow inserts the chains. With segments balanced
 to within one flop, all chains are within two flops of each other, well
 inside the 5% limit. At the flop estimate a partition segment is about 1,260
-flops and a top segment about 90, so a chain is about 1,350 flops long and
+flops and a top segment about 90. A chain is then about 1,350 flops long and
 shifts in 54 us at 25 MHz.
 
 A lockup latch sits wherever a chain enters or leaves a partition and wherever
 it passes between clk and axil_clk flops. It is clocked by the launching
-side's clock and is transparent while that clock is low, so the data reach the
-next flop half a cycle after the launching edge. That gives shift half a cycle
+side's clock and is transparent while that clock is low. The data then reach
+the next flop half a cycle after the launching edge. That gives shift half a cycle
 of hold margin across separate clock trees, whatever the skew between them.
-Chains are stitched in placement order within each segment and never end on
+Chains are stitched in placement order within each segment and do not end on
 a synchronizer's first stage.
 
 Memory BIST
@@ -1061,20 +1063,21 @@ one 1P and CHANNELS 2P macros in a partition, two 1P macros at the top. All
 five engines start together on one ``bist_start`` pulse and run this
 sequence:
 
-1. assert the internal core reset, which holds functional MEN low;
-2. wait two idle cycles, raise BIST_EN, wait two idle cycles;
-3. run March C- (⇕w0; ⇑r0,w1; ⇑r1,w0; ⇓r0,w1; ⇓r1,w0; ⇕r0) over all its
-   macros in parallel, first with a solid and then with a checkerboard
-   background, writing 2P macros on port A and reading them on port B;
-4. hold BIST_MEN low for two idle cycles, drop BIST_EN, wait two idle cycles;
-5. release the internal reset and set done.
+1. Assert the internal core reset, which holds functional MEN low.
+2. Wait two idle cycles, raise BIST_EN and wait two more.
+3. Run March C- over all macros in parallel, first with a solid and then
+   with a checkerboard background. Its six elements are w0 in either
+   direction, r0 w1 and r1 w0 upwards, r0 w1 and r1 w0 downwards, and r0 in
+   either direction. 2P macros are written on port A and read on port B.
+4. Hold BIST_MEN low for two idle cycles, drop BIST_EN and wait two more.
+5. Release the internal reset and set done.
 
 A run takes 2 × 10 × 512 = 10,240 operations plus the idle cycles, about
 79 us at 130 MHz. Each read is compared with the expected word when it reaches
 the wrapper's output register, two edges after the engine's request, and a
 mismatch sets that macro's sticky fail bit. The idle cycles keep the macros'
 rule that no access may happen in the cycle before or after a change of
-BIST_EN, and every wrapper asserts that rule. The status (done and fail bits)
+BIST_EN, and each wrapper asserts that rule. The status (done and fail bits)
 lies outside the internal reset and is cleared only by the next start and by
 rst_n. trst_n does not abort a run.
 
@@ -1083,7 +1086,7 @@ filters. The top core, and with it core_ready, stays in reset until all five
 engines are done. A partition finishes its three 2P macros no earlier than
 the top finishes its FIFOs, and if the top core came up first, an AXI4-Lite
 read of a partition register would be accepted while the partition's bus
-slave was still in reset, and would never be answered.
+slave was still in reset, and would not be answered.
 
 Test access port
 ----------------
