@@ -49,6 +49,31 @@ foreach channel $floorplan(channels) {
     create_blockage -region $channel
 }
 
+# ADC port registers
+# Each bank's port registers are fenced next to its ADC pins: channels 0-7 in a
+# column of the spine beside the notch's left edge, channels 8-15 in the strip
+# above the notch. The transport to the partitions then starts from a register
+# and has the whole cycle.
+proc fence {name box instance_pattern} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    lassign [lmap value $box {expr {round($value * $units)}}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match $instance_pattern [$inst getName]]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts "fence $name: $count registers"
+}
+fence adc_low $floorplan(adc_column) {u_adc_capture_low.*}
+fence adc_high $floorplan(strip) {u_adc_capture_high.*}
+
 # Pins
 # The pin plan is off the routing grid: each pin moves to the nearest track
 # along its edge and keeps its depth into the die.

@@ -126,6 +126,13 @@ class Plan:
         self.logic_channel = (sram_x, fifo_lower[1] + self.sram_h, sram_x + self.sram_w, fifo_upper[1])
         return self
 
+    def fence_adc_column(self, bits, flop_area):
+        """Rows along the notch's left edge that hold the port registers of channels 0-7."""
+        site = self.settings["site_width"]
+        y0, y1 = self.core[0][1], self.notch[3]
+        width = snap_up(bits * flop_area / self.settings["core_utilization"] / (y1 - y0), site)
+        self.adc_column = (self.notch[0] - width, y0, self.notch[0], y1)
+
     def partition_box(self, index):
         x, y, _ = self.partitions[index]
         return (x, y, x + self.part_w, y + self.part_h)
@@ -213,6 +220,10 @@ def main():
             break
         spine_w += settings["site_width"]
 
+    # Port registers of channels 0-7 in a column beside the notch's left edge
+    low_bits = sum(width for name, _, width in design.ports if re.match(r"adc_ch0[0-7]$", name))
+    plan.fence_adc_column(low_bits, areas[SCAN_FLOP])
+
     own = plan.own_area()
     outline = plan.outline_area()
     os.makedirs(args.output, exist_ok=True)
@@ -226,7 +237,7 @@ def main():
         for index, slot in plan.fifos.items():
             out.write(f"set floorplan(fifo,{index}) {tcl_list(slot)}\n")
         out.write("set floorplan(channels) {" + " ".join(tcl_list(c) for c in plan.channels) + "}\n")
-        for name in ("top_region", "spine", "strip", "logic_channel"):
+        for name in ("top_region", "spine", "strip", "logic_channel", "adc_column"):
             out.write(f"set floorplan({name}) {tcl_list(getattr(plan, name))}\n")
         out.write(f"set floorplan(partition_size) {tcl_list([part_w, part_h])}\n")
 
@@ -237,7 +248,7 @@ def main():
         "fifos": {str(i): list(slot) for i, slot in plan.fifos.items()},
         "partition_size": [part_w, part_h], "sram_size": [sram_w, sram_h],
         "channels": plan.channels, "top_region": plan.top_region, "spine": plan.spine,
-        "strip": plan.strip, "logic_channel": plan.logic_channel,
+        "strip": plan.strip, "logic_channel": plan.logic_channel, "adc_column": plan.adc_column,
         "spine_width_um": spine_w, "outline_area_um2": outline, "own_area_um2": own,
         "cell_area_um2": figures["cell_area"], "scan_area_um2": figures["scan_area"],
         "sram_area_um2": sram_area, "utilization": (logic_area + sram_area) / own,
@@ -259,6 +270,7 @@ def main():
         f"test column     {plan.fifos[0][0]:.2f} um",
         f"strip           {plan.strip[2] - plan.strip[0]:.2f} x {plan.strip[3] - plan.strip[1]:.2f} um",
         f"notch           {plan.notch[2] - plan.notch[0]:.2f} x {plan.notch[3] - plan.notch[1]:.2f} um",
+        f"ADC column      {plan.adc_column[2] - plan.adc_column[0]:.2f} um wide beside the notch",
         f"channels        {settings['channel_width']:.1f} um",
         f"own regions     {own / 1e6:.4f} mm2",
         f"utilization     {100 * geometry['utilization']:.1f} % of the own regions (cells with scan flops and FIFO SRAMs)",
