@@ -4,6 +4,7 @@ set reports $build/reports
 file mkdir $reports
 set_thread_count $threads
 read_db $build/2_grid.odb
+source $build/floorplan/plan.tcl
 source flow/common/libraries.tcl
 read_liberty $::env(PARTITION_VIEWS)/dpp_partition_slow.lib
 read_sdc constraints/moraine_dpp/func.sdc
@@ -24,6 +25,9 @@ global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 
+# Setup repair ahead of the clock tree
+repair_timing -setup
+
 # Detailed placement
 detailed_placement
 optimize_mirroring
@@ -38,6 +42,51 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+
+# Utilization by region
+# Cells count where their centre lies; the FIFO SRAMs count in the top region,
+# whose rows they displace.
+proc overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    set dx [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+    set dy [expr {min($ay1, $by1) - max($ay0, $by0)}]
+    return [expr {$dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0}]
+}
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set regions [open $reports/place_regions.rpt w]
+puts $regions [format "%-12s %12s %12s %12s %8s" region rows_um2 cells_um2 srams_um2 util_%]
+foreach region {top_region spine strip} {
+    set box [lmap value $floorplan($region) {expr {round($value * $units)}}]
+    set rows 0.0
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set rows [expr {$rows + [overlap $box [list [$row_box xMin] [$row_box yMin] [$row_box xMax] [$row_box yMax]]]}]
+    }
+    set cells 0.0
+    set srams 0.0
+    foreach inst [$block getInsts] {
+        set inst_box [$inst getBBox]
+        set area [expr {double([$inst_box getDX]) * [$inst_box getDY]}]
+        if {[[$inst getMaster] isBlock]} {
+            if {[[$inst getMaster] getName] ne "dpp_partition"} {
+                set srams [expr {$srams + [overlap $box [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]]]}]
+            }
+            continue
+        }
+        set x [expr {([$inst_box xMin] + [$inst_box xMax]) / 2}]
+        set y [expr {([$inst_box yMin] + [$inst_box yMax]) / 2}]
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    set scale [expr {double($units) * $units}]
+    puts $regions [format "%-12s %12.0f %12.0f %12.0f %8.1f" $region [expr {$rows / $scale}] [expr {$cells / $scale}] \
+        [expr {$srams / $scale}] [expr {100.0 * ($cells + $srams) / ($rows + $srams)}]]
+}
+close $regions
 
 # Congestion
 global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
