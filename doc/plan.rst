@@ -157,8 +157,8 @@ Partition
    * - ``baseline_restorer`` (one per channel)
      - frozen running average, restored sample
    * - ``pulse_inspector`` (one per channel)
-     - pulse state and re-arm rule, pile-up flag, EVENTS, LOST, PILEUP and
-       DEAD counters with their snapshots
+     - pulse-state register with the arming rule, EVENTS, LOST, PILEUP and
+       DEAD counters
    * - ``trace_buffer`` (one per channel)
      - control of one two-port 512x16 trace SRAM through ``sram_512x16_2p``
    * - ``decimator``
@@ -173,7 +173,8 @@ Partition
    * - ``event_builder``
      - trace packets and event records onto the partition event link
    * - ``partition_registers``
-     - configuration bus slave, settings, restart requests
+     - configuration bus slave, settings, counter snapshots, time stamp
+       check and filter restart
    * - ``memory_bist``
      - March C- engine for the five SRAMs of the partition
 
@@ -254,28 +255,30 @@ each step costs one write and three reads whatever the number of channels.
    :header-rows: 1
    :widths: 16 28 56
 
-   * - Slot of step j + 1
+   * - Slot of the frame
      - Access
      - Address
    * - 0
-     - write v[j]
-     - j mod 512
-   * - 1
      - read v[j-k]
      - (j - k) mod 512
-   * - 2
+   * - 1
      - read v[j-l]
      - (j - l) mod 512
-   * - 3
+   * - 2
      - read v[j-k-l]
      - (j - k - l) mod 512
+   * - 3
+     - write v[j]
+     - j mod 512
 
 The single port does one access per cycle, and the four accesses of a step
-need four cycles. A step lasts D >= 4 cycles, which always leaves room for
-them, and at D = 4 all four slots are used. The slots of one step do not depend on each other's data:
-the reads only need words written in earlier steps, because k >= 1. The
-write of step j replaces v[j - 512]. The longest delay is therefore 511
-steps, which is why k + l <= 511. At D = 32 that is 126 us. The read data pass straight
+form a frame of four consecutive cycles. A step lasts D >= 4 cycles, which
+always leaves room for the frame, and at D = 4 the frames follow each other
+without a gap. The reads only need words written in earlier steps, because
+k >= 1. The write of step j replaces v[j - 512], and the longest delay is
+therefore 511 steps, which is why k + l <= 511. At D = 32 that is 126 us. A
+delayed word whose delay has not yet filled since the last restart is shown
+as 0. The read data pass straight
 from the macro into the wrapper's output register, and the energy filter takes
 them from there. k is ENERGY_RISE (1 to 255) and l is ENERGY_GAP (k to
 511 - k).
@@ -304,13 +307,16 @@ because p and s are recursive, and a rounding error of one count per step
 would add up without bound. For the same reason the pole-zero term is scaled
 up by M rather than the product shifted down.
 
-The accumulators p and s of each channel are stored in registers, and the
-datapath visits channel 0, 1, 2 and 3 in four consecutive cycles once the
-step's operands are in. A channel comes round again four cycles later at the
-earliest (four at D = 4), which lets the recursion be split into four
-pipeline stages with no bypass between them: operands and d, then the product
-M·d and p + d, then s, then the write-back. At larger D the rotation runs
-once per step and the datapath idles for D - 4 cycles.
+The differences d of all channels are formed from the decimator's word and
+the three delayed words as they arrive from the SRAM. The accumulators then
+circulate in a ring of four register stages, one channel per stage, which
+turns by one stage every cycle. p is updated on the way into the second
+stage, and the low and high halves of s on the way into the third and fourth,
+which splits the 48-bit addition over two cycles. A channel comes back to the
+first stage every four cycles, and its state is updated on the turn in which
+its difference for the new step is ready. The ring is the rotation, and it
+needs no bypass, because no channel's value is needed again before it has
+gone all the way round.
 
 For a step input, p is a trapezoid that rises over k steps, stays flat from
 step k to step l and falls back to its old level at step k + l. For an
@@ -355,8 +361,10 @@ baseline stays frozen while any window of the channel is open
 (``window_open``).
 
 Each channel holds up to two events that wait for their energy. For each of
-them the energy side keeps s[jt - 2], the step tag jt and the flags, and the
-event builder keeps the 48-bit time stamp and the fraction. An event is
+them the energy side keeps s[jt - 2] (later replaced by the energy), the step
+at which the window closes, and the flags, and the event builder keeps the
+48-bit time stamp and the fraction. Each value of s passes the last ring stage
+once, and an event takes s[jt - 2] and s[jt + h] there as its channel passes. An event is
 pending from its trigger until the event builder takes its result. A channel
 re-arms only while fewer than two events are pending, in addition to the
 trace rule of the next section. Without the second set, a channel that
@@ -721,42 +729,42 @@ per unit, in the runs record.
      - 172
      - accumulator 27, restored sample 16, per channel
    * - ``pulse_inspector`` × 4
-     - 704
-     - counters 32 + 32 + 32 + 16, snapshots 3 × 16, re-arm count 9, state
-       and flags 7, per channel
+     - 464
+     - counters 32 + 32 + 32 + 16, pulse state 4, per channel
    * - ``trace_buffer`` × 4
-     - 360
-     - wrapper registers 52, pointers and counts 4 × 9, state 2, per channel
+     - 292
+     - wrapper registers 52, state 3, write pointer 9, count 9, per channel
    * - ``decimator``
-     - 150
-     - sums 4 × 21, step word 64, phase 2
+     - 167
+     - lane sums 4 × 21, step word 64, phase and step index 19
    * - ``history_buffer``
-     - 280
-     - wrapper registers 139, two held read words 128, step pointer and slot
-       13
+     - 147
+     - wrapper registers 139, frame slots 5, fill flags 3
    * - ``energy_filter``
-     - 1,160
-     - p 4 × 32, s 4 × 48, previous s 4 × 48, pipeline 120, pending events
-       8 × 58 (start value, step tag, flags), result 54, restart count 10
+     - 1,074
+     - ring p 4 × 32 and s 4 × 48, pending events 8 × 63 (value 48, closing
+       step 9, flags 6) and head 4, result 54, differences, product halves
+       and step tags 192
    * - ``time_interpolator``
-     - 170
-     - operands 4 × 30, divider 42, fraction 8
+     - 147
+     - operands 4 × 30, divider 27
    * - ``event_builder``
-     - 480
-     - pending time stamps and fractions 8 × 56, link register 18, packet
-       counter 9, state 5
+     - 578
+     - pending time stamps and fractions 8 × 56, sample buffer 4 × 15, link
+       register 18, packet and read-ahead state 52
    * - ``partition_registers``
-     - 290
-     - partition settings 65, channel settings 4 × 46, bus 40
+     - 551
+     - bus 26, partition settings 65, channel settings 4 × 46, time stamp
+       and restart 67, read data 17, counter snapshots 12 × 16
    * - ``memory_bist``
      - 33
      - sequence 15, request 5, compare 6, hold and done 2, fail 5. The BIST
        bundles of all macros are driven from the same registers.
    * - partition top
-     - 70
-     - time stamp 48, veto 1, restart and fill counters 15, BIST reset 2
+     - 7
+     - internal core reset and its hold
    * - **Total**
-     - **5,029**
+     - **4,792**
      -
 
 .. list-table:: Top-level flop budget (estimate)
@@ -770,10 +778,10 @@ per unit, in the runs record.
      - 224
      - 16 × 14 port registers
    * - ``time_base``
-     - 51
-     - T 48, sync 2, veto 1
+     - 53
+     - T 48, sync and its edge 2, veto 1, load 2
    * - ``event_merge`` × 2
-     - 210
+     - 212
      - assembly 2 × 48, packet position 2 × 2, header flags 2, ready 2,
        priority 1, per instance
    * - ``event_fifo`` × 2
@@ -784,8 +792,8 @@ per unit, in the runs record.
      - 204
      - buffer 3 × 64, buffer pointers and credit 9, queue 2, active 1
    * - ``axil_slave``
-     - 125
-     - handshakes 6, responses 36, SCRATCH 32, bridge request, address, data
+     - 123
+     - handshakes 5, responses 36, SCRATCH 32, bridge request, address, data
        and strobes 49, arbitration 1
    * - ``register_file``
      - 108
@@ -800,12 +808,15 @@ per unit, in the runs record.
    * - ``memory_bist``
      - 30
      - as in the partition, with two fail bits
-   * - reset synchronizers
-     - 12
-     - three times 4
+   * - reset synchronizers and top
+     - 13
+     - three times 4, and one
    * - **Total**
-     - **1,425**
+     - **1,428**
      -
+
+The widths follow the registers of the RTL units. The counter snapshots are
+counted as the register map defines them, one per high half.
 
 The combinational logic is estimated from the datapath: per channel about
 16,000 um² (the adders of the fast trapezoid, offset removal and restorer, the
@@ -813,8 +824,8 @@ tap multiplexers and the counters), about 28,000 um² for the energy filter
 (a 16 × 18 multiplier and 48-bit adders), and about 29,000 um² for the rest,
 plus 15% for buffers and clock gates. That gives about 0.14 mm² per partition
 and, with the repeaters of the spine, about 0.07 mm² at the top. The cell
-area estimates are then 5,029 × 63.5 um² + 0.14 mm² = 0.46 mm² per partition
-and 1,425 × 63.5 um² + 0.07 mm² = 0.16 mm² at the top.
+area estimates are then 4,792 × 63.5 um² + 0.14 mm² = 0.44 mm² per partition
+and 1,428 × 63.5 um² + 0.07 mm² = 0.16 mm² at the top.
 
 Utilization counts cells and macros over the core. The macro sizes come from
 the kit's LEF views. The 1P 512x64 macro is 784.48 × 191.34 um (0.1501 mm²)
@@ -832,7 +843,7 @@ and the outline is at least 4 A_partition + A_top plus the channels between
 partitions. The square outline adds a further condition, which `Floorplan`_
 works out. The outline stays within 7 mm² only if a partition is at most
 1.43 mm², which at 62% holds 0.38 mm² of cells. The estimate for four
-channels, 0.46 mm², is 20% over that. Three channels (about 4,000 flops and
+channels, 0.44 mm², is 16% over that. Three channels (about 3,900 flops and
 0.37 mm² of cells) would fit.
 
 The estimate is too coarse to decide between them, and trial synthesis
@@ -841,9 +852,9 @@ decides. CHANNELS goes to the value whose partition cell count comes nearest
 fit, flops are cut first, unit by unit and without cutting function, and
 three channels are taken only if that is not enough. The first candidates
 are the fast lines, which can shift as separate scan segments with plain
-flops instead of scan flops (about 13,000 um² per partition), and the second
-copy of s in the energy filter, if the event tags can be matched to the
-rotation so that s[jt - 2] is taken as it is computed.
+flops instead of scan flops (about 13,000 um² per partition). The next
+largest blocks are the pending-event stores (about 950 flops) and the
+settings (249 flops), which the function needs as they are.
 
 
 Floorplan
@@ -927,23 +938,23 @@ S - 2H - 72 um tall, and the outline is S² minus the notch.
      - 1,260 × 399 um
      - 7.00 mm²
    * - estimate, 4 channels
-     - 1,260 × 1,233 um
-     - 417 um
-     - 2,937 um
+     - 1,260 × 1,214 um
+     - 378 um
+     - 2,898 um
      - 1,260 × 399 um
-     - 8.12 mm²
+     - 7.90 mm²
    * - estimate, 3 channels
-     - 1,260 × 1,009 um
+     - 1,260 × 1,001 um
      - 150 um
      - 2,670 um
-     - 1,260 × 581 um
-     - 6.40 mm²
+     - 1,260 × 596 um
+     - 6.38 mm²
 
 A partition taller than 1,134 um makes the left column taller than the
 width, and the square can only balance it with a wider spine, which is
 almost empty. Widening the partitions instead keeps the spine at its routing
-width. For the four-channel estimate, partitions of 1,329 × 1,169 um give a
-side of 2,808 um and an outline of 7.36 mm², against 8.12 mm² at 1,260 um.
+width. For the four-channel estimate, partitions of 1,319 × 1,159 um give a
+side of 2,789 um and an outline of 7.25 mm², against 7.90 mm² at 1,260 um.
 That is still over the limit and does not change the sizing rule above, but
 it is the cheaper shape whenever a partition comes out slightly above
 1.43 mm².
