@@ -568,14 +568,21 @@ a test must not depend on where inside a bound the design sits.
 
    * - From
      - To, and bound
-   * - AXI4-Lite write handshake of a partition register
-     - the write takes effect in the partition 4 to 40 clk cycles later
+   * - AWVALID and WVALID of a core-side write (clk cycle in which they
+       rise)
+     - the write takes effect 4 to 40 clk cycles later
+   * - ARVALID of a core-side read
+     - the value read is the register's value in a cycle 4 to 40 clk cycles
+       later
    * - release of the core reset
      - the first filter restart begins 0 to 4 cycles later
    * - time base load (first sample with TIME_PRESET)
      - the filter restart begins 0 to 4 cycles later
    * - decision of a sample
      - the counters include it within 10 cycles
+   * - Update-DR of BIST_START, when the run is not refused
+     - the core is held, with TVALID and core_ready low, within 24 clk
+       cycles
 
 
 Packets

@@ -699,7 +699,7 @@ replaced by the pin, and the tester holds the resets inactive during shift.
 Any reset may assert at any time, alone or together with the others. A core
 reset (rst_n, or the internal reset of a BIST run) is seen at the ports as
 specified in the interface specification. After rst_n the partitions restart
-their filters, the FIFOs are empty, and core_ready rises two cycles after the
+their filters, the FIFOs are empty, and core_ready rises one cycle after the
 synchronized release. A reset of the AXI4-Lite side cannot cut a configuration
 write in half, because the bus's address and data registers have no reset and
 its strobes are cleared on a clk edge.
