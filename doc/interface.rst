@@ -169,21 +169,21 @@ driver and a 20 fF load.
    * - ``scan_in``
      - in
      - 16
-     - tester
-     - scan chain inputs
+     - T/5
+     - scan chain inputs on clk
    * - ``scan_out``
      - out
      - 16
-     - tester
-     - scan chain outputs
+     - T/5
+     - scan chain outputs on clk
    * - ``scan_en``
      - in
      - 1
-     - tester
-     - scan shift enable
+     - static
+     - scan shift enable, constant within a mode
 
-Scan timing is set by the tester and given in the project's constraints for
-mode shift. In the RTL, ``scan_in[4p + j]`` is connected to ``scan_in[j]`` of
+The scan budget T/5 is a fifth of the clk period of the mode, 8 ns in shift.
+In the RTL, ``scan_in[4p + j]`` is connected to ``scan_in[j]`` of
 partition p and partition ``scan_out[j]`` drives ``scan_out[4p + j]``, and
 the chains are inserted by the flow.
 
