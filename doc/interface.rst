@@ -38,8 +38,8 @@ goes on from there. A load restarts the filters of every partition (see
 sequence of time stamps. A load of exactly the value that T would have taken
 anyway therefore changes nothing and restarts nothing.
 
-ext_veto is registered at the same edge as the ADC port register, and the
-veto of a sample is the level of ext_veto at the edge that captured it. A sample
+ext_veto is registered at the same edge as the ADC port register, and the veto
+of a sample is the level of ext_veto at the edge that captured it. A sample
 with veto cannot trigger and counts as dead.
 
 Channel c of partition p is ADC input ``adc_ch(4p + c)`` with four channels
@@ -544,9 +544,9 @@ FAST_FILTER, ENERGY_RISE, TRACE_LENGTH and BASELINE store the clamped value
 (ENERGY_RISE stores 1 for a written 0). ENERGY_GAP and PRETRIGGER store the
 written value and are clamped where they are used, against the current k and
 TL, so the result does not depend on the order in which the settings were
-written. A read returns the value in use, clamped. Counters reset to 0 on rst_n. A write
-marked "restart" restarts the filters of the partition even when it leaves
-the value unchanged.
+written. A read returns the value in use, clamped. Counters reset to 0 on
+rst_n. A write marked "restart" restarts the filters of the partition even when
+it leaves the value unchanged.
 
 A channel is dead, and every sample counts in DEAD, while it is not armed.
 It is not armed while CHANNEL_ENABLE is 0 for it, while veto is high, during
@@ -770,9 +770,9 @@ Test-Logic-Reset the IR holds IDCODE.
      - pass of the trace SRAM of channel c of partition p
 
 The pass bits read 0 until done is 1. A status captured while a run is in
-progress therefore shows done = 0 and no pass bits. With fewer than four channels the
-bits of missing trace SRAMs read 1 after a run. A run takes about 10,260 clk
-cycles, 79 us at 130 MHz.
+progress therefore shows done = 0 and no pass bits. With fewer than four
+channels the bits of missing trace SRAMs read 1 after a run. A run takes about
+10,260 clk cycles, 79 us at 130 MHz.
 
 In test mode each reset synchronizer is replaced by its pin, and the tester
 holds the resets inactive during shift. Shift uses clk and axil_clk at

@@ -64,8 +64,8 @@ each clock edge.
 The pulse-state register of cycle 6 is the only place where a sample is
 declared the start of a pulse. The baseline restorer, the pile-up logic and the
 dead-time counter all read this register and nothing else, which keeps the
-three loops in agreement about which samples belong to a pulse. From the ADC port
-register to that decision takes six cycles.
+three loops in agreement about which samples belong to a pulse. From the ADC
+port register to that decision takes six cycles.
 
 Fast trapezoid
 --------------
@@ -78,11 +78,11 @@ in its differences:
    f[n] = f[n-1] + (a[n] - a[n-L]) - (a[n-L-G] - a[n-2L-G])
 
 L is 2 to 6 and G is 0 to 4 (register FAST_FILTER). The deepest tap is
-therefore a[n-16], and the line holds 16 samples of 14 bits in flip-flops. For a step of
-height A the output rises over L samples to L·A, stays there for G samples and
-falls back over L samples. Each of the two sums in f covers L samples of at
-most 16,383, which bounds \|f\| by 6 × 16,383 = 98,298, and 18 signed bits
-hold it. The sum is exact integer arithmetic and cannot drift.
+therefore a[n-16], and the line holds 16 samples of 14 bits in flip-flops. For
+a step of height A the output rises over L samples to L·A, stays there for G
+samples and falls back over L samples. Each of the two sums in f covers L
+samples of at most 16,383, which bounds \|f\| by 6 × 16,383 = 98,298, and 18
+signed bits hold it. The sum is exact integer arithmetic and cannot drift.
 
 A trigger needs the channel to be armed (pulse state), the comparator to be
 armed, and f[n] >= THRESHOLD while f[n-1] < THRESHOLD. The comparator disarms
@@ -131,12 +131,12 @@ filter still sees the pulse's decay tail long after the fast trapezoid has
 fallen back, and the freeze has to cover the whole window. Otherwise the
 average would follow the tail and the later energies would read low.
 
-The deep tap keeps the leading edge out of the average. The decision for
-sample n reaches the restorer four cycles after sample n entered the line, and
-by then the sample about to enter the average is n - L - G - 1, which the
-freeze keeps out. A pulse that crosses the threshold within L + G + 1 samples
-of its start therefore does not enter the average. For example, with L = 4 and G = 2 the last sample to
-enter the average before a trigger at n is n - 8.
+The deep tap keeps the leading edge out of the average. The decision for sample
+n reaches the restorer four cycles after sample n entered the line, and by then
+the sample about to enter the average is n - L - G - 1, which the freeze keeps
+out. A pulse that crosses the threshold within L + G + 1 samples of its start
+therefore does not enter the average. For example, with L = 4 and G = 2 the
+last sample to enter the average before a trigger at n is n - 8.
 
 The restored sample leaves the restorer in cycle 3. The crossing of the same
 sample leaves the pulse-state register in cycle 6, three cycles later, and the
@@ -296,16 +296,16 @@ four-cycle rotation. For each channel and step it evaluates:
    p[j] &= p[j-1] + d[j] \\
    s[j] &= s[j-1] + p[j] + M \cdot d[j]
 
-M is POLE_ZERO (16-bit unsigned). All values are exact integers, and nothing
-is rounded inside the loop. The difference d needs 18 signed bits, p is kept in 32 bits
-(\|p\| is at most 2 × 255 × 32,768, which needs 25), M·d needs 34 bits, and s
-is a 48-bit register that wraps around. Since the energy is a difference of
-two values of s (below), the wrap-around does no harm as long as the true
-energy fits in 48 signed bits, and the largest possible one, about
-255 × 65,535 × 32,767 = 5.5 · 10^11, is far below 2^47. Exactness matters
-because p and s are recursive, and a rounding error of one count per step
-would add up without bound. For the same reason the pole-zero term is scaled
-up by M rather than the product shifted down.
+M is POLE_ZERO (16-bit unsigned). All values are exact integers, and nothing is
+rounded inside the loop. The difference d needs 18 signed bits, p is kept in 32
+bits (\|p\| is at most 2 × 255 × 32,768, which needs 25), M·d needs 34 bits,
+and s is a 48-bit register that wraps around. Since the energy is a difference
+of two values of s (below), the wrap-around does no harm as long as the true
+energy fits in 48 signed bits, and the largest possible one, about 255 × 65,535
+× 32,767 = 5.5 · 10^11, is far below 2^47. Exactness matters because p and s
+are recursive, and a rounding error of one count per step would add up without
+bound. For the same reason the pole-zero term is scaled up by M rather than the
+product shifted down.
 
 The differences d of all channels are formed from the decimator's word and
 the three delayed words as they arrive from the SRAM. The accumulators then
@@ -364,18 +364,21 @@ Each channel holds up to two events that wait for their energy. For each of
 them the energy side keeps s[jt - 2] (later replaced by the energy), the step
 at which the window closes, and the flags, and the event builder keeps the
 48-bit time stamp and the fraction. Each value of s passes the last ring stage
-once, and an event takes s[jt - 2] and s[jt + h] there as its channel passes. An event is
-pending from its trigger until the event builder takes its result. A channel
-re-arms only while fewer than two events are pending, in addition to the
-trace rule of the next section. Without the second set, a channel that
+once, and an event takes s[jt - 2] and s[jt + h] there as its channel passes.
+An event is pending from its trigger until the event builder takes its result.
+A channel re-arms only while fewer than two events are pending, in addition to
+the trace rule of the next section. Without the second set, a channel that
 re-arms before its previous window closes would overwrite the waiting event.
 
 In the sustained workload (events every 2,600 cycles on each channel) a third
-event needs the first one's result. Nothing is lost as long as an energy
-window closes within 5,200 cycles of its trigger. The window ends at most
-(k + l + 1) · D samples after the trigger, plus a few tens of cycles of
-pipeline. All legal filters meet this at D = 4 and D = 8. At D = 16 the
-limit is k + l <= 320, and at D = 32 it is k + l <= 160.
+event needs the first one's slot. Nothing is lost as long as the record of an
+event has left within 5,200 cycles of its trigger. Between packets the event
+builder sends a waiting record ahead of any trace, so a record waits at most
+for the trace packet in progress, about 400 cycles in the aligned burst
+below. The window must therefore close within about 4,800 cycles. It ends at
+most (k + l + 1) · D samples after the trigger, plus a few tens of cycles of
+pipeline. All legal filters meet this at D = 4 and D = 8. At D = 16 the limit
+is k + l <= 296, and at D = 32 it is k + l <= 147.
 
 Restart
 -------
@@ -420,7 +423,7 @@ waits. The event builder reads it out on port B, one sample per cycle, and
 writing resumes when the readout has finished.
 
 The channel re-arms when P + 4 fresh samples have been written after the
-writing resumed, no more than one event is pending and no restart window is
+writing resumed, fewer than two events are pending and no restart window is
 active. The decision for sample m is made in the cycle in which sample m + 4
 is written, and P + 4 fresh samples guarantee that the pre-trigger samples
 from m - P onward are fresh. If writing resumes with sample w, the first
@@ -879,21 +882,21 @@ Floorplan
 
 The outline is a square with its lower-right corner notched for the ADC bank.
 The partitions stand in two columns on either side of a vertical spine of the
-top level. Each partition has its interface on its west edge. The right
-column is placed R0 and the left column MY, which turns all four interfaces
-towards the spine. The spine carries the ADC transport, the time stamp, the configuration
-bus, the event links and all top-level repeaters. P3 is farthest from the
-notch, and its ADC bus runs the length of the spine, about 3 mm of repeated
-wire or 1.5 ns, well inside its one cycle of transport.
+top level. Each partition has its interface on its west edge. The right column
+is placed R0 and the left column MY, which turns all four interfaces towards
+the spine. The spine carries the ADC transport, the time stamp, the
+configuration bus, the event links and all top-level repeaters. P3 is farthest
+from the notch, and its ADC bus runs the length of the spine, about 3 mm of
+repeated wire or 1.5 ns, well inside its one cycle of transport.
 
 Inside a partition the SRAMs lie in two rows along the north and south edges,
 so that the pin edges of all macros face the logic in the middle. The north row
 holds the history SRAM and one trace SRAM (R0, pins down), and the south row
-the other three trace SRAMs (MX, pins up). Three trace SRAMs side by side are
-3 × 402.61 = 1,207.8 um, which makes a partition 1,260 um wide, and its
-height follows from its area. The partition's pins lie on its west edge between the
-rows, with the configuration bus and the event link towards the north and
-the samples and time stamp towards the south.
+the other three trace SRAMs (MX, pins up). Three trace SRAMs side by side are 3
+× 402.61 = 1,207.8 um, which makes a partition 1,260 um wide, and its height
+follows from its area. The partition's pins lie on its west edge between the
+rows, with the configuration bus and the event link towards the north and the
+samples and time stamp towards the south.
 
 The top region at the upper left holds the two FIFO SRAMs, stacked with their
 pin edges facing each other across a channel of logic that holds the
@@ -1059,12 +1062,12 @@ flops and a top segment about 90. A chain is then about 1,350 flops long and
 shifts in 54 us at 25 MHz.
 
 A lockup latch sits wherever a chain enters or leaves a partition and wherever
-it passes between clk and axil_clk flops. It is clocked by the launching
-side's clock and is transparent while that clock is low. The data then reach
-the next flop half a cycle after the launching edge. That gives shift half a cycle
-of hold margin across separate clock trees, whatever the skew between them.
-Chains are stitched in placement order within each segment and do not end on
-a synchronizer's first stage.
+it passes between clk and axil_clk flops. It is clocked by the launching side's
+clock and is transparent while that clock is low. The data then reach the next
+flop half a cycle after the launching edge. That gives shift half a cycle of
+hold margin across separate clock trees, whatever the skew between them. Chains
+are stitched in placement order within each segment and do not end on a
+synchronizer's first stage.
 
 Memory BIST
 -----------
