@@ -147,6 +147,14 @@ module top_smoke_tb;
     end
   end
 
+  int time_errors = 0;
+
+  always @(posedge clk) begin
+    if (dut.top_rst_n && (dut.time_stamp != time_model)) begin
+      time_errors++;
+    end
+  end
+
   for (genvar c = 0; c < 16; c++) begin : g_adc
     assign adc[c] = 14'(time_next + 48'(c));
   end
@@ -244,6 +252,29 @@ module top_smoke_tb;
   function automatic logic [15:0] partition_address(input int partition, input int register);
     return 16'(16'h1000 + partition * 16'h400 + register * 4);
   endfunction
+
+  // No core-side transfer may be accepted once core_ready has been low for two
+  // axil_clk edges. The first edge may still take a READY raised before the drop.
+  int  ready_low_edges = 0;
+  int  blocked_handshakes = 0;
+  int  core_side_waits = 0;
+
+  function automatic bit core_side(input logic [15:0] address);
+    return (address[15:12] == 4'h1) || ((address[15:8] == 8'h00) && (address[7:0] >= 8'h10) && (address[7:0] <= 8'h24));
+  endfunction
+
+  always @(posedge axil_clk) begin
+    if ((s_axil_arvalid && s_axil_arready && core_side(s_axil_araddr)) ||
+        (s_axil_awvalid && s_axil_awready && core_side(s_axil_awaddr))) begin
+      if (ready_low_edges >= 2) begin
+        blocked_handshakes++;
+      end
+    end
+    if (s_axil_arvalid && !s_axil_arready && core_side(s_axil_araddr) && !dut.core_ready) begin
+      core_side_waits++;
+    end
+    ready_low_edges <= dut.core_ready ? 0 : ready_low_edges + 1;
+  end
 
   // JTAG
   task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
@@ -433,10 +464,10 @@ module top_smoke_tb;
     expect_write(16'h0028, 32'h1234_5678, 4'hF, OKAY);
     expect_write(16'h0028, 32'hAABB_CCDD, 4'b0101, OKAY);
     expect_read(16'h0028, 32'h12BB_56DD, OKAY);
-    expect_write(16'h0018, 32'h9ABC_DEF0, 4'hF, OKAY);
+    expect_write(16'h0018, 32'hFFFF_FFF0, 4'hF, OKAY);
     latency_global_write = last_latency;
     expect_write(16'h001C, 32'hFFFF_1234, 4'hF, OKAY);
-    expect_read(16'h0018, 32'h9ABC_DEF0, OKAY);
+    expect_read(16'h0018, 32'hFFFF_FFF0, OKAY);
     latency_global = last_latency;
     expect_read(16'h001C, 32'h0000_1234, OKAY);
     expect_read(16'h0020, 32'h0000_0000, OKAY);
@@ -453,15 +484,15 @@ module top_smoke_tb;
     axil_read(16'h0010, data, response);
     check(response == OKAY && data > 32'd50, "TIME_LO counts");
     expect_read(16'h0014, 32'h0, OKAY);
-    preset_model = 48'h1234_9ABC_DEF0;
+    preset_model = 48'h1234_FFFF_FFF0;
     @(posedge clk);
     ext_sync <= 1'b1;
     wait_clk(4);
     ext_sync <= 1'b0;
-    wait_clk(4);
+    wait_clk(40);
     axil_read(16'h0010, data, response);
-    check((data - 32'h9ABC_DEF0) < 32'd100, $sformatf("TIME_LO after sync %h", data));
-    expect_read(16'h0014, 32'h0000_1234, OKAY);
+    check((data - 32'hFFFF_FFF0) < 32'd100, $sformatf("TIME_LO after sync %h", data));
+    expect_read(16'h0014, 32'h0000_1235, OKAY);
 
     // Partition registers
     for (int p = 0; p < 4; p++) begin
@@ -655,6 +686,9 @@ module top_smoke_tb;
     wait_clk(10);
     check(dut.core_hold_all, "BIST did not start");
     expect_read(16'h0008, 32'h0000_0008, OKAY);
+    fork
+      expect_read(partition_address(1, 0), 32'h0000_5004, OKAY);
+    join_none
     begin
       int waited;
       waited = 0;
@@ -664,6 +698,7 @@ module top_smoke_tb;
       end
       check(waited < 100000, "BIST did not finish");
     end
+    wait fork;
     wait_clk(20);
     expect_read(16'h0008, 32'h0000_000F, OKAY);
     tap_instruction(4'hA);
@@ -685,6 +720,10 @@ module top_smoke_tb;
 
     wait_clk(50);
     check(!m_axis_tvalid, "stream not idle at the end");
+    check(time_errors == 0, $sformatf("time base differs from the model in %0d cycles", time_errors));
+    check(dut.u_partition3.alignment_checks > 10000, "too few sample alignment checks");
+    check(blocked_handshakes == 0, $sformatf("%0d core-side transfers accepted while the core was not ready", blocked_handshakes));
+    check(core_side_waits > 100, $sformatf("core-side accesses waited only %0d cycles", core_side_waits));
 
     $display("latency ARVALID to RVALID in axil_clk cycles: local %0d, global core-side %0d, partition %0d",
              latency_local, latency_global, latency_partition);
