@@ -24,7 +24,9 @@ Time stamps and sample numbering
 --------------------------------
 
 The time base T is a 48-bit counter in clk that increments every cycle and is
-0 while the core is in reset. The ADC value captured by the ADC port register
+0 while the core is in reset. If rst_n is sampled high at clk edge r after
+being low, the synchronized core reset is released after edge r + 1, and the
+time base takes 1 at edge r + 2 and counts on from there. The ADC value captured by the ADC port register
 at clock edge e carries the time stamp T(e), the value that the time base
 register takes at the same edge. Time stamps in packets are therefore the
 stamps of samples, and two samples captured k edges apart differ by exactly k
@@ -700,7 +702,8 @@ Resets at the ports
        AXI4-Lite accesses wait, and an accepted one ends with SLVERR. ID,
        VERSION, STATUS and SCRATCH stay accessible. The TAP works, and
        BIST_STATUS bit 1 reads 1.
-     - core_ready rises 3 clk cycles after the release. Queues are empty,
+     - core_ready is 1 from edge r + 2, with r as in `Time stamps and sample
+       numbering`_. Queues are empty,
        settings and counters hold their reset values, the filters restart,
        and every channel refills its trace before it can trigger. The first
        packet on the stream is a whole packet.

@@ -545,10 +545,10 @@ its FIFO is not read:
 
 So each remaining link word costs 1.5 cycles. The rest of a link's load is
 three trace packets and four records, 3 × 260 + 4 × 8 = 812 link words, which
-take 1,218 cycles. The last trace readout therefore ends about
-192 + 264 + 1,218 + 2 = 1,676 cycles after the trigger, and with P + 4 = 68
-fresh samples and a cycle to resume writing, the last channel re-arms at
-about 1,745 cycles. That is inside the 2,600 cycles between events, with 855
+take 1,218 cycles. With two more cycles for the link registers, the last
+trace readout ends about 192 + 264 + 1,218 + 2 = 1,676 cycles after the
+trigger. With P + 4 = 68 fresh samples and a cycle to resume writing, the last
+channel re-arms at about 1,745 cycles. That is inside the 2,600 cycles between events, with 855
 cycles (33%) of margin, for any energy filter that meets the pending-event
 limit above. With random arrivals some dead time is unavoidable, and the DEAD
 counters account for it.
