@@ -127,6 +127,33 @@ def shape_file(path):
 
 # Run expansion
 
+def flatten(steps):
+    """Unrolls repeat blocks: every inner time moves by the repeat spacing, and a key ending in
+    _step adds its value once per repetition to the key of the same name."""
+    result = []
+    for step in steps:
+        if "repeat" not in step:
+            result.append(step)
+            continue
+        repeat = step["repeat"]
+        for index in range(repeat["count"]):
+            for inner in flatten(step["steps"]):
+                copy = {key: value for key, value in inner.items() if not key.endswith("_step")}
+                copy["at"] = inner["at"] + repeat["at"] + index * repeat["every"]
+                for key, value in inner.items():
+                    if key.endswith("_step"):
+                        name = key[:-5]
+                        if isinstance(copy[name], dict):
+                            values = copy[name]["either"]
+                            copy[name] = {"either": [v + index * d for v, d in zip(values, value)]}
+                        else:
+                            copy[name] = copy[name] + index * value
+                if "section" in step:
+                    copy["section"] = step["section"]
+                result.append(copy)
+    return result
+
+
 class Run:
     def __init__(self, name, definition):
         self.name = name
@@ -152,7 +179,7 @@ class Run:
     # Steps
 
     def expand(self):
-        steps = sorted(self.definition["steps"], key=lambda step: (step.get("section", 0), step["at"]))
+        steps = sorted(flatten(self.definition["steps"]), key=lambda step: (step.get("section", 0), step["at"]))
         for step in steps:
             self._step(step)
         for pulse in self.definition.get("pulses", []):
@@ -264,7 +291,8 @@ class Run:
         if mask is None:
             mask = 0xFFFF0000 | FIELD_MASKS.get(register, 0xFFFF) if partition is not None else 0xFFFFFFFF
         command.read = {"address": address, "register": register, "partition": partition,
-                        "channel": channel, "expect": step.get("expect", "model"), "mask": mask, "mode": mode, "resp": step.get("resp"),
+                        "channel": channel, "mask": mask,
+                        "expect": step.get("expect", "model" if step.get("resp", "okay") == "okay" else "any"), "mode": mode, "resp": step.get("resp"),
                         "counter": step.get("counter"), "abort_ok": step.get("abort_ok", False),
                         "stall": step.get("stall", 0), "figure": step.get("figure")}
 
@@ -339,6 +367,12 @@ class Run:
             timeline.time[edge] = time
             timeline.time_known[edge] = known
             timeline.veto[edge] = veto_pin[edge]
+        # A write issued while the core is in reset waits for core_ready, so it acts after the release.
+        for write in timeline.writes:
+            edge = write["cycle"]
+            while edge < length and timeline.reset[edge]:
+                edge += 1
+            write["cycle"] = edge
         for start_section, cycle in self.bist_starts:
             if start_section != section:
                 continue
@@ -437,7 +471,7 @@ class Run:
                 record_out = event.close + self.release_slack
                 if epoch["cut"] and epoch["end"][0] == section:
                     required.append(("trace", trace_out < epoch["end"][1]))
-                    required.append(("record", record_out < epoch["end"][1]))
+                    required.append(("record", record_out < epoch["end"][1] and event.energy is not None))
                 else:
                     end = self.end_cycle(section)
                     if not epoch["cut"] and (end is None or record_out >= end or trace_out >= end):
@@ -490,6 +524,9 @@ class Run:
             if not all(timeline.time_known[first:last + 1]):
                 raise mm.StimulusError(f"time read at cycle {command.cycle} while the time is unknown")
             return 0xFFFFFFFFFFFFFFFF, timeline.time[first] & mm.MASK48, timeline.time[last] & mm.MASK48
+        if read["partition"] is None:
+            value = self._register_value(section, None, None, register, first, last)
+            return mask, value & mask, value & mask
         channel = None
         if read["channel"] is not None:
             channel = read["partition"] * mm.CHANNELS_PER_PARTITION + read["channel"]
@@ -646,13 +683,11 @@ def generate(path, quiet=False):
     hex_file(CASES / f"{name}.pulses.hex", run.encode_pulses(), source)
     hex_file(CASES / f"{name}.expected.hex", expected, source)
     if not quiet:
-        counts = []
-        for epoch, per_channel in summary:
-            traces = sum(len(alts[0][0][0]) for alts in per_channel)
-            records = sum(len(alts[0][0][1]) for alts in per_channel)
-            alternatives = max(len(alts) for alts in per_channel)
-            counts.append(f"{traces}/{records}" + (f" ({alternatives} alternatives)" if alternatives > 1 else ""))
-        print(f"{name}: {len(run.commands)} commands, packets per epoch {', '.join(counts)}")
+        traces = sum(len(alts[0][0][0]) for _, per_channel in summary for alts in per_channel)
+        records = sum(len(alts[0][0][1]) for _, per_channel in summary for alts in per_channel)
+        alternatives = max(len(alts) for _, per_channel in summary for alts in per_channel)
+        print(f"{name}: {len(run.commands)} commands, {len(summary)} epochs, {traces} traces, {records} records, "
+              f"up to {alternatives} alternatives")
     return run
 
 

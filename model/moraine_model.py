@@ -30,7 +30,8 @@ DEAD_SLACK = 8
 # Pulse shapes
 
 def _decay(value, rate):
-    return value - ((value * rate + 32768) >> 16)
+    # At least one unit per sample, so that every tail reaches zero well inside its table.
+    return max(value - max((value * rate + 32768) >> 16, 1), 0)
 
 
 def build_shapes():
@@ -129,6 +130,8 @@ def stored_value(name, value, registers):
         return clamp(value & 0xF, 4, 12)
     if name == "OFFSET":
         return value & 0x3FFF
+    if name == "TIME_PRESET_LO":
+        return value & 0xFFFFFFFF
     return value & 0xFFFF
 
 
@@ -338,6 +341,7 @@ class ChannelModel:
                     continue
                 self.running = True
                 self.clears.append(edge)
+                self.disturbances.append(edge)
                 self.rearm_edge = edge + self.settings.pretrigger + 4
             for write in self.writes_at.get(edge, ()):
                 reason = self._apply_write(write, edge) or reason
@@ -595,5 +599,5 @@ def trace_packet(partition, channel, event):
 def record_packet(partition, channel, event):
     header = ((event.time & MASK48) | int(event.invalid) << 55 | int(event.veto) << 56
               | int(event.pileup) << 57 | channel << 58 | partition << 60 | 2 << 62)
-    energy = 0 if event.invalid else event.energy
+    energy = 0 if event.invalid or event.energy is None else event.energy
     return (header, energy | event.fraction << 48)
