@@ -14,10 +14,11 @@ set_clock_uncertainty -setup 0.4616 [get_clocks axil_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks axil_clk]
 
 # clk and axil_clk crossings
-# The tightest crossing is one clk period. The extra 0.1 ns on both checks is
-# the edge skew between the two clock pins that the chip must hold.
-set_clock_uncertainty -setup 0.3308 -from [get_clocks clk] -to [get_clocks axil_clk]
-set_clock_uncertainty -setup 0.3308 -from [get_clocks axil_clk] -to [get_clocks clk]
+# Crossings take the larger setup uncertainty of the two clocks, 3% of the
+# axil_clk period, plus 0.1 ns on both checks for the edge skew between the two
+# clock pins that the chip must hold.
+set_clock_uncertainty -setup 0.5616 -from [get_clocks clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -setup 0.5616 -from [get_clocks axil_clk] -to [get_clocks clk]
 set_clock_uncertainty -hold 0.15 -from [get_clocks clk] -to [get_clocks axil_clk]
 set_clock_uncertainty -hold 0.15 -from [get_clocks axil_clk] -to [get_clocks clk]
 
