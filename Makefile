@@ -7,18 +7,20 @@ include tools/tools.mk
 
 PYTHON ?= python3
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 RTL := $(sort $(wildcard rtl/*.sv))
 STAMP := $(PYTHON) flow/common/stamp.py
-SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib
-SRAM_LEFS := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+SRAM_LEFS := $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
 
 # A step's log keeps its wall time on the last line.
-run = mkdir -p $(dir $(2)); start=$$(date +%s); $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }; \
-	echo "elapsed $$(( $$(date +%s) - start )) s" | tee -a $(2)
+run = mkdir -p $(dir $(2)); start=$$(date +%s%3N); $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }; \
+	echo "elapsed $$(( $$(date +%s%3N) - start )) ms" | tee -a $(2)
 
 .PHONY: all synth synth-partition synth-top partition-floorplan partition-grid partition-scan \
 	partition-place partition-views partition-image check-floorplan check-floorplan-case early ci FORCE
@@ -78,7 +80,7 @@ $(PARTITION)/floorplan/plan.tcl: $(PARTITION)/floorplan/inputs.sha
 		$(addprefix --liberty ,$(SLOW_LIBS)) $(addprefix --lef ,$(SRAM_LEFS)) \
 		--settings $(PARTITION_SETTINGS) --output $(PARTITION)/floorplan
 
-$(PARTITION)/stamps/1_floorplan.sha: $(PARTITION)/floorplan/plan.tcl flow/partition/1_floorplan.tcl \
+$(PARTITION)/stamps/1_floorplan.sha: $(PARTITION)/floorplan/plan.tcl $(PARTITION_SYNTH)/dpp_partition.v flow/partition/1_floorplan.tcl \
 		$(PARTITION_COMMON) $(wildcard constraints/dpp_partition/*.sdc) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(PARTITION)/floorplan/pins.tcl
 
@@ -109,8 +111,11 @@ $(PARTITION)/stamps/5_views.sha: $(PARTITION)/4_place.odb flow/partition/5_views
 		$(PARTITION_COMMON) $(wildcard constraints/dpp_partition/*.sdc) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
+# One session for each corner of the timing views
 $(PARTITION)/views/dpp_partition.lef: $(PARTITION)/stamps/5_views.sha
-	$(call partition_step,5_views)
+	$(call run,BUILD_DIR=$(PARTITION) CORNER=slow $(PNR) flow/partition/5_views.tcl,$(PARTITION)/logs/5_views_slow.log)
+	$(call run,BUILD_DIR=$(PARTITION) CORNER=typ $(PNR) flow/partition/5_views.tcl,$(PARTITION)/logs/5_views_typ.log)
+	$(call run,BUILD_DIR=$(PARTITION) CORNER=fast $(PNR) flow/partition/5_views.tcl,$(PARTITION)/logs/5_views_fast.log)
 
 $(PARTITION)/reports/%.png: $(PARTITION)/%.odb flow/partition/image.tcl
 	@mkdir -p $(PARTITION)/reports
@@ -119,13 +124,13 @@ $(PARTITION)/reports/%.png: $(PARTITION)/%.odb flow/partition/image.tcl
 # Floorplan and scan check
 check-floorplan: $(PARTITION)/4_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(PARTITION)/4_place.def \
-		--lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(SRAM_LEFS)) \
+		--lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) \
 		--settings $(PARTITION_SETTINGS)
 
 # The check must fail on the committed bad floorplan.
 check-floorplan-case:
 	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/dpp_partition.def \
-		--lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(SRAM_LEFS)) \
+		--lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) \
 		--settings $(PARTITION_SETTINGS)
 
 # Constraints and taps before routing

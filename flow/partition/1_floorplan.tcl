@@ -1,12 +1,15 @@
 source flow/partition/settings.tcl
 set build $::env(BUILD_DIR)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count $threads
 
 # Libraries
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+# The platform's technology LEF names the via rules that sign-off reads the
+# DEF with; the two-port SRAM is only in the kit.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
 source flow/common/libraries.tcl
 

@@ -7,10 +7,13 @@ read_db $build/4_place.odb
 source flow/common/libraries.tcl
 
 # The model would count a port driver into every arc, so the constraints are
-# read without drivers here.
+# read without drivers here. One corner is loaded per session, because with
+# several every view would get the slow clock-to-output.
 set port_drivers 0
 read_sdc constraints/dpp_partition/func.sdc
 estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers $views/dpp_partition.lef
-write_timing_model -library_name dpp_partition_slow $views/dpp_partition_slow.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/dpp_partition.lef
+}
+write_timing_model -library_name dpp_partition_$corner $views/dpp_partition_$corner.lib
