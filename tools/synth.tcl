@@ -5,12 +5,13 @@ file mkdir $out_dir
 
 # Libraries
 # The slow corner comes first because it sets the units; SRAM views follow.
-# Views are the flow platform's, as sign-off reads them; the two-port SRAM is
-# only in the kit.
+# Cell views are the flow platform's, as sign-off reads them. SRAM views come
+# from the kit, because the platform's 512x64 view has a broken capacitance
+# limit on its outputs.
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef -library $platform/lef/sg13g2_stdcell.lef
