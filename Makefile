@@ -11,7 +11,7 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 RTL := $(sort $(wildcard rtl/*.sv))
 STAMP := $(PYTHON) flow/common/stamp.py
 SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib
 CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
 SRAM_LEFS := $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
