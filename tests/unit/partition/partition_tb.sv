@@ -9,7 +9,7 @@ module partition_tb;
   localparam int FAST_LENGTH = 4;
   localparam int FAST_GAP = 2;
   localparam int THRESHOLD = 200;
-  localparam int PULSES = 6;
+  localparam int PULSES = 7;
 
   // The time base is loaded at time 1000 to just under 2^32, as ext_sync would, so that the
   // time stamps in the packets carry across 16-bit words.
@@ -64,13 +64,14 @@ module partition_tb;
     .bist_fail);
 
   // Pulses: a step of the given height that falls back linearly over 400 samples. Channel 1
-  // gets a second step while its first trace is captured, which must count as lost. The first
+  // gets a second step while its first trace is captured, which must count as lost. Channel 2
+  // triggers again inside the energy window of its first event, so two events are pending. The first
   // pulse comes late enough for the baseline to settle from the reset, so energies are exact.
   // The first trigger time stamp, 2^32 - 3, makes the partition borrow through all three words.
-  int pulse_channel [PULSES] = '{0, 1, 1, 2, 0, 3};
-  longint pulse_time [PULSES] = '{PRESET + 4093, PRESET + 4093, PRESET + 4105, PRESET + 4500, PRESET + 6000,
-    PRESET + 6003};
-  int pulse_height [PULSES] = '{3000, 1200, 2000, 700, 5000, 257};
+  int pulse_channel [PULSES] = '{0, 1, 1, 2, 2, 0, 3};
+  longint pulse_time [PULSES] = '{PRESET + 4093, PRESET + 4093, PRESET + 4105, PRESET + 4500, PRESET + 4700,
+    PRESET + 6000, PRESET + 6003};
+  int pulse_height [PULSES] = '{3000, 1200, 2000, 700, 900, 5000, 257};
 
   function automatic int sample(int channel, longint t);
     int value = 8192;
@@ -161,6 +162,7 @@ module partition_tb;
   // expected triggers, in link order per channel
   longint expected_time [CHANNELS][$];
   int     expected_fraction [CHANNELS][$];
+  bit     expected_pileup [CHANNELS][$];
   longint traced [CHANNELS][$];
   int     traces = 0;
   int     records = 0;
@@ -208,11 +210,12 @@ module partition_tb;
           $sformatf("channel %0d fraction %0d, expected %0d", channel, fraction, expected_fraction[channel][0]));
         check(longint'({packet[6], packet[5], packet[4]}) == energy(channel, t),
           $sformatf("channel %0d energy %0h, expected %0h", channel, {packet[6], packet[5], packet[4]}, energy(channel, t)));
-        check(packet[3][9:7] == ((channel == 1) ? 3'b100 : 3'b000),
+        check(packet[3][9:7] == {expected_pileup[channel][0], 2'b00},
           $sformatf("channel %0d flags %b", channel, packet[3][9:7]));
         void'(traced[channel].pop_front());
         void'(expected_time[channel].pop_front());
         void'(expected_fraction[channel].pop_front());
+        void'(expected_pileup[channel].pop_front());
       end
       $display("record channel %0d time %0d fraction %0d energy %0h flags %b", channel, t, fraction,
         {packet[6], packet[5], packet[4]}, packet[3][9:7]);
@@ -280,15 +283,19 @@ module partition_tb;
     check(!cfg_read_valid, "read valid longer than one cycle");
   endtask
 
-  // reference triggers from the fast filter
+  // Reference triggers from the fast filter. An event is piled up when another crossing falls
+  // between its trigger and the end of its energy window (step jt + 80), or when it triggers
+  // inside the window of the event before it.
   task automatic reference_triggers(int channel);
     bit     armed_comparator = 1'b1;
     longint dead_until = 0;
+    longint crossings [$];
     for (longint t = PRESET + 3000; t < PRESET + 8000; t++) begin
       int now = fast(channel, t);
       int previous = fast(channel, t - 1);
       if (armed_comparator && (now >= THRESHOLD) && (previous < THRESHOLD)) begin
         armed_comparator = 1'b0;
+        crossings.push_back(t);
         if (t >= dead_until) begin
           expected_time[channel].push_back(t);
           expected_fraction[channel].push_back(256 * (now - THRESHOLD) / (now - previous));
@@ -297,6 +304,19 @@ module partition_tb;
       end else if (now < THRESHOLD - 50) begin
         armed_comparator = 1'b1;
       end
+    end
+    foreach (expected_time[channel][i]) begin
+      longint t = expected_time[channel][i];
+      bit     piled = 1'b0;
+      foreach (crossings[j]) begin
+        if ((crossings[j] != t) && (crossings[j] >= t) && (crossings[j] <= 8 * (t / 8 + 80) + 7)) begin
+          piled = 1'b1;
+        end
+        if ((crossings[j] < t) && (t <= 8 * (crossings[j] / 8 + 80) + 7) && (crossings[j] inside {expected_time[channel]})) begin
+          piled = 1'b1;
+        end
+      end
+      expected_pileup[channel].push_back(piled);
     end
   endtask
 
@@ -331,8 +351,8 @@ module partition_tb;
 
     wait (time_stamp == 48'(PRESET + 9000));
 
-    check(traces == 5, $sformatf("%0d trace packets", traces));
-    check(records == 5, $sformatf("%0d records", records));
+    check(traces == 6, $sformatf("%0d trace packets", traces));
+    check(records == 6, $sformatf("%0d records", records));
     for (int c = 0; c < CHANNELS; c++) begin
       check(expected_time[c].size() == 0, $sformatf("channel %0d: %0d triggers missing", c, expected_time[c].size()));
       read_register(8'(16 * c + 16 + 4), value);
