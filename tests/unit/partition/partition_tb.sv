@@ -371,6 +371,15 @@ module partition_tb;
     read_register(8'h0B, value);
     check(value == 16'd0, $sformatf("STATUS %h", value));
 
+    // counter clear on channel 0 only
+    write_register(8'h1B, 16'd1);
+    read_register(8'h14, value);
+    check(value == 16'd0, $sformatf("channel 0 EVENTS_LO %0d after clear", value));
+    read_register(8'h16, value);
+    check(value == 16'd0, $sformatf("channel 0 LOST_LO %0d after clear", value));
+    read_register(8'h24, value);
+    check(value == 16'(expected_events[1]), $sformatf("channel 1 EVENTS_LO %0d after clearing channel 0", value));
+
     // BIST, after which the core starts again from its reset state
     @(posedge clk);
     #1;
