@@ -25,8 +25,8 @@ $(TOP)/floorplan/inputs.sha: $(TOP_NETLIST) $(TOP_VIEWS) flow/top/floorplan.py f
 
 $(TOP)/floorplan/plan.tcl: $(TOP)/floorplan/inputs.sha
 	$(PYTHON) flow/top/floorplan.py --netlist $(TOP_NETLIST) $(addprefix --liberty ,$(SLOW_LIBS)) \
-		--tech-lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
-		--sram-lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+		--tech-lef $(PLATFORM)/lef/sg13g2_tech.lef \
+		--sram-lef $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 		--partition-lef $(PARTITION_VIEWS)/dpp_partition.lef --settings $(TOP_SETTINGS) --output $(TOP)/floorplan
 	$(PYTHON) flow/top/pins.py --netlist $(TOP_NETLIST) --settings $(TOP_SETTINGS) \
 		--floorplan $(TOP)/floorplan/floorplan.json --output $(TOP)/floorplan/pins.tcl

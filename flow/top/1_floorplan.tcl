@@ -1,13 +1,13 @@
 source flow/top/settings.tcl
 set build $::env(BUILD_DIR)
 set views $::env(PARTITION_VIEWS)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set_thread_count $threads
 
 # Libraries
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_lef $views/dpp_partition.lef
 source flow/common/libraries.tcl
 read_liberty $views/dpp_partition_slow.lib
