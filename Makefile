@@ -19,7 +19,7 @@ SRAM_LEFS := $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
 
 # A step's log keeps its wall time on the last line.
-run = mkdir -p $(dir $(2)); start=$$(date +%s%3N); $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }; \
+run = @echo "$(2)"; mkdir -p $(dir $(2)); start=$$(date +%s%3N); $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }; \
 	echo "elapsed $$(( $$(date +%s%3N) - start )) ms" | tee -a $(2)
 
 .PHONY: all synth synth-partition synth-top partition-floorplan partition-grid partition-scan \

@@ -12,6 +12,46 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
+# SRAM read registers at the pins
+# Each register that takes an SRAM output goes to the first free row in front
+# of its pin, with any buffer that timing-driven placement put on the way,
+# because the read path has only a few tenths of a nanosecond to spare and
+# global placement pulls these registers towards their readers.
+set block [ord::get_db_block]
+set moved 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    if {[$macro getOrient] eq "R0"} {
+        set y [expr {[$box yMin] - round(($macro_halo_y + $row_height) * 1000)}]
+    } else {
+        set y [expr {[$box yMax] + round($macro_halo_y * 1000)}]
+    }
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set x [[$iterm getBBox] xCenter]
+        set nets [list [$iterm getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach sink [$net getITerms] {
+                if {![$sink isInputSignal]} continue
+                set cell [$sink getInst]
+                set master [[$cell getMaster] getName]
+                if {[string match "sg13g2_buf_*" $master]} {
+                    lappend nets [[$cell getFirstOutput] getNet]
+                } elseif {[[$sink getMTerm] getName] ne "D"} {
+                    continue
+                }
+                $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
+                $cell setPlacementStatus PLACED
+                incr moved
+            }
+        }
+    }
+}
+puts "place: $moved SRAM read registers and their buffers moved to the pins"
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design
