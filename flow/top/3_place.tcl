@@ -38,6 +38,8 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 30 -fields {slew cap fanout} -digits 3 > $reports/place_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_checks -to [get_pins u_partition*/*] -group_path_count 12 -format end -digits 3 > $reports/place_boundary.rpt
+report_checks -from [get_pins u_partition*/*] -group_path_count 12 -format end -digits 3 >> $reports/place_boundary.rpt
 report_worst_slack -max
 report_worst_slack -min
 report_tns
