@@ -68,9 +68,9 @@ reference model.
        core-side addresses while the core is not ready, an accepted
        transfer ends with SLVERR. No reset on the configuration address and
        data. BIST start refused during core reset. Minimum reset lengths.
-     - +test=resets (each reset alone in mid-traffic, an access in the first
-       cycle after each reset, minimum lengths alone and together from a
-       random state, a reset in every cycle of a bridged transfer)
+     - +test=resets (each reset alone in mid-traffic and all together at
+       minimum length, an access in the first cycle after each reset),
+       +test=reset_sweep (a reset in every cycle of a bridged transfer)
    * - R5
      - serious
      - BIST started through the TAP during traffic broke the macros' rule of
@@ -107,8 +107,8 @@ reference model.
        samples of a fast pulse entered the average before the freeze, an
        energy error of about 0.8%.
      - Baseline tap at depth L + G + 5, L at least 2.
-     - +test=fast_pulse (shortest L and G, fast pulses, baseline and energy
-       against the model)
+     - +test=fast (L = 2, G = 0 with fast pulses, energies against the
+       model)
    * - R9
      - moderate
      - At D = 32 the sum of 32 samples needs 20 bits and wrapped in its
@@ -122,8 +122,8 @@ reference model.
        the previous frozen trace, because the decision lags the trace write
        by four cycles.
      - Re-arm after P + 4 fresh samples.
-     - +test=rearm (trigger at the first armed sample, trace against the
-       model)
+     - +test=fast (a crossing every second sample, so the trigger lands on
+       the first armed sample, trace against the model)
    * - R11
      - risk
      - The axil_clk tree, about 2 ns shorter than the clk tree, would have
@@ -149,8 +149,7 @@ reference model.
      - Two pending events per channel, in the energy side and in the event
        builder. A channel re-arms only while fewer than two are pending. The
        plan states the longest window for which the workload loses nothing.
-     - +test=pending (second trigger inside the first window), +test=workload
-       with the longest allowed window
+     - +test=fast (two pending events holding off a third)
    * - R14
      - serious
      - Pulses every 20 us with a 50 us decay: the freeze ended with the fast
@@ -158,8 +157,8 @@ reference model.
        M = 812 and l = 80 every energy read about 6% low.
      - E = s[jt + h] - s[jt - 2], which removes the level that earlier tails
        leave in s, and the baseline frozen through the whole energy window.
-     - +test=baseline (pile-free pulse train on long tails, energies against
-       the model)
+     - +test=fast (a second event inside the first one's window). A run with
+       a pulse train on a 50 us decay is still to be added.
    * - R15
      - serious
      - axil_rst_n cleared the configuration strobe asynchronously next to a
@@ -170,8 +169,9 @@ reference model.
        asserted copy of its reset, so it only changes on a clock edge, which
        static timing covers. The minimum reset lengths include the added
        cycles.
-     - +test=resets (each reset at every cycle of a bridged write), the
-       clock-domain crossing check in sign-off
+     - +test=reset_sweep (rst_n and axil_rst_n in every cycle of a bridged
+       write, which must land whole or not at all), the clock-domain crossing
+       check in sign-off
    * - R16
      - serious
      - M changed from 800 to 810 while p = 500,000 left s off by -5,000,000,
@@ -188,5 +188,4 @@ reference model.
        lost.
      - The top core and core_ready stay in reset until all five engines are
        done.
-     - +test=bist (partition access in the first cycle after core_ready
-       rises)
+     - +test=bist (partition reads during and right after the run)

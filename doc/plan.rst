@@ -362,8 +362,9 @@ baseline stays frozen while any window of the channel is open
 
 Each channel holds up to two events that wait for their energy. For each of
 them the energy side keeps s[jt - 2] (later replaced by the energy), the step
-at which the window closes, and the flags, and the event builder keeps the
-48-bit time stamp and the fraction. Each value of s passes the last ring stage
+at which the window closes, and the flags. The event builder keeps the
+fraction, and the 48-bit time stamp waits in spare words of the channel's
+trace SRAM (see `Trace buffer and dead time`_). Each value of s passes the last ring stage
 once, and an event takes s[jt - 2] and s[jt + h] there as its channel passes.
 An event is pending from its trigger until the event builder takes its result.
 A channel re-arms only while fewer than two events are pending, in addition to
@@ -415,7 +416,7 @@ Trace buffer and dead time
 ==========================
 
 Each channel writes its raw samples ({2'b00, a[n]}) into a two-port
-512x16 SRAM on every cycle, circularly, on port A. A trigger at sample n
+512x16 SRAM on every cycle, circularly over words 0 to 503, on port A. A trigger at sample n
 captures samples n - P to n - P + TL - 1, where TL is TRACE_LENGTH (8 to 500,
 a multiple of 4) and P is PRETRIGGER (0 to TL - 4). Writing stops after the
 last sample of the trace, and the trace stays intact however long its readout
@@ -431,7 +432,15 @@ sample that can trigger is w + P. The same rule holds after reset, and the
 first trigger after reset also needs P + 4 samples. The limits follow from
 the same lag. A trace must end no earlier than sample n + 3, which gives
 P <= TL - 4, and the samples written up to the decision must not wrap onto
-the trace, which holds for TL <= 500 with room to spare.
+the trace. With up to four samples written past the end of a trace, TL <= 500
+fills the 504-word ring exactly.
+
+The eight words above the ring hold two time stamp slots of three words per
+channel, one for each pending event. While the write port is idle after a
+trace is complete, the trace buffer writes its event's time stamp into a
+free slot, and the event builder reads it back through its sample read-ahead
+when it sends the record. Keeping the stamps there instead of in flops saves
+about 160 flops per partition, and a record starts three cycles later.
 
 A sample counts as dead when the channel is not armed: while a trace waits
 for its readout or refills, while two events are pending, while veto is high,
@@ -735,8 +744,9 @@ per unit, in the runs record.
      - 464
      - counters 32 + 32 + 32 + 16, pulse state 4, per channel
    * - ``trace_buffer`` × 4
-     - 292
-     - wrapper registers 52, state 3, write pointer 9, count 9, per channel
+     - 496
+     - wrapper registers 52, time stamp 48, state and slots 6, write pointer
+       9, count 9, per channel
    * - ``decimator``
      - 167
      - lane sums 4 × 21, step word 64, phase and step index 19
@@ -752,13 +762,14 @@ per unit, in the runs record.
      - 147
      - operands 4 × 30, divider 27
    * - ``event_builder``
-     - 578
-     - pending time stamps and fractions 8 × 56, sample buffer 4 × 15, link
-       register 18, packet and read-ahead state 52
+     - 206
+     - pending fractions 8 × 8, sample buffer 4 × 15, link register 18,
+       packet, slot and read-ahead state 64
    * - ``partition_registers``
-     - 551
-     - bus 26, partition settings 65, channel settings 4 × 46, time stamp
-       and restart 67, read data 17, counter snapshots 12 × 16
+     - 571
+     - bus 26, partition settings 65, channel settings 4 × 46, time stamp,
+       restart and capture length 87, read data 17, counter snapshots
+       12 × 16
    * - ``memory_bist``
      - 33
      - sequence 15, request 5, compare 6, hold and done 2, fail 5. The BIST
@@ -767,7 +778,7 @@ per unit, in the runs record.
      - 7
      - internal core reset and its hold
    * - **Total**
-     - **4,792**
+     - **4,644**
      -
 
 .. list-table:: Top-level flop budget (estimate)
@@ -827,7 +838,7 @@ tap multiplexers and the counters), about 28,000 um² for the energy filter
 (a 16 × 18 multiplier and 48-bit adders), and about 29,000 um² for the rest,
 plus 15% for buffers and clock gates. That gives about 0.14 mm² per partition
 and, with the repeaters of the spine, about 0.07 mm² at the top. The cell
-area estimates are then 4,792 × 63.5 um² + 0.14 mm² = 0.44 mm² per partition
+area estimates are then 4,644 × 63.5 um² + 0.14 mm² = 0.43 mm² per partition
 and 1,428 × 63.5 um² + 0.07 mm² = 0.16 mm² at the top.
 
 Utilization counts cells and macros over the core. The macro sizes come from
@@ -846,8 +857,8 @@ and the outline is at least 4 A_partition + A_top plus the channels between
 partitions. The square outline adds a further condition, which `Floorplan`_
 works out. The outline stays within 7 mm² only if a partition is at most
 1.43 mm², which at 62% holds 0.38 mm² of cells. The estimate for four
-channels, 0.44 mm², is 16% over that. Three channels (about 3,900 flops and
-0.37 mm² of cells) would fit.
+channels, 0.43 mm², is 14% over that. Three channels (about 3,800 flops and
+0.36 mm² of cells) would fit.
 
 The estimate is too coarse to decide between them, and trial synthesis
 decides. CHANNELS goes to the value whose partition cell count comes nearest
@@ -856,7 +867,7 @@ fit, flops are cut first, unit by unit and without cutting function, and
 three channels are taken only if that is not enough. The first candidates
 are the fast lines, which can shift as separate scan segments with plain
 flops instead of scan flops (about 13,000 um² per partition). The next
-largest blocks are the pending-event stores (about 950 flops) and the
+largest blocks are the pending-event state (about 760 flops) and the
 settings (249 flops), which the function needs as they are.
 
 
@@ -941,23 +952,23 @@ S - 2H - 72 um tall, and the outline is S² minus the notch.
      - 1,260 × 399 um
      - 7.00 mm²
    * - estimate, 4 channels
-     - 1,260 × 1,214 um
-     - 378 um
-     - 2,898 um
+     - 1,260 × 1,202 um
+     - 354 um
+     - 2,874 um
      - 1,260 × 399 um
-     - 7.90 mm²
+     - 7.76 mm²
    * - estimate, 3 channels
-     - 1,260 × 1,001 um
+     - 1,260 × 993 um
      - 150 um
      - 2,670 um
-     - 1,260 × 596 um
-     - 6.38 mm²
+     - 1,260 × 612 um
+     - 6.36 mm²
 
 A partition taller than 1,134 um makes the left column taller than the
 width, and the square can only balance it with a wider spine, which is
 almost empty. Widening the partitions instead keeps the spine at its routing
-width. For the four-channel estimate, partitions of 1,319 × 1,159 um give a
-side of 2,789 um and an outline of 7.25 mm², against 7.90 mm² at 1,260 um.
+width. For the four-channel estimate, partitions of 1,313 × 1,153 um give a
+side of 2,777 um and an outline of 7.19 mm², against 7.76 mm² at 1,260 um.
 That is still over the limit and does not change the sizing rule above, but
 it is the cheaper shape whenever a partition comes out slightly above
 1.43 mm².
