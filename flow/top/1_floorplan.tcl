@@ -69,6 +69,9 @@ proc fence {name box instance_pattern} {
             incr count
         }
     }
+    if {$count == 0} {
+        error "fence $name: no instance matches $instance_pattern"
+    }
     puts "fence $name: $count registers"
 }
 fence adc_low $floorplan(adc_column) {u_adc_capture_low.*}
