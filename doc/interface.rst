@@ -841,8 +841,10 @@ Where requests meet
        invalid and energy 0. Its time stamps stay in the old time base.
        Crossings in the restart window are lost.
    * - TIME_PRESET written as ext_sync loads it
-     - The load takes either the old or the new value, never a mix of
-       bytes, as the two land in the same or in different cycles.
+     - The load takes the register as it stands in that cycle. One write
+       lands whole, so the load sees all of it or none of it. TIME_PRESET_LO
+       and TIME_PRESET_HI are separate writes, and a load between them takes
+       the new low half with the old high half.
    * - BIST_START while the core is in reset
      - Refused. The request is acknowledged without a run, also when it is
        still pending as rst_n is released. BIST_STATUS bit 1 shows the
