@@ -85,7 +85,6 @@ $(PARTITION)/stamps/1_floorplan.sha: $(PARTITION)/floorplan/plan.tcl $(PARTITION
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(PARTITION)/floorplan/pins.tcl
 
 $(PARTITION)/1_floorplan.odb: $(PARTITION)/stamps/1_floorplan.sha
-	@mkdir -p $(PARTITION)/logs
 	$(call partition_step,1_floorplan)
 
 $(PARTITION)/stamps/2_grid.sha: $(PARTITION)/1_floorplan.odb flow/partition/2_grid.tcl $(PARTITION_SETTINGS) FORCE

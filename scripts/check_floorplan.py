@@ -236,7 +236,7 @@ def main():
     # Scan
     scan = [name for name, (master, *_r) in cells.items() if SCAN_FLOP.match(master)]
     plain = [name for name, (master, *_r) in cells.items() if PLAIN_FLOP.match(master)]
-    checks.report("scan flops", plain.__len__() <= settings["plain_flops_max"] and len(scan) > 0,
+    checks.report("scan flops", len(plain) <= settings["plain_flops_max"] and len(scan) > 0,
                   f"{len(scan)} scan flops, {len(plain)} plain (at most {settings['plain_flops_max']:g})")
     pin_nets = {}
     for net, connections in layout.nets.items():

@@ -16,7 +16,6 @@ source flow/common/libraries.tcl
 # Netlist
 read_verilog $build/synth/dpp_partition.v
 link_design dpp_partition
-read_sdc constraints/dpp_partition/func.sdc
 
 # Die, rows and SRAM rows
 source $build/floorplan/plan.tcl

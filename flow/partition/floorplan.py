@@ -98,6 +98,8 @@ def main():
         sys.exit("floorplan: the SRAM rows do not fit the core width")
 
     # Height from area
+    # Flops count at the size of their scan twins, which replace them before
+    # placement, so that 62% is the utilization that placement starts from.
     logic_area = figures["cell_area"] + figures["scan_area"]
     total_area = (logic_area + figures["macro_area"]) / settings["core_utilization"]
     rows = math.ceil(total_area / (core_x1 - core_x0) / row)
