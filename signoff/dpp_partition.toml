@@ -1,0 +1,38 @@
+include = "signoff/dpp_partition.limits.toml"
+design = "designs/dpp_partition.json"
+
+[files]
+synth = "build/partition/synth/dpp_partition.v"
+def = "build/partition/final/dpp_partition.def"
+gds = "build/partition/final/dpp_partition.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpp_partition/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpp_partition/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/dpp_partition/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/dpp_partition/bist.sdc"]
+
+# Partition ports face the top's registers across the spine: one cycle of transport
+# leaves each side 4.5 ns for inputs and 4.0 ns for outputs (derived in the partition SDC).
+[[timing.port]]
+name = "*"
+input_ns = [0.1, 4.5]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+load_ff = 20

@@ -1,0 +1,67 @@
+include = "signoff/moraine_dpp.limits.toml"
+design = "designs/moraine_dpp.json"
+patience = 3
+
+[files]
+synth = "build/synth/moraine_dpp.v"
+def = "build/top/final/moraine_dpp.def"
+gds = "build/top/final/moraine_dpp.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "dpp_partition"
+lef = "build/partition/views/dpp_partition.lef"
+gds = "build/partition/final/dpp_partition.gds"
+lib = { slow = "build/partition/views/dpp_partition_slow.lib", typical = "build/partition/views/dpp_partition_typ.lib", fast = "build/partition/views/dpp_partition_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/moraine_dpp/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/moraine_dpp/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/moraine_dpp/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/moraine_dpp/bist.sdc"]
+
+# Scan ports: tester timing at capture speed, and the 40 ns shift cycle
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 1.5385]
+output_ns = [0.0, 1.5385]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.7]
+output_ns = [0.0, 3.85]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Clocks and resets
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20
