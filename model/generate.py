@@ -306,6 +306,7 @@ class Run:
         for repeat in range(pulse.get("count", 1)):
             start = pulse["at"] + repeat * pulse.get("every", 0)
             for channel, amplitude in zip(channels, amplitudes):
+                amplitude += repeat * pulse.get("amplitude_step", 0)
                 self.timelines[section].pulses[channel].append((start, amplitude, shape))
 
     # Section timeline: resets, time base, veto, syncs
@@ -332,8 +333,10 @@ class Run:
         preset = 0
         preset_writes = sorted((write["cycle"], write["name"], write["value"]) for write in timeline.writes
                                if write["name"] in ("TIME_PRESET_LO", "TIME_PRESET_HI"))
+        # The bench defines the time base with ext_sync after every reset; until then the
+        # model treats the time as unknown and accepts no trigger.
         time = 10 ** 9
-        known = section == 0
+        known = False
         if section > 0:
             timeline.processing_start.append(0)
         for edge in range(length):
@@ -348,9 +351,9 @@ class Run:
                 continue
             if edge and timeline.reset[edge - 1]:
                 timeline.processing_start.append(edge)
-                known = True
+                known = False
             for cycle, name, value in preset_writes:
-                if cycle + mm.WRITE_LATENCY[0] == edge:
+                if cycle == edge:
                     if name == "TIME_PRESET_LO":
                         preset = (preset & ~0xFFFFFFFF) | (value & 0xFFFFFFFF)
                     else:
@@ -581,9 +584,9 @@ class Run:
         changes = [(edge, None) for edge in resets]
         for write in timeline.writes:
             if write["partition"] == partition and write.get("channel") == local:
-                if write["cycle"] + mm.WRITE_LATENCY[0] <= last and write["cycle"] + mm.WRITE_LATENCY[1] >= first:
+                if write["cycle"] <= last and write["cycle"] + mm.WRITE_LATENCY[1] >= first:
                     raise mm.StimulusError(f"{register} read at cycle {first} races a write at {write['cycle']}")
-                changes.append((write["cycle"] + mm.WRITE_LATENCY[0], write))
+                changes.append((write["cycle"], write))
         for edge, write in sorted(changes, key=lambda change: change[0]):
             if edge > first:
                 break

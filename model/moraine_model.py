@@ -17,12 +17,15 @@ MASK48 = (1 << 48) - 1
 # Latency bounds that the specification leaves to the implementation, in clk cycles.
 # Every stimulus is modelled at both ends of each bound and must give the same
 # packets, so that no expected result depends on where the design sits inside one.
-WRITE_LATENCY = (4, 40)
-READ_LATENCY = (4, 40)
+# A write counts from the cycle its address is first offered; it may reach a sample
+# captured a few cycles earlier, because settings act deep in the channel pipeline.
+WRITE_LATENCY = (-8, 40)
+READ_LATENCY = (0, 40)
 RESET_START = (0, 4)
 SYNC_RESTART = (0, 4)
 FREEZE_ALIGN = (-2, 2)
 BIST_CUT = (20, 400)
+REARM_EARLY = -2
 COUNTER_LAG = 10
 DEAD_SLACK = 8
 
@@ -200,10 +203,10 @@ def standard_variants(rearm_slack):
     low = (WRITE_LATENCY[0], RESET_START[0], SYNC_RESTART[0], FREEZE_ALIGN[0])
     high = (WRITE_LATENCY[1], RESET_START[1], SYNC_RESTART[1], FREEZE_ALIGN[1])
     return [
-        Variant("early", *low, -4, False, False),
+        Variant("early", *low, REARM_EARLY, False, False),
         Variant("late", *high, rearm_slack, True, True),
         Variant("mixed_a", *low, rearm_slack, False, True),
-        Variant("mixed_b", *high, -4, True, False),
+        Variant("mixed_b", *high, REARM_EARLY, True, False),
     ]
 
 
@@ -484,8 +487,10 @@ class ChannelModel:
         self.events.append(event)
         self.open_events.append(event)
         self.awaiting_energy.append(event)
-        earliest = edge + 2 * s.trace_length + 8
-        self.rearm_low = earliest - 4
+        # The trace completes TL - P samples after the trigger, its readout needs at least TL
+        # reads, and P + 4 fresh samples follow, of which the decision sees four ahead.
+        earliest = edge + 2 * s.trace_length
+        self.rearm_low = earliest + REARM_EARLY
         if self.fork_slack is not None:
             self.rearm_edge = earliest + self.fork_slack
         else:
