@@ -412,14 +412,24 @@ class ChannelModel:
         trace_ready = edge >= self.rearm_edge
         if crossing and armed and enabled and not trace_ready and self.fork_slack is not None \
                 and edge >= self.rearm_low:
+            # Where the re-arm cycle decides, both outcomes go on from this sample.
             other = copy.deepcopy(self, {id(self.timeline): self.timeline, id(self.samples): self.samples})
             other.choices = self.choices + [(edge, "lost")]
             other.rearm_low = edge + 1
+            other._decide(edge, crossing, False, enabled, fast, previous, previous_dead, previous_disabled)
             self.choices = self.choices + [(edge, "recorded")]
             self.rearm_edge = edge
             trace_ready = True
             self.pending_fork = other
-        armed = armed and trace_ready
+        self._decide(edge, crossing, armed and trace_ready, enabled, fast, previous, previous_dead,
+                     previous_disabled)
+
+    def _decide(self, edge, crossing, armed, enabled, fast, previous, previous_dead, previous_disabled):
+        timeline = self.timeline
+        s = self.settings
+        time = timeline.time[edge]
+        sample = self.samples[edge]
+        line = self.line
         if crossing:
             if armed and enabled:
                 self._trigger(edge, fast, previous)
