@@ -25,6 +25,9 @@ source $build/floorplan/plan.tcl
 initialize_floorplan -site CoreSite -die_area $floorplan(die) -core_area $floorplan(core)
 source flow/common/tracks.tcl
 
+# The grid places its TopMetal2 straps on this layer's tracks.
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
 # Partitions
 foreach index {0 1 2 3} {
     lassign $floorplan(partition,$index) x y orientation

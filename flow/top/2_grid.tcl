@@ -16,17 +16,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Top grid
 # Metal5 straps are centred midway between two rails, every 14 rows: one over a
 # rail would block that rail's stacked vias to TopMetal1 along the whole row.
-# TopMetal2 runs over the whole die and carries the partitions' supply. The
-# kit's TM2.bR wants 5 um between TopMetal2 lines where one is wider than 5 um
-# and they run side by side for more than 50 um. Every strap here is 10 um wide
-# and runs the full width, so VDD and VSS alternate at 20 um and leave 10 um.
+# TopMetal2 runs over the whole die and carries the partitions' supply, so it
+# takes as much of the layer as its 70% density limit allows. The kit's TM2.bR
+# wants 5 um between TopMetal2 lines where one is wider than 5 um and they run
+# side by side for more than 50 um, which the technology LEF does not check.
+# Every strap here is 20 um wide and runs the full width: VDD and VSS alternate
+# at 32 um and leave 12 um, and the layer is 62.5% covered.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer Metal5 -width $metal5_strap_width -pitch $metal5_strap_pitch \
     -offset $metal5_strap_offset
-add_pdn_stripe -grid top -layer TopMetal1 -width $topmetal1_strap_width -pitch $top_strap_pitch \
+add_pdn_stripe -grid top -layer TopMetal1 -width $topmetal1_strap_width -pitch $topmetal1_strap_pitch \
     -offset $topmetal1_strap_offset
-add_pdn_stripe -grid top -layer TopMetal2 -width $topmetal2_strap_width -pitch $top_strap_pitch \
+add_pdn_stripe -grid top -layer TopMetal2 -width $topmetal2_strap_width -pitch $topmetal2_strap_pitch \
     -offset $topmetal2_strap_offset
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {Metal5 TopMetal1}
@@ -57,7 +59,7 @@ pdngen -dont_add_pins
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die_top [[$block getDieArea] yMax]
-set reach [expr {round($top_strap_pitch * $units)}]
+set reach [expr {round($topmetal2_strap_pitch * $units)}]
 set depth [expr {round($tap_depth * $units)}]
 
 proc strap_boxes {net_name layer_name} {

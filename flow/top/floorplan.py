@@ -197,7 +197,7 @@ def main():
     # Test column left of the SRAMs: it carries the test pins' wires down to the
     # logic, and its rows need one TopMetal1 strap of each supply.
     test_bits = sum(width for name, _, width in design.ports if name in TEST_PORTS)
-    test_column_w = halo + max(test_bits * vertical_pitch / (2 * share), settings["top_strap_pitch"])
+    test_column_w = halo + max(test_bits * vertical_pitch / (2 * share), settings["topmetal1_strap_pitch"])
 
     # Logic channel: the wrappers' registers at the SRAM pins, at the target utilization
     wrapper_bits = sum(1 for pin in sram_pins if re.match(r"A_(DIN|DOUT|ADDR)\[|A_(MEN|WEN|REN)$", pin))

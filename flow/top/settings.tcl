@@ -21,11 +21,12 @@ set rail_width 0.44
 set metal5_strap_width 1.8
 set metal5_strap_pitch 52.92
 set metal5_strap_offset 13.23
-set top_strap_pitch 40.0
 set topmetal1_strap_width 5.0
+set topmetal1_strap_pitch 40.0
 set topmetal1_strap_offset 10.0
-set topmetal2_strap_width 10.0
-set topmetal2_strap_offset 10.0
+set topmetal2_strap_width 20.0
+set topmetal2_strap_pitch 64.0
+set topmetal2_strap_offset 14.0
 set sram_strap_width 2.2
 set sram_strap_pitch 20.16
 set sram_strap_offset 5.04
