@@ -258,8 +258,9 @@ class Run:
         elif kind == "trst":
             self._add(Command(section, at, OP_JTAG_TRST, step.get("tck_cycles", 4)))
         elif kind == "idcode":
-            self._add(Command(section, at, OP_JTAG_IR, INSTRUCTIONS["IDCODE"]))
-            self._add(Command(section, at, OP_JTAG_DR, 32, 0, 0xFFFFFFFF << 32 | IDCODE))
+            pause = step.get("pause_after", -1) + 1
+            self._add(Command(section, at, OP_JTAG_IR, INSTRUCTIONS["IDCODE"], extra=2 if pause else 0))
+            self._add(Command(section, at, OP_JTAG_DR, 32, 0, 0xFFFFFFFF << 32 | IDCODE, extra=pause))
         elif kind == "idcode_after_reset":
             self._add(Command(section, at, OP_JTAG_RESET))
             self._add(Command(section, at, OP_JTAG_DR, 32, 0, 0xFFFFFFFF << 32 | IDCODE))
