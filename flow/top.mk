@@ -11,7 +11,7 @@ TOP_SDC := $(wildcard constraints/moraine_dpp/*.sdc)
 top_step = $(call run,BUILD_DIR=$(TOP) TOP_NETLIST=$(TOP_NETLIST) PARTITION_VIEWS=$(PARTITION_VIEWS) \
 	$(PNR) flow/top/$(1).tcl,$(TOP)/logs/$(1).log)
 
-.PHONY: top-floorplan top-grid top-place top-image
+.PHONY: top-floorplan top-grid top-place top-image top-early
 
 top-floorplan: $(TOP)/1_floorplan.odb
 top-grid: $(TOP)/2_grid.odb $(TOP)/reports/2_grid.png
@@ -56,3 +56,7 @@ $(TOP)/3_place.odb: $(TOP)/stamps/3_place.sha
 $(TOP)/reports/%.png: $(TOP)/%.odb flow/top/image.tcl
 	@mkdir -p $(TOP)/reports
 	$(call run,BUILD_DIR=$(TOP) STAGE=$* PARTITION_VIEWS=$(PARTITION_VIEWS) $(LAYOUT_IMAGE) flow/top/image.tcl,$(TOP)/logs/image_$*.log)
+
+# Constraints before routing, on the placed top
+top-early: $(TOP)/3_place.odb
+	$(SIGNOFF) run signoff/moraine_dpp.toml --early $(TOP)/3_place.def
