@@ -3,7 +3,6 @@
 import copy
 from array import array
 
-CLOCK_HZ = 130_000_000
 PARTITIONS = 4
 CHANNELS_PER_PARTITION = 4
 CHANNELS = PARTITIONS * CHANNELS_PER_PARTITION
@@ -259,6 +258,7 @@ class ChannelModel:
         self.baseline = array("i", bytes(4 * timeline.length))
         self.choices = []
         self.pending_fork = None
+        self.deferred = []
         self._schedule()
         self._reset_state()
 
@@ -330,23 +330,25 @@ class ChannelModel:
         for edge in range(start, timeline.length):
             previous_dead = self.dead[edge - 1] if edge else 0
             previous_disabled = self.disabled_dead[edge - 1] if edge else 0
-            if timeline.reset[edge]:
-                if self.running:
+            reason = self.restart_at.get(edge)
+            if timeline.reset[edge] or (not self.running and reason is None):
+                if timeline.reset[edge] and self.running:
                     self._reset_state()
+                # A write issued after this edge belongs after the release, because the core
+                # takes no write while it is in reset.
+                self.deferred += [write for write in self.writes_at.get(edge, ()) if write["cycle"] > edge]
                 self.dead[edge] = previous_dead
                 self.disabled_dead[edge] = previous_disabled
                 continue
-            reason = self.restart_at.get(edge)
+            writes = self.writes_at.get(edge, [])
             if not self.running:
-                if reason is None:
-                    self.dead[edge] = previous_dead
-                    self.disabled_dead[edge] = previous_disabled
-                    continue
                 self.running = True
                 self.clears.append(edge)
                 self.disturbances.append(edge)
                 self.rearm_edge = edge + self.settings.pretrigger + 4
-            for write in self.writes_at.get(edge, ()):
+                writes = self.deferred + writes
+                self.deferred = []
+            for write in writes:
                 reason = self._apply_write(write, edge) or reason
             if reason:
                 self._restart(edge, reason)
