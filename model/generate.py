@@ -197,7 +197,7 @@ class Run:
                 slot = step.get("spacing", CORE_SLOT if is_core_side(address) else LOCAL_SLOT)
                 strobe = step.get("strobe", 0xF)
                 w3 = strobe | response_mask(step.get("resp")) << 8
-                extra = int(step.get("abort_ok", False)) << 12
+                extra = step.get("stall", 0) | int(step.get("abort_ok", False)) << 12
                 self._add(Command(section, axi_cycle, OP_WRITE, address, step["value"], w3, slot, extra))
                 if register is not None and strobe & 3 == 3 and step.get("resp", "okay") != "slverr":
                     self.timelines[section].writes.append({
