@@ -33,6 +33,7 @@ FIGURES = {None: 0, "lost": 1}
 # The bench holds every reset at its minimum length from time 0.
 START_RESET = 16
 
+# Clk cycles kept free for one AXI4-Lite transfer
 LOCAL_SLOT = 24
 CORE_SLOT = 48
 IDCODE = 0x1D445001
