@@ -11,6 +11,8 @@ MASK32 = (1 << 32) - 1
 MASK48 = (1 << 48) - 1
 
 # Energy of step j of channel c is taken in cycle L_j + D + ENERGY_DELAY + c (L_j = last sample of step j).
+# A restart in cycle r finishes, as invalid, every event whose window has not closed or whose energy has not
+# been taken before cycle r.
 ENERGY_DELAY = 7
 
 
@@ -105,10 +107,10 @@ def trapezoid(stim, epoch, channels):
 
 
 def epoch_at(epochs, t):
-    """Epoch whose state the filter shows in cycle t (a restart in cycle r acts from r + 1)."""
+    """Epoch whose step count the filter shows in cycle t (a restart in cycle r counts from r + 1)."""
     found = None
     for epoch in epochs:
-        if epoch.restart + 1 <= t:
+        if epoch.restart < t:
             found = epoch
     return found
 
@@ -122,9 +124,9 @@ def model_events(stim, log_accepts, epochs, lag, channels):
                 continue
             event = Event(c, t)
             epoch = epoch_at(epochs, t)
-            later = [r for r in restarts if r >= t]
-            flush = later[0] + 1 if later else None
-            if epoch.restart + 1 == t:
+            later = [r for r in restarts if r > t]
+            flush = later[0] if later else None
+            if t in restarts:
                 event.flushed = t
                 event.closes = t
                 event.invalid = True
@@ -188,7 +190,10 @@ def read_log(path, channels):
 def check(stim, log_path, lag, channels, report):
     epochs = build_epochs(stim, channels)
     accepts, status, results = read_log(log_path, channels)
-    events = model_events(stim, accepts, epochs, lag, channels)
+    try:
+        events = model_events(stim, accepts, epochs, lag, channels)
+    except AssertionError as error:
+        return [str(error)]
     mark_windows(stim, events, lag, channels)
     errors = []
 
@@ -208,14 +213,14 @@ def check(stim, log_path, lag, channels, report):
     # Status outputs
     restarts = {e.restart for e in epochs}
     horizon = len(stim)
-    for t in range(2, horizon):
-        if t not in status or t in restarts:
+    for t in range(1, horizon):
+        if t not in status:
             continue
         open_mask, filling, full_mask = status[t]
         epoch = epoch_at(epochs, t)
         window = epoch.rise + epoch.gap
         entering = t + 1 - lag
-        if epoch.first is None or entering < epoch.first:
+        if t in restarts or epoch.first is None or entering < epoch.first:
             want_filling = 1
         else:
             want_filling = int((entering - epoch.first) // epoch.decimation < window)

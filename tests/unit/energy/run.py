@@ -24,10 +24,13 @@ SOURCES = [
 ]
 
 
-def random_settings(rng, long_allowed=True):
+def random_settings(rng, short=False):
     code = rng.randrange(4)
     kind = rng.random()
-    if kind < 0.55 or not long_allowed:
+    if kind < 0.1 or short:
+        k = 1
+        l = rng.randint(1, 3)
+    elif kind < 0.55:
         k = rng.randint(1, 12)
         l = rng.randint(k, k + 24)
     elif kind < 0.85:
@@ -42,10 +45,11 @@ def random_settings(rng, long_allowed=True):
     return {"code": code, "rise": k, "gap": l, "pole_zero": pole_zero}
 
 
-def generate(seed, cycles, channels):
+def generate(seed, cycles, channels, short=False):
+    """Stimulus rows; short selects windows of k + l <= 4 and frequent restarts near their energy."""
     rng = random.Random(seed)
     time = rng.randrange(1 << 20)
-    settings = random_settings(rng)
+    settings = random_settings(rng, short)
     next_restart = rng.randint(4000, 20000)
     pulses = [[] for _ in range(4)]
     last_crossing = [-100] * 4
@@ -63,16 +67,18 @@ def generate(seed, cycles, channels):
         restart = t == 0
         if t == next_restart and t < quiet_from - 2000:
             kind = rng.random()
-            if kind < 0.6:
-                settings = random_settings(rng)
+            if kind < 0.5:
+                settings = random_settings(rng, short)
+                restart = True
+            elif kind < 0.6:
                 restart = True
             elif kind < 0.8:
                 time = rng.randrange(1 << 20)
             else:
-                settings = random_settings(rng)
+                settings = random_settings(rng, short)
                 restart = True
                 time = rng.randrange(1 << 20) if rng.random() < 0.5 else time
-            next_restart = t + rng.randint(3000, 25000)
+            next_restart = t + (rng.randint(300, 3000) if short else rng.randint(3000, 25000))
         if t == quiet_from - 2000:
             settings = final
             restart = True
@@ -98,6 +104,12 @@ def generate(seed, cycles, channels):
                 last_crossing[c] = t
                 if rng.random() < 0.85:
                     request |= 1 << c
+                    # A restart just after the window of a short filter, while its energy is still on the way
+                    window = settings["rise"] + settings["gap"]
+                    if window <= 4 and rng.random() < (0.7 if short else 0.2):
+                        soon = t + window * (4 << settings["code"]) + rng.randint(0, 16)
+                        if t + 20 < next_restart and soon < quiet_from - 2000:
+                            next_restart = max(soon, t + 4)
         wild = wild - 1 if wild else (rng.randint(200, 1500) if rng.random() < 1 / 30000 else 0)
 
         if veto and rng.random() < 1 / 150:
@@ -185,6 +197,7 @@ def main():
     parser.add_argument("--cycles", type=int, default=120000)
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "energy"))
     parser.add_argument("--config", nargs="*", default=["4:3", "4:2", "3:3", "2:0"])
+    parser.add_argument("--short-seeds", type=int, default=2)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -192,10 +205,13 @@ def main():
     for config in args.config:
         channels, lag = (int(x) for x in config.split(":"))
         binary = build(args.out, channels, lag)
-        for seed in range(args.first_seed, args.first_seed + args.seeds):
-            rows = generate(seed * 7919 + channels * 31 + lag, args.cycles, channels)
-            stimulus = os.path.join(args.out, f"stimulus_c{channels}_l{lag}_s{seed}.hex")
-            log = os.path.join(args.out, f"log_c{channels}_l{lag}_s{seed}.txt")
+        plan = [(seed, False) for seed in range(args.first_seed, args.first_seed + args.seeds)]
+        plan += [(seed, True) for seed in range(args.first_seed, args.first_seed + args.short_seeds)]
+        for seed, short in plan:
+            rows = generate(seed * 7919 + channels * 31 + lag + 5000 * short, args.cycles, channels, short)
+            name = f"c{channels}_l{lag}_s{seed}{'_short' if short else ''}"
+            stimulus = os.path.join(args.out, f"stimulus_{name}.hex")
+            log = os.path.join(args.out, f"log_{name}.txt")
             write_stimulus(rows, stimulus)
             run = subprocess.run(
                 [binary, f"+stimulus={stimulus}", f"+log={log}", f"+cycles={len(rows)}",
@@ -206,7 +222,7 @@ def main():
             if not errors:
                 errors = check(rows, log, lag, channels, report)
             status = "PASS" if not errors else "FAIL"
-            print(f"{status} channels {channels} lag {lag} seed {seed}: {report}")
+            print(f"{status} channels {channels} lag {lag} seed {seed}{' short' if short else ''}: {report}")
             for line in errors[:20]:
                 print("   ", line)
             failures += bool(errors)
