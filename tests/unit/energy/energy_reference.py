@@ -36,6 +36,7 @@ class Epoch:
     pole_zero: int
     first: int = None
     s: list = field(default_factory=list)
+    saturated: int = 0
 
     def last_cycle(self, step):
         return self.first + step * self.decimation + self.decimation - 1
@@ -46,6 +47,7 @@ class Event:
     channel: int
     created: int
     closes: int = 0
+    taken: int = 0
     flushed: int = None
     energy: int = 0
     pileup: bool = False
@@ -93,6 +95,7 @@ def trapezoid(stim, epoch, channels):
         for c in range(channels):
             total = sum(stim[t]["samples"][c] for t in range(start, start + d_len))
             v = saturate16((total + (1 << (shift - 1))) >> shift)
+            epoch.saturated += v != (total + (1 << (shift - 1))) >> shift
             values[c].append(v)
 
             def back(n):
@@ -142,6 +145,7 @@ def model_events(stim, log_accepts, epochs, lag, channels):
                     raise AssertionError(f"event at cycle {t} accepted in the restart window")
                 event.closes = epoch.last_cycle(trigger_step + window) + lag
                 taken = epoch.last_cycle(trigger_step + half) + d_len + ENERGY_DELAY + c
+                event.taken = taken
                 if flush is not None and (flush <= event.closes or flush <= taken):
                     event.flushed = flush
                     event.invalid = True
@@ -246,10 +250,13 @@ def check(stim, log_path, lag, channels, report):
     report["pileup"] = sum(ev.pileup for evs in events for ev in evs)
     report["veto"] = sum(ev.veto for evs in events for ev in evs)
     report["epochs"] = len(epochs)
+    report["saturated lanes at D=32"] = sum(e.saturated for e in epochs if e.decimation == 32)
+    report["most steps"] = max(len(e.s[0]) for e in epochs if e.s)
+    report["longest window"] = max(e.rise + e.gap for e in epochs)
     latencies = []
     for c in range(channels):
         for ev, hs in zip(events[c], handshakes[c]):
             if ev.flushed is None:
-                latencies.append(hs - ev.closes)
+                latencies.append(hs - max(ev.closes, ev.taken))
     report["latency"] = (min(latencies), max(latencies)) if latencies else None
     return errors
