@@ -174,6 +174,7 @@ def main():
     part_w, part_h, part_pins = lef_macro(args.partition_lef, PARTITION)
     sram_w, sram_h, sram_pins = lef_macro(args.sram_lef, FIFO_SRAM)
     vertical_pitch = max(layer_pitch(args.tech_lef, "Metal2"), layer_pitch(args.tech_lef, "Metal4"))
+    horizontal_pitch = max(layer_pitch(args.tech_lef, "Metal3"), layer_pitch(args.tech_lef, "Metal5"))
 
     design = netlist.Netlist(args.netlist, args.top)
     areas = netlist.liberty_areas(args.liberty)
@@ -199,10 +200,16 @@ def main():
     test_bits = sum(width for name, _, width in design.ports if name in TEST_PORTS)
     test_column_w = halo + max(test_bits * vertical_pitch / (2 * share), settings["topmetal1_strap_pitch"])
 
-    # Logic channel: the wrappers' registers at the SRAM pins, at the target utilization
+    # Logic channel: it holds the wrappers' registers at the SRAM pins, and every
+    # functional pin's net leaves it at its end on Metal3 and Metal5, towards
+    # the FIFO and stream logic beside the spine. Those registers wire on
+    # Metal1 and Metal2, so the through wires may take more of the horizontal
+    # tracks here than in the spine.
     wrapper_bits = sum(1 for pin in sram_pins if re.match(r"A_(DIN|DOUT|ADDR)\[|A_(MEN|WEN|REN)$", pin))
     wrapper_area = fifos * wrapper_bits * areas[SCAN_FLOP]
-    channel_rows = snap_up(wrapper_area / (sram_w * utilization), settings["row_height"])
+    channel_cells = wrapper_area / (sram_w * utilization)
+    channel_wires = fifos * wrapper_bits * horizontal_pitch / (2 * settings["channel_track_share"])
+    channel_rows = snap_up(max(channel_cells, channel_wires), settings["row_height"])
     top_region_min = halo + 2 * sram_h + 2 * halo + channel_rows
 
     # Widen the spine from its routing width until the SRAM stack fits and the
@@ -266,7 +273,8 @@ def main():
         f"spine           {spine_w:.2f} um wide, set by {reason} (routing alone needs {spine_route_w:.1f})",
         f"top region      {part_w:.2f} x {plan.top_region[3] - plan.top_region[1]:.2f} um "
         f"(the SRAM stack needs {top_region_min:.1f})",
-        f"logic channel   {plan.logic_channel[3] - plan.logic_channel[1]:.2f} um between the FIFO SRAMs",
+        f"logic channel   {plan.logic_channel[3] - plan.logic_channel[1]:.2f} um between the FIFO SRAMs "
+        f"(registers need {channel_cells:.1f} um of rows, their wires {channel_wires:.1f})",
         f"test column     {plan.fifos[0][0]:.2f} um",
         f"strip           {plan.strip[2] - plan.strip[0]:.2f} x {plan.strip[3] - plan.strip[1]:.2f} um",
         f"notch           {plan.notch[2] - plan.notch[0]:.2f} x {plan.notch[3] - plan.notch[1]:.2f} um",

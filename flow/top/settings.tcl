@@ -11,6 +11,7 @@ set macro_halo 10.0
 set channel_width 20.0
 set strip_height 40.0
 set through_track_share 0.6
+set channel_track_share 0.8
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set pin_width 0.2
