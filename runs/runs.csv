@@ -8,4 +8,4 @@ p03_sram_read_registers,dpp_partition,placement,0.73,0.00,-0.32,0,not routed,528
 p04_current_rtl,dpp_partition,placement,0.71,0.00,-0.33,0,not routed,528537,63.5,1260.00 x 1304.10,870e3b6,
 t01_first_views,moraine_dpp,placement,0.90,0.00,-0.26,2355,not routed,120233,18.4,3092.16 x 3095.82,7bead7e,t01_first_views.rst
 t02_topmetal2_straps,moraine_dpp,placement,0.90,0.00,-0.26,2355,not routed,120233,18.4,3092.16 x 3095.82,e3294e2,t02_topmetal2_straps.rst
-t03_logic_channel,moraine_dpp,placement,0.90,0.00,-0.37,16,not routed,120070,17.1,3126.24 x 3129.84,COMMIT,t03_logic_channel.rst
+t03_logic_channel,moraine_dpp,placement,0.90,0.00,-0.37,16,not routed,120070,17.1,3126.24 x 3129.84,8a4f40f,t03_logic_channel.rst
