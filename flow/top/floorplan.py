@@ -220,7 +220,7 @@ def main():
     while True:
         plan.lay_out(spine_w, test_column_w)
         if plan.top_region[3] - plan.top_region[1] < top_region_min:
-            reason = "SRAM stack"
+            reason = "the left column"
         elif (logic_area + sram_area) / plan.own_area() > utilization:
             reason = "area"
         else:
