@@ -1,9 +1,4 @@
-"""Reference model of the energy side and the checker of a testbench log.
-
-The model works from the formulas of the specification (decimation, trapezoid recursion, energy sampling,
-windows, pile-up, restart) and from the cycle timing stated in the interface notes. It never looks at
-the RTL's internal state.
-"""
+"""Reference model of the energy side, from the specification's formulas, and the log checker."""
 
 from dataclasses import dataclass, field
 

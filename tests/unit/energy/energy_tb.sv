@@ -1,7 +1,4 @@
-// Energy side unit testbench: replays a stimulus file through decimator, history_buffer and energy_filter.
-// The decision-register inputs of sample n are presented LAG cycles after its restored sample. The crossings
-// are accepted here as the channel side would, from pending_full and filling of the cycle before. Events,
-// results and the per-cycle status go to a log that the reference model checks.
+// Energy side testbench: replays a stimulus file and logs events, results and status for the model.
 module energy_tb;
 
   parameter int CHANNELS = 4;
@@ -138,6 +135,8 @@ module energy_tb;
   logic [52:0]         previous_result;
 
   // Inputs of one cycle
+  // The decision inputs of a sample come LAG cycles after its restored sample, and a crossing is accepted
+  // as the channel side would, from pending_full and filling of the cycle before.
   task automatic drive(input int t);
     logic [127:0] now;
     logic [127:0] decided;

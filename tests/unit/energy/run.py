@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Builds the energy side testbench, runs it on random stimulus and checks the log against the model.
+"""Lints the energy side, then runs its testbench on random stimulus and checks each log with the model.
 
-Usage: run.py [--seeds N] [--cycles N] [--out DIR] [--config CHANNELS:LAG ...]
+Usage: run.py [--seeds N] [--short-seeds N] [--cycles N] [--out DIR] [--config CHANNELS:LAG ...]
 """
 
 import argparse
