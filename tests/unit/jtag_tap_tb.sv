@@ -9,7 +9,7 @@ module jtag_tap_tb;
   logic        tdo;
   logic        test_mode;
   logic        bist_start;
-  logic [23:0] bist_status = 24'hA5C396;
+  logic [19:0] bist_status = 20'h5C396;
   int          failures = 0;
   int          start_pulses = 0;
 
@@ -149,7 +149,7 @@ module jtag_tap_tb;
     load_ir(4'h1, ir_out);
     scan_dr(64'h0, 32, dr_out);
     load_ir(4'hA, ir_out);
-    scan_dr(64'h0, 24, dr_out);
+    scan_dr(64'h0, 20, dr_out);
     check(start_pulses == pulses_before, "a pulse without BIST_START");
     load_ir(4'h9, ir_out);
     check(start_pulses == pulses_before, "a pulse at Update-IR");
@@ -159,14 +159,14 @@ module jtag_tap_tb;
     scan_dr(64'h0, 1, dr_out);
     check(start_pulses == pulses_before + 2, "second BIST_START scan gave no pulse");
 
-    // BIST_STATUS is 24 bits long and captures the status input
+    // BIST_STATUS is 20 bits long and captures the status input
     load_ir(4'hA, ir_out);
-    scan_dr(64'h0000_0000_00FF_0000, 32, dr_out);
-    check(dr_out[23:0] == 24'hA5C396, $sformatf("BIST_STATUS read %h", dr_out[23:0]));
-    check(dr_out[31:24] == 8'h00, $sformatf("BIST_STATUS is not 24 bits long: %h", dr_out[31:24]));
-    bist_status = 24'h3C0FF1;
-    scan_dr(64'h0, 24, dr_out);
-    check(dr_out[23:0] == 24'h3C0FF1, $sformatf("BIST_STATUS second read %h", dr_out[23:0]));
+    scan_dr(64'h0000_0000_0000_0ABC, 32, dr_out);
+    check(dr_out[19:0] == 20'h5C396, $sformatf("BIST_STATUS read %h", dr_out[19:0]));
+    check(dr_out[31:20] == 12'hABC, $sformatf("BIST_STATUS is not 20 bits long: %h", dr_out[31:20]));
+    bist_status = 20'hC0FF1;
+    scan_dr(64'h0, 20, dr_out);
+    check(dr_out[19:0] == 20'hC0FF1, $sformatf("BIST_STATUS second read %h", dr_out[19:0]));
     check(!test_mode, "test_mode set by BIST_STATUS");
 
     // trst_n returns to IDCODE

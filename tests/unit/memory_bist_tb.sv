@@ -12,12 +12,12 @@ module memory_bist_tb;
   // partition level
   logic       partition_hold;
   logic       partition_done;
-  logic [4:0] partition_fail;
+  logic [3:0] partition_fail;
   logic       partition_bist_enable;
   int         partition_errors;
   int         partition_reads;
 
-  memory_bist_harness #(.NUM_1P(1), .NUM_2P(4)) partition (
+  memory_bist_harness #(.NUM_1P(1), .NUM_2P(3)) partition (
     .clk,
     .rst_n,
     .start,
@@ -187,28 +187,28 @@ module memory_bist_tb;
     run_bist(cycles, top_cycles);
     stuck_history = 1'b0;
     $display("stuck-at-0 in 1P macro: fail %b %b", partition_fail, top_fail);
-    check(partition_fail == 5'b00001 && top_fail == 2'b00, "stuck-at-0 in the 1P macro not reported alone");
+    check(partition_fail == 4'b0001 && top_fail == 2'b00, "stuck-at-0 in the 1P macro not reported alone");
 
     // stuck-at 1 in trace macro 2
     stuck_trace = 1'b1;
     run_bist(cycles, top_cycles);
     stuck_trace = 1'b0;
     $display("stuck-at-1 in 2P macro 2: fail %b %b", partition_fail, top_fail);
-    check(partition_fail == 5'b01000 && top_fail == 2'b00, "stuck-at-1 in 2P macro 2 not reported alone");
+    check(partition_fail == 4'b1000 && top_fail == 2'b00, "stuck-at-1 in 2P macro 2 not reported alone");
 
     // coupling fault in trace macro 1
     coupling = 1'b1;
     run_bist(cycles, top_cycles);
     coupling = 1'b0;
     $display("coupling fault in 2P macro 1: fail %b %b", partition_fail, top_fail);
-    check(partition_fail == 5'b00100 && top_fail == 2'b00, "coupling fault in 2P macro 1 not reported alone");
+    check(partition_fail == 4'b0100 && top_fail == 2'b00, "coupling fault in 2P macro 1 not reported alone");
 
     // stuck bit in the second FIFO macro of the top
     stuck_fifo = 1'b1;
     run_bist(cycles, top_cycles);
     stuck_fifo = 1'b0;
     $display("stuck-at-1 in top macro 1: fail %b %b", partition_fail, top_fail);
-    check(partition_fail == 5'b00000 && top_fail == 2'b10, "stuck-at-1 in top macro 1 not reported alone");
+    check(partition_fail == 4'b0000 && top_fail == 2'b10, "stuck-at-1 in top macro 1 not reported alone");
 
     // a clean run clears the fail bits
     run_bist(cycles, top_cycles);

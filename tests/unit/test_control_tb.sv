@@ -7,7 +7,7 @@ module test_control_tb;
   logic        tck_rst_n = 1'b0;
   logic        rst_n = 1'b0;
   logic        tap_bist_start = 1'b0;
-  logic [23:0] tap_bist_status;
+  logic [19:0] tap_bist_status;
   logic        test_mode;
   logic        bist_start;
   logic        core_hold_all;
@@ -19,8 +19,8 @@ module test_control_tb;
 
   // stand-in engines: 0 is the top, 1..4 the partitions
   logic [4:0]  engine_done;
-  logic [21:0] engine_fail;
-  logic [21:0] planned_fail = '0;
+  logic [17:0] engine_fail;
+  logic [17:0] planned_fail = '0;
   int          run_length [5] = '{300, 300, 310, 305, 320};
   int          remaining [5];
 
@@ -64,7 +64,7 @@ module test_control_tb;
     .top_bist_done(engine_done[0]),
     .top_bist_fail(engine_fail[1:0]),
     .partition_bist_done(engine_done[4:1]),
-    .partition_bist_fail(engine_fail[21:2]),
+    .partition_bist_fail(engine_fail[17:2]),
     .core_hold_all);
 
   task automatic check(input logic condition, input string message);
@@ -108,10 +108,11 @@ module test_control_tb;
     tck_rst_n = 1'b1;
     rst_n = 1'b1;
     tck_cycles(4);
-    check(tap_bist_status == 24'h000000, $sformatf("status after reset %h", tap_bist_status));
+    check(tap_bist_status == 20'h00000, $sformatf("status after reset %h", tap_bist_status));
 
-    // a run with failing SRAMs in the top and in partition 2
-    planned_fail = 22'b00_00000_00100_00000_00_10 | 22'h200000;
+    // A run with failing SRAMs: FIFO1, trace SRAM 2 of partition 1 and trace SRAM 3 of
+    // partition 3, status bits 3, 11 and 19.
+    planned_fail = 18'b1000_0000_0100_0000_10;
     tap_start();
     tck_cycles(2);
     check(start_pulses == 1, "no start pulse");
@@ -130,19 +131,19 @@ module test_control_tb;
     tap_start();
     tck_cycles(60);
     check(start_pulses == 2, $sformatf("%0d start pulses, a start during a run was taken", start_pulses));
-    check(tap_bist_status == {22'h3FFFFF, 1'b0, 1'b1}, $sformatf("status after a clean run %h", tap_bist_status));
+    check(tap_bist_status == {18'h3FFFF, 1'b0, 1'b1}, $sformatf("status after a clean run %h", tap_bist_status));
 
     // refused while the core is in reset
     rst_n = 1'b0;
     tck_cycles(3);
-    check(tap_bist_status == 24'h000002, $sformatf("status in core reset %h", tap_bist_status));
+    check(tap_bist_status == 20'h00002, $sformatf("status in core reset %h", tap_bist_status));
     pulses_before = start_pulses;
     tap_start();
     tck_cycles(2);
     rst_n = 1'b1;
     tck_cycles(60);
     check(start_pulses == pulses_before, "a start issued in core reset was run");
-    check(tap_bist_status == 24'h000000, $sformatf("status after the core reset %h", tap_bist_status));
+    check(tap_bist_status == 20'h00000, $sformatf("status after the core reset %h", tap_bist_status));
 
     // a request caught by the core reset before it arrives is dropped
     tap_start();

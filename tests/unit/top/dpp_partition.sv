@@ -1,6 +1,6 @@
 // Stand-in for the partition in the top smoke test: registers, a packet source and a BIST answer
 module dpp_partition #(
-  parameter int CHANNELS = 4) (
+  parameter int CHANNELS = 3) (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic [14*CHANNELS-1:0]  adc_data,
@@ -23,15 +23,17 @@ module dpp_partition #(
   input  logic                    test_mode,
   input  logic                    bist_start,
   output logic                    bist_done,
-  output logic [4:0]              bist_fail);
+  output logic [3:0]              bist_fail);
 
   import top_smoke_pkg::*;
 
   // Register 0xF0 queues packets: [7:0] count, [15:8] trace length in stream words
-  // (0: mixed). Register 0xF1 sets the packet mode, 0xF2 bit 0 sends without bubbles.
+  // (0: mixed). Register 0xF1 sets the packet mode, 0xF2 bit 0 sends without bubbles,
+  // and 0xF3 [3:0] gives the fail bits that the next BIST run reports.
   localparam logic [7:0] PACKET_COMMAND = 8'hF0;
   localparam logic [7:0] PACKET_MODE = 8'hF1;
   localparam logic [7:0] PACKET_PACE = 8'hF2;
+  localparam logic [7:0] BIST_RESULT = 8'hF3;
 
   int          index;
   logic [15:0] registers [256];
@@ -152,7 +154,7 @@ module dpp_partition #(
   always_ff @(posedge clk) begin
     if (rst_n && !test_mode && (time_stamp != '0)) begin
       for (int c = 0; c < CHANNELS; c++) begin
-        assert (adc_data[14*c +: 14] == 14'(time_stamp + 48'(4 * index + c)))
+        assert (adc_data[14*c +: 14] == 14'(time_stamp + 48'(CHANNELS * index + c)))
           else $error("partition %0d channel %0d: sample %0d with time stamp %0d", index, c, adc_data[14*c +: 14], time_stamp);
       end
       assert (veto == time_stamp[2]) else $error("partition %0d: veto not aligned", index);
@@ -172,17 +174,18 @@ module dpp_partition #(
     if (!rst_n) begin
       bist_count <= 0;
       bist_done <= 1'b0;
+      bist_fail <= '0;
     end else if (bist_start) begin
       bist_count <= 200;
       bist_done <= 1'b0;
+      bist_fail <= '0;
     end else if (bist_count > 1) begin
       bist_count <= bist_count - 1;
     end else if (bist_count == 1) begin
       bist_count <= 0;
       bist_done <= 1'b1;
+      bist_fail <= registers[BIST_RESULT][3:0];
     end
   end
-
-  assign bist_fail = '0;
 
 endmodule

@@ -31,7 +31,7 @@ package top_smoke_pkg;
   function automatic logic [15:0] link_word(input int partition, input int n, input int mode, input int k,
                                             input int words);
     logic [1:0] channel;
-    channel = 2'(n);
+    channel = 2'(n % 3);
     if (k < 3) begin
       return 16'(partition * 4099 + n * 31 + k * 7);
     end

@@ -53,7 +53,7 @@ module top_smoke_tb;
   logic        tdi = 1'b0;
   logic        tdo;
   logic [15:0] scan_out;
-  logic [13:0] adc [16];
+  logic [13:0] adc [12];
 
   int failures = 0;
 
@@ -76,10 +76,6 @@ module top_smoke_tb;
     .adc_ch09(adc[9]),
     .adc_ch10(adc[10]),
     .adc_ch11(adc[11]),
-    .adc_ch12(adc[12]),
-    .adc_ch13(adc[13]),
-    .adc_ch14(adc[14]),
-    .adc_ch15(adc[15]),
     .m_axis_tdata,
     .m_axis_tvalid,
     .m_axis_tlast,
@@ -155,7 +151,7 @@ module top_smoke_tb;
     end
   end
 
-  for (genvar c = 0; c < 16; c++) begin : g_adc
+  for (genvar c = 0; c < 12; c++) begin : g_adc
     assign adc[c] = 14'(time_next + 48'(c));
   end
   assign ext_veto = time_next[2];
@@ -496,7 +492,7 @@ module top_smoke_tb;
 
     // Partition registers
     for (int p = 0; p < 4; p++) begin
-      expect_read(partition_address(p, 0), 32'h0000_5004, OKAY);
+      expect_read(partition_address(p, 0), 32'h0000_5003, OKAY);
       expect_write(partition_address(p, 5), 32'hFFFF_0000 | 32'(16'h0100 * p + 16'h33), 4'hF, OKAY);
     end
     latency_partition_write = last_latency;
@@ -571,7 +567,7 @@ module top_smoke_tb;
     wait_clk(20);
     rst_n = 1'b1;
     wait_clk(10);
-    expect_read(partition_address(3, 0), 32'h0000_5004, OKAY);
+    expect_read(partition_address(3, 0), 32'h0000_5003, OKAY);
 
     // Packets: fill all four queues with the stream stopped, then drain in round robin.
     for (int p = 0; p < 4; p++) begin
@@ -681,13 +677,16 @@ module top_smoke_tb;
     tap_instruction(4'h1);
     tap_data(32, captured);
     check(captured == 32'h1D44_5001, $sformatf("IDCODE %h", captured));
+    // History SRAM of partition 0 and trace SRAM 1 of partition 2 fail: status bits 4 and 14.
+    expect_write(partition_address(0, 8'hF3), 32'h0000_0001, 4'hF, OKAY);
+    expect_write(partition_address(2, 8'hF3), 32'h0000_0004, 4'hF, OKAY);
     tap_instruction(4'h9);
     tap_data(0, captured);
     wait_clk(10);
     check(dut.core_hold_all, "BIST did not start");
     expect_read(16'h0008, 32'h0000_0008, OKAY);
     fork
-      expect_read(partition_address(1, 0), 32'h0000_5004, OKAY);
+      expect_read(partition_address(1, 0), 32'h0000_5003, OKAY);
     join_none
     begin
       int waited;
@@ -700,10 +699,26 @@ module top_smoke_tb;
     end
     wait fork;
     wait_clk(20);
+    expect_read(16'h0008, 32'h0000_000B, OKAY);
+    tap_instruction(4'hA);
+    tap_data(20, captured);
+    check(captured[19:0] == 20'hFBFED, $sformatf("BIST status %h", captured[19:0]));
+
+    // A clean second run passes.
+    expect_write(partition_address(0, 8'hF3), 32'h0000_0000, 4'hF, OKAY);
+    expect_write(partition_address(2, 8'hF3), 32'h0000_0000, 4'hF, OKAY);
+    tap_instruction(4'h9);
+    tap_data(0, captured);
+    wait_clk(10);
+    check(dut.core_hold_all, "second BIST did not start");
+    while (!dut.top_bist_done) begin
+      @(posedge clk);
+    end
+    wait_clk(20);
     expect_read(16'h0008, 32'h0000_000F, OKAY);
     tap_instruction(4'hA);
-    tap_data(24, captured);
-    check(captured[23:0] == 24'hFFFFFD, $sformatf("BIST status %h", captured[23:0]));
+    tap_data(20, captured);
+    check(captured[19:0] == 20'hFFFFD, $sformatf("BIST status after a clean run %h", captured[19:0]));
     expect_read(partition_address(1, 5), 32'h0, OKAY);
     expect_read(16'h0020, 32'h0, OKAY);
 
@@ -716,7 +731,7 @@ module top_smoke_tb;
     axil_rst_n = 1'b0;
     wait_clk(20);
     axil_rst_n = 1'b1;
-    expect_read(partition_address(0, 0), 32'h0000_5004, OKAY);
+    expect_read(partition_address(0, 0), 32'h0000_5003, OKAY);
 
     wait_clk(50);
     check(!m_axis_tvalid, "stream not idle at the end");
