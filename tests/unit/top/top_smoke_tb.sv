@@ -353,6 +353,15 @@ module top_smoke_tb;
     end
   end
 
+  // cycles in which a word waits in the FIFO's read register behind a full buffer
+  int landing_waits = 0;
+
+  always @(posedge clk) begin
+    if (dut.u_stream_output.landing_held) begin
+      landing_waits++;
+    end
+  end
+
   always @(posedge clk) begin
     ready_seed = ready_seed * 1103515245 + 12345;
     m_axis_tready <= stream_enable && (!random_ready || (((ready_seed >>> 16) & 3) != 0));
@@ -739,6 +748,7 @@ module top_smoke_tb;
     check(dut.u_partition3.alignment_checks > 10000, "too few sample alignment checks");
     check(blocked_handshakes == 0, $sformatf("%0d core-side transfers accepted while the core was not ready", blocked_handshakes));
     check(core_side_waits > 100, $sformatf("core-side accesses waited only %0d cycles", core_side_waits));
+    check(landing_waits > 100, $sformatf("a word waited in the read register in only %0d cycles", landing_waits));
 
     $display("latency ARVALID to RVALID in axil_clk cycles: local %0d, global core-side %0d, partition %0d",
              latency_local, latency_global, latency_partition);
@@ -748,6 +758,7 @@ module top_smoke_tb;
              burst_end - burst_start);
     $display("saturated stream, trace and record per event: %0d words in %0d cycles (%0d%% of the clock)",
              sustained_words, sustained_cycles, 100 * sustained_words / sustained_cycles);
+    $display("stream: %0d cycles with a word waiting in the FIFO read register", landing_waits);
     $display("stream: %0d words in %0d packets", words_seen,
              packets_seen[0] + packets_seen[1] + packets_seen[2] + packets_seen[3]);
     if (failures == 0) begin
