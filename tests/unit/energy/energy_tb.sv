@@ -69,6 +69,7 @@ module energy_tb;
   history_buffer u_history (
     .clk,
     .rst_n,
+    .sram_rst_n      (rst_n),
     .filter_restart,
     .frame_start,
     .step_index,
