@@ -26,7 +26,8 @@ OP_JTAG_BIST_START = 0x24
 OP_JTAG_BIST_POLL = 0x25
 
 PIN_CODES = {"rst_n": 0, "axil_rst_n": 1, "ext_sync": 3, "ext_veto": 4, "tready": 5}
-READ_SINGLE, READ_PAIR16, READ_PAIR32, READ_EITHER = 0, 1, 2, 3
+READ_SINGLE, READ_PAIR16, READ_PAIR32, READ_EITHER, READ_SNAPSHOT = 0, 1, 2, 3, 4
+COUNTER_REGISTERS = {"events": "EVENTS_LO", "lost": "LOST_LO", "dead": "DEAD_LO", "pileup": "PILEUP"}
 RESPONSES = {"okay": 0, "exokay": 1, "slverr": 2, "decerr": 3}
 FIGURES = {None: 0, "lost": 1}
 
@@ -38,14 +39,16 @@ LOCAL_SLOT = 24
 CORE_SLOT = 48
 IDCODE = 0x1D445001
 INSTRUCTIONS = {"BYPASS": 0xF, "IDCODE": 0x1, "SCAN_MODE": 0x8, "BIST_START": 0x9, "BIST_STATUS": 0xA}
-BIST_STATUS_BITS = 24
+BIST_STATUS_BITS = 20
+BIST_STATUS_MASK = (1 << BIST_STATUS_BITS) - 1
+BIST_PASSED = BIST_STATUS_MASK & ~2
 
 CONSTANTS = {"ID": 0x4D445050, "VERSION": 0x00010000, "PART_ID": 0x5000 + mm.CHANNELS_PER_PARTITION}
 # Defined bits of each partition register; undefined bits are left unchecked
 FIELD_MASKS = {
-    "PART_ID": 0xFFFF, "CHANNEL_ENABLE": 0xF, "FAST_FILTER": 0x77, "DECIMATION": 0x3, "ENERGY_RISE": 0xFF,
+    "PART_ID": 0xFFFF, "CHANNEL_ENABLE": 0x7, "FAST_FILTER": 0x77, "DECIMATION": 0x3, "ENERGY_RISE": 0xFF,
     "ENERGY_GAP": 0x1FF, "POLE_ZERO": 0xFFFF, "TRACE_LENGTH": 0x1FF, "PRETRIGGER": 0x1FF, "BASELINE": 0xF,
-    "STATUS": 0x7F, "OFFSET": 0x3FFF, "THRESHOLD": 0xFFFF, "HYSTERESIS": 0xFFFF, "BASELINE_VALUE": 0xFFFF,
+    "STATUS": 0x3F, "OFFSET": 0x3FFF, "THRESHOLD": 0xFFFF, "HYSTERESIS": 0xFFFF, "BASELINE_VALUE": 0xFFFF,
     "PILEUP": 0xFFFF,
 }
 
@@ -159,7 +162,9 @@ class Run:
     def __init__(self, name, definition):
         self.name = name
         self.definition = definition
-        self.rearm_slack = definition.get("rearm_slack", 300)
+        slack = definition.get("rearm_slack", 300)
+        self.rearm_slack = slack if isinstance(slack, list) else [slack] * mm.CHANNELS
+        self.pending_slack = definition.get("pending_slack", mm.PENDING_SLACK)
         self.release_slack = definition.get("release_slack", 800)
         self.forks = set(definition.get("forks", []))
         self.lengths = [section["length"] for section in definition["sections"]]
@@ -168,6 +173,8 @@ class Run:
         self.bases = base if isinstance(base, list) else [base] * mm.CHANNELS
         for timeline in self.timelines:
             timeline.base = list(self.bases)
+        for hold in definition.get("held_links", []):
+            self.timelines[hold.get("section", 0)].held_links.append((hold["partition"], hold["from"], hold["until"]))
         self.commands = []
         self.bist_starts = []
         self.cuts = []
@@ -212,16 +219,26 @@ class Run:
                 axi_cycle += slot
         elif "counters" in step:
             names = step["counters"] if isinstance(step["counters"], list) else [step["counters"]]
-            registers = {"events": "EVENTS_LO", "lost": "LOST_LO", "dead": "DEAD_LO", "pileup": "PILEUP"}
             for name in names:
                 for counter in step.get("which", ["events", "lost", "pileup", "dead"]):
-                    for address, partition, channel, register in resolve(f"{name}.{registers[counter]}"):
+                    for address, partition, channel, register in resolve(f"{name}.{COUNTER_REGISTERS[counter]}"):
                         mode = READ_SINGLE if counter == "pileup" else READ_PAIR16
                         slot = CORE_SLOT if mode == READ_SINGLE else 2 * CORE_SLOT
                         detail = dict(step, counter=counter)
                         self._read(section, axi_cycle, address, register, partition, channel, detail, slot,
                                    mode)
                         axi_cycle += slot
+        elif "snapshot" in step:
+            # The upper half comes from another counter's HI register, which must return the
+            # partition's one holding register.
+            counter = step["counter"]
+            [(address, partition, channel, register)] = resolve(f"{step['snapshot']}.{COUNTER_REGISTERS[counter]}")
+            [(high_address, high_partition, _, _)] = resolve(step["high"])
+            if high_partition != partition:
+                raise mm.StimulusError(f"snapshot at cycle {at} reads HI in another partition")
+            self._read(section, axi_cycle, address, register, partition, channel, dict(step, counter=counter),
+                       2 * CORE_SLOT, READ_SNAPSHOT)
+            self.commands[-1].read["mask"] = high_address
         elif "time" in step:
             self._read(section, axi_cycle, mm.GLOBAL_REGISTERS["TIME_LO"], "TIME", None, None, step,
                        2 * CORE_SLOT, READ_PAIR32)
@@ -277,13 +294,13 @@ class Run:
             if not refused:
                 self.bist_starts.append((section, at))
         elif kind == "bist_poll":
-            expected = step.get("expect", 0xFFFFFD)
-            mask = step.get("mask", 0xFFFFFF)
+            expected = step.get("expect", BIST_PASSED)
+            mask = step.get("mask", BIST_STATUS_MASK)
             self._add(Command(section, at, OP_JTAG_BIST_POLL, step.get("timeout", 60000), 0, mask << 32 | expected))
         elif kind == "bist_status":
             self._add(Command(section, at, OP_JTAG_IR, INSTRUCTIONS["BIST_STATUS"]))
             self._add(Command(section, at, OP_JTAG_DR, BIST_STATUS_BITS, 0,
-                              step.get("mask", 0xFFFFFF) << 32 | step["expect"]))
+                              step.get("mask", BIST_STATUS_MASK) << 32 | step["expect"]))
         else:
             raise mm.StimulusError(f"unknown JTAG step {kind}")
 
@@ -335,8 +352,9 @@ class Run:
         preset = 0
         preset_writes = sorted((write["cycle"], write["name"], write["value"]) for write in timeline.writes
                                if write["name"] in ("TIME_PRESET_LO", "TIME_PRESET_HI"))
-        # The bench defines the time base with ext_sync after every reset; until then the
-        # model treats the time as unknown and accepts no trigger.
+        # If rst_n is first sampled high at edge r, the samples of edges r + 1 and r + 2 carry time 0
+        # and the count goes on from there. After BIST the release cycle is not known to the bench,
+        # so the time stays unknown and no trigger is accepted until ext_sync loads it.
         time = 10 ** 9
         known = False
         if section > 0:
@@ -348,12 +366,12 @@ class Run:
                 self.cuts.append((section, edge, edge, "rst_n"))
             if in_reset:
                 timeline.reset[edge] = 1
-                time = -1
+                time = -2
                 preset = 0
                 continue
             if edge and timeline.reset[edge - 1]:
                 timeline.processing_start.append(edge)
-                known = False
+                known = True
             for cycle, name, value in preset_writes:
                 if cycle == edge:
                     if name == "TIME_PRESET_LO":
@@ -369,7 +387,7 @@ class Run:
                 known = True
             else:
                 time += 1
-            timeline.time[edge] = time
+            timeline.time[edge] = max(time, 0)
             timeline.time_known[edge] = known
             timeline.veto[edge] = veto_pin[edge]
         # A write issued while the core is in reset waits for core_ready, so it acts after the release.
@@ -405,9 +423,10 @@ class Run:
         for section, timeline in enumerate(self.timelines):
             for channel in range(mm.CHANNELS):
                 samples = timeline.samples(channel)
-                fork = self.rearm_slack if channel in self.forks else None
+                slack = self.rearm_slack[channel]
+                fork = slack if channel in self.forks else None
                 models = []
-                for variant in mm.standard_variants(self.rearm_slack):
+                for variant in mm.standard_variants(slack, self.pending_slack):
                     models += mm.run_channel(timeline, channel, variant, samples, fork)
                 self.models[(section, channel)] = models
 
@@ -476,7 +495,8 @@ class Run:
                 record_out = event.close + self.release_slack
                 if epoch["cut"] and epoch["end"][0] == section:
                     required.append(("trace", trace_out < epoch["end"][1]))
-                    required.append(("record", record_out < epoch["end"][1] and event.energy is not None))
+                    required.append(("record", record_out < epoch["end"][1]
+                                     and (event.energy is not None or event.invalid)))
                 else:
                     end = self.end_cycle(section)
                     if not epoch["cut"] and (end is None or record_out >= end or trace_out >= end):
@@ -595,8 +615,8 @@ class Run:
             if write is None:
                 registers = dict(defaults)
             elif write["name"] in registers:
-                registers[write["name"]] = mm.stored_value(write["name"], write["value"], registers)
-        return registers[register]
+                registers[write["name"]] = mm.stored_value(write["name"], write["value"])
+        return mm.read_value(register, registers)
 
     # Output files
 
@@ -610,6 +630,8 @@ class Run:
                 mode = read["mode"]
                 if isinstance(read["expect"], dict):
                     mode = READ_EITHER
+                if mode == READ_SNAPSHOT:
+                    mask = read["mask"]
                 command.words = [read["address"] | mode << 16 | response_mask(read["resp"]) << 20 | mask << 32,
                                  low, high]
                 command.extra = read["stall"] | FIGURES[read["figure"]] << 8 | int(read["abort_ok"]) << 12

@@ -4,7 +4,7 @@ import copy
 from array import array
 
 PARTITIONS = 4
-CHANNELS_PER_PARTITION = 4
+CHANNELS_PER_PARTITION = 3
 CHANNELS = PARTITIONS * CHANNELS_PER_PARTITION
 ADC_MAX = 16383
 
@@ -25,6 +25,7 @@ SYNC_RESTART = (0, 4)
 FREEZE_ALIGN = (-2, 2)
 BIST_CUT = (20, 400)
 REARM_EARLY = -2
+PENDING_SLACK = 600
 COUNTER_LAG = 10
 DEAD_SLACK = 8
 
@@ -97,7 +98,7 @@ CHANNEL_REGISTERS = {
 RESTART_REGISTERS = {"FAST_FILTER", "DECIMATION", "ENERGY_RISE", "ENERGY_GAP", "POLE_ZERO", "RESTART"}
 
 PARTITION_DEFAULTS = {
-    "CHANNEL_ENABLE": 0xF, "FAST_FILTER": 0x24, "DECIMATION": 1, "ENERGY_RISE": 32,
+    "CHANNEL_ENABLE": 0x7, "FAST_FILTER": 0x24, "DECIMATION": 1, "ENERGY_RISE": 32,
     "ENERGY_GAP": 48, "POLE_ZERO": 0, "TRACE_LENGTH": 256, "PRETRIGGER": 64, "BASELINE": 8,
 }
 CHANNEL_DEFAULTS = {"OFFSET": 8192, "THRESHOLD": 200, "HYSTERESIS": 50}
@@ -111,23 +112,20 @@ def clamp(value, low, high):
     return low if value < low else high if value > high else value
 
 
-def stored_value(name, value, registers):
+def stored_value(name, value):
     """Register contents after a write, with the clamping rules of the register map."""
     if name == "CHANNEL_ENABLE":
-        return value & 0xF
+        return value & 0x7
     if name == "FAST_FILTER":
         return clamp(value & 7, 2, 6) | clamp((value >> 4) & 7, 0, 4) << 4
     if name == "DECIMATION":
         return value & 3
     if name == "ENERGY_RISE":
-        return value & 0xFF
-    if name == "ENERGY_GAP":
-        rise = max(1, registers["ENERGY_RISE"])
-        return clamp(value & 0x1FF, rise, 511 - rise)
+        return max(1, value & 0xFF)
+    if name in ("ENERGY_GAP", "PRETRIGGER"):
+        return value & 0x1FF
     if name == "TRACE_LENGTH":
         return clamp(value & 0x1FC, 8, 500)
-    if name == "PRETRIGGER":
-        return min(value & 0x1FF, registers["TRACE_LENGTH"] - 4)
     if name == "BASELINE":
         return clamp(value & 0xF, 4, 12)
     if name == "OFFSET":
@@ -135,6 +133,16 @@ def stored_value(name, value, registers):
     if name == "TIME_PRESET_LO":
         return value & 0xFFFFFFFF
     return value & 0xFFFF
+
+
+def read_value(name, registers):
+    """What a read returns: ENERGY_GAP and PRETRIGGER keep the written value and read back the one in use."""
+    if name == "ENERGY_GAP":
+        rise = registers["ENERGY_RISE"]
+        return clamp(registers[name], rise, 511 - rise)
+    if name == "PRETRIGGER":
+        return min(registers[name], registers["TRACE_LENGTH"] - 4)
+    return registers[name]
 
 
 class Settings:
@@ -145,7 +153,7 @@ class Settings:
         self.gap = (part["FAST_FILTER"] >> 4) & 7
         self.decimation = 4 << part["DECIMATION"]
         self.decimation_shift = 1 + part["DECIMATION"]
-        self.rise = max(1, part["ENERGY_RISE"])
+        self.rise = part["ENERGY_RISE"]
         self.flat = clamp(part["ENERGY_GAP"], self.rise, 511 - self.rise)
         self.pole_zero = part["POLE_ZERO"]
         self.trace_length = part["TRACE_LENGTH"]
@@ -187,7 +195,7 @@ class Variant:
     """One choice of every latency that the specification leaves to the implementation."""
 
     def __init__(self, name, write_latency, reset_start, sync_restart, freeze_align,
-                 rearm_extra, close_late, restart_late):
+                 rearm_extra, close_late, restart_late, release_extra, mask_rearm):
         self.name = name
         self.write_latency = write_latency
         self.reset_start = reset_start
@@ -196,16 +204,18 @@ class Variant:
         self.rearm_extra = rearm_extra
         self.close_late = close_late
         self.restart_late = restart_late
+        self.release_extra = release_extra
+        self.mask_rearm = mask_rearm
 
 
-def standard_variants(rearm_slack):
+def standard_variants(rearm_slack, pending_slack=PENDING_SLACK):
     low = (WRITE_LATENCY[0], RESET_START[0], SYNC_RESTART[0], FREEZE_ALIGN[0])
     high = (WRITE_LATENCY[1], RESET_START[1], SYNC_RESTART[1], FREEZE_ALIGN[1])
     return [
-        Variant("early", *low, REARM_EARLY, False, False),
-        Variant("late", *high, rearm_slack, True, True),
-        Variant("mixed_a", *low, rearm_slack, False, True),
-        Variant("mixed_b", *high, REARM_EARLY, True, False),
+        Variant("early", *low, REARM_EARLY, False, False, 0, True),
+        Variant("late", *high, rearm_slack, True, True, pending_slack, False),
+        Variant("mixed_a", *low, rearm_slack, False, True, pending_slack, False),
+        Variant("mixed_b", *high, REARM_EARLY, True, False, 0, True),
     ]
 
 
@@ -223,6 +233,7 @@ class Timeline:
         self.writes = []
         self.pulses = [[] for _ in range(CHANNELS)]
         self.base = [8192] * CHANNELS
+        self.held_links = []
 
     def samples(self, channel):
         return adc_waveform(self.base[channel], sorted(self.pulses[channel]), self.length)
@@ -286,9 +297,11 @@ class ChannelModel:
         self.comparator_armed = True
         self.accumulator = 0
         self.window_end = 0
+        self.mask_end = 0
         self.rearm_edge = 0
         self.rearm_low = 0
         self.open_events = []
+        self.pending = []
         self.step_values = []
         self.step_index = None
         self.step_sum = 0
@@ -311,9 +324,19 @@ class ChannelModel:
         self.step_index = None
         self.step_sum = 0
         first_step = time // s.decimation
+
+        # Pending events end here with what they have collected, and their slots free once the
+        # records are out.
         for event in self.open_events:
-            if event.step <= first_step <= event.step + s.rise + s.flat:
+            if event.close >= edge:
                 event.invalid = True
+                event.close = edge - 1
+                event.release = self._release(edge)
+        self.open_events = []
+        self.awaiting_energy = []
+
+        self.comparator_armed = False
+        self.mask_end = edge + 2 * s.length + s.gap
         filled = (first_step + s.rise + s.flat) * s.decimation - time
         if self.variant.restart_late:
             filled += s.decimation + 8
@@ -366,19 +389,14 @@ class ChannelModel:
         if name == "RESTART":
             return "write"
         if name in self.part:
-            self.part[name] = stored_value(name, write["value"], self.part)
+            self.part[name] = stored_value(name, write["value"])
         elif name in self.chan:
-            self.chan[name] = stored_value(name, write["value"], self.chan)
+            self.chan[name] = stored_value(name, write["value"])
         else:
             return None
-        old = self.settings
         self.settings = Settings(self.part, self.chan)
         if name in ("OFFSET", "BASELINE"):
             self.disturbances.append(edge)
-        new = self.settings
-        if self.open_events and (old.rise, old.flat, old.decimation) != (new.rise, new.flat, new.decimation):
-            raise StimulusError(f"channel {self.channel}: {name} changes the energy window while one is open "
-                                f"(cycle {edge})")
         return "write" if name in RESTART_REGISTERS else None
 
     def _sample(self, edge, previous_dead, previous_disabled):
@@ -394,22 +412,24 @@ class ChannelModel:
         line.pop()
         fast = sum(line[0:s.length]) - sum(line[s.length + s.gap:2 * s.length + s.gap])
         previous = self.fast_previous
-        crossing = self.comparator_armed and fast >= s.threshold and previous < s.threshold
+        masked = edge < self.mask_end
+        crossing = self.comparator_armed and fast >= s.threshold and previous < s.threshold and not masked
         if crossing:
             self.comparator_armed = False
-        elif fast < s.threshold - s.hysteresis:
+        elif fast < s.threshold - s.hysteresis and (self.variant.mask_rearm or not masked):
             self.comparator_armed = True
         self.fast_previous = fast
 
         # energy windows of pending events
         self.open_events = [event for event in self.open_events if event.close >= edge]
+        self.pending = [event for event in self.pending if event.release >= edge]
         if veto:
             for event in self.open_events:
                 event.veto = True
 
         # pulse-state decision
         enabled = (self.part["CHANNEL_ENABLE"] >> self.local) & 1
-        armed = (not veto and edge >= self.window_end and len(self.open_events) < 2
+        armed = (not veto and edge >= self.window_end and len(self.pending) < 2
                  and timeline.time_known[edge])
         trace_ready = edge >= self.rearm_edge
         if crossing and armed and enabled and not trace_ready and self.fork_slack is not None \
@@ -483,6 +503,7 @@ class ChannelModel:
         event.fraction = 0 if fast == s.threshold else (256 * (fast - s.threshold)) // (fast - previous)
         close = edge + (event.step + s.rise + s.flat) * s.decimation + s.decimation - 1 - event.time
         event.close = close + 16 if self.variant.close_late else close - s.decimation
+        event.release = self._release(event.close)
         for other in self.open_events:
             other.pileup = True
             event.pileup = True
@@ -498,6 +519,7 @@ class ChannelModel:
         event.complete = last
         self.events.append(event)
         self.open_events.append(event)
+        self.pending.append(event)
         self.awaiting_energy.append(event)
         # The trace completes TL - P samples after the trigger, its readout needs at least TL
         # reads, and P + 4 fresh samples follow, of which the decision sees four ahead.
@@ -507,6 +529,13 @@ class ChannelModel:
             self.rearm_edge = earliest + self.fork_slack
         else:
             self.rearm_edge = earliest + self.variant.rearm_extra
+
+    def _release(self, close):
+        """Cycle in which a record that is ready at close has left the partition."""
+        for partition, first, last in self.timeline.held_links:
+            if partition == self.partition and first <= close < last:
+                close = last
+        return close + self.variant.release_extra
 
     def _energy_step(self, step, value):
         s = self.settings
@@ -567,12 +596,12 @@ class ChannelModel:
         if name == "events":
             return sum(1 for event in self.events if cleared <= event.edge <= edge)
         if name == "events_min":
-            return sum(1 for event in self.events if cleared <= event.edge and event.close <= edge)
+            return sum(1 for event in self.events if cleared <= event.edge and event.release <= edge)
         if name == "pileup":
             return sum(1 for event in self.events if cleared <= event.edge <= edge and event.pileup)
         if name == "pileup_min":
             return sum(1 for event in self.events
-                       if cleared <= event.edge and event.close <= edge and event.pileup)
+                       if cleared <= event.edge and event.release <= edge and event.pileup)
         raise KeyError(name)
 
     def restart_active(self, edge):
