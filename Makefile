@@ -13,10 +13,13 @@ STAMP := $(PYTHON) flow/common/stamp.py
 SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_slow_1p08V_125C.lib
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
 SRAM_LEFS := $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+PARTITION_SETTINGS := flow/partition/settings.tcl
+TOP_SETTINGS := flow/top/settings.tcl
 
 # A step's log keeps its wall time on the last line.
 run = @echo "$(2)"; mkdir -p $(dir $(2)); start=$$(date +%s%3N); $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }; \
@@ -60,7 +63,6 @@ $(TOP_SYNTH)/summary.rpt: $(TOP_SYNTH)/moraine_dpp.v flow/common/synth_report.py
 		$(addprefix --macro ,$(SRAMS)) --output $@
 
 # Partition layout
-PARTITION_SETTINGS := flow/partition/settings.tcl
 PARTITION_COMMON := $(PARTITION_SETTINGS) flow/common/libraries.tcl flow/common/tracks.tcl
 partition_step = $(call run,BUILD_DIR=$(PARTITION) $(PNR) flow/partition/$(1).tcl,$(PARTITION)/logs/$(1).log)
 
@@ -72,13 +74,13 @@ partition-views: $(PARTITION)/views/dpp_partition.lef
 partition-image: $(PARTITION)/reports/4_place.png
 
 $(PARTITION)/floorplan/inputs.sha: $(PARTITION_SYNTH)/dpp_partition.v flow/partition/floorplan.py \
-		flow/common/netlist.py $(PARTITION_SETTINGS) FORCE
+		flow/common/netlist.py flow/common/outline.py $(PARTITION_SETTINGS) $(TOP_SETTINGS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(PARTITION)/floorplan/plan.tcl: $(PARTITION)/floorplan/inputs.sha
 	$(PYTHON) flow/partition/floorplan.py --netlist $(PARTITION_SYNTH)/dpp_partition.v \
-		$(addprefix --liberty ,$(SLOW_LIBS)) $(addprefix --lef ,$(SRAM_LEFS)) \
-		--settings $(PARTITION_SETTINGS) --output $(PARTITION)/floorplan
+		$(addprefix --liberty ,$(SLOW_LIBS)) $(addprefix --lef ,$(SRAM_LEFS)) --tech-lef $(TECH_LEF) \
+		--settings $(PARTITION_SETTINGS) --top-settings $(TOP_SETTINGS) --output $(PARTITION)/floorplan
 
 $(PARTITION)/stamps/1_floorplan.sha: $(PARTITION)/floorplan/plan.tcl $(PARTITION_SYNTH)/dpp_partition.v flow/partition/1_floorplan.tcl \
 		$(PARTITION_COMMON) $(wildcard constraints/dpp_partition/*.sdc) FORCE
@@ -124,13 +126,13 @@ $(PARTITION)/reports/%.png: $(PARTITION)/%.odb flow/partition/image.tcl
 check-floorplan: $(PARTITION)/4_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(PARTITION)/4_place.def \
 		--lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) \
-		--settings $(PARTITION_SETTINGS)
+		--settings $(PARTITION_SETTINGS) --floorplan $(PARTITION)/floorplan/floorplan.json
 
 # The check must fail on the committed bad floorplan.
 check-floorplan-case:
 	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/dpp_partition.def \
 		--lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) \
-		--settings $(PARTITION_SETTINGS)
+		--settings $(PARTITION_SETTINGS) --floorplan tests/cases/floorplan_bad/floorplan.json
 
 # Constraints and taps before routing
 early: $(PARTITION)/4_place.odb

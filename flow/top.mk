@@ -4,7 +4,6 @@
 TOP := build/top
 TOP_NETLIST ?= $(TOP_SYNTH)/moraine_dpp.v
 PARTITION_VIEWS ?= $(PARTITION)/views
-TOP_SETTINGS := flow/top/settings.tcl
 TOP_COMMON := $(TOP_SETTINGS) flow/common/libraries.tcl flow/common/tracks.tcl
 TOP_VIEWS := $(PARTITION_VIEWS)/dpp_partition.lef $(PARTITION_VIEWS)/dpp_partition_slow.lib
 TOP_SDC := $(wildcard constraints/moraine_dpp/*.sdc)
@@ -20,13 +19,12 @@ top-image: $(TOP)/reports/3_place.png
 
 # Floorplan and pin plans
 $(TOP)/floorplan/inputs.sha: $(TOP_NETLIST) $(TOP_VIEWS) flow/top/floorplan.py flow/top/pins.py \
-		flow/common/netlist.py $(TOP_SETTINGS) FORCE
+		flow/common/netlist.py flow/common/outline.py $(TOP_SETTINGS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/floorplan/plan.tcl: $(TOP)/floorplan/inputs.sha
 	$(PYTHON) flow/top/floorplan.py --netlist $(TOP_NETLIST) $(addprefix --liberty ,$(SLOW_LIBS)) \
-		--tech-lef $(PLATFORM)/lef/sg13g2_tech.lef \
-		--sram-lef $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+		--tech-lef $(TECH_LEF) --sram-lef $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 		--partition-lef $(PARTITION_VIEWS)/dpp_partition.lef --settings $(TOP_SETTINGS) --output $(TOP)/floorplan
 	$(PYTHON) flow/top/pins.py --netlist $(TOP_NETLIST) --settings $(TOP_SETTINGS) \
 		--floorplan $(TOP)/floorplan/floorplan.json --output $(TOP)/floorplan/pins.tcl

@@ -2,6 +2,7 @@
 """Hold a placed dpp_partition and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import json
 import re
 import sys
 
@@ -123,9 +124,12 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--floorplan", required=True, help="floorplan.json of the floorplan script")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
+    with open(args.floorplan) as handle:
+        plan = json.load(handle)
     sizes, classes = read_lef_sizes(args.lef)
     layout = Def(args.def_file)
     checks = Checks()
@@ -143,8 +147,8 @@ def main():
         target[name] = (master, x, y, orient)
 
     # Outline
-    checks.report("width", abs(die_width - settings["core_width"]) < 0.01,
-                  f"{die_width:.2f} um against {settings['core_width']:.2f}")
+    checks.report("width", abs(die_width - plan["width_um"]) < 0.01,
+                  f"{die_width:.2f} um against the plan's {plan['width_um']:.2f}")
     unplaced = [name for name, (_, x, *_rest) in {**macros, **cells}.items() if x is None]
     checks.report("placed", not unplaced, f"{len(unplaced)} instances unplaced")
 

@@ -2,8 +2,9 @@
 # floorplan and check scripts (plain "set name value" lines only)
 
 # Floorplan
+# The outline is not set here: floorplan.py sizes the core for the cells and
+# SRAMs at core_utilization and takes its width from the top's square.
 set core_utilization 0.62
-set core_width 1260.0
 set core_margin_x 2.88
 set core_margin_y 3.78
 set site_width 0.48

@@ -53,8 +53,8 @@ foreach channel $floorplan(channels) {
 }
 
 # ADC port registers
-# Each bank's port registers are fenced next to its ADC pins: channels 0-7 in a
-# column of the spine beside the notch's left edge, channels 8-15 in the strip
+# Each bank's port registers are fenced next to its ADC pins: channels 0-5 in a
+# column of the spine beside the notch's left edge, channels 6-11 in the strip
 # above the notch. The transport to the partitions then starts from a register
 # and has the whole cycle.
 proc fence {name box instance_pattern} {

@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
 import netlist  # noqa: E402
-from floorplan import read_settings  # noqa: E402
+from outline import read_settings  # noqa: E402
 
 READOUT = ["m_axis_tdata", "m_axis_tvalid", "m_axis_tlast", "m_axis_tready"]
 CONTROL = [
@@ -81,14 +81,16 @@ def main():
     for name, y in spread(bits(ports, TEST), plan["height_um"] - halo, top_region_y0 + halo):
         on_edge(name, 0.0, y, (1, 0))
 
-    # Notch left edge: channels 0-7 from the top down, the ones for P0 first
-    adc_low = bits(ports, [f"adc_ch{c:02d}" for c in range(8)])
-    for name, y in spread(adc_low, notch_top - halo, halo):
+    # Notch left edge: its channels from the top down, the ones for P0 first
+    adc_ports = sorted(name for name in ports if name.startswith("adc_ch"))
+    left_channels = int(settings["adc_left_channels"])
+    adc_left = bits(ports, adc_ports[:left_channels])
+    for name, y in spread(adc_left, notch_top - halo, halo):
         on_edge(name, notch_x, y, (-1, 0))
 
-    # Notch top edge: channels 8-15 from the spine outwards
-    adc_high = bits(ports, [f"adc_ch{c:02d}" for c in range(8, 16)])
-    for name, x in spread(adc_high, notch_x + halo, plan["width_um"] - halo):
+    # Notch top edge: the other channels from the spine outwards
+    adc_top = bits(ports, adc_ports[left_channels:])
+    for name, x in spread(adc_top, notch_x + halo, plan["width_um"] - halo):
         on_edge(name, x, notch_top, (0, 1))
 
     unplaced = sorted(set(bits(ports, list(ports))) - {place[0] for place in places})

@@ -10,6 +10,7 @@ set core_margin_y 3.78
 set macro_halo 10.0
 set channel_width 20.0
 set strip_height 40.0
+set adc_left_channels 6
 set through_track_share 0.6
 set channel_track_share 0.8
 set pin_layer_horizontal Metal3

@@ -7,13 +7,12 @@ BUSBITCHARS "[]" ;
 DESIGN dpp_partition ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 1260000 827820 ) ;
-COMPONENTS 7 ;
+COMPONENTS 6 ;
     - u_history RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 2880 631260 ) N ;
-    - u_trace3 RM_IHPSG13_2P_512x16_c2_bm_bist + FIXED ( 854400 601020 ) FS ;
+    - u_trace2 RM_IHPSG13_2P_512x16_c2_bm_bist + FIXED ( 854400 601020 ) FS ;
     - u_trace0 RM_IHPSG13_2P_512x16_c2_bm_bist + FIXED ( 2880 3780 ) N ;
-    - u_trace1 RM_IHPSG13_2P_512x16_c2_bm_bist + FIXED ( 428640 3780 ) FS ;
-    - u_trace2 RM_IHPSG13_2P_512x16_c2_bm_bist + FIXED ( 854400 3780 ) FS ;
-    - u_near_sram sg13g2_sdfrbpq_1 + PLACED ( 500160 226800 ) N ;
+    - u_trace1 RM_IHPSG13_2P_512x16_c2_bm_bist + FIXED ( 854400 3780 ) FS ;
+    - u_near_sram sg13g2_sdfrbpq_1 + PLACED ( 860160 226800 ) N ;
     - u_plain sg13g2_dfrbpq_1 + PLACED ( 600000 400680 ) N ;
 END COMPONENTS
 PINS 3 ;
