@@ -64,6 +64,7 @@ $(TOP_SYNTH)/summary.rpt: $(TOP_SYNTH)/moraine_dpp.v flow/common/synth_report.py
 
 # Partition layout
 PARTITION_COMMON := $(PARTITION_SETTINGS) flow/common/libraries.tcl flow/common/tracks.tcl
+SCAN_SCRIPTS := flow/common/scan.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
 partition_step = $(call run,BUILD_DIR=$(PARTITION) $(PNR) flow/partition/$(1).tcl,$(PARTITION)/logs/$(1).log)
 
 partition-floorplan: $(PARTITION)/1_floorplan.odb
@@ -95,14 +96,14 @@ $(PARTITION)/stamps/2_grid.sha: $(PARTITION)/1_floorplan.odb flow/partition/2_gr
 $(PARTITION)/2_grid.odb: $(PARTITION)/stamps/2_grid.sha
 	$(call partition_step,2_grid)
 
-$(PARTITION)/stamps/3_scan.sha: $(PARTITION)/2_grid.odb flow/partition/3_scan.tcl $(PARTITION_SETTINGS) FORCE
+$(PARTITION)/stamps/3_scan.sha: $(PARTITION)/2_grid.odb $(SCAN_SCRIPTS) $(PARTITION_SETTINGS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(PARTITION)/3_scan.odb: $(PARTITION)/stamps/3_scan.sha
-	$(call partition_step,3_scan)
+	$(call run,BUILD_DIR=$(PARTITION) SETTINGS=$(PARTITION_SETTINGS) $(PNR) flow/common/scan_swap.tcl,$(PARTITION)/logs/3_scan.log)
 
 $(PARTITION)/stamps/4_place.sha: $(PARTITION)/3_scan.odb flow/partition/4_place.tcl flow/partition/flow.sdc \
-		$(PARTITION_COMMON) $(wildcard constraints/dpp_partition/*.sdc) FORCE
+		$(SCAN_SCRIPTS) $(PARTITION_COMMON) $(wildcard constraints/dpp_partition/*.sdc) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(PARTITION)/4_place.odb: $(PARTITION)/stamps/4_place.sha

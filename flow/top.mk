@@ -1,5 +1,5 @@
-# Top layout: floorplan, power grid and placement of moraine_dpp around the
-# four placed partitions
+# Top layout: floorplan, power grid, scan and placement of moraine_dpp around
+# the four placed partitions
 
 TOP := build/top
 TOP_NETLIST ?= $(TOP_SYNTH)/moraine_dpp.v
@@ -10,12 +10,13 @@ TOP_SDC := $(wildcard constraints/moraine_dpp/*.sdc)
 top_step = $(call run,BUILD_DIR=$(TOP) TOP_NETLIST=$(TOP_NETLIST) PARTITION_VIEWS=$(PARTITION_VIEWS) \
 	$(PNR) flow/top/$(1).tcl,$(TOP)/logs/$(1).log)
 
-.PHONY: top-floorplan top-grid top-place top-image top-early
+.PHONY: top-floorplan top-grid top-scan top-place top-image top-early
 
 top-floorplan: $(TOP)/1_floorplan.odb
 top-grid: $(TOP)/2_grid.odb $(TOP)/reports/2_grid.png
-top-place: $(TOP)/3_place.odb
-top-image: $(TOP)/reports/3_place.png
+top-scan: $(TOP)/3_scan.odb
+top-place: $(TOP)/4_place.odb
+top-image: $(TOP)/reports/4_place.png
 
 # Floorplan and pin plans
 $(TOP)/floorplan/inputs.sha: $(TOP_NETLIST) $(TOP_VIEWS) flow/top/floorplan.py flow/top/pins.py \
@@ -43,12 +44,18 @@ $(TOP)/stamps/2_grid.sha: $(TOP)/1_floorplan.odb flow/top/2_grid.tcl $(TOP_SETTI
 $(TOP)/2_grid.odb: $(TOP)/stamps/2_grid.sha
 	$(call top_step,2_grid)
 
-$(TOP)/stamps/3_place.sha: $(TOP)/2_grid.odb flow/top/3_place.tcl flow/top/flow.sdc $(TOP_COMMON) \
-		$(TOP_VIEWS) $(TOP_SDC) FORCE
+$(TOP)/stamps/3_scan.sha: $(TOP)/2_grid.odb $(SCAN_SCRIPTS) $(TOP_SETTINGS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
-$(TOP)/3_place.odb: $(TOP)/stamps/3_place.sha
-	$(call top_step,3_place)
+$(TOP)/3_scan.odb: $(TOP)/stamps/3_scan.sha
+	$(call run,BUILD_DIR=$(TOP) SETTINGS=$(TOP_SETTINGS) $(PNR) flow/common/scan_swap.tcl,$(TOP)/logs/3_scan.log)
+
+$(TOP)/stamps/4_place.sha: $(TOP)/3_scan.odb flow/top/4_place.tcl flow/top/flow.sdc \
+		$(SCAN_SCRIPTS) $(TOP_COMMON) $(TOP_VIEWS) $(TOP_SDC) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/4_place.odb: $(TOP)/stamps/4_place.sha
+	$(call top_step,4_place)
 
 # Pictures
 $(TOP)/reports/%.png: $(TOP)/%.odb flow/top/image.tcl
@@ -56,5 +63,5 @@ $(TOP)/reports/%.png: $(TOP)/%.odb flow/top/image.tcl
 	$(call run,BUILD_DIR=$(TOP) STAGE=$* PARTITION_VIEWS=$(PARTITION_VIEWS) $(LAYOUT_IMAGE) flow/top/image.tcl,$(TOP)/logs/image_$*.log)
 
 # Constraints before routing, on the placed top
-top-early: $(TOP)/3_place.odb
-	$(SIGNOFF) run signoff/moraine_dpp.toml --early $(TOP)/3_place.def
+top-early: $(TOP)/4_place.odb
+	$(SIGNOFF) run signoff/moraine_dpp.toml --early $(TOP)/4_place.def

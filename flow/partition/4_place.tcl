@@ -12,6 +12,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Scan chains
+source flow/common/scan_stitch.tcl
+
 # SRAM read registers at the pins
 # Each register that takes an SRAM output goes to the first free row in front
 # of its pin, with any buffer that timing-driven placement put on the way,

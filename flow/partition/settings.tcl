@@ -28,6 +28,9 @@ set sram_strap_offset 8.0
 
 # Scan
 set scan_segments 4
+set scan_clocks clk
+set scan_entry ports
+set scan_band_height 37.8
 set plain_flops_max 8
 
 # Placement

@@ -1,5 +1,12 @@
 # Additions to the functional constraints for placement
 
+# Shift paths
+# scan_en is released here (it is a constant in every sign-off mode) so that
+# placement buffers its tree and repair sees the scan paths at the full rate.
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock clk -max 1.5385 [get_ports scan_en]
+set_input_delay -clock clk -min 0.0 [get_ports scan_en]
+
 # Early SRAM clocks
 # Both clock pins of each FIFO SRAM are planned to be clocked ahead of the
 # registers, which the clock tree stage builds. Until then the ideal clock

@@ -34,6 +34,17 @@ set sram_strap_pitch 20.16
 set sram_strap_offset 5.04
 set tap_depth 5.0
 
+# Scan
+# The TAP and the other tck flops stay plain, and so do the synchronizers of
+# the resets (both forms) and of the BIST start request.
+set scan_plain_clocks tck
+set scan_plain_instances u_core_reset.*,u_axil_reset.*,u_test_control.u_request_sync.*
+set scan_segments 16
+set scan_clocks clk,axil_clk
+set scan_entry partitions
+set scan_band_height 37.8
+set plain_flops_max 72
+
 # Placement
 set place_density 0.68
 set sram_clock_advance 0.4

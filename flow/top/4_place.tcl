@@ -3,7 +3,7 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports
 set_thread_count $threads
-read_db $build/2_grid.odb
+read_db $build/3_scan.odb
 source $build/floorplan/plan.tcl
 source flow/common/libraries.tcl
 read_liberty $::env(PARTITION_VIEWS)/dpp_partition_slow.lib
@@ -20,6 +20,9 @@ set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
 
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Scan chains
+source flow/common/scan_stitch.tcl
 
 # Electrical repair
 estimate_parasitics -placement
@@ -93,5 +96,5 @@ close $regions
 # Congestion
 global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
 
-write_db $build/3_place.odb
-write_def $build/3_place.def
+write_db $build/4_place.odb
+write_def $build/4_place.def

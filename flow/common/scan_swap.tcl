@@ -1,4 +1,4 @@
-source flow/partition/settings.tcl
+source $::env(SETTINGS)
 set build $::env(BUILD_DIR)
 set_thread_count $threads
 read_db $build/2_grid.odb
@@ -14,41 +14,39 @@ set scan_twins {
 }
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# Reset drivers
-# A flop whose output reaches an asynchronous reset pin, directly or through a
-# few gates (the BIST hold and the test-mode mux), stays out of the chains:
-# shifting through it would clear the core in the middle of a pattern.
-proc drives_reset {flop} {
-    set frontier [list $flop]
-    for {set depth 0} {$depth < 4} {incr depth} {
-        set next {}
-        foreach inst $frontier {
-            foreach iterm [$inst getITerms] {
-                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-                foreach sink [[$iterm getNet] getITerms] {
-                    if {![$sink isInputSignal]} continue
-                    set pin [[$sink getMTerm] getName]
-                    if {$pin eq "RESET_B" || $pin eq "SET_B"} { return 1 }
-                    set master [[$sink getInst] getMaster]
-                    if {![$master isBlock] && ![string match "sg13g2_*df*" [$master getName]]} {
-                        lappend next [$sink getInst]
-                    }
-                }
-            }
-        }
-        set frontier $next
+source flow/common/scan.tcl
+
+# Flops kept plain
+# Besides the reset drivers, the settings may name clock ports whose flops stay
+# plain (the TAP's tck) and instances (synchronizer stages of resets and test
+# controls).
+set plain_clocks [expr {[info exists scan_plain_clocks] ? [split $scan_plain_clocks ,] : {}}]
+set plain_patterns [expr {[info exists scan_plain_instances] ? [split $scan_plain_instances ,] : {}}]
+proc keep_plain {flop} {
+    if {[drives_reset $flop]} {
+        return "drives a reset"
     }
-    return 0
+    if {[clock_port $flop] in $::plain_clocks} {
+        return "clocked by [clock_port $flop]"
+    }
+    foreach pattern $::plain_patterns {
+        if {[string match $pattern [$flop getName]]} {
+            return "synchronizer $pattern"
+        }
+    }
+    return ""
 }
 
 # Scan flops
+# A swapped flop takes the place of the plain one in its fence group, if any.
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![dict exists $scan_twins $master_name]} continue
-    if {[drives_reset $inst]} {
-        lappend kept [$inst getName]
+    set reason [keep_plain $inst]
+    if {$reason ne ""} {
+        lappend kept [list [$inst getName] $reason]
         continue
     }
     set name [$inst getName]
@@ -56,6 +54,7 @@ foreach inst [$block getInsts] {
     if {$twin eq $master_name} {
         set scan_flop $inst
     } else {
+        set group [$inst getGroup]
         set scan_flop [odb::dbInst_create $block [$db findMaster $twin] "${name}__scan"]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -65,6 +64,9 @@ foreach inst [$block getInsts] {
         }
         odb::dbInst_destroy $inst
         $scan_flop rename $name
+        if {$group ne "NULL"} {
+            $group addInst $scan_flop
+        }
     }
     set scan_pin [$scan_flop findITerm SCE]
     if {[$scan_pin getNet] ne "NULL"} { $scan_pin disconnect }
@@ -94,8 +96,11 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-puts "scan: $swapped flops swapped, [llength $kept] reset drivers kept plain, $gates clock gates on scan_en"
-foreach name $kept { puts "scan: kept plain $name" }
+puts "scan: $swapped flops swapped, [llength $kept] kept plain, $gates clock gates on scan_en"
+foreach entry $kept {
+    lassign $entry name reason
+    puts "scan: kept plain $name ($reason)"
+}
 
 write_db $build/3_scan.odb
 write_def $build/3_scan.def
