@@ -26,7 +26,8 @@ run = @echo "$(2)"; mkdir -p $(dir $(2)); start=$$(date +%s%3N); $(1) > $(2) 2>&
 	echo "elapsed $$(( $$(date +%s%3N) - start )) ms" | tee -a $(2)
 
 .PHONY: all synth synth-partition synth-top partition-floorplan partition-grid partition-scan \
-	partition-place partition-views partition-image check-floorplan check-floorplan-case early ci FORCE
+	partition-place partition-views partition-image check-floorplan check-floorplan-case early \
+	flow-gate flow-gate-case ci FORCE
 
 all: synth partition-views partition-image
 
@@ -103,7 +104,7 @@ $(PARTITION)/3_scan.odb: $(PARTITION)/stamps/3_scan.sha
 	$(call run,BUILD_DIR=$(PARTITION) SETTINGS=$(PARTITION_SETTINGS) $(PNR) flow/common/scan_swap.tcl,$(PARTITION)/logs/3_scan.log)
 
 $(PARTITION)/stamps/4_place.sha: $(PARTITION)/3_scan.odb flow/partition/4_place.tcl flow/partition/flow.sdc \
-		$(SCAN_SCRIPTS) $(PARTITION_COMMON) $(wildcard constraints/dpp_partition/*.sdc) FORCE
+		flow/common/stage_report.tcl $(SCAN_SCRIPTS) $(PARTITION_COMMON) $(wildcard constraints/dpp_partition/*.sdc) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(PARTITION)/4_place.odb: $(PARTITION)/stamps/4_place.sha
@@ -134,6 +135,16 @@ check-floorplan-case:
 	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/dpp_partition.def \
 		--lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) \
 		--settings $(PARTITION_SETTINGS) --floorplan tests/cases/floorplan_bad/floorplan.json
+
+# Flow gate on the last stage of each level
+flow-gate: $(PARTITION)/4_place.odb $(TOP)/4_place.odb
+	$(PYTHON) scripts/flow_gate.py --report partition=$(PARTITION)/reports/4_place.gate \
+		--report top=$(TOP)/reports/4_place.gate --pending signoff/pending
+
+# The gate must fail on the committed bad stage report.
+flow-gate-case:
+	! $(PYTHON) scripts/flow_gate.py --report partition=tests/cases/flow_gate_bad/4_place.gate \
+		--pending tests/cases/flow_gate_bad/pending
 
 # Constraints and taps before routing
 early: $(PARTITION)/4_place.odb

@@ -5,8 +5,8 @@ file mkdir $reports
 set_thread_count $threads
 read_db $build/3_scan.odb
 source flow/common/libraries.tcl
-read_sdc constraints/dpp_partition/func.sdc
-read_sdc flow/partition/flow.sdc
+source flow/common/stage_report.tcl
+read_constraints constraints/dpp_partition/func.sdc flow/partition/flow.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Global placement
@@ -80,5 +80,7 @@ report_design_area
 # Congestion
 global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
 
+write_stage_report $reports/4_place.gate place
 write_db $build/4_place.odb
 write_def $build/4_place.def
+write_verilog $build/4_place.v

@@ -7,8 +7,8 @@ read_db $build/3_scan.odb
 source $build/floorplan/plan.tcl
 source flow/common/libraries.tcl
 read_liberty $::env(PARTITION_VIEWS)/dpp_partition_slow.lib
-read_sdc constraints/moraine_dpp/func.sdc
-read_sdc flow/top/flow.sdc
+source flow/common/stage_report.tcl
+read_constraints constraints/moraine_dpp/func.sdc flow/top/flow.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Routing supply seen by the placer
@@ -96,5 +96,7 @@ close $regions
 # Congestion
 global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
 
+write_stage_report $reports/4_place.gate place
 write_db $build/4_place.odb
 write_def $build/4_place.def
+write_verilog $build/4_place.v
