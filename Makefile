@@ -124,17 +124,25 @@ $(PARTITION)/reports/%.png: $(PARTITION)/%.odb flow/partition/image.tcl
 	@mkdir -p $(PARTITION)/reports
 	$(call run,BUILD_DIR=$(PARTITION) STAGE=$* $(LAYOUT_IMAGE) flow/partition/image.tcl,$(PARTITION)/logs/image_$*.log)
 
-# Floorplan and scan check
-check-floorplan: $(PARTITION)/4_place.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(PARTITION)/4_place.def \
+-include flow/top.mk
+
+# Floorplan and scan checks of both levels
+check-floorplan: $(PARTITION)/4_place.odb $(TOP)/4_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level partition --def $(PARTITION)/4_place.def \
 		--lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) \
-		--settings $(PARTITION_SETTINGS) --floorplan $(PARTITION)/floorplan/floorplan.json
+		--settings $(PARTITION_SETTINGS) --floorplan $(PARTITION)/floorplan/floorplan.json \
+		--limits signoff/dpp_partition.limits.toml
+	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP)/4_place.def \
+		--lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) --lef $(PARTITION_VIEWS)/dpp_partition.lef \
+		--settings $(TOP_SETTINGS) --floorplan $(TOP)/floorplan/floorplan.json \
+		--limits signoff/moraine_dpp.limits.toml
 
 # The check must fail on the committed bad floorplan.
 check-floorplan-case:
-	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/dpp_partition.def \
+	! $(PYTHON) scripts/check_floorplan.py --level partition --def tests/cases/floorplan_bad/dpp_partition.def \
 		--lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) \
-		--settings $(PARTITION_SETTINGS) --floorplan tests/cases/floorplan_bad/floorplan.json
+		--settings $(PARTITION_SETTINGS) --floorplan tests/cases/floorplan_bad/floorplan.json \
+		--limits signoff/dpp_partition.limits.toml
 
 # Flow gate on the last stage of each level
 flow-gate: $(PARTITION)/4_place.odb $(TOP)/4_place.odb
@@ -151,5 +159,3 @@ early: $(PARTITION)/4_place.odb
 	$(SIGNOFF) run signoff/dpp_partition.toml --early $(PARTITION)/4_place.def
 
 ci: synth check-floorplan check-floorplan-case early
-
--include flow/top.mk

@@ -47,6 +47,7 @@ set plain_flops_max 72
 
 # Placement
 set place_density 0.68
+set placed_utilization_max 0.68
 set sram_clock_advance 0.4
 
 # Routing
