@@ -10,5 +10,8 @@ PNR := laypnr -exit
 # Pictures of a layout (laypnr draws none)
 LAYOUT_IMAGE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
+# Equivalence of a layout netlist with the RTL (reference and proof)
+EQUIVALENCE = $(PYTHON) tools/equivalence.py
+
 # Sign-off
 SIGNOFF := signoff
