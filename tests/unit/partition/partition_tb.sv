@@ -3,7 +3,7 @@
 
 module partition_tb;
 
-  localparam int CHANNELS = 4;
+  localparam int CHANNELS = 3;
   localparam int TRACE_LENGTH = 32;
   localparam int PRETRIGGER = 8;
   localparam int FAST_LENGTH = 4;
@@ -36,7 +36,7 @@ module partition_tb;
   logic [3:0]             scan_out;
   logic                   bist_start;
   logic                   bist_done;
-  logic [4:0]             bist_fail;
+  logic [CHANNELS:0]      bist_fail;
 
   dpp_partition u_partition (
     .clk,
@@ -68,7 +68,7 @@ module partition_tb;
   // triggers again inside the energy window of its first event, so two events are pending. The first
   // pulse comes late enough for the baseline to settle from the reset, so energies are exact.
   // The first trigger time stamp, 2^32 - 3, makes the partition borrow through all three words.
-  int pulse_channel [PULSES] = '{0, 1, 1, 2, 2, 0, 3};
+  int pulse_channel [PULSES] = '{0, 1, 1, 2, 2, 0, 1};
   longint pulse_time [PULSES] = '{PRESET + 4093, PRESET + 4093, PRESET + 4105, PRESET + 4500, PRESET + 4700,
     PRESET + 6000, PRESET + 6003};
   int pulse_height [PULSES] = '{3000, 1200, 2000, 700, 900, 5000, 257};
@@ -159,11 +159,12 @@ module partition_tb;
   logic [15:0] held_data;
   logic        held = 1'b0;
 
-  // expected triggers, in link order per channel
-  longint expected_time [CHANNELS][$];
-  int     expected_fraction [CHANNELS][$];
-  bit     expected_pileup [CHANNELS][$];
-  longint traced [CHANNELS][$];
+  // Expected triggers, in link order per channel. The queues cover the whole two-bit channel
+  // field, because the simulator empties a queue popped through a variable index into an array of three.
+  longint expected_time [4][$];
+  int     expected_fraction [4][$];
+  bit     expected_pileup [4][$];
+  longint traced [4][$];
   int     traces = 0;
   int     records = 0;
 
@@ -339,7 +340,7 @@ module partition_tb;
     end
 
     read_register(8'h00, value);
-    check(value == 16'h5004, $sformatf("PART_ID %h", value));
+    check(value == 16'h5003, $sformatf("PART_ID %h", value));
     write_register(8'h07, 16'(TRACE_LENGTH));
     write_register(8'h08, 16'(PRETRIGGER));
     write_register(8'h02, 16'h0077);
@@ -389,7 +390,7 @@ module partition_tb;
     bist_start = 1'b0;
     check(!bist_done, "bist_done not cleared by the start");
     wait (bist_done);
-    check(bist_fail == 5'd0, $sformatf("BIST fail bits %b", bist_fail));
+    check(bist_fail == '0, $sformatf("BIST fail bits %b", bist_fail));
     repeat (4) @(posedge clk);
     read_register(8'h07, value);
     check(value == 16'd256, $sformatf("TRACE_LENGTH %0d after BIST", value));
