@@ -26,8 +26,9 @@ run = @echo "$(2)"; mkdir -p $(dir $(2)); start=$$(date +%s%3N); $(1) > $(2) 2>&
 	echo "elapsed $$(( $$(date +%s%3N) - start )) ms" | tee -a $(2)
 
 .PHONY: all synth synth-partition synth-top partition-floorplan partition-grid partition-scan \
-	partition-place partition-views partition-image check-floorplan check-floorplan-case early \
-	flow-gate flow-gate-case ci FORCE
+	partition-place partition-views partition-image check-floorplan check-floorplan-case flow-gate \
+	flow-gate-case early early-partition early-top equivalence equivalence-partition equivalence-top \
+	bench-partition bench-top ci FORCE
 
 all: synth partition-views partition-image
 
@@ -154,8 +155,43 @@ flow-gate-case:
 	! $(PYTHON) scripts/flow_gate.py --report partition=tests/cases/flow_gate_bad/4_place.gate \
 		--pending tests/cases/flow_gate_bad/pending
 
-# Constraints and taps before routing
-early: $(PARTITION)/4_place.odb
-	$(SIGNOFF) run signoff/dpp_partition.toml --early $(PARTITION)/4_place.def
+# Constraints and taps before routing, on each level's placed DEF
+early: early-partition early-top
 
-ci: synth check-floorplan check-floorplan-case early
+early-partition: $(PARTITION)/4_place.odb
+	$(SIGNOFF) run signoff/dpp_partition.toml --early $(PARTITION)/4_place.def --out build/signoff/ci_early_partition
+
+early-top: $(TOP)/4_place.odb
+	$(SIGNOFF) run signoff/moraine_dpp.toml --early $(TOP)/4_place.def --out build/signoff/ci_early_top
+
+# The last netlist of each level's flow against its RTL
+equivalence: equivalence-partition equivalence-top
+
+equivalence-partition: $(PARTITION)/4_place.odb
+	$(call run,$(EQUIVALENCE) --level dpp_partition --netlist $(PARTITION)/4_place.v \
+		--output build/equivalence/partition $(addprefix --liberty ,$(SLOW_LIBS)) $(RTL),build/equivalence/partition.log)
+
+equivalence-top: $(TOP)/4_place.odb
+	$(call run,$(EQUIVALENCE) --level moraine_dpp --netlist $(TOP)/4_place.v --black-box dpp_partition \
+		--output build/equivalence/top $(addprefix --liberty ,$(SLOW_LIBS)) $(RTL),build/equivalence/top.log)
+
+# Bench runs. With --only the best verdict is PARTIAL, which runs listed in
+# tb/pending still reach; OPEN, FAIL or anything else fails.
+bench-partition:
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/dpp_partition.toml --only lock,design,bench --out build/signoff/ci_partition \
+		| tee build/signoff/ci_partition.log
+	tail -1 build/signoff/ci_partition.log | grep -q '^SIGNOFF PARTIAL'
+
+bench-top:
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/moraine_dpp.toml --only lock,design,bench --out build/signoff/ci_top \
+		| tee build/signoff/ci_top.log
+	tail -1 build/signoff/ci_top.log | grep -q '^SIGNOFF PARTIAL'
+
+# Continuous integration
+# Every step runs even after one has failed (-k), so that a run shows all
+# that is wrong, and CI fails if any did.
+ci:
+	$(MAKE) -k bench-partition bench-top synth partition-views top-place early-partition early-top \
+		equivalence-partition equivalence-top check-floorplan check-floorplan-case flow-gate flow-gate-case

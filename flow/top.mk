@@ -10,7 +10,7 @@ TOP_SDC := $(wildcard constraints/moraine_dpp/*.sdc)
 top_step = $(call run,BUILD_DIR=$(TOP) TOP_NETLIST=$(TOP_NETLIST) PARTITION_VIEWS=$(PARTITION_VIEWS) \
 	$(PNR) flow/top/$(1).tcl,$(TOP)/logs/$(1).log)
 
-.PHONY: top-floorplan top-grid top-scan top-place top-image top-early
+.PHONY: top-floorplan top-grid top-scan top-place top-image
 
 top-floorplan: $(TOP)/1_floorplan.odb
 top-grid: $(TOP)/2_grid.odb $(TOP)/reports/2_grid.png
@@ -61,7 +61,3 @@ $(TOP)/4_place.odb: $(TOP)/stamps/4_place.sha
 $(TOP)/reports/%.png: $(TOP)/%.odb flow/top/image.tcl
 	@mkdir -p $(TOP)/reports
 	$(call run,BUILD_DIR=$(TOP) STAGE=$* PARTITION_VIEWS=$(PARTITION_VIEWS) $(LAYOUT_IMAGE) flow/top/image.tcl,$(TOP)/logs/image_$*.log)
-
-# Constraints before routing, on the placed top
-top-early: $(TOP)/4_place.odb
-	$(SIGNOFF) run signoff/moraine_dpp.toml --early $(TOP)/4_place.def
