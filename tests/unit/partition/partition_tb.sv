@@ -9,12 +9,17 @@ module partition_tb;
   localparam int FAST_LENGTH = 4;
   localparam int FAST_GAP = 2;
   localparam int THRESHOLD = 200;
-  localparam int PULSES = 7;
+  localparam int PULSES = 12;
 
   // The time base is loaded at time 1000 to just under 2^32, as ext_sync would, so that the
   // time stamps in the packets carry across 16-bit words.
   localparam longint LOAD_TIME = 1000;
   localparam longint PRESET = 64'h0000_0000_FFFF_F000;
+
+  // RESTART is written while channels 0 and 1 have events pending. The restart window then lasts
+  // k + l = 80 steps of 8 samples.
+  localparam longint RESTART_TIME = PRESET + 9700;
+  localparam longint RESTART_END = RESTART_TIME + 8 * 82;
 
   logic clk = 1'b0;
   always #3.846 clk = ~clk;
@@ -68,10 +73,13 @@ module partition_tb;
   // triggers again inside the energy window of its first event, so two events are pending. The first
   // pulse comes late enough for the baseline to settle from the reset, so energies are exact.
   // The first trigger time stamp, 2^32 - 3, makes the partition borrow through all three words.
-  int pulse_channel [PULSES] = '{0, 1, 1, 2, 2, 0, 1};
+  // After the restart, channel 2 crosses once inside the restart window, which counts as lost, and
+  // once well after it, when the baseline has settled from the lost pulse.
+  int pulse_channel [PULSES] = '{0, 1, 1, 2, 2, 0, 1, 0, 1, 1, 2, 2};
   longint pulse_time [PULSES] = '{PRESET + 4093, PRESET + 4093, PRESET + 4105, PRESET + 4500, PRESET + 4700,
-    PRESET + 6000, PRESET + 6003};
-  int pulse_height [PULSES] = '{3000, 1200, 2000, 700, 900, 5000, 257};
+    PRESET + 6000, PRESET + 6003, PRESET + 9600, PRESET + 9600, PRESET + 9612, RESTART_TIME + 300,
+    RESTART_TIME + 3500};
+  int pulse_height [PULSES] = '{3000, 1200, 2000, 700, 900, 5000, 257, 3000, 1200, 2000, 300, 1500};
 
   function automatic int sample(int channel, longint t);
     int value = 8192;
@@ -164,6 +172,7 @@ module partition_tb;
   longint expected_time [4][$];
   int     expected_fraction [4][$];
   bit     expected_pileup [4][$];
+  bit     expected_invalid [4][$];
   longint traced [4][$];
   int     traces = 0;
   int     records = 0;
@@ -209,14 +218,20 @@ module partition_tb;
         check(t == expected_time[channel][0], $sformatf("record time %0d, expected %0d", t, expected_time[channel][0]));
         check(fraction == expected_fraction[channel][0],
           $sformatf("channel %0d fraction %0d, expected %0d", channel, fraction, expected_fraction[channel][0]));
-        check(longint'({packet[6], packet[5], packet[4]}) == energy(channel, t),
-          $sformatf("channel %0d energy %0h, expected %0h", channel, {packet[6], packet[5], packet[4]}, energy(channel, t)));
-        check(packet[3][9:7] == {expected_pileup[channel][0], 2'b00},
+        if (expected_invalid[channel][0]) begin
+          check({packet[6], packet[5], packet[4]} == 48'd0,
+            $sformatf("channel %0d energy %0h of an invalid record", channel, {packet[6], packet[5], packet[4]}));
+        end else begin
+          check(longint'({packet[6], packet[5], packet[4]}) == energy(channel, t),
+            $sformatf("channel %0d energy %0h, expected %0h", channel, {packet[6], packet[5], packet[4]}, energy(channel, t)));
+        end
+        check(packet[3][9:7] == {expected_pileup[channel][0], 1'b0, expected_invalid[channel][0]},
           $sformatf("channel %0d flags %b", channel, packet[3][9:7]));
         void'(traced[channel].pop_front());
         void'(expected_time[channel].pop_front());
         void'(expected_fraction[channel].pop_front());
         void'(expected_pileup[channel].pop_front());
+        void'(expected_invalid[channel].pop_front());
       end
       $display("record channel %0d time %0d fraction %0d energy %0h flags %b", channel, t, fraction,
         {packet[6], packet[5], packet[4]}, packet[3][9:7]);
@@ -286,20 +301,27 @@ module partition_tb;
 
   // Reference triggers from the fast filter. An event is piled up when another crossing falls
   // between its trigger and the end of its energy window (step jt + 80), or when it triggers
-  // inside the window of the event before it.
+  // inside the window of the event before it. The restart ends every open window, and a crossing
+  // in the restart window is lost.
+  function automatic longint window_end(longint t);
+    longint last = 8 * (t / 8 + 80) + 7;
+    return ((t < RESTART_TIME) && (last >= RESTART_TIME)) ? RESTART_TIME - 1 : last;
+  endfunction
+
   task automatic reference_triggers(int channel);
     bit     armed_comparator = 1'b1;
     longint dead_until = 0;
     longint crossings [$];
-    for (longint t = PRESET + 3000; t < PRESET + 8000; t++) begin
+    for (longint t = PRESET + 3000; t < RESTART_TIME + 4500; t++) begin
       int now = fast(channel, t);
       int previous = fast(channel, t - 1);
       if (armed_comparator && (now >= THRESHOLD) && (previous < THRESHOLD)) begin
         armed_comparator = 1'b0;
         crossings.push_back(t);
-        if (t >= dead_until) begin
+        if ((t >= dead_until) && !((t >= RESTART_TIME) && (t < RESTART_END))) begin
           expected_time[channel].push_back(t);
           expected_fraction[channel].push_back(256 * (now - THRESHOLD) / (now - previous));
+          expected_invalid[channel].push_back(window_end(t) == RESTART_TIME - 1);
           dead_until = t + 200;
         end
       end else if (now < THRESHOLD - 50) begin
@@ -310,10 +332,10 @@ module partition_tb;
       longint t = expected_time[channel][i];
       bit     piled = 1'b0;
       foreach (crossings[j]) begin
-        if ((crossings[j] != t) && (crossings[j] >= t) && (crossings[j] <= 8 * (t / 8 + 80) + 7)) begin
+        if ((crossings[j] != t) && (crossings[j] >= t) && (crossings[j] <= window_end(t))) begin
           piled = 1'b1;
         end
-        if ((crossings[j] < t) && (t <= 8 * (crossings[j] / 8 + 80) + 7) && (crossings[j] inside {expected_time[channel]})) begin
+        if ((crossings[j] < t) && (t <= window_end(crossings[j])) && (crossings[j] inside {expected_time[channel]})) begin
           piled = 1'b1;
         end
       end
@@ -323,6 +345,7 @@ module partition_tb;
 
   logic [15:0] value;
   int          expected_events [CHANNELS];
+  int          remaining;
 
   initial begin
     rst_n = 1'b0;
@@ -336,7 +359,10 @@ module partition_tb;
 
     for (int c = 0; c < CHANNELS; c++) begin
       reference_triggers(c);
-      expected_events[c] = expected_time[c].size();
+      expected_events[c] = 0;
+      foreach (expected_time[c][i]) begin
+        expected_events[c] += int'(expected_time[c][i] < PRESET + 9000);
+      end
     end
 
     read_register(8'h00, value);
@@ -355,15 +381,19 @@ module partition_tb;
     check(traces == 6, $sformatf("%0d trace packets", traces));
     check(records == 6, $sformatf("%0d records", records));
     for (int c = 0; c < CHANNELS; c++) begin
-      check(expected_time[c].size() == 0, $sformatf("channel %0d: %0d triggers missing", c, expected_time[c].size()));
+      remaining = 0;
+      foreach (expected_time[c][i]) begin
+        remaining += int'(expected_time[c][i] < PRESET + 9000);
+      end
+      check(remaining == 0, $sformatf("channel %0d: %0d triggers missing", c, remaining));
       read_register(8'(16 * c + 16 + 4), value);
       check(value == 16'(expected_events[c]), $sformatf("channel %0d EVENTS_LO %0d, expected %0d", c, value, expected_events[c]));
       read_register(8'(16 * c + 16 + 5), value);
       check(value == 16'd0, $sformatf("channel %0d EVENTS_HI %0d", c, value));
-      // Each restart (reset, two filter writes, the time load) makes f rise from 0 on raw
-      // samples, a crossing inside the restart window.
+      // After each restart (reset, two filter writes, the time load) f rises from 0 on raw samples,
+      // which the comparator ignores. Only the second pulse on channel 1 is lost.
       read_register(8'(16 * c + 16 + 6), value);
-      check(value == 16'((c == 1) ? 5 : 4), $sformatf("channel %0d LOST_LO %0d", c, value));
+      check(value == 16'((c == 1) ? 1 : 0), $sformatf("channel %0d LOST_LO %0d", c, value));
       read_register(8'(16 * c + 16 + 9), value);
       check((value > 16'd100) && (value < 16'd5000), $sformatf("channel %0d DEAD_LO %0d", c, value));
       read_register(8'(16 * c + 16 + 3), value);
@@ -380,6 +410,28 @@ module partition_tb;
     check(value == 16'd0, $sformatf("channel 0 LOST_LO %0d after clear", value));
     read_register(8'h24, value);
     check(value == 16'(expected_events[1]), $sformatf("channel 1 EVENTS_LO %0d after clearing channel 0", value));
+
+    // Restart with events pending on channels 0 and 1. They end as invalid records, and the
+    // restart window shows in STATUS.
+    wait (time_stamp == 48'(RESTART_TIME));
+    write_register(8'h0A, 16'd0);
+    read_register(8'h0B, value);
+    check(value[0], $sformatf("STATUS %h in the restart window", value));
+
+    wait (time_stamp == 48'(RESTART_TIME + 4500));
+    check(traces == 9, $sformatf("%0d trace packets", traces));
+    check(records == 9, $sformatf("%0d records", records));
+    for (int c = 0; c < CHANNELS; c++) begin
+      check(expected_time[c].size() == 0, $sformatf("channel %0d: %0d triggers missing", c, expected_time[c].size()));
+    end
+    read_register(8'h16, value);
+    check(value == 16'd0, $sformatf("channel 0 LOST_LO %0d after the restart", value));
+    read_register(8'h26, value);
+    check(value == 16'd2, $sformatf("channel 1 LOST_LO %0d after the restart", value));
+    read_register(8'h36, value);
+    check(value == 16'd1, $sformatf("channel 2 LOST_LO %0d after the restart", value));
+    read_register(8'h0B, value);
+    check(value == 16'd0, $sformatf("STATUS %h after the restart window", value));
 
     // BIST, after which the core starts again from its reset state
     @(posedge clk);
