@@ -11,7 +11,10 @@ set macro_halo 10.0
 set channel_width 20.0
 set strip_height 40.0
 set adc_left_channels 6
-set through_track_share 0.6
+# The spine's through wires may take 45% of its vertical tracks. At 60% the
+# placed spine of three-channel partitions overflowed its global route by a
+# quarter at the worst cut, with the time stamp bus and repair buffers.
+set through_track_share 0.45
 set channel_track_share 0.8
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
