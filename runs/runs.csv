@@ -9,3 +9,11 @@ p04_current_rtl,dpp_partition,placement,0.71,0.00,-0.33,0,not routed,528537,63.5
 t01_first_views,moraine_dpp,placement,0.90,0.00,-0.26,2355,not routed,120233,18.4,3092.16 x 3095.82,7bead7e,t01_first_views.rst
 t02_topmetal2_straps,moraine_dpp,placement,0.90,0.00,-0.26,2355,not routed,120233,18.4,3092.16 x 3095.82,e3294e2,t02_topmetal2_straps.rst
 t03_logic_channel,moraine_dpp,placement,0.90,0.00,-0.37,16,not routed,120070,17.1,3126.24 x 3129.84,8a4f40f,t03_logic_channel.rst
+s02_partition,dpp_partition,synthesis,,,,,,357415,,,b9235fb,p05_three_channels.rst
+s02_top,moraine_dpp,synthesis,,,,,,103039,,,b9235fb,p05_three_channels.rst
+p05_three_channels,dpp_partition,placement,0.67,0.00,-0.30,9,not routed,431216,63.9,1260.00 x 1069.74,b9235fb,p05_three_channels.rst
+t04_twelve_channels,moraine_dpp,placement,0.68,0.00,-0.28,2626,not routed,136029,43.1,2657.76 x 2661.12,b9235fb,t05_spine_tracks.rst
+p06_spine_tracks,dpp_partition,placement,0.65,0.00,-0.30,1,not routed,432439,64.0,1248.48 x 1081.08,ff57f3c,t05_spine_tracks.rst
+t05_spine_tracks,moraine_dpp,placement,0.68,0.00,-0.27,248,not routed,135982,38.4,2680.80 x 2683.80,ff57f3c,t05_spine_tracks.rst
+e02_early_placed,both,early,,,,,,,,,ff57f3c,q01_equivalence.rst
+q01_equivalence,both,placement,,,,,,,,,ff57f3c,q01_equivalence.rst
