@@ -36,3 +36,11 @@ input_ns = [0.1, 4.5]
 output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# Scan is put in by the layout flow: flops swapped after the floorplan,
+# chains stitched after global placement. Function is compared with scan_en low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow; the RTL ties scan_out low"

@@ -65,3 +65,16 @@ load_ff = 20
 name = "*"
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# Scan is put in by the layout flow: flops swapped after the floorplan,
+# chains stitched after global placement. Function is compared with scan_en low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added by the layout flow"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain leaves a partition or changes clock"
