@@ -147,8 +147,6 @@ def gate_level(gate, level, path, not_judged):
         not_judged.append(f"{level}: hold ({hold:+.3f} ns with ideal clocks, before the clock tree)")
         if f"flow_{level}_hold" in gate.pending:
             gate.used.add(f"flow_{level}_hold")
-    if stage["scan"] != "stitched":
-        not_judged.append(f"{level}: the scan inputs of the flops, since the chains are not stitched")
 
 
 def main():
