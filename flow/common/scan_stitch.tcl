@@ -40,7 +40,7 @@ for {set index 0} {$index < $scan_segments} {incr index} {
 }
 
 # Chain heads and tails
-# In the partition chain i enters at scan_in[i] and leaves at scan_out[i]. At
+# In the partition, chain i enters at scan_in[i] and leaves at scan_out[i]. At
 # the top, chain i first runs through segment i mod 4 of partition i div 4 and
 # then through top segment i to scan_out[i]. The partitions' scan inputs so
 # stay on the top's scan_in pins, as the RTL connects them, and the top
