@@ -2,21 +2,23 @@
 Moraine-DPP design plan
 =======================
 
-Moraine-DPP is the pulse processor of a 16-channel germanium digitizer in IHP
-SG13G2. It runs at 130 MHz, which is also the ADC sample clock, and takes one
-14-bit sample per channel per cycle from the ADC bank that sits in the notch of
-its outline. For each pulse it gives a time stamp with a sub-sample fraction,
-an energy from a trapezoidal filter with pole-zero correction, pile-up and veto
-flags, and a raw trace. Records and traces leave on a 64-bit AXI4-Stream port,
-and an AXI4-Lite port holds the settings.
+Moraine-DPP is the pulse processor of a germanium digitizer in IHP SG13G2. It
+handles 12 channels at 130 MHz, which is also the ADC sample clock, and takes
+one 14-bit sample per channel per cycle from the ADC bank that sits in the
+notch of its outline. For each pulse it gives a time stamp with a sub-sample
+fraction, an energy from a trapezoidal filter with pole-zero correction,
+pile-up and veto flags, and a raw trace. Records and traces leave on a 64-bit
+AXI4-Stream port, and an AXI4-Lite port holds the settings.
 
 The block has two levels. The top level ``moraine_dpp`` holds the ADC port
 registers, the time base, the two event FIFOs, the stream output, the AXI4-Lite
 register file and the test logic. It instantiates the hardened partition
 ``dpp_partition`` four times (``u_partition0`` to ``u_partition3``), and each
-partition serves ``CHANNELS`` channels. ``CHANNELS`` is planned at 4 and may be
-set between 2 and 4 after trial synthesis (see `Area`_). With four channels,
-ADC input ``adc_ch(4p + c)`` is channel c of partition p.
+partition serves ``CHANNELS`` = 3 channels. ADC input ``adc_ch(3p + c)`` is
+channel c of partition p, so partition 0 takes ``adc_ch00`` to ``adc_ch02``
+and partition 3 takes ``adc_ch09`` to ``adc_ch11``. The plan started from
+four channels a partition, and trial synthesis showed that four do not fit
+the outline (see `Area and channel count`_).
 
 The ports and registers, with the packet formats bit by bit, are specified in
 the interface specification (``doc/interface.rst``). This plan gives the
@@ -173,10 +175,10 @@ Partition
    * - ``event_builder``
      - trace packets and event records onto the partition event link
    * - ``partition_registers``
-     - configuration bus slave, settings, counter snapshots, time stamp
-       check and filter restart
+     - configuration bus slave, settings, the counter holding register, time
+       stamp check and filter restart
    * - ``memory_bist``
-     - March C- engine for the five SRAMs of the partition
+     - March C- engine for the four SRAMs of the partition
 
 The units fall into a channel side (front end, restorer, inspector, trace
 buffer, interpolator, event builder, registers) and an energy side (decimator,
@@ -222,8 +224,11 @@ signals below.
      - energy results with a valid and ready handshake, in trigger order per
        channel
 
-The event builder keeps the time stamp and fraction of each pending event in
-trigger order and pairs each result with the oldest entry of its channel.
+The event builder keeps the fraction of each pending event in trigger order
+and pairs each result with the oldest entry of its channel. It raises
+``result_ready`` once the record's last word has left the partition
+(``event_valid`` and ``event_ready`` on the word with ``event_last``), and that
+frees the event's slot on both sides.
 
 
 Decimation and history
@@ -245,11 +250,12 @@ shift the lane saturates only if the mean of the step lies beyond ±16,383,
 which a 14-bit ADC reaches only with a baseline far from the signal.
 
 The lanes of all channels form one 64-bit word per step (channel c in bits
-[16c+15:16c], unused lanes 0), which is written to the 512x64 history SRAM at
-address j mod 512. The energy filter needs v[j], v[j-k], v[j-l] and v[j-k-l]
-for each channel. v[j] comes straight from the decimator, and the three
-delayed words are read back from the SRAM. Since one word holds all channels,
-each step costs one write and three reads whatever the number of channels.
+[16c+15:16c], and lane 3, which has no channel, always 0), which is written to
+the 512x64 history SRAM at address j mod 512. The energy filter needs v[j],
+v[j-k], v[j-l] and v[j-k-l] for each channel. v[j] comes straight from the
+decimator, and the three delayed words are read back from the SRAM. Since one
+word holds all channels, each step costs one write and three reads whatever the
+number of channels.
 
 .. list-table::
    :header-rows: 1
@@ -271,24 +277,24 @@ each step costs one write and three reads whatever the number of channels.
      - write v[j]
      - j mod 512
 
-The single port does one access per cycle, and the four accesses of a step
-form a frame of four consecutive cycles. A step lasts D >= 4 cycles, which
-always leaves room for the frame, and at D = 4 the frames follow each other
-without a gap. The reads only need words written in earlier steps, because
-k >= 1. The write of step j replaces v[j - 512], and the longest delay is
-therefore 511 steps, which is why k + l <= 511. At D = 32 that is 126 us. A
-delayed word whose delay has not yet filled since the last restart is shown
-as 0. The read data pass straight
-from the macro into the wrapper's output register, and the energy filter takes
-them from there. k is ENERGY_RISE (1 to 255) and l is ENERGY_GAP (k to
-511 - k).
+The single port does one access per cycle, and the four accesses of a step form
+a frame of four consecutive cycles. A step lasts D >= 4 cycles, which always
+leaves room for the frame, and at D = 4 the frames follow each other without a
+gap. The reads only need words written in earlier steps, because k >= 1. The
+write of step j replaces v[j - 512], and the longest delay is therefore 511
+steps, which is why k + l <= 511. At D = 32 that is 126 us. A delayed word
+whose delay has not yet filled since the last restart is shown as 0. The read
+data pass straight from the macro into the wrapper's output register, and the
+energy filter takes them from there. k is ENERGY_RISE (1 to 255) and l is
+ENERGY_GAP (k to 511 - k).
 
 
 Energy filter
 =============
 
-One energy datapath serves all channels of the partition in a fixed
-four-cycle rotation. For each channel and step it evaluates:
+One energy datapath serves the three channels of the partition in a fixed
+four-cycle rotation, in which the fourth slot is idle. For each channel and
+step it evaluates:
 
 .. math::
 
@@ -310,7 +316,8 @@ product shifted down.
 The differences d of all channels are formed from the decimator's word and
 the three delayed words as they arrive from the SRAM. The accumulators then
 circulate in a ring of four register stages, one channel per stage, which
-turns by one stage every cycle. p is updated on the way into the second
+turns by one stage every cycle. The fourth stage carries no channel, and its
+difference is held at 0. p is updated on the way into the second
 stage, and the low and high halves of s on the way into the third and fourth,
 which splits the 48-bit addition over two cycles. A channel comes back to the
 first stage every four cycles, and its state is updated on the turn in which
@@ -364,9 +371,10 @@ Each channel holds up to two events that wait for their energy. For each of
 them the energy side keeps s[jt - 2] (later replaced by the energy), the step
 at which the window closes, and the flags. The event builder keeps the
 fraction, and the 48-bit time stamp waits in spare words of the channel's
-trace SRAM (see `Trace buffer and dead time`_). Each value of s passes the last ring stage
-once, and an event takes s[jt - 2] and s[jt + h] there as its channel passes.
-An event is pending from its trigger until the event builder takes its result.
+trace SRAM (see `Trace buffer and dead time`_). Each value of s passes the
+last ring stage once, and an event takes s[jt - 2] and s[jt + h] there as its
+channel passes. An event is pending from its trigger until the last word of
+its record has left the partition on the event link.
 A channel re-arms only while fewer than two events are pending, in addition to
 the trace rule of the next section. Without the second set, a channel that
 re-arms before its previous window closes would overwrite the waiting event.
@@ -375,11 +383,12 @@ In the sustained workload (events every 2,600 cycles on each channel) a third
 event needs the first one's slot. Nothing is lost as long as the record of an
 event has left within 5,200 cycles of its trigger. Between packets the event
 builder sends a waiting record ahead of any trace, so a record waits at most
-for the trace packet in progress, about 400 cycles in the aligned burst
-below. The window must therefore close within about 4,800 cycles. It ends at
-most (k + l + 1) · D samples after the trigger, plus a few tens of cycles of
-pipeline. All legal filters meet this at D = 4 and D = 8. At D = 16 the limit
-is k + l <= 296, and at D = 32 it is k + l <= 147.
+for the trace packet in progress. In the aligned burst of `Throughput`_ that is
+260 link words at about 1.5 cycles each, or 400 cycles, and the window must
+therefore close within about 4,800 cycles (an estimate). It ends at most (k + l
++ 1) · D samples after the trigger, plus a few tens of cycles of pipeline. All
+legal filters meet this at D = 4 and D = 8. At D = 16 the limit is k + l <=
+296, and at D = 32 it is k + l <= 147.
 
 Restart
 -------
@@ -403,21 +412,32 @@ does the following:
 - A delayed operand (a[n-m] in the fast trapezoid, v[j-m] in the energy
   filter) reads as 0 until m samples or steps have entered since the restart.
   The data before the restart thus count as zero.
+- Every event that still waits for its energy ends. Its record goes out with
+  the energy invalid flag, energy 0, and the pile-up and veto flags collected
+  up to the restart. No energy window stays open, and the baseline freeze of
+  those events ends with them.
 - The restart window begins. It lasts until k + l steps and 2L + G samples
-  have passed. During the window the channels are dead, crossings are lost,
-  and STATUS bit 0 is set.
-- A pending event whose window contains the restart step is reported with
-  ENERGY_INVALID and energy 0.
+  have passed. The channels are dead for the whole window, and STATUS bit 0 is
+  set.
+- During the first 2L + G samples the fast trapezoid is still filling and
+  means nothing, so no crossing is detected. Nothing is counted as lost and
+  nothing is flagged. The comparator starts disarmed and re-arms by the usual
+  rule, once f drops below THRESHOLD - HYSTERESIS.
+- A real crossing later in the window, while the energy side still fills, is
+  counted as lost. It flags nothing, because no window is open.
 
-A restart during a restart window starts the window again.
+A restart during a restart window starts the window again. Take L = 4, G = 2,
+D = 8, k = 32 and l = 48 as an example. After a write to ENERGY_GAP the
+comparator is blind for 10 samples, and crossings after that are lost until
+k + l = 80 steps (640 samples) have passed.
 
 
 Trace buffer and dead time
 ==========================
 
-Each channel writes its raw samples ({2'b00, a[n]}) into a two-port
-512x16 SRAM on every cycle, circularly over words 0 to 503, on port A. A trigger at sample n
-captures samples n - P to n - P + TL - 1, where TL is TRACE_LENGTH (8 to 500,
+Each channel writes its raw samples ({2'b00, a[n]}) into a two-port 512x16 SRAM
+on every cycle, circularly over words 0 to 503, on port A. A trigger at sample
+n captures samples n - P to n - P + TL - 1, where TL is TRACE_LENGTH (8 to 500,
 a multiple of 4) and P is PRETRIGGER (0 to TL - 4). Writing stops after the
 last sample of the trace, and the trace stays intact however long its readout
 waits. The event builder reads it out on port B, one sample per cycle, and
@@ -440,7 +460,7 @@ channel, one for each pending event. While the write port is idle after a
 trace is complete, the trace buffer writes its event's time stamp into a
 free slot, and the event builder reads it back through its sample read-ahead
 when it sends the record. Keeping the stamps there instead of in flops saves
-about 160 flops per partition, and a record starts three cycles later.
+about 130 flops per partition, and a record starts three cycles later.
 
 A sample counts as dead when the channel is not armed: while a trace waits
 for its readout or refills, while two events are pending, while veto is high,
@@ -479,8 +499,8 @@ Top level
    * - Unit
      - Contents
    * - ``adc_capture`` (two)
-     - ADC port registers, one instance for each notch edge (channels 0 to 7
-       and 8 to 15)
+     - ADC port registers, one instance for each notch edge (channels 0 to 5
+       and 6 to 11)
    * - ``time_base``
      - 48-bit time stamp with ext_sync load, registered ext_veto
    * - ``event_merge`` (two)
@@ -518,10 +538,25 @@ dropped. The stream reads whole packets, one word per cycle, with TVALID held
 from the first word to TLAST, and picks the next queue in round robin
 starting after the last one served. The single port of a FIFO SRAM is
 reserved for the stream from the cycle before its first read to the end of
-the packet, and writes to that SRAM wait meanwhile. The stream reads ahead,
-with up to three words in flight and a three-word buffer, which covers the
-three-cycle read loop of the SRAM at full rate and under any pattern of
-m_axis_tready.
+the packet, and writes to that SRAM wait meanwhile. A packet stalled by
+m_axis_tready therefore holds off the links of both partitions of its FIFO,
+while the other FIFO's queues go on filling.
+
+The stream drives the port from an output register. Behind it a two-word
+buffer and the FIFO's own read register hold the words on their way, and
+reads are issued on credit so that these places always have room for every
+word already read. That covers the three-cycle read loop of the SRAM at full
+rate and under any pattern of m_axis_tready, and m_axis_tready reaches only
+the enable of the output register. After the word with TLAST the stream picks
+the next queue, starts its read and waits for the first word, so TVALID stays
+low for five cycles between packets.
+
+The stream finds the end of a packet without decoding headers. The merge stores
+the last word of each packet with bits [63:62] = 2'b11, a code that no packet
+word carries there, and the stream clears the two bits again as it sends that
+word with TLAST. This relies on two properties of the packets. The last word of
+both kinds has [63:62] = 2'b00 (a sample word, or word 1 of a record), and
+every packet has at least two words, so a header is never last.
 
 The AXI4-Lite slave hands each core-side access to the register file through
 a four-phase request and acknowledge. Because axil_clk is divided from clk and
@@ -532,35 +567,57 @@ synchronous and need no synchronizers.
 Throughput
 ==========
 
-The sustained workload is 50,000 events/s on each of the 16 channels with a
-256-sample trace. Each event is 65 + 2 = 67 stream words, and the stream
-carries 16 × 50,000 × 67 = 53.6 M words/s, 41% of its 130 M words/s. Each
-partition link carries 4 × 50,000 × 268 = 53.6 M link words/s, also 41%, and
-each FIFO port sees 26.8 M writes and 26.8 M reads per second, again 41%.
+The sustained workload is 50,000 events/s on each of the 12 channels with a
+256-sample trace and P = 64. Each event is 65 + 2 = 67 stream words or 268
+link words. The loads it puts on the shared paths are these:
 
-The hardest case is all 16 channels triggering in the same cycle, with
-P = 64. Their traces are complete 192 cycles after the trigger, and each link
-must then send four trace packets and four records. The first trace packet of
-each link takes 260 cycles plus about four cycles of SRAM latency, because no
-FIFO is being read yet. After that the stream reads packets, and a link is
-held off while the stream reads its FIFO. If each link delivers r stream
-words per cycle, the stream reads 4r and each FIFO is read for 2r of the time,
-and a link runs at one link word (a quarter stream word) per cycle only while
-its FIFO is not read:
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Path
+     - Load
+     - Share of 130 M/s
+   * - AXI4-Stream port
+     - 12 × 50,000 × 67 = 40.2 M words/s
+     - 31%
+   * - same, with the five idle cycles after each packet
+     - 12 × 50,000 × (70 + 7) = 46.2 M cycles/s
+     - 36%
+   * - partition link (three channels)
+     - 3 × 50,000 × 268 = 40.2 M link words/s
+     - 31%
+   * - FIFO SRAM port (six channels)
+     - 20.1 M writes and 20.1 M reads per second, and 3 M cycles of read
+       reservation between packets
+     - 33%
+
+The hardest case is all 12 channels triggering in the same cycle. Their traces
+are complete TL - P = 192 cycles after the trigger, and each link must then
+send three trace packets and three records. The first trace packet of each
+link takes 260 cycles plus about four cycles of SRAM latency, because no FIFO
+is being read yet. After that the stream reads packets, and a link is held
+off while the stream holds its FIFO, which is 70 cycles for each 65-word
+packet. If each link delivers r stream words per cycle, the stream reads 4r,
+each FIFO is held for 2r × 70/65 of the time, and a link moves one link word
+(a quarter stream word) per cycle only while its FIFO is free:
 
 .. math::
 
-   r = \tfrac{1}{4} (1 - 2r) \quad \Rightarrow \quad r = \tfrac{1}{6}
+   r = \tfrac{1}{4} \left(1 - 2r \cdot \tfrac{70}{65}\right)
+   \quad \Rightarrow \quad r = 0.163
 
-So each remaining link word costs 1.5 cycles. The rest of a link's load is
-three trace packets and four records, 3 × 260 + 4 × 8 = 812 link words, which
-take 1,218 cycles. With two more cycles for the link registers, the last
-trace readout ends about 192 + 264 + 1,218 + 2 = 1,676 cycles after the
-trigger. With P + 4 = 68 fresh samples and a cycle to resume writing, the last
-channel re-arms at about 1,745 cycles. That is inside the 2,600 cycles between events, with 855
-cycles (33%) of margin, for any energy filter that meets the pending-event
-limit above. With random arrivals some dead time is unavoidable, and the DEAD
-counters account for it.
+So each remaining link word costs 1.54 cycles. The rest of a link's load is
+two trace packets and, counted in case the records come early, three records,
+2 × 260 + 3 × 8 = 544 link words, which take 837 cycles. With two more cycles
+for the link registers, the last trace readout ends about
+192 + 264 + 837 + 2 = 1,295 cycles after the trigger. With P + 4 = 68 fresh
+samples and a cycle to resume writing, the last channel re-arms at about
+1,365 cycles. That is inside the 2,600 cycles between events, with 1,235
+cycles (47%) of margin, for any energy filter that meets the pending-event
+limit above. These figures are estimates, and ``+test=workload`` checks the
+outcome (no lost event at 50,000 events/s on every channel). With random
+arrivals some dead time is unavoidable, and the DEAD counters account for it.
 
 
 Memories
@@ -579,7 +636,7 @@ Memories
      - partition
      - decimation history, one write and three reads per step
    * - RM_IHPSG13_2P_512x16_c2_bm_bist
-     - CHANNELS each
+     - 3 each
      - partition
      - raw trace of one channel, written on port A every cycle, read on port B
    * - RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -587,13 +644,16 @@ Memories
      - top
      - event FIFOs, two queues of 256 words each
 
-With four channels there are 4 × 5 + 2 = 22 SRAMs. Each sits behind a wrapper
-(``sram_512x64``, ``sram_512x16_2p``) that registers the functional enable,
-write, address and data before the macro and takes the macro's output straight
-into a register. A request presented to the wrapper in cycle t gives read data
-in cycle t + 3, and the read data hold until the next read completes. The
-wrappers tie A_DLY and B_DLY to 1 and write full words only. The BIST port of
-each macro is driven from the BIST engine's registers.
+With three channels a partition there are 4 × 4 + 2 = 18 SRAMs. Each sits
+behind a wrapper (``sram_512x64``, ``sram_512x16_2p``) that registers the
+functional enable, write, address and data before the macro and takes the
+macro's output straight into a register. A request presented to the wrapper in
+cycle t gives read data in cycle t + 3, and the read data hold until the next
+read completes. The wrappers tie A_DLY and B_DLY to 1 and write full words
+only. The BIST port of each macro is driven from the BIST engine's registers.
+The kit's LEF views give 784.48 × 191.34 um (0.1501 mm²) for the 512x64 macro
+and 402.61 × 219.77 um (0.0885 mm²) for the 512x16 macro, so a partition holds
+0.4155 mm² of SRAM and the top 0.3002 mm².
 
 The macros set the clock. Their clock-to-output time at the slow corner
 (1.08 V, 125 C) is about 6.45 ns, or 6.75 ns with the 5% late derate. With
@@ -672,8 +732,11 @@ plain two-flop copy that asserts and releases on clock edges. The synchronous
 copy resets each register that feeds the other domain of the clk and
 axil_clk pair. Such a register can then only change on a clock edge, which the
 other domain's timing covers, whereas an asynchronous clear arriving next to a
-capturing edge would be timed by nothing. In test mode both outputs are
-replaced by the pin, and the tester holds the resets inactive during shift.
+capturing edge would be timed by nothing. In test mode the outputs of the
+core and AXI4-Lite synchronizers are replaced by their pins, and the tester
+holds the resets inactive during shift. The TAP's synchronizer is never
+bypassed. test_mode is itself a TAP register, so a bypass would let it select
+its own clear, and the tck flops are not scanned anyway.
 
 .. list-table::
    :header-rows: 1
@@ -717,94 +780,182 @@ write in half, because the bus's address and data registers have no reset and
 its strobes are cleared on a clk edge.
 
 
-Area
-====
+Area and channel count
+======================
 
-Each flop must serve the function, because the outline is the closest budget
-of the design. A scan flop (``sg13g2_sdfrbpq_1``) is 63.5 um², against 7.3 um²
-for a two-input NAND. The flop budget below is an estimate derived from the
-register widths of the units. Trial synthesis replaces it with counted flops,
-per unit, in the runs record.
+The outline may not exceed 7 mm², and it is the closest budget of the design.
+A scan flop (``sg13g2_sdfrbpq_1``) is 63.5 um², against 7.3 um² for a
+two-input NAND, so every flop must serve the function. The partition is sized
+from its synthesized netlist. Its core holds the cells, counted with their
+flops at scan-flop size, and the SRAMs at 62% utilization, and the top's
+square then fixes its shape (see `Floorplan`_).
 
-.. list-table:: Partition flop budget, CHANNELS = 4 (estimate)
+Four channels
+-------------
+
+Trial synthesis of the four-channel RTL (run s01, commit 870e3b6) gave the
+figures in the first column of the table below. The
+partition's core came to (503,923 + 504,029) um² / 0.62 = 1.626 mm². With the
+width fixed at 1,260 um by three trace SRAMs in a row, the placed partition
+was 1,260 × 1,304.1 um (p04), and the top run on its abstract (t03) came to a
+9.23 mm² outline. Sized on the square instead, the same netlist gives a
+1,378.56 × 1,194.48 um partition and 7.86 mm² (p05 record).
+
+We then asked how much smaller the partition would have to be. With the
+geometry of `Floorplan`_ (spine share as in p05), a four-channel partition
+fits 7 mm² only if it holds at most 0.385 mm² of cells with scan flops. That
+is 119,000 um² or 24% less than s01, the area of about 1,870 scan flops, or
+42% of the partition's flops. Cutting flops cannot reach that. The two cuts we
+found were already in s01: the time stamps of pending events kept in spare
+words of the trace SRAMs rather than in flops (about 160 flops), and one
+counter holding register for the partition rather than one per counter (176
+flops). The next
+candidate, fast lines made of plain flops in scan segments of their own, would
+save about 13,000 um² (4 × 224 flops at 14.5 um² each), under 3%. The rest of
+the flops hold state that the function needs: the fast lines, the pending
+events, the settings and the counters.
+
+Three channels
+--------------
+
+Three channels a partition give 12 channels and 4 × 4 + 2 = 18 SRAMs. The top
+has the ports ``adc_ch00`` to ``adc_ch11``, channels 0 to 5 enter on the
+notch's left edge and channels 6 to 11 on its top edge. The second column
+below is the synthesis of that RTL (s02, commit b9235fb), and the layout runs
+on it put the outline at 6.65 mm² (p06 and t05, commit ff57f3c).
+
+.. list-table:: Partition at four and three channels
    :header-rows: 1
-   :widths: 26 12 62
+   :widths: 40 30 30
+
+   * - Figure
+     - Four channels
+     - Three channels
+   * - Run, commit
+     - s01, 870e3b6
+     - s02, b9235fb
+   * - Cells
+     - 27,897
+     - 22,741
+   * - Flops
+     - 4,468
+     - 3,590
+   * - Cell area
+     - 438,815 um²
+     - 357,415 um²
+   * - Cell area with scan flops
+     - 503,923 um²
+     - 409,881 um²
+   * - SRAMs
+     - 5, 504,029 um²
+     - 4, 415,547 um²
+   * - Core at 62%
+     - 1.626 mm²
+     - 1.331 mm²
+   * - Partition, placed
+     - 1,260 × 1,304.1 um (p04)
+     - 1,248.48 × 1,081.08 um (p06)
+   * - Outline
+     - 9.23 mm² (t03)
+     - 6.65 mm² (t05)
+
+The top's own netlist is small beside that. It has 5,372 cells and 1,369
+flops, with 103,039 um² of cells (122,911 um² with scan flops) and two FIFO
+SRAMs of 300,205 um² (s02). In t05 it fills 38% of its own regions, so its
+size is set by the square and the FIFO stack, not by its cells.
+
+Three channels leave room to grow. With the top as it is, the partition's
+cells may grow to 0.458 mm² with scan flops before the outline reaches 7 mm²,
+12% more than s02 (derived with the floorplan script's geometry, not run).
+
+Flop budget
+-----------
+
+The tables count the flops of each unit in the s02 netlist. They are counts,
+not estimates. The RTL has changed in detail since s02, and the synthesis
+report of each new run replaces them.
+
+.. list-table:: Partition flops (s02)
+   :header-rows: 1
+   :widths: 28 10 62
 
    * - Unit
      - Flops
-     - Derivation
-   * - ``channel_front_end`` × 4
-     - 1,160
-     - input register 14, fast line 16 × 14 = 224, differences 15 + 16,
-       f 18, comparator 3, per channel
-   * - ``baseline_restorer`` × 4
-     - 172
+     - Main registers
+   * - ``channel_front_end`` × 3
+     - 870
+     - fast line 16 × 14, input register 14, differences 15 + 16, f 18,
+       comparator 3, per channel
+   * - ``baseline_restorer`` × 3
+     - 129
      - accumulator 27, restored sample 16, per channel
-   * - ``pulse_inspector`` × 4
-     - 464
-     - counters 32 + 32 + 32 + 16, pulse state 4, per channel
-   * - ``trace_buffer`` × 4
-     - 496
-     - wrapper registers 52, time stamp 48, state and slots 6, write pointer
-       9, count 9, per channel
+   * - ``pulse_inspector`` × 3
+     - 348
+     - EVENTS, LOST and DEAD 32 each, PILEUP 16, pulse state 4, per channel
+   * - ``trace_buffer`` × 3
+     - 216
+     - trigger time stamp 48, write pointer 9, count 9, state and slots 6,
+       per channel
+   * - ``sram_512x16_2p`` × 3
+     - 156
+     - request registers 36, read data 16, per channel
    * - ``decimator``
-     - 167
-     - lane sums 4 × 21, step word 64, phase and step index 19
+     - 129
+     - lane sums 3 × 21, step word 48, step index 9, phase 5, flags 4
    * - ``history_buffer``
      - 147
      - wrapper registers 139, frame slots 5, fill flags 3
    * - ``energy_filter``
-     - 1,074
-     - ring p 4 × 32 and s 4 × 48, pending events 8 × 63 (value 48, closing
-       step 9, flags 6) and head 4, result 54, differences, product halves
-       and step tags 192
+     - 911
+     - pending events 381 (values 6 × 48, closing steps 6 × 9, flags and
+       heads 39), ring p 4 × 32 and s 4 × 48, differences 72, pole-zero
+       products 63, result 54, sequencing 21
    * - ``time_interpolator``
-     - 147
-     - operands 4 × 30, divider 27
+     - 114
+     - operands 3 × 30, quotient 8, sequencing 16
    * - ``event_builder``
-     - 206
-     - pending fractions 8 × 8, sample buffer 4 × 15, link register 18,
-       packet, slot and read-ahead state 64
+     - 183
+     - pending fractions 6 × 8, read-ahead buffer 4 × 17, link register 18,
+       packet and read-ahead state 49
    * - ``partition_registers``
-     - 571
-     - bus 26, partition settings 65, channel settings 4 × 46, time stamp,
-       restart and capture length 87, read data 17, counter snapshots
-       12 × 16
+     - 348
+     - bus 26, partition settings 75, channel settings 3 × 46, time stamp,
+       restart and capture length 76, read data 17, counter holding register
+       16
    * - ``memory_bist``
-     - 33
-     - sequence 15, request 5, compare 6, hold and done 2, fail 5. The BIST
-       bundles of all macros are driven from the same registers.
+     - 32
+     - sequence 15, request 3, compare 8, fail 4, hold and done 2
    * - partition top
      - 7
-     - internal core reset and its hold
+     - veto pipeline 6, core reset release 1
    * - **Total**
-     - **4,644**
+     - **3,590**
      -
 
-.. list-table:: Top-level flop budget (estimate)
+.. list-table:: Top-level flops (s02)
    :header-rows: 1
-   :widths: 26 12 62
+   :widths: 28 10 62
 
    * - Unit
      - Flops
-     - Derivation
+     - Main registers
    * - ``adc_capture`` × 2
-     - 224
-     - 16 × 14 port registers
+     - 168
+     - 12 × 14 port registers
    * - ``time_base``
      - 53
-     - T 48, sync and its edge 2, veto 1, load 2
+     - T 48, ext_sync and its edge 2, veto 1, carries 2
    * - ``event_merge`` × 2
      - 212
      - assembly 2 × 48, packet position 2 × 2, header flags 2, ready 2,
-       priority 1, per instance
+       write select and priority 2, per instance
    * - ``event_fifo`` × 2
      - 402
      - wrapper registers 139, queue pointers 6 × 9, read address 8, per
        instance
    * - ``stream_output``
      - 204
-     - buffer 3 × 64, buffer pointers and credit 9, queue 2, active 1
+     - output register 66, buffer 2 × 64, packet and credit state 10
    * - ``axil_slave``
      - 123
      - handshakes 5, responses 36, SCRATCH 32, bridge request, address, data
@@ -820,55 +971,17 @@ per unit, in the runs record.
      - start request and acknowledge 7, hold 1, done 1, status
        synchronizers 4
    * - ``memory_bist``
-     - 30
+     - 29
      - as in the partition, with two fail bits
-   * - reset synchronizers and top
-     - 13
-     - three times 4, and one
+   * - reset synchronizers
+     - 10
+     - four each for rst_n and axil_rst_n, two for trst_n
+   * - top
+     - 1
+     - hold of the top core during BIST
    * - **Total**
-     - **1,428**
+     - **1,369**
      -
-
-The widths follow the registers of the RTL units. The counter snapshots are
-counted as the register map defines them, one per high half.
-
-The combinational logic is estimated from the datapath: per channel about
-16,000 um² (the adders of the fast trapezoid, offset removal and restorer, the
-tap multiplexers and the counters), about 28,000 um² for the energy filter
-(a 16 × 18 multiplier and 48-bit adders), and about 29,000 um² for the rest,
-plus 15% for buffers and clock gates. That gives about 0.14 mm² per partition
-and, with the repeaters of the spine, about 0.07 mm² at the top. The cell
-area estimates are then 4,644 × 63.5 um² + 0.14 mm² = 0.43 mm² per partition
-and 1,428 × 63.5 um² + 0.07 mm² = 0.16 mm² at the top.
-
-Utilization counts cells and macros over the core. The macro sizes come from
-the kit's LEF views. The 1P 512x64 macro is 784.48 × 191.34 um (0.1501 mm²)
-and the 2P 512x16 macro is 402.61 × 219.77 um (0.0885 mm²). A partition
-holds 0.1501 + 4 × 0.0885 = 0.5040 mm² of macros and the top 0.3002 mm². At
-the starting utilization of 62%:
-
-.. math::
-
-   A_\mathrm{partition} = \frac{C_\mathrm{partition} + 0.5040\ \mathrm{mm^2}}{0.62},
-   \qquad
-   A_\mathrm{top} = \frac{C_\mathrm{top} + 0.3002\ \mathrm{mm^2}}{0.62}
-
-and the outline is at least 4 A_partition + A_top plus the channels between
-partitions. The square outline adds a further condition, which `Floorplan`_
-works out. The outline stays within 7 mm² only if a partition is at most
-1.43 mm², which at 62% holds 0.38 mm² of cells. The estimate for four
-channels, 0.43 mm², is 14% over that. Three channels (about 3,800 flops and
-0.36 mm² of cells) would fit.
-
-The estimate is too coarse to decide between them, and trial synthesis
-decides. CHANNELS goes to the value whose partition cell count comes nearest
-27,000 while the outline at 62% stays within 7 mm². If four channels do not
-fit, flops are cut first, unit by unit and without cutting function, and
-three channels are taken only if that is not enough. The first candidates
-are the fast lines, which can shift as separate scan segments with plain
-flops instead of scan flops (about 13,000 um² per partition). The next
-largest blocks are the pending-event state (about 760 flops) and the
-settings (249 flops), which the function needs as they are.
 
 
 Floorplan
@@ -885,11 +998,11 @@ Floorplan
    edge |    P2 (MY)     |  e   |    P0 (R0)     |
         |                |      |                |
         +----------------+      +----------------+
-        |                |      | ADC strip 8-15 |
+        |                |      | ADC strip 6-11 |
         |    P1 (MY)     |      +----------------+
         |                | ADC> |     notch      |   ADC bank
    y=0  +----------------+------+----------------+
-                      ADC 0-7 enter the spine
+                      ADC 0-5 enter the spine
 
 The outline is a square with its lower-right corner notched for the ADC bank.
 The partitions stand in two columns on either side of a vertical spine of the
@@ -897,87 +1010,119 @@ top level. Each partition has its interface on its west edge. The right column
 is placed R0 and the left column MY, which turns all four interfaces towards
 the spine. The spine carries the ADC transport, the time stamp, the
 configuration bus, the event links and all top-level repeaters. P3 is farthest
-from the notch, and its ADC bus runs the length of the spine, about 3 mm of
-repeated wire or 1.5 ns, well inside its one cycle of transport.
+from the notch, and its ADC bus runs the length of the spine, about 2.7 mm of
+repeated wire or 1.4 ns, well inside its one cycle of transport.
+
+Partition
+---------
 
 Inside a partition the SRAMs lie in two rows along the north and south edges,
-so that the pin edges of all macros face the logic in the middle. The north row
-holds the history SRAM and one trace SRAM (R0, pins down), and the south row
-the other three trace SRAMs (MX, pins up). Three trace SRAMs side by side are 3
-× 402.61 = 1,207.8 um, which makes a partition 1,260 um wide, and its height
-follows from its area. The partition's pins lie on its west edge between the
-rows, with the configuration bus and the event link towards the north and the
-samples and time stamp towards the south.
+so that the pin edges of all macros face the logic in the middle. The north
+row holds the history SRAM at its west end and one trace SRAM at its east end
+(R0, pins down). The south row holds the other two trace SRAMs, spread evenly
+(MX, pins up). The north row is the wider, 784.48 + 12 + 402.61 = 1,199.09 um
+with the 6 um halos, and sets the narrowest core that the SRAMs allow. The
+172 signal pins lie on the west edge between the rows, with clk at the middle,
+the configuration bus, the event link and the test controls towards the north,
+and the samples and time stamp towards the south.
+
+Top region, strip and spine
+---------------------------
 
 The top region at the upper left holds the two FIFO SRAMs, stacked with their
-pin edges facing each other across a channel of logic that holds the
-wrappers' registers. With the 10 um halos it is at least
-10 + 2 × 191.34 + 20 + 38 = 450 um tall. Next to the SRAMs lie the stream,
-AXI4-Lite and TAP logic. A strip of top-level rows, 11 rows (42 um) tall, runs
-between P0 and the notch's top edge and holds the port registers of channels
-8 to 15. The port registers of channels 0 to 7 sit at the bottom of the
-spine, next to the notch's left edge. Each partition keeps a 10 um halo, which
-makes the channels between partitions 20 um wide. They carry no logic.
+pin edges facing each other across a channel of logic that holds the wrappers'
+registers. The channel is sized for its wires rather than its cells. The 140
+functional nets of each SRAM leave it at its end on Metal3 and Metal5, and with
+80% of those tracks they need 280 × 0.42 / (2 × 0.8) = 73.5 um, which is 20
+rows (75.6 um), while the registers alone would need 40 um. With the 10 um
+halos the top region is at least 10 + 2 × 191.34 + 2 × 10 + 75.6 = 488.28 um
+tall. Next to the SRAMs lie the stream, AXI4-Lite and TAP logic, and a column
+along the left edge carries the test pins' wires down to that logic.
+
+A strip of top-level rows, 11 rows (41.6 um) tall, runs between P0 and the
+notch's top edge and holds the port registers of channels 6 to 11. The port
+registers of channels 0 to 5 sit in a column of the spine along the notch's
+left edge. Each partition keeps a 10 um halo, which makes the channels between
+partitions 20 um wide. They carry no logic.
 
 The spine must carry the signal pins of the two partitions above its busiest
-cut, 2 × 186 wires, on Metal2 and Metal4 at a 0.48 um pitch. With at most 60%
-of the tracks given to wires passing through, that takes
-2 × 186 × 0.48 / (2 × 0.6) = 149 um, and the spine is at least 150 um wide.
-The square then requires
+cut, 2 × 172 wires, on Metal2 and Metal4 at a 0.48 um pitch. At first we let
+these through wires take 60% of the tracks, but the placed top of t04
+overflowed its global route at that cut by a quarter, because the time stamp
+bus, the ADC transport and their repair buffers come on top. With 45% the
+spine is 2 × 172 × 0.48 / (2 × 0.45) = 183.5 um, which the site grid makes
+183.84 um (t05).
+
+The square
+----------
+
+The square ties the partition's width W to its height H. Across the die the
+side is two partitions and the spine, and up the left column it is two
+partitions, a channel, the core margins (3.78 um each) and the top region:
 
 .. math::
 
-   S = 2 \cdot 1{,}260 + w = 2H + 20 + H_\mathrm{top}, \qquad
-   H_\mathrm{top} \geq 450\ \mathrm{um}, \qquad w \geq 150\ \mathrm{um}
+   S = 2W + w = 2H + 20 + 2 \cdot 3.78 + H_\mathrm{top}
 
-for a partition of height H, a spine of width w and a top region of height
-H_top. The spine takes what the square leaves, and it also widens until the
-top's own utilization is at most 62%. The notch is 1,260 um wide and
-S - 2H - 72 um tall, and the outline is S² minus the notch.
+With the spine w = 183.84 um and the top region at its least, 488.28 um, this
+gives W - H = 166.0 um. The partition's core, W less 5.76 um by H less
+7.56 um for its own margins, must hold the area A of cells and SRAMs at 62%.
+For s02, A = (409,881 + 415,547) um² / 0.62 = 1.3313 mm², and
 
-.. list-table::
+.. math::
+
+   (W - 5.76)(W - 166.0 - 7.56) = A \quad \Rightarrow \quad W = 1{,}246.5\ \mathrm{um}
+
+The floorplan script does the same search on the site and row grids, from the
+narrowest core that holds the SRAM rows upwards, and stops at the first width
+whose top region holds the FIFO stack. It lands on 1,248.48 × 1,081.08 um,
+which gives S = 2 × 1,248.48 + 183.84 = 2,680.80 um, a height of 2,683.80 um
+on the row grid and a top region of 491.40 um. The notch is one partition wide.
+Its height is what the right column leaves below P3, the channel, P0 with its
+halo and the strip, 438.48 um on the row grid. The outline is
+2,680.80 × 2,683.80 - 1,248.48 × 438.48 um² = 6.65 mm².
+
+.. list-table:: Outlines of the runs
    :header-rows: 1
-   :widths: 28 16 12 12 16 16
+   :widths: 30 20 12 12 14 12
 
    * - Case
-     - Partition
-     - Spine
-     - Side S
-     - Notch
+     - Partition (um)
+     - Spine (um)
+     - Side (um)
+     - Notch (um)
      - Outline
-   * - largest within 7 mm²
-     - 1,260 × 1,134 um
-     - 219 um
-     - 2,739 um
-     - 1,260 × 399 um
-     - 7.00 mm²
-   * - estimate, 4 channels
-     - 1,260 × 1,202 um
-     - 354 um
-     - 2,874 um
-     - 1,260 × 399 um
-     - 7.76 mm²
-   * - estimate, 3 channels
-     - 1,260 × 993 um
-     - 150 um
-     - 2,670 um
-     - 1,260 × 612 um
-     - 6.36 mm²
+   * - four channels, width fixed by three trace SRAMs in a row (p04, t03)
+     - 1,260 × 1,304.1
+     - 606.24
+     - 3,126.24
+     -
+     - 9.23 mm²
+   * - four channels on the square, 60% spine share (s01 netlist, p05
+       record)
+     - 1,378.56 × 1,194.48
+     - 149.76
+     - 2,906.88
+     - 1,378.56 × 438.48
+     - 7.86 mm²
+   * - three channels, 60% spine share (p05, t04)
+     - 1,260.00 × 1,069.74
+     - 137.76
+     - 2,657.76
+     -
+     - 6.52 mm²
+   * - three channels, 45% spine share (p06, t05)
+     - 1,248.48 × 1,081.08
+     - 183.84
+     - 2,680.80
+     - 1,248.48 × 438.48
+     - 6.65 mm²
 
-A partition taller than 1,134 um makes the left column taller than the
-width, and the square can only balance it with a wider spine, which is
-almost empty. Widening the partitions instead keeps the spine at its routing
-width. For the four-channel estimate, partitions of 1,313 × 1,153 um give a
-side of 2,777 um and an outline of 7.19 mm², against 7.76 mm² at 1,260 um.
-That is still over the limit and does not change the sizing rule above, but
-it is the cheaper shape whenever a partition comes out slightly above
-1.43 mm².
-
-The top's own area (spine, top region and strip) is about 1.09 mm² in the
-first case. At 62% that holds 0.37 mm² of top cells, and with the estimated
-0.16 mm² the top starts well below 62% utilization. Its size is set by the
-square and the FIFO stack, not by its cells. The floorplan's dimensions are
-derived again from the synthesized area before placement.
+A partition taller than the square allows makes the left column longer than
+the width, and the top then has to widen the spine, which stays almost empty.
+In t01 to t03 that spine was 572 to 606 um wide. Sizing the partition's width
+from the square keeps the spine at its routing width. The floorplan's
+dimensions are derived again from each synthesized netlist before placement.
 
 Pins
 ----
@@ -986,8 +1131,8 @@ The readout and control pins (AXI4-Stream, AXI4-Lite, clk, axil_clk, rst_n,
 axil_rst_n, ext_sync and ext_veto, 187 pins) are on the top edge, over the top
 region and the spine. The 38 test pins (JTAG, scan_in, scan_out and scan_en)
 are on the top region's stretch of the left edge. The ADC inputs enter on the
-two inner edges of the notch: channels 0 to 7 on its left edge and channels
-8 to 15 on its top edge, 112 pins on each.
+two inner edges of the notch, channels 0 to 5 on its left edge and channels 6
+to 11 on its top edge, 84 pins on each.
 
 
 Clock distribution
@@ -1021,31 +1166,41 @@ that sign-off simulates. The drops of the two levels add, and the budget is
 split into 1.0% for the top and 0.6% for each partition, or 12 mV and 7.2 mV
 at 1.2 V.
 
-An estimate of the workload power from the kit's Liberty data gives about
-0.17 W at 1.2 V, or 0.14 A. The trace SRAMs, written on every cycle at
-23.5 pJ, take about 49 mW of it, the other SRAM accesses about 31 mW, and the
-flops and clock tree most of the rest.
+An estimate of the workload power from the kit's Liberty data gave about
+0.17 W at 1.2 V, or 0.14 A, when the plan still had 16 channels. The trace
+SRAMs, written on every cycle at 23.5 pJ, took about 49 mW of it, the other
+SRAM accesses about 31 mW, and the flops and clock tree most of the rest.
+With 12 channels the trace SRAMs take 37 mW and the design has a fifth fewer
+flops, so we keep 0.17 W as an upper bound until sign-off measures the
+workload.
 
-The TopMetal2 straps are 10 um wide and run the full width of the die, VDD
-and VSS alternating every 20 um. Each rail has a strap every 40 um, and the
-10 um gaps keep TM2.bR. We check them on the worst case of a die fed from its
-left edge only, with the current spread evenly. For straps of width w at a
-pitch p per rail, the drop at the far edge is
+The TopMetal2 straps are 20 um wide and run the full width of the die, VDD
+and VSS alternating every 32 um. Each rail has a strap every 64 um, which
+covers 62.5% of the layer, under its 70% density limit, and the 12 um gaps
+keep TM2.bR. We check them first on the case of a die fed evenly along one
+edge, with the current spread evenly. For straps of width w at a pitch p per
+rail, the drop at the far edge is
 
 .. math::
 
    \Delta V = R_\square \cdot \frac{p}{w} \cdot J \cdot \frac{S^2}{2}
-   = 0.0145\ \Omega \cdot 4 \cdot 20\ \mathrm{mA/mm^2} \cdot \frac{(2.74\ \mathrm{mm})^2}{2}
-   = 4.4\ \mathrm{mV}
+   = 0.0145\ \Omega \cdot 3.2 \cdot 20\ \mathrm{mA/mm^2} \cdot \frac{(2.68\ \mathrm{mm})^2}{2}
+   = 3.3\ \mathrm{mV}
 
-which leaves 7.6 mV of the top's 12 mV for the taps, the TopMetal1 straps
-that carry the top-edge taps down, and the via stacks. Inside a partition the
-TopMetal1 straps (2.2 um wide, every 75.6 um) are fed from a TopMetal2 strap
-every 40 um, and the Metal1 rails between two TopMetal1 straps drop
-0.307 Ω/um × 0.13 uA/um × (75.6 um)² / 8 = 0.03 mV. The partition's 0.6%
-goes mainly to via stacks and the SRAM supply pins. The figures rest on an
-estimate of the power. Sign-off measures the static drop of each level at the
-activity of the workload run.
+which would leave 8.7 mV of the top's 12 mV for the taps, the TopMetal1
+straps that carry the top-edge taps down, and the via stacks. The real supply
+comes through ten taps, though, and the grid analysis of t02 gives a larger
+drop. With every partition drawing 100 mW as a scale, the worst point (P0,
+farthest from every tap) dropped 2.85% on VDD, and the top's 1.0% then holds
+only while each partition draws less than about 35 mW. That figure stays open
+until the workload power is known.
+
+Inside a partition the TopMetal1 straps (2.2 um wide, every 75.6 um) cross a
+TopMetal2 strap of their rail every 64 um, and the Metal1 rails between two
+TopMetal1 straps drop 0.307 Ω/um × 0.13 uA/um × (75.6 um)² / 8 = 0.03 mV. The
+partition's 0.6% goes mainly to via stacks and the SRAM supply pins. All
+figures in this section rest on the power estimate. Sign-off measures the
+static drop of each level at the activity of the workload run.
 
 
 Test
@@ -1055,36 +1210,59 @@ Scan
 ----
 
 All flip-flops are scan flops, except the TAP and the other tck-domain flops,
-and the synchronizer stages that drive resets or test controls. test_mode
-comes straight from the TAP's instruction update stage. It only changes while
-the tester is not shifting. Its crossing into clk is therefore static and
-carries no synchronizer, which would otherwise shift pattern bits into
-test_mode.
+and the flops that drive resets or test controls. That leaves 66 plain flops at
+the top (the TAP and its synchronizers, the reset synchronizers, the BIST
+request synchronizer and the hold of the top core) and one in the partition
+(the BIST hold register), as counted in p05 and t04.
+test_mode comes straight from the TAP's instruction update stage. It only
+changes while the tester is not shifting. Its crossing into clk is therefore
+static and carries no synchronizer, which would otherwise shift pattern bits
+into test_mode.
 
-The 16 chains are built from segments. Each partition has four segments of
-equal length and the top has sixteen. Chain i runs from ``scan_in[i]``
-through top segment i, then through segment (i mod 4) of partition (i div 4),
-to ``scan_out[i]``. In the RTL the top connects ``scan_in[4p + j]`` to
-``scan_in[j]`` of partition p and partition ``scan_out[j]`` to
-``scan_out[4p + j]``, and the flow inserts the chains. With segments balanced
-to within one flop, all chains are within two flops of each other, well
-inside the 5% limit. At the flop estimate a partition segment is about 1,260
-flops and a top segment about 90. A chain is then about 1,350 flops long and
-shifts in 54 us at 25 MHz.
+The flow swaps the flops for scan flops after the floorplan and stitches the
+chains by location after global placement, in serpentine order over
+horizontal bands, so that consecutive flops are neighbours. The partition has
+four chains of its own, from its ``scan_in[j]`` to its ``scan_out[j]``,
+balanced to within one flop. The top splits its own flops into sixteen
+segments, clk flops first and then axil_clk flops. Each of the 16 chains
+then runs through its partition first and through the top afterwards. The
+top's RTL connects ``scan_in[4p + j]`` to ``scan_in[j]`` of partition p, so
+chain i enters chain (i mod 4) of partition (i div 4) straight from its pin.
+It leaves that partition into a lockup latch at the top, runs through the top
+segment nearest to it, and ends at ``scan_out[i]``. One top segment passes
+from clk to axil_clk flops and has a second latch. The top therefore holds 17
+lockup latches and the partition none. Keeping the partition's scan inputs on
+the top's pins lets the top be proved against its RTL with the partition as a
+black box.
 
-A lockup latch sits wherever a chain enters or leaves a partition and wherever
-it passes between clk and axil_clk flops. It is clocked by the launching side's
-clock and is transparent while that clock is low. The data then reach the next
-flop half a cycle after the launching edge. That gives shift half a cycle of
-hold margin across separate clock trees, whatever the skew between them. Chains
-are stitched in placement order within each segment and do not end on a
+.. list-table:: Chains as stitched in p05 and t04 (b9235fb)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Part
+     - Flops
+   * - partition chain
+     - 897 or 898
+   * - top segment
+     - 81 or 82
+   * - whole chain
+     - 978 to 980, and one or two lockup latches
+   * - shift of one pattern at 25 MHz
+     - 39.2 us
+
+The chains differ by at most two flops, well inside the 5% limit. A lockup
+latch is clocked by the launching side's clock and is transparent while that
+clock is low. For the latch behind a partition that is the net on the
+partition's clk pin. The data then reach the next flop half a cycle after the
+launching edge, which gives shift half a cycle of hold margin across separate
+clock trees, whatever the skew between them. No chain ends on a
 synchronizer's first stage.
 
 Memory BIST
 -----------
 
 One ``memory_bist`` engine serves each level, with its macros as parameters:
-one 1P and CHANNELS 2P macros in a partition, two 1P macros at the top. All
+one 1P and three 2P macros in a partition, two 1P macros at the top. All
 five engines start together on one ``bist_start`` pulse and run this
 sequence:
 
@@ -1108,8 +1286,8 @@ rst_n. trst_n does not abort a run.
 
 On exit the core starts again as after rst_n, with empty queues and restarted
 filters. The top core, and with it core_ready, stays in reset until all five
-engines are done. A partition finishes its three 2P macros no earlier than
-the top finishes its FIFOs, and if the top core came up first, an AXI4-Lite
+engines are done. A partition finishes no earlier than the top, and if the
+top core came up first, an AXI4-Lite
 read of a partition register would be accepted while the partition's bus
 slave was still in reset, and would not be answered.
 
@@ -1134,7 +1312,7 @@ Test access port
      - 1-bit bypass. Update-DR requests a BIST run.
    * - BIST_STATUS
      - 0xA
-     - 24 bits: [0] done (all engines), [1] core in reset, [23:2] pass bit
+     - 20 bits: [0] done (all engines), [1] core in reset, [19:2] pass bit
        per SRAM
    * - BYPASS
      - 0xF
