@@ -2,13 +2,12 @@
 Moraine-DPP interface specification
 ===================================
 
-Moraine-DPP takes one 14-bit sample per channel per clk cycle, sends trace
-packets and event records on a 64-bit AXI4-Stream port, and is set up through
-a 32-bit AXI4-Lite port. A TAP gives the tester scan mode and the memory BIST.
-This specification gives what is seen at the ports of both levels, the
-registers and the packet formats, and the outcome wherever two requests can
-meet. It is written to be verified from. How the function is built is
-described in the design plan.
+Moraine-DPP takes one 14-bit sample per channel per clk cycle from 12 ADC
+channels, sends trace packets and event records on a 64-bit AXI4-Stream port,
+and is set up through a 32-bit AXI4-Lite port. A TAP gives the tester scan mode
+and the memory BIST. The design is built as four hardened partitions of three
+channels each under a top level. This specification is written to be verified
+from, and the design plan describes how the function is built.
 
 
 Conventions
@@ -23,20 +22,22 @@ resets are active low and assert asynchronously. Bit fields are written
 Time stamps and sample numbering
 --------------------------------
 
-The time base T is a 48-bit counter in clk that increments every cycle and is
-0 while the core is in reset. If rst_n is sampled high at clk edge r after
-being low, the synchronized core reset is released after edge r + 1, and the
-time base takes 1 at edge r + 2 and counts on from there. The ADC value captured by the ADC port register
-at clock edge e carries the time stamp T(e), the value that the time base
-register takes at the same edge. Time stamps in packets are therefore the
-stamps of samples, and two samples captured k edges apart differ by exactly k
-unless the time base was loaded between them.
+The time base T is a 48-bit counter in clk that increments every cycle and is 0
+while the core is in reset. If rst_n is sampled high at clk edge r after being
+low, the synchronized core reset is released after edge r + 1, and the top's
+logic one edge later. The samples captured at edges r + 1 and r + 2 therefore
+both carry time 0, the sample of edge r + 3 carries 1, and counting goes on
+from there. The ADC value captured by the ADC port register at clock edge e
+carries the time stamp T(e), the value that the time base register takes at the
+same edge. Time stamps in packets are therefore the stamps of samples, and two
+samples captured k edges apart differ by exactly k unless the time base was
+loaded between them.
 
 ext_sync is registered at the top. If it is sampled high at edge e after
 being low at edge e - 1, the time base takes TIME_PRESET at edge e + 1. The
 sample captured at edge e + 1 has the time stamp TIME_PRESET, and counting
 goes on from there. A load restarts the filters of every partition (see
-`Where requests meet`_). The partitions see the load as a break in the
+`Filter restart`_). The partitions see the load as a break in the
 sequence of time stamps. A load of exactly the value that T would have taken
 anyway therefore changes nothing and restarts nothing.
 
@@ -44,9 +45,9 @@ ext_veto is registered at the same edge as the ADC port register, and the veto
 of a sample is the level of ext_veto at the edge that captured it. A sample
 with veto cannot trigger and counts as dead.
 
-Channel c of partition p is ADC input ``adc_ch(4p + c)`` with four channels
-per partition. A packet names its partition and its channel within the
-partition.
+Channel c of partition p (c = 0 to 2, p = 0 to 3) is ADC input
+``adc_ch(3p + c)``. Channel 7, for example, is channel 1 of partition 2. A
+packet names its partition and its channel within the partition.
 
 
 Top-level ports
@@ -96,11 +97,12 @@ driver and a 20 fF load.
      - 1
      -
      - TAP reset, at least 4 tck cycles
-   * - ``adc_ch00`` to ``adc_ch15``
+   * - ``adc_ch00`` to ``adc_ch11``
      - in
      - 14
      - 2.7 ns
-     - ADC samples on clk, unsigned offset binary
+     - ADC samples on clk, unsigned offset binary. Channels 0 to 5 enter on
+       the notch's left edge and channels 6 to 11 on its top edge.
    * - ``m_axis_tdata``
      - out
      - 64
@@ -187,14 +189,17 @@ driver and a 20 fF load.
 The scan budget T/5 is a fifth of the clk period of the mode, 8 ns in shift.
 In the RTL, ``scan_in[4p + j]`` is connected to ``scan_in[j]`` of
 partition p and partition ``scan_out[j]`` drives ``scan_out[4p + j]``, and
-the chains are inserted by the flow.
+the chains are inserted by the flow. Chain i runs from ``scan_in[i]`` through
+chain (i mod 4) of partition (i div 4), then through a lockup latch and a
+segment of the top's flops, to ``scan_out[i]``.
 
 
 Partition ports
 ===============
 
-``dpp_partition`` has the parameter ``CHANNELS`` (default 4, range 2 to 4),
-which the top never overrides. All ports are on clk.
+``dpp_partition`` has the parameter ``CHANNELS``. Its default is 3, the only
+value the top is wired for, and the top never overrides it. All ports are on
+clk.
 
 .. list-table::
    :header-rows: 1
@@ -215,9 +220,10 @@ which the top never overrides. All ports are on clk.
        synchronous release)
    * - ``adc_data``
      - in
-     - 14·CHANNELS
+     - 42
      - channel c in bits [14c+13:14c], straight from the top's ADC port
-       register (cycle 0)
+       register (cycle 0). Partition p gets ``adc_ch(3p)`` to
+       ``adc_ch(3p + 2)``.
    * - ``time_stamp``
      - in
      - 48
@@ -285,9 +291,9 @@ which the top never overrides. All ports are on clk.
        rst_n
    * - ``bist_fail``
      - out
-     - 5
-     - [0] history SRAM, [1+c] trace SRAM of channel c, sticky until the next
-       ``bist_start``, unused channel bits 0
+     - 4
+     - [0] history SRAM, [1 + c] trace SRAM of channel c, sticky until the
+       next ``bist_start``
 
 A write strobe at edge e changes the register at edge e + 1. A strobe with
 ``cfg_select`` low is ignored. The event link follows the AXI4-Stream rules:
@@ -409,8 +415,9 @@ Partition registers
 The registers of partition p are 16 bits wide at byte address
 0x1000 + 0x400·p + 4·r, with the data in bits [15:0]. Reads return 0 in
 [31:16], and writes ignore those bits. Channel c uses r = 0x10 + 0x10·c plus
-the offsets below. An index that names no register reads 0 and ignores
-writes.
+the offsets below, so the channel registers occupy r = 0x10 to 0x3B. An index
+that names no register reads 0 and ignores writes. For example, THRESHOLD of
+channel 2 of partition 1 is r = 0x31 at byte address 0x14C4.
 
 .. list-table::
    :header-rows: 1
@@ -424,13 +431,13 @@ writes.
    * - 0x00
      - PART_ID
      - RO
+     - 0x5003
      - 0x5000 + CHANNELS
-     -
    * - 0x01
      - CHANNEL_ENABLE
      - RW
-     - all ones
-     - [c] lets channel c trigger
+     - 0x0007
+     - [c] lets channel c trigger, c = 0 to 2
    * - 0x02
      - FAST_FILTER
      - RW, restart
@@ -480,7 +487,7 @@ writes.
      - STATUS
      - RO
      -
-     - [0] restart window active, [1] bist_done, [6:2] bist_fail
+     - [0] restart window active, [1] bist_done, [5:2] bist_fail
    * - 0x10 + 16c
      - OFFSET
      - RW
@@ -505,22 +512,24 @@ writes.
      - EVENTS_LO
      - RO
      - 0
-     - recorded events [15:0]. The read latches [31:16] into EVENTS_HI.
+     - recorded events [15:0]. The read loads [31:16] into the holding
+       register.
    * - 0x15 + 16c
      - EVENTS_HI
      - RO
      - 0
-     - snapshot of [31:16]
+     - the holding register
    * - 0x16 + 16c
      - LOST_LO
      - RO
      - 0
-     - lost crossings [15:0], snapshot rule as EVENTS
+     - lost crossings [15:0]. The read loads [31:16] into the holding
+       register.
    * - 0x17 + 16c
      - LOST_HI
      - RO
      - 0
-     - snapshot of [31:16]
+     - the holding register
    * - 0x18 + 16c
      - PILEUP
      - RO
@@ -530,12 +539,12 @@ writes.
      - DEAD_LO
      - RO
      - 0
-     - dead samples [15:0], snapshot rule as EVENTS
+     - dead samples [15:0]. The read loads [31:16] into the holding register.
    * - 0x1A + 16c
      - DEAD_HI
      - RO
      - 0
-     - snapshot of [31:16]
+     - the holding register
    * - 0x1B + 16c
      - COUNTER_CLEAR
      - WO
@@ -550,12 +559,58 @@ written. A read returns the value in use, clamped. Counters reset to 0 on
 rst_n. A write marked "restart" restarts the filters of the partition even when
 it leaves the value unchanged.
 
+Each partition has one 16-bit holding register for the upper halves of its
+counters. A read of any \*_LO register loads the upper half of that counter
+into it, and every \*_HI register of every channel returns it. Software reads
+LO and then HI of the same counter, with no other LO read of that partition in
+between, and gets a coherent 32-bit value even while the counter carries.
+Reading DEAD_LO of channel 0 and then LOST_HI of channel 2, for example,
+returns the upper half of channel 0's DEAD.
+
+Dead time and pending events
+----------------------------
+
 A channel is dead, and every sample counts in DEAD, while it is not armed.
 It is not armed while CHANNEL_ENABLE is 0 for it, while veto is high, during
 a restart window, while its trace waits for readout or refills, while two of
 its events are pending, and while the shared divider works on its last
-fraction. A crossing while the channel is not
-armed counts in LOST.
+fraction. A crossing while the channel is not armed counts in LOST.
+
+A channel holds up to two pending events. An event is pending from its
+trigger until the last word of its record has left the partition, that is,
+until ``event_valid`` and ``event_ready`` are both high on the record's word
+with ``event_last``. A record held in a link that the top holds off therefore
+keeps its slot, and a third crossing on that channel is lost.
+
+After the trace of an event has been read out, the channel re-arms once P + 4
+fresh samples have been written, provided fewer than two events are pending
+and no restart window is active. The first trigger after a reset needs the
+same P + 4 samples.
+
+Filter restart
+--------------
+
+The filters of a partition restart on the release of rst_n, at the end of a
+BIST run, when ext_sync loads the time base, on a write to FAST_FILTER,
+DECIMATION, ENERGY_RISE, ENERGY_GAP, POLE_ZERO or RESTART, and whenever the
+time stamp at the partition does not follow the previous one by exactly one.
+A restart has these effects at the ports:
+
+- Every event of the partition that still waits for its energy ends at once.
+  Its record goes out with the energy invalid flag, energy 0, its fraction,
+  and the pile-up and veto flags collected before the restart. No energy
+  window stays open after a restart. Its trace is sent as usual.
+- The restart window begins and lasts until both k + l decimated steps and
+  2L + G samples have passed. Every channel of the partition is dead during
+  the window, and STATUS bit 0 reads 1.
+- During the first 2L + G samples no crossing is detected. Nothing is counted
+  in LOST and nothing is flagged. The comparator starts disarmed and re-arms
+  once f drops below THRESHOLD - HYSTERESIS. No test may depend on whether it
+  re-arms on a sample inside those 2L + G samples.
+- A crossing after the first 2L + G samples and before the end of the window
+  is counted in LOST. It flags nothing, because no window is open.
+- Energies of events that trigger after the window count the data before the
+  restart as zero.
 
 Latencies
 ---------
@@ -570,18 +625,26 @@ a test must not depend on where inside a bound the design sits.
 
    * - From
      - To, and bound
-   * - AWVALID and WVALID of a core-side write (clk cycle in which they
-       rise)
-     - the write takes effect 4 to 40 clk cycles later
+   * - AWVALID and WVALID of a core-side write (clk cycle in which both
+       are first high)
+     - the register changes 4 to 40 clk cycles later. Because settings act
+       at different depths of the channel pipeline, the new value may apply
+       from a sample captured as early as 8 cycles before that cycle.
    * - ARVALID of a core-side read
-     - the value read is the register's value in a cycle 4 to 40 clk cycles
+     - the value read is the register's value in a cycle 0 to 40 clk cycles
        later
    * - release of the core reset
      - the first filter restart begins 0 to 4 cycles later
    * - time base load (first sample with TIME_PRESET)
      - the filter restart begins 0 to 4 cycles later
+   * - trigger of an event, and the close of its energy window
+     - the baseline freeze starts and ends within 2 samples of the points
+       given in the design plan
    * - decision of a sample
-     - the counters include it within 10 cycles
+     - LOST and DEAD include it within 10 cycles, DEAD to within 8 samples
+   * - trigger of an event
+     - EVENTS includes it, and PILEUP a flagged record, no later than the
+       cycle in which its record leaves the partition
    * - Update-DR of BIST_START, when the run is not refused
      - the core is held, with TVALID and core_ready low, within 24 clk
        cycles
@@ -611,7 +674,7 @@ A trace packet has 1 + TL/4 stream words.
    * - [57:48]
      - TL/4, the number of sample words (at most 125, with [57:55] = 0)
    * - [59:58]
-     - channel within the partition
+     - channel within the partition, 0 to 2
    * - [61:60]
      - partition
    * - [63:62]
@@ -637,14 +700,14 @@ An event record has two stream words.
    * - [54:48]
      - 0
    * - [55]
-     - energy invalid: a restart fell inside the event's window, and the
-       energy reads 0
+     - energy invalid: a restart ended the event before its energy was
+       sampled, and the energy reads 0
    * - [56]
      - veto was high at some sample of the window
    * - [57]
      - pile-up
    * - [59:58]
-     - channel within the partition
+     - channel within the partition, 0 to 2
    * - [61:60]
      - partition
    * - [63:62]
@@ -676,14 +739,36 @@ queues in round robin, one whole packet at a time: after a packet from queue
 q it takes the next of q + 1, q + 2, q + 3 and q (mod 4) that holds a complete
 packet. A packet is never dropped and never split.
 
+Queues
+------
+
+Partition p writes queue p. FIFO 0 holds queues 0 and 1 and FIFO 1 holds
+queues 2 and 3, 256 words each. A packet is visible to the stream only once
+its last word has been written. A queue that lacks room for the next word
+holds off its link (``event_ready`` low) until the stream frees room.
+
+The FIFO stores the last word of every packet with bits [63:62] = 2'b11, and
+the stream clears those two bits to 2'b00 as it sends the word with TLAST.
+Both kinds of packet have at least two words, and the last word of each has
+[63:62] = 2'b00 (a sample word, or word 1 of a record), so no other word can
+carry the code and TDATA shows every word as the packet formats give it.
+
+A packet that the stream has started holds its FIFO's single port for reads
+until its word with TLAST has been accepted, and that FIFO takes no writes
+meanwhile. While TREADY stays low on such a packet, the links of both
+partitions of that FIFO are held off, even when their queues have room, and
+the queues of the other FIFO go on filling until they are full.
+
 AXI4-Stream
 -----------
 
-TVALID rises with the first word of a packet and stays high until the word
-with TLAST has been accepted. While TVALID is high and TREADY low, TDATA and
-TLAST hold. There are no gaps inside a packet, and the link controller can
-count on one word per cycle for as long as it holds TREADY high. Gaps may
-occur between packets.
+TDATA, TVALID and TLAST come straight from registers. TVALID rises with the
+first word of a packet and stays high until the word with TLAST has been
+accepted. While TVALID is high and TREADY low, TDATA and TLAST hold. There are
+no gaps inside a packet, and the link controller can count on one word per
+cycle for as long as it holds TREADY high. After the word with TLAST has been
+accepted, TVALID is low for at least one cycle before the next packet
+begins.
 
 
 Resets at the ports
@@ -703,10 +788,10 @@ Resets at the ports
        VERSION, STATUS and SCRATCH stay accessible. The TAP works, and
        BIST_STATUS bit 1 reads 1.
      - core_ready is 1 from edge r + 2, with r as in `Time stamps and sample
-       numbering`_. Queues are empty,
-       settings and counters hold their reset values, the filters restart,
-       and every channel refills its trace before it can trigger. The first
-       packet on the stream is a whole packet.
+       numbering`_. Queues are empty, settings and counters hold their reset
+       values, the filters restart, and every channel refills its trace
+       before it can trigger. The first packet on the stream is a whole
+       packet.
    * - ``axil_rst_n``
      - All AXI4-Lite outputs are low. The core runs on, and the stream goes
        on. A core-side access already handed to the core completes there (a
@@ -747,10 +832,10 @@ Test-Logic-Reset the IR holds IDCODE.
        instruction.
    * - BIST_START
      - 0x9
-     - 1-bit bypass. Update-DR requests a BIST run of all 22 SRAMs.
+     - 1-bit bypass. Update-DR requests a BIST run of all 18 SRAMs.
    * - BIST_STATUS
      - 0xA
-     - 24 bits, captured in Capture-DR, described below
+     - 20 bits, captured in Capture-DR, described below
    * - BYPASS
      - 0xF
      - 1-bit bypass, as for every other code
@@ -765,21 +850,27 @@ Test-Logic-Reset the IR holds IDCODE.
      - done: all five engines have finished their last run
    * - [1]
      - the core is in reset (rst_n asserted)
-   * - [2], [3]
-     - pass of FIFO 0 and FIFO 1
-   * - [4 + 5p]
+   * - [2]
+     - pass of FIFO 0
+   * - [3]
+     - pass of FIFO 1
+   * - [4 + 4p]
      - pass of the history SRAM of partition p
-   * - [5 + 5p + c]
-     - pass of the trace SRAM of channel c of partition p
+   * - [5 + 4p + c]
+     - pass of the trace SRAM of channel c of partition p (c = 0 to 2)
 
-The pass bits read 0 until done is 1. A status captured while a run is in
-progress therefore shows done = 0 and no pass bits. With fewer than four
-channels the bits of missing trace SRAMs read 1 after a run. A run takes about
-10,260 clk cycles, 79 us at 130 MHz.
+Bit 4 + 4p + s is SRAM s of partition p, with s = 0 for the history SRAM and
+s = 1 to 3 for the trace SRAMs, the order of that partition's ``bist_fail``.
+The trace SRAM of ``adc_ch07`` (channel 1 of partition 2), for example, is
+bit 14. The pass bits read 0 until done is 1. A status captured while a run is
+in progress therefore shows done = 0 and no pass bits, and a run with no
+fault ends with 0xFFFFD. A run takes
+about 10,260 clk cycles, 79 us at 130 MHz.
 
-In test mode each reset synchronizer is replaced by its pin, and the tester
-holds the resets inactive during shift. Shift uses clk and axil_clk at
-25 MHz.
+In test mode the core and AXI4-Lite reset synchronizers are replaced by their
+pins, and the tester holds the resets inactive during shift. The TAP's reset
+synchronizer is not bypassed, because test_mode is a TAP register and would
+otherwise select its own clear. Shift uses clk and axil_clk at 25 MHz.
 
 
 Where requests meet
@@ -816,9 +907,10 @@ Where requests meet
      - The counters restart from 0. A count that falls in the cycle of the
        clear is not counted.
    * - A counter read while it counts
-     - The read of \*_LO returns the low half and latches the high half of
-       the same value, so the pair read with \*_HI is coherent even when the
-       counter carries in between. PILEUP saturates.
+     - The read of \*_LO returns the low half and loads the high half of the
+       same value into the holding register, so the pair read with \*_HI is
+       coherent even when the counter carries in between. A \*_LO read of
+       another counter in between replaces the held value. PILEUP saturates.
    * - A crossing while the channel is dead
      - Counted in LOST and never recorded. It sets the pile-up flag of every
        event of the channel whose window is open.
@@ -833,13 +925,19 @@ Where requests meet
      - The partition's link is held off until the stream frees room. The
        channels waiting for readout stay dead meanwhile, and nothing is lost.
    * - m_axis_tready held low
-     - The stream holds its word, the queues fill, the links are held off,
-       and the channels stay dead while their traces wait. Nothing is lost.
+     - The stream holds its word. Both links of the FIFO that the packet
+       comes from are held off at once, the other FIFO's queues fill until
+       their links are held off too, and the channels stay dead while their
+       traces wait. Pending records wait in the links and keep their slots.
+       No packet is dropped, and crossings while a channel is dead count in
+       LOST.
    * - ext_sync during a pulse
-     - T loads TIME_PRESET and the filters restart. An event whose window
-       contains the restart keeps its trace and gets a record with energy
-       invalid and energy 0. Its time stamps stay in the old time base.
-       Crossings in the restart window are lost.
+     - T loads TIME_PRESET and the filters of every partition restart. Each
+       event still waiting for its energy keeps its trace and gets a record
+       with energy invalid, energy 0 and the flags collected before the load.
+       Its time stamps stay in the old time base. No crossing is detected in
+       the first 2L + G samples, and later crossings in the restart window
+       are lost.
    * - TIME_PRESET written as ext_sync loads it
      - The load takes the register as it stands in that cycle. One write
        lands whole, so the load sees all of it or none of it. TIME_PRESET_LO
