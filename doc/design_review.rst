@@ -6,11 +6,14 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it, recomputed
 its budgets and reported the faults they could show. R1 to R12 come from that
 review and were fixed in the plan before any RTL was written. R13 to R17 come
-from a second reading of the plan later on, and their fixes are part of the
-design plan and the interface specification. No requirement was eased.
+from a second reading of the plan later on, and their fixes are in the RTL.
+R18 records the change from four to three channels a partition after trial
+synthesis in the same form. No requirement was eased.
 
-Runs named +test=... are runs of the top-level testbench against the
-reference model.
+Names of the form +test=... are runs of the top-level testbench against the
+reference model. Names such as s02 or t05 are synthesis and layout runs in the
+runs record. A check that a row names but that does not exist yet is marked as
+not built yet.
 
 .. list-table::
    :header-rows: 1
@@ -29,11 +32,12 @@ reference model.
        channel re-armed at about 2,640 cycles, against 2,600 between events,
        and 12.5% of the events were lost.
      - Each event leaves as a trace packet, sent as soon as the trace is
-       complete, and a record, sent when the energy window closes. The worst
-       re-arm is about 1,745 cycles for any filter that meets the pending
-       event limit.
-     - +test=workload (all channels aligned at 50 kHz, longest filter
-       without pile-up): no lost event, at least 50,000 events/s per channel
+       complete, and a record, sent when the energy window closes. At 12
+       channels the worst re-arm is estimated at about 1,365 cycles for any
+       filter that meets the pending-event limit.
+     - +test=workload (all 12 channels aligned at 50 kHz, with a window that
+       ends before the next event): no lost event, 50,000 events/s per
+       channel
    * - R2
      - serious
      - Stale words in the history SRAM after power-up or BIST, or a write to
@@ -43,20 +47,22 @@ reference model.
        write: accumulators and fast line cleared, delayed operands read as 0
        until filled, restart window counted as dead time. Exact integer
        recursions.
-     - +test=restart (random SRAM and register start state, filter writes in
-       mid-run, energies against the model)
+     - +test=restart (filter-setting writes over stale history, energies
+       after the restart window against the model)
    * - R3
      - serious
      - A flush pattern in scan shift passed through the test_mode
        synchronizer and the reset synchronizers, which dropped test_mode or
        cleared a domain in mid-shift. tck-domain flops could not shift with
        the 25 MHz clock.
-     - test_mode taken straight from the TAP's update stage. Reset
-       synchronizers bypassed to their pins in test mode. TAP, tck-domain
-       flops and synchronizer stages that drive resets or test controls are
-       not scanned.
-     - scan shift simulation of the final netlist through all 16 chains
-       (flush and random patterns), chain report
+     - test_mode taken straight from the TAP's update stage. The core and
+       AXI4-Lite reset synchronizers bypassed to their pins in test mode (the
+       TAP's is not, since test_mode would select its own clear). TAP,
+       tck-domain flops and flops that drive resets or test controls are not
+       scanned.
+     - Chain lengths and plain flops in the stitch reports of p05 and t04.
+       The scan shift simulation through all 16 chains (flush and random
+       patterns) is not built yet.
    * - R4
      - serious
      - rst_n during a host read of a partition register: the read was
@@ -80,8 +86,9 @@ reference model.
        around both BIST_EN changes. Status outside that reset. The core
        restarts as after rst_n.
      - +test=bist (start in mid-traffic, no packet until the core restarts),
-       the BIST_EN assertion in every SRAM wrapper, final-netlist BIST
-       through the TAP
+       the BIST_EN assertion in both SRAM wrappers (checked with assertions
+       on in the unit bench of ``memory_bist``). BIST of the final netlist
+       through the TAP is not built yet.
    * - R6
      - serious
      - At four channels the plan's registers came to about 3,800 flops a
@@ -90,8 +97,8 @@ reference model.
        per unit. CHANNELS set after trial synthesis, only where the outline
        fits, with flops cut before channels. Floorplan derived from the
        synthesized area.
-     - trial synthesis flop and area counts per level in the runs record,
-       floorplan check of utilization and outline
+     - s01 and s02 (flop and area counts per level), the floorplan check of
+       utilization and outline in CI (check-floorplan). See also R18.
    * - R7
      - serious
      - SRAM read at the slow corner: 7.69 - 0.23 - 6.75 (clock to output
@@ -99,8 +106,9 @@ reference model.
        the path read about -0.25 ns at global route.
      - Every SRAM clock pin, functional and BIST, clocked 0.3 to 0.5 ns
        early. Capture register at the macro pins.
-     - placed and global-route timing of every SRAM read path at the slow
-       corner, sign-off slack
+     - Placed timing of the SRAM read paths at the slow corner, ideal clocks
+       (p03, t01). Timing after global route and sign-off slack are not built
+       yet.
    * - R8
      - moderate
      - With L = 1 and G = 0 the baseline tap was only 2L + G deep, and two
@@ -130,15 +138,17 @@ reference model.
        needed hold buffers on about 200 crossing endpoints, most of the 2%
        hold-buffer budget.
      - axil_clk tree balanced to the insertion delay of the clk tree.
-     - hold-buffer area check on the routed top (under 2% of cell area)
+     - Hold-buffer area check on the routed top (under 2% of cell area), not
+       built yet
    * - R12
      - risk
      - The plan did not say which clock runs a lockup latch, and shift hold
        across separate partition trees holds only with the launching side's.
      - Lockup latch on the launching side's clock, transparent while it is
        low.
-     - hold sign-off in mode shift at both levels, scan shift simulation,
-       chain and lockup report
+     - Lockup latches in the stitch report of t04 (17, all at the top). Hold
+       sign-off in mode shift and the scan shift simulation are not built
+       yet.
    * - R13
      - serious
      - P = 64, TL = 256 and a window that closes 1,000 cycles after the
@@ -146,19 +156,24 @@ reference model.
        600, while the first event still waits for its energy. With one set
        of event state the first record is lost or carries the second event's
        data.
-     - Two pending events per channel, in the energy side and in the event
-       builder. A channel re-arms only while fewer than two are pending. The
-       plan states the longest window for which the workload loses nothing.
-     - +test=fast (two pending events holding off a third)
+     - Two pending-event slots per channel in ``energy_filter``, and two
+       fractions per channel in ``event_builder``. A channel re-arms only
+       while fewer than two events are pending. The plan states the longest
+       window for which the workload loses nothing.
+     - +test=fast (two pending events holding off a third on each channel of
+       a partition), +test=backpressure (records held in a link keep their
+       slots)
    * - R14
      - serious
      - Pulses every 20 us with a 50 us decay: the freeze ended with the fast
        trapezoid, the baseline followed the decay tail, and with D = 8,
        M = 812 and l = 80 every energy read about 6% low.
      - E = s[jt + h] - s[jt - 2], which removes the level that earlier tails
-       leave in s, and the baseline frozen through the whole energy window.
+       leave in s, and the baseline frozen through the whole energy window
+       (``window_open`` into the pulse-state register).
      - +test=fast (a second event inside the first one's window). A run with
-       a pulse train on a 50 us decay is still to be added.
+       a pulse train on a 50 us decay is missing, because the bench's pulse
+       tables end after 2,048 samples.
    * - R15
      - serious
      - axil_rst_n cleared the configuration strobe asynchronously next to a
@@ -170,16 +185,20 @@ reference model.
        static timing covers. The minimum reset lengths include the added
        cycles.
      - +test=reset_sweep (rst_n and axil_rst_n in every cycle of a bridged
-       write, which must land whole or not at all), the clock-domain crossing
-       check in sign-off
+       transfer, and a write must land whole or not at all), +test=resets
+       (each reset alone and all together at minimum length). The sign-off
+       crossing check needs the final netlist and is not built yet.
    * - R16
      - serious
      - M changed from 800 to 810 while p = 500,000 left s off by -5,000,000,
        so every later energy read low (about 123 counts at k = 50) until the
        next restart.
      - A write to POLE_ZERO restarts the filters, as the other filter
-       settings do.
-     - +test=restart (POLE_ZERO written in mid-pulse)
+       settings do (``partition_registers``).
+     - +test=restart writes POLE_ZERO of partition 3, but between pulses,
+       where p is 0 and the energies would match with or without the
+       restart. A run that writes POLE_ZERO while p is far from 0 is
+       missing.
    * - R17
      - serious
      - After BIST the top finished its two SRAMs first and raised core_ready
@@ -187,5 +206,20 @@ reference model.
        partition register was accepted and never answered, and a write was
        lost.
      - The top core and core_ready stay in reset until all five engines are
-       done.
+       done (``core_hold_all`` in ``test_control``).
      - +test=bist (partition reads during and right after the run)
+   * - R18
+     - serious
+     - Trial synthesis at four channels a partition (s01, 870e3b6) gave
+       4,468 flops and 503,923 um² of cells with scan flops, a 1.626 mm²
+       core at 62%. The placed partition was 1,260 × 1,304.1 um (p04) and
+       the outline 9.23 mm² (t03), and even sized on the square it is
+       7.86 mm², over the 7 mm² limit. Fitting would need 24% less cell
+       area, and the flop cuts left came to under 3%.
+     - Three channels a partition: 12 channels, 18 SRAMs, ports adc_ch00 to
+       adc_ch11, 20-bit BIST_STATUS. The partition's width is derived from
+       the top's square, and the spine's through wires take 45% of its
+       tracks.
+     - s02, p05 and t04, then p06 and t05 (outline 6.65 mm², setup met at
+       placement with ideal clocks), the floorplan check in CI, and all ten
+       bench runs at 12 channels
