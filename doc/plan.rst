@@ -213,7 +213,7 @@ signals below.
      - an energy window of a pending event is open (freeze, pile-up)
    * - ``pending_full[CHANNELS-1:0]``
      - to channel
-     - two events of the channel are waiting for their energy
+     - two events of the channel are pending
    * - ``filling``
      - to channel
      - the restart window is active
@@ -367,17 +367,17 @@ flag "veto seen" is set when veto is high at any sample of the window. The
 baseline stays frozen while any window of the channel is open
 (``window_open``).
 
-Each channel holds up to two events that wait for their energy. For each of
-them the energy side keeps s[jt - 2] (later replaced by the energy), the step
-at which the window closes, and the flags. The event builder keeps the
-fraction, and the 48-bit time stamp waits in spare words of the channel's
-trace SRAM (see `Trace buffer and dead time`_). Each value of s passes the
-last ring stage once, and an event takes s[jt - 2] and s[jt + h] there as its
-channel passes. An event is pending from its trigger until the last word of
-its record has left the partition on the event link.
-A channel re-arms only while fewer than two events are pending, in addition to
-the trace rule of the next section. Without the second set, a channel that
-re-arms before its previous window closes would overwrite the waiting event.
+Each channel holds up to two pending events. For each of them the energy side
+keeps s[jt - 2] (later replaced by the energy), the step at which the window
+closes, and the flags. The event builder keeps the fraction, and the 48-bit
+time stamp waits in spare words of the channel's trace SRAM (see `Trace buffer
+and dead time`_). Each value of s passes the last ring stage once, and an event
+takes s[jt - 2] and s[jt + h] there as its channel passes. An event is pending
+from its trigger until the last word of its record has left the partition on
+the event link. A channel re-arms only while fewer than two events are pending,
+in addition to the trace rule of the next section. Without the second set, a
+channel that re-arms before its previous window closes would overwrite the
+waiting event.
 
 In the sustained workload (events every 2,600 cycles on each channel) a third
 event needs the first one's slot. Nothing is lost as long as the record of an
