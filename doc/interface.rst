@@ -580,7 +580,8 @@ A channel holds up to two pending events. An event is pending from its
 trigger until the last word of its record has left the partition, that is,
 until ``event_valid`` and ``event_ready`` are both high on the record's word
 with ``event_last``. A record held in a link that the top holds off therefore
-keeps its slot, and a third crossing on that channel is lost.
+keeps its slot, and a channel with two such records counts its next crossing
+in LOST.
 
 After the trace of an event has been read out, the channel re-arms once P + 4
 fresh samples have been written, provided fewer than two events are pending
