@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+"""Share of cell area that hold repair added, per level."""
+
+import argparse
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow" / "common"))
+from netlist import Netlist, liberty_areas  # noqa: E402
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", action="append", required=True, metavar="MODULE=NETLIST")
+    parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--macro", action="append", default=[], help="cell counted apart from logic")
+    parser.add_argument("--block", action="append", default=[], help="hardened partition, counted at its own level")
+    parser.add_argument("--prefix", default="hold", help="instance name prefix of the hold repair's cells")
+    parser.add_argument("--limit", type=float, default=0.02, help="largest share of cell area")
+    parser.add_argument("--report", help="report file, besides standard output")
+    arguments = parser.parse_args()
+
+    areas = liberty_areas(arguments.liberty)
+    added = re.compile(rf"^{re.escape(arguments.prefix)}\d+$")
+    delay = re.compile(r"^sg13g2_dlygate")
+    lines = [f"Hold repair cells: instances named {arguments.prefix}<number>, limit "
+             f"{100 * arguments.limit:.1f}% of cell area", ""]
+    problems = []
+
+    for level in arguments.level:
+        module, _, path = level.partition("=")
+        lines.append(f"{module}: {path}")
+        try:
+            netlist = Netlist(path, module)
+        except (OSError, ValueError) as error:
+            problems.append(f"{module}: cannot read the netlist: {error}")
+            lines.append("")
+            continue
+
+        cell_area = 0.0
+        hold_area = 0.0
+        hold_cells = Counter()
+        other_delays = 0
+        unknown = set()
+        for cell, name in netlist.instances:
+            if cell in arguments.macro or cell in arguments.block:
+                continue
+            if cell not in areas:
+                unknown.add(cell)
+                continue
+            cell_area += areas[cell]
+            if added.match(name):
+                hold_area += areas[cell]
+                hold_cells[cell] += 1
+            elif delay.match(cell):
+                other_delays += 1
+        if unknown:
+            problems.append(f"{module}: no Liberty area for {', '.join(sorted(unknown))}")
+        if cell_area == 0.0:
+            problems.append(f"{module}: no standard cells found")
+            lines.append("")
+            continue
+
+        share = hold_area / cell_area
+        lines.append(f"  cell area        {cell_area:12.1f} um2")
+        lines.append(f"  hold cells       {sum(hold_cells.values()):12d}")
+        for cell, count in sorted(hold_cells.items()):
+            lines.append(f"    {cell:<22} {count:8d}  {count * areas[cell]:10.1f} um2")
+        lines.append(f"  hold area        {hold_area:12.1f} um2")
+        lines.append(f"  share            {100 * share:11.2f}%")
+        if other_delays:
+            lines.append(f"  delay cells under other names (not counted): {other_delays}")
+        if share >= arguments.limit:
+            problems.append(f"{module}: hold cells take {100 * share:.2f}% of cell area, "
+                            f"limit {100 * arguments.limit:.1f}%")
+        lines.append("")
+
+    for problem in problems:
+        lines.append(f"ERROR {problem}")
+    lines.append(f"hold buffers: {'FAIL' if problems else 'PASS'}")
+    text = "\n".join(lines) + "\n"
+    sys.stdout.write(text)
+    if arguments.report:
+        Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)
+        Path(arguments.report).write_text(text)
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
