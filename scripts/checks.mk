@@ -1,0 +1,110 @@
+# Netlist checks of both levels: scan chains and shift, outputs after reset in
+# four states, BIST through the TAP, and the share of hold cells. Each check
+# also runs on a small bad case under tests/cases, which it must fail.
+
+include tools/netlist_sim.mk
+
+.PHONY: checks scan-report scan-report-case scan-shift scan-shift-case four-state four-state-case \
+	bist-netlist bist-netlist-case hold-buffers hold-buffers-case
+
+CHECKS := build/netlist_checks
+BENCH := tests/netlist
+CASES := tests/cases
+
+# Netlists of the last stage each level has written; set these to check others.
+NETLIST_PARTITION ?= $(lastword $(sort $(wildcard $(PARTITION)/[0-9]_*.v)))
+NETLIST_TOP ?= $(lastword $(sort $(wildcard $(TOP)/[0-9]_*.v)))
+NETLISTS := $(NETLIST_TOP) $(NETLIST_PARTITION)
+
+need_netlists = @test -f "$(NETLIST_PARTITION)" -a -f "$(NETLIST_TOP)" || { echo "checks: netlists missing \
+	(NETLIST_PARTITION='$(NETLIST_PARTITION)', NETLIST_TOP='$(NETLIST_TOP)')"; exit 1; }
+
+# A bad case passes only when its check ran and gave a failing verdict (status 1).
+expect_failure = status=0; $(1) || status=$$?; test $$status -eq 1 || \
+	{ echo "checks: the bad case should fail with status 1, got $$status"; exit 1; }
+
+# Kit models
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODEL_DIR := $(KIT)/sg13g2_sram/verilog
+SRAM_1P_CORE := $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+sram_models = $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(1) \
+	$(SRAM_MODEL_DIR)/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
+	$(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# bench top, verdict prefix, log name, netlists and models, further options
+netlist_bench = $(NETLIST_SIM) --bench $(1) --verdict "$(2)" --log $(CHECKS)/$(3).log --include $(BENCH) \
+	--define FUNCTIONAL $(5) $(BENCH)/$(1).sv $(BENCH)/tap_master.sv $(CELL_MODELS) $(4)
+
+# Scan chains
+# The first stages of the synchronizers are the meta flop of bit_synchronizer
+# and stage 0 of both pairs in reset_synchronizer.
+SCAN_REPORT = $(PYTHON) scripts/scan_report.py $(addprefix --liberty ,$(SLOW_LIBS)) \
+	--synchronizer-first '_sync\.meta\b' --synchronizer-first '\.(async|sync)_stages\[0\]'
+
+scan-report:
+	$(need_netlists)
+	$(SCAN_REPORT) --netlist $(NETLIST_PARTITION) --top dpp_partition --chains 4 \
+		--report $(CHECKS)/scan_partition.rpt
+	$(SCAN_REPORT) --netlist $(NETLIST_TOP) --netlist $(NETLIST_PARTITION) --top moraine_dpp --chains 16 \
+		--report $(CHECKS)/scan_top.rpt
+
+scan-report-case:
+	$(call expect_failure,$(SCAN_REPORT) --netlist $(CASES)/scan_bad/moraine_dpp.v \
+		--netlist $(CASES)/scan_bad/dpp_partition.v --top moraine_dpp --chains 16 --report $(CHECKS)/scan_bad.rpt)
+	grep -q 'scan_out\[5\]: no lockup latch at clk -> axil_clk' $(CHECKS)/scan_bad.rpt
+	grep -q 'scan_out\[14\]: no lockup latch at u_partition3 -> moraine_dpp' $(CHECKS)/scan_bad.rpt
+	grep -q 'scan_out\[12\] is fed from scan_in\[13\]' $(CHECKS)/scan_bad.rpt
+	grep -q 'chain lengths 5 to 6 differ by 20.0%' $(CHECKS)/scan_bad.rpt
+	grep -q 'scan_out\[9\] ends on the synchronizer stage' $(CHECKS)/scan_bad.rpt
+
+# The lengths come from the report even when one of its figures misses, so
+# that the shift still runs; a chain that cannot be traced leaves its length
+# out and stops the bench.
+$(CHECKS)/chains.f: $(NETLISTS) scripts/scan_report.py scripts/gate_netlist.py
+	$(need_netlists)
+	status=0; $(SCAN_REPORT) --netlist $(NETLIST_TOP) --netlist $(NETLIST_PARTITION) --top moraine_dpp \
+		--chains 16 --plusargs $@ > $(CHECKS)/chains.log || status=$$?; test $$status -le 1
+
+# Scan shift
+scan-shift: $(CHECKS)/chains.f
+	$(call netlist_bench,scan_shift_tb,scan shift,scan_shift,$(NETLISTS) $(call sram_models,$(SRAM_1P_CORE)),\
+		--arguments $<)
+
+scan-shift-case: $(CHECKS)/chains.f
+	$(call expect_failure,$(call netlist_bench,scan_shift_tb,scan shift,scan_shift_bad,\
+		$(NETLISTS) $(call sram_models,$(SRAM_1P_CORE)),--arguments $< --arguments $(CASES)/scan_shift_bad/faults.f))
+
+# Four states after reset
+four-state:
+	$(need_netlists)
+	$(call netlist_bench,four_state_tb,four-state,four_state,$(NETLISTS) $(call sram_models,$(SRAM_1P_CORE)))
+
+four-state-case:
+	$(call expect_failure,$(call netlist_bench,four_state_tb,four-state,four_state_bad,\
+		$(CASES)/four_state_bad/moraine_dpp.v))
+
+# BIST of all SRAMs through the TAP
+bist-netlist:
+	$(need_netlists)
+	$(call netlist_bench,bist_tb,bist netlist,bist,$(NETLISTS) $(call sram_models,$(SRAM_1P_CORE)))
+
+bist-netlist-case:
+	$(need_netlists)
+	$(call expect_failure,$(call netlist_bench,bist_tb,bist netlist,bist_bad,\
+		$(NETLISTS) $(call sram_models,$(CASES)/bist_bad/sram_1p_stuck.v)))
+
+# Hold cells, named by the repair's instance prefix
+HOLD_CHECK = $(PYTHON) scripts/check_hold_buffers.py $(addprefix --liberty ,$(SLOW_LIBS)) \
+	$(addprefix --macro ,$(SRAMS)) --block dpp_partition --prefix hold --limit 0.02
+
+hold-buffers:
+	$(need_netlists)
+	$(HOLD_CHECK) --level dpp_partition=$(NETLIST_PARTITION) --level moraine_dpp=$(NETLIST_TOP) \
+		--report $(CHECKS)/hold_buffers.rpt
+
+hold-buffers-case:
+	$(call expect_failure,$(HOLD_CHECK) --level dpp_partition=$(CASES)/hold_bad/dpp_partition.v \
+		--report $(CHECKS)/hold_bad.rpt)
+
+checks: scan-report scan-report-case scan-shift scan-shift-case four-state four-state-case \
+	bist-netlist bist-netlist-case hold-buffers hold-buffers-case
