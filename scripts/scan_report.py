@@ -48,7 +48,7 @@ class Level:
         self.top = netlist.modules[top]
 
     # Walk back from a net through buffers and inverters to the cell or port
-    # that drives it; the parity counts the inverters passed.
+    # that drives it. The parity counts the inverters on the way.
     def source(self, frames, net):
         parity = 0
         for _ in range(64):
@@ -80,8 +80,8 @@ class Level:
             return frames, driver, parity
         raise ChainError(f"no source found within 64 cells behind net {net}")
 
-    # Clock of a flop or latch pin: the port at the top of the level behind
-    # buffers, inverters and clock gates, and whether it arrives inverted.
+    # The clock of a flop or latch is the port at the top of the level behind
+    # buffers, inverters and clock gates, and it may arrive inverted.
     def clock(self, frames, net):
         parity = 0
         for _ in range(32):

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Run one netlist bench in poppy (four states, cell models without timing) and judge its verdict line.
-
-Exit status: 0 when the bench printed "<verdict>: PASS" and poppy ended cleanly, 1 when it
-printed "<verdict>: FAIL", 2 when it gave no verdict (compile error, crash or time limit).
-"""
+"""Run one netlist bench in poppy (four states, cell models without timing) and judge its verdict line."""
 
 import argparse
 import subprocess
@@ -13,7 +9,7 @@ from pathlib import Path
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--bench", required=True, help="top module of the bench")
     parser.add_argument("--verdict", required=True, help="prefix of the bench's last line")
     parser.add_argument("--log", required=True)
@@ -52,6 +48,8 @@ def main():
     sys.stdout.write(output)
     print(f"{arguments.bench}: {elapsed:.1f} s, log {log}")
 
+    # Status 1 means that the bench ran and failed, 2 that it gave no verdict
+    # (a compile error, a crash or the time limit). The bad cases must give 1.
     verdicts = [line for line in output.splitlines() if line.startswith(f"{arguments.verdict}: ")]
     verdict = verdicts[-1].split(": ", 1)[1].strip() if verdicts else None
     if verdict == "PASS" and status == 0:
