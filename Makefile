@@ -126,6 +126,7 @@ $(PARTITION)/reports/%.png: $(PARTITION)/%.odb flow/partition/image.tcl
 	$(call run,BUILD_DIR=$(PARTITION) STAGE=$* $(LAYOUT_IMAGE) flow/partition/image.tcl,$(PARTITION)/logs/image_$*.log)
 
 -include flow/top.mk
+include scripts/checks.mk
 
 # Floorplan and scan checks of both levels
 check-floorplan: $(PARTITION)/4_place.odb $(TOP)/4_place.odb
