@@ -26,11 +26,12 @@ run = @echo "$(2)"; mkdir -p $(dir $(2)); start=$$(date +%s%3N); $(1) > $(2) 2>&
 	echo "elapsed $$(( $$(date +%s%3N) - start )) ms" | tee -a $(2)
 
 .PHONY: all synth synth-partition synth-top partition-floorplan partition-grid partition-scan \
-	partition-place partition-views partition-image check-floorplan check-floorplan-case flow-gate \
+	partition-place partition-clock partition-global-route partition-route partition-final partition-views \
+	partition-gds partition-image check-floorplan check-floorplan-case flow-gate \
 	flow-gate-case early early-partition early-top equivalence equivalence-partition equivalence-top \
 	bench-partition bench-top ci FORCE
 
-all: synth partition-views partition-image
+all: synth partition-views partition-gds partition-image
 
 # Synthesis
 PARTITION := build/partition
@@ -66,15 +67,22 @@ $(TOP_SYNTH)/summary.rpt: $(TOP_SYNTH)/moraine_dpp.v flow/common/synth_report.py
 
 # Partition layout
 PARTITION_COMMON := $(PARTITION_SETTINGS) flow/common/libraries.tcl flow/common/tracks.tcl
+ROUTE_COMMON := $(PARTITION_SETTINGS) flow/common/corners.tcl flow/common/stage_report.tcl
 SCAN_SCRIPTS := flow/common/scan.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+PARTITION_SDC := $(wildcard constraints/dpp_partition/*.sdc)
 partition_step = $(call run,BUILD_DIR=$(PARTITION) $(PNR) flow/partition/$(1).tcl,$(PARTITION)/logs/$(1).log)
 
 partition-floorplan: $(PARTITION)/1_floorplan.odb
 partition-grid: $(PARTITION)/2_grid.odb
 partition-scan: $(PARTITION)/3_scan.odb
 partition-place: $(PARTITION)/4_place.odb
+partition-clock: $(PARTITION)/5_clock.odb
+partition-global-route: $(PARTITION)/6_global_route.odb
+partition-route: $(PARTITION)/7_route.odb
+partition-final: $(PARTITION)/8_final.odb
 partition-views: $(PARTITION)/views/dpp_partition.lef
-partition-image: $(PARTITION)/reports/4_place.png
+partition-gds: $(PARTITION)/final/dpp_partition.gds
+partition-image: $(PARTITION)/reports/8_final.png
 
 $(PARTITION)/floorplan/inputs.sha: $(PARTITION_SYNTH)/dpp_partition.v flow/partition/floorplan.py \
 		flow/common/netlist.py flow/common/outline.py $(PARTITION_SETTINGS) $(TOP_SETTINGS) FORCE
@@ -86,7 +94,7 @@ $(PARTITION)/floorplan/plan.tcl: $(PARTITION)/floorplan/inputs.sha
 		--settings $(PARTITION_SETTINGS) --top-settings $(TOP_SETTINGS) --output $(PARTITION)/floorplan
 
 $(PARTITION)/stamps/1_floorplan.sha: $(PARTITION)/floorplan/plan.tcl $(PARTITION_SYNTH)/dpp_partition.v flow/partition/1_floorplan.tcl \
-		$(PARTITION_COMMON) $(wildcard constraints/dpp_partition/*.sdc) FORCE
+		$(PARTITION_COMMON) $(PARTITION_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(PARTITION)/floorplan/pins.tcl
 
 $(PARTITION)/1_floorplan.odb: $(PARTITION)/stamps/1_floorplan.sha
@@ -105,21 +113,62 @@ $(PARTITION)/3_scan.odb: $(PARTITION)/stamps/3_scan.sha
 	$(call run,BUILD_DIR=$(PARTITION) SETTINGS=$(PARTITION_SETTINGS) $(PNR) flow/common/scan_swap.tcl,$(PARTITION)/logs/3_scan.log)
 
 $(PARTITION)/stamps/4_place.sha: $(PARTITION)/3_scan.odb flow/partition/4_place.tcl flow/partition/flow.sdc \
-		flow/common/stage_report.tcl $(SCAN_SCRIPTS) $(PARTITION_COMMON) $(wildcard constraints/dpp_partition/*.sdc) FORCE
+		flow/common/stage_report.tcl $(SCAN_SCRIPTS) $(PARTITION_COMMON) $(PARTITION_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(PARTITION)/4_place.odb: $(PARTITION)/stamps/4_place.sha
 	$(call partition_step,4_place)
 
-$(PARTITION)/stamps/5_views.sha: $(PARTITION)/4_place.odb flow/partition/5_views.tcl \
-		$(PARTITION_COMMON) $(wildcard constraints/dpp_partition/*.sdc) FORCE
+$(PARTITION)/stamps/5_clock.sha: $(PARTITION)/4_place.odb flow/partition/5_clock.tcl flow/partition/flow.sdc \
+		flow/common/clock_report.tcl tools/layout.tcl $(ROUTE_COMMON) $(PARTITION_SDC) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(PARTITION)/5_clock.odb: $(PARTITION)/stamps/5_clock.sha
+	$(call partition_step,5_clock)
+
+$(PARTITION)/stamps/6_global_route.sha: $(PARTITION)/5_clock.odb flow/partition/6_global_route.tcl flow/partition/flow.sdc \
+		$(ROUTE_COMMON) $(PARTITION_SDC) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(PARTITION)/6_global_route.odb: $(PARTITION)/stamps/6_global_route.sha
+	$(call partition_step,6_global_route)
+
+$(PARTITION)/stamps/7_route.sha: $(PARTITION)/6_global_route.odb flow/partition/7_route.tcl flow/partition/flow.sdc \
+		$(ROUTE_COMMON) $(PARTITION_SDC) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(PARTITION)/7_route.odb: $(PARTITION)/stamps/7_route.sha
+	$(call partition_step,7_route)
+
+$(PARTITION)/stamps/8_final.sha: $(PARTITION)/7_route.odb flow/partition/8_final.tcl flow/partition/flow.sdc \
+		flow/common/clock_report.tcl $(ROUTE_COMMON) $(PARTITION_SDC) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(PARTITION)/8_final.odb: $(PARTITION)/stamps/8_final.sha
+	$(call partition_step,8_final)
+
+$(PARTITION)/stamps/9_views.sha: $(PARTITION)/8_final.odb flow/partition/9_views.tcl \
+		$(PARTITION_COMMON) $(PARTITION_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 # One session for each corner of the timing views
-$(PARTITION)/views/dpp_partition.lef: $(PARTITION)/stamps/5_views.sha
-	$(call run,BUILD_DIR=$(PARTITION) CORNER=slow $(PNR) flow/partition/5_views.tcl,$(PARTITION)/logs/5_views_slow.log)
-	$(call run,BUILD_DIR=$(PARTITION) CORNER=typ $(PNR) flow/partition/5_views.tcl,$(PARTITION)/logs/5_views_typ.log)
-	$(call run,BUILD_DIR=$(PARTITION) CORNER=fast $(PNR) flow/partition/5_views.tcl,$(PARTITION)/logs/5_views_fast.log)
+$(PARTITION)/views/dpp_partition.lef: $(PARTITION)/stamps/9_views.sha
+	$(call run,BUILD_DIR=$(PARTITION) CORNER=slow $(PNR) flow/partition/9_views.tcl,$(PARTITION)/logs/9_views_slow.log)
+	$(call run,BUILD_DIR=$(PARTITION) CORNER=typ $(PNR) flow/partition/9_views.tcl,$(PARTITION)/logs/9_views_typ.log)
+	$(call run,BUILD_DIR=$(PARTITION) CORNER=fast $(PNR) flow/partition/9_views.tcl,$(PARTITION)/logs/9_views_fast.log)
+
+# GDS
+# The layout technology names its LEFs relative to the DEF's folder, so it is
+# written beside the final DEF.
+PARTITION_GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+	$(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x16_c2_bm_bist.gds
+
+$(PARTITION)/final/layout.lyt: $(PARTITION)/8_final.odb
+	$(call layout_tech,$@,$(dir $@),$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))
+
+$(PARTITION)/final/dpp_partition.gds: $(PARTITION)/final/layout.lyt $(PARTITION_GDS_CELLS)
+	$(call run,$(call stream,dpp_partition,$(PARTITION)/final/dpp_partition.def,$(PARTITION_GDS_CELLS),$@,$<),$(PARTITION)/logs/gds.log)
 
 $(PARTITION)/reports/%.png: $(PARTITION)/%.odb flow/partition/image.tcl
 	@mkdir -p $(PARTITION)/reports
@@ -147,8 +196,8 @@ check-floorplan-case:
 		--limits signoff/dpp_partition.limits.toml
 
 # Flow gate on the last stage of each level
-flow-gate: $(PARTITION)/4_place.odb $(TOP)/4_place.odb
-	$(PYTHON) scripts/flow_gate.py --report partition=$(PARTITION)/reports/4_place.gate \
+flow-gate: $(PARTITION)/8_final.odb $(TOP)/4_place.odb
+	$(PYTHON) scripts/flow_gate.py --report partition=$(PARTITION)/reports/8_final.gate \
 		--report top=$(TOP)/reports/4_place.gate --pending signoff/pending
 
 # The gate must fail on the committed bad stage report.

@@ -9,12 +9,15 @@ import sys
 SECTIONS = {
     "stage": ("level", "name", "clock_tree", "scan", "routed"),
     "timing": ("setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns"),
+    "clock": ("sram_clock_pins", "sram_clock_pins_outside", "sram_lead_min_ns", "sram_lead_max_ns"),
+    "area": ("cell_area_um2", "hold_buffer_area_um2"),
     "unconstrained": ("count", "bounded_by_exceptions"),
     "constraints": ("unmatched",),
     "macros": ("count", "illegal"),
     "supply": ("unconnected",),
     "routing": ("unrouted_nets", "drc_violations"),
 }
+HOLD_BUFFER_SHARE_PCT = 2.0
 LISTS = {"unconstrained": "pin", "constraints": "object", "macros": "macro", "supply": "pin"}
 WORDS = {
     "clock_tree": ("ideal", "built"),
@@ -127,9 +130,11 @@ def gate_level(gate, level, path, not_judged):
     gate.count(f"{prefix} supply", sections, "supply", "unconnected", path, "unconnected supply pins")
 
     if stage["routed"] == "yes":
-        for key, noun in (("unrouted_nets", "unrouted nets"), ("drc_violations", "router DRC violations")):
-            found = number(sections, "routing", key, path)
-            gate.judge(f"{prefix} {key.replace('_', ' ')}", found == 0, f"{found:g} {noun}")
+        unrouted = number(sections, "routing", "unrouted_nets", path)
+        gate.judge(f"{prefix} unrouted nets", unrouted == 0, f"{unrouted:g} unrouted nets")
+        violations = number(sections, "routing", "drc_violations", path)
+        gate.judge(f"{prefix} router DRC", violations == 0, f"{violations:g} router DRC violations",
+                   key=f"flow_{level}_drc")
     else:
         for key in ("unrouted_nets", "drc_violations"):
             if sections["routing"]["keys"][key] != "not_routed":
@@ -141,12 +146,29 @@ def gate_level(gate, level, path, not_judged):
     gate.judge(f"{prefix} setup", setup >= 0, f"WNS {setup:+.3f} ns, TNS {setup_total:.3f} ns",
                key=f"flow_{level}_setup")
     hold = number(sections, "timing", "hold_wns_ns", path)
+    clock = sections["clock"]["keys"]
     if stage["clock_tree"] == "built":
         gate.judge(f"{prefix} hold", hold >= 0, f"WNS {hold:+.3f} ns", key=f"flow_{level}_hold")
+        pins = number(sections, "clock", "sram_clock_pins", path)
+        outside = number(sections, "clock", "sram_clock_pins_outside", path)
+        least = number(sections, "clock", "sram_lead_min_ns", path)
+        largest = number(sections, "clock", "sram_lead_max_ns", path)
+        gate.judge(f"{prefix} SRAM clocks", outside == 0,
+                   f"{outside:g} of {pins:g} SRAM clock pins off their lead, leads {least:.3f} to {largest:.3f} ns",
+                   key=f"flow_{level}_sram_clock")
     else:
         not_judged.append(f"{level}: hold ({hold:+.3f} ns with ideal clocks, before the clock tree)")
         if f"flow_{level}_hold" in gate.pending:
             gate.used.add(f"flow_{level}_hold")
+        if any(value != "not_built" for value in clock.values()):
+            raise ReportError(f"{path}: [clock] has figures, but the tree is not built")
+
+    cells = number(sections, "area", "cell_area_um2", path)
+    hold_buffers = number(sections, "area", "hold_buffer_area_um2", path)
+    share = 100.0 * hold_buffers / cells if cells else 0.0
+    gate.judge(f"{prefix} hold buffers", share < HOLD_BUFFER_SHARE_PCT,
+               f"{hold_buffers:.0f} um2, {share:.2f}% of {cells:.0f} um2 of cells",
+               key=f"flow_{level}_hold_buffers")
 
 
 def main():

@@ -11,5 +11,7 @@ read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_$sram_corner.lib
 
-# Wire parasitics of the platform
+# Wire parasitics
+# With the extraction rules read, estimates foretell extraction.
 source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules

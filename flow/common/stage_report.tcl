@@ -47,7 +47,28 @@ proc read_constraints {args} {
     }
 }
 
-proc write_stage_report {path stage} {
+# Cell area without fill, and the share of it that hold repair added (its
+# buffers are named hold*)
+proc cell_areas {} {
+    set cells 0.0
+    set hold 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+        set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        set cells [expr {$cells + $area}]
+        if {[string match hold* [$inst getName]]} {
+            set hold [expr {$hold + $area}]
+        }
+    }
+    set scale [expr {pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}]
+    list [expr {$cells / $scale}] [expr {$hold / $scale}]
+}
+
+# With a built tree, sram_clock gives the SRAM clock pins' figures from
+# write_clock_report: pins, pins outside the lead's bounds, least and largest
+# lead.
+proc write_stage_report {path stage {sram_clock {}}} {
     set block [ord::get_db_block]
     set report [open $path w]
 
@@ -68,12 +89,32 @@ proc write_stage_report {path stage} {
     puts $report "scan [expr {$stitched ? "stitched" : "unstitched"}]"
     puts $report "routed [expr {[design_is_routed] ? "yes" : "no"}]"
 
-    # Timing of the functional mode at the slow corner
+    # Timing of the functional mode, the worst of the corners in the session
     puts $report "\n\[timing\]"
     puts $report "setup_wns_ns [format %.3f [worst_slack -max]]"
     puts $report "setup_tns_ns [format %.3f [total_negative_slack -max]]"
     puts $report "hold_wns_ns [format %.3f [worst_slack -min]]"
     puts $report "hold_tns_ns [format %.3f [total_negative_slack -min]]"
+
+    # Clock tree
+    puts $report "\n\[clock\]"
+    if {[llength $sram_clock]} {
+        lassign $sram_clock pins outside least largest
+        puts $report "sram_clock_pins $pins"
+        puts $report "sram_clock_pins_outside $outside"
+        puts $report "sram_lead_min_ns [format %.3f $least]"
+        puts $report "sram_lead_max_ns [format %.3f $largest]"
+    } else {
+        foreach key {sram_clock_pins sram_clock_pins_outside sram_lead_min_ns sram_lead_max_ns} {
+            puts $report "$key not_built"
+        }
+    }
+
+    # Area
+    lassign [cell_areas] cells hold
+    puts $report "\n\[area\]"
+    puts $report "cell_area_um2 [format %.0f $cells]"
+    puts $report "hold_buffer_area_um2 [format %.0f $hold]"
 
     # Unconstrained endpoints
     # The verbose check lists one pin to an indented line. It also lists the

@@ -25,6 +25,24 @@ source flow/common/tracks.tcl
 # Cutting the rows around each SRAM keeps cells off its pin edge and sides.
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
+# Dead end between the south SRAMs
+# Wires of cells between the two south SRAMs can leave only upwards, past the
+# SRAMs' pin edges. Filled to the core's density, the front ends' tap
+# multiplexers crowded its mouth and overflowed the vertical layers there, so
+# the placer may fill it only partly.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set south {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MX"} {
+        lappend south [list [$inst getBBox] [[$inst getBBox] xMin]]
+    }
+}
+lassign [lmap entry [lsort -integer -index 1 $south] {lindex $entry 0}] left right
+create_blockage -max_density $south_gap_density -region [list \
+    [expr {[$left xMax] / double($units) + $macro_halo_x}] [expr {[$left yMin] / double($units)}] \
+    [expr {[$right xMin] / double($units) - $macro_halo_x}] [expr {[$left yMax] / double($units)}]]
+
 # Pins
 source $build/floorplan/pins.tcl
 

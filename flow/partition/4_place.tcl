@@ -9,6 +9,12 @@ source flow/common/stage_report.tcl
 read_constraints constraints/dpp_partition/func.sdc flow/partition/flow.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# Routing supply
+# The congestion report below derates the layers as the global route does.
+set_global_routing_layer_adjustment Metal2 $route_adjustment_metal2
+set_global_routing_layer_adjustment Metal3 $route_adjustment_metal3
+set_global_routing_layer_adjustment Metal4-$max_routing_layer $route_adjustment_upper
+
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density
 

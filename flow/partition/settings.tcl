@@ -14,6 +14,7 @@ set macro_halo_y 10.0
 set pin_layer Metal3
 set pin_track_pitch 0.42
 set pin_margin 15.0
+set south_gap_density 25
 
 # Power grid
 set rail_width 0.44
@@ -39,10 +40,21 @@ set placed_utilization_min 0.60
 set placed_utilization_max 0.68
 set sram_clock_advance 0.4
 
+# Clock tree
+set clock_cluster_size 8
+set sram_clock_lead_min 0.3
+set sram_clock_lead_max 0.5
+set hold_margin 0.05
+
 # Routing
 set min_routing_layer Metal1
 set max_routing_layer Metal5
 set supply_layers Metal1,Metal5,TopMetal1
+set route_adjustment_metal2 0.5
+set route_adjustment_metal3 0.5
+set route_adjustment_upper 0.15
+set antenna_margin 10
+set fill_cells sg13g2_fill_8,sg13g2_fill_4,sg13g2_fill_2,sg13g2_fill_1
 
 # Run
 set threads 8
