@@ -17,8 +17,9 @@ stream = GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corn
 	klayout -zz -rd design_name=$(1) -rd in_def=$(2) -rd in_files="$(3)" -rd seal_file= -rd out_file=$(4) \
 	-rd tech_file=$(5) -rd layer_map=$(LAYER_MAP) -r $(FLOW_HOME)/util/def2stream.py
 
-# Pictures of a layout (laypnr draws none)
+# Pictures of a layout (laypnr draws none), and a copy cut to 64 colours
 LAYOUT_IMAGE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+shrink_image = mkdir -p $(dir $(2)) && magick $(1) -colors 64 PNG8:$(2)
 
 # Equivalence of a layout netlist with the RTL (reference and proof)
 EQUIVALENCE = $(PYTHON) tools/equivalence.py
