@@ -29,9 +29,9 @@ run = @echo "$(2)"; mkdir -p $(dir $(2)); start=$$(date +%s%3N); $(1) > $(2) 2>&
 	partition-place partition-clock partition-global-route partition-route partition-final partition-views \
 	partition-gds partition-image check-floorplan check-floorplan-case flow-gate \
 	flow-gate-case early early-partition early-top equivalence equivalence-partition equivalence-top \
-	bench-partition bench-top ci FORCE
+	bench-partition bench-top doc-images ci FORCE
 
-all: synth partition-views partition-gds partition-image
+all: synth partition-views partition-gds top-gds
 
 # Synthesis
 PARTITION := build/partition
@@ -177,6 +177,16 @@ $(PARTITION)/reports/%.png: $(PARTITION)/%.odb flow/partition/image.tcl
 -include flow/top.mk
 include scripts/checks.mk
 
+# Pictures of both routed levels for the documents, cut to a few colours so
+# that they stay small
+doc-images: doc/images/dpp_partition_routed.png doc/images/moraine_dpp_routed.png
+
+doc/images/dpp_partition_routed.png: $(PARTITION)/reports/8_final.png
+	$(call shrink_image,$<,$@)
+
+doc/images/moraine_dpp_routed.png: $(TOP)/reports/8_final.png
+	$(call shrink_image,$<,$@)
+
 # Floorplan and scan checks of both levels
 check-floorplan: $(PARTITION)/4_place.odb $(TOP)/4_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level partition --def $(PARTITION)/4_place.def \
@@ -196,9 +206,9 @@ check-floorplan-case:
 		--limits signoff/dpp_partition.limits.toml
 
 # Flow gate on the last stage of each level
-flow-gate: $(PARTITION)/8_final.odb $(TOP)/4_place.odb
+flow-gate: $(PARTITION)/8_final.odb $(TOP)/8_final.odb
 	$(PYTHON) scripts/flow_gate.py --report partition=$(PARTITION)/reports/8_final.gate \
-		--report top=$(TOP)/reports/4_place.gate --pending signoff/pending
+		--report top=$(TOP)/reports/8_final.gate --pending signoff/pending
 
 # The gate must fail on the committed bad stage report.
 flow-gate-case:
@@ -243,5 +253,5 @@ bench-top:
 # Every step runs even after one has failed (-k), so that a run shows all
 # that is wrong, and CI fails if any did.
 ci:
-	$(MAKE) -k bench-partition bench-top synth partition-views top-place early-partition early-top \
+	$(MAKE) -k bench-partition bench-top synth partition-views partition-gds top-gds early-partition early-top \
 		equivalence-partition equivalence-top check-floorplan check-floorplan-case flow-gate flow-gate-case

@@ -1,22 +1,30 @@
-# Top layout: floorplan, power grid, scan and placement of moraine_dpp around
-# the four placed partitions
+# Top layout of moraine_dpp around the four routed partitions, from the
+# floorplan to the GDS
 
 TOP := build/top
 TOP_NETLIST ?= $(TOP_SYNTH)/moraine_dpp.v
 PARTITION_VIEWS ?= $(PARTITION)/views
 TOP_COMMON := $(TOP_SETTINGS) flow/common/libraries.tcl flow/common/tracks.tcl
+TOP_ROUTE_COMMON := $(TOP_SETTINGS) flow/common/corners.tcl flow/common/stage_report.tcl flow/top/flow.sdc
 TOP_VIEWS := $(PARTITION_VIEWS)/dpp_partition.lef $(PARTITION_VIEWS)/dpp_partition_slow.lib
+TOP_CORNER_VIEWS := $(PARTITION_VIEWS)/dpp_partition_slow.lib $(PARTITION_VIEWS)/dpp_partition_fast.lib
 TOP_SDC := $(wildcard constraints/moraine_dpp/*.sdc)
 top_step = $(call run,BUILD_DIR=$(TOP) TOP_NETLIST=$(TOP_NETLIST) PARTITION_VIEWS=$(PARTITION_VIEWS) \
 	$(PNR) flow/top/$(1).tcl,$(TOP)/logs/$(1).log)
 
-.PHONY: top-floorplan top-grid top-scan top-place top-image
+.PHONY: top-floorplan top-grid top-scan top-place top-clock top-global-route top-route top-final top-gds \
+	top-image
 
 top-floorplan: $(TOP)/1_floorplan.odb
 top-grid: $(TOP)/2_grid.odb $(TOP)/reports/2_grid.png
 top-scan: $(TOP)/3_scan.odb
 top-place: $(TOP)/4_place.odb
-top-image: $(TOP)/reports/4_place.png
+top-clock: $(TOP)/5_clock.odb
+top-global-route: $(TOP)/6_global_route.odb
+top-route: $(TOP)/7_route.odb
+top-final: $(TOP)/8_final.odb
+top-gds: $(TOP)/final/moraine_dpp.gds
+top-image: $(TOP)/reports/8_final.png
 
 # Floorplan and pin plans
 $(TOP)/floorplan/inputs.sha: $(TOP_NETLIST) $(TOP_VIEWS) flow/top/floorplan.py flow/top/pins.py \
@@ -56,6 +64,45 @@ $(TOP)/stamps/4_place.sha: $(TOP)/3_scan.odb flow/top/4_place.tcl flow/top/flow.
 
 $(TOP)/4_place.odb: $(TOP)/stamps/4_place.sha
 	$(call top_step,4_place)
+
+$(TOP)/stamps/5_clock.sha: $(TOP)/4_place.odb flow/top/5_clock.tcl flow/common/clock_report.tcl tools/layout.tcl \
+		$(TOP_ROUTE_COMMON) $(TOP_CORNER_VIEWS) $(TOP_SDC) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/5_clock.odb: $(TOP)/stamps/5_clock.sha
+	$(call top_step,5_clock)
+
+$(TOP)/stamps/6_global_route.sha: $(TOP)/5_clock.odb flow/top/6_global_route.tcl flow/common/clock_report.tcl \
+		$(TOP_ROUTE_COMMON) $(TOP_CORNER_VIEWS) $(TOP_SDC) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/6_global_route.odb: $(TOP)/stamps/6_global_route.sha
+	$(call top_step,6_global_route)
+
+$(TOP)/stamps/7_route.sha: $(TOP)/6_global_route.odb flow/top/7_route.tcl flow/common/clock_report.tcl \
+		$(TOP_ROUTE_COMMON) $(TOP_CORNER_VIEWS) $(TOP_SDC) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/7_route.odb: $(TOP)/stamps/7_route.sha
+	$(call top_step,7_route)
+
+$(TOP)/stamps/8_final.sha: $(TOP)/7_route.odb flow/top/8_final.tcl flow/common/clock_report.tcl \
+		$(TOP_ROUTE_COMMON) $(TOP_CORNER_VIEWS) $(TOP_SDC) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/8_final.odb: $(TOP)/stamps/8_final.sha
+	$(call top_step,8_final)
+
+# GDS, with the routed partition's GDS merged in
+TOP_GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+	$(PARTITION)/final/dpp_partition.gds
+
+$(TOP)/final/layout.lyt: $(TOP)/8_final.odb
+	$(call layout_tech,$@,$(dir $@),$(TECH_LEF) $(CELL_LEF) $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+		$(PARTITION_VIEWS)/dpp_partition.lef)
+
+$(TOP)/final/moraine_dpp.gds: $(TOP)/final/layout.lyt $(TOP_GDS_CELLS)
+	$(call run,$(call stream,moraine_dpp,$(TOP)/final/moraine_dpp.def,$(TOP_GDS_CELLS),$@,$<),$(TOP)/logs/gds.log)
 
 # Pictures
 $(TOP)/reports/%.png: $(TOP)/%.odb flow/top/image.tcl

@@ -60,3 +60,67 @@ proc write_clock_report {path clock sram_pins lead_min lead_max} {
     }
     list [llength $sram_pins] $outside [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]
 }
+
+# Insertion delay of a block's clock pin as its timing view gives it: the
+# max_clock_tree_path rise at the pin's slew. The min path is the block's
+# early SRAM branch, so the max path stands for its registers.
+proc view_insertion {liberty pin_name slew} {
+    set handle [open $liberty]
+    set text [read $handle]
+    close $handle
+    set pin [string first "pin(\"$pin_name\")" $text]
+    set arc [string first "max_clock_tree_path" $text $pin]
+    if {$pin < 0 || $arc < 0} {
+        error "view_insertion: no max_clock_tree_path on $pin_name in $liberty"
+    }
+    set table [string range $text $arc [string first ";" $text [string first "values" $text $arc]]]
+    regexp {cell_rise\((\w+)\)} $table - template
+    regexp {values\("([^"]+)"\)} $table - values
+    set start [string first "lu_table_template($template)" $text]
+    regexp {index_1\("([^"]+)"\)} [string range $text $start [expr {$start + 400}]] - index
+    set index [split $index ,]
+    set values [split $values ,]
+    for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
+    set x0 [lindex $index [expr {$i - 1}]]
+    set x1 [lindex $index $i]
+    set y0 [lindex $values [expr {$i - 1}]]
+    set y1 [lindex $values $i]
+    expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
+# Each block's registers against the top's: arrival at its clock pin plus the
+# insertion delay of its view at that corner.
+proc write_block_clock_report {path clock block_pins views} {
+    set report [open $path a]
+    set sinks [::clock_arrival::sinks $clock]
+    foreach corner [dict keys $sinks] {
+        set times {}
+        dict for {pin time} [dict get $sinks $corner] {
+            if {![get_property [get_cells -of_objects $pin] is_macro] && [get_property $pin lib_pin_name] ne "clk"} {
+                lappend times $time
+            }
+        }
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        foreach pin $block_pins {
+            set arrival [clock_arrival $pin $clock $corner]
+            set slew [get_property $pin slew_max_rise]
+            set insertion [view_insertion [dict get $views $corner] [get_property $pin lib_pin_name] $slew]
+            puts $report [format "%-6s %-24s pin %.3f  view %.3f  registers %.3f  top mean %.3f  offset %+.3f" \
+                $corner [get_full_name $pin] $arrival $insertion [expr {$arrival + $insertion}] $mean \
+                [expr {$arrival + $insertion - $mean}]]
+        }
+    }
+    close $report
+}
+
+# Mean register arrival of a second clock against the first, at each corner
+proc write_clock_balance {path clock other} {
+    set report [open $path a]
+    foreach corner {slow fast} {
+        set mean [mean_clock_arrival $clock $corner]
+        set other_mean [mean_clock_arrival $other $corner]
+        puts $report [format "%-6s %s mean %.3f  %s mean %.3f  offset %+.3f" $corner $other $other_mean \
+            $clock $mean [expr {$other_mean - $mean}]]
+    }
+    close $report
+}

@@ -55,7 +55,8 @@ pdngen -dont_add_pins
 # Five taps a rail: three on the top edge, on TopMetal1 straps over the top
 # region and the spine, and two on the left edge, on TopMetal2 straps beside
 # the left column's partitions. The grid trims each strap back to its last
-# via, so a tap runs from the end of its strap out to the die edge.
+# via, so a tap runs from the end of its strap out to the die edge, with strap
+# metal drawn under it.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die_top [[$block getDieArea] yMax]
@@ -97,9 +98,11 @@ proc add_tap {net_name layer_name x0 y0 x1 y1} {
         $bterm setSigType [$net getSigType]
         $bterm setSpecial
     }
+    set layer [[ord::get_db_tech] findLayer $layer_name]
     set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer_name] $x0 $y0 $x1 $y1
+    odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
     $bpin setPlacementStatus FIRM
+    odb::dbSBox_create [lindex [[$block findNet $net_name] getSWires] 0] $layer $x0 $y0 $x1 $y1 STRIPE
 }
 
 lassign $floorplan(spine) - - spine_right

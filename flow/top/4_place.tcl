@@ -14,9 +14,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # Routing supply seen by the placer
 # Pin access and the rails' vias take most of Metal2 and Metal3, so the placer
 # judges congestion with those layers derated.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
+set_global_routing_layer_adjustment Metal2 $route_adjustment_metal2
+set_global_routing_layer_adjustment Metal3 $route_adjustment_metal3
+set_global_routing_layer_adjustment Metal4-$max_routing_layer $route_adjustment_upper
 
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density

@@ -81,17 +81,20 @@ def main():
     for name, y in spread(bits(ports, TEST), plan["height_um"] - halo, top_region_y0 + halo):
         on_edge(name, 0.0, y, (1, 0))
 
-    # Notch left edge: its channels from the top down, the ones for P0 first
+    # Notch left edge: its channels from the top down, the ones for P0 first.
+    # The router takes the notch for an obstruction, so pins on its edges stand
+    # one track clear of it.
+    clearance = settings["notch_pin_clearance"]
     adc_ports = sorted(name for name in ports if name.startswith("adc_ch"))
     left_channels = int(settings["adc_left_channels"])
     adc_left = bits(ports, adc_ports[:left_channels])
     for name, y in spread(adc_left, notch_top - halo, halo):
-        on_edge(name, notch_x, y, (-1, 0))
+        on_edge(name, notch_x - clearance, y, (-1, 0))
 
     # Notch top edge: the other channels from the spine outwards
     adc_top = bits(ports, adc_ports[left_channels:])
     for name, x in spread(adc_top, notch_x + halo, plan["width_um"] - halo):
-        on_edge(name, x, notch_top, (0, 1))
+        on_edge(name, x, notch_top + clearance, (0, 1))
 
     unplaced = sorted(set(bits(ports, list(ports))) - {place[0] for place in places})
     if unplaced:

@@ -20,6 +20,7 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set pin_width 0.2
 set pin_length 0.72
+set notch_pin_clearance 0.42
 
 # Power grid
 set rail_width 0.44
@@ -52,10 +53,25 @@ set plain_flops_max 72
 set place_density 0.68
 set placed_utilization_max 0.68
 set sram_clock_advance 0.4
+set adc_clock_advance 0.2
+
+# Clock tree
+set clock_cluster_size 8
+set sram_clock_lead_min 0.3
+set sram_clock_lead_max 0.5
+set axil_delay_cell sg13g2_buf_4
+set axil_delay_limit 24
+set hold_margin 0.05
 
 # Routing
 set min_routing_layer Metal2
 set max_routing_layer Metal5
+set route_adjustment_metal2 0.65
+set route_adjustment_metal3 0.5
+set route_adjustment_upper 0.15
+set antenna_margin 10
+set antenna_cell sg13g2_antennanp
+set fill_cells sg13g2_fill_8,sg13g2_fill_4,sg13g2_fill_2,sg13g2_fill_1
 
 # Run
 set threads 8
