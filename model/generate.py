@@ -42,6 +42,7 @@ INSTRUCTIONS = {"BYPASS": 0xF, "IDCODE": 0x1, "SCAN_MODE": 0x8, "BIST_START": 0x
 BIST_STATUS_BITS = 20
 BIST_STATUS_MASK = (1 << BIST_STATUS_BITS) - 1
 BIST_PASSED = BIST_STATUS_MASK & ~2
+STATUS_TAIL = 0x5
 
 CONSTANTS = {"ID": 0x4D445050, "VERSION": 0x00010000, "PART_ID": 0x5000 + mm.CHANNELS_PER_PARTITION}
 # Defined bits of each partition register; undefined bits are left unchecked
@@ -298,9 +299,12 @@ class Run:
             mask = step.get("mask", BIST_STATUS_MASK)
             self._add(Command(section, at, OP_JTAG_BIST_POLL, step.get("timeout", 60000), 0, mask << 32 | expected))
         elif kind == "bist_status":
+            # Four more bits are shifted than the register holds, so the pattern shifted in must
+            # come out right behind it, which fails a register of any other length.
+            mask = step.get("mask", BIST_STATUS_MASK) | 0xF << BIST_STATUS_BITS
+            expected = step["expect"] | STATUS_TAIL << BIST_STATUS_BITS
             self._add(Command(section, at, OP_JTAG_IR, INSTRUCTIONS["BIST_STATUS"]))
-            self._add(Command(section, at, OP_JTAG_DR, BIST_STATUS_BITS, 0,
-                              step.get("mask", BIST_STATUS_MASK) << 32 | step["expect"]))
+            self._add(Command(section, at, OP_JTAG_DR, BIST_STATUS_BITS + 4, STATUS_TAIL, mask << 32 | expected))
         else:
             raise mm.StimulusError(f"unknown JTAG step {kind}")
 
