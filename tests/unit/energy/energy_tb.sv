@@ -1,7 +1,7 @@
 // Energy side testbench: replays a stimulus file and logs events, results and status for the model.
 module energy_tb;
 
-  parameter int CHANNELS = 4;
+  parameter int CHANNELS = 3;
   parameter int LAG = 3;
 
   localparam int DEPTH = 1 << 19;

@@ -196,7 +196,7 @@ def main():
     parser.add_argument("--first-seed", type=int, default=1)
     parser.add_argument("--cycles", type=int, default=120000)
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "energy"))
-    parser.add_argument("--config", nargs="*", default=["4:3", "4:2", "3:3", "2:0"])
+    parser.add_argument("--config", nargs="*", default=["3:3", "3:2", "4:3", "2:0"])
     parser.add_argument("--short-seeds", type=int, default=2)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)

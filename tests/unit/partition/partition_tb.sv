@@ -1,4 +1,4 @@
-// Smoke test of one partition: pulses on the ADC inputs, packet framing, records, counters, register reads
+// Smoke test of one partition: pulses on the ADC inputs, packet framing, records, counters, register reads, a restart
 `timescale 1ns / 1ps
 
 module partition_tb;
