@@ -21,6 +21,10 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Scan chains
 source flow/common/scan_stitch.tcl
 
+# Port buffers
+# Every switching port meets a buffer before any logic, as sign-off asks.
+buffer_ports
+
 # SRAM read registers at the pins
 # Each register that takes an SRAM output goes to the first free row in front
 # of its pin, with any buffer that timing-driven placement put on the way,

@@ -1,13 +1,15 @@
 # Additions to the functional constraints for placement and repair
 
-# Shift paths
-# scan_en is released here (it is a constant in every sign-off mode) so that
-# placement buffers its tree and repair sees the scan paths at the full rate.
-# Like the other inputs it counts from the mean clock arrival once the tree is
-# built, or hold repair would pad every scan flop by the tree's latency.
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] -max 4.5 [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] -min 0.1 [get_ports scan_en]
+# Test controls
+# scan_en and test_mode are released here (each is a constant in every
+# sign-off mode), so that placement buffers their trees and repair sees the
+# shift paths at the full rate and the capture mode's reset, which comes
+# straight from rst_n past the BIST hold. Like the other inputs they count
+# from the mean clock arrival once the tree is built, or hold repair would
+# pad every scan flop by the tree's latency.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_input_delay {*}[at_mean_arrival clk] -max 4.5 [get_ports {scan_en test_mode}]
+set_input_delay {*}[at_mean_arrival clk] -min 0.1 [get_ports {scan_en test_mode}]
 
 # Early SRAM clocks
 # Every SRAM clock pin (functional and BIST) is to be clocked 0.3 to 0.5 ns

@@ -24,6 +24,10 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Scan chains
 source flow/common/scan_stitch.tcl
 
+# Port buffers
+# Every switching port meets a buffer before any logic, as sign-off asks.
+buffer_ports
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design
