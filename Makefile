@@ -113,7 +113,7 @@ $(PARTITION)/3_scan.odb: $(PARTITION)/stamps/3_scan.sha
 	$(call run,BUILD_DIR=$(PARTITION) SETTINGS=$(PARTITION_SETTINGS) $(PNR) flow/common/scan_swap.tcl,$(PARTITION)/logs/3_scan.log)
 
 $(PARTITION)/stamps/4_place.sha: $(PARTITION)/3_scan.odb flow/partition/4_place.tcl flow/partition/flow.sdc \
-		flow/common/stage_report.tcl $(SCAN_SCRIPTS) $(PARTITION_COMMON) $(PARTITION_SDC) FORCE
+		flow/common/stage_report.tcl flow/common/port_buffers.tcl $(SCAN_SCRIPTS) $(PARTITION_COMMON) $(PARTITION_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(PARTITION)/4_place.odb: $(PARTITION)/stamps/4_place.sha

@@ -59,6 +59,7 @@ $(TOP)/3_scan.odb: $(TOP)/stamps/3_scan.sha
 	$(call run,BUILD_DIR=$(TOP) SETTINGS=$(TOP_SETTINGS) $(PNR) flow/common/scan_swap.tcl,$(TOP)/logs/3_scan.log)
 
 $(TOP)/stamps/4_place.sha: $(TOP)/3_scan.odb flow/top/4_place.tcl flow/top/flow.sdc flow/common/stage_report.tcl \
+		flow/common/port_buffers.tcl \
 		$(SCAN_SCRIPTS) $(TOP_COMMON) $(TOP_VIEWS) $(TOP_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 

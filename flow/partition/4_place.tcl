@@ -22,8 +22,12 @@ global_placement -timing_driven -routability_driven -density $place_density
 source flow/common/scan_stitch.tcl
 
 # Port buffers
-# Every switching port meets a buffer before any logic, as sign-off asks.
+# Every switching port meets a buffer before any logic, as sign-off asks. The
+# buffers are kept from later repairs, which otherwise hung part of rst_n's
+# load straight on the port.
 buffer_ports
+source flow/common/port_buffers.tcl
+keep_port_buffers
 
 # SRAM read registers at the pins
 # Each register that takes an SRAM output goes to the first free row in front

@@ -25,8 +25,21 @@ global_placement -timing_driven -routability_driven -density $place_density
 source flow/common/scan_stitch.tcl
 
 # Port buffers
-# Every switching port meets a buffer before any logic, as sign-off asks.
+# Every switching port meets a buffer before any logic, as sign-off asks, and
+# the buffers are kept from later repairs. A buffer that feeds a fenced
+# register joins its fence: the ADC ports' buffers otherwise stood outside the
+# column beside the notch, and their wires crowded its corner past the
+# routing tracks.
 buffer_ports
+source flow/common/port_buffers.tcl
+foreach buffer [keep_port_buffers] {
+    foreach sink [[[$buffer getFirstOutput] getNet] getITerms] {
+        set group [[$sink getInst] getGroup]
+        if {$group ne "NULL" && [$buffer getGroup] eq "NULL"} {
+            $group addInst $buffer
+        }
+    }
+}
 
 # Electrical repair
 estimate_parasitics -placement
