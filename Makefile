@@ -227,12 +227,12 @@ early-top: $(TOP)/4_place.odb
 # The last netlist of each level's flow against its RTL
 equivalence: equivalence-partition equivalence-top
 
-equivalence-partition: $(PARTITION)/4_place.odb
-	$(call run,$(EQUIVALENCE) --level dpp_partition --netlist $(PARTITION)/4_place.v \
+equivalence-partition: $(PARTITION)/8_final.odb
+	$(call run,$(EQUIVALENCE) --level dpp_partition --netlist $(PARTITION)/8_final.v \
 		--output build/equivalence/partition $(addprefix --liberty ,$(SLOW_LIBS)) $(RTL),build/equivalence/partition.log)
 
-equivalence-top: $(TOP)/4_place.odb
-	$(call run,$(EQUIVALENCE) --level moraine_dpp --netlist $(TOP)/4_place.v --black-box dpp_partition \
+equivalence-top: $(TOP)/8_final.odb
+	$(call run,$(EQUIVALENCE) --level moraine_dpp --netlist $(TOP)/8_final.v --black-box dpp_partition \
 		--output build/equivalence/top $(addprefix --liberty ,$(SLOW_LIBS)) $(RTL),build/equivalence/top.log)
 
 # Bench runs. With --only the best verdict is PARTIAL, which runs listed in
