@@ -38,13 +38,27 @@ set port_box [$axil_port getBBox]
 set port_place [list [expr {[$port_box xCenter] / 1000.0}] [expr {[$port_box yCenter] / 1000.0 - 10.0}]]
 set lag [axil_lag]
 puts "clock: axil_clk ends [format %.3f $lag] ns ahead of clk"
+proc remove_delay {buffer} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    foreach sink [$output getITerms] {
+        if {[$sink getInst] ne $buffer} {
+            $sink disconnect
+            $sink connect $input
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
 set delays 0
 while {$delays < $axil_delay_limit} {
-    insert_buffer -buffer_cell $axil_delay_cell -net [[$axil_port getNet] getName] \
-        -location $port_place -buffer_name axil_delay -net_name axil_delay
+    set buffer [insert_buffer -buffer_cell $axil_delay_cell -net [[$axil_port getNet] getName] \
+        -location $port_place -buffer_name axil_delay -net_name axil_delay]
     estimate_parasitics -placement
     set new_lag [axil_lag]
     if {abs($new_lag) >= abs($lag)} {
+        remove_delay [$block findInst [get_full_name $buffer]]
+        estimate_parasitics -placement
         break
     }
     set lag $new_lag
