@@ -17,3 +17,6 @@ p06_spine_tracks,dpp_partition,placement,0.65,0.00,-0.30,1,not routed,432439,64.
 t05_spine_tracks,moraine_dpp,placement,0.68,0.00,-0.27,248,not routed,135982,38.4,2680.80 x 2683.80,ff57f3c,t05_spine_tracks.rst
 e02_early_placed,both,early,,,,,,,,,ff57f3c,q01_equivalence.rst
 q01_equivalence,both,placement,,,,,,,,,ff57f3c,q01_equivalence.rst
+p07_partition_route,dpp_partition,final,0.452,0.00,0.064,9,0,453012,65.0,1251.84 x 1081.08,197d7a9,p07_partition_route.rst
+o01_partition_signoff,dpp_partition,signoff slack electrical clocks,0.346,,0.054,,,,,,197d7a9,p07_partition_route.rst
+t06_top_route,moraine_dpp,final,0.682,0.00,0.032,1375,0,149570,,2687.52 x 2687.58,376877a,t06_top_route.rst
