@@ -2,6 +2,7 @@
 
 import copy
 from array import array
+from fractions import Fraction
 
 PARTITIONS = 4
 CHANNELS_PER_PARTITION = 3
@@ -9,7 +10,12 @@ CHANNELS = PARTITIONS * CHANNELS_PER_PARTITION
 ADC_MAX = 16383
 
 SHAPE_LENGTH = 2048
-SHAPE_NAMES = ("detector", "fast", "spike", "plateau")
+SHAPE_NAMES = ("detector", "fast", "spike", "plateau", "preamp")
+
+# Preamplifier decay of 50 us at 130 MHz. Its table does not reach zero, so it is made long
+# enough for a run of about 24,000 cycles.
+PREAMP_DECAY = 6500
+PREAMP_LENGTH = 24576
 
 MASK48 = (1 << 48) - 1
 
@@ -23,6 +29,7 @@ READ_LATENCY = (0, 40)
 RESET_START = (0, 4)
 SYNC_RESTART = (0, 4)
 FREEZE_ALIGN = (-2, 2)
+CLOSE_LATE = 16
 BIST_CUT = (20, 400)
 REARM_EARLY = -2
 PENDING_SLACK = 600
@@ -35,6 +42,15 @@ DEAD_SLACK = 8
 def _decay(value, rate):
     # At least one unit per sample, so that every tail reaches zero well inside its table.
     return max(value - max((value * rate + 32768) >> 16, 1), 0)
+
+
+def _exponential_ratio(decay, bits):
+    ratio = Fraction(0)
+    term = Fraction(1)
+    for order in range(1, 10):
+        ratio += term
+        term *= Fraction(-1, decay * order)
+    return round(ratio * (1 << bits))
 
 
 def build_shapes():
@@ -59,7 +75,16 @@ def build_shapes():
         value = _decay(value, 1311)
         plateau.append(value)
 
-    return [detector, fast, spike, plateau]
+    # The level keeps 32 fraction bits, so that the table follows exp(-t / PREAMP_DECAY) to
+    # within its rounding over the whole length.
+    preamp = [32767 * (t + 1) // 8 for t in range(8)]
+    ratio = _exponential_ratio(PREAMP_DECAY, 48)
+    level = 32767 << 32
+    while len(preamp) < PREAMP_LENGTH:
+        level = (level * ratio + (1 << 47)) >> 48
+        preamp.append((level + (1 << 31)) >> 32)
+
+    return [detector, fast, spike, plateau, preamp]
 
 
 SHAPES = build_shapes()
@@ -70,7 +95,10 @@ def adc_waveform(base, pulses, length):
     total = [base] * length
     for start, amplitude, shape in pulses:
         table = SHAPES[shape]
-        for edge in range(max(start, 0), min(start + SHAPE_LENGTH, length)):
+        if table[-1] and start + len(table) < length:
+            raise StimulusError(f"a {SHAPE_NAMES[shape]} pulse at cycle {start} runs out of its table "
+                                f"before the section ends")
+        for edge in range(max(start, 0), min(start + len(table), length)):
             total[edge] += (amplitude * table[edge - start]) >> 15
     return [0 if value < 0 else ADC_MAX if value > ADC_MAX else value for value in total]
 
@@ -195,7 +223,7 @@ class Variant:
     """One choice of every latency that the specification leaves to the implementation."""
 
     def __init__(self, name, write_latency, reset_start, sync_restart, freeze_align,
-                 rearm_extra, close_late, restart_late, release_extra, mask_rearm):
+                 rearm_extra, close_late, restart_late, release_extra, mask_rearm, close_shift=None):
         self.name = name
         self.write_latency = write_latency
         self.reset_start = reset_start
@@ -203,6 +231,7 @@ class Variant:
         self.freeze_align = freeze_align
         self.rearm_extra = rearm_extra
         self.close_late = close_late
+        self.close_shift = close_shift
         self.restart_late = restart_late
         self.release_extra = release_extra
         self.mask_rearm = mask_rearm
@@ -217,6 +246,14 @@ def standard_variants(rearm_slack, pending_slack=PENDING_SLACK):
         Variant("mixed_a", *low, rearm_slack, False, True, pending_slack, False),
         Variant("mixed_b", *high, REARM_EARLY, True, False, 0, True),
     ]
+
+
+def baseline_sweep(decimation):
+    """Every freeze alignment and window close within their bounds, the other latencies early."""
+    for align in range(FREEZE_ALIGN[0], FREEZE_ALIGN[1] + 1):
+        for shift in range(decimation + CLOSE_LATE + 1):
+            yield Variant(f"sweep_{align}_{shift}", WRITE_LATENCY[0], RESET_START[0], SYNC_RESTART[0], align,
+                          REARM_EARLY, False, False, 0, True, close_shift=shift)
 
 
 class Timeline:
@@ -234,6 +271,7 @@ class Timeline:
         self.pulses = [[] for _ in range(CHANNELS)]
         self.base = [8192] * CHANNELS
         self.held_links = []
+        self.moving_baseline = False
 
     def samples(self, channel):
         return adc_waveform(self.base[channel], sorted(self.pulses[channel]), self.length)
@@ -502,7 +540,9 @@ class ChannelModel:
         event.step = event.time // s.decimation
         event.fraction = 0 if fast == s.threshold else (256 * (fast - s.threshold)) // (fast - previous)
         close = edge + (event.step + s.rise + s.flat) * s.decimation + s.decimation - 1 - event.time
-        event.close = close + 16 if self.variant.close_late else close - s.decimation
+        event.close = close + CLOSE_LATE if self.variant.close_late else close - s.decimation
+        if self.variant.close_shift is not None:
+            event.close = close - s.decimation + self.variant.close_shift
         event.release = self._release(event.close)
         for other in self.open_events:
             other.pileup = True
@@ -556,7 +596,7 @@ class ChannelModel:
             if step == peak:
                 before = self.s_by_step.get(event.step - 2, 0)
                 event.energy = wrap_signed(self.running_s - before, 48) & MASK48
-                if not event.invalid:
+                if not event.invalid and not self.timeline.moving_baseline:
                     self._check_settled(event)
             elif step < peak:
                 remaining.append(event)
@@ -606,6 +646,33 @@ class ChannelModel:
 
     def restart_active(self, edge):
         return any(start <= edge < end for start, end, _ in self.restarts)
+
+
+def filter_history(values, settings):
+    """s[j] of the energy filter over a list of lane values, without wrap-around."""
+    s = settings
+    running_p = 0
+    running_s = 0
+    history = []
+    for index, value in enumerate(values):
+        def delayed(delay):
+            return values[index - delay] if index >= delay else 0
+
+        difference = value - delayed(s.rise) - delayed(s.flat) + delayed(s.rise + s.flat)
+        running_p += difference
+        running_s += running_p + s.pole_zero * difference
+        history.append(running_s)
+    return history
+
+
+def step_energy(settings):
+    """Energy that a step of one count in the restored samples, starting in the trigger step, adds."""
+    s = settings
+    lane = (s.decimation + (1 << (s.decimation_shift - 1))) >> s.decimation_shift
+    span = s.rise + s.flat
+    trigger = span + 2
+    history = filter_history([0] * trigger + [lane] * span, s)
+    return history[trigger + span // 2] - history[trigger - 2]
 
 
 def run_channel(timeline, channel, variant, samples, fork_slack=None):
