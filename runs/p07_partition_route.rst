@@ -106,6 +106,10 @@ Stage                  Time      Stage                  Time
 5_clock                4.8 s     9_views (3 corners)    4.7 s
 6_global_route         4.1 s     GDS                    4.7 s
 7_route                7.5 s
-=====================  ========  =====================  ======== Not checked here: the kit's DRC and LVS decks on the GDS, IR
-drop, and the equivalence of the routed netlist with the RTL, which is still
-proved on the placed netlist.
+=====================  ========  =====================  ========
+
+On the layout of commit 376877a, which has the same partition, sign-off's
+placement, macros, grid, antenna and routing groups pass as well (routing 6 of
+6, with the router's checker run afresh, 2 minutes in all). The routed
+netlist proves equivalent to the RTL in 15 s. Not checked here: the kit's DRC
+and LVS decks on the GDS, and IR drop.

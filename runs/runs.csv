@@ -20,3 +20,4 @@ q01_equivalence,both,placement,,,,,,,,,ff57f3c,q01_equivalence.rst
 p07_partition_route,dpp_partition,final,0.452,0.00,0.064,9,0,453012,65.0,1251.84 x 1081.08,197d7a9,p07_partition_route.rst
 o01_partition_signoff,dpp_partition,signoff slack electrical clocks,0.346,,0.054,,,,,,197d7a9,p07_partition_route.rst
 t06_top_route,moraine_dpp,final,0.682,0.00,0.032,1375,0,149570,,2687.52 x 2687.58,376877a,t06_top_route.rst
+o02_top_signoff,moraine_dpp,signoff slack electrical clocks,0.689,,0.032,,,,,,376877a,t06_top_route.rst

@@ -97,7 +97,13 @@ tracks instead of 50% still left about 200, so the channel's width sets it
 rather than the derate. A wider channel, or Metal5 over the SRAMs opened to
 these wires, would remove it.
 
-Not checked here: sign-off of the top, the kit's DRC and LVS decks on the
-merged GDS, the equivalence of the routed top netlist, and whether the
-standard cells' outlines, which reach 0.24 um past their LEF boundary, stay
-inside the die where the core meets the left edge.
+Sign-off's slack, electrical and clocks groups pass on this layout, timed
+through the partition's views as given (setup slack 0.689 ns, hold 0.032 ns;
+96 of 96 slack items, 37 of 37 electrical, 44 of 44 clocks, 71 s), and so
+do its placement, macros, grid, antenna and routing groups (38 s).
+
+CI now proves the routed netlists of both levels against the RTL (commit
+748de7e). Not checked here: the rest of sign-off at the top, the kit's DRC and
+LVS decks on the merged GDS, and whether the standard cells' layouts, which
+reach 0.24 um past their LEF outline, stay inside the die where the core
+meets its left edge.
