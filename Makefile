@@ -255,3 +255,21 @@ bench-top:
 ci:
 	$(MAKE) -k bench-partition bench-top synth partition-views partition-gds top-gds early-partition early-top \
 		equivalence-partition equivalence-top check-floorplan check-floorplan-case flow-gate flow-gate-case
+
+# Full sign-off: every level from its RTL to GDS, the sign-off command on each
+# level (partition first, since the top's levels check reads its verdict), then
+# our own netlist checks. A level ends SIGNOFF OPEN while signoff/pending lists
+# its misses; only SIGNOFF PASS at both levels is signed off.
+.PHONY: signoff signoff-partition signoff-top
+
+signoff-partition: partition-gds partition-views
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/dpp_partition.toml -j 8 | tee build/signoff/dpp_partition.log
+	tail -1 build/signoff/dpp_partition.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
+
+signoff-top: top-gds signoff-partition
+	$(SIGNOFF) run signoff/moraine_dpp.toml -j 8 | tee build/signoff/moraine_dpp.log
+	tail -1 build/signoff/moraine_dpp.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
+
+signoff: signoff-top
+	$(MAKE) -k checks
