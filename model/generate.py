@@ -3,7 +3,6 @@
 
 import argparse
 import json
-import multiprocessing
 import pathlib
 import sys
 
@@ -58,7 +57,7 @@ WORD_MASK = (1 << 64) - 1
 PACKET_MARK = 0xD5
 RECORD_REQUIRED = 1
 RECORD_MEASURED = 2
-RECORD_RANGED = 4
+RECORD_REFERENCED = 4
 EXPECTED_MARK = 0xE5E5
 COMMAND_MARK = 0x4D44
 PULSE_MARK = 0x5055
@@ -165,24 +164,6 @@ def flatten(steps):
     return result
 
 
-# Latency sweep. A moving-baseline run needs the model some hundred times a channel, so two
-# processes share the work. They fork from the generator and find its run in _SWEEP_RUN.
-SWEEP_PROCESSES = 2
-_SWEEP_RUN = None
-_SWEEP_SAMPLES = {}
-
-
-def _sweep_energies(task):
-    section, channel, variant = task
-    timeline = _SWEEP_RUN.timelines[section]
-    if (section, channel) not in _SWEEP_SAMPLES:
-        _SWEEP_SAMPLES[(section, channel)] = timeline.samples(channel)
-    model = mm.ChannelModel(timeline, channel, variant, _SWEEP_SAMPLES[(section, channel)])
-    model.run()
-    return [(event.time & mm.MASK48, 0 if event.invalid else mm.wrap_signed(event.energy or 0, 48))
-            for event in model.events]
-
-
 class Run:
     def __init__(self, name, definition):
         self.name = name
@@ -204,9 +185,6 @@ class Run:
         self.bist_starts = []
         self.cuts = []
         self.measure = definition.get("measure")
-        self.moving_baseline = definition.get("moving_baseline", False)
-        for timeline in self.timelines:
-            timeline.moving_baseline = self.moving_baseline
         self.energy_checks = definition.get("energy_checks", [])
         self.references = {}
 
@@ -462,26 +440,6 @@ class Run:
                 for variant in mm.standard_variants(slack, self.pending_slack):
                     models += mm.run_channel(timeline, channel, variant, samples, fork)
                 self.models[(section, channel)] = models
-        self.energy_ranges = self._sweep_baseline() if self.moving_baseline else {}
-
-    def _sweep_baseline(self):
-        """Energy range of every event over all freeze alignments and window closes."""
-        global _SWEEP_RUN
-        _SWEEP_RUN = self
-        tasks = []
-        for (section, channel), models in sorted(self.models.items()):
-            if models[0].events:
-                decimation = models[0].events[0].settings.decimation
-                tasks += [(section, channel, variant) for variant in mm.baseline_sweep(decimation)]
-        with multiprocessing.get_context("fork").Pool(SWEEP_PROCESSES) as pool:
-            results = pool.map(_sweep_energies, tasks, chunksize=8)
-        ranges = {}
-        for (section, channel, _), energies in zip(tasks, results):
-            for time, energy in energies:
-                key = (section, channel, time)
-                low, high = ranges.get(key, (energy, energy))
-                ranges[key] = (min(low, energy), max(high, energy))
-        return ranges
 
     def epochs(self):
         epochs = []
@@ -504,19 +462,15 @@ class Run:
             per_channel = []
             for channel in range(mm.CHANNELS):
                 alternatives = {}
-                ranges = {}
                 for models in self._models_in(epoch, channel):
-                    key, required, energies = self._sequence(epoch, channel, models)
+                    key, required = self._sequence(epoch, channel, models)
                     if key in alternatives:
                         alternatives[key] = [a and b for a, b in zip(alternatives[key], required)]
-                        ranges[key] = [(min(low, other_low), max(high, other_high))
-                                       for (low, high), (other_low, other_high) in zip(ranges[key], energies)]
                     else:
                         alternatives[key] = required
-                        ranges[key] = energies
                 if len(alternatives) > 1 and channel not in self.forks:
                     self._explain(epoch, channel, list(alternatives))
-                per_channel.append([(key, required, ranges[key]) for key, required in alternatives.items()])
+                per_channel.append([(key, required) for key, required in alternatives.items()])
             result.append((epoch, per_channel))
         return result
 
@@ -534,7 +488,6 @@ class Run:
     def _sequence(self, epoch, channel, models):
         traces = []
         records = []
-        energies = []
         required = []
         partition, local = divmod(channel, mm.CHANNELS_PER_PARTITION)
         for section, model in models:
@@ -547,15 +500,7 @@ class Run:
                                                f"the BIST start")
                     continue
                 traces.append(mm.trace_packet(partition, local, event))
-                record = mm.record_packet(partition, local, event)
-                energy = mm.wrap_signed(record[1], 48)
-                # With a moving baseline the energy depends on latency that the design may choose,
-                # so alternatives are told apart without it and the record carries its range.
-                if self.moving_baseline:
-                    record = (record[0], record[1] & ~mm.MASK48)
-                records.append(record)
-                low, high = self.energy_ranges.get((section, channel, event.time & mm.MASK48), (energy, energy))
-                energies.append((min(low, energy), max(high, energy)))
+                records.append(mm.record_packet(partition, local, event))
                 s = event.settings
                 trace_out = event.complete + s.trace_length + 4 + self.release_slack
                 record_out = event.close + self.release_slack
@@ -572,7 +517,7 @@ class Run:
                     required.append(("record", True))
         trace_required = tuple(flag for kind, flag in required if kind == "trace")
         record_required = tuple(flag for kind, flag in required if kind == "record")
-        return (tuple(traces), tuple(records)), list(trace_required + record_required), energies
+        return (tuple(traces), tuple(records)), list(trace_required + record_required)
 
     def _explain(self, epoch, channel, keys):
         first, second = keys[0], keys[1]
@@ -734,38 +679,26 @@ class Run:
         measured = self._measured_events()
         for epoch_index, (epoch, per_channel) in enumerate(expected):
             for channel, alts in enumerate(per_channel):
-                for alt_index, ((traces, records), required, ranges) in enumerate(alts):
+                for alt_index, ((traces, records), required) in enumerate(alts):
                     slot = ((epoch_index * mm.CHANNELS + channel) * alternatives + alt_index) * 2
                     offset = base + len(body)
                     for packet, flag in zip(traces, required[:len(traces)]):
                         body += [PACKET_MARK << 56 | int(flag) << 48 | len(packet) << 32 | (packet[0] & 0xFFFFFFFF)]
                         body += list(packet)
                     directory[slot] = offset << 32 | len(traces) << 16 | 1
-                    checks = [self._energy_words(channel, packet, energy_range)
-                              for packet, energy_range in zip(records, ranges)]
                     offset = base + len(body)
                     for packet, flag in zip(records, required[len(traces):]):
                         time = packet[0] & mm.MASK48
                         flags = int(flag) * RECORD_REQUIRED
                         flags |= RECORD_MEASURED if (channel, time) in measured else 0
-                        check = checks.pop(0)
-                        flags |= RECORD_RANGED if check else 0
+                        reference = self.references.get((channel, time))
+                        flags |= RECORD_REFERENCED if reference else 0
                         body += [PACKET_MARK << 56 | flags << 48 | len(packet) << 32 | (packet[0] & 0xFFFFFFFF)]
                         body += list(packet)
-                        if check:
-                            body += list(check)
+                        if reference:
+                            body += [reference[0] & WORD_MASK, reference[1]]
                     directory[slot + 1] = offset << 32 | len(records) << 16 | 1
         return header + directory + body, expected
-
-    def _energy_words(self, channel, packet, energy_range):
-        """Model range, reference and tolerance of a record whose energy is checked by range."""
-        time = packet[0] & mm.MASK48
-        reference = self.references.get((channel, time))
-        if reference is None and not self.moving_baseline:
-            return None
-        low, high = energy_range
-        reference, tolerance = reference or (low, max(high - low, 0))
-        return [low & WORD_MASK, high & WORD_MASK, reference & WORD_MASK, tolerance]
 
     # Energy checks against a reference
 
@@ -803,7 +736,6 @@ class Run:
                     tolerance = rule.get("tolerance", 0)
                     if tolerance == "one_count":
                         tolerance = mm.step_energy(model.events[0].settings)
-                        self._check_exact_baseline(section, channel, model, tolerance)
                     tolerances.add(tolerance)
                     events = checked(model)
                     if len(events) != len(expected):
@@ -812,6 +744,12 @@ class Run:
                     for event, energy in zip(events, expected):
                         self.references[(channel, event.time & mm.MASK48)] = (energy, tolerance)
                         difference = mm.wrap_signed(event.energy or 0, 48) - energy
+                        # The design must match the model exactly, so a model that misses its own
+                        # reference makes a run that can never pass.
+                        if abs(difference) > tolerance:
+                            raise mm.StimulusError(f"channel {channel}: the model's energy at cycle {event.edge} "
+                                                   f"is {difference} from its reference, beyond the tolerance "
+                                                   f"{tolerance}")
                         worst = max(worst, abs(difference) / abs(energy))
             notes.append(f"channels {channels}: model within {100 * worst:.3f}% of the reference energies, "
                          f"tolerance {' or '.join(str(value) for value in sorted(tolerances))}")
@@ -823,37 +761,13 @@ class Run:
         for model in self.models[(section, channel)]:
             events = choose(model)
             for event in events:
-                low, high = self.energy_ranges.get((section, channel, event.time & mm.MASK48), (0, 0))
-                if event.invalid or event.energy is None or low != high:
+                if event.invalid or event.energy is None:
                     raise mm.StimulusError(f"channel {channel}: the reference event at cycle {event.edge} has "
-                                           f"no energy, or one that depends on latency")
+                                           f"no energy")
             values.add(tuple(mm.wrap_signed(event.energy, 48) for event in events))
         if len(values) != 1:
             raise mm.StimulusError(f"channel {channel}: the reference energies depend on latency")
         return list(values.pop())
-
-    def _check_exact_baseline(self, section, channel, model, tolerance):
-        """Refuses a tolerance that the filter arithmetic misses even with the baseline held exact."""
-        timeline = self.timelines[section]
-        settings = model.events[0].settings
-        start = max(edge for edge, _, _ in model.restarts if edge <= model.events[0].edge)
-        samples = timeline.samples(channel)
-        quiet = timeline.base[channel]
-        lanes = {}
-        for edge in range(start, timeline.length):
-            step = timeline.time[edge] // settings.decimation
-            lanes[step] = lanes.get(step, 0) + samples[edge] - quiet
-        first_step = min(lanes)
-        shift = settings.decimation_shift
-        history = mm.filter_history([(lanes[step] + (1 << (shift - 1))) >> shift for step in sorted(lanes)],
-                                    settings)
-        half = (settings.rise + settings.flat) // 2
-        energies = [history[event.step - first_step + half] - history[event.step - first_step - 2]
-                    for event in model.events]
-        for energy in energies:
-            if abs(energy - energies[0]) > tolerance:
-                raise mm.StimulusError(f"channel {channel}: even an exact baseline gives {energy} against "
-                                       f"{energies[0]}, beyond the tolerance {tolerance}")
 
     def _measured_events(self):
         measured = set()

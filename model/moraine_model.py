@@ -223,7 +223,7 @@ class Variant:
     """One choice of every latency that the specification leaves to the implementation."""
 
     def __init__(self, name, write_latency, reset_start, sync_restart, freeze_align,
-                 rearm_extra, close_late, restart_late, release_extra, mask_rearm, close_shift=None):
+                 rearm_extra, close_late, restart_late, release_extra, mask_rearm):
         self.name = name
         self.write_latency = write_latency
         self.reset_start = reset_start
@@ -231,7 +231,6 @@ class Variant:
         self.freeze_align = freeze_align
         self.rearm_extra = rearm_extra
         self.close_late = close_late
-        self.close_shift = close_shift
         self.restart_late = restart_late
         self.release_extra = release_extra
         self.mask_rearm = mask_rearm
@@ -246,14 +245,6 @@ def standard_variants(rearm_slack, pending_slack=PENDING_SLACK):
         Variant("mixed_a", *low, rearm_slack, False, True, pending_slack, False),
         Variant("mixed_b", *high, REARM_EARLY, True, False, 0, True),
     ]
-
-
-def baseline_sweep(decimation):
-    """Every freeze alignment and window close within their bounds, the other latencies early."""
-    for align in range(FREEZE_ALIGN[0], FREEZE_ALIGN[1] + 1):
-        for shift in range(decimation + CLOSE_LATE + 1):
-            yield Variant(f"sweep_{align}_{shift}", WRITE_LATENCY[0], RESET_START[0], SYNC_RESTART[0], align,
-                          REARM_EARLY, False, False, 0, True, close_shift=shift)
 
 
 class Timeline:
@@ -271,7 +262,6 @@ class Timeline:
         self.pulses = [[] for _ in range(CHANNELS)]
         self.base = [8192] * CHANNELS
         self.held_links = []
-        self.moving_baseline = False
 
     def samples(self, channel):
         return adc_waveform(self.base[channel], sorted(self.pulses[channel]), self.length)
@@ -517,18 +507,16 @@ class ChannelModel:
                 self.disturbances.append(edge)
             self.accumulator += tap - baseline
         self.baseline[edge] = baseline
-        restored = clamp(sample - s.offset - baseline, -32768, 32767)
 
         # decimator and energy filter
         step = time // s.decimation
         if self.step_index != step:
             self.step_index = step
             self.step_sum = 0
-        self.step_sum += restored
+        self.step_sum += sample - s.offset
         if time % s.decimation == s.decimation - 1:
             shift = s.decimation_shift
-            value = clamp((self.step_sum + (1 << (shift - 1))) >> shift, -32768, 32767)
-            self._energy_step(step, value)
+            self._energy_step(step, (self.step_sum + (1 << (shift - 1))) >> shift)
 
     def _trigger(self, edge, fast, previous):
         timeline = self.timeline
@@ -541,8 +529,6 @@ class ChannelModel:
         event.fraction = 0 if fast == s.threshold else (256 * (fast - s.threshold)) // (fast - previous)
         close = edge + (event.step + s.rise + s.flat) * s.decimation + s.decimation - 1 - event.time
         event.close = close + CLOSE_LATE if self.variant.close_late else close - s.decimation
-        if self.variant.close_shift is not None:
-            event.close = close - s.decimation + self.variant.close_shift
         event.release = self._release(event.close)
         for other in self.open_events:
             other.pileup = True
@@ -596,21 +582,9 @@ class ChannelModel:
             if step == peak:
                 before = self.s_by_step.get(event.step - 2, 0)
                 event.energy = wrap_signed(self.running_s - before, 48) & MASK48
-                if not event.invalid and not self.timeline.moving_baseline:
-                    self._check_settled(event)
             elif step < peak:
                 remaining.append(event)
         self.awaiting_energy = remaining
-
-    def _check_settled(self, event):
-        s = event.settings
-        first = event.edge - (event.time - (event.step - s.rise - s.flat - 1) * s.decimation)
-        budget = settle_budget(s.baseline_shift)
-        for edge in reversed(self.disturbances):
-            if edge < first - budget:
-                break
-            raise StimulusError(f"channel {self.channel}: baseline moves near the event at cycle {event.edge}"
-                                f" (disturbance at cycle {edge}, settling takes {budget} samples)")
 
     def baseline_settled(self, first, last):
         budget = settle_budget(self.settings.baseline_shift)
@@ -666,7 +640,7 @@ def filter_history(values, settings):
 
 
 def step_energy(settings):
-    """Energy that a step of one count in the restored samples, starting in the trigger step, adds."""
+    """Energy that a step of one count in the samples, starting in the trigger step, adds."""
     s = settings
     lane = (s.decimation + (1 << (s.decimation_shift - 1))) >> s.decimation_shift
     span = s.rise + s.flat
