@@ -245,7 +245,7 @@ def check(stim, log_path, lag, channels, report):
     report["pileup"] = sum(ev.pileup for evs in events for ev in evs)
     report["veto"] = sum(ev.veto for evs in events for ev in evs)
     report["epochs"] = len(epochs)
-    report["saturated lanes at D=32"] = sum(e.saturated for e in epochs if e.decimation == 32)
+    report["saturated lanes"] = sum(e.saturated for e in epochs)
     report["most steps"] = max(len(e.s[0]) for e in epochs if e.s)
     report["longest window"] = max(e.rise + e.gap for e in epochs)
     latencies = []

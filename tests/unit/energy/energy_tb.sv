@@ -12,7 +12,7 @@ module energy_tb;
   always #4 clk = ~clk;
 
   // Stimulus record of one cycle
-  // [63:0] restored samples, [68:64] restored_time, [69] restart, [71:70] decimation_code, [79:72] rise,
+  // [63:0] lane samples, [68:64] restored_time, [69] restart, [71:70] decimation_code, [79:72] rise,
   // [88:80] gap, [104:89] pole_zero, [108:105] crossing of this sample, [112:109] accept request,
   // [113] veto of this sample, [114] result_ready
   logic [127:0] stimulus [DEPTH];

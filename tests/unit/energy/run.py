@@ -23,6 +23,9 @@ SOURCES = [
     "rtl/sram_512x64.sv",
 ]
 
+# The partition feeds x = a - OFFSET, so a lane sample stays within 16383 of zero.
+FULL_SCALE = 16383
+
 
 def random_settings(rng, short=False):
     code = rng.randrange(4)
@@ -46,7 +49,11 @@ def random_settings(rng, short=False):
 
 
 def generate(seed, cycles, channels, short=False):
-    """Stimulus rows; short selects windows of k + l <= 4 and frequent restarts near their energy."""
+    """Stimulus rows; short selects windows of k + l <= 4 and frequent restarts near their energy.
+
+    Samples stay within the partition's range, clipping where pulses pile up, except in rare bursts
+    over the whole 16-bit lane, some held at full scale so that the lane saturation is still reached.
+    """
     rng = random.Random(seed)
     time = rng.randrange(1 << 20)
     settings = random_settings(rng, short)
@@ -56,6 +63,7 @@ def generate(seed, cycles, channels, short=False):
     veto = False
     stall = 0
     wild = 0
+    wild_level = None
     rows = []
 
     final = {"code": rng.randrange(3), "rise": rng.randint(1, 8), "gap": 0, "pole_zero": rng.randrange(65536)}
@@ -88,7 +96,10 @@ def generate(seed, cycles, channels, short=False):
         request = 0
         for c in range(4):
             if rng.random() < 1 / 700:
-                pulses[c].append([t, rng.choice([300, 2000, 12000, 32767, rng.randint(50, 32767)]), rng.randint(50, 3000)])
+                height = rng.choice([300, 2000, 12000, FULL_SCALE, rng.randint(50, FULL_SCALE)])
+                if rng.random() < 0.1:
+                    height = -height
+                pulses[c].append([t, height, rng.randint(50, 3000)])
             value = rng.randint(-25, 25)
             for pulse in pulses[c]:
                 age = t - pulse[0]
@@ -96,8 +107,10 @@ def generate(seed, cycles, channels, short=False):
                 value += int(pulse[1] * rise * (0.5 ** (age / pulse[2])))
             pulses[c] = [p for p in pulses[c] if t - p[0] < 20 * p[2]]
             if wild:
-                value = rng.randint(-32768, 32767)
-            samples.append(max(-32768, min(32767, value)))
+                value = rng.randint(-32768, 32767) if wild_level is None else wild_level
+            else:
+                value = max(-FULL_SCALE, min(FULL_SCALE, value))
+            samples.append(value)
             near = any(t - p[0] == 3 for p in pulses[c])
             if t < quiet_from and t - last_crossing[c] >= 5 and (near or rng.random() < 1 / 900):
                 crossing |= 1 << c
@@ -110,7 +123,11 @@ def generate(seed, cycles, channels, short=False):
                         soon = t + window * (4 << settings["code"]) + rng.randint(0, 16)
                         if t + 20 < next_restart and soon < quiet_from - 2000:
                             next_restart = max(soon, t + 4)
-        wild = wild - 1 if wild else (rng.randint(200, 1500) if rng.random() < 1 / 30000 else 0)
+        if wild:
+            wild -= 1
+        elif rng.random() < 1 / 30000:
+            wild = rng.randint(200, 1500)
+            wild_level = rng.choice([None, 32767, -32768])
 
         if veto and rng.random() < 1 / 150:
             veto = False

@@ -9,7 +9,7 @@ module partition_tb;
   localparam int FAST_LENGTH = 4;
   localparam int FAST_GAP = 2;
   localparam int THRESHOLD = 200;
-  localparam int PULSES = 12;
+  localparam int PULSES = 14;
 
   // The time base is loaded at time 1000 to just under 2^32, as ext_sync would, so that the
   // time stamps in the packets carry across 16-bit words.
@@ -68,24 +68,30 @@ module partition_tb;
     .bist_done,
     .bist_fail);
 
-  // Pulses: a step of the given height that falls back linearly over 400 samples. Channel 1
-  // gets a second step while its first trace is captured, which must count as lost. Channel 2
-  // triggers again inside the energy window of its first event, so two events are pending. The first
-  // pulse comes late enough for the baseline to settle from the reset, so energies are exact.
+  // Pulses: a step of the given height that falls back linearly to the rest level of 8192.
+  // Channel 1 gets a second step while its first trace is captured, which must count as lost.
+  // Channel 2 triggers again inside the energy window of its first event, so two events are pending.
   // The first trigger time stamp, 2^32 - 3, makes the partition borrow through all three words.
   // After the restart, channel 2 crosses once inside the restart window, which counts as lost, and
-  // once well after it, when the baseline has settled from the lost pulse.
-  int pulse_channel [PULSES] = '{0, 1, 1, 2, 2, 0, 1, 0, 1, 1, 2, 2};
+  // once well after it. Channel 0 then gets a pulse on a long tail, and a second one just after the
+  // first window has closed, while the baseline is still catching up with the tail. Its energy
+  // must not depend on that movement.
+  int pulse_channel [PULSES] = '{0, 1, 1, 2, 2, 0, 1, 0, 1, 1, 2, 2, 0, 0};
   longint pulse_time [PULSES] = '{PRESET + 4093, PRESET + 4093, PRESET + 4105, PRESET + 4500, PRESET + 4700,
     PRESET + 6000, PRESET + 6003, PRESET + 9600, PRESET + 9600, PRESET + 9612, RESTART_TIME + 300,
-    RESTART_TIME + 3500};
-  int pulse_height [PULSES] = '{3000, 1200, 2000, 700, 900, 5000, 257, 3000, 1200, 2000, 300, 1500};
+    RESTART_TIME + 3500, RESTART_TIME + 1200, RESTART_TIME + 2200};
+  int pulse_height [PULSES] = '{3000, 1200, 2000, 700, 900, 5000, 257, 3000, 1200, 2000, 300, 1500, 3000, 1500};
+  int pulse_length [PULSES] = '{400, 400, 400, 400, 400, 400, 400, 400, 400, 400, 400, 400, 3000, 400};
+
+  // OFFSET of channel 1 lies above its rest level, so that its offset-removed samples are
+  // negative between pulses and its baseline settles at -58.
+  int offset [CHANNELS] = '{8192, 8250, 8192};
 
   function automatic int sample(int channel, longint t);
     int value = 8192;
     for (int i = 0; i < PULSES; i++) begin
-      if ((pulse_channel[i] == channel) && (t >= pulse_time[i]) && (t < pulse_time[i] + 400)) begin
-        value += pulse_height[i] - int'(longint'(pulse_height[i]) * (t - pulse_time[i]) / 400);
+      if ((pulse_channel[i] == channel) && (t >= pulse_time[i]) && (t < pulse_time[i] + pulse_length[i])) begin
+        value += pulse_height[i] - int'(longint'(pulse_height[i]) * (t - pulse_time[i]) / pulse_length[i]);
       end
     end
     return value;
@@ -99,8 +105,8 @@ module partition_tb;
     return sum;
   endfunction
 
-  // Energy at the default filter (D = 8, k = 32, l = 48, M = 0) with a settled baseline of 0,
-  // from steps far enough back that every delayed operand is 0.
+  // Energy at the default filter (D = 8, k = 32, l = 48, M = 0) on x = a - OFFSET. The sum starts
+  // 100 steps ahead of the trigger, far enough back that p of the steps in the energy is exact.
   function automatic longint energy(int channel, longint trigger);
     longint p = 0;
     longint s = 0;
@@ -111,7 +117,7 @@ module partition_tb;
       int sum = 0;
       int d;
       for (longint t = 8 * j; t < 8 * j + 8; t++) begin
-        sum += sample(channel, t) - 8192;
+        sum += sample(channel, t) - offset[channel];
       end
       v[int'(j - first)] = (sum + 2) >>> 2;
       d = v[int'(j - first)];
@@ -373,6 +379,7 @@ module partition_tb;
     read_register(8'h02, value);
     check(value == 16'h0046, $sformatf("FAST_FILTER clamped to %h", value));
     write_register(8'h02, 16'(FAST_GAP * 16 + FAST_LENGTH));
+    write_register(8'h20, 16'(offset[1]));
     read_register(8'h07, value);
     check(value == 16'(TRACE_LENGTH), $sformatf("TRACE_LENGTH %0d", value));
 
@@ -397,7 +404,7 @@ module partition_tb;
       read_register(8'(16 * c + 16 + 9), value);
       check((value > 16'd100) && (value < 16'd5000), $sformatf("channel %0d DEAD_LO %0d", c, value));
       read_register(8'(16 * c + 16 + 3), value);
-      check(value == 16'd0, $sformatf("channel %0d BASELINE_VALUE %0d", c, $signed(value)));
+      check(value == 16'(8192 - offset[c]), $sformatf("channel %0d BASELINE_VALUE %0d", c, $signed(value)));
     end
     read_register(8'h0B, value);
     check(value == 16'd0, $sformatf("STATUS %h", value));
@@ -419,8 +426,8 @@ module partition_tb;
     check(value[0], $sformatf("STATUS %h in the restart window", value));
 
     wait (time_stamp == 48'(RESTART_TIME + 4500));
-    check(traces == 9, $sformatf("%0d trace packets", traces));
-    check(records == 9, $sformatf("%0d records", records));
+    check(traces == 11, $sformatf("%0d trace packets", traces));
+    check(records == 11, $sformatf("%0d records", records));
     for (int c = 0; c < CHANNELS; c++) begin
       check(expected_time[c].size() == 0, $sformatf("channel %0d: %0d triggers missing", c, expected_time[c].size()));
     end
