@@ -51,7 +51,7 @@ each clock edge.
        line, the far difference of the fast trapezoid is formed
    * - 3
      - channel
-     - whole fast difference, restored sample r[n], threshold comparison on
+     - x[n] to the decimator, whole fast difference, threshold comparison on
        f[n] while it is summed
    * - 4
      - channel
@@ -68,6 +68,10 @@ declared the start of a pulse. The baseline restorer, the pile-up logic and the
 dead-time counter all read this register and nothing else, which keeps the
 three loops in agreement about which samples belong to a pulse. From the ADC
 port register to that decision takes six cycles.
+
+The offset-removed sample x[n] goes to the decimator in cycle 3. The crossing
+of the same sample leaves the pulse-state register in cycle 6, three cycles
+later, and the energy side relies on that fixed offset.
 
 Fast trapezoid
 --------------
@@ -117,32 +121,40 @@ L + G + 5, that is x_d[n] = a[n - (L + G + 5)] - OFFSET:
 
 .. math::
 
-   b \leftarrow b + x_d[n] - (b \gg s), \qquad \mathit{baseline} = b \gg s,
-   \qquad r[n] = x[n] - \mathit{baseline}
+   b \leftarrow b + x_d[n] - (b \gg s), \qquad \mathit{baseline} = b \gg s
 
-s is BLR_SHIFT (4 to 12, register BASELINE), the shifts are arithmetic, and r
-is saturated to 16 signed bits. The accumulator settles at x · 2^s, which
-needs 27 signed bits at s = 12. It is cleared by the core reset only, not by a
-filter restart, because a settled baseline stays valid across a change of the
-filter settings.
+s is BLR_SHIFT (4 to 12, register BASELINE), and the shifts are arithmetic.
+On a constant input the average moves towards x with a time constant of about
+2^s samples and stops once the baseline equals x exactly. The accumulator then
+lies between x · 2^s and x · 2^s + 2^s - 1, which needs 27 signed bits at
+s = 12. It is cleared by the core reset only, not by a filter restart, because
+a settled baseline stays valid across a change of the filter settings.
 
-While a pulse is in progress the average is frozen. The freeze starts with the
+The host reads the baseline as BASELINE_VALUE and trims OFFSET with it. Once
+OFFSET has been raised by the value read, the average settles near 0, and a
+later reading away from 0 shows that the ADC's baseline has drifted. The
+energy filter sees an OFFSET write as a step in x, so OFFSET is trimmed
+between measurements. The average itself has no part in the energy, which
+needs no baseline subtraction (see `Baseline and decay tails`_).
+
+While a pulse is in progress the average is frozen, so that it gives the
+level under the pulses rather than their mean. The freeze starts with the
 decision at cycle 6 and lasts until the energy window of that event has closed
-(see `Energy filter`_), and a later event in the window extends it. The energy
-filter still sees the pulse's decay tail long after the fast trapezoid has
-fallen back, and the freeze has to cover the whole window. Otherwise the
-average would follow the tail and the later energies would read low.
+(see `Energy filter`_), and a later event in the window extends it. Between
+windows the average does take in what is left of long decay tails. With the
+reset settings (D = 8, k + l = 80) a window closes 4.9 us after its trigger,
+so with a 50 us preamplifier and pulses every 20 us most of each tail falls
+outside the freeze, and BASELINE_VALUE reads above the true level. We
+therefore trim OFFSET at a low count rate.
 
 The deep tap keeps the leading edge out of the average. The decision for sample
 n reaches the restorer four cycles after sample n entered the line, and by then
 the sample about to enter the average is n - L - G - 1, which the freeze keeps
 out. A pulse that crosses the threshold within L + G + 1 samples of its start
 therefore does not enter the average. For example, with L = 4 and G = 2 the
-last sample to enter the average before a trigger at n is n - 8.
-
-The restored sample leaves the restorer in cycle 3. The crossing of the same
-sample leaves the pulse-state register in cycle 6, three cycles later, and the
-energy side relies on that fixed offset.
+last sample to enter the average before a trigger at n is n - 8. The end of
+the freeze lags in the same way. If c is the last sample of step jt + k + l,
+the last sample kept out of the average is c - L - G - 1.
 
 
 Partition
@@ -155,16 +167,18 @@ Partition
    * - Unit
      - Contents
    * - ``channel_front_end`` (one per channel)
-     - input register, raw fast line, fast trapezoid, comparator
+     - input register, raw fast line, fast trapezoid, comparator, offset
+       removal for the energy side
    * - ``baseline_restorer`` (one per channel)
-     - frozen running average, restored sample
+     - frozen running average of x, read as BASELINE_VALUE
    * - ``pulse_inspector`` (one per channel)
      - pulse-state register with the arming rule, EVENTS, LOST, PILEUP and
        DEAD counters
    * - ``trace_buffer`` (one per channel)
      - control of one two-port 512x16 trace SRAM through ``sram_512x16_2p``
    * - ``decimator``
-     - sums of D restored samples per channel, one 64-bit word per step
+     - sums of D offset-removed samples per channel, one 64-bit word per
+       step
    * - ``history_buffer``
      - scheduler of the 512x64 history SRAM through ``sram_512x64``
    * - ``energy_filter``
@@ -199,15 +213,16 @@ signals below.
        ``pole_zero[15:0]``
      - to energy
      - settings D, k, l and M, stable except in the cycle of a restart
-   * - ``restored_sample[16*CHANNELS-1:0]``, ``restored_time[4:0]``
+   * - ``energy_lanes[16*CHANNELS-1:0]``, ``restored_time[4:0]``
      - to energy
-     - r[n] of all channels in cycle 3 and the low bits of T(n)
+     - x[n] of all channels in cycle 3, sign-extended to 16 bits, and the low
+       bits of T(n)
    * - ``crossing``, ``accepted``, ``crossing_time[4:0]``,
        ``crossing_veto``
      - to energy
      - a crossing of sample n (recorded or lost), whether it is a recorded
        trigger, the low bits of T(n) and the veto at n, in cycle 6, three
-       cycles after ``restored_sample`` of the same sample
+       cycles after ``energy_lanes`` of the same sample
    * - ``window_open[CHANNELS-1:0]``
      - to channel
      - an energy window of a pending event is open (freeze, pile-up)
@@ -237,17 +252,25 @@ Decimation and history
 The energy filter runs on decimated samples. All channels of a partition share
 one decimation factor D (4, 8, 16 or 32) and one phase. Step j covers the
 samples whose time stamps lie in [jD, jD + D - 1], and a step ends at a sample
-with T mod D = D - 1. Each lane value is the rounded sum of the step:
+with T mod D = D - 1. Each lane value is the rounded sum of the
+offset-removed samples of the step:
 
 .. math::
 
-   v_c[j] = \left(\sum r + 2^{\log_2 D - 2}\right) \gg (\log_2 D - 1)
+   v_c[j] = \left(\sum x + 2^{\log_2 D - 2}\right) \gg (\log_2 D - 1)
 
-saturated to 16 signed bits. The lane therefore holds twice the mean of the
-restored samples. A sum of 32 samples needs 21 bits, and storing it unshifted
-would wrap a 16-bit lane for any pulse above 1,024 LSB at D = 32. After the
-shift the lane saturates only if the mean of the step lies beyond ±16,383,
-which a 14-bit ADC reaches only with a baseline far from the signal.
+The lane therefore holds twice the mean of x. Since a and OFFSET are both
+14-bit unsigned, x lies within ±16,383. A sum of 32 samples then reaches
+524,256 in size and needs 20 signed bits, and stored unshifted it would wrap a
+16-bit lane as soon as the mean of the step passed 1,024. After the shift the
+extremes are
+
+.. math::
+
+   \left\lfloor \frac{\pm 16{,}383 \cdot D + D/4}{D/2} \right\rfloor
+   = 32{,}766 \ \text{and}\ -32{,}766
+
+at every D, so each lane fits 16 signed bits and needs no saturation.
 
 The lanes of all channels form one 64-bit word per step (channel c in bits
 [16c+15:16c], and lane 3, which has no channel, always 0), which is written to
@@ -304,7 +327,7 @@ step it evaluates:
 
 M is POLE_ZERO (16-bit unsigned). All values are exact integers, and nothing is
 rounded inside the loop. The difference d needs 18 signed bits, p is kept in 32
-bits (\|p\| is at most 2 × 255 × 32,768, which needs 25), M·d needs 34 bits,
+bits (\|p\| is at most 2 × 255 × 32,766, which needs 25), M·d needs 34 bits,
 and s is a 48-bit register that wraps around. Since the energy is a difference
 of two values of s (below), the wrap-around does no harm as long as the true
 energy fits in 48 signed bits, and the largest possible one, about 255 × 65,535
@@ -356,6 +379,43 @@ samples before n.
 For example, with D = 8, k = 32 and l = 48, a trigger in step jt = 1,000
 gives E = s[1,040] - s[998], and the window closes at step 1,080, 640 samples
 (4.9 us) after the trigger.
+
+Baseline and decay tails
+------------------------
+
+The decimator sums x, from which only OFFSET has been taken, and the energy
+needs no baseline subtraction. A constant level under the pulses cancels in
+the four taps of d, so once the history has filled it never reaches p or s.
+A decay tail is cancelled by the pole-zero term. In z-transform terms the
+filter is
+
+.. math::
+
+   S(z) = \frac{(1 - z^{-k})(1 - z^{-l})\,(1 + M - M z^{-1})}{(1 - z^{-1})^2}\, V(z)
+
+For a lane that decays by a factor q per step, V(z) has the pole
+1/(1 - q z^{-1}). With M = q/(1 - q) the last factor of the numerator is
+(1 + M)(1 - q z^{-1}), which removes that pole. A pulse that steps up and
+then decays makes s a trapezoid of height (1 + M) · k times its lane height,
+and the trapezoid is back at its old level k + l steps after the pulse began,
+however much of the tail is still to come. The tails of all earlier pulses add
+up linearly, and each leaves s constant once its own window has passed.
+E = s[jt + h] - s[jt - 2] then takes that constant out, together with the
+level of the last restart. The pulse tables of the bench decay with
+τ = 6,500 samples (50 us), and at D = 8 the matched M is
+q/(1 - q) ≈ τ/D - 1/2 = 812.
+
+The restorer's baseline would spoil this if it were subtracted ahead of the
+filter. Before a trigger it follows the tail of the previous pulse, and in the
+window it holds still while the tail goes on decaying. The subtracted sequence
+is then neither constant nor a decay that M matches, and the filter takes its
+changes for signal. The bench run ``tail_train`` (commit 4bf2dfd) showed this
+on eight pulses 20 us apart on a 50 us decay, with D = 8, k = 40, l = 80 and
+M = 812. With the baseline taken off x before the sum, the energies after the
+first pulse of each train read 3.3% to 9.5% low at BLR_SHIFT 5 and up to 5.8%
+high at BLR_SHIFT 12, against a one-count tolerance of 0.042% to 0.070%. With
+x summed, the reference model's energies for the run stay within 86 ppm of the
+first pulse (commit f895322).
 
 Pile-up, freeze and pending events
 ----------------------------------
@@ -662,7 +722,8 @@ The macros set the clock. Their clock-to-output time at the slow corner
 output therefore goes straight into a register placed at the macro pins, and
 each SRAM clock pin, functional and BIST, is clocked 0.3 to 0.5 ns early by
 design. The input side has almost a whole period of slack and can give up
-that much.
+that much. The leads of the routed layouts are given in `Clock
+distribution`_.
 
 
 Clocks, resets and modes
@@ -788,7 +849,8 @@ A scan flop (``sg13g2_sdfrbpq_1``) is 63.5 um², against 7.3 um² for a
 two-input NAND, so every flop must serve the function. The partition is sized
 from its synthesized netlist. Its core holds the cells, counted with their
 flops at scan-flop size, and the SRAMs at 62% utilization, and the top's
-square then fixes its shape (see `Floorplan`_).
+square then fixes its shape (see `Floorplan`_). The top's own regions are
+what the square leaves, and they start well below 62%.
 
 Four channels
 -------------
@@ -822,7 +884,8 @@ Three channels a partition give 12 channels and 4 × 4 + 2 = 18 SRAMs. The top
 has the ports ``adc_ch00`` to ``adc_ch11``, channels 0 to 5 enter on the
 notch's left edge and channels 6 to 11 on its top edge. The second column
 below is the synthesis of that RTL (s02, commit b9235fb), and the layout runs
-on it put the outline at 6.65 mm² (p06 and t05, commit ff57f3c).
+on it put the outline at 6.65 mm² (p06 and t05, commit ff57f3c). Routed,
+it is 6.67 mm² (p07 and t06).
 
 .. list-table:: Partition at four and three channels
    :header-rows: 1
@@ -861,8 +924,8 @@ on it put the outline at 6.65 mm² (p06 and t05, commit ff57f3c).
 
 The top's own netlist is small beside that. It has 5,372 cells and 1,369
 flops, with 103,039 um² of cells (122,911 um² with scan flops) and two FIFO
-SRAMs of 300,205 um² (s02). In t05 it fills 38% of its own regions, so its
-size is set by the square and the FIFO stack, not by its cells.
+SRAMs of 300,205 um² (s02). Its regions are set by the square rather than by
+its cells (see `The square`_).
 
 Three channels leave room to grow. With the top as it is, the partition's
 cells may grow to 0.458 mm² with scan flops before the outline reaches 7 mm²,
@@ -873,7 +936,9 @@ Flop budget
 
 The tables count the flops of each unit in the s02 netlist. They are counts,
 not estimates. The RTL has changed in detail since s02, and the synthesis
-report of each new run replaces them.
+report of each new run replaces them. Since the energy side sums x, for
+example, the restorer has lost its 16-bit restored-sample register, and the
+front end has gained a 15-bit register for x, per channel.
 
 .. list-table:: Partition flops (s02)
    :header-rows: 1
@@ -1117,12 +1182,36 @@ halo and the strip, 438.48 um on the row grid. The outline is
      - 2,680.80
      - 1,248.48 × 438.48
      - 6.65 mm²
+   * - three channels, routed (p07 at 197d7a9, t06 at 376877a)
+     - 1,251.84 × 1,081.08
+     - 183.84
+     - 2,687.52
+     - 1,251.84 × 442.26
+     - 6.67 mm²
 
 A partition taller than the square allows makes the left column longer than
 the width, and the top then has to widen the spine, which stays almost empty.
 In t01 to t03 that spine was 572 to 606 um wide. Sizing the partition's width
 from the square keeps the spine at its routing width. The floorplan's
-dimensions are derived again from each synthesized netlist before placement.
+dimensions are derived again from each synthesized netlist before placement,
+and p07's netlist gave a partition 3.36 um wider than s02's. The routed die
+of t06 is 2,687.52 × 2,687.58 um.
+
+The partition's core starts at 62% and ends at 65.0% in the routed p07, once
+the clock tree, the port and repair buffers and the hold buffers are in
+(453,012 um² of cells without fill). The top is not sized by utilization. Its
+own regions (the top region, the spine, the strip and the ADC column) are
+what the square leaves around the partitions, and none of them can shrink to
+suit the top's cells. The top region is a partition wide, and the floorplan
+script already gives it the least height that holds the FIFO stack. The
+spine keeps its routing width over the whole height of the die, and the strip
+and the column are set by the port registers along the notch. Together these
+regions come to about 1.1 mm², while the top's cells with scan flops and the
+two FIFO SRAMs take 0.42 mm². The top therefore starts at about 38% (38.4% as
+placed in t05, commit ff57f3c). Filling them to 62% would take 0.68 mm² of
+regions, which only a narrower spine or a lower top region could give. The
+floorplan check holds the placed partition between 60% and 68%, and the top's
+regions to 68% at most, with no lower limit.
 
 Pins
 ----
@@ -1143,8 +1232,47 @@ with a branch to each partition's clk pin at the middle of its west edge. The
 top tree is balanced to the partitions' insertion delay as their Liberty views
 give it, and a path from a top register to a partition register sees the same
 latency at both ends. The axil_clk tree is balanced to the clk tree. The
-SRAM clock pins are clocked early, as described in `Memories`_. The tck tree
-is small and stays in the top region.
+SRAM clock pins are clocked early, as described in `Memories`_, through an
+early branch of each level's tree. The tck tree is small and stays in the top
+region.
+
+The tree builder balances each clock on its own, and in the first routing of
+the top (t06) the axil_clk tree came out 1.34 ns ahead of the clk tree, whose
+depth the partitions set. The first hold repair then put in 392 buffers. The
+flow now places buffers ahead of the axil_clk tree, one at a time, until the
+mean arrival of its registers is within half a buffer of clk's (13
+``sg13g2_buf_4`` in t06). The ADC port registers are clocked 0.2 ns ahead of
+the mean. Their inputs change right at the mean clock arrival, and with the
+5% derates on the tree they would otherwise miss hold at the fast corner.
+
+.. list-table:: Clocks of the routed layouts, slow corner unless noted
+   :header-rows: 1
+   :widths: 28 16 28 28
+
+   * - Figure
+     - Aim
+     - Partition (p07, 197d7a9)
+     - Top (t06, 376877a)
+   * - SRAM clock pins ahead of the registers' mean
+     - 0.3 to 0.5 ns
+     - 0.390 to 0.408 ns, all 14 pins
+     - 0.379 ns, both FIFO SRAMs
+   * - Register arrival
+     - balanced
+     - all within 35 ps (24 ps fast)
+     - each partition's registers within 54 ps of the top's mean (35 ps
+       fast)
+   * - axil_clk against clk
+     - balanced
+     -
+     - registers 34 ps ahead (47 ps fast)
+   * - Hold buffers, share of cell area
+     - under 2%
+     - 1,642 um² (0.36%)
+     - 1,744 um² (1.17%)
+
+The figures come from the final layouts with their extracted wires read back
+into the timer. The top's are timed through the partition's views.
 
 
 Power
