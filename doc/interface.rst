@@ -23,15 +23,22 @@ Time stamps and sample numbering
 --------------------------------
 
 The time base T is a 48-bit counter in clk that increments every cycle and is 0
-while the core is in reset. If rst_n is sampled high at clk edge r after being
-low, the synchronized core reset is released after edge r + 1, and the top's
-logic one edge later. The samples captured at edges r + 1 and r + 2 therefore
-both carry time 0, the sample of edge r + 3 carries 1, and counting goes on
-from there. The ADC value captured by the ADC port register at clock edge e
-carries the time stamp T(e), the value that the time base register takes at the
-same edge. Time stamps in packets are therefore the stamps of samples, and two
-samples captured k edges apart differ by exactly k unless the time base was
-loaded between them.
+while the core is in reset. The ADC value captured by the ADC port register at
+clock edge e carries the time stamp T(e), the value that the time base
+register takes at the same edge. Time stamps in packets are therefore the
+stamps of samples, and two samples captured k edges apart differ by exactly k
+unless the time base was loaded between them.
+
+If rst_n is sampled high at clk edge r after being low, the synchronized core
+reset is released after edge r + 1. The time base sits behind one more
+register, the one that also holds the top's logic during BIST, and is
+released after edge r + 2. The samples captured at edges r + 1 and r + 2
+therefore both carry time 0, the sample of edge r + 3 carries 1, and counting
+goes on from there. core_ready is 1 from edge r + 2, so the sample captured at
+the edge at which core_ready rises carries 0 and the next one carries 1. The
+same holds at the end of a BIST run, which the host sees only through STATUS
+or the TAP, and a test that needs the absolute time after a run loads the
+time base with ext_sync.
 
 ext_sync is registered at the top. If it is sampled high at edge e after
 being low at edge e - 1, the time base takes TIME_PRESET at edge e + 1. The
@@ -416,8 +423,9 @@ The registers of partition p are 16 bits wide at byte address
 0x1000 + 0x400·p + 4·r, with the data in bits [15:0]. Reads return 0 in
 [31:16], and writes ignore those bits. Channel c uses r = 0x10 + 0x10·c plus
 the offsets below, so the channel registers occupy r = 0x10 to 0x3B. An index
-that names no register reads 0 and ignores writes. For example, THRESHOLD of
-channel 2 of partition 1 is r = 0x31 at byte address 0x14C4.
+that names no register reads 0 and ignores writes, and bits that a register
+does not define read 0. For example, THRESHOLD of channel 2 of partition 1 is
+r = 0x31 at byte address 0x14C4.
 
 .. list-table::
    :header-rows: 1
@@ -506,8 +514,9 @@ channel 2 of partition 1 is r = 0x31 at byte address 0x14C4.
    * - 0x13 + 16c
      - BASELINE_VALUE
      - RO
-     -
-     - [15:0] current baseline, signed
+     - 0
+     - [15:0] the baseline restorer's average of x, signed (see `Baseline
+       value`_)
    * - 0x14 + 16c
      - EVENTS_LO
      - RO
@@ -567,6 +576,34 @@ between, and gets a coherent 32-bit value even while the counter carries.
 Reading DEAD_LO of channel 0 and then LOST_HI of channel 2, for example,
 returns the upper half of channel 0's DEAD.
 
+Baseline value
+--------------
+
+BASELINE_VALUE is the running average of x = a - OFFSET that the channel's
+baseline restorer keeps, with the update rule, the tap at depth L + G + 5 and
+the shift BLR_SHIFT given in the design plan (section "Baseline restorer").
+It is 0 after a core reset (rst_n or a BIST run), and a filter restart leaves
+it unchanged. The average keeps the pulses of recorded events out. For an
+event that triggers at sample n and whose energy window ends with sample c,
+the last sample of step jt + k + l, the samples a[n - L - G - 1] to
+a[c - L - G - 1] do not enter it, and a later event in the window extends
+that span. Both ends may lie up to 2 samples either way (see `Latencies`_).
+Outside an open window, a pulse whose crossing is lost does enter the
+average.
+
+The value is meant for trimming OFFSET. On a quiet input it settles at x
+exactly, with a time constant of about 2^BLR_SHIFT samples, and writing
+OFFSET + BASELINE_VALUE to OFFSET then brings it to 0. Between energy windows
+the average does take in the rest of long decay tails, so a reading taken at
+a high count rate lies above the level under the pulses.
+
+No energy depends on BASELINE_VALUE or BLR_SHIFT. The energy filter sums x,
+though, so it sees an OFFSET write as a step in x. An event whose span from
+step jt - 2 to step jt + h overlaps the k + l steps that follow the write gets
+an energy that includes the step's response, and later events are not
+affected. The write restarts nothing and flags nothing, and OFFSET is
+therefore written between measurements.
+
 Dead time and pending events
 ----------------------------
 
@@ -586,7 +623,11 @@ in LOST.
 After the trace of an event has been read out, the channel re-arms once P + 4
 fresh samples have been written, provided fewer than two events are pending
 and no restart window is active. The first trigger after a reset needs the
-same P + 4 samples.
+same P + 4 samples. When the readout starts and how long it takes are left to
+the design, and no test may depend on the re-arm cycle. As a guide, the trace
+is complete TL - P samples after its trigger and its readout takes at least
+TL cycles, so with an idle link a channel triggers again about 2 TL samples
+after its previous trigger at the earliest.
 
 Filter restart
 --------------
@@ -597,10 +638,13 @@ DECIMATION, ENERGY_RISE, ENERGY_GAP, POLE_ZERO or RESTART, and whenever the
 time stamp at the partition does not follow the previous one by exactly one.
 A restart has these effects at the ports:
 
-- Every event of the partition that still waits for its energy ends at once.
-  Its record goes out with the energy invalid flag, energy 0, its fraction,
-  and the pile-up and veto flags collected before the restart. No energy
-  window stays open after a restart. Its trace is sent as usual.
+- Every event of the partition whose energy window is still open ends at
+  once, even if its energy has already been sampled. The window is open up
+  to and including the last sample of step jt + k + l. The record goes out
+  with the energy invalid flag, energy 0, its fraction, and the pile-up and
+  veto flags collected before the restart, and its trace is sent as usual.
+  No energy window stays open after a restart. An event whose window has
+  closed keeps its energy, also while its record waits in the link.
 - The restart window begins and lasts until both k + l decimated steps and
   2L + G samples have passed. Every channel of the partition is dead during
   the window, and STATUS bit 0 reads 1.
@@ -640,7 +684,7 @@ a test must not depend on where inside a bound the design sits.
      - the filter restart begins 0 to 4 cycles later
    * - trigger of an event, and the close of its energy window
      - the baseline freeze starts and ends within 2 samples of the points
-       given in the design plan
+       given in `Baseline value`_
    * - decision of a sample
      - LOST and DEAD include it within 10 cycles, DEAD to within 8 samples
    * - trigger of an event
@@ -807,8 +851,11 @@ Resets at the ports
 
 A BIST run holds the core in an internal reset from its start until all five
 engines are done, and the ports then behave as under rst_n, with core_ready
-low. After the run the core starts again as after rst_n. STATUS bits 1 and 2
-and the BIST status of the TAP are not reset by the run.
+low. After the run the core starts again as after rst_n. Every core-side
+register is back at its reset value, among them TIME_PRESET, the partition
+settings, the counters and BASELINE_VALUE. The run's result is kept outside
+that reset, in STATUS bits 1 and 2, bits [5:1] of each partition's STATUS and
+the BIST status of the TAP. SCRATCH keeps its value.
 
 
 Test access
@@ -934,8 +981,8 @@ Where requests meet
        LOST.
    * - ext_sync during a pulse
      - T loads TIME_PRESET and the filters of every partition restart. Each
-       event still waiting for its energy keeps its trace and gets a record
-       with energy invalid, energy 0 and the flags collected before the load.
+       event whose window is open keeps its trace and gets a record with
+       energy invalid, energy 0 and the flags collected before the load.
        Its time stamps stay in the old time base. No crossing is detected in
        the first 2L + G samples, and later crossings in the restart window
        are lost.
