@@ -7,13 +7,15 @@ requirements and the plan. They worked concrete cases through it, recomputed
 its budgets and reported the faults they could show. R1 to R12 come from that
 review and were fixed in the plan before any RTL was written. R13 to R17 come
 from a second reading of the plan later on, and their fixes are in the RTL.
+R14 was opened again when the bench run ``tail_train`` showed that its first
+fix fell short, and its row gives the case as that run showed it.
 R18 records the change from four to three channels a partition after trial
 synthesis in the same form. No requirement was eased.
 
 Names of the form +test=... are runs of the top-level testbench against the
 reference model. Names such as s02 or t05 are synthesis and layout runs in the
-runs record. A check that a row names but that does not exist yet is marked as
-not built yet.
+runs record, and o01 and o02 are sign-off runs on the routed levels. A check
+that exists but has no result in the runs record yet is marked as such.
 
 .. list-table::
    :header-rows: 1
@@ -61,8 +63,9 @@ not built yet.
        tck-domain flops and flops that drive resets or test controls are not
        scanned.
      - Chain lengths and plain flops in the stitch reports of p05 and t04.
-       The scan shift simulation through all 16 chains (flush and random
-       patterns) is not built yet.
+       The scan shift simulation through all 16 chains of the routed netlists
+       (flush and random patterns, ``make signoff``) is built, with no
+       recorded result yet.
    * - R4
      - serious
      - rst_n during a host read of a partition register: the read was
@@ -87,8 +90,9 @@ not built yet.
        restarts as after rst_n.
      - +test=bist (start in mid-traffic, no packet until the core restarts),
        the BIST_EN assertion in both SRAM wrappers (checked with assertions
-       on in the unit bench of ``memory_bist``). BIST of the final netlist
-       through the TAP is not built yet.
+       on in the unit bench of ``memory_bist``). BIST of the routed netlists
+       through the TAP (``make signoff``) is built, with no recorded result
+       yet.
    * - R6
      - serious
      - At four channels the plan's registers came to about 3,800 flops a
@@ -107,8 +111,9 @@ not built yet.
      - Every SRAM clock pin, functional and BIST, clocked 0.3 to 0.5 ns
        early. Capture register at the macro pins.
      - Placed timing of the SRAM read paths at the slow corner, ideal clocks
-       (p03, t01). Timing after global route and sign-off slack are not built
-       yet.
+       (p03, t01). Routed, the SRAM clock pins lead by 0.390 to 0.408 ns in
+       p07 (197d7a9) and 0.379 ns in t06 (376877a), and sign-off's slack
+       group passes on both levels (o01, o02).
    * - R8
      - moderate
      - With L = 1 and G = 0 the baseline tap was only 2L + G deep, and two
@@ -121,8 +126,9 @@ not built yet.
      - moderate
      - At D = 32 the sum of 32 samples needs 20 bits and wrapped in its
        16-bit lane for pulses above 1,024 LSB.
-     - Step sum stored shifted right by log2(D) - 1, with rounding and
-       saturation.
+     - Step sum stored shifted right by log2(D) - 1, with rounding. Since
+       the decimator sums the 15-bit x (R14), a lane reaches at most
+       ±32,766 and needs no saturation.
      - +test=decimation (D = 32 with full-scale pulses)
    * - R10
      - minor
@@ -138,17 +144,19 @@ not built yet.
        needed hold buffers on about 200 crossing endpoints, most of the 2%
        hold-buffer budget.
      - axil_clk tree balanced to the insertion delay of the clk tree.
-     - Hold-buffer area check on the routed top (under 2% of cell area), not
-       built yet
+     - In the routed top (t06, 376877a) axil_clk's registers sit 34 ps ahead
+       of clk's, and hold buffers take 1.17% of the cell area. The
+       hold-buffer check of ``make signoff`` checks each level against 2%.
    * - R12
      - risk
      - The plan did not say which clock runs a lockup latch, and shift hold
        across separate partition trees holds only with the launching side's.
      - Lockup latch on the launching side's clock, transparent while it is
        low.
-     - Lockup latches in the stitch report of t04 (17, all at the top). Hold
-       sign-off in mode shift and the scan shift simulation are not built
-       yet.
+     - Lockup latches in the stitch report of t04 (17, all at the top).
+       Sign-off's slack group, which times all four modes, passes on both
+       routed levels (o01 hold 0.054 ns, o02 hold 0.032 ns). The scan shift
+       simulation is built, with no recorded result yet.
    * - R13
      - serious
      - P = 64, TL = 256 and a window that closes 1,000 cycles after the
@@ -165,15 +173,23 @@ not built yet.
        slots)
    * - R14
      - serious
-     - Pulses every 20 us with a 50 us decay: the freeze ended with the fast
-       trapezoid, the baseline followed the decay tail, and with D = 8,
-       M = 812 and l = 80 every energy read about 6% low.
-     - E = s[jt + h] - s[jt - 2], which removes the level that earlier tails
-       leave in s, and the baseline frozen through the whole energy window
-       (``window_open`` into the pulse-state register).
-     - +test=fast (a second event inside the first one's window). A run with
-       a pulse train on a 50 us decay is missing, because the bench's pulse
-       tables end after 2,048 samples.
+     - Pulses every 20 us on a 50 us decay. The restored samples went into
+       the decimator, and even with the baseline frozen through the whole
+       energy window and E = s[jt + h] - s[jt - 2], the baseline followed the
+       tail before each trigger. In ``tail_train`` (4bf2dfd, eight pulses
+       2,600 samples apart, D = 8, M = 812, l = 80) every energy after the
+       first of a train missed the isolated pulse's by far more than the
+       one-count tolerance of 0.042% to 0.070%. It read 3.3% to 9.5% low at
+       BLR_SHIFT 5, 0.4% to 7.7% low at 8 and 2.7% to 5.8% high at 12.
+     - The decimator sums x = a - OFFSET and no baseline is subtracted. A
+       constant cancels in d, the matched pole-zero term leaves s constant
+       after each tail, and E takes the constant out. The restorer keeps its
+       freeze through the pulse and the window and gives BASELINE_VALUE, from
+       which the host trims OFFSET. Its restored-sample output is removed.
+     - +test=tail_train (eight equal pulses 2,600 samples apart on a 50 us
+       decay, k = 40 at BLR_SHIFT 5, 8 and 12 and k = 60 at 8, each energy
+       exact and within a one-count step of the first pulse of its train),
+       +test=fast (a second event inside the first one's window)
    * - R15
      - serious
      - axil_rst_n cleared the configuration strobe asynchronously next to a
@@ -186,8 +202,8 @@ not built yet.
        cycles.
      - +test=reset_sweep (rst_n and axil_rst_n in every cycle of a bridged
        transfer, and a write must land whole or not at all), +test=resets
-       (each reset alone and all together at minimum length). The sign-off
-       crossing check needs the final netlist and is not built yet.
+       (each reset alone and all together at minimum length). Sign-off's
+       crossing check has not been run on the routed netlists yet.
    * - R16
      - serious
      - M changed from 800 to 810 while p = 500,000 left s off by -5,000,000,
@@ -195,10 +211,10 @@ not built yet.
        next restart.
      - A write to POLE_ZERO restarts the filters, as the other filter
        settings do (``partition_registers``).
-     - +test=restart writes POLE_ZERO of partition 3, but between pulses,
-       where p is 0 and the energies would match with or without the
-       restart. A run that writes POLE_ZERO while p is far from 0 is
-       missing.
+     - +test=restart (commit 01fa723) writes POLE_ZERO of partition 3 from
+       800 to 810 while p is 280,000 to 440,000. Its three events in flight
+       must end with energy invalid, and the six later ones must equal, to
+       the count, those of partition 2, which had 810 throughout.
    * - R17
      - serious
      - After BIST the top finished its two SRAMs first and raised core_ready
@@ -221,5 +237,6 @@ not built yet.
        the top's square, and the spine's through wires take 45% of its
        tracks.
      - s02, p05 and t04, then p06 and t05 (outline 6.65 mm², setup met at
-       placement with ideal clocks), the floorplan check in CI, and all ten
-       bench runs at 12 channels
+       placement with ideal clocks), the routed p07 and t06 (6.67 mm², with
+       sign-off's slack group passing on both levels), the floorplan check in
+       CI, and the bench runs at 12 channels
