@@ -582,8 +582,8 @@ Baseline value
 BASELINE_VALUE is the running average of x = a - OFFSET that the channel's
 baseline restorer keeps, with the update rule, the tap at depth L + G + 5 and
 the shift BLR_SHIFT given in the design plan (section "Baseline restorer").
-It is 0 after a core reset (rst_n or a BIST run), and a filter restart leaves
-it unchanged. The average keeps the pulses of recorded events out. For an
+It is 0 after a core reset (rst_n or a BIST run), and a filter restart does
+not touch it. The average keeps the pulses of recorded events out. For an
 event that triggers at sample n and whose energy window ends with sample c,
 the last sample of step jt + k + l, the samples a[n - L - G - 1] to
 a[c - L - G - 1] do not enter it, and a later event in the window extends

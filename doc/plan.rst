@@ -1207,9 +1207,10 @@ script already gives it the least height that holds the FIFO stack. The
 spine keeps its routing width over the whole height of the die, and the strip
 and the column are set by the port registers along the notch. Together these
 regions come to about 1.1 mm², while the top's cells with scan flops and the
-two FIFO SRAMs take 0.42 mm². The top therefore starts at about 38% (38.4% as
-placed in t05, commit ff57f3c). Filling them to 62% would take 0.68 mm² of
-regions, which only a narrower spine or a lower top region could give. The
+two FIFO SRAMs take 0.42 mm² (s02). The top therefore starts at about 38%
+(38.4% as placed in t05, commit ff57f3c). Filling the regions to 62% would
+take them down to 0.68 mm², which only a narrower spine or a lower top region
+could give. The
 floorplan check holds the placed partition between 60% and 68%, and the top's
 regions to 68% at most, with no lower limit.
 
