@@ -179,7 +179,7 @@ that exists but has no result in the runs record yet is marked as such.
        tail before each trigger. In ``tail_train`` (4bf2dfd, eight pulses
        2,600 samples apart, D = 8, M = 812, l = 80) every energy after the
        first of a train missed the isolated pulse's by far more than the
-       one-count tolerance of 0.042% to 0.070%. It read 3.3% to 9.5% low at
+       one-count tolerance of 0.042% to 0.070%. They read 3.3% to 9.5% low at
        BLR_SHIFT 5, 0.4% to 7.7% low at 8 and 2.7% to 5.8% high at 12.
      - The decimator sums x = a - OFFSET and no baseline is subtracted. A
        constant cancels in d, the matched pole-zero term leaves s constant

@@ -591,7 +591,7 @@ that span. Both ends may lie up to 2 samples either way (see `Latencies`_).
 Outside an open window, a pulse whose crossing is lost does enter the
 average.
 
-The value is meant for trimming OFFSET. On a quiet input it settles at x
+The value is meant for trimming OFFSET. On a constant input it settles at x
 exactly, with a time constant of about 2^BLR_SHIFT samples, and writing
 OFFSET + BASELINE_VALUE to OFFSET then brings it to 0. Between energy windows
 the average does take in the rest of long decay tails, so a reading taken at
