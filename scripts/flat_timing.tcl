@@ -1,0 +1,117 @@
+# Flat timing of moraine_dpp with the partitions' own netlist and parasitics
+
+set corner $::env(CORNER)
+set output $::env(OUTPUT)
+set modes [expr {[info exists ::env(MODES)] ? $::env(MODES) : "func shift capture bist"}]
+set sdc_folder [expr {[info exists ::env(SDC_FOLDER)] ? $::env(SDC_FOLDER) : "constraints/moraine_dpp"}]
+file mkdir $output
+
+# A failed command leaves with status 2, so that status 1 always means that
+# the design was timed and some path failed.
+if {[catch {
+
+# Libraries
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_$sram_corner.lib
+
+# Netlists
+read_verilog $::env(TOP_NETLIST)
+read_verilog $::env(PARTITION_NETLIST)
+
+# Parasitics of the corner
+# The flow extracts with the kit's nominal rules. Sign-off times the slow
+# corner with 1.12 times that capacitance and the fast one with 0.88 times, so
+# copies of both files get that factor in their capacitance unit.
+set capacitance_scale [dict get {slow 1.12 fast 0.88} $corner]
+proc scaled_copy {spef folder corner scale} {
+    set handle [open $spef]
+    set text [read $handle]
+    close $handle
+    if {[string first "*C_UNIT 1 PF" $text] < 0} {
+        error "$spef has no capacitance unit of 1 PF to scale"
+    }
+    set copy $folder/${corner}_[file tail $spef]
+    set handle [open $copy w]
+    puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $handle
+    return $copy
+}
+set top_spef [scaled_copy $::env(TOP_SPEF) $output $corner $capacitance_scale]
+set partition_spef [scaled_copy $::env(PARTITION_SPEF) $output $corner $capacitance_scale]
+
+proc read_parasitics {} {
+    foreach partition [get_cells -filter "ref_name == dpp_partition" *] {
+        read_spef -path [get_full_name $partition] $::partition_spef
+    }
+    read_spef $::top_spef
+}
+
+# Drivers without parasitics
+# Only the unused read ports of the trace SRAMs should be listed, and they
+# drive nothing. A driver with loads means that a file missed its nets.
+proc unannotated_loaded_drivers {} {
+    with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+    set unannotated 0
+    set loaded {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s+(\S+)$} $line - name]} continue
+        incr unannotated
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+        if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            lappend loaded $name
+        }
+    }
+    list $unannotated $loaded
+}
+
+# Modes
+# Linking again deletes the last mode's constraints. The parasitics are read
+# again after the SDC, as sign-off does, because its arrival queries reduce the
+# nets ahead of any later load.
+set summary [open $output/$corner.tsv w]
+puts $summary [join {mode corner setup_wns_ns setup_tns_ns hold_wns_ns hold_tns_ns verdict} "\t"]
+set failed 0
+foreach mode $modes {
+    link_design moraine_dpp
+    read_parasitics
+    set ::clock_tree_built 1
+    read_sdc $sdc_folder/$mode.sdc
+    set_propagated_clock [all_clocks]
+    read_parasitics
+
+    lassign [unannotated_loaded_drivers] unannotated loaded
+    if {[llength $loaded]} {
+        error "$mode: [llength $loaded] loaded drivers have no parasitics, first [lindex $loaded 0]"
+    }
+
+    set setup_wns [worst_slack -max]
+    set setup_tns [total_negative_slack -max]
+    set hold_wns [worst_slack -min]
+    set hold_tns [total_negative_slack -min]
+    set verdict [expr {$setup_wns < 0 || $hold_wns < 0 ? "VIOLATED" : "MET"}]
+    if {$verdict ne "MET"} {
+        set failed 1
+    }
+    puts $summary [join [list $mode $corner [format %.3f $setup_wns] [format %.3f $setup_tns] \
+        [format %.3f $hold_wns] [format %.3f $hold_tns] $verdict] "\t"]
+    flush $summary
+    puts [format "flat timing: %-8s %-5s setup %7.3f ns (TNS %.3f)  hold %7.3f ns (TNS %.3f)  %s, %d unloaded drivers unannotated" \
+        $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $verdict $unannotated]
+
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+        > $output/${mode}_${corner}_setup.rpt
+    report_checks -path_delay min -group_path_count 5 -digits 3 > $output/${mode}_${corner}_hold.rpt
+}
+close $summary
+
+} message]} {
+    puts "flat timing: $message"
+    exit 2
+}
+
+exit $failed

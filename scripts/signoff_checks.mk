@@ -1,0 +1,35 @@
+# Checks that the sign-off command leaves to us: flat timing across both
+# levels, TopMetal2 spacing of the top and the IR drop summed over the levels.
+# Each also runs on a small bad case under tests/cases, which it must fail.
+
+.PHONY: signoff-checks flat-timing flat-timing-case
+
+# Flat timing
+FLAT_TIMING := build/flat_timing
+FLAT_INPUTS := $(TOP)/final/moraine_dpp.v $(TOP)/final/moraine_dpp.spef \
+	$(PARTITION)/final/dpp_partition.v $(PARTITION)/final/dpp_partition.spef
+
+# corner, output folder, further settings
+flat_timing = mkdir -p $(2) && CORNER=$(1) OUTPUT=$(2) TOP_NETLIST=$(TOP)/final/moraine_dpp.v \
+	TOP_SPEF=$(TOP)/final/moraine_dpp.spef PARTITION_NETLIST=$(PARTITION)/final/dpp_partition.v \
+	PARTITION_SPEF=$(PARTITION)/final/dpp_partition.spef $(3) $(PNR) scripts/flat_timing.tcl > $(2)/$(1).log 2>&1
+
+need_flat_inputs = @for file in $(FLAT_INPUTS); do test -f $$file || { echo "flat timing: $$file missing"; exit 2; }; done
+
+# Both corners run even when the first fails, and the worse status is kept:
+# 1 for a violation, 2 for a session that could not finish.
+flat-timing:
+	$(need_flat_inputs)
+	status=0; for corner in slow fast; do \
+		code=0; $(call flat_timing,$$corner,$(FLAT_TIMING)) || code=$$?; \
+		grep '^flat timing:' $(FLAT_TIMING)/$$corner.log || tail -20 $(FLAT_TIMING)/$$corner.log; \
+		if [ $$code -gt $$status ]; then status=$$code; fi; \
+	done; exit $$status
+
+flat-timing-case:
+	$(need_flat_inputs)
+	$(call expect_failure,$(call flat_timing,slow,$(FLAT_TIMING)/bad,MODES=func SDC_FOLDER=$(CASES)/flat_timing_bad))
+	grep '^flat timing:' $(FLAT_TIMING)/bad/slow.log
+	awk -F'\t' '$$1 == "func" && $$3 < 0 && $$7 == "VIOLATED" { found = 1 } END { exit !found }' $(FLAT_TIMING)/bad/slow.tsv
+
+signoff-checks: flat-timing flat-timing-case
