@@ -321,6 +321,7 @@ class ChannelModel:
         self.settings = Settings(self.part, self.chan)
         self.running = False
         self.line = [0] * 16
+        self.raw_line = [0] * 16
         self.fast_previous = 0
         self.comparator_armed = True
         self.accumulator = 0
@@ -438,6 +439,8 @@ class ChannelModel:
         line = self.line
         line.insert(0, sample)
         line.pop()
+        self.raw_line.insert(0, sample)
+        self.raw_line.pop()
         fast = sum(line[0:s.length]) - sum(line[s.length + s.gap:2 * s.length + s.gap])
         previous = self.fast_previous
         masked = edge < self.mask_end
@@ -479,7 +482,6 @@ class ChannelModel:
         s = self.settings
         time = timeline.time[edge]
         sample = self.samples[edge]
-        line = self.line
         if crossing:
             if armed and enabled:
                 self._trigger(edge, fast, previous)
@@ -499,7 +501,8 @@ class ChannelModel:
             if event.edge <= decision <= event.close:
                 frozen = True
         baseline = self.accumulator >> s.baseline_shift
-        tap = line[s.length + s.gap + 5] - s.offset
+        # A restart forces the fast filter's operands to 0 but leaves the restorer's input alone.
+        tap = self.raw_line[s.length + s.gap + 5] - s.offset
         if not frozen:
             # Only an input that differs from the quiet level can move the fixed point; the
             # recovery afterwards is covered by the settling budget.
