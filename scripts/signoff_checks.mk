@@ -2,7 +2,9 @@
 # levels, TopMetal2 spacing of the top and the IR drop summed over the levels.
 # Each also runs on a small bad case under tests/cases, which it must fail.
 
-.PHONY: signoff-checks flat-timing flat-timing-case
+.PHONY: signoff-checks flat-timing flat-timing-case topmetal2 topmetal2-case
+
+SIGNOFF_CHECKS := build/signoff_checks
 
 # Flat timing
 FLAT_TIMING := build/flat_timing
@@ -32,4 +34,20 @@ flat-timing-case:
 	grep '^flat timing:' $(FLAT_TIMING)/bad/slow.log
 	awk -F'\t' '$$1 == "func" && $$3 < 0 && $$7 == "VIOLATED" { found = 1 } END { exit !found }' $(FLAT_TIMING)/bad/slow.tsv
 
-signoff-checks: flat-timing flat-timing-case
+# TopMetal2 spacing
+# The bad case is drawn at run time, so that no GDS is kept in the repository.
+TOPMETAL2_CHECK = $(PYTHON) scripts/check_topmetal2.py
+
+topmetal2:
+	@mkdir -p $(SIGNOFF_CHECKS)
+	$(TOPMETAL2_CHECK) --gds $(TOP)/final/moraine_dpp.gds --top moraine_dpp --report $(SIGNOFF_CHECKS)/topmetal2.rpt
+
+topmetal2-case:
+	@mkdir -p $(SIGNOFF_CHECKS)
+	$(PYTHON) $(CASES)/topmetal2_bad/lines.py $(SIGNOFF_CHECKS)/topmetal2_bad.gds
+	$(call expect_failure,$(TOPMETAL2_CHECK) --gds $(SIGNOFF_CHECKS)/topmetal2_bad.gds \
+		--report $(SIGNOFF_CHECKS)/topmetal2_bad.rpt)
+	grep -q '^violation 3.000 um apart over 100.0 um' $(SIGNOFF_CHECKS)/topmetal2_bad.rpt
+	grep -q 'FAIL, 1 pairs' $(SIGNOFF_CHECKS)/topmetal2_bad.rpt
+
+signoff-checks: flat-timing flat-timing-case topmetal2 topmetal2-case
