@@ -2,7 +2,7 @@
 # levels, TopMetal2 spacing of the top and the IR drop summed over the levels.
 # Each also runs on a small bad case under tests/cases, which it must fail.
 
-.PHONY: signoff-checks flat-timing flat-timing-case topmetal2 topmetal2-case
+.PHONY: signoff-checks flat-timing flat-timing-case topmetal2 topmetal2-case ir-total ir-total-case
 
 SIGNOFF_CHECKS := build/signoff_checks
 
@@ -50,4 +50,29 @@ topmetal2-case:
 	grep -q '^violation 3.000 um apart over 100.0 um' $(SIGNOFF_CHECKS)/topmetal2_bad.rpt
 	grep -q 'FAIL, 1 pairs' $(SIGNOFF_CHECKS)/topmetal2_bad.rpt
 
-signoff-checks: flat-timing flat-timing-case topmetal2 topmetal2-case
+# IR drop over both levels
+# The shares are the levels' own ir_drop_pct limits. The sum is held at the
+# workload's power and at 1.25 times it.
+IR_PARTITION_REPORT ?= build/signoff/dpp_partition/report.json
+IR_TOP_REPORT ?= build/signoff/moraine_dpp/report.json
+IR_CHECK = $(PYTHON) scripts/check_ir.py --instances 'u_partition*' --partition-limit 0.6 --top-limit 1.0 \
+	--total-limit 1.6 --scaled-power 1.25 --scaled-limit 2.0
+IR_CASE := $(CASES)/ir_total_bad
+
+# A report or figure that is missing gives status 2.
+expect_missing = status=0; $(1) || status=$$?; test $$status -eq 2 || \
+	{ echo "checks: a missing report or figure should give status 2, got $$status"; exit 1; }
+
+ir-total:
+	@mkdir -p $(SIGNOFF_CHECKS)
+	$(IR_CHECK) --partition $(IR_PARTITION_REPORT) --top $(IR_TOP_REPORT) --report $(SIGNOFF_CHECKS)/ir_total.rpt
+
+ir-total-case:
+	@mkdir -p $(SIGNOFF_CHECKS)
+	$(call expect_failure,$(IR_CHECK) --partition $(IR_CASE)/partition/report.json --top $(IR_CASE)/top/report.json \
+		--report $(SIGNOFF_CHECKS)/ir_total_bad.rpt)
+	grep -q '^violation sum 1.6200 % is over 1.6 %' $(SIGNOFF_CHECKS)/ir_total_bad.rpt
+	grep -q 'VDD: .* top 1.1000 % at u_partition3 = 1.6200 %' $(SIGNOFF_CHECKS)/ir_total_bad.rpt
+	$(call expect_missing,$(IR_CHECK) --partition $(IR_CASE)/unfinished/report.json --top $(IR_CASE)/top/report.json)
+
+signoff-checks: flat-timing flat-timing-case topmetal2 topmetal2-case ir-total ir-total-case
