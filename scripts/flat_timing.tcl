@@ -52,8 +52,8 @@ proc read_parasitics {} {
 }
 
 # Drivers without parasitics
-# Only the unused read ports of the trace SRAMs should be listed, and they
-# drive nothing. A driver with loads means that a file missed its nets.
+# Only the trace SRAMs' unused A_DOUT outputs should be listed, and they drive
+# nothing. A driver with loads means that a file missed its nets.
 proc unannotated_loaded_drivers {} {
     with_output_to_variable text {report_parasitic_annotation -report_unannotated}
     set unannotated 0

@@ -1,13 +1,11 @@
-# Checks that the sign-off command leaves to us: flat timing across both
-# levels, TopMetal2 spacing of the top and the IR drop summed over the levels.
-# Each also runs on a small bad case under tests/cases, which it must fail.
+# Checks beyond the sign-off command, each with a bad case that it must fail
 
 .PHONY: signoff-checks flat-timing flat-timing-case topmetal2 topmetal2-case ir-total ir-total-case
 
 SIGNOFF_CHECKS := build/signoff_checks
 
 # Flat timing
-FLAT_TIMING := build/flat_timing
+FLAT_TIMING := $(SIGNOFF_CHECKS)/flat_timing
 FLAT_INPUTS := $(TOP)/final/moraine_dpp.v $(TOP)/final/moraine_dpp.spef \
 	$(PARTITION)/final/dpp_partition.v $(PARTITION)/final/dpp_partition.spef
 
