@@ -239,13 +239,13 @@ equivalence-top: $(TOP)/8_final.odb
 # tb/pending still reach; OPEN, FAIL or anything else fails.
 bench-partition:
 	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/dpp_partition.toml --only lock,design,bench --out build/signoff/ci_partition \
+	$(SIGNOFF) run signoff/dpp_partition.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_partition \
 		| tee build/signoff/ci_partition.log
 	tail -1 build/signoff/ci_partition.log | grep -q '^SIGNOFF PARTIAL'
 
 bench-top:
 	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/moraine_dpp.toml --only lock,design,bench --out build/signoff/ci_top \
+	$(SIGNOFF) run signoff/moraine_dpp.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top \
 		| tee build/signoff/ci_top.log
 	tail -1 build/signoff/ci_top.log | grep -q '^SIGNOFF PARTIAL'
 
