@@ -254,7 +254,8 @@ bench-top:
 # that is wrong, and CI fails if any did.
 ci:
 	$(MAKE) -k bench-partition bench-top synth partition-views partition-gds top-gds early-partition early-top \
-		equivalence-partition equivalence-top check-floorplan check-floorplan-case flow-gate flow-gate-case
+		equivalence-partition equivalence-top check-floorplan check-floorplan-case flow-gate flow-gate-case \
+		power-sources power-sources-case
 
 # Full sign-off: every level from its RTL to GDS, the sign-off command on each
 # level (partition first, since the top's levels check reads its verdict), then

@@ -108,3 +108,14 @@ hold-buffers-case:
 
 checks: scan-report scan-report-case scan-shift scan-shift-case four-state four-state-case \
 	bist-netlist bist-netlist-case hold-buffers hold-buffers-case
+
+# Sign-off feed points against the top's tap pins
+.PHONY: power-sources power-sources-case
+
+power-sources: $(TOP)/final/moraine_dpp.def
+	$(PYTHON) scripts/check_power_sources.py --config signoff/moraine_dpp.toml --def $<
+
+power-sources-case: $(TOP)/final/moraine_dpp.def
+	! $(PYTHON) scripts/check_power_sources.py --config tests/cases/power_sources_bad/moraine_dpp.toml --def $<
+
+checks: power-sources power-sources-case
