@@ -51,6 +51,36 @@ add_pdn_connect -grid fifo_srams -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
 
+# TopMetal2 slivers
+# pdngen leaves a 2.5 um TopMetal2 line, with its vias, in the channel between
+# the left column's partitions, 4.5 um from the full straps on either side. That
+# breaks TM2.bR and carries nothing that the straps do not, so it is removed.
+set strap_units [expr {round($topmetal2_strap_width * [[ord::get_db_block] getDbUnitsPerMicron])}]
+foreach net_name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        set slivers {}
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal2"} continue
+            set width [expr {min([$wire getDX], [$wire getDY])}]
+            if {$width < $strap_units} {
+                lappend slivers [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+                odb::dbSBox_destroy $wire
+            }
+        }
+        foreach wire [$swire getWires] {
+            if {![$wire isVia]} continue
+            foreach box $slivers {
+                lassign $box x0 y0 x1 y1
+                if {[$wire xMin] >= $x0 && [$wire xMax] <= $x1 && [$wire yMin] >= $y0 && [$wire yMax] <= $y1} {
+                    odb::dbSBox_destroy $wire
+                    break
+                }
+            }
+        }
+        puts "grid: $net_name lost [llength $slivers] TopMetal2 slivers"
+    }
+}
+
 # Supply taps
 # Five taps a rail: three on the top edge, on TopMetal1 straps over the top
 # region and the spine, and two on the left edge, on TopMetal2 straps beside
