@@ -21,3 +21,7 @@ p07_partition_route,dpp_partition,final,0.452,0.00,0.064,9,0,453012,65.0,1251.84
 o01_partition_signoff,dpp_partition,signoff slack electrical clocks,0.346,,0.054,,,,,,197d7a9,p07_partition_route.rst
 t06_top_route,moraine_dpp,final,0.682,0.00,0.032,1375,0,149570,,2687.52 x 2687.58,376877a,t06_top_route.rst
 o02_top_signoff,moraine_dpp,signoff slack electrical clocks,0.689,,0.032,,,,,,376877a,t06_top_route.rst
+b01_tail_train,both,bench,,,,,,,,,4bf2dfd,b01_tail_train.rst
+o03_partition_signoff,dpp_partition,signoff (PASS),0.264,0.00,0.044,,0,446156,,1248.48 x 1081.08,56eb9b9,o03_full_signoff.rst
+o04_top_signoff,moraine_dpp,signoff (FAIL: crossings lvs bench),0.308,0.00,0.028,,,150951,,2680.80 x 2683.80,eb4903f,o03_full_signoff.rst
+o05_top_signoff,moraine_dpp,signoff (FAIL: ir drc),0.308,0.00,0.028,,2,150951,,2680.80 x 2683.80,eb4903f,o03_full_signoff.rst
