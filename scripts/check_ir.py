@@ -62,13 +62,14 @@ def load_level(path):
 def drops_at_instances(top, net, pattern):
     """Top's drop at each placement's supply pins, in % of the supply, from the voltage listing beside the report.
 
-    Returns None where the run left no listing. The supply comes from the net's own worst drop in mV and in %.
+    Returns None where the run left no listing. The supply comes from the net's own worst drop in mV and in %, whose
+    rounding is taken off by rounding it to 10 mV.
     """
     listing = top["path"].parent / "ir" / f"{net}.voltage.csv"
     if not listing.is_file():
         return None
     worst = top["nets"][net]
-    supply = worst["mv"] / 1000 / (worst["pct"] / 100)
+    supply = round(worst["mv"] / worst["pct"] / 10, 2)
     voltages = {}
     with listing.open() as handle:
         for row in csv.DictReader(handle):
