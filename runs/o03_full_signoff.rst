@@ -50,7 +50,11 @@ The drop fell to 0.64% (run ir_top_sources, d6a0a3a). The TM2.bR markers were a
 2.5 um TopMetal2 line that the grid generator had left in the channel between
 partitions 1 and 2, 4.5 um from the full straps. The grid stage now removes
 TopMetal2 shapes narrower than a strap, and DRC passed (run drc_top_2,
-5441571).
+5441571). The third run (o06) on that commit gave SIGNOFF PASS and was
+recorded::
+
+    SIGNOFF PASS moraine_dpp: 30 passed; not applicable: frozen, rebuilt, faults, record
+    setup_slack_ns=0.660 hold_slack_ns=0.037 ir_drop_pct=0.643 power_mw=177.0
 
 =============  ==================  ======================  =====================
 Run            Commit              Verdict                 Failed checks
@@ -60,7 +64,7 @@ o03a           197d7a9 (+ tree)    FAIL                    bench, coverage,
 o03            56eb9b9 / a0d5b3f   PASS                    none
 o04            eb4903f             FAIL                    crossings, bench, lvs
 o05            eb4903f             FAIL                    ir, drc
-o06            5441571             see runs.csv            see runs.csv
+o06            5441571             PASS                    none
 =============  ==================  ======================  =====================
 
 Not judged by these runs: flat timing across the hierarchy (our own script),
