@@ -108,6 +108,7 @@ foreach mode $modes {
     report_checks -path_delay min -group_path_count 5 -digits 3 > $output/${mode}_${corner}_hold.rpt
 }
 close $summary
+file delete $top_spef $partition_spef
 
 } message]} {
     puts "flat timing: $message"
