@@ -176,6 +176,7 @@ $(PARTITION)/reports/%.png: $(PARTITION)/%.odb flow/partition/image.tcl
 
 -include flow/top.mk
 include scripts/checks.mk
+include scripts/signoff_checks.mk
 
 # Pictures of both routed levels for the documents, cut to a few colours so
 # that they stay small
@@ -255,7 +256,7 @@ bench-top:
 ci:
 	$(MAKE) -k bench-partition bench-top synth partition-views partition-gds top-gds early-partition early-top \
 		equivalence-partition equivalence-top check-floorplan check-floorplan-case flow-gate flow-gate-case \
-		power-sources power-sources-case
+		power-sources power-sources-case topmetal2 topmetal2-case flat-timing flat-timing-case ir-total-case
 
 # Full sign-off: every level from its RTL to GDS, the sign-off command on each
 # level (partition first, since the top's levels check reads its verdict), then
@@ -273,4 +274,4 @@ signoff-top: top-gds signoff-partition
 	tail -1 build/signoff/moraine_dpp.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 
 signoff: signoff-top
-	$(MAKE) -k checks
+	$(MAKE) -k checks signoff-checks
