@@ -12,7 +12,7 @@ proc clock_arrival {pin clock corner} {
 }
 
 # Registers against their mean (the SRAMs left out), and each SRAM clock pin's
-# lead on that mean. The lead must lie between the settings' bounds at the
+# lead on that mean. That clock lead must lie between the settings' bounds at the
 # slow corner. Returns the count of pins, the count outside the bounds and the
 # least and largest lead at the slow corner, for the stage report.
 proc write_clock_report {path clock sram_pins lead_min lead_max} {

@@ -66,7 +66,7 @@ proc cell_areas {} {
 }
 
 # With a built tree, sram_clock gives the SRAM clock pins' figures from
-# write_clock_report: pins, pins outside the lead's bounds, least and largest
+# write_clock_report: pins, pins outside the clock lead's bounds, least and largest
 # lead.
 proc write_stage_report {path stage {sram_clock {}}} {
     set block [ord::get_db_block]
