@@ -237,7 +237,7 @@ equivalence-top: $(TOP)/8_final.odb
 		--output build/equivalence/top $(addprefix --liberty ,$(SLOW_LIBS)) $(RTL),build/equivalence/top.log)
 
 # Bench runs. With --only the best verdict is PARTIAL, which runs listed in
-# tb/pending still reach; OPEN, FAIL or anything else fails.
+# signoff/pending still reach; OPEN, FAIL or anything else fails.
 bench-partition:
 	@mkdir -p build/signoff
 	$(SIGNOFF) run signoff/dpp_partition.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_partition \
