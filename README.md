@@ -44,7 +44,7 @@ Closed:
 
 Open:
 - The block serves 12 channels, not 16: four channels a partition put the outline at 7.9 mm2 (doc/plan.rst, "Area and channel count").
-- The top's own regions start at about 38% utilization, not 62%. The square outline is set by the partitions, the top region is the least height that holds the FIFO SRAMs, and the spine is at its routing width.
+- The top's own regions start at about 38% utilization, not 62% (listed in signoff/pending). The square outline is set by the partitions, the top region is the least height that holds the FIFO SRAMs, and the spine is at its routing width.
 - One `make signoff` from a clean checkout, which would sign the design off, has not been run.
 - RTL freeze is not declared yet.
 - Known weaknesses: the top's reset-mux crossing in func and bist is accepted on its written reason, because synthesis added a redundant gate behind the test-mode mux; the decimator keeps a lane saturation that the offset-removed samples can no longer reach; at three channels the history SRAM wrapper holds 16 input flops that are always 0; the top's mutant score sits exactly at the 26 of 30 bar; the kit's density rules were not run.
