@@ -1300,8 +1300,11 @@ An estimate of the workload power from the kit's Liberty data gave about
 SRAMs, written on every cycle at 23.5 pJ, took about 49 mW of it, the other
 SRAM accesses about 31 mW, and the flops and clock tree most of the rest.
 With 12 channels the trace SRAMs take 37 mW and the design has a fifth fewer
-flops, so we keep 0.17 W as an upper bound until sign-off measures the
-workload.
+flops, so we kept 0.17 W as an upper bound until sign-off measured the
+workload. Sign-off then gave 40.6 mW for each partition (run o03) and 177 mW
+for the whole block (run o06), and static drops of 0.09% in the partition and
+0.64% at the top, fed at the five taps a rail, which sum to 0.73% against the
+1.6% budget.
 
 The TopMetal2 straps are 20 um wide and run the full width of the die, VDD
 and VSS alternating every 32 um. Each rail has a strap every 64 um, which
