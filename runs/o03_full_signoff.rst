@@ -65,7 +65,15 @@ o03            56eb9b9 / a0d5b3f   PASS                    none
 o04            eb4903f             FAIL                    crossings, bench, lvs
 o05            eb4903f             FAIL                    ir, drc
 o06            5441571             PASS                    none
+o07            a8607f7             PASS, both levels       none
 =============  ==================  ======================  =====================
 
-Not judged by these runs: flat timing across the hierarchy (our own script),
-the kit's density rules, and the inside of the SRAM macros.
+Run o07 is ``make signoff`` from a clean checkout: both levels rebuilt from
+RTL to GDS, the partition's run, the top's run with the partition's verdict,
+and every one of our own checks with its bad case, in 1,557 s::
+
+    SIGNOFF PASS dpp_partition: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS moraine_dpp: 31 passed; not applicable: frozen, rebuilt, faults
+
+Not judged by these runs: the kit's density rules and the inside of the SRAM
+macros. Flat timing across the hierarchy is our own script, which o07 ran.

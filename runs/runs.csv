@@ -26,3 +26,4 @@ o03_partition_signoff,dpp_partition,signoff (PASS),0.264,0.00,0.044,,0,446156,,1
 o04_top_signoff,moraine_dpp,signoff (FAIL: crossings lvs bench),0.308,0.00,0.028,,,150951,,2680.80 x 2683.80,eb4903f,o03_full_signoff.rst
 o05_top_signoff,moraine_dpp,signoff (FAIL: ir drc),0.308,0.00,0.028,,2,150951,,2680.80 x 2683.80,eb4903f,o03_full_signoff.rst
 o06_top_signoff,moraine_dpp,signoff (PASS),0.660,0.00,0.037,,0,149831,,2680.80 x 2683.80,5441571,o03_full_signoff.rst
+o07_make_signoff,both,signoff (PASS both levels),0.264,0.00,0.037,,0,,,,a8607f7,o03_full_signoff.rst

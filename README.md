@@ -14,7 +14,7 @@ Figures come from the sign-off run `dpp_partition` (SIGNOFF PASS, RTL and layout
 
 | target (specification) | measured | from |
 |---|---|---|
-| sign-off at both levels, all four modes | SIGNOFF PASS at both levels (runs o03 and o06) | sign-off runs |
+| sign-off at both levels, all four modes | SIGNOFF PASS at both levels | `make signoff` at a8607f7 (o07), runs o03 and o06 |
 | sustained workload, 50,000 events/s per channel, no loss | 50,000 events/s on the lowest channel, 0 lost | bench run `+test=workload` |
 | ADC port register to the pile-up and freeze decision, 6 cycles at most | 6 cycles | doc/plan.rst, bench |
 | 130 MHz at the slow corner, setup and hold in every mode | partition: setup +0.264 ns, hold +0.044 ns; top: setup +0.660 ns, hold +0.037 ns; flat: setup +0.229 ns, hold +0.017 ns | sign-off slack (extracted, 5% OCV), scripts/flat_timing.tcl |
@@ -34,7 +34,7 @@ Figures come from the sign-off run `dpp_partition` (SIGNOFF PASS, RTL and layout
 
 ## Status
 
-Both levels gave SIGNOFF PASS in all four modes on the same RTL and GDS: the partition in run o03 and the top, which reads the partition's verdict, in run o06 (runs/o03_full_signoff.rst). They ran as two commands rather than as one `make signoff` from a clean checkout, so the block is not declared signed off here. Our own scripts pass on the same layouts: flat timing of the whole hierarchy in every mode (worst setup +0.229 ns at the slow corner, worst hold +0.017 ns at the fast corner), TopMetal2 spacing (closest wide pair 12 um apart), and the IR sum (0.73%).
+The design is signed off. One `make signoff` from a clean checkout of commit a8607f7 rebuilt both levels from RTL to GDS and gave SIGNOFF PASS for `dpp_partition` (29 checks passed) and for `moraine_dpp` (31 passed, the partition's verdict included) in all four modes, and every one of our own checks passed (1,557 s; runs/o03_full_signoff.rst, row o07). The earlier single-level runs o03 and o06 gave the figures in the table. Our own checks on those layouts: flat timing of the whole hierarchy in every mode (worst setup +0.229 ns at the slow corner, worst hold +0.017 ns at the fast corner), TopMetal2 spacing (closest wide pair 12 um apart) and the IR sum (0.73%).
 
 Closed:
 - specification, reference model, RTL of both levels and the top-level testbench (eleven runs, all passing at both levels, mutants above both bars);
@@ -45,8 +45,7 @@ Closed:
 Open:
 - The block serves 12 channels, not 16: four channels a partition put the outline at 7.9 mm2 (doc/plan.rst, "Area and channel count").
 - The top's own regions start at about 38% utilization, not 62% (listed in signoff/pending). The square outline is set by the partitions, the top region is the least height that holds the FIFO SRAMs, and the spine is at its routing width.
-- One `make signoff` from a clean checkout, which would sign the design off, has not been run.
-- RTL freeze is not declared yet.
+- RTL freeze is not declared yet: the cleanups below come first, and each will need a new sign-off run.
 - Known weaknesses: the top's reset-mux crossing in func and bist is accepted on its written reason, because synthesis added a redundant gate behind the test-mode mux; the decimator keeps a lane saturation that the offset-removed samples can no longer reach; at three channels the history SRAM wrapper holds 16 input flops that are always 0; the top's mutant score sits exactly at the 26 of 30 bar; the kit's density rules were not run.
 
 ## Building and testing
