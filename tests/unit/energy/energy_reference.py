@@ -17,8 +17,10 @@ def wrap(value, mask):
     return value - (mask + 1) if value & top else value
 
 
-def saturate16(value):
-    return max(-32768, min(32767, value))
+def lane16(value):
+    if not -32768 <= value <= 32767:
+        raise ValueError(f"lane value {value} does not fit 16 bits")
+    return value
 
 
 @dataclass
@@ -31,7 +33,7 @@ class Epoch:
     pole_zero: int
     first: int = None
     s: list = field(default_factory=list)
-    saturated: int = 0
+    extreme: int = 0
 
     def last_cycle(self, step):
         return self.first + step * self.decimation + self.decimation - 1
@@ -89,8 +91,8 @@ def trapezoid(stim, epoch, channels):
         start = epoch.first + step * d_len
         for c in range(channels):
             total = sum(stim[t]["samples"][c] for t in range(start, start + d_len))
-            v = saturate16((total + (1 << (shift - 1))) >> shift)
-            epoch.saturated += v != (total + (1 << (shift - 1))) >> shift
+            v = lane16((total + (1 << (shift - 1))) >> shift)
+            epoch.extreme = max(epoch.extreme, abs(v))
             values[c].append(v)
 
             def back(n):
@@ -245,7 +247,7 @@ def check(stim, log_path, lag, channels, report):
     report["pileup"] = sum(ev.pileup for evs in events for ev in evs)
     report["veto"] = sum(ev.veto for evs in events for ev in evs)
     report["epochs"] = len(epochs)
-    report["saturated lanes"] = sum(e.saturated for e in epochs)
+    report["largest lane"] = max(e.extreme for e in epochs)
     report["most steps"] = max(len(e.s[0]) for e in epochs if e.s)
     report["longest window"] = max(e.rise + e.gap for e in epochs)
     latencies = []

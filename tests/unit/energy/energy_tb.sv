@@ -17,7 +17,7 @@ module energy_tb;
   // [113] veto of this sample, [114] result_ready
   logic [127:0] stimulus [DEPTH];
 
-  logic [16*CHANNELS-1:0] restored_sample;
+  logic [15*CHANNELS-1:0] restored_sample;
   logic [4:0]             restored_time;
   logic                   restart;
   logic [1:0]             decimation_code;
@@ -30,7 +30,7 @@ module energy_tb;
   logic                   crossing_veto;
   logic                   result_ready;
 
-  logic [63:0]            step_word;
+  logic [16*CHANNELS-1:0] step_word;
   logic                   frame_start;
   logic [8:0]             step_index;
   logic                   step_saturated;
@@ -66,7 +66,7 @@ module energy_tb;
     .filter_restart
   );
 
-  history_buffer u_history (
+  history_buffer #(.CHANNELS(CHANNELS)) u_history (
     .clk,
     .rst_n,
     .sram_rst_n      (rst_n),
@@ -97,7 +97,7 @@ module energy_tb;
     .rise,
     .gap,
     .pole_zero,
-    .step_word       (step_word[16*CHANNELS-1:0]),
+    .step_word,
     .history_word    (history_word[16*CHANNELS-1:0]),
     .tap_rise,
     .tap_gap,
@@ -143,7 +143,9 @@ module energy_tb;
     logic [127:0] decided;
     now = stimulus[t];
     decided = (t >= LAG) ? stimulus[t-LAG] : '0;
-    restored_sample = now[16*CHANNELS-1:0];
+    for (int c = 0; c < CHANNELS; c++) begin
+      restored_sample[15*c +: 15] = now[16*c +: 15];
+    end
     restored_time = now[68:64];
     restart = now[69];
     decimation_code = now[71:70];

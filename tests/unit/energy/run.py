@@ -51,8 +51,8 @@ def random_settings(rng, short=False):
 def generate(seed, cycles, channels, short=False):
     """Stimulus rows; short selects windows of k + l <= 4 and frequent restarts near their energy.
 
-    Samples stay within the partition's range, clipping where pulses pile up, except in rare bursts
-    over the whole 16-bit lane, some held at full scale so that the lane saturation is still reached.
+    Samples stay within the front end's range, clipping where pulses pile up, except in rare bursts
+    over the whole 15-bit input, some held at either extreme so that the widest lane sums are reached.
     """
     rng = random.Random(seed)
     time = rng.randrange(1 << 20)
@@ -107,7 +107,7 @@ def generate(seed, cycles, channels, short=False):
                 value += int(pulse[1] * rise * (0.5 ** (age / pulse[2])))
             pulses[c] = [p for p in pulses[c] if t - p[0] < 20 * p[2]]
             if wild:
-                value = rng.randint(-32768, 32767) if wild_level is None else wild_level
+                value = rng.randint(-16384, 16383) if wild_level is None else wild_level
             else:
                 value = max(-FULL_SCALE, min(FULL_SCALE, value))
             samples.append(value)
@@ -127,7 +127,7 @@ def generate(seed, cycles, channels, short=False):
             wild -= 1
         elif rng.random() < 1 / 30000:
             wild = rng.randint(200, 1500)
-            wild_level = rng.choice([None, 32767, -32768])
+            wild_level = rng.choice([None, 16383, -16384])
 
         if veto and rng.random() < 1 / 150:
             veto = False
