@@ -795,7 +795,13 @@ axil_clk pair. Such a register can then only change on a clock edge, which the
 other domain's timing covers, whereas an asynchronous clear arriving next to a
 capturing edge would be timed by nothing. In test mode the outputs of the
 core and AXI4-Lite synchronizers are replaced by their pins, and the tester
-holds the resets inactive during shift. The TAP's synchronizer is never
+holds the resets inactive during shift. Each of these bypasses is one kit mux
+cell in a ``reset_bypass`` wrapper. Written as a plain select, it was built by
+synthesis with an extra term that ANDs the pin with the synchronizer's last
+stage, and the crossing check then saw the pin reach the core registers in
+functional mode. With the single cell and test_mode held low, the pin reaches
+them only through the synchronizer, and the check shows it by structure. The
+TAP's synchronizer is never
 bypassed. test_mode is itself a TAP register, so a bypass would let it select
 its own clear, and the tck flops are not scanned anyway.
 

@@ -110,13 +110,6 @@ reason = "test_mode changes only when the TAP updates its instruction or resets,
 
 [[crossing]]
 scheme = "other"
-modes = ["func", "bist"]
-from = ["rst_n", "axil_rst_n"]
-to = ["core_logic_rst_n", "g_fifo*.u_event_fifo.u_sram.*", "u_memory_bist.*", "u_partition*.rst_n", "u_test_control.acknowledge", "u_test_control.bist_start", "u_test_control.core_hold_all", "u_test_control.done_all", "u_test_control.u_request_sync.*", "u_axil_slave.*"]
-reason = "Synthesis builds the core and AXI4-Lite reset muxes with a redundant term that ANDs the pin with the second synchronizer stage. With test_mode low the gate's output equals that stage whatever the pin does, so the pin reaches these registers only through the synchronizer."
-
-[[crossing]]
-scheme = "other"
 modes = ["capture", "shift"]
 from = ["rst_n", "axil_rst_n"]
 to = ["core_logic_rst_n", "g_fifo*", "u_memory_bist.*", "u_partition*.rst_n", "u_register_file.*", "u_stream_output.*", "u_time_base.*", "u_test_control.acknowledge", "u_test_control.bist_start", "u_test_control.core_hold_all", "u_test_control.done_all", "u_test_control.u_request_sync.*", "u_axil_slave.*"]
