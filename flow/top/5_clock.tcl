@@ -66,6 +66,74 @@ while {$delays < $axil_delay_limit} {
 }
 puts "clock: $delays buffers ahead of axil_clk, which now ends [format %.3f $lag] ns ahead of clk"
 
+# SRAM clock lead
+# The tree builder aims the FIFO SRAMs' leaf at the flow SDC's latency, but the
+# register tree can settle later than it planned and leave the lead at the
+# bottom of its range. While the lead is short of the target, the SRAM clock
+# pins move to the net above their leaf buffer, one level at a time, and a
+# move that takes the lead further from the target is undone.
+proc sram_lead {} {
+    global sram_clock_pins
+    set times {}
+    dict for {pin time} [dict get [::clock_arrival::sinks clk] slow] {
+        if {$pin ni $sram_clock_pins} {
+            lappend times $time
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set arrivals [lmap pin $sram_clock_pins {clock_arrival $pin clk slow}]
+    expr {$mean - [tcl::mathfunc::max {*}$arrivals]}
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+set sram_iterms {}
+foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        lappend sram_iterms [$inst findITerm A_CLK] [$inst findITerm A_BIST_CLK]
+    }
+}
+set lead [sram_lead]
+puts "clock: FIFO SRAM clock lead [format %.3f $lead] ns after the tree"
+while {$lead < $sram_clock_advance} {
+    set moves {}
+    foreach iterm $sram_iterms {
+        set leaf [$iterm getNet]
+        set buffer [net_driver $leaf]
+        if {$buffer eq "" || [[$buffer getMaster] getType] ne "CORE"} {
+            break
+        }
+        lappend moves $iterm $leaf
+        $iterm disconnect
+        $iterm connect [[$buffer findITerm A] getNet]
+    }
+    estimate_parasitics -placement
+    set new_lead [sram_lead]
+    if {[llength $moves] < 2 * [llength $sram_iterms]
+            || abs($new_lead - $sram_clock_advance) >= abs($lead - $sram_clock_advance)} {
+        foreach {iterm leaf} $moves {
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        estimate_parasitics -placement
+        break
+    }
+    foreach leaf [lsort -unique [dict values $moves]] {
+        set buffer [net_driver $leaf]
+        if {$buffer ne "" && [llength [$leaf getITerms]] == 1} {
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $leaf
+        }
+    }
+    set lead $new_lead
+}
+puts "clock: FIFO SRAM clock lead [format %.3f $lead] ns"
+
 # Constraints on the built trees
 read_constraints constraints/moraine_dpp/func.sdc flow/top/flow.sdc
 estimate_parasitics -placement
