@@ -68,6 +68,9 @@ $(TOP_SYNTH)/summary.rpt: $(TOP_SYNTH)/moraine_dpp.v flow/common/synth_report.py
 # Partition layout
 PARTITION_COMMON := $(PARTITION_SETTINGS) flow/common/libraries.tcl flow/common/tracks.tcl
 ROUTE_COMMON := $(PARTITION_SETTINGS) flow/common/corners.tcl flow/common/stage_report.tcl
+SESSION_SCRIPTS := flow/common/session.tcl flow/common/corners.tcl flow/common/stage_report.tcl \
+	flow/common/clock_report.tcl
+PARTITION_SESSION := flow/partition/level.tcl $(PARTITION_SETTINGS) flow/partition/flow.sdc $(SESSION_SCRIPTS)
 SCAN_SCRIPTS := flow/common/scan.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
 PARTITION_SDC := $(wildcard constraints/dpp_partition/*.sdc)
 partition_step = $(call run,BUILD_DIR=$(PARTITION) $(PNR) flow/partition/$(1).tcl,$(PARTITION)/logs/$(1).log)
@@ -133,15 +136,15 @@ $(PARTITION)/stamps/6_global_route.sha: $(PARTITION)/5_clock.odb flow/partition/
 $(PARTITION)/6_global_route.odb: $(PARTITION)/stamps/6_global_route.sha
 	$(call partition_step,6_global_route)
 
-$(PARTITION)/stamps/7_route.sha: $(PARTITION)/6_global_route.odb flow/partition/7_route.tcl flow/partition/flow.sdc \
-		$(ROUTE_COMMON) $(PARTITION_SDC) FORCE
+$(PARTITION)/stamps/7_route.sha: $(PARTITION)/6_global_route.odb flow/partition/7_route.tcl flow/common/route.tcl \
+		$(PARTITION_SESSION) $(PARTITION_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(PARTITION)/7_route.odb: $(PARTITION)/stamps/7_route.sha
 	$(call partition_step,7_route)
 
-$(PARTITION)/stamps/8_final.sha: $(PARTITION)/7_route.odb flow/partition/8_final.tcl flow/partition/flow.sdc \
-		flow/common/clock_report.tcl $(ROUTE_COMMON) $(PARTITION_SDC) FORCE
+$(PARTITION)/stamps/8_final.sha: $(PARTITION)/7_route.odb flow/partition/8_final.tcl flow/common/final.tcl \
+		$(PARTITION_SESSION) $(PARTITION_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(PARTITION)/8_final.odb: $(PARTITION)/stamps/8_final.sha

@@ -6,6 +6,7 @@ TOP_NETLIST ?= $(TOP_SYNTH)/moraine_dpp.v
 PARTITION_VIEWS ?= $(PARTITION)/views
 TOP_COMMON := $(TOP_SETTINGS) flow/common/libraries.tcl flow/common/tracks.tcl
 TOP_ROUTE_COMMON := $(TOP_SETTINGS) flow/common/corners.tcl flow/common/stage_report.tcl flow/top/flow.sdc
+TOP_SESSION := flow/top/level.tcl $(TOP_SETTINGS) flow/top/flow.sdc $(SESSION_SCRIPTS)
 TOP_VIEWS := $(PARTITION_VIEWS)/dpp_partition.lef $(PARTITION_VIEWS)/dpp_partition_slow.lib
 TOP_CORNER_VIEWS := $(PARTITION_VIEWS)/dpp_partition_slow.lib $(PARTITION_VIEWS)/dpp_partition_fast.lib
 TOP_SDC := $(wildcard constraints/moraine_dpp/*.sdc)
@@ -80,15 +81,15 @@ $(TOP)/stamps/6_global_route.sha: $(TOP)/5_clock.odb flow/top/6_global_route.tcl
 $(TOP)/6_global_route.odb: $(TOP)/stamps/6_global_route.sha
 	$(call top_step,6_global_route)
 
-$(TOP)/stamps/7_route.sha: $(TOP)/6_global_route.odb flow/top/7_route.tcl flow/common/clock_report.tcl \
-		$(TOP_ROUTE_COMMON) $(TOP_CORNER_VIEWS) $(TOP_SDC) FORCE
+$(TOP)/stamps/7_route.sha: $(TOP)/6_global_route.odb flow/top/7_route.tcl flow/common/route.tcl \
+		$(TOP_SESSION) $(TOP_CORNER_VIEWS) $(TOP_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/7_route.odb: $(TOP)/stamps/7_route.sha
 	$(call top_step,7_route)
 
-$(TOP)/stamps/8_final.sha: $(TOP)/7_route.odb flow/top/8_final.tcl flow/common/clock_report.tcl \
-		$(TOP_ROUTE_COMMON) $(TOP_CORNER_VIEWS) $(TOP_SDC) FORCE
+$(TOP)/stamps/8_final.sha: $(TOP)/7_route.odb flow/top/8_final.tcl flow/common/final.tcl \
+		$(TOP_SESSION) $(TOP_CORNER_VIEWS) $(TOP_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/8_final.odb: $(TOP)/stamps/8_final.sha

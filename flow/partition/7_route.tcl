@@ -1,33 +1,5 @@
-source flow/partition/settings.tcl
-set build $::env(BUILD_DIR)
-set reports $build/reports
-set_thread_count $threads
-read_db $build/6_global_route.odb
-source flow/common/corners.tcl
-source flow/common/stage_report.tcl
-source flow/common/clock_report.tcl
+source flow/partition/level.tcl
 set ::clock_tree_built 1
-read_constraints constraints/dpp_partition/func.sdc flow/partition/flow.sdc
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-
-# Detailed route
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-
-# Antennas
-check_antennas -report_file $reports/route_antenna.rpt
-
-write_db $build/7_route.odb
-write_def $build/7_route.def
-
-# Timing on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/7_route.spef
-read_spef $build/7_route.spef
-foreach corner {slow fast} {
-    puts "route: $corner setup [format %.3f [worst_slack -max -scene $corner]] hold [format %.3f [worst_slack -min -scene $corner]]"
-}
-set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] \
-    -filter "lib_pin_name =~ *CLK"]
-set sram_clock [write_clock_report $reports/route_clock_arrival.rpt clk $sram_clock_pins \
-    $sram_clock_lead_min $sram_clock_lead_max]
-write_stage_report $reports/7_route.gate route $sram_clock
+set stage_input 6_global_route
+source flow/common/session.tcl
+source flow/common/route.tcl
