@@ -67,7 +67,6 @@ $(TOP_SYNTH)/summary.rpt: $(TOP_SYNTH)/moraine_dpp.v flow/common/synth_report.py
 
 # Partition layout
 PARTITION_COMMON := $(PARTITION_SETTINGS) flow/common/libraries.tcl flow/common/tracks.tcl
-ROUTE_COMMON := $(PARTITION_SETTINGS) flow/common/corners.tcl flow/common/stage_report.tcl
 SESSION_SCRIPTS := flow/common/session.tcl flow/common/corners.tcl flow/common/stage_report.tcl \
 	flow/common/clock_report.tcl
 PARTITION_SESSION := flow/partition/level.tcl $(PARTITION_SETTINGS) flow/partition/flow.sdc $(SESSION_SCRIPTS)
@@ -122,15 +121,15 @@ $(PARTITION)/stamps/4_place.sha: $(PARTITION)/3_scan.odb flow/partition/4_place.
 $(PARTITION)/4_place.odb: $(PARTITION)/stamps/4_place.sha
 	$(call partition_step,4_place)
 
-$(PARTITION)/stamps/5_clock.sha: $(PARTITION)/4_place.odb flow/partition/5_clock.tcl flow/partition/flow.sdc \
-		flow/common/clock_report.tcl tools/layout.tcl $(ROUTE_COMMON) $(PARTITION_SDC) FORCE
+$(PARTITION)/stamps/5_clock.sha: $(PARTITION)/4_place.odb flow/partition/5_clock.tcl flow/common/clock.tcl \
+		tools/layout.tcl $(PARTITION_SESSION) $(PARTITION_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(PARTITION)/5_clock.odb: $(PARTITION)/stamps/5_clock.sha
 	$(call partition_step,5_clock)
 
-$(PARTITION)/stamps/6_global_route.sha: $(PARTITION)/5_clock.odb flow/partition/6_global_route.tcl flow/partition/flow.sdc \
-		$(ROUTE_COMMON) $(PARTITION_SDC) FORCE
+$(PARTITION)/stamps/6_global_route.sha: $(PARTITION)/5_clock.odb flow/partition/6_global_route.tcl \
+		flow/common/global_route.tcl $(PARTITION_SESSION) $(PARTITION_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(PARTITION)/6_global_route.odb: $(PARTITION)/stamps/6_global_route.sha

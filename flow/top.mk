@@ -5,7 +5,6 @@ TOP := build/top
 TOP_NETLIST ?= $(TOP_SYNTH)/moraine_dpp.v
 PARTITION_VIEWS ?= $(PARTITION)/views
 TOP_COMMON := $(TOP_SETTINGS) flow/common/libraries.tcl flow/common/tracks.tcl
-TOP_ROUTE_COMMON := $(TOP_SETTINGS) flow/common/corners.tcl flow/common/stage_report.tcl flow/top/flow.sdc
 TOP_SESSION := flow/top/level.tcl $(TOP_SETTINGS) flow/top/flow.sdc $(SESSION_SCRIPTS)
 TOP_VIEWS := $(PARTITION_VIEWS)/dpp_partition.lef $(PARTITION_VIEWS)/dpp_partition_slow.lib
 TOP_CORNER_VIEWS := $(PARTITION_VIEWS)/dpp_partition_slow.lib $(PARTITION_VIEWS)/dpp_partition_fast.lib
@@ -67,15 +66,15 @@ $(TOP)/stamps/4_place.sha: $(TOP)/3_scan.odb flow/top/4_place.tcl flow/top/flow.
 $(TOP)/4_place.odb: $(TOP)/stamps/4_place.sha
 	$(call top_step,4_place)
 
-$(TOP)/stamps/5_clock.sha: $(TOP)/4_place.odb flow/top/5_clock.tcl flow/common/clock_report.tcl tools/layout.tcl \
-		$(TOP_ROUTE_COMMON) $(TOP_CORNER_VIEWS) $(TOP_SDC) FORCE
+$(TOP)/stamps/5_clock.sha: $(TOP)/4_place.odb flow/top/5_clock.tcl flow/common/clock.tcl tools/layout.tcl \
+		$(TOP_SESSION) $(TOP_CORNER_VIEWS) $(TOP_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/5_clock.odb: $(TOP)/stamps/5_clock.sha
 	$(call top_step,5_clock)
 
-$(TOP)/stamps/6_global_route.sha: $(TOP)/5_clock.odb flow/top/6_global_route.tcl flow/common/clock_report.tcl \
-		$(TOP_ROUTE_COMMON) $(TOP_CORNER_VIEWS) $(TOP_SDC) FORCE
+$(TOP)/stamps/6_global_route.sha: $(TOP)/5_clock.odb flow/top/6_global_route.tcl flow/common/global_route.tcl \
+		$(TOP_SESSION) $(TOP_CORNER_VIEWS) $(TOP_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/6_global_route.odb: $(TOP)/stamps/6_global_route.sha

@@ -50,10 +50,14 @@ set hold_margin 0.05
 set min_routing_layer Metal1
 set max_routing_layer Metal5
 set supply_layers Metal1,Metal5,TopMetal1
+# The global route keeps half of the Metal2 tracks, as the cells' pins are on
+# Metal1. With a third of them, Metal2 overflowed the plan by 1,200 tracks over
+# the whole middle of the block while the routed layout used only a quarter.
 set route_adjustment_metal2 0.5
 set route_adjustment_metal3 0.5
 set route_adjustment_upper 0.15
 set antenna_margin 10
+set antenna_cell sg13g2_antennanp
 set fill_cells sg13g2_fill_8,sg13g2_fill_4,sg13g2_fill_2,sg13g2_fill_1
 
 # Run

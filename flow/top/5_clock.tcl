@@ -1,25 +1,15 @@
-source flow/top/settings.tcl
-set build $::env(BUILD_DIR)
-set reports $build/reports
-set_thread_count $threads
-read_db $build/4_place.odb
-source flow/common/corners.tcl
-read_liberty -corner slow $::env(PARTITION_VIEWS)/dpp_partition_slow.lib
-read_liberty -corner fast $::env(PARTITION_VIEWS)/dpp_partition_fast.lib
-source flow/common/stage_report.tcl
-source flow/common/clock_report.tcl
-source tools/layout.tcl
-read_constraints constraints/moraine_dpp/func.sdc flow/top/flow.sdc
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+source flow/top/level.tcl
+set stage_input 4_place
+source flow/common/session.tcl
 
 # Clock trees
 # The FIFO SRAMs' clock pins carry the flow SDC's negative latency, which is
 # built as an early branch. The partitions' clock pins are balanced against
 # the insertion delay of their timing views.
-set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] \
-    -filter "lib_pin_name =~ *CLK"]
+source tools/layout.tcl
 build_clock_tree -sink_clustering_size $clock_cluster_size
 report_cts -out_file $reports/clock_tree.rpt
+set ::clock_tree_built 1
 
 # axil_clk against clk
 # The tree builder balances each clock on its own, and the axil_clk tree ends
@@ -27,7 +17,6 @@ report_cts -out_file $reports/clock_tree.rpt
 # into clk would then need hold buffers. Buffers go in front of the axil_clk
 # tree, one at a time at its port, until its registers' mean arrival is
 # within half a buffer of clk's at the slow corner.
-set ::clock_tree_built 1
 estimate_parasitics -placement
 proc axil_lag {} {
     expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axil_clk slow]}
@@ -66,34 +55,9 @@ while {$delays < $axil_delay_limit} {
 }
 puts "clock: $delays buffers ahead of axil_clk, which now ends [format %.3f $lag] ns ahead of clk"
 
-# Constraints on the built trees
-read_constraints constraints/moraine_dpp/func.sdc flow/top/flow.sdc
-estimate_parasitics -placement
+source flow/common/clock.tcl
 
-# Repair
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
-
-# Timing at both corners
-estimate_parasitics -placement
+# Partition clock pins
 report_clock_latency -include_internal_latency
-foreach corner {slow fast} {
-    report_checks -scenes $corner -path_delay max -group_path_count 30 -fields {slew cap fanout} -digits 3 \
-        > $reports/clock_setup_$corner.rpt
-    report_checks -scenes $corner -path_delay min -group_path_count 30 -digits 3 > $reports/clock_hold_$corner.rpt
-    puts "clock: $corner setup [format %.3f [worst_slack -max -scene $corner]] hold [format %.3f [worst_slack -min -scene $corner]]"
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/clock_electrical.rpt
-report_tns
-report_design_area
-set sram_clock [write_clock_report $reports/clock_arrival.rpt clk $sram_clock_pins \
-    $sram_clock_lead_min $sram_clock_lead_max]
-write_block_clock_report $reports/clock_arrival.rpt clk [get_pins u_partition*/clk] \
-    [dict create slow $::env(PARTITION_VIEWS)/dpp_partition_slow.lib fast $::env(PARTITION_VIEWS)/dpp_partition_fast.lib]
+write_block_clock_report $reports/clock_arrival.rpt clk [get_pins u_partition*/clk] $block_views
 write_clock_balance $reports/clock_arrival.rpt clk axil_clk
-
-write_stage_report $reports/5_clock.gate clock $sram_clock
-write_db $build/5_clock.odb
-write_def $build/5_clock.def
