@@ -102,7 +102,8 @@ $(PARTITION)/stamps/1_floorplan.sha: $(PARTITION)/floorplan/plan.tcl $(PARTITION
 $(PARTITION)/1_floorplan.odb: $(PARTITION)/stamps/1_floorplan.sha
 	$(call partition_step,1_floorplan)
 
-$(PARTITION)/stamps/2_grid.sha: $(PARTITION)/1_floorplan.odb flow/partition/2_grid.tcl $(PARTITION_SETTINGS) FORCE
+$(PARTITION)/stamps/2_grid.sha: $(PARTITION)/1_floorplan.odb flow/partition/2_grid.tcl flow/common/supply_nets.tcl \
+		$(PARTITION_SETTINGS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(PARTITION)/2_grid.odb: $(PARTITION)/stamps/2_grid.sha
@@ -115,7 +116,8 @@ $(PARTITION)/3_scan.odb: $(PARTITION)/stamps/3_scan.sha
 	$(call run,BUILD_DIR=$(PARTITION) SETTINGS=$(PARTITION_SETTINGS) $(PNR) flow/common/scan_swap.tcl,$(PARTITION)/logs/3_scan.log)
 
 $(PARTITION)/stamps/4_place.sha: $(PARTITION)/3_scan.odb flow/partition/4_place.tcl flow/partition/flow.sdc \
-		flow/common/stage_report.tcl flow/common/port_buffers.tcl $(SCAN_SCRIPTS) $(PARTITION_COMMON) $(PARTITION_SDC) FORCE
+		flow/common/stage_report.tcl flow/common/port_buffers.tcl flow/common/place_repair.tcl $(SCAN_SCRIPTS) \
+		$(PARTITION_COMMON) $(PARTITION_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(PARTITION)/4_place.odb: $(PARTITION)/stamps/4_place.sha

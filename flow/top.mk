@@ -46,7 +46,7 @@ $(TOP)/stamps/1_floorplan.sha: $(TOP)/floorplan/plan.tcl flow/top/1_floorplan.tc
 $(TOP)/1_floorplan.odb: $(TOP)/stamps/1_floorplan.sha
 	$(call top_step,1_floorplan)
 
-$(TOP)/stamps/2_grid.sha: $(TOP)/1_floorplan.odb flow/top/2_grid.tcl $(TOP_SETTINGS) FORCE
+$(TOP)/stamps/2_grid.sha: $(TOP)/1_floorplan.odb flow/top/2_grid.tcl flow/common/supply_nets.tcl $(TOP_SETTINGS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP)/floorplan/plan.tcl
 
 $(TOP)/2_grid.odb: $(TOP)/stamps/2_grid.sha
@@ -59,9 +59,9 @@ $(TOP)/3_scan.odb: $(TOP)/stamps/3_scan.sha
 	$(call run,BUILD_DIR=$(TOP) SETTINGS=$(TOP_SETTINGS) $(PNR) flow/common/scan_swap.tcl,$(TOP)/logs/3_scan.log)
 
 $(TOP)/stamps/4_place.sha: $(TOP)/3_scan.odb flow/top/4_place.tcl flow/top/flow.sdc flow/common/stage_report.tcl \
-		flow/common/port_buffers.tcl \
+		flow/common/port_buffers.tcl flow/common/place_repair.tcl \
 		$(SCAN_SCRIPTS) $(TOP_COMMON) $(TOP_VIEWS) $(TOP_SDC) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP)/floorplan/plan.tcl
 
 $(TOP)/4_place.odb: $(TOP)/stamps/4_place.sha
 	$(call top_step,4_place)

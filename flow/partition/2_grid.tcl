@@ -4,13 +4,7 @@ set_thread_count $threads
 read_db $build/1_floorplan.odb
 
 # Supply nets
-add_global_connection -net VDD -power -pin_pattern {^VDD$}
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -ground -pin_pattern {^VSS$}
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+source flow/common/supply_nets.tcl
 
 # Core grid
 # The TopMetal1 straps are the block's supply pins; the top joins them from

@@ -5,13 +5,7 @@ read_db $build/1_floorplan.odb
 source $build/floorplan/plan.tcl
 
 # Supply nets
-add_global_connection -net VDD -power -pin_pattern {^VDD$}
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -ground -pin_pattern {^VSS$}
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+source flow/common/supply_nets.tcl
 
 # Top grid
 # Metal5 straps are centred midway between two rails, every 14 rows: one over a

@@ -41,29 +41,11 @@ foreach buffer [keep_port_buffers] {
     }
 }
 
-# Electrical repair
-estimate_parasitics -placement
-repair_design
+source flow/common/place_repair.tcl
 
-# Setup repair ahead of the clock tree
-repair_timing -setup
-
-# Detailed placement
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# Timing at the slow corner
-estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 30 -fields {slew cap fanout} -digits 3 > $reports/place_setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/place_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+# Paths at the partitions
 report_checks -to [get_pins u_partition*/*] -group_path_count 12 -format end -digits 3 > $reports/place_boundary.rpt
 report_checks -from [get_pins u_partition*/*] -group_path_count 12 -format end -digits 3 >> $reports/place_boundary.rpt
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_design_area
 
 # Utilization by region
 # Cells count where their centre lies; the FIFO SRAMs count in the top region,
