@@ -57,7 +57,7 @@ puts "clock: $delays buffers ahead of axil_clk, which now ends [format %.3f $lag
 
 source flow/common/clock.tcl
 
-# Partition clock pins
+# Latency and partition clocks
 report_clock_latency -include_internal_latency
 write_block_clock_report $reports/clock_arrival.rpt clk [get_pins u_partition*/clk] $block_views
 write_clock_balance $reports/clock_arrival.rpt clk axil_clk
