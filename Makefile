@@ -67,7 +67,9 @@ $(TOP_SYNTH)/summary.rpt: $(TOP_SYNTH)/moraine_dpp.v flow/common/synth_report.py
 
 # Partition layout
 PARTITION_COMMON := $(PARTITION_SETTINGS) flow/common/libraries.tcl flow/common/tracks.tcl
-ROUTE_COMMON := $(PARTITION_SETTINGS) flow/common/corners.tcl flow/common/stage_report.tcl
+SESSION_SCRIPTS := flow/common/session.tcl flow/common/corners.tcl flow/common/stage_report.tcl \
+	flow/common/clock_report.tcl
+PARTITION_SESSION := flow/partition/level.tcl $(PARTITION_SETTINGS) flow/partition/flow.sdc $(SESSION_SCRIPTS)
 SCAN_SCRIPTS := flow/common/scan.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
 PARTITION_SDC := $(wildcard constraints/dpp_partition/*.sdc)
 partition_step = $(call run,BUILD_DIR=$(PARTITION) $(PNR) flow/partition/$(1).tcl,$(PARTITION)/logs/$(1).log)
@@ -100,7 +102,8 @@ $(PARTITION)/stamps/1_floorplan.sha: $(PARTITION)/floorplan/plan.tcl $(PARTITION
 $(PARTITION)/1_floorplan.odb: $(PARTITION)/stamps/1_floorplan.sha
 	$(call partition_step,1_floorplan)
 
-$(PARTITION)/stamps/2_grid.sha: $(PARTITION)/1_floorplan.odb flow/partition/2_grid.tcl $(PARTITION_SETTINGS) FORCE
+$(PARTITION)/stamps/2_grid.sha: $(PARTITION)/1_floorplan.odb flow/partition/2_grid.tcl flow/common/supply_nets.tcl \
+		$(PARTITION_SETTINGS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(PARTITION)/2_grid.odb: $(PARTITION)/stamps/2_grid.sha
@@ -113,35 +116,36 @@ $(PARTITION)/3_scan.odb: $(PARTITION)/stamps/3_scan.sha
 	$(call run,BUILD_DIR=$(PARTITION) SETTINGS=$(PARTITION_SETTINGS) $(PNR) flow/common/scan_swap.tcl,$(PARTITION)/logs/3_scan.log)
 
 $(PARTITION)/stamps/4_place.sha: $(PARTITION)/3_scan.odb flow/partition/4_place.tcl flow/partition/flow.sdc \
-		flow/common/stage_report.tcl flow/common/port_buffers.tcl $(SCAN_SCRIPTS) $(PARTITION_COMMON) $(PARTITION_SDC) FORCE
+		flow/common/stage_report.tcl flow/common/port_buffers.tcl flow/common/place_repair.tcl $(SCAN_SCRIPTS) \
+		$(PARTITION_COMMON) $(PARTITION_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(PARTITION)/4_place.odb: $(PARTITION)/stamps/4_place.sha
 	$(call partition_step,4_place)
 
-$(PARTITION)/stamps/5_clock.sha: $(PARTITION)/4_place.odb flow/partition/5_clock.tcl flow/partition/flow.sdc \
-		flow/common/clock_report.tcl tools/layout.tcl $(ROUTE_COMMON) $(PARTITION_SDC) FORCE
+$(PARTITION)/stamps/5_clock.sha: $(PARTITION)/4_place.odb flow/partition/5_clock.tcl flow/common/clock.tcl \
+		tools/layout.tcl $(PARTITION_SESSION) $(PARTITION_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(PARTITION)/5_clock.odb: $(PARTITION)/stamps/5_clock.sha
 	$(call partition_step,5_clock)
 
-$(PARTITION)/stamps/6_global_route.sha: $(PARTITION)/5_clock.odb flow/partition/6_global_route.tcl flow/partition/flow.sdc \
-		$(ROUTE_COMMON) $(PARTITION_SDC) FORCE
+$(PARTITION)/stamps/6_global_route.sha: $(PARTITION)/5_clock.odb flow/partition/6_global_route.tcl \
+		flow/common/global_route.tcl $(PARTITION_SESSION) $(PARTITION_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(PARTITION)/6_global_route.odb: $(PARTITION)/stamps/6_global_route.sha
 	$(call partition_step,6_global_route)
 
-$(PARTITION)/stamps/7_route.sha: $(PARTITION)/6_global_route.odb flow/partition/7_route.tcl flow/partition/flow.sdc \
-		$(ROUTE_COMMON) $(PARTITION_SDC) FORCE
+$(PARTITION)/stamps/7_route.sha: $(PARTITION)/6_global_route.odb flow/partition/7_route.tcl flow/common/route.tcl \
+		$(PARTITION_SESSION) $(PARTITION_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(PARTITION)/7_route.odb: $(PARTITION)/stamps/7_route.sha
 	$(call partition_step,7_route)
 
-$(PARTITION)/stamps/8_final.sha: $(PARTITION)/7_route.odb flow/partition/8_final.tcl flow/partition/flow.sdc \
-		flow/common/clock_report.tcl $(ROUTE_COMMON) $(PARTITION_SDC) FORCE
+$(PARTITION)/stamps/8_final.sha: $(PARTITION)/7_route.odb flow/partition/8_final.tcl flow/common/final.tcl \
+		$(PARTITION_SESSION) $(PARTITION_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(PARTITION)/8_final.odb: $(PARTITION)/stamps/8_final.sha

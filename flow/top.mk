@@ -5,7 +5,7 @@ TOP := build/top
 TOP_NETLIST ?= $(TOP_SYNTH)/moraine_dpp.v
 PARTITION_VIEWS ?= $(PARTITION)/views
 TOP_COMMON := $(TOP_SETTINGS) flow/common/libraries.tcl flow/common/tracks.tcl
-TOP_ROUTE_COMMON := $(TOP_SETTINGS) flow/common/corners.tcl flow/common/stage_report.tcl flow/top/flow.sdc
+TOP_SESSION := flow/top/level.tcl $(TOP_SETTINGS) flow/top/flow.sdc $(SESSION_SCRIPTS)
 TOP_VIEWS := $(PARTITION_VIEWS)/dpp_partition.lef $(PARTITION_VIEWS)/dpp_partition_slow.lib
 TOP_CORNER_VIEWS := $(PARTITION_VIEWS)/dpp_partition_slow.lib $(PARTITION_VIEWS)/dpp_partition_fast.lib
 TOP_SDC := $(wildcard constraints/moraine_dpp/*.sdc)
@@ -46,7 +46,7 @@ $(TOP)/stamps/1_floorplan.sha: $(TOP)/floorplan/plan.tcl flow/top/1_floorplan.tc
 $(TOP)/1_floorplan.odb: $(TOP)/stamps/1_floorplan.sha
 	$(call top_step,1_floorplan)
 
-$(TOP)/stamps/2_grid.sha: $(TOP)/1_floorplan.odb flow/top/2_grid.tcl $(TOP_SETTINGS) FORCE
+$(TOP)/stamps/2_grid.sha: $(TOP)/1_floorplan.odb flow/top/2_grid.tcl flow/common/supply_nets.tcl $(TOP_SETTINGS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP)/floorplan/plan.tcl
 
 $(TOP)/2_grid.odb: $(TOP)/stamps/2_grid.sha
@@ -59,36 +59,36 @@ $(TOP)/3_scan.odb: $(TOP)/stamps/3_scan.sha
 	$(call run,BUILD_DIR=$(TOP) SETTINGS=$(TOP_SETTINGS) $(PNR) flow/common/scan_swap.tcl,$(TOP)/logs/3_scan.log)
 
 $(TOP)/stamps/4_place.sha: $(TOP)/3_scan.odb flow/top/4_place.tcl flow/top/flow.sdc flow/common/stage_report.tcl \
-		flow/common/port_buffers.tcl \
+		flow/common/port_buffers.tcl flow/common/place_repair.tcl \
 		$(SCAN_SCRIPTS) $(TOP_COMMON) $(TOP_VIEWS) $(TOP_SDC) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP)/floorplan/plan.tcl
 
 $(TOP)/4_place.odb: $(TOP)/stamps/4_place.sha
 	$(call top_step,4_place)
 
-$(TOP)/stamps/5_clock.sha: $(TOP)/4_place.odb flow/top/5_clock.tcl flow/common/clock_report.tcl tools/layout.tcl \
-		$(TOP_ROUTE_COMMON) $(TOP_CORNER_VIEWS) $(TOP_SDC) FORCE
+$(TOP)/stamps/5_clock.sha: $(TOP)/4_place.odb flow/top/5_clock.tcl flow/common/clock.tcl tools/layout.tcl \
+		$(TOP_SESSION) $(TOP_CORNER_VIEWS) $(TOP_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/5_clock.odb: $(TOP)/stamps/5_clock.sha
 	$(call top_step,5_clock)
 
-$(TOP)/stamps/6_global_route.sha: $(TOP)/5_clock.odb flow/top/6_global_route.tcl flow/common/clock_report.tcl \
-		$(TOP_ROUTE_COMMON) $(TOP_CORNER_VIEWS) $(TOP_SDC) FORCE
+$(TOP)/stamps/6_global_route.sha: $(TOP)/5_clock.odb flow/top/6_global_route.tcl flow/common/global_route.tcl \
+		$(TOP_SESSION) $(TOP_CORNER_VIEWS) $(TOP_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/6_global_route.odb: $(TOP)/stamps/6_global_route.sha
 	$(call top_step,6_global_route)
 
-$(TOP)/stamps/7_route.sha: $(TOP)/6_global_route.odb flow/top/7_route.tcl flow/common/clock_report.tcl \
-		$(TOP_ROUTE_COMMON) $(TOP_CORNER_VIEWS) $(TOP_SDC) FORCE
+$(TOP)/stamps/7_route.sha: $(TOP)/6_global_route.odb flow/top/7_route.tcl flow/common/route.tcl \
+		$(TOP_SESSION) $(TOP_CORNER_VIEWS) $(TOP_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/7_route.odb: $(TOP)/stamps/7_route.sha
 	$(call top_step,7_route)
 
-$(TOP)/stamps/8_final.sha: $(TOP)/7_route.odb flow/top/8_final.tcl flow/common/clock_report.tcl \
-		$(TOP_ROUTE_COMMON) $(TOP_CORNER_VIEWS) $(TOP_SDC) FORCE
+$(TOP)/stamps/8_final.sha: $(TOP)/7_route.odb flow/top/8_final.tcl flow/common/final.tcl \
+		$(TOP_SESSION) $(TOP_CORNER_VIEWS) $(TOP_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP)/8_final.odb: $(TOP)/stamps/8_final.sha
