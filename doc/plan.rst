@@ -856,7 +856,8 @@ two-input NAND, so every flop must serve the function. The partition is sized
 from its synthesized netlist. Its core holds the cells, counted with their
 flops at scan-flop size, and the SRAMs at 62% utilization, and the top's
 square then fixes its shape (see `Floorplan`_). The top's own regions are
-what the square leaves, and they start well below 62%.
+what the square leaves less the routing channels of the spine and the strip,
+and they are sized to start at 62%.
 
 Four channels
 -------------
@@ -1124,6 +1125,17 @@ bus, the ADC transport and their repair buffers come on top. With 45% the
 spine is 2 × 172 × 0.48 / (2 × 0.45) = 183.5 um, which the site grid makes
 183.84 um (t05).
 
+The spine and the strip are sized for their wires, not for cells, so most of
+their area is a routing channel closed to placement by a soft blockage. The
+clock tree and repair may still put buffers there, as in any routing channel,
+but the netlist's own cells stay out. Cells keep a column of rows 4.8 um wide
+along each partition's spine edge, for repeaters, the clock trunk and the
+antenna diodes at the partition pins, and the strip keeps its three rows next
+to the notch for the port registers. The upper end of the spine stays open
+beside the top region, whose logic shares it, and the floorplan script opens
+it a row at a time until the own regions hold the top's cells and the FIFO
+SRAMs at 62%. For the netlist of commit 95012e0 the opening is 196.56 um tall.
+
 The square
 ----------
 
@@ -1205,20 +1217,36 @@ of t06 is 2,687.52 × 2,687.58 um.
 
 The partition's core starts at 62% and ends at 65.0% in the routed p07, once
 the clock tree, the port and repair buffers and the hold buffers are in
-(453,012 um² of cells without fill). The top is not sized by utilization. Its
-own regions (the top region, the spine, the strip and the ADC column) are
-what the square leaves around the partitions, and none of them can shrink to
-suit the top's cells. The top region is a partition wide, and the floorplan
-script already gives it the least height that holds the FIFO stack. The
-spine keeps its routing width over the whole height of the die, and the strip
-and the column are set by the port registers along the notch. Together these
-regions come to about 1.1 mm², while the top's cells with scan flops and the
-two FIFO SRAMs take 0.42 mm² (s02). The top therefore starts at about 38%
-(38.4% as placed in t05, commit ff57f3c). Filling the regions to 62% would
-take them down to 0.68 mm², which only a narrower spine or a lower top region
-could give. The
-floorplan check holds the placed partition between 60% and 68%, and the top's
-regions to 68% at most, with no lower limit.
+(453,012 um² of cells without fill). The top's outline is set by the
+partitions and the FIFO stack, not by its cells. The top region is a
+partition wide and has the least height that holds the FIFO stack, and the
+spine and the strip are at their routing widths. Counted over everything the
+square leaves around the partitions (about 1.1 mm²), the top's cells with
+scan flops and the two FIFO SRAMs (0.42 mm²) would start at 38.4% (t05). With
+the routing channels taken out, the own regions come to 0.682 mm² and start
+at 62.0%. The die does not shrink, since its size is set by the partitions.
+
+We tried the channels first as hard blockages (t07). The clock tree builder
+then had nowhere near the partitions' clock pins to put its buffers, and
+legalization moved them up to 1.7 mm away. The register arrivals spread over
+0.45 ns instead of 0.23 ns, partition 1 was clocked 0.30 ns late, and hold
+repair took 5.6% of the cell area against the 2% budget. Soft blockages (t08)
+leave the channels to the tree and repair buffers, and timing and hold came
+back to the figures without channels. With columns of 11 um the top region
+held 68.2% of its area when placed, over the 68% that the floorplan check
+allows, because the logic that had spread into the spine was now packed next
+to the FIFO SRAMs. Narrow columns with the spine's upper end open beside the
+top region (t09) gave the top region 65.1%, and the global route of t09 had
+50 gcell edges over their derated tracks against 273 without channels.
+
+In t09, 29 cells of the netlist (767 um², mostly the TAP's data register
+beside the partitions' BIST status pins) were placed in the channels, and 37
+(849 um²) once routed, beside 369 cells that repair, the clock tree, scan and
+the antenna diodes added there.
+The floorplan check holds the placed partition between 60% and 68%, and each
+of the top's regions (the top region with the spine opening, the spine
+columns, the strip rows and the ADC column) to 68% at most, with no lower
+limit.
 
 Pins
 ----

@@ -362,22 +362,22 @@ def check_top(checks, layout, sizes, classes, settings, plan, limits):
     checks.report("keep-outs", not intruders, f"no cell within {halo:g} um of a macro or in a channel"
                   if not intruders else f"{len(intruders)} cells, such as " + "; ".join(intruders[:3]))
 
-    # Utilization of the top's own regions, SRAMs and their halos counted
+    # Utilization of the top's own regions, SRAMs and their halos counted.
+    # The route channels of the spine and the strip belong to no region.
     busy = []
-    for region_name in ("top_region", "spine", "strip", "adc_column"):
-        region = plan[region_name]
-        region_area = (region[2] - region[0]) * (region[3] - region[1])
+    for region_name, region_boxes in plan["regions"].items():
+        region_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in region_boxes)
         used = sum(sizes[m][0] * sizes[m][1] for m, x, y, o in cells.values()
-                   if inside((x + sizes[m][0] / 2, y + sizes[m][1] / 2), region))
-        used += sum((min(b[2], region[2]) - max(b[0], region[0])) * (min(b[3], region[3]) - max(b[1], region[1]))
-                    for name, b in boxes.items() if name in fifo_names and overlap(b, region))
+                   if any(inside((x + sizes[m][0] / 2, y + sizes[m][1] / 2), b) for b in region_boxes))
+        used += sum((min(b[2], r[2]) - max(b[0], r[0])) * (min(b[3], r[3]) - max(b[1], r[1]))
+                    for r in region_boxes for name, b in boxes.items() if name in fifo_names and overlap(b, r))
         busy.append((region_name, used / region_area))
     high = settings["placed_utilization_max"]
-    checks.report("utilization", all(share <= high for _, share in busy),
+    checks.report("utilization", bool(busy) and all(share <= high for _, share in busy),
                   ", ".join(f"{name} {100 * share:.1f}%" for name, share in busy) + f", at most {100 * high:.0f}%")
 
     # ADC port registers inside their fences
-    fences = {"u_adc_capture_low.": plan["adc_column"], "u_adc_capture_high.": plan["strip"]}
+    fences = {"u_adc_capture_low.": plan["adc_column"], "u_adc_capture_high.": plan["regions"]["strip_rows"][0]}
     strays, fenced = [], 0
     for name, (master, x, y, orient) in cells.items():
         for prefix, region in fences.items():

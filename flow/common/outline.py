@@ -153,6 +153,42 @@ class Plan:
         width = snap_up(bits * flop_area / self.settings["core_utilization"] / (y1 - y0), site)
         self.adc_column = (self.notch[0] - width, y0, self.notch[0], y1)
 
+    def route_channels(self, area):
+        """Blockages that leave the spine and the strip to their wires.
+
+        The spine keeps a column of rows along each partition edge, for repeaters, clock buffers and the
+        diodes at the partition pins, and its upper end stays open beside the top region, which the top's
+        logic shares. That opening grows a row at a time until the own regions hold the given area at the
+        target utilization. The strip keeps the rows nearest the notch for the port registers.
+        """
+        row = self.settings["row_height"]
+        halo, margin = self.settings["macro_halo"], self.settings["core_margin_y"]
+        column = self.settings["spine_column_min"]
+        left = self.part_w + halo + column
+        right = self.notch[0] - halo - column
+        bottom = margin
+        strip_rows = self.strip[1] + self.settings["strip_register_rows"] * row
+        strip_channel = (self.strip[0], strip_rows, self.strip[2], self.strip[3])
+        top = self.height - margin
+        while True:
+            channels = [(left, self.adc_column[3], right, top),
+                        (left, bottom, min(right, self.adc_column[0]), self.adc_column[3]),
+                        strip_channel]
+            if area / self.own_area(channels) <= self.settings["core_utilization"] or top <= self.top_region[1]:
+                break
+            top -= row
+        self.spine_column = column
+        self.spine_opening = self.height - margin - top
+        spine_x0, spine_x1 = self.spine[0], self.notch[0] - halo
+        self.regions = {
+            "top_region": [self.top_region, (spine_x0, top, spine_x1, self.height - margin)],
+            "spine_columns": [(self.part_w + halo, bottom, left, top),
+                              (right, self.adc_column[3], self.notch[0] - halo, top)],
+            "strip_rows": [(self.strip[0], self.strip[1], self.strip[2], strip_rows)],
+            "adc_column": [self.adc_column],
+        }
+        return channels
+
     def top_region_height(self):
         return self.top_region[3] - self.top_region[1]
 
@@ -160,12 +196,12 @@ class Plan:
         x, y, _ = self.partitions[index]
         return (x, y, x + self.part_w, y + self.part_h)
 
-    def own_area(self):
+    def own_area(self, route_channels=()):
         """Top region, spine and strip: the core less the channels and the partitions with their halos."""
         margin = self.settings["core_margin_y"]
         notch = (self.notch[0], 0.0, self.notch[2], self.notch[3] + margin)
         taken = [notch, (0.0, 0.0, self.width, margin), (0.0, self.height - margin, self.width, self.height)]
-        taken += self.channels
+        taken += self.channels + list(route_channels)
         taken += [grow(self.partition_box(i), self.settings["macro_halo"]) for i in self.partitions]
         clipped = [(max(b[0], 0.0), max(b[1], 0.0), min(b[2], self.width), min(b[3], self.height)) for b in taken]
         return self.width * self.height - union_area(clipped)

@@ -52,6 +52,16 @@ foreach channel $floorplan(channels) {
     create_blockage -region $channel
 }
 
+# Routing channels
+# The spine and the strip are sized for their wires. Their cells keep a column
+# of rows along each partition edge and the strip's rows next to the notch,
+# and the rest is closed to placement, so that the top's logic gathers in its
+# own regions. The blockage is soft: the clock tree and repair may still put
+# buffers there, as in any routing channel.
+foreach channel $floorplan(route_channels) {
+    create_blockage -region $channel -soft
+}
+
 # ADC port registers
 # Each bank's port registers are fenced next to its ADC pins: channels 0-5 in a
 # column of the spine beside the notch's left edge, channels 6-11 in the strip
@@ -78,7 +88,7 @@ proc fence {name box instance_pattern} {
     puts "fence $name: $count registers"
 }
 fence adc_low $floorplan(adc_column) {u_adc_capture_low.*}
-fence adc_high $floorplan(strip) {u_adc_capture_high.*}
+fence adc_high [lindex $floorplan(region,strip_rows) 0] {u_adc_capture_high.*}
 
 # Pins
 # The pin plan is off the routing grid: each pin moves to the nearest track

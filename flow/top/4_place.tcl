@@ -49,7 +49,8 @@ report_checks -from [get_pins u_partition*/*] -group_path_count 12 -format end -
 
 # Utilization by region
 # Cells count where their centre lies; the FIFO SRAMs count in the top region,
-# whose rows they displace.
+# whose rows they displace. The spine opening beside the top region counts
+# with it, and the route channels count nowhere.
 proc overlap {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
@@ -60,34 +61,36 @@ proc overlap {a b} {
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set regions [open $reports/place_regions.rpt w]
-puts $regions [format "%-12s %12s %12s %12s %8s" region rows_um2 cells_um2 srams_um2 util_%]
-foreach region {top_region spine strip} {
-    set box [lmap value $floorplan($region) {expr {round($value * $units)}}]
+puts $regions [format "%-14s %12s %12s %12s %8s" region rows_um2 cells_um2 srams_um2 util_%]
+foreach region {top_region spine_columns strip_rows adc_column} {
     set rows 0.0
-    foreach row [$block getRows] {
-        set row_box [$row getBBox]
-        set rows [expr {$rows + [overlap $box [list [$row_box xMin] [$row_box yMin] [$row_box xMax] [$row_box yMax]]]}]
-    }
     set cells 0.0
     set srams 0.0
-    foreach inst [$block getInsts] {
-        set inst_box [$inst getBBox]
-        set area [expr {double([$inst_box getDX]) * [$inst_box getDY]}]
-        if {[[$inst getMaster] isBlock]} {
-            if {[[$inst getMaster] getName] ne "dpp_partition"} {
-                set srams [expr {$srams + [overlap $box [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]]]}]
-            }
-            continue
+    foreach region_box $floorplan(region,$region) {
+        set box [lmap value $region_box {expr {round($value * $units)}}]
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            set rows [expr {$rows + [overlap $box [list [$row_box xMin] [$row_box yMin] [$row_box xMax] [$row_box yMax]]]}]
         }
-        set x [expr {([$inst_box xMin] + [$inst_box xMax]) / 2}]
-        set y [expr {([$inst_box yMin] + [$inst_box yMax]) / 2}]
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-            set cells [expr {$cells + $area}]
+        foreach inst [$block getInsts] {
+            set inst_box [$inst getBBox]
+            set area [expr {double([$inst_box getDX]) * [$inst_box getDY]}]
+            if {[[$inst getMaster] isBlock]} {
+                if {[[$inst getMaster] getName] ne "dpp_partition"} {
+                    set srams [expr {$srams + [overlap $box [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]]]}]
+                }
+                continue
+            }
+            set x [expr {([$inst_box xMin] + [$inst_box xMax]) / 2}]
+            set y [expr {([$inst_box yMin] + [$inst_box yMax]) / 2}]
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                set cells [expr {$cells + $area}]
+            }
         }
     }
     set scale [expr {double($units) * $units}]
-    puts $regions [format "%-12s %12.0f %12.0f %12.0f %8.1f" $region [expr {$rows / $scale}] [expr {$cells / $scale}] \
+    puts $regions [format "%-14s %12.0f %12.0f %12.0f %8.1f" $region [expr {$rows / $scale}] [expr {$cells / $scale}] \
         [expr {$srams / $scale}] [expr {100.0 * ($cells + $srams) / ($rows + $srams)}]]
 }
 close $regions

@@ -89,7 +89,9 @@ def main():
                     if re.match(r"adc_ch\d+$", name) and int(name[6:]) < left_channels)
     plan.fence_adc_column(left_bits, areas[SCAN_FLOP])
 
-    own = plan.own_area()
+    # Routing channels: the spine and the strip less their rows for cells
+    route_channels = plan.route_channels(logic_area + sram_area)
+    own = plan.own_area(route_channels)
     outline = plan.outline_area()
     os.makedirs(args.output, exist_ok=True)
 
@@ -102,8 +104,11 @@ def main():
         for index, slot in plan.fifos.items():
             out.write(f"set floorplan(fifo,{index}) {tcl_list(slot)}\n")
         out.write("set floorplan(channels) {" + " ".join(tcl_list(c) for c in plan.channels) + "}\n")
+        out.write("set floorplan(route_channels) {" + " ".join(tcl_list(c) for c in route_channels) + "}\n")
         for name in ("top_region", "spine", "strip", "logic_channel", "adc_column"):
             out.write(f"set floorplan({name}) {tcl_list(getattr(plan, name))}\n")
+        for name, boxes in plan.regions.items():
+            out.write(f"set floorplan(region,{name}) {{" + " ".join(tcl_list(b) for b in boxes) + "}\n")
         out.write(f"set floorplan(partition_size) {tcl_list([part_w, part_h])}\n")
 
     geometry = {
@@ -112,9 +117,10 @@ def main():
         "partitions": {str(i): list(slot) for i, slot in plan.partitions.items()},
         "fifos": {str(i): list(slot) for i, slot in plan.fifos.items()},
         "partition_size": [part_w, part_h], "sram_size": [sram_w, sram_h],
-        "channels": plan.channels, "top_region": plan.top_region, "spine": plan.spine,
+        "channels": plan.channels, "route_channels": route_channels, "regions": plan.regions, "top_region": plan.top_region, "spine": plan.spine,
         "strip": plan.strip, "logic_channel": plan.logic_channel, "adc_column": plan.adc_column,
-        "spine_width_um": spine_w, "outline_area_um2": outline, "own_area_um2": own,
+        "spine_width_um": spine_w, "spine_column_um": plan.spine_column,
+        "spine_opening_um": plan.spine_opening, "outline_area_um2": outline, "own_area_um2": own,
         "cell_area_um2": figures["cell_area"], "scan_area_um2": figures["scan_area"],
         "sram_area_um2": sram_area, "utilization": (logic_area + sram_area) / own,
     }
@@ -137,6 +143,9 @@ def main():
         f"strip           {plan.strip[2] - plan.strip[0]:.2f} x {plan.strip[3] - plan.strip[1]:.2f} um",
         f"notch           {plan.notch[2] - plan.notch[0]:.2f} x {plan.notch[3] - plan.notch[1]:.2f} um",
         f"ADC column      {plan.adc_column[2] - plan.adc_column[0]:.2f} um wide beside the notch",
+        f"spine columns   {plan.spine_column:.2f} um of rows along each partition edge, and the top "
+        f"{plan.spine_opening:.2f} um of the spine open beside the top region",
+        f"route channels  the rest of the spine and all but {settings['strip_register_rows']:g} rows of the strip",
         f"channels        {settings['channel_width']:.1f} um",
         f"own regions     {own / 1e6:.4f} mm2",
         f"utilization     {100 * geometry['utilization']:.1f} % of the own regions (cells with scan flops and FIFO SRAMs)",

@@ -10,6 +10,8 @@ set core_margin_y 3.78
 set macro_halo 10.0
 set channel_width 20.0
 set strip_height 40.0
+set strip_register_rows 3
+set spine_column_min 4.8
 set adc_left_channels 6
 # The spine's through wires may take 45% of its vertical tracks. At 60% the
 # placed spine of three-channel partitions overflowed its global route by a
