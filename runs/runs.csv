@@ -27,3 +27,6 @@ o04_top_signoff,moraine_dpp,signoff (FAIL: crossings lvs bench),0.308,0.00,0.028
 o05_top_signoff,moraine_dpp,signoff (FAIL: ir drc),0.308,0.00,0.028,,2,150951,,2680.80 x 2683.80,eb4903f,o03_full_signoff.rst
 o06_top_signoff,moraine_dpp,signoff (PASS),0.660,0.00,0.037,,0,149831,,2680.80 x 2683.80,5441571,o03_full_signoff.rst
 o07_make_signoff,both,signoff (PASS both levels),0.264,0.00,0.037,,0,,,,a8607f7,o03_full_signoff.rst
+t07_top_channels_hard,moraine_dpp,final (FAIL: hold buffers 5.64%),0.542,0.00,0.046,1141,0,157328,62.0,2674.08 x 2676.24,b071e82 (working tree),t07_route_channels.rst
+t08_top_channels_soft,moraine_dpp,final (FAIL: top region 68.2% placed),0.740,0.00,0.050,,0,149077,62.0,2674.08 x 2676.24,b071e82 (working tree),t07_route_channels.rst
+t09_top_channels,moraine_dpp,final,0.643,0.00,0.048,50,0,148618,62.0,2674.08 x 2676.24,ec21dd9,t07_route_channels.rst
