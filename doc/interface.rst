@@ -48,6 +48,13 @@ goes on from there. A load restarts the filters of every partition (see
 sequence of time stamps. A load of exactly the value that T would have taken
 anyway therefore changes nothing and restarts nothing.
 
+A crossing on any of the five samples captured just before the first sample
+with TIME_PRESET is dropped. It makes no event, flags no pile-up and is
+counted in neither EVENTS nor LOST. Those samples are still in the channel pipeline when
+the new time base reaches the partition, and a time stamp for them would mix
+the two bases. Crossings on earlier samples are handled as usual, and their
+time stamps stay in the old base.
+
 ext_veto is registered at the same edge as the ADC port register, and the veto
 of a sample is the level of ext_veto at the edge that captured it. A sample
 with veto cannot trigger and counts as dead.
@@ -983,9 +990,10 @@ Where requests meet
      - T loads TIME_PRESET and the filters of every partition restart. Each
        event whose window is open keeps its trace and gets a record with
        energy invalid, energy 0 and the flags collected before the load.
-       Its time stamps stay in the old time base. No crossing is detected in
-       the first 2L + G samples, and later crossings in the restart window
-       are lost.
+       Its time stamps stay in the old time base. Crossings on the five
+       samples before the load are dropped, no crossing is detected in the
+       first 2L + G samples, and later crossings in the restart window are
+       lost.
    * - TIME_PRESET written as ext_sync loads it
      - The load takes the register as it stands in that cycle. One write
        lands whole, so the load sees all of it or none of it. TIME_PRESET_LO
