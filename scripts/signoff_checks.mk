@@ -1,6 +1,7 @@
 # Checks beyond the sign-off command, each with a bad case that it must fail
 
-.PHONY: signoff-checks flat-timing flat-timing-case topmetal2 topmetal2-case ir-total ir-total-case
+.PHONY: signoff-checks flat-timing flat-timing-case topmetal2 topmetal2-case ir-total ir-total-case \
+	antenna-strict antenna-strict-case
 
 SIGNOFF_CHECKS := build/signoff_checks
 
@@ -73,4 +74,27 @@ ir-total-case:
 	grep -q 'VDD: .* top 1.1000 % at u_partition3 = 1.6200 %' $(SIGNOFF_CHECKS)/ir_total_bad.rpt
 	$(call expect_missing,$(IR_CHECK) --partition $(IR_CASE)/unfinished/report.json --top $(IR_CASE)/top/report.json)
 
-signoff-checks: flat-timing flat-timing-case topmetal2 topmetal2-case ir-total ir-total-case
+# Antenna with the strict copy of the kit's deck
+# The partitions' abstracts carry no antenna values, so the nets that cross a
+# partition's edge are only judged here, on the merged GDS. The bad case is an
+# inverter whose input reaches a 1 mm Metal2 wire with no diode. Each of its
+# two gates is an item in every metal category from Metal2 up.
+ANTENNA_CHECK = $(PYTHON) scripts/check_antenna.py --threads 4
+ANTENNA := $(SIGNOFF_CHECKS)/antenna
+
+antenna-strict:
+	@mkdir -p $(ANTENNA)
+	$(ANTENNA_CHECK) --gds $(TOP)/final/moraine_dpp.gds --top moraine_dpp --output $(ANTENNA)/top \
+		| tee $(ANTENNA)/top.rpt
+
+antenna-strict-case:
+	@mkdir -p $(ANTENNA)/bad
+	$(PYTHON) $(CASES)/antenna_bad/long_wire.py $(ANTENNA)/bad/antenna_bad.gds
+	$(call expect_failure,$(ANTENNA_CHECK) --gds $(ANTENNA)/bad/antenna_bad.gds --top antenna_bad \
+		--output $(ANTENNA)/bad > $(ANTENNA)/bad.rpt)
+	cat $(ANTENNA)/bad.rpt
+	grep -q '^antenna: Ant.b_Metal2 *2  FAIL' $(ANTENNA)/bad.rpt
+	grep -q '^antenna: antenna_bad, 31 of 31 categories reported, 12 items' $(ANTENNA)/bad.rpt
+
+signoff-checks: flat-timing flat-timing-case topmetal2 topmetal2-case ir-total ir-total-case \
+	antenna-strict antenna-strict-case

@@ -54,7 +54,9 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks at both levels, synthesis, both levels' flows through detailed routing and GDS, the early constraint check on each placed layout, equivalence of each level's routed netlist with its RTL, the floorplan and scan check, the flow gate (scripts/flow_gate.py), the IR feed points, flat timing of the whole hierarchy and the TopMetal2 spacing, each with the bad input on which it must fail. A clean run takes about 15 minutes. `make all` builds every result, and `make signoff` rebuilds both levels, runs the full sign-off of each and then our own checks (scan shift through all 16 chains, four-state reset, BIST through the TAP, hold-buffer area, flat timing, TopMetal2 spacing and the IR sum).
+It runs the sign-off command's lock, design, bench and mutant checks at both levels, synthesis, both levels' flows through detailed routing and GDS, the early constraint check on each placed layout, equivalence of each level's routed netlist with its RTL, the floorplan and scan check, the flow gate (scripts/flow_gate.py), the IR feed points, flat timing of the whole hierarchy and the TopMetal2 spacing, each with the bad input on which it must fail. A clean run takes about 15 minutes. `make all` builds every result, and `make signoff` rebuilds both levels, runs the full sign-off of each and then our own checks (scan shift through all 16 chains, four-state reset, BIST through the TAP, hold-buffer area, flat timing, TopMetal2 spacing, the IR sum and the strict antenna check).
+
+The strict antenna check (scripts/check_antenna.py, `make antenna-strict`) runs on the top's merged GDS, because the partitions' abstracts carry no antenna values and the nets that cross a partition's edge are judged only there. It builds a copy of the kit's antenna deck in the build folder at each run. In the copy, a diode clears the area of the layer that joins it and of every layer above, and the rest is judged by the limits without a diode. The kit's deck also accepts a diode that only a higher metal reaches. Any item in its 31 categories fails the check, and so does a report that is missing, unreadable or short of a category. The run takes about 10 minutes on 4 threads. Its bad case (`make antenna-strict-case`) is an inverter whose input reaches a 1 mm Metal2 wire with no diode, drawn at run time.
 
 The build needs the installed sign-off command `signoff` (only its SIGNOFF PASS signs the design off), the synthesis, layout, simulation and equivalence tools named in tools/README.rst, Verilator, OpenROAD, KLayout, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`. `build/` is kept outside the checkout (a link to a folder under /var/cache); CI makes its own.
 
@@ -64,6 +66,6 @@ The build needs the installed sign-off command `signoff` (only its SIGNOFF PASS 
 | tb/, model/, tests/ | top-level testbench, reference model, test cases and unit tests |
 | constraints/ | SDC for both levels and the four modes |
 | flow/, tools/ | layout stages (Tcl, with Python for floorplan and pins) and the tool layer |
-| scripts/ | our own checks: floorplan, flow gate, scan report, hold buffers |
+| scripts/ | our own checks: floorplan, flow gate, scan report, hold buffers, antenna |
 | signoff/, designs/ | sign-off configurations, the locked limits and the pending list |
 | doc/, runs/ | specification, interface, review, and the run records |
