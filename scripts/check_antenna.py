@@ -12,9 +12,9 @@ from pathlib import Path
 
 # The kit's deck treats a gate as protected when any diode joins its net, even
 # one that only a higher metal reaches, so a partition pin can pass although
-# its lower metals were etched with no diode on them. The strict copy gives
-# every layer's ratio as 0 when a diode is joined at that layer's own stage of
-# connectivity, and otherwise judges every net by the limits without a diode.
+# its lower metals were etched with no diode on them. The strict copy sets a
+# layer's ratio to 0 only when a diode joins the net at that layer's own stage
+# of connectivity, and judges every net by the limits without a diode.
 EDITS = [
     ("diode flag", "area(d) > 0.16 ? 1 : 0", "0"),
     ("diode in each layer's nets", "{ var =>", '{ "d" => diode, var =>'),
@@ -92,6 +92,7 @@ def run_klayout(arguments, deck, report, log):
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
     elapsed = time.monotonic() - start
 
+    # klayout can print an error and still exit 0 (a report it could not write), so its log is read too.
     errors = [line.strip() for line in log.read_text(errors="replace").splitlines() if line.lstrip().startswith("ERROR")]
     if result.returncode != 0 or errors:
         shown = "; ".join(errors[:3]) or f"see {log}"
