@@ -31,7 +31,7 @@ run = @echo "$(2)"; mkdir -p $(dir $(2)); start=$$(date +%s%3N); $(1) > $(2) 2>&
 	flow-gate-case early early-partition early-top equivalence equivalence-partition equivalence-top \
 	bench-partition bench-top doc-images ci FORCE
 
-all: synth partition-views partition-gds top-gds
+all: synth partition-views partition-gds top-gds top-views
 
 # Synthesis
 PARTITION := build/partition
@@ -258,7 +258,8 @@ bench-top:
 # Every step runs even after one has failed (-k), so that a run shows all
 # that is wrong, and CI fails if any did.
 ci:
-	$(MAKE) -k bench-partition bench-top synth partition-views partition-gds top-gds early-partition early-top \
+	$(MAKE) -k bench-partition bench-top synth partition-views partition-gds top-gds top-views top-views-case \
+		early-partition early-top \
 		equivalence-partition equivalence-top check-floorplan check-floorplan-case flow-gate flow-gate-case \
 		power-sources power-sources-case topmetal2 topmetal2-case flat-timing flat-timing-case ir-total-case
 

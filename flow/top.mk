@@ -13,7 +13,7 @@ top_step = $(call run,BUILD_DIR=$(TOP) TOP_NETLIST=$(TOP_NETLIST) PARTITION_VIEW
 	$(PNR) flow/top/$(1).tcl,$(TOP)/logs/$(1).log)
 
 .PHONY: top-floorplan top-grid top-scan top-place top-clock top-global-route top-route top-final top-gds \
-	top-image
+	top-image top-views top-views-case handoff
 
 top-floorplan: $(TOP)/1_floorplan.odb
 top-grid: $(TOP)/2_grid.odb $(TOP)/reports/2_grid.png
@@ -25,6 +25,7 @@ top-route: $(TOP)/7_route.odb
 top-final: $(TOP)/8_final.odb
 top-gds: $(TOP)/final/moraine_dpp.gds
 top-image: $(TOP)/reports/8_final.png
+top-views: $(TOP)/reports/views.rpt
 
 # Floorplan and pin plans
 $(TOP)/floorplan/inputs.sha: $(TOP_NETLIST) $(TOP_VIEWS) flow/top/floorplan.py flow/top/pins.py \
@@ -93,6 +94,58 @@ $(TOP)/stamps/8_final.sha: $(TOP)/7_route.odb flow/top/8_final.tcl flow/common/f
 
 $(TOP)/8_final.odb: $(TOP)/stamps/8_final.sha
 	$(call top_step,8_final)
+
+# Hand-off views
+VIEW_CORNERS := slow typ fast
+TOP_VIEW_SDC := $(addprefix $(TOP)/views/constraints/,$(notdir $(TOP_SDC)))
+TOP_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(TOP)/views/moraine_dpp_$(corner).lib)
+CHECK_VIEWS = $(PYTHON) scripts/check_views.py --top moraine_dpp --netlist $(TOP)/final/moraine_dpp.v \
+	--def $(TOP)/final/moraine_dpp.def --lef $(TOP)/views/moraine_dpp.lef
+
+# The views read copies of the constraints without the port drivers.
+$(TOP)/views/constraints/%.sdc: constraints/moraine_dpp/%.sdc
+	@mkdir -p $(dir $@)
+	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
+	! grep -n 'set_driving_cell' $@
+
+$(TOP)/stamps/9_views.sha: $(TOP)/8_final.odb $(PARTITION_VIEWS)/dpp_partition.lef flow/top/9_views.tcl \
+		$(TOP_COMMON) $(TOP_VIEW_SDC) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP)/final/moraine_dpp.spef $(TOP)/floorplan/plan.tcl \
+		$(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/dpp_partition_$(corner).lib)
+
+# One session for each corner of the timing views
+top_view = $(call run,BUILD_DIR=$(TOP) CORNER=$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) $(PNR) flow/top/9_views.tcl,$(TOP)/logs/9_views_$(1).log)
+
+$(TOP)/views/moraine_dpp.lef: $(TOP)/stamps/9_views.sha
+	$(call top_view,slow)
+	$(call top_view,typ)
+	$(call top_view,fast)
+
+$(TOP)/reports/views.rpt: $(TOP)/views/moraine_dpp.lef scripts/check_views.py
+	$(CHECK_VIEWS) $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(TOP)/views/moraine_dpp_$(corner).lib) --report $@
+
+# The check must fail on a fast view that carries the slow delays.
+top-views-case: $(TOP)/views/moraine_dpp.lef
+	$(call expect_failure,$(CHECK_VIEWS) --liberty slow=$(TOP)/views/moraine_dpp_slow.lib \
+		--liberty fast=$(TOP)/views/moraine_dpp_slow.lib --report $(TOP)/reports/views_bad.rpt)
+	grep -q 'fast clock to output .* ns is not below slow' $(TOP)/reports/views_bad.rpt
+
+# Hand-off
+HANDOFF := build/handoff
+
+$(TOP)/reports/scan_chains.rpt: $(TOP)/8_final.odb $(PARTITION)/8_final.odb scripts/scan_report.py
+	$(SCAN_REPORT) --netlist $(TOP)/final/moraine_dpp.v --netlist $(PARTITION)/final/dpp_partition.v \
+		--top moraine_dpp --chains 16 --report $@ | tail -9
+
+handoff: $(TOP)/final/moraine_dpp.gds $(TOP)/reports/views.rpt $(TOP)/reports/scan_chains.rpt scripts/handoff.py
+	$(PYTHON) scripts/handoff.py --output $(HANDOFF) --gds-cell dpp_partition $(SRAMS:%=--gds-cell %) \
+		gds=$(TOP)/final/moraine_dpp.gds lef=$(TOP)/views/moraine_dpp.lef \
+		$(foreach lib,$(TOP_LIBERTY),lib=$(lib)) \
+		netlist=$(TOP)/final/moraine_dpp.v netlist=$(PARTITION)/final/dpp_partition.v \
+		spef=$(TOP)/final/moraine_dpp.spef spef=$(PARTITION)/final/dpp_partition.spef \
+		$(foreach sdc,$(TOP_SDC),sdc=$(sdc)) \
+		scan=$(TOP)/reports/scan_chains.rpt reports=$(TOP)/reports/views.rpt \
+		runs=runs/runs.csv runs=runs/signoff.csv
 
 # GDS, with the routed partition's GDS merged in
 TOP_GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \

@@ -1,0 +1,54 @@
+source flow/top/settings.tcl
+set build $::env(BUILD_DIR)
+set views $build/views
+set_thread_count $threads
+read_db $build/8_final.odb
+source flow/common/libraries.tcl
+read_liberty $::env(PARTITION_VIEWS)/dpp_partition_$corner.lib
+read_spef $build/final/moraine_dpp.spef
+
+# The copies in views/constraints lack the set_driving_cell lines, because the
+# model would count the port driver into every arc. One corner is loaded per
+# session, because with several every view would get the slow clock-to-output.
+set ::clock_tree_built 1
+read_sdc $views/constraints/func.sdc
+report_clock_latency
+
+write_timing_model -library_name moraine_dpp_$corner $views/moraine_dpp_$corner.lib
+
+# Abstract, once from the slow session
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/moraine_dpp.lef
+
+    # ADC notch
+    # The abstract blocks every layer over the die's bounding box, notch included,
+    # which would shut the notch pins off from the chip's router. Each blockage is
+    # cut to the two rectangles of the die, and these also go on the OVERLAP layer
+    # as the block's outline.
+    source $build/floorplan/plan.tcl
+    lassign $floorplan(notch) notch_left - - notch_top
+    set handle [open $views/moraine_dpp.lef]
+    set lines [split [read -nonewline $handle] \n]
+    close $handle
+    set handle [open $views/moraine_dpp.lef w]
+    set in_obstruction 0
+    foreach line $lines {
+        if {$line eq "  OBS"} {
+            set in_obstruction 1
+            puts $handle $line
+            continue
+        }
+        if {$in_obstruction && [regexp {^(\s*)RECT\s+0 0 (\S+) (\S+) ;$} $line -> indent width height]} {
+            set outline [list "${indent}RECT  0 0 $notch_left $height ;" \
+                "${indent}RECT  $notch_left $notch_top $width $height ;"]
+            puts $handle [join $outline \n]
+            continue
+        }
+        if {$in_obstruction && $line eq "  END"} {
+            puts $handle "    LAYER OVERLAP ;\n[join $outline \n]"
+            set in_obstruction 0
+        }
+        puts $handle $line
+    }
+    close $handle
+}
