@@ -1,0 +1,533 @@
+=============================
+moraine_dpp integration notes
+=============================
+
+``moraine_dpp`` is a hard block for IHP SG13G2 that processes 12 ADC channels
+of a germanium gamma-spectroscopy digitizer. It runs from one 1.2 V supply and
+three clocks (clk at 130 MHz, axil_clk at half that rate, tck for the TAP),
+takes a 14-bit sample per channel per clk cycle, and sends event records and
+traces on a 64-bit AXI4-Stream port, with its settings behind an AXI4-Lite
+port. The block is the top level with four placed copies of the hardened
+partition ``dpp_partition``, and both levels are merged into one GDS. The
+ports and registers are specified in doc/interface.rst and the design in
+doc/plan.rst. These notes give what the chip needs to place, supply, clock,
+constrain and test the block.
+
+Unless another source is named, the figures below come from the hand-off
+build (run h01, runs/h01_handoff.rst). Its layout is that of run t09.
+
+
+Hand-off
+========
+
+``make handoff`` builds whatever is missing from the RTL on and collects the
+files below into ``build/handoff/``. The collecting script stops when an
+input is missing, and it checks that the GDS holds the partitions and SRAMs
+with their layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 52
+
+   * - Folder
+     - Files
+     - Contents
+   * - gds/
+     - moraine_dpp.gds
+     - final layout, top cell ``moraine_dpp``, with the partitions, SRAMs and
+       standard cells merged in
+   * - lef/
+     - moraine_dpp.lef
+     - abstract with every port, the supply taps, the blockages and the
+       outline
+   * - lib/
+     - moraine_dpp_slow.lib, moraine_dpp_typ.lib, moraine_dpp_fast.lib
+     - timing models, one for each corner
+   * - netlist/
+     - moraine_dpp.v, dpp_partition.v
+     - routed netlists of both levels, with fill and antenna diodes
+   * - spef/
+     - moraine_dpp.spef, dpp_partition.spef
+     - extracted wires of both levels
+   * - sdc/
+     - func.sdc, capture.sdc, shift.sdc, bist.sdc, common.sdc, test_mode.sdc
+     - the block's constraints, one file for each mode and two shared files
+   * - scan/
+     - scan_chains.rpt
+     - chains, lockup latches and the test-pin order
+   * - reports/
+     - views.rpt
+     - check of the LEF and Liberty files against the routed layout
+   * - runs/
+     - runs.csv, signoff.csv
+     - table of the runs and the sign-off figures
+   * -
+     - manifest.tsv
+     - size and SHA-256 of every file, with the build file it came from
+
+The timing models describe the functional mode (func.sdc), with scan_en and
+test_mode held low. Each corner is written in a session of its own, with the
+partition's model of the same corner, from the routed database and its SPEF.
+We write them from copies of the constraints without the port drivers,
+because the model would otherwise count the driver's delay into every arc.
+When several corners are loaded in one session, the fast model gets the slow
+corner's clock-to-output, so the check fails any model whose clock-to-output
+is not shorter than that of the next slower corner.
+
+.. list-table:: Corners of the timing models
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Model
+     - Standard cells
+     - SRAMs
+   * - slow
+     - 1.08 V, 125 °C
+     - 1.08 V, 125 °C
+   * - typ
+     - 1.20 V, 25 °C
+     - 1.20 V, 25 °C
+   * - fast
+     - 1.32 V, -40 °C
+     - 1.32 V, -55 °C
+
+
+Outline and pins
+================
+
+The outline is a square with its lower right corner cut away for the ADC
+bank. The LEF gives a size of 2,674.08 × 2,676.24 um with its origin at the
+lower left corner. The notch is 1,245.12 um wide and 438.48 um tall, which
+leaves 6.61 mm² of block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 56
+
+   * - Edge
+     - Pins
+     - Layer
+     - Signals
+   * - top
+     - 187
+     - Metal2
+     - AXI4-Stream, AXI4-Lite, clk, axil_clk, rst_n, axil_rst_n, ext_sync,
+       ext_veto
+   * - left, beside the top region
+     - 38
+     - Metal3
+     - tck, tms, tdi, tdo, trst_n, scan_in, scan_out, scan_en
+   * - left edge of the notch
+     - 84
+     - Metal3
+     - adc_ch00 to adc_ch05
+   * - top edge of the notch
+     - 84
+     - Metal2
+     - adc_ch06 to adc_ch11
+
+Every layer from Metal1 to TopMetal2 is blocked over the whole outline, so no
+chip wire may cross the block. The notch itself is free. The blockages and
+the ``OVERLAP`` outline are the two rectangles of the notched die, since the
+layout tool's abstract would have blocked the notch as well and cut off the
+pins on its edges.
+
+
+Power
+=====
+
+The block has one supply domain, VDD and VSS, with no power gating. Each rail
+enters at five taps. Three lie on the top edge on TopMetal1 (5 um wide), and
+two lie on the left edge on TopMetal2 (20 um wide), beside partitions 1 and 2.
+The chip grid must join all ten taps, because the block's IR drop was found
+with every tap as a source.
+
+.. list-table:: Supply taps (centres in um)
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Rail
+     - Top edge, TopMetal1
+     - Left edge, TopMetal2
+   * - VDD
+     - (230.0, 2664.2), (710.0, 2664.2), (1190.0, 2670.3)
+     - (2.5, 561.8), (2.5, 1649.8)
+   * - VSS
+     - (250.0, 2669.2), (730.0, 2669.2), (1210.0, 2672.2)
+     - (2.5, 529.8), (2.5, 1617.8)
+
+.. list-table:: Power figures
+   :header-rows: 1
+   :widths: 50 24 26
+
+   * - Figure
+     - Value
+     - Source
+   * - Workload power of the block
+     - 177 mW
+     - sign-off run o06
+   * - Workload power of each partition
+     - 40.6 mW
+     - sign-off run o03
+   * - Static IR drop, partition and top
+     - 0.09% + 0.64% = 0.73%
+     - runs o03 and o06
+   * - IR drop budget of the block
+     - 2% at 1.25 times the workload power (1.6% at the workload)
+     - doc/plan.rst, Power
+
+The chip should provide for 177 mW at 1.2 V, about 0.15 A, and for 1.25 times
+that in its IR budget. The block's drops assume ideal sources at the taps, so
+the chip grid's own drop up to the taps comes on top. If the chip holds the
+block to the same 2% rule, its grid may take 0.87% at the workload power.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 18 46
+
+   * - Clock
+     - Func, capture, bist
+     - Shift
+     - Relation
+   * - clk
+     - 7.6923 ns
+     - 40 ns
+     - core clock, and the ADC sample clock
+   * - axil_clk
+     - 15.3846 ns
+     - 40 ns
+     - clk divided by 2, rising edges on every other rising edge of clk
+   * - tck
+     - 50 ns
+     - 50 ns
+     - asynchronous to both
+
+The chip must divide axil_clk from clk. The block times the crossings between
+the two as synchronous and has no synchronizers there. Its constraints add
+0.1 ns to the uncertainty of those crossings for the skew between the two
+clock pins, so the chip must deliver each axil_clk edge at the block's
+axil_clk pin within 0.1 ns of the matching clk edge at the clk pin, at every
+corner. In shift the tester drives both clocks in phase at 25 MHz.
+
+Inside the block the axil_clk tree is balanced to the clk tree. The mean
+register arrivals differ by +0.002 ns at the slow corner and -0.053 ns at the
+fast corner. The models give the insertion delay from each clock pin below.
+The clk range is wide because the FIFO SRAMs are clocked 0.355 ns early (slow)
+and the ADC port registers 0.2 ns early.
+
+.. list-table:: Insertion delay from the clock pins in ns (models, clock edge of zero slew)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - clk
+     - axil_clk
+     - tck
+   * - slow
+     - 1.151 to 1.862
+     - 1.814 to 1.829
+     - 0.707 to 0.716
+   * - typ
+     - 0.754 to 1.211
+     - 1.132 to 1.145
+     - 0.483 to 0.489
+   * - fast
+     - 0.529 to 0.835
+     - 0.770 to 0.779
+     - 0.354 to 0.357
+
+The slow model's least clk period is 7.049 ns, against the 7.6923 ns that the
+block runs at.
+
+
+Resets
+======
+
+All three resets are active low, assert asynchronously and are released
+through a synchronizer in their own domain. They may assert at any time,
+alone or together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Reset
+     - Minimum
+     - Clears
+   * - rst_n
+     - 16 clk cycles
+     - the core (time base, partitions, FIFOs, stream, register bridge)
+   * - axil_rst_n
+     - 8 axil_clk cycles
+     - the AXI4-Lite slave and SCRATCH
+   * - trst_n
+     - 4 tck cycles
+     - the TAP, test_mode and the BIST start request
+
+The constraints bound the path from each reset pin to one period of its
+domain and check no hold on it, so the models carry a setup check for each
+reset pin and no hold check. In test mode the core and AXI4-Lite resets go
+round their synchronizers, and the tester must hold them inactive during
+shift.
+
+
+Port timing
+===========
+
+The block's budgets, given with each port in doc/interface.rst, count from
+the mean clock arrival at the block's registers. common.sdc finds that
+reference with the procedure ``at_mean_arrival``, which it sources from the
+sign-off command's helper file ``/opt/signoff/sdc.tcl``. A chip flow that
+reads common.sdc needs that file. At chip level the models carry the same
+checks against the clock pins, and the table gives the worst bit of each
+group.
+
+.. list-table:: Port groups in ns (models, worst bit, outputs at 20 fF)
+   :header-rows: 1
+   :widths: 20 11 22 9 9 9 20
+
+   * - Group
+     - Clock
+     - Figure
+     - slow
+     - typ
+     - fast
+     - Budget
+   * - adc_ch00 to adc_ch11
+     - clk
+     - setup / hold
+     - -0.186 / 1.383
+     - -0.168 / 0.899
+     - -0.155 / 0.633
+     - 2.7 ns
+   * - ext_sync, ext_veto
+     - clk
+     - setup / hold
+     - -1.001 / 1.417
+     - -0.689 / 0.949
+     - -0.501 / 0.682
+     - 4.2 ns
+   * - m_axis_tready
+     - clk
+     - setup / hold
+     - 0.570 / 1.081
+     - 0.301 / 0.730
+     - 0.151 / 0.538
+     - 3.85 ns
+   * - m_axis_tdata, tvalid, tlast
+     - clk
+     - clock to output, latest / earliest
+     - 2.940 / 2.348
+     - 1.878 / 1.520
+     - 1.267 / 1.047
+     - 3.85 ns
+   * - s_axil inputs
+     - axil_clk
+     - setup / hold
+     - 1.386 / 1.485
+     - 0.880 / 0.920
+     - 0.554 / 0.632
+     - 6.9 ns
+   * - s_axil outputs
+     - axil_clk
+     - clock to output, latest / earliest
+     - 2.745 / 2.358
+     - 1.715 / 1.471
+     - 1.151 / 0.995
+     - 6.9 ns
+   * - tms, tdi
+     - tck
+     - setup / hold
+     - 1.307 / -0.180
+     - 0.775 / -0.056
+     - 0.453 / 0.001
+     - 20 ns
+   * - tdo (falling tck)
+     - tck
+     - clock to output, latest / earliest
+     - 1.265 / 1.252
+     - 0.835 / 0.824
+     - 0.587 / 0.582
+     - 20 ns
+   * - scan_in
+     - clk
+     - setup / hold
+     - 2.210 / 0.908
+     - 1.346 / 0.585
+     - 0.810 / 0.397
+     - T/5
+   * - scan_out
+     - clk, axil_clk
+     - clock to output, latest / earliest
+     - 5.549 / 2.588
+     - 3.537 / 1.665
+     - 2.350 / 1.143
+     - T/5
+
+ADC samples are taken on the rising edge of clk, which is also the ADC
+sample clock. A negative setup means that the data may arrive after the clock
+edge at the pin, because the capture registers see that edge only after the
+clock tree. At the slow corner, for example, a sample must be stable at the
+pins from 0.186 ns to 1.383 ns after the clk edge at the block's clk pin, and
+it may change anywhere else in the cycle. At the fast corner that window runs
+from 0.155 ns to 0.633 ns. The block's own budget assumed ADC data that
+changes between the mean register clock arrival and 2.7 ns after it.
+
+The scan budget T/5 is 8 ns in shift. scan_out[3] and scan_out[7] are
+launched by axil_clk flops, and the others by clk flops.
+
+
+Test access
+===========
+
+The TAP follows IEEE 1149.1 with a 4-bit IR. Scan mode has no pin of its own
+but is entered with the SCAN_MODE instruction, which sets test_mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Instruction
+     - IR
+     - Use
+   * - IDCODE
+     - 0x1
+     - 32 bits, 0x1D445001, selected after Test-Logic-Reset
+   * - SCAN_MODE
+     - 0x8
+     - test_mode is 1 while this instruction is held
+   * - BIST_START
+     - 0x9
+     - Update-DR starts the BIST of all 18 SRAMs (about 79 us)
+   * - BIST_STATUS
+     - 0xA
+     - 20 bits, 0xFFFFD after a run without fault
+   * - BYPASS
+     - 0xF
+     - and every other code
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Use
+   * - func
+     - 0
+     - 0
+     - normal operation at 130 MHz
+   * - shift
+     - 1
+     - 1
+     - scan shift with clk and axil_clk at 25 MHz
+   * - capture
+     - 1
+     - 0
+     - capture at the functional clock rates
+   * - bist
+     - 0
+     - 0
+     - BIST through the TAP at 130 MHz
+
+scan_en is a port that stays constant within a mode, and the block buffers it
+to every scan flop. There are 16 chains. Chain i enters chain (i mod 4) of
+partition (i div 4) at ``scan_in[i]``, leaves it through a lockup latch,
+runs through a segment of the top's flops and ends at ``scan_out[i]``. Chain
+3 passes from clk to axil_clk flops inside the top through a second latch.
+Each lockup latch holds while its launching clock is high, which gives shift
+half a cycle of hold margin across separate clock trees. scan/scan_chains.rpt
+lists the test-pin order of every chain.
+
+.. list-table:: Chains of the hand-off build
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - chains
+     - 16, from scan_in[i] to scan_out[i]
+   * - flops a chain
+     - 987 to 989 (906 or 907 in the partition)
+   * - scan flops, all on a chain
+     - 15,807
+   * - lockup latches
+     - 17
+   * - one shift at 25 MHz
+     - 989 cycles, 39.6 us
+
+
+Left to the chip
+================
+
+* Metal fill and the kit's density rules. The block has filler cells but no
+  metal fill, and the density rules were never run on it. Its TopMetal2
+  straps cover 62.5% of that layer, under the 70% limit.
+* Antenna checks on the chip's nets that end at the block's pins. Each LEF
+  pin gives the gate area and antenna ratios of the block's side.
+* The supply grid to all ten taps, within what is left of the IR budget.
+* clk and axil_clk from one source, with axil_clk divided from clk and its
+  edges within 0.1 ns of clk's at the pins.
+* Pads, ESD, seal ring and the routes from the pads to the pins. Nothing may
+  be routed over the block.
+* Chip DRC and LVS with the merged GDS.
+* The tester's sequence for scan: SCAN_MODE through the TAP, resets held
+  inactive, scan_en high for shift and low for capture.
+
+
+Checked and not checked
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Check
+     - Result
+     - Source
+   * - Sign-off of both levels in all four modes
+     - SIGNOFF PASS on commit a8607f7
+     - run o07
+   * - Flow timing of the hand-off layout (extracted)
+     - slow setup +0.643 ns, hold +0.109 ns; fast setup +2.529 ns, hold
+       +0.048 ns
+     - run h01, as t09
+   * - Router DRC and antennas of the hand-off layout
+     - 0 and 0, with 31 markers among cells, supplies and fill that the
+       router leaves to the kit's deck
+     - run h01
+   * - LEF against the layout
+     - 393 of 393 ports on their layer and place, 5 taps a rail, blockages
+       outside the notch
+     - reports/views.rpt
+   * - Liberty models
+     - 393 ports each, every clocked port with its arcs, fast shorter than
+       typ shorter than slow
+     - reports/views.rpt
+   * - Scan chains
+     - 16 chains, 17 lockup latches, spread 0.20%
+     - scan/scan_chains.rpt
+   * - Merged GDS
+     - 4 partitions and 2 FIFO SRAMs placed, each with its layout
+     - run h01
+
+Not checked:
+
+* The hand-off layout has not been signed off. Since run o07 the RTL has
+  changed (commits 95012e0 and 2311671) and so has the top's floorplan
+  (ec21dd9). ``make signoff`` on the hand-off commit is still to run.
+* The kit's DRC deck and density rules on the hand-off layout. DRC and LVS
+  last passed in run o07.
+* The models against flat timing of the whole hierarchy on this layout. The
+  flat check ran in o07 only.
+* Timing models of the shift, capture and bist modes. Chip timing of those
+  modes needs the netlists, SPEF and SDC of the hand-off.
+* The models leave out path exceptions that end on a clock. In these
+  constraints those are the bounds on the crossings between tck and the other
+  clocks, which stay inside the block.
+* The inside of the SRAM macros.

@@ -6,7 +6,7 @@ The block has two levels. The top level `moraine_dpp` holds the ADC port registe
 
 ![Routed top level with its four partitions (run t06)](doc/images/moraine_dpp_routed.png)
 
-The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, and the review record is doc/design_review.rst.
+The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the review record is doc/design_review.rst, and the notes for the chip integrator are doc/integration.rst.
 
 ## Targets and results
 
@@ -66,4 +66,4 @@ The build needs the installed sign-off command `signoff` (only its SIGNOFF PASS 
 | flow/, tools/ | layout stages (Tcl, with Python for floorplan and pins) and the tool layer |
 | scripts/ | our own checks: floorplan, flow gate, scan report, hold buffers |
 | signoff/, designs/ | sign-off configurations, the locked limits and the pending list |
-| doc/, runs/ | specification, interface, review, and the run records |
+| doc/, runs/ | specification, interface, review, integration notes, and the run records |
