@@ -494,8 +494,8 @@ Checked and not checked
      - SIGNOFF PASS on commit a8607f7
      - run o07
    * - Flow timing of the hand-off layout (extracted)
-     - slow setup +0.643 ns, hold +0.109 ns; fast setup +2.529 ns, hold
-       +0.048 ns
+     - setup +0.643 ns at slow and +2.529 ns at fast, hold +0.109 ns at
+       slow and +0.048 ns at fast
      - run h01, as t09
    * - Router DRC and antennas of the hand-off layout
      - 0 and 0, with 31 markers among cells, supplies and fill that the
