@@ -50,8 +50,10 @@ with their layout.
      - moraine_dpp.spef, dpp_partition.spef
      - extracted wires of both levels
    * - sdc/
-     - func.sdc, capture.sdc, shift.sdc, bist.sdc, common.sdc, test_mode.sdc
-     - the block's constraints, one file for each mode and two shared files
+     - func.sdc, capture.sdc, shift.sdc, bist.sdc, common.sdc, test_mode.sdc,
+       moraine_dpp_func.sdc
+     - the block's constraints, one file for each mode and two shared files,
+       and the functional constraints with every value resolved
    * - scan/
      - scan_chains.rpt
      - chains, lockup latches and the test-pin order
@@ -282,7 +284,9 @@ The block's budgets, given with each port in doc/interface.rst, count from
 the mean clock arrival at the block's registers. common.sdc finds that
 reference with the procedure ``at_mean_arrival``, which it sources from the
 sign-off command's helper file ``/opt/signoff/sdc.tcl``. A chip flow that
-reads common.sdc needs that file. At chip level the models carry the same
+reads common.sdc needs that file. moraine_dpp_func.sdc holds the functional
+constraints as the layout tool resolved them on the routed block, with every
+value written out, and needs no helper. At chip level the models carry the same
 checks against the clock pins, and the table gives the worst bit of each
 group.
 

@@ -143,7 +143,7 @@ handoff: $(TOP)/final/moraine_dpp.gds $(TOP)/reports/views.rpt $(TOP)/reports/sc
 		$(foreach lib,$(TOP_LIBERTY),lib=$(lib)) \
 		netlist=$(TOP)/final/moraine_dpp.v netlist=$(PARTITION)/final/dpp_partition.v \
 		spef=$(TOP)/final/moraine_dpp.spef spef=$(PARTITION)/final/dpp_partition.spef \
-		$(foreach sdc,$(TOP_SDC),sdc=$(sdc)) \
+		$(foreach sdc,$(TOP_SDC),sdc=$(sdc)) sdc=$(TOP)/views/moraine_dpp_func.sdc \
 		scan=$(TOP)/reports/scan_chains.rpt reports=$(TOP)/reports/views.rpt \
 		runs=runs/runs.csv runs=runs/signoff.csv
 
