@@ -48,7 +48,7 @@ goes on from there. A load restarts the filters of every partition (see
 sequence of time stamps. A load of exactly the value that T would have taken
 anyway therefore changes nothing and restarts nothing.
 
-A crossing on any of the five samples captured just before the first sample
+A crossing on any of the four samples captured just before the first sample
 with TIME_PRESET is dropped. It makes no event, flags no pile-up and is
 counted in neither EVENTS nor LOST. Those samples are still in the channel pipeline when
 the new time base reaches the partition, and a time stamp for them would mix
@@ -990,7 +990,7 @@ Where requests meet
      - T loads TIME_PRESET and the filters of every partition restart. Each
        event whose window is open keeps its trace and gets a record with
        energy invalid, energy 0 and the flags collected before the load.
-       Its time stamps stay in the old time base. Crossings on the five
+       Its time stamps stay in the old time base. Crossings on the four
        samples before the load are dropped, no crossing is detected in the
        first 2L + G samples, and later crossings in the restart window are
        lost.
