@@ -120,7 +120,7 @@ reason = "In test mode the core and AXI4-Lite synchronizers are bypassed, so eve
 # pins, so the taps are named here as the feed points (pin centres of the final
 # DEF; scripts/check_power_sources.py holds them to the layout).
 [power]
-sources.VDD = [["TopMetal1", 230.0, 2681.29], ["TopMetal1", 710.0, 2681.29], ["TopMetal1", 1190.0, 2681.29],
+sources.VDD = [["TopMetal1", 230.0, 2664.21], ["TopMetal1", 710.0, 2664.21], ["TopMetal1", 1190.0, 2670.275],
                ["TopMetal2", 2.5, 561.78], ["TopMetal2", 2.5, 1649.78]]
-sources.VSS = [["TopMetal1", 250.0, 2676.81], ["TopMetal1", 730.0, 2676.81], ["TopMetal1", 1210.0, 2679.725],
+sources.VSS = [["TopMetal1", 250.0, 2669.25], ["TopMetal1", 730.0, 2669.25], ["TopMetal1", 1210.0, 2672.165],
                ["TopMetal2", 2.5, 529.78], ["TopMetal2", 2.5, 1617.78]]
