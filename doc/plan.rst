@@ -486,6 +486,13 @@ does the following:
 - A real crossing later in the window, while the energy side still fills, is
   counted as lost. It flags nothing, because no window is open.
 
+A time load reaches the partition as a break in the time stamps, while the
+four samples before the first one with TIME_PRESET are still between the
+input register and the decision. Their crossings are dropped, without an event
+or a count, because no time stamp would belong to them. A trigger takes its
+time stamp in its decision cycle, from the time stamp register less four, so
+the sample just ahead of those four is still stamped in the old base.
+
 A restart during a restart window starts the window again. Take L = 4, G = 2,
 D = 8, k = 32 and l = 48 as an example. After a write to ENERGY_GAP the
 comparator is blind for 10 samples, and crossings after that are lost until
