@@ -393,7 +393,10 @@ class Run:
                 for cycle, _, _ in preset_writes:
                     if cycle < edge <= cycle + mm.WRITE_LATENCY[1]:
                         raise mm.StimulusError(f"TIME_PRESET written too close to the sync at cycle {edge}")
-                timeline.syncs.append(edge)
+                # A load of the value the count would take anyway is no break in the time stamps,
+                # so it restarts nothing and drops nothing.
+                if not known or preset != (time + 1) & mm.MASK48:
+                    timeline.syncs.append(edge)
                 time = preset
                 known = True
             else:

@@ -31,6 +31,7 @@ SYNC_RESTART = (0, 4)
 FREEZE_ALIGN = (-2, 2)
 CLOSE_LATE = 16
 BIST_CUT = (20, 400)
+SYNC_DROPPED = 5
 REARM_EARLY = -2
 PENDING_SLACK = 600
 COUNTER_LAG = 10
@@ -312,8 +313,10 @@ class ChannelModel:
         self.restart_at = {}
         for edge in self.timeline.processing_start:
             self.restart_at[edge + self.variant.reset_start] = "reset"
+        self.dropped = set()
         for edge in self.timeline.syncs:
             self.restart_at[edge + self.variant.sync_restart] = "sync"
+            self.dropped.update(range(edge - SYNC_DROPPED, edge))
 
     def _reset_state(self):
         self.part = dict(PARTITION_DEFAULTS)
@@ -451,6 +454,11 @@ class ChannelModel:
             self.comparator_armed = True
         self.fast_previous = fast
 
+        # A crossing on one of the five samples before a time load is dropped without a count or a
+        # flag. It still disarms the comparator, which the restart after the load disarms anyway.
+        if edge in self.dropped:
+            crossing = False
+
         # energy windows of pending events
         self.open_events = [event for event in self.open_events if event.close >= edge]
         self.pending = [event for event in self.pending if event.release >= edge]
@@ -540,10 +548,10 @@ class ChannelModel:
         last = first + s.trace_length - 1
         if first < 0 or last >= timeline.length:
             raise StimulusError(f"channel {self.channel}: trace at cycle {edge} runs off the section")
-        for probe in (first, last):
-            if timeline.reset[probe] or timeline.time[probe] - event.time != probe - edge:
-                raise StimulusError(f"channel {self.channel}: trace at cycle {edge} crosses a reset or a "
-                                    f"time load")
+        # A trace is the run of samples captured around the trigger, so it may straddle a time load.
+        # A reset inside it stops the capture and leaves its contents undefined.
+        if any(timeline.reset[first:last + 1]):
+            raise StimulusError(f"channel {self.channel}: trace at cycle {edge} crosses a reset")
         event.samples = self.samples[first:last + 1]
         event.complete = last
         self.events.append(event)
