@@ -31,7 +31,7 @@ SYNC_RESTART = (0, 4)
 FREEZE_ALIGN = (-2, 2)
 CLOSE_LATE = 16
 BIST_CUT = (20, 400)
-SYNC_DROPPED = 5
+SYNC_DROPPED = 4
 REARM_EARLY = -2
 PENDING_SLACK = 600
 COUNTER_LAG = 10
@@ -454,7 +454,7 @@ class ChannelModel:
             self.comparator_armed = True
         self.fast_previous = fast
 
-        # A crossing on one of the five samples before a time load is dropped without a count or a
+        # A crossing on one of the four samples before a time load is dropped without a count or a
         # flag. It still disarms the comparator, which the restart after the load disarms anyway.
         if edge in self.dropped:
             crossing = False
