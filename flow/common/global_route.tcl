@@ -12,7 +12,7 @@ global_route -verbose -congestion_report_file $reports/global_route_congestion.r
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -verbose -congestion_report_file $reports/global_route_congestion.rpt

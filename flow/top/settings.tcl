@@ -55,7 +55,10 @@ set plain_flops_max 72
 set place_density 0.68
 set placed_utilization_max 0.68
 set sram_clock_advance 0.4
-set adc_clock_advance 0.2
+# The tree builder delivers about three quarters of the ADC registers' advance
+# (0.13 to 0.17 ns for 0.2), so it is asked for 0.3 to land near 0.25 ns, inside
+# the 0.3 ns band for registers on port paths.
+set adc_clock_advance 0.3
 
 # Clock tree
 set clock_cluster_size 8
