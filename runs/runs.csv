@@ -30,3 +30,8 @@ o07_make_signoff,both,signoff (PASS both levels),0.264,0.00,0.037,,0,,,,a8607f7,
 t07_top_channels_hard,moraine_dpp,final (FAIL: hold buffers 5.64%),0.542,0.00,0.046,1141,0,157328,62.0,2674.08 x 2676.24,b071e82 (working tree),t07_route_channels.rst
 t08_top_channels_soft,moraine_dpp,final (FAIL: top region 68.2% placed),0.740,0.00,0.050,,0,149077,62.0,2674.08 x 2676.24,b071e82 (working tree),t07_route_channels.rst
 t09_top_channels,moraine_dpp,final,0.643,0.00,0.048,50,0,148618,62.0,2674.08 x 2676.24,ec21dd9,t07_route_channels.rst
+h01_handoff,moraine_dpp,views and hand-off,0.643,0.00,0.048,,0,148618,62.0,2674.08 x 2676.24,947d26a,h01_handoff.rst
+b02_time_load,both,bench (time_load: fail on 4b31e8e and c6f187e; pass on 8df41cc),,,,,,,,,8df41cc,b02_time_load.rst
+t10_top_first,moraine_dpp,final (FAIL: hold buffers 2.44%),0.758,0.00,0.012,,0,150138,62.0,2674.08 x 2676.24,8df41cc,t10_hold_buffers.rst
+t10_top_no_padding,moraine_dpp,signoff slack (FAIL: hold -0.025),0.669,,-0.025,,0,147703,62.0,2674.08 x 2676.24,bbc5957,t10_hold_buffers.rst
+t10_top_adc_advance,moraine_dpp,final,0.683,0.00,0.028,,0,148971,62.0,2674.08 x 2676.24,39d8d58,t10_hold_buffers.rst
