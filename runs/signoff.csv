@@ -9,7 +9,7 @@ dpp_partition,excepted_endpoints,0
 dpp_partition,exceptions,8
 dpp_partition,hold_slack_ns,0.04431
 dpp_partition,period_ns,7.6923
-dpp_partition,power_mw,40.5539
+dpp_partition,power_mw,42.2987
 dpp_partition,setup_slack_ns,0.263681
 dpp_partition,synth_cells,22302
 dpp_partition,timed_endpoints,44244
