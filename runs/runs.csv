@@ -35,3 +35,7 @@ b02_time_load,both,bench (time_load: fail on 4b31e8e and c6f187e; pass on 8df41c
 t10_top_first,moraine_dpp,final (FAIL: hold buffers 2.44%),0.758,0.00,0.012,,0,150138,62.0,2674.08 x 2676.24,8df41cc,t10_hold_buffers.rst
 t10_top_no_padding,moraine_dpp,signoff slack (FAIL: hold -0.025),0.669,,-0.025,,0,147703,62.0,2674.08 x 2676.24,bbc5957,t10_hold_buffers.rst
 t10_top_adc_advance,moraine_dpp,final,0.683,0.00,0.028,,0,148971,62.0,2674.08 x 2676.24,39d8d58,t10_hold_buffers.rst
+r01_density,both,kit density deck (FAIL: no fill),,,,,,,,,c6f187e,r01_density.rst
+o08_partition_signoff,dpp_partition,signoff (PASS),0.302,0.00,0.044,,0,445931,62.0,1245.12 x 1077.30,39d8d58,o08_signoff.rst
+o09_top_signoff,moraine_dpp,signoff (PASS; figures recorded),0.700,0.00,0.024,50,0,148971,62.0,2674.08 x 2676.24,39d8d58,o08_signoff.rst
+c08_own_checks,both,own checks (all PASS; bad cases FAIL),0.282,,0.006,,,,,,39d8d58,o08_signoff.rst

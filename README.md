@@ -4,49 +4,53 @@ Moraine-DPP is the pulse processor of a germanium gamma-spectroscopy digitizer, 
 
 The block has two levels. The top level `moraine_dpp` holds the ADC port registers, the time base, two event FIFOs, the stream output, the register file and the test logic, and places the hardened partition `dpp_partition` four times. Trial synthesis set the partition at three channels, so the block serves 12 channels with 18 SRAMs (the plan's four channels overflowed the 7 mm2 outline; doc/plan.rst, "Area and channel count").
 
-![Routed top level with its four partitions (run t06)](doc/images/moraine_dpp_routed.png)
+![Routed top level with its four partitions (run t10)](doc/images/moraine_dpp_routed.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the review record is doc/design_review.rst, and the notes for the chip integrator are doc/integration.rst.
 
 ## Targets and results
 
-Figures come from the sign-off run `dpp_partition` (SIGNOFF PASS, RTL and layout of commit 56eb9b9 with the bench of a0d5b3f), the top's sign-off run o06 on commit 5441571 (SIGNOFF PASS), and our own checks on the routed netlists of commit 5441571. runs/ holds the records.
+The RTL is frozen at commit 8df41cc. The figures come from the sign-off runs o08 (partition, SIGNOFF PASS) and o09 (top, SIGNOFF PASS, figures recorded in runs/signoff.csv at commit af15d79) and from our own checks on the same layouts (run c08), all built from the flow of commit 39d8d58. runs/ holds the records.
 
 | target (specification) | measured | from |
 |---|---|---|
-| sign-off at both levels, all four modes | SIGNOFF PASS at both levels | `make signoff` at a8607f7 (o07), runs o03 and o06 |
+| sign-off at both levels, all four modes | SIGNOFF PASS at both levels | runs o08 and o09 |
 | sustained workload, 50,000 events/s per channel, no loss | 50,000 events/s on the lowest channel, 0 lost | bench run `+test=workload` |
 | ADC port register to the pile-up and freeze decision, 6 cycles at most | 6 cycles | doc/plan.rst, bench |
-| 130 MHz at the slow corner, setup and hold in every mode | partition: setup +0.264 ns, hold +0.044 ns; top: setup +0.660 ns, hold +0.037 ns; flat: setup +0.229 ns, hold +0.017 ns | sign-off slack (extracted, 5% OCV), scripts/flat_timing.tcl |
-| outline within 7 mm2 | 6.65 mm2, notched square of 2,680.8 x 2,683.8 um | scripts/check_floorplan.py |
+| 130 MHz at the slow corner, setup and hold in every mode | partition: setup +0.302 ns, hold +0.044 ns; top: setup +0.700 ns, hold +0.024 ns; flat: setup +0.282 ns, hold +0.006 ns | sign-off slack (extracted, 5% OCV), scripts/flat_timing.tcl |
+| outline within 7 mm2 | 6.61 mm2, a 2,674.08 x 2,676.24 um square less a 1,245.12 x 438.48 um notch | scripts/check_floorplan.py |
 | channels between partitions at most 30 um | 20 um | floorplan check |
-| starting utilization 62% at both levels | partition 62.0% (63.6% placed); top's own regions about 38% | floorplan, run t05 |
-| static IR drop 2% per rail at 1.25 x workload power | partition 0.09%, top 0.64%, sum 0.73% at workload power (limit 1.6%) | sign-off ir |
-| 16 scan chains within 5%, lockup latches at crossings | 992 to 994 flops (0.20%), 17 lockup latches | scripts/scan_report.py |
+| starting utilization 62% at both levels | partition 62.0% (63.8% placed); top 62.0% of its own regions, with the spine's and the strip's routing channels left out | floorplan, runs t09 and t10 |
+| static IR drop 2% per rail at 1.25 x workload power | partition 0.085%, top 0.750%, sum 0.82% at workload power (limit 1.6%) and 1.03% at 1.25 times it | sign-off ir, scripts/check_ir.py |
+| 16 scan chains within 5%, lockup latches at crossings | 988 to 990 flops (0.20%), 17 lockup latches | scripts/scan_report.py |
 | scan shift through every chain | 16 chains, flush and random pattern, no mismatch | `make scan-shift` |
 | BIST of every SRAM through the TAP on the final netlist | 18 of 18 pass bits | `make bist-netlist` |
 | no control output unknown after reset (four-state) | 12 of 12 judged outputs known | `make four-state` |
-| hold buffers under 2% of cell area | partition 0.36%, top 1.37% | flow gate |
-| SRAM clock pins 0.3 to 0.5 ns early at the slow corner | partition 0.350 to 0.377 ns, top 0.345 ns | flow gate |
-| testbench coverage, 90% of lines and branches | partition 99.4% and 99.3%, top 99.5% and 99.0% | sign-off coverage |
-| mutants, 26 of 30 and 14 of 20 | partition 28 and 18, top 26 and 17 | sign-off mutants |
-| routed netlist equal to the RTL | proved at both levels | CI equivalence |
+| hold buffers under 2% of cell area | partition 0.31%, top 1.34% | flow gate |
+| SRAM clock pins 0.3 to 0.5 ns early at the slow corner | partition 0.379 to 0.392 ns, top 0.349 ns | flow gate |
+| testbench coverage, 90% of lines and branches | partition 99.8% and 99.8%, top 99.8% and 99.3% | sign-off coverage |
+| mutants, 26 of 30 and 14 of 20 | partition 29 and 18, top 28 and 19 | sign-off mutants |
+| routed netlist equal to the RTL | proved at both levels | sign-off equiv and rtl, CI equivalence |
+| antennas on nets that cross a partition's edge | no item in 31 categories of the stricter deck | `make antenna-strict` |
 
 ## Status
 
-The design is signed off. One `make signoff` from a clean checkout of commit a8607f7 rebuilt both levels from RTL to GDS and gave SIGNOFF PASS for `dpp_partition` (29 checks passed) and for `moraine_dpp` (31 passed, the partition's verdict included) in all four modes, and every one of our own checks passed (1,557 s; runs/o03_full_signoff.rst, row o07). The earlier single-level runs o03 and o06 gave the figures in the table. Our own checks on those layouts: flat timing of the whole hierarchy in every mode (worst setup +0.229 ns at the slow corner, worst hold +0.017 ns at the fast corner), TopMetal2 spacing (closest wide pair 12 um apart) and the IR sum (0.73%).
+The design is signed off on the RTL of commit 8df41cc. The partition's sign-off run o08 passed 29 checks, and the top's run o09 passed 30 with the partition's verdict included and recorded its figures, in all four modes. Our own checks on those layouts all passed and failed on their bad inputs (run c08): flat timing of the whole hierarchy in every mode (worst setup +0.282 ns at the slow corner, worst hold +0.006 ns at the fast corner, into a FIFO SRAM's data input), scan shift, four-state reset, BIST through the TAP, hold-buffer area, TopMetal2 spacing (closest wide pair 12 um apart), the IR sum and the strict antenna deck. The workload power is 42.3 mW a partition and 183.9 mW for the block.
+
+RTL freeze is declared at commit 8df41cc. From there an RTL change needs a reason from a report, a review or a failing test, stated in its commit.
 
 Closed:
-- specification, reference model, RTL of both levels and the top-level testbench (eleven runs, all passing at both levels, mutants above both bars);
+- specification, reference model, RTL of both levels and the top-level testbench (twelve runs, all passing at both levels, mutants above both bars);
+- the RTL cleanups before freeze: the decimator's lanes and the history SRAM's write register narrowed to what is used (95012e0), each test-mode reset bypass one kit mux cell, so that the crossing check verifies the reset entry by structure (2311671), and crossings at an ext_sync load stamped with their own time base (8df41cc, runs/b02_time_load.rst);
 - trial synthesis and the channel count (three channels a partition, runs s01 to t05);
-- both levels from RTL to GDS with scan chains, clock trees, routing and hand-off views of the partition;
-- CI: the sign-off command's lock, design, bench and mutant checks, both flows to GDS, early constraint checks, equivalence, floorplan and scan checks and the flow gate.
+- both levels from RTL to GDS with scan chains, clock trees, routing, and hand-off views of the partition and of the block (`make handoff`, doc/integration.rst);
+- the top's starting utilization, by routing channels in the spine and the strip (runs t07 to t09);
+- CI: the sign-off command's lock, design, bench and mutant checks, both flows to GDS with the block's views, early constraint checks, equivalence, floorplan and scan checks, the flow gate, and the bad cases of our own checks.
 
 Open:
 - The block serves 12 channels, not 16: four channels a partition put the outline at 7.9 mm2 (doc/plan.rst, "Area and channel count").
-- The top's own regions start at about 38% utilization, not 62% (listed in signoff/pending). The square outline is set by the partitions, the top region is the least height that holds the FIFO SRAMs, and the spine is at its routing width.
-- RTL freeze is not declared yet: the cleanups below come first, and each will need a new sign-off run.
-- Known weaknesses: the top's reset-mux crossing in func and bist is accepted on its written reason, because synthesis added a redundant gate behind the test-mode mux; the decimator keeps a lane saturation that the offset-removed samples can no longer reach; at three channels the history SRAM wrapper holds 16 input flops that are always 0; the top's mutant score sits exactly at the 26 of 30 bar; the kit's density rules were not run.
+- The die is as large as before the routing channels. The top's own regions meet 62% because the channels are left out, and the square is set by the partitions and the FIFO stack.
+- Known weaknesses: six mutants survive because the ports cannot show them (tb/README.rst, "Faults the ports do not show"); flat hold has 6 ps to spare at a FIFO SRAM's data input; the top's global route still plans 50 gcell edges over their derated tracks at the mouth of the FIFO logic channel, although detailed routing is clean; the block's GDS carries no metal or active fill, and the kit's density rules fail without it (runs/r01_density.rst).
 
 ## Building and testing
 
@@ -67,5 +71,5 @@ The build needs the installed sign-off command `signoff` (only its SIGNOFF PASS 
 | constraints/ | SDC for both levels and the four modes |
 | flow/, tools/ | layout stages (Tcl, with Python for floorplan and pins) and the tool layer |
 | scripts/ | our own checks: floorplan, flow gate, scan report, hold buffers, antenna |
-| signoff/, designs/ | sign-off configurations, the locked limits and the pending list |
+| signoff/, designs/ | sign-off configurations and the locked limits |
 | doc/, runs/ | specification, interface, review, integration notes, and the run records |
