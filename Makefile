@@ -270,12 +270,14 @@ ci:
 # its misses; only SIGNOFF PASS at both levels is signed off.
 .PHONY: signoff signoff-partition signoff-top
 
-signoff-partition: partition-gds partition-views
+# The partition's sign-off reads its GDS with the Activ fill, which the top's
+# fill step writes.
+signoff-partition: partition-views top-fill
 	@mkdir -p build/signoff
 	$(SIGNOFF) run signoff/dpp_partition.toml -j 8 | tee build/signoff/dpp_partition.log
 	tail -1 build/signoff/dpp_partition.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 
-signoff-top: top-gds signoff-partition
+signoff-top: top-fill signoff-partition
 	$(SIGNOFF) run signoff/moraine_dpp.toml -j 8 | tee build/signoff/moraine_dpp.log
 	tail -1 build/signoff/moraine_dpp.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 

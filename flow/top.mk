@@ -13,7 +13,7 @@ top_step = $(call run,BUILD_DIR=$(TOP) TOP_NETLIST=$(TOP_NETLIST) PARTITION_VIEW
 	$(PNR) flow/top/$(1).tcl,$(TOP)/logs/$(1).log)
 
 .PHONY: top-floorplan top-grid top-scan top-place top-clock top-global-route top-route top-final top-gds \
-	top-image top-views top-views-case handoff
+	top-fill top-image top-views top-views-case handoff
 
 top-floorplan: $(TOP)/1_floorplan.odb
 top-grid: $(TOP)/2_grid.odb $(TOP)/reports/2_grid.png
@@ -24,6 +24,7 @@ top-global-route: $(TOP)/6_global_route.odb
 top-route: $(TOP)/7_route.odb
 top-final: $(TOP)/8_final.odb
 top-gds: $(TOP)/final/moraine_dpp.gds
+top-fill: $(TOP)/final/moraine_dpp_filled.gds
 top-image: $(TOP)/reports/8_final.png
 top-views: $(TOP)/reports/views.rpt
 
@@ -137,9 +138,9 @@ $(TOP)/reports/scan_chains.rpt: $(TOP)/8_final.odb $(PARTITION)/8_final.odb scri
 	$(SCAN_REPORT) --netlist $(TOP)/final/moraine_dpp.v --netlist $(PARTITION)/final/dpp_partition.v \
 		--top moraine_dpp --chains 16 --report $@ | tail -9
 
-handoff: $(TOP)/final/moraine_dpp.gds $(TOP)/reports/views.rpt $(TOP)/reports/scan_chains.rpt scripts/handoff.py
+handoff: $(TOP)/final/moraine_dpp_filled.gds $(TOP)/reports/views.rpt $(TOP)/reports/scan_chains.rpt scripts/handoff.py
 	$(PYTHON) scripts/handoff.py --output $(HANDOFF) --gds-cell dpp_partition $(SRAMS:%=--gds-cell %) \
-		gds=$(TOP)/final/moraine_dpp.gds lef=$(TOP)/views/moraine_dpp.lef \
+		gds=$(TOP)/final/moraine_dpp_filled.gds lef=$(TOP)/views/moraine_dpp.lef \
 		$(foreach lib,$(TOP_LIBERTY),lib=$(lib)) \
 		netlist=$(TOP)/final/moraine_dpp.v netlist=$(PARTITION)/final/dpp_partition.v \
 		spef=$(TOP)/final/moraine_dpp.spef spef=$(PARTITION)/final/dpp_partition.spef \
@@ -157,6 +158,21 @@ $(TOP)/final/layout.lyt: $(TOP)/8_final.odb
 
 $(TOP)/final/moraine_dpp.gds: $(TOP)/final/layout.lyt $(TOP_GDS_CELLS)
 	$(call run,$(call stream,moraine_dpp,$(TOP)/final/moraine_dpp.def,$(TOP_GDS_CELLS),$@,$<),$(TOP)/logs/gds.log)
+
+# Fill
+# The partition's Activ fill lies inside its own cell, so the script also
+# writes that cell alone for the partition's sign-off.
+PARTITION_FILLED_GDS := $(PARTITION)/final/dpp_partition_filled.gds
+
+$(TOP)/stamps/fill.sha: $(TOP)/final/moraine_dpp.gds scripts/fill.py FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP)/final/moraine_dpp_filled.gds: $(TOP)/stamps/fill.sha
+	$(call run,$(PYTHON) scripts/fill.py --gds $(TOP)/final/moraine_dpp.gds --output $@ \
+		--partition-output $(PARTITION_FILLED_GDS) --threads 8,$(TOP)/logs/fill.log)
+	grep '^fill:' $(TOP)/logs/fill.log
+
+$(PARTITION_FILLED_GDS): $(TOP)/final/moraine_dpp_filled.gds
 
 # Pictures
 $(TOP)/reports/%.png: $(TOP)/%.odb flow/top/image.tcl

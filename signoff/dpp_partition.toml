@@ -1,10 +1,11 @@
 include = "signoff/dpp_partition.limits.toml"
 design = "designs/dpp_partition.json"
 
+# The partition's Activ fill is drawn by the top's fill step (make top-fill).
 [files]
 synth = "build/partition/synth/dpp_partition.v"
 def = "build/partition/final/dpp_partition.def"
-gds = "build/partition/final/dpp_partition.gds"
+gds = "build/partition/final/dpp_partition_filled.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -2,10 +2,12 @@ include = "signoff/moraine_dpp.limits.toml"
 design = "designs/moraine_dpp.json"
 patience = 3
 
+# The GDS with fill (make top-fill). Timing is extracted from the database,
+# which holds no fill.
 [files]
 synth = "build/synth/moraine_dpp.v"
 def = "build/top/final/moraine_dpp.def"
-gds = "build/top/final/moraine_dpp.gds"
+gds = "build/top/final/moraine_dpp_filled.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -16,8 +18,12 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 [[macro]]
 name = "dpp_partition"
 lef = "build/partition/views/dpp_partition.lef"
-gds = "build/partition/final/dpp_partition.gds"
+gds = "build/partition/final/dpp_partition_filled.gds"
 lib = { slow = "build/partition/views/dpp_partition_slow.lib", typical = "build/partition/views/dpp_partition_typ.lib", fast = "build/partition/views/dpp_partition_fast.lib" }
+
+# The block comes filled, so the kit's density rules are judged here.
+[decks]
+density = true
 
 [[mode]]
 name = "func"
