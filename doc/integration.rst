@@ -33,9 +33,9 @@ with their layout.
      - Files
      - Contents
    * - gds/
-     - moraine_dpp.gds
-     - final layout, top cell ``moraine_dpp``, with the partitions, SRAMs and
-       standard cells merged in
+     - moraine_dpp_filled.gds
+     - final layout with fill, top cell ``moraine_dpp``, with the partitions,
+       SRAMs and standard cells merged in
    * - lef/
      - moraine_dpp.lef
      - abstract with every port, the supply taps, the blockages and the
@@ -466,12 +466,105 @@ lists the test-pin order of every chain.
      - 989 cycles, 39.6 us
 
 
+Fill and density
+================
+
+The block comes filled, because its abstract blocks every layer and the chip
+cannot fill over it. ``make top-fill`` runs scripts/fill.py on the merged GDS
+and writes build/top/final/moraine_dpp_filled.gds, which is the GDS that
+sign-off and the hand-off read. The unfilled moraine_dpp.gds is kept beside it.
+The script draws rectangles at run time on the kit's fill datatype (22) in
+tiles of 100 um, with the sizes and spaces of the kit's fill rules, and keeps
+them clear of every shape of the layer in the whole hierarchy. Fill stays 1 um
+inside the outline (3 um on TopMetal1) and 2 um from the block's pins (5 um on
+TopMetal1). The SRAMs are kept free of fill on Metal1 to Metal4, the layers
+they draw. GatPoly and TopMetal2 are dense enough without fill.
+
+Sign-off allows no diffusion over any instance of the top, and a partition
+counts as one. The partitions' Activ fill is therefore drawn inside the
+partition cell, in the gaps between its own cells, and the script writes that
+cell alone as build/partition/final/dpp_partition_filled.gds for the
+partition's sign-off. Metal fill over the partitions lies in the top cell.
+
+The top cell also holds a prBoundary shape (189/0) with the notched outline.
+The kit's density deck measures over it, and without it over the bounding box,
+which would count the notch (0.55 mm²) as empty block.
+
+.. list-table:: Densities of the kit's deck, in % (run f01)
+   :header-rows: 1
+   :widths: 16 22 22 18 22
+
+   * - Layer
+     - Without fill, bounding box
+     - Without fill, outline
+     - With fill
+     - Rule
+   * - Activ
+     - 29.67
+     - 32.15
+     - 37.33
+     - 35 to 55
+   * - GatPoly
+     - 19.18
+     - 20.78
+     - 20.73
+     - 15 at least
+   * - Metal1
+     - 25.78
+     - 27.93
+     - 45.92
+     - 35 to 60
+   * - Metal2
+     - 17.29
+     - 18.74
+     - 36.31
+     - 35 to 60
+   * - Metal3
+     - 18.32
+     - 19.85
+     - 40.34
+     - 35 to 60
+   * - Metal4
+     - 22.36
+     - 24.22
+     - 42.06
+     - 35 to 60
+   * - Metal5
+     - 10.21
+     - 11.06
+     - 42.22
+     - 35 to 60
+   * - TopMetal1
+     - 8.20
+     - 8.88
+     - 43.71
+     - 25 to 70
+   * - TopMetal2
+     - 57.05
+     - 61.82
+     - 61.76
+     - 25 to 70
+
+Every global rule passes, and so does every 800 um window that lies inside
+the outline. The windows that overlap the notch fail AFil.g2 (3 windows) and
+M1Fil.h to M5Fil.h (2 windows each), because the deck counts the notch in
+their area as empty. The window from (1600, 0) to (2400, 800) um, for
+example, has only 289,216 um² inside the outline, and its 127,213 um² of
+Activ is 44% of that but 20% of the window, against a minimum of 25%. No fill
+of ours can mend this, since the Activ there would have to cover 55% of the
+block beside the notch. On the chip the notch holds the ADC bank, whose own
+shapes count in these windows, so the chip must check them with its own
+layout in the notch.
+
+Timing was signed off without the fill. Sign-off extracts the parasitics
+from the routed database (the DEF), which holds no fill, and so do the
+block's SPEF and timing models. The floating fill adds coupling capacitance
+to every routed layer that none of the slacks in these notes contains.
+
+
 Left to the chip
 ================
 
-* Metal fill and the kit's density rules. The block has filler cells but no
-  metal fill, and the density rules were never run on it. Its TopMetal2
-  straps cover 62.5% of that layer, under the 70% limit.
 * Antenna checks on the chip's nets that end at the block's pins. Each LEF
   pin gives the gate area and antenna ratios of the block's side.
 * The supply grid to all ten taps, within what is left of the IR budget.
@@ -519,14 +612,21 @@ Checked and not checked
    * - Merged GDS
      - 4 partitions and 2 FIFO SRAMs placed, each with its layout
      - run h01
+   * - Kit's density deck on the filled GDS
+     - every global rule passes, the windows over the notch fail AFil.g2 and
+       M1Fil.h to M5Fil.h
+     - run f01
+   * - Sign-off drc and lvs of the filled GDS, both levels
+     - lvs passes at both levels and drc at the partition, the top's drc
+       fails only on the density windows over the notch
+     - run f01
 
 Not checked:
 
 * The hand-off layout has not been signed off. Since run o07 the RTL has
   changed (commits 95012e0 and 2311671) and so has the top's floorplan
   (ec21dd9). ``make signoff`` on the hand-off commit is still to run.
-* The kit's DRC deck and density rules on the hand-off layout. DRC and LVS
-  last passed in run o07.
+* The kit's density windows that overlap the notch (see Fill and density).
 * The models against flat timing of the whole hierarchy on this layout. The
   flat check ran in o07 only.
 * Timing models of the shift, capture and bist modes. Chip timing of those

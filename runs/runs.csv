@@ -35,3 +35,4 @@ b02_time_load,both,bench (time_load: fail on 4b31e8e and c6f187e; pass on 8df41c
 t10_top_first,moraine_dpp,final (FAIL: hold buffers 2.44%),0.758,0.00,0.012,,0,150138,62.0,2674.08 x 2676.24,8df41cc,t10_hold_buffers.rst
 t10_top_no_padding,moraine_dpp,signoff slack (FAIL: hold -0.025),0.669,,-0.025,,0,147703,62.0,2674.08 x 2676.24,bbc5957,t10_hold_buffers.rst
 t10_top_adc_advance,moraine_dpp,final,0.683,0.00,0.028,,0,148971,62.0,2674.08 x 2676.24,39d8d58,t10_hold_buffers.rst
+f01_fill,moraine_dpp,fill (FAIL: density windows over the notch),,,,,,,,2674.08 x 2676.24,d000ffc,f01_fill.rst

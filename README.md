@@ -46,7 +46,7 @@ Open:
 - The block serves 12 channels, not 16: four channels a partition put the outline at 7.9 mm2 (doc/plan.rst, "Area and channel count").
 - The top's own regions start at about 38% utilization, not 62% (listed in signoff/pending). The square outline is set by the partitions, the top region is the least height that holds the FIFO SRAMs, and the spine is at its routing width.
 - RTL freeze is not declared yet: the cleanups below come first, and each will need a new sign-off run.
-- Known weaknesses: the top's reset-mux crossing in func and bist is accepted on its written reason, because synthesis added a redundant gate behind the test-mode mux; the decimator keeps a lane saturation that the offset-removed samples can no longer reach; at three channels the history SRAM wrapper holds 16 input flops that are always 0; the top's mutant score sits exactly at the 26 of 30 bar; the kit's density rules were not run.
+- Known weaknesses: the top's reset-mux crossing in func and bist is accepted on its written reason, because synthesis added a redundant gate behind the test-mode mux; the decimator keeps a lane saturation that the offset-removed samples can no longer reach; at three channels the history SRAM wrapper holds 16 input flops that are always 0; the top's mutant score sits exactly at the 26 of 30 bar; the block comes filled and meets every global density rule of the kit, but three 800 um windows over the notch fail, because the kit's deck counts the notch as empty (runs/f01_fill.rst); timing was signed off without the fill's capacitance.
 
 ## Building and testing
 
@@ -66,6 +66,6 @@ The build needs the installed sign-off command `signoff` (only its SIGNOFF PASS 
 | tb/, model/, tests/ | top-level testbench, reference model, test cases and unit tests |
 | constraints/ | SDC for both levels and the four modes |
 | flow/, tools/ | layout stages (Tcl, with Python for floorplan and pins) and the tool layer |
-| scripts/ | our own checks: floorplan, flow gate, scan report, hold buffers, antenna |
+| scripts/ | our own checks (floorplan, flow gate, scan report, hold buffers, antenna) and the fill |
 | signoff/, designs/ | sign-off configurations, the locked limits and the pending list |
 | doc/, runs/ | specification, interface, review, integration notes, and the run records |
