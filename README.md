@@ -50,7 +50,8 @@ Closed:
 Open:
 - The block serves 12 channels, not 16: four channels a partition put the outline at 7.9 mm2 (doc/plan.rst, "Area and channel count").
 - The die is as large as before the routing channels. The top's own regions meet 62% because the channels are left out, and the square is set by the partitions and the FIFO stack.
-- Known weaknesses: six mutants survive because the ports cannot show them (tb/README.rst, "Faults the ports do not show"); flat hold has 6 ps to spare at a FIFO SRAM's data input; the top's global route still plans 50 gcell edges over their derated tracks at the mouth of the FIFO logic channel, although detailed routing is clean; the block's GDS carries no metal or active fill, and the kit's density rules fail without it (runs/r01_density.rst).
+- Known weaknesses: six mutants survive because the ports cannot show them (tb/README.rst, "Faults the ports do not show"); flat hold has 6 ps to spare at a FIFO SRAM's data input; the top's global route still plans 50 gcell edges over their derated tracks at the mouth of the FIFO logic channel, although detailed routing is clean.
+- Fill: the block comes filled (scripts/fill.py) and meets every global density rule of the kit, but three 800 um windows that overlap the notch fail, because the kit's deck counts the notch as empty (runs/f01_fill.rst). The sign-off command leaves density out for a plain block, and the configuration keeps it out, so the density result stands on our own run of the kit's deck. Timing was signed off without the fill's capacitance, since the sign-off command extracts from the database.
 
 ## Building and testing
 
@@ -70,6 +71,6 @@ The build needs the installed sign-off command `signoff` (only its SIGNOFF PASS 
 | tb/, model/, tests/ | top-level testbench, reference model, test cases and unit tests |
 | constraints/ | SDC for both levels and the four modes |
 | flow/, tools/ | layout stages (Tcl, with Python for floorplan and pins) and the tool layer |
-| scripts/ | our own checks: floorplan, flow gate, scan report, hold buffers, antenna |
+| scripts/ | our own checks (floorplan, flow gate, scan report, hold buffers, antenna) and the fill |
 | signoff/, designs/ | sign-off configurations and the locked limits |
 | doc/, runs/ | specification, interface, review, integration notes, and the run records |
