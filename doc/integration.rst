@@ -166,14 +166,14 @@ with every tap as a source.
      - Value
      - Source
    * - Workload power of the block
-     - 177 mW
-     - sign-off run o06
+     - 183.9 mW
+     - sign-off run o09
    * - Workload power of each partition
-     - 40.6 mW
-     - sign-off run o03
+     - 42.3 mW
+     - sign-off run o08
    * - Static IR drop, partition and top
-     - 0.09% + 0.64% = 0.73%
-     - runs o03 and o06
+     - 0.085% + 0.750%, 0.82% summed at the worst placement
+     - runs o08, o09 and c08
    * - IR drop budget of the block
      - 2% at 1.25 times the workload power (1.6% at the workload)
      - doc/plan.rst, Power
@@ -554,7 +554,9 @@ Activ is 44% of that but 20% of the window, against a minimum of 25%. No fill
 of ours can mend this, since the Activ there would have to cover 55% of the
 block beside the notch. On the chip the notch holds the ADC bank, whose own
 shapes count in these windows, so the chip must check them with its own
-layout in the notch.
+layout in the notch. For this reason the block's sign-off leaves the density
+rules out, as it does by default for a plain block, and judges the main rules
+of the filled GDS. The densities above come from the kit's deck alone.
 
 Timing was signed off without the fill. Sign-off extracts the parasitics
 from the routed database (the DEF), which holds no fill, and so do the
@@ -588,8 +590,8 @@ Checked and not checked
      - Result
      - Source
    * - Sign-off of both levels in all four modes
-     - SIGNOFF PASS on commit a8607f7
-     - run o07
+     - SIGNOFF PASS on the frozen RTL of 8df41cc, the top's figures recorded
+     - runs o08 and o09
    * - Flow timing of the hand-off layout (extracted)
      - setup +0.643 ns at slow and +2.529 ns at fast, hold +0.109 ns at
        slow and +0.048 ns at fast
@@ -623,12 +625,11 @@ Checked and not checked
 
 Not checked:
 
-* The hand-off layout has not been signed off. Since run o07 the RTL has
-  changed (commits 95012e0 and 2311671) and so has the top's floorplan
-  (ec21dd9). ``make signoff`` on the hand-off commit is still to run.
 * The kit's density windows that overlap the notch (see Fill and density).
-* The models against flat timing of the whole hierarchy on this layout. The
-  flat check ran in o07 only.
+* The models against flat timing of the whole hierarchy. Flat timing itself
+  passed on this layout (run c08, setup +0.282 ns, hold +0.006 ns).
+* Timing with the fill's capacitance. The sign-off command extracts from the
+  database, which holds no fill.
 * Timing models of the shift, capture and bist modes. Chip timing of those
   modes needs the netlists, SPEF and SDC of the hand-off.
 * The models leave out path exceptions that end on a clock. In these
