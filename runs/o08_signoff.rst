@@ -37,3 +37,19 @@ input. The IR sum is 0.82% at the workload's power (limit 1.6%).
 
 Not run here: the kit's density rules (r01), and a `make signoff` from a clean
 checkout of the commit that lands.
+
+o10: make signoff from a clean checkout
+---------------------------------------
+
+After the fill was merged, one `make signoff` in a fresh clone of commit
+1392373 (build folder empty, 41 min 53 s wall, exit 0) rebuilt both levels
+from RTL to the filled GDS and ran both sign-offs and all our own checks::
+
+    SIGNOFF PASS dpp_partition: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS moraine_dpp: 31 passed; not applicable: frozen, rebuilt, faults
+
+The lock was compared, the record check passed against runs/signoff.csv, and
+every figure equals those of o08, o09 and c08 (top setup +0.700 ns, hold
++0.024 ns; partition setup +0.302 ns, hold +0.044 ns; flat hold +0.006 ns; IR
+sum 0.82%). The drc of both levels read the filled GDS, without the density
+rules (runs/f01_fill.rst).

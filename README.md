@@ -10,11 +10,11 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 
 ## Targets and results
 
-The RTL is frozen at commit 8df41cc. The figures come from the sign-off runs o08 (partition, SIGNOFF PASS) and o09 (top, SIGNOFF PASS, figures recorded in runs/signoff.csv at commit af15d79) and from our own checks on the same layouts (run c08), all built from the flow of commit 39d8d58. runs/ holds the records.
+The RTL is frozen at commit 8df41cc. One `make signoff` from a clean checkout of commit 1392373 (run o10, 42 min) rebuilt both levels from RTL to the filled GDS and gave SIGNOFF PASS for `dpp_partition` (29 checks) and `moraine_dpp` (31 checks, the partition's verdict and the record included), and all our own checks passed and failed on their bad inputs. Its figures equal those of the earlier runs o08, o09 (top figures recorded in runs/signoff.csv at commit af15d79) and c08, which the table names. runs/ holds the records.
 
 | target (specification) | measured | from |
 |---|---|---|
-| sign-off at both levels, all four modes | SIGNOFF PASS at both levels | runs o08 and o09 |
+| sign-off at both levels, all four modes | SIGNOFF PASS at both levels | `make signoff` at 1392373 (o10), runs o08 and o09 |
 | sustained workload, 50,000 events/s per channel, no loss | 50,000 events/s on the lowest channel, 0 lost | bench run `+test=workload` |
 | ADC port register to the pile-up and freeze decision, 6 cycles at most | 6 cycles | doc/plan.rst, bench |
 | 130 MHz at the slow corner, setup and hold in every mode | partition: setup +0.302 ns, hold +0.044 ns; top: setup +0.700 ns, hold +0.024 ns; flat: setup +0.282 ns, hold +0.006 ns | sign-off slack (extracted, 5% OCV), scripts/flat_timing.tcl |
@@ -35,7 +35,7 @@ The RTL is frozen at commit 8df41cc. The figures come from the sign-off runs o08
 
 ## Status
 
-The design is signed off on the RTL of commit 8df41cc. The partition's sign-off run o08 passed 29 checks, and the top's run o09 passed 30 with the partition's verdict included and recorded its figures, in all four modes. Our own checks on those layouts all passed and failed on their bad inputs (run c08): flat timing of the whole hierarchy in every mode (worst setup +0.282 ns at the slow corner, worst hold +0.006 ns at the fast corner, into a FIFO SRAM's data input), scan shift, four-state reset, BIST through the TAP, hold-buffer area, TopMetal2 spacing (closest wide pair 12 um apart), the IR sum and the strict antenna deck. The workload power is 42.3 mW a partition and 183.9 mW for the block.
+The design is signed off on the RTL of commit 8df41cc, in all four modes: `make signoff` from a clean checkout of 1392373 (o10) gave SIGNOFF PASS at both levels, as the single-level runs o08 and o09 had before it. Our own checks on those layouts all passed and failed on their bad inputs (run c08): flat timing of the whole hierarchy in every mode (worst setup +0.282 ns at the slow corner, worst hold +0.006 ns at the fast corner, into a FIFO SRAM's data input), scan shift, four-state reset, BIST through the TAP, hold-buffer area, TopMetal2 spacing (closest wide pair 12 um apart), the IR sum and the strict antenna deck. The workload power is 42.3 mW a partition and 183.9 mW for the block.
 
 RTL freeze is declared at commit 8df41cc. From there an RTL change needs a reason from a report, a review or a failing test, stated in its commit.
 
