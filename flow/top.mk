@@ -122,7 +122,7 @@ $(TOP)/views/moraine_dpp.lef: $(TOP)/stamps/9_views.sha
 	$(call top_view,typ)
 	$(call top_view,fast)
 
-$(TOP)/reports/views.rpt: $(TOP)/views/moraine_dpp.lef scripts/check_views.py
+$(TOP)/reports/views.rpt: $(TOP)/views/moraine_dpp.lef scripts/check_views.py scripts/report_text.py
 	$(CHECK_VIEWS) $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(TOP)/views/moraine_dpp_$(corner).lib) --report $@
 
 # The check must fail on a fast view that carries the slow delays.
@@ -134,7 +134,7 @@ top-views-case: $(TOP)/views/moraine_dpp.lef
 # Hand-off
 HANDOFF := build/handoff
 
-$(TOP)/reports/scan_chains.rpt: $(TOP)/8_final.odb $(PARTITION)/8_final.odb scripts/scan_report.py
+$(TOP)/reports/scan_chains.rpt: $(TOP)/8_final.odb $(PARTITION)/8_final.odb scripts/scan_report.py scripts/report_text.py
 	$(SCAN_REPORT) --netlist $(TOP)/final/moraine_dpp.v --netlist $(PARTITION)/final/dpp_partition.v \
 		--top moraine_dpp --chains 16 --report $@ | tail -9
 

@@ -9,6 +9,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow" / "common"))
 from netlist import Netlist, liberty_areas  # noqa: E402
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from report_text import finish  # noqa: E402
 
 
 def main():
@@ -77,15 +79,7 @@ def main():
                             f"limit {100 * arguments.limit:.1f}%")
         lines.append("")
 
-    for problem in problems:
-        lines.append(f"ERROR {problem}")
-    lines.append(f"hold buffers: {'FAIL' if problems else 'PASS'}")
-    text = "\n".join(lines) + "\n"
-    sys.stdout.write(text)
-    if arguments.report:
-        Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)
-        Path(arguments.report).write_text(text)
-    return 1 if problems else 0
+    return finish(lines, problems, "hold buffers", arguments.report)
 
 
 if __name__ == "__main__":

@@ -7,6 +7,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from report_text import finish  # noqa: E402
+
 # Clocks of each port group, as the constraints time them. Resets are
 # asynchronous and scan_en is a constant in every mode, so neither needs an arc.
 # A chain whose top segment ends on axil_clk flops launches its scan_out from
@@ -533,16 +536,7 @@ def main():
                 f"{value:>7.3f}" if value is not None else f"{'-':>7}" for value in row))
     say()
 
-    for problem in problems:
-        say(f"ERROR {problem}")
-    say(f"views: {'FAIL' if problems else 'PASS'}")
-
-    text = "\n".join(lines) + "\n"
-    sys.stdout.write(text)
-    if arguments.report:
-        Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)
-        Path(arguments.report).write_text(text)
-    return 1 if problems else 0
+    return finish(lines, problems, "views", arguments.report)
 
 
 if __name__ == "__main__":

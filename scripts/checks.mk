@@ -60,7 +60,7 @@ scan-report-case:
 # The lengths come from the report even when one of its figures misses, so
 # that the shift still runs; a chain that cannot be traced leaves its length
 # out and stops the bench.
-$(CHECKS)/chains.f: $(NETLISTS) scripts/scan_report.py scripts/gate_netlist.py
+$(CHECKS)/chains.f: $(NETLISTS) scripts/scan_report.py scripts/gate_netlist.py scripts/report_text.py
 	$(need_netlists)
 	status=0; $(SCAN_REPORT) --netlist $(NETLIST_TOP) --netlist $(NETLIST_PARTITION) --top moraine_dpp \
 		--chains 16 --plusargs $@ > $(CHECKS)/chains.log || status=$$?; test $$status -le 1

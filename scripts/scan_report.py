@@ -8,6 +8,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from gate_netlist import Netlist, liberty_directions  # noqa: E402
+from report_text import finish  # noqa: E402
 
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 LATCH = re.compile(r"^sg13g2_dl[hl]")
@@ -345,22 +346,14 @@ def main():
         f"{sum(1 for problem in problems if 'synchronizer stage' in problem)}")
     say()
 
-    for problem in problems:
-        say(f"ERROR {problem}")
-    say(f"scan report: {'FAIL' if problems else 'PASS'}")
-
-    text = "\n".join(lines) + "\n"
-    sys.stdout.write(text)
-    if arguments.report:
-        Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)
-        Path(arguments.report).write_text(text)
+    status = finish(lines, problems, "scan report", arguments.report)
     if arguments.plusargs:
         Path(arguments.plusargs).parent.mkdir(parents=True, exist_ok=True)
         with open(arguments.plusargs, "w") as handle:
             for scan_in, scan_out, elements in chains:
                 flops = sum(1 for element in elements if element.kind == "flop")
                 handle.write(f"+chain_length_{index_of(scan_out)}={flops}\n")
-    return 1 if problems else 0
+    return status
 
 
 if __name__ == "__main__":
