@@ -283,10 +283,10 @@ Port timing
 The block's budgets, given with each port in doc/interface.rst, count from
 the mean clock arrival at the block's registers. common.sdc finds that
 reference with the procedure ``at_mean_arrival``, which it sources from the
-sign-off command's helper file ``/opt/signoff/sdc.tcl``. A chip flow that
+sign-off command's procedure file ``/opt/signoff/sdc.tcl``. A chip flow that
 reads common.sdc needs that file. moraine_dpp_func.sdc holds the functional
 constraints as the layout tool resolved them on the routed block, with every
-value written out, and needs no helper. At chip level the models carry the same
+value written out, and needs no other file. At chip level the models carry the same
 checks against the clock pins, and the table gives the worst bit of each
 group.
 

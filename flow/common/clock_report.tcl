@@ -11,6 +11,17 @@ proc clock_arrival {pin clock corner} {
     expr {($early + $late) / 2}
 }
 
+# Clock arrivals of the registers at a corner, the SRAM clock pins left out
+proc register_arrivals {sinks corner sram_pins} {
+    set times {}
+    dict for {pin time} [dict get $sinks $corner] {
+        if {$pin ni $sram_pins} {
+            lappend times $time
+        }
+    }
+    return $times
+}
+
 # Registers against their mean (the SRAMs left out), and each SRAM clock pin's
 # lead on that mean. That clock lead must lie between the settings' bounds at the
 # slow corner. Returns the count of pins, the count outside the bounds and the
@@ -21,12 +32,7 @@ proc write_clock_report {path clock sram_pins lead_min lead_max} {
     set outside 0
     set leads {}
     foreach corner [dict keys $sinks] {
-        set times {}
-        dict for {pin time} [dict get $sinks $corner] {
-            if {$pin ni $sram_pins} {
-                lappend times $time
-            }
-        }
+        set times [register_arrivals $sinks $corner $sram_pins]
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         set low [tcl::mathfunc::min {*}$times]
         set high [tcl::mathfunc::max {*}$times]

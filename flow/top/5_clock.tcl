@@ -55,20 +55,15 @@ while {$delays < $axil_delay_limit} {
 }
 puts "clock: $delays buffers ahead of axil_clk, which now ends [format %.3f $lag] ns ahead of clk"
 
-# SRAM clock lead
+# SRAM clock advance
 # The tree builder aims the FIFO SRAMs' leaf at the flow SDC's latency, but the
-# register tree can settle later than it planned and leave the lead at the
-# bottom of its range. While the lead is short of the target, the SRAM clock
-# pins move to the net above their leaf buffer, one level at a time, and a
-# move that takes the lead further from the target is undone.
-proc sram_lead {} {
+# register tree can settle later than it planned and leave the SRAMs' advance
+# at the bottom of its range. While the advance is short of the target, the
+# SRAM clock pins move to the net above their leaf buffer, one level at a time,
+# and a move that takes the advance further from the target is undone.
+proc sram_advance {} {
     global sram_clock_pins
-    set times {}
-    dict for {pin time} [dict get [::clock_arrival::sinks clk] slow] {
-        if {$pin ni $sram_clock_pins} {
-            lappend times $time
-        }
-    }
+    set times [register_arrivals [::clock_arrival::sinks clk] slow $sram_clock_pins]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set arrivals [lmap pin $sram_clock_pins {clock_arrival $pin clk slow}]
     expr {$mean - [tcl::mathfunc::max {*}$arrivals]}
@@ -87,9 +82,9 @@ foreach inst [$block getInsts] {
         lappend sram_iterms [$inst findITerm A_CLK] [$inst findITerm A_BIST_CLK]
     }
 }
-set lead [sram_lead]
-puts "clock: FIFO SRAM clock lead [format %.3f $lead] ns after the tree"
-while {$lead < $sram_clock_advance} {
+set advance [sram_advance]
+puts "clock: FIFO SRAM clock advance [format %.3f $advance] ns after the tree"
+while {$advance < $sram_clock_advance} {
     set moves {}
     foreach iterm $sram_iterms {
         set leaf [$iterm getNet]
@@ -102,9 +97,9 @@ while {$lead < $sram_clock_advance} {
         $iterm connect [[$buffer findITerm A] getNet]
     }
     estimate_parasitics -placement
-    set new_lead [sram_lead]
+    set new_advance [sram_advance]
     if {[llength $moves] < 2 * [llength $sram_iterms]
-            || abs($new_lead - $sram_clock_advance) >= abs($lead - $sram_clock_advance)} {
+            || abs($new_advance - $sram_clock_advance) >= abs($advance - $sram_clock_advance)} {
         foreach {iterm leaf} $moves {
             $iterm disconnect
             $iterm connect $leaf
@@ -119,9 +114,9 @@ while {$lead < $sram_clock_advance} {
             odb::dbNet_destroy $leaf
         }
     }
-    set lead $new_lead
+    set advance $new_advance
 }
-puts "clock: FIFO SRAM clock lead [format %.3f $lead] ns"
+puts "clock: FIFO SRAM clock advance [format %.3f $advance] ns"
 
 source flow/common/clock.tcl
 

@@ -17,7 +17,7 @@ report_clock_latency
 write_timing_model -library_name moraine_dpp_$corner $views/moraine_dpp_$corner.lib
 
 # Functional constraints with every value resolved, so that a chip flow can
-# read them without the helper procedures that the source files use
+# read them without the sign-off command's procedures that the source files use
 if {$corner eq "slow"} {
     write_sdc -no_timestamp $views/moraine_dpp_func.sdc
 }
