@@ -10,7 +10,7 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 
 ## Targets and results
 
-The RTL is frozen at commit 8df41cc. One `make signoff` from a clean checkout of commit 1392373 (run o10, 42 min) rebuilt both levels from RTL to the filled GDS and gave SIGNOFF PASS for `dpp_partition` (29 checks) and `moraine_dpp` (31 checks, the partition's verdict and the record included), and all our own checks passed and failed on their bad inputs. Its figures equal those of the earlier runs o08, o09 (top figures recorded in runs/signoff.csv at commit af15d79) and c08, which the table names. runs/ holds the records.
+The RTL is frozen at commit 8df41cc. One `make signoff` from a clean checkout of commit 1392373 (run o10, 42 min) rebuilt both levels from RTL to the filled GDS and gave SIGNOFF PASS for `dpp_partition` (29 checks) and `moraine_dpp` (31 checks, the partition's verdict and the record included), and all our own checks passed and failed on their bad inputs. The later commits 48dc83a and 7d1ca96 only share code between our checks and flow reports; rebuilt from RTL, both levels' final DEFs and the checks' reports are byte-identical to those of o10. Its figures equal those of the earlier runs o08, o09 (top figures recorded in runs/signoff.csv at commit af15d79) and c08, which the table names. runs/ holds the records.
 
 | target (specification) | measured | from |
 |---|---|---|
