@@ -643,15 +643,28 @@ The filters of a partition restart on the release of rst_n, at the end of a
 BIST run, when ext_sync loads the time base, on a write to FAST_FILTER,
 DECIMATION, ENERGY_RISE, ENERGY_GAP, POLE_ZERO or RESTART, and whenever the
 time stamp at the partition does not follow the previous one by exactly one.
-A restart has these effects at the ports:
+A restart reaches the pending events at one sample, the restart sample q.
+After a time load, q is the fifth sample before the first one with
+TIME_PRESET, so the four samples whose crossings are dropped follow it, and
+the same holds at any other break in the time stamps. After a write, q can be
+any sample that the write's latency bound allows (see `Latencies`_). A restart
+has these effects at the ports:
 
-- Every event of the partition whose energy window is still open ends at
-  once, even if its energy has already been sampled. The window is open up
-  to and including the last sample of step jt + k + l. The record goes out
-  with the energy invalid flag, energy 0, its fraction, and the pile-up and
-  veto flags collected before the restart, and its trace is sent as usual.
-  No energy window stays open after a restart. An event whose window has
-  closed keeps its energy, also while its record waits in the link.
+- An event ends if its energy window is still open at q, even if its energy
+  has already been taken. The window is open up to and including the last
+  sample of step jt + k + l, and an event that triggers on q ends as well.
+- An event whose window has closed ends too if its energy has not yet been
+  taken from the filter. The energy is taken 5 to 7 samples after the last
+  sample of step jt + h + 1, at a sample that depends on the channel. Here jt
+  is the step of the trigger sample and h = floor((k + l) / 2), as in the
+  design plan, section "Energy of an event". Such an event therefore ends if
+  q is at most 4 samples after that sample, and keeps its energy if q is 7 or
+  more samples after it. No test may depend on a restart sample in between.
+- The record of an event that ends goes out with the energy invalid flag,
+  energy 0, its fraction, and the pile-up and veto flags collected up to and
+  including q, and its trace is sent as usual. No energy window stays open
+  after a restart. An event that keeps its energy keeps it also while its
+  record waits in the link.
 - The restart window begins and lasts until both k + l decimated steps and
   2L + G samples have passed. Every channel of the partition is dead during
   the window, and STATUS bit 0 reads 1.
@@ -663,6 +676,15 @@ A restart has these effects at the ports:
   is counted in LOST. It flags nothing, because no window is open.
 - Energies of events that trigger after the window count the data before the
   restart as zero.
+
+The energy comes after the window has closed only for short windows, with
+k + l = 2 at every D and with k + l = 3 or 4 at D = 4. For example, with
+k = l = 1 and D = 8 the window of an event ends with the last sample c of
+step jt + 2, and h = 1. A time load ends the event if its first TIME_PRESET
+sample comes at most 9 samples after c, and leaves its energy if it comes 12
+or more samples after c. With the reset values the energy is taken long
+before c, and a time load ends the event if its first TIME_PRESET sample
+comes at most 5 samples after c, and leaves its energy from 6 samples on.
 
 Latencies
 ---------
@@ -688,7 +710,8 @@ a test must not depend on where inside a bound the design sits.
    * - release of the core reset
      - the first filter restart begins 0 to 4 cycles later
    * - time base load (first sample with TIME_PRESET)
-     - the filter restart begins 0 to 4 cycles later
+     - the filter restart begins 0 to 4 cycles later. Pending events end
+       exactly at the restart sample given in `Filter restart`_.
    * - trigger of an event, and the close of its energy window
      - the baseline freeze starts and ends within 2 samples of the points
        given in `Baseline value`_
@@ -752,8 +775,8 @@ An event record has two stream words.
    * - [54:48]
      - 0
    * - [55]
-     - energy invalid: a restart ended the event before its energy was
-       sampled, and the energy reads 0
+     - energy invalid: a restart ended the event (see `Filter restart`_),
+       and the energy reads 0
    * - [56]
      - veto was high at some sample of the window
    * - [57]
@@ -988,9 +1011,9 @@ Where requests meet
        LOST.
    * - ext_sync during a pulse
      - T loads TIME_PRESET and the filters of every partition restart. Each
-       event whose window is open keeps its trace and gets a record with
-       energy invalid, energy 0 and the flags collected before the load.
-       Its time stamps stay in the old time base. Crossings on the four
+       event that the restart ends keeps its trace and gets a record with
+       energy invalid, energy 0 and the flags collected up to the restart
+       sample. Its time stamps stay in the old time base. Crossings on the four
        samples before the load are dropped, no crossing is detected in the
        first 2L + G samples, and later crossings in the restart window are
        lost.

@@ -472,10 +472,13 @@ does the following:
 - A delayed operand (a[n-m] in the fast trapezoid, v[j-m] in the energy
   filter) reads as 0 until m samples or steps have entered since the restart.
   The data before the restart thus count as zero.
-- Every event that still waits for its energy ends. Its record goes out with
-  the energy invalid flag, energy 0, and the pile-up and veto flags collected
-  up to the restart. No energy window stays open, and the baseline freeze of
-  those events ends with them.
+- An event ends if its energy window is still open at the restart sample q
+  (below), even if its energy has already been taken. An event whose window
+  has closed ends too if its energy has not yet been taken from the filter.
+  The record of an event that ends goes out with the energy invalid flag,
+  energy 0, its fraction, and the pile-up and veto flags collected up to and
+  including q. No energy window stays open after a restart, and the baseline
+  freeze of those events ends with them.
 - The restart window begins. It lasts until k + l steps and 2L + G samples
   have passed. The channels are dead for the whole window, and STATUS bit 0 is
   set.
@@ -492,6 +495,24 @@ input register and the decision. Their crossings are dropped, without an event
 or a count, because no time stamp would belong to them. A trigger takes its
 time stamp in its decision cycle, from the time stamp register less four, so
 the sample just ahead of those four is still stamped in the old base.
+
+The restart register loads at the edge at which sample r enters the partition
+input register. r is the first sample with TIME_PRESET after a time load, and
+after a write it is the sample that enters as the setting changes. The energy
+side acts on the restart in the next cycle, while the pulse-state register
+holds the decision of sample r - 5, and that sample is the restart sample q.
+A window closes in the cycle after the decision of its last sample c, so it
+has closed by the restart if q > c. The energy is read from the last ring
+stage as the channel passes it after the frame of step jt + h, and that frame
+runs while step jt + h + 1 ends (see `Decimation and history`_). Channel i of
+the partition has taken its energy if q is at least 5 + i samples after the
+last sample of step jt + h + 1. For k + l = 2 at every D, and for k + l = 3 or
+4 at D = 4, this comes after c. Such an event still ends when the restart
+falls between c and its energy. The restart clears s before the energy can be
+read from it, and after a settings change the energy would mix the old and the
+new settings. With k = l = 1 at D = 8, for example, a time load whose first
+TIME_PRESET sample comes 6 samples after c ends the event, while with the reset
+settings it leaves the energy.
 
 A restart during a restart window starts the window again. Take L = 4, G = 2,
 D = 8, k = 32 and l = 48 as an example. After a write to ENERGY_GAP the
@@ -512,15 +533,15 @@ writing resumes when the readout has finished.
 
 The channel re-arms when P + 4 fresh samples have been written after the
 writing resumed, fewer than two events are pending and no restart window is
-active. The decision for sample m is made in the cycle in which sample m + 4
-is written, and P + 4 fresh samples guarantee that the pre-trigger samples
-from m - P onward are fresh. If writing resumes with sample w, the first
-sample that can trigger is w + P. The same rule holds after reset, and the
-first trigger after reset also needs P + 4 samples. The limits follow from
-the same lag. A trace must end no earlier than sample n + 3, which gives
-P <= TL - 4, and the samples written up to the decision must not wrap onto
-the trace. With up to four samples written past the end of a trace, TL <= 500
-fills the 504-word ring exactly.
+active. If writing resumes with sample w, the first sample that can trigger
+is w + P + 4, the one after those P + 4 samples, so its pre-trigger samples
+from w + 4 onward are fresh with four to spare. The same rule holds after
+reset, and the first trigger after reset also needs P + 4 samples. The
+decision for sample m is made in the cycle in which sample m + 4 is written,
+and the limits follow from that lag. A trace must end no earlier than sample
+n + 3, which gives P <= TL - 4, and the samples written up to the decision
+must not wrap onto the trace. With up to four samples written past the end of
+a trace, TL <= 500 fills the 504-word ring exactly.
 
 The eight words above the ring hold two time stamp slots of three words per
 channel, one for each pending event. While the write port is idle after a
