@@ -1,7 +1,7 @@
 {
- "purpose": "Crossings around an ext_sync time load. With the load sample at cycle 1601, fast pulses on channels 0 to 6 cross at cycles 1594 to 1600: the three older ones are recorded in the old time base with energy invalid and traces that run on past the load, and the four on the samples just before the load leave no packet and no count. Partition 3 has k = l = 2, 500-sample traces and P = 400, so channel 9 gets a valid energy from a window that closes before the load, channel 10 triggers after the restart window in the new base with a pre-trigger that starts in the old one, and channel 11 at cycle 1595 ends invalid. After traffic in the new base, a second ext_sync loads exactly the value the count takes anyway, which must restart and drop nothing, with crossings one and three samples before it. Counters and the time are read at the end. Then four more loads end events whose windows have closed: partition 3 has k = l = 1 at D = 8, partition 2 the same at D = 4, and partition 1 k = 4 and l = 6 at D = 4, all with 16-sample traces and P = 4. With k + l = 2 the energy is taken after the window's last sample c, so a load 6 to 9 samples after c still ends the event with energy invalid (channels 6, 7 and 9), and one 12 or more samples after c leaves the energy (channels 6, 8, 9 and 11 at 12, channels 7 and 10 later); channel 10's window is still open at a load 4 samples after c. With k + l = 10 the energy is taken before c, so a load 1 to 5 samples after c ends the event (channels 3 and 4) and 6 to 9 samples after c leaves it (channels 3, 4 and 5).",
+ "purpose": "Crossings around an ext_sync time load. With the load sample at cycle 1601, fast pulses on channels 0 to 6 cross at cycles 1594 to 1600: the three older ones are recorded in the old time base with energy invalid and traces that run on past the load, and the four on the samples just before the load leave no packet and no count. Partition 3 has k = l = 2, 500-sample traces and P = 400, so channel 9 gets a valid energy from a window that closes before the load, channel 10 triggers after the restart window in the new base with a pre-trigger that starts in the old one, and channel 11 at cycle 1595 ends invalid. After traffic in the new base, a second ext_sync loads exactly the value the count takes anyway, which must restart and drop nothing, with crossings one and three samples before it. Counters and the time are read at the end. Then four more loads end events whose windows have closed: partition 3 has k = l = 1 at D = 8, partition 2 the same at D = 4, and partition 1 k = 4 and l = 6 at D = 4, all with 16-sample traces and P = 4. With k + l = 2 the energy is taken after the window's last sample c, so a load 6 to 9 samples after c still ends the event with energy invalid (channels 6, 7 and 9), and one 12 or more samples after c leaves the energy (channels 6, 8, 9 and 11 at 12, channels 7 and 10 later); channel 10's window is still open at a load 4 samples after c. With k + l = 10 the energy is taken before c, so a load 1 to 5 samples after c ends the event (channels 3 and 4) and 6 to 9 samples after c leaves it (channels 3, 4 and 5). Two last loads end open windows under veto: veto on the four samples before the load leaves the veto flag clear (channel 3), and veto from the fifth sample before it, the restart sample, sets it (channel 4).",
  "sections": [
-  {"length": 13211}
+  {"length": 14011}
  ],
  "rearm_slack": 300,
  "steps": [
@@ -35,7 +35,13 @@
   {"at": 11205, "sync": true},
   {"at": 11610, "sync": true},
   {"at": 12010, "sync": true},
-  {"at": 13011, "end": true}
+  {"at": 12407, "veto": 1},
+  {"at": 12410, "sync": true},
+  {"at": 12411, "veto": 0},
+  {"at": 12806, "veto": 1},
+  {"at": 12810, "sync": true},
+  {"at": 12811, "veto": 0},
+  {"at": 13811, "end": true}
  ],
  "pulses": [
   {"at": 1551, "channels": [9], "shape": "fast", "amplitude": 3000},
@@ -70,7 +76,9 @@
   {"at": 11967, "channels": [3], "shape": "fast", "amplitude": 3000},
   {"at": 11983, "channels": [9, 11], "shape": "fast", "amplitude": 3000},
   {"at": 11991, "channels": [6, 8, 10], "shape": "fast", "amplitude": 3000},
-  {"at": 11995, "channels": [7], "shape": "fast", "amplitude": 3000}
+  {"at": 11995, "channels": [7], "shape": "fast", "amplitude": 3000},
+  {"at": 12381, "channels": [3], "shape": "fast", "amplitude": 3000},
+  {"at": 12781, "channels": [4], "shape": "fast", "amplitude": 3000}
  ],
  "energy_checks": [
   {"channels": [0, 1, 2, 11], "from": 1590, "until": 1600, "invalid": true},
