@@ -46,7 +46,7 @@
          self.open_events = []
          self.awaiting_energy = []
  
-@@ -377,6 +380,17 @@
+@@ -377,6 +380,16 @@
          self.window_end = edge + max(filled, 2 * s.length + s.gap)
          self.restarts.append((edge, self.window_end, reason))
  
@@ -59,12 +59,11 @@
 +                    event.close = edge - 1
 +                    event.release = self._release(edge)
 +        self.unsettled = []
-+        self.open_events = [event for event in self.open_events if not event.invalid]
 +
      # Main loop
  
      def run(self, start=0):
-@@ -395,6 +409,9 @@
+@@ -395,6 +408,9 @@
                  self.dead[edge] = previous_dead
                  self.disabled_dead[edge] = previous_disabled
                  continue
@@ -74,7 +73,7 @@
              writes = self.writes_at.get(edge, [])
              if not self.running:
                  self.running = True
-@@ -540,6 +557,11 @@
+@@ -540,6 +556,11 @@
          event.fraction = 0 if fast == s.threshold else (256 * (fast - s.threshold)) // (fast - previous)
          close = edge + (event.step + s.rise + s.flat) * s.decimation + s.decimation - 1 - event.time
          event.close = close + CLOSE_LATE if self.variant.close_late else close - s.decimation
