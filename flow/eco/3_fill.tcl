@@ -64,6 +64,16 @@ foreach corner {slow fast} {
     puts "eco fill: $corner setup $setup hold $hold"
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_fill_electrical.rpt
+set sram_clock [write_clock_report $reports/eco_fill_clock_arrival.rpt clk $sram_clock_pins \
+    $sram_clock_lead_min $sram_clock_lead_max]
+if {$level eq "top"} {
+    write_block_clock_report $reports/eco_fill_clock_arrival.rpt clk [get_pins u_partition*/clk] $block_views
+    write_clock_balance $reports/eco_fill_clock_arrival.rpt clk axil_clk
+}
+
+# The router counts what is left with the new fill in place.
+detailed_route -check_only -output_drc $reports/eco_fill_drc.rpt
+write_stage_report $reports/3_fill.gate final $sram_clock
 
 # Layout without fill, under the release's unfilled names
 foreach shape [$block getFills] {

@@ -106,9 +106,11 @@ $(ECO)/$(1)/reports/eco_measure.rpt: $(ECO)/$(1)/3_fill.odb flow/eco/measure.tcl
 		MODE=$$(mode) CORNER=$$(corner) $(eco_environment_$(1)) $$(PNR) flow/eco/measure.tcl,$(ECO)/$(1)/logs/measure_$$(mode)_$$(corner).log)$$(next_line)))
 	status=0; $$(HOLD_CHECK) --level $(eco_design_$(1))=$(ECO)/$(1)/final/$(eco_design_$(1))_filled.v \
 		--report $(ECO)/$(1)/reports/hold_buffers.rpt > /dev/null || status=$$$$?; test $$$$status -le 1
+	$$(PYTHON) scripts/flow_gate.py --report $(1)=$(ECO)/$(1)/reports/3_fill.gate --pending signoff/pending \
+		> $(ECO)/$(1)/reports/flow_gate.rpt || { cat $(ECO)/$(1)/reports/flow_gate.rpt; exit 1; }
 	$$(PYTHON) flow/eco/report.py --design $(eco_design_$(1)) --measure $(ECO)/$(1)/reports/measure \
 		--modes "$$(VIEW_MODES)" --corners "$$(VIEW_CORNERS)" --hold $(ECO)/$(1)/reports/hold_buffers.rpt \
-		--signoff $$(ECO_SIGNOFF_REPORT_$(1)) --output $$@
+		--signoff $$(ECO_SIGNOFF_REPORT_$(1)) --gate $(ECO)/$(1)/reports/flow_gate.rpt --output $$@
 endef
 
 $(eval $(call eco_level,partition))

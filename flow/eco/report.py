@@ -15,6 +15,7 @@ def main():
     parser.add_argument("--corners", required=True)
     parser.add_argument("--hold", required=True, help="report of scripts/check_hold_buffers.py")
     parser.add_argument("--signoff", required=True, help="report.json of a sign-off run with the power and ir checks")
+    parser.add_argument("--gate", required=True, help="output of scripts/flow_gate.py on the last stage's report")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -59,6 +60,9 @@ def main():
     hold = Path(args.hold)
     lines += [f"  {line}" for line in hold.read_text().splitlines()] if hold.is_file() else \
         [f"  not run: {hold} is missing"]
+
+    lines += ["", "Stage report of the filled layout (flow gate)"]
+    lines += [f"  {line}" for line in Path(args.gate).read_text().splitlines()]
 
     lines += ["", "IR drop and power (sign-off's power and ir checks)"]
     signoff = Path(args.signoff)
