@@ -99,7 +99,7 @@ $(ECO)/$(1)/final/$(eco_design_$(1))_filled.gds: $(ECO)/$(1)/final/layout.lyt $(
 ECO_SIGNOFF_REPORT_$(1) ?= build/signoff/$(eco_design_$(1))_eco/report.json
 
 $(ECO)/$(1)/reports/eco_measure.rpt: $(ECO)/$(1)/3_fill.odb flow/eco/measure.tcl flow/eco/report.py \
-		scripts/check_hold_buffers.py flow/common/scaled_parasitics.tcl
+		scripts/check_hold_buffers.py flow/common/scaled_parasitics.tcl $$(wildcard $$(ECO_SIGNOFF_REPORT_$(1)))
 	rm -rf $(ECO)/$(1)/reports/measure
 	mkdir -p $(ECO)/$(1)/reports/measure
 	$$(foreach mode,$$(VIEW_MODES),$$(foreach corner,$$(VIEW_CORNERS),$$(call run,BUILD_DIR=$(ECO)/$(1) LEVEL=$(1) \
