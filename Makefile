@@ -344,3 +344,4 @@ signoff-top: top-fill signoff-partition
 
 signoff: signoff-top
 	$(MAKE) -k checks signoff-checks
+include flow/eco/patch.mk

@@ -9,7 +9,9 @@ same function there. Nothing of the routed netlist is removed.
 """
 
 import argparse
+import concurrent.futures
 import copy
+import os
 import random
 import re
 import subprocess
@@ -417,6 +419,37 @@ def sinks(netlist):
     return result
 
 
+def clock_root(netlist, net):
+    """The port or clock gate that a clock net comes from, through buffers and inverters."""
+    inverted = False
+    while True:
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return f"undriven:{net}"
+        name, pin = driver
+        if name == "":
+            return f"{'~' if inverted else ''}{pin}"
+        cell = netlist.liberty.get(netlist.masters[name])
+        function = cell.outputs.get(pin) if cell else None
+        if cell is None or cell.sequential or function not in ("A", "!(A)", "!A"):
+            return f"{'~' if inverted else ''}{name}/{pin}"
+        inverted ^= function != "A"
+        net = netlist.instances[name]["A"]
+
+
+def clock_leaves(netlist):
+    """Nets that clock registers directly, by their root."""
+    leaves = {}
+    for name, pins in netlist.instances.items():
+        cell = netlist.liberty.get(netlist.masters[name])
+        if cell is None or not cell.sequential or "CLK" not in pins:
+            continue
+        net = pins["CLK"]
+        if net not in leaves:
+            leaves[net] = clock_root(netlist, net)
+    return leaves
+
+
 # Patch
 
 class Patch:
@@ -442,7 +475,7 @@ class Patch:
                 continue
             if net not in old.driver or old.driver[net][0] and old.masters[old.driver[net][0]].startswith("sg13g2_tie"):
                 continue
-            if value == clock:
+            if value == clock or net in old.ports:
                 continue
             self.by_value.setdefault(value, []).append(net)
         for nets in self.by_value.values():
@@ -590,27 +623,38 @@ def main():
 
     old_sinks = sinks(old)
     new_sinks = sinks(new)
-    prover = Prover({"o": copy.deepcopy(old), "n": new}, held)
-    proved = 0
+    frozen = copy.deepcopy(old)
+    prover = Prover({"o": frozen, "n": new}, held)
 
-    def differs(values_old, values_new, old_net, new_net):
-        nonlocal proved
-        if values_old[old_net] != values_new[new_net]:
-            return True
-        proved += 1
-        return not prover.equal(old_net, new_net)
+    def differing(values_old, values_new, pairs, netlists):
+        """Keys of the pairs whose nets differ: by signature, else by proof on four solvers."""
+        result = {key for key, (left, right) in pairs.items() if values_old[left] != values_new[right]}
+        rest = sorted(key for key in pairs if key not in result)
+        shares = [rest[index::4] for index in range(4)]
+
+        def prove(share):
+            solver = Prover(netlists, held)
+            return [key for key in share if not solver.equal(*pairs[key])]
+
+        with concurrent.futures.ThreadPoolExecutor(4) as pool:
+            for found in pool.map(prove, shares):
+                result.update(found)
+        return result, len(rest)
 
     changed = []
     added = []
     for key in [key for key in new_sinks if key[0] == "" and key[1].split("[")[0] in arguments.inserted]:
         del new_sinks[key]
+    pairs = {}
     for key, net in sorted(new_sinks.items()):
         if key[0] and key[0] not in old.instances:
             added.append(key)
         elif key not in old_sinks:
             raise SystemExit(f"patch: {key[0]}/{key[1]} has no counterpart in the routed netlist")
-        elif differs(old_values, new_values, old_sinks[key], net):
-            changed.append(key)
+        else:
+            pairs[key] = (old_sinks[key], net)
+    found, proved = differing(old_values, new_values, pairs, {"o": frozen, "n": new})
+    changed = sorted(found)
     for key in changed:
         print(f"patch: changed {key[0]}/{key[1]}")
     print(f"patch: {len(new_sinks)} sinks compared, {proved} of them by proof, {len(changed)} changed, "
@@ -636,16 +680,16 @@ def main():
     patched = Simulator(old, arguments.width, check_values, held).run(2)
     reference = Simulator(new, arguments.width, check_values, held).run(2)
     patched_sinks = sinks(old)
-    prover = Prover({"o": old, "n": new}, held)
-    proved = 0
-    wrong = [key for key, net in new_sinks.items()
-             if key in patched_sinks and differs(patched, reference, patched_sinks[key], net)]
+    pairs = {key: (patched_sinks[key], net) for key, net in new_sinks.items() if key in patched_sinks}
+    found, proved = differing(patched, reference, pairs, {"o": old, "n": new})
+    wrong = sorted(found)
     print(f"patch: the patched netlist checked at {len(new_sinks)} sinks, {proved} of them by proof")
     for key in wrong[:20]:
         print(f"patch: still differs at {key[0]}/{key[1]}")
     print(f"patch: {len(patch.cells)} cells added ({len(patch.flops)} registers), {len(patch.rewires)} pins rewired, "
           f"{len(wrong)} sinks still differ")
 
+    os.makedirs(os.path.dirname(arguments.output) or ".", exist_ok=True)
     with open(arguments.output, "w") as handle:
         handle.write(f"# written by flow/eco/patch.py from {arguments.old} and {arguments.new}\n")
         for name, master, pins in patch.cells:
@@ -655,6 +699,10 @@ def main():
                 handle.write(f"connect {{{name}}} {pin} {{{net}}}\n")
         for instance, pin, old_net, net in patch.rewires:
             handle.write(f"rewire {{{instance}}} {pin} {{{old_net}}} {{{net}}}\n")
+        for name in patch.flops:
+            handle.write(f"clock {{{name}}} {{{clock_root(new, new.instances[name]['CLK'])}}}\n")
+        for net, root in sorted(clock_leaves(old).items()):
+            handle.write(f"leaf {{{net}}} {{{root}}}\n")
     return 1 if wrong else 0
 
 

@@ -1,0 +1,365 @@
+# Functional patch on the release's filled database: new cells placed in free
+# sites near their logic, new registers clocked from the nearest leaf of their
+# own clock and stitched into the nearest scan chain. Every release cell keeps
+# its place; only fillers give way.
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set release $::env(RELEASE_DIR)
+source flow/$level/settings.tcl
+source flow/eco/eco.tcl
+set_thread_count $threads
+read_db $release/9_fill.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+file mkdir $build/patch $build/reports
+
+# Patch file
+set cells {}
+set registers {}
+set connections {}
+set rewires {}
+set clock_roots [dict create]
+set leaves [dict create]
+set handle [open $build/patch/patch.txt]
+while {[gets $handle line] >= 0} {
+    if {[string match #* $line] || $line eq ""} {
+        continue
+    }
+    set fields [lassign $line kind]
+    switch $kind {
+        cell {
+            lappend cells $fields
+        }
+        register {
+            lappend cells $fields
+            lappend registers [lindex $fields 0]
+        }
+        connect {
+            lappend connections $fields
+        }
+        rewire {
+            lappend rewires $fields
+        }
+        clock {
+            dict set clock_roots {*}$fields
+        }
+        leaf {
+            dict lappend leaves [lindex $fields 1] [lindex $fields 0]
+        }
+        default {
+            error "eco: can't read the patch line '$line'"
+        }
+    }
+}
+close $handle
+puts "eco: [llength $cells] cells ([llength $registers] registers), [llength $connections] connections, [llength $rewires] rewires"
+
+# Fillers
+# All come out for legalisation; those that no new cell covers go back under
+# their own names afterwards.
+set fillers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+        lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+}
+remove_fillers
+
+# Nets and cells
+set touched [dict create]
+proc net_named {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+    }
+    dict set ::touched $name 1
+    return $net
+}
+
+set new_cells {}
+foreach entry $cells {
+    lassign $entry name master_name
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no cell $master_name"
+    }
+    if {[$block findInst $name] ne "NULL"} {
+        error "eco: $name is already in the design"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    lappend new_cells $name
+}
+foreach entry $connections {
+    lassign $entry name pin net_name
+    set iterm [[$block findInst $name] findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco: $name has no pin $pin"
+    }
+    $iterm connect [net_named $net_name]
+}
+foreach entry $rewires {
+    lassign $entry name pin old_net net_name
+    set iterm [[$block findInst $name] findITerm $pin]
+    if {[[$iterm getNet] getName] ne $old_net} {
+        error "eco: $name/$pin is on [[$iterm getNet] getName], not $old_net"
+    }
+    dict set touched $old_net 1
+    $iterm disconnect
+    $iterm connect [net_named $net_name]
+}
+
+# Starting places
+# Each new cell starts at the mean place of the placed cells that it shares
+# nets with, in rounds, so that a chain of new cells follows its ends.
+proc neighbours {inst} {
+    set places {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {$cell ne $inst && [$cell isPlaced]} {
+                lappend places [$cell getLocation]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            foreach pin [$bterm getBPins] {
+                set box [$pin getBBox]
+                lappend places [list [$box xMin] [$box yMin]]
+            }
+        }
+    }
+    return $places
+}
+
+set waiting $new_cells
+for {set round 0} {$round < 20 && [llength $waiting] > 0} {incr round} {
+    set next {}
+    foreach name $waiting {
+        set inst [$block findInst $name]
+        set places [neighbours $inst]
+        if {[llength $places] == 0} {
+            lappend next $name
+            continue
+        }
+        set x 0
+        set y 0
+        foreach place $places {
+            set x [expr {$x + [lindex $place 0]}]
+            set y [expr {$y + [lindex $place 1]}]
+        }
+        $inst setLocation [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]
+        $inst setPlacementStatus PLACED
+    }
+    set waiting $next
+}
+if {[llength $waiting] > 0} {
+    error "eco: no place found for [join $waiting {, }]"
+}
+
+# Clocks
+# A new register takes the nearest leaf net of its own clock that drives
+# fewer than six sinks, so that the leaf's slew stays as the tree left it.
+proc distance {inst x y} {
+    lassign [$inst getLocation] left bottom
+    return [expr {abs($left - $x) + abs($bottom - $y)}]
+}
+
+dict for {name root} $clock_roots {
+    if {![dict exists $leaves $root]} {
+        error "eco: no leaf of clock $root for $name"
+    }
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach leaf_name [dict get $leaves $root] {
+        set leaf [$block findNet $leaf_name]
+        if {[llength [$leaf getITerms]] > 6} {
+            continue
+        }
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set gap [distance [$iterm getInst] $x $y]
+                if {$best eq "" || $gap < $best_distance} {
+                    set best $leaf
+                    set best_distance $gap
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "eco: every leaf of clock $root is full"
+    }
+    [$inst findITerm CLK] connect $best
+    dict set touched [$best getName] 1
+    puts [format "eco: %s clocked from %s, %.1f um from its driver" $name [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Scan chains
+# The chains are followed from their scan inputs, so that each new register
+# goes behind a chain register of the same clock net root, chosen among the
+# nearest by the chain that has gained the fewest.
+proc successor {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"} {
+            return [$iterm getInst]
+        }
+        if {[string match sg13g2_dll* [[[$iterm getInst] getMaster] getName]]
+                && [[$iterm getMTerm] getName] eq "D"} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+set chain_of [dict create]
+set chain_length [dict create]
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} {
+        continue
+    }
+    set chain [$bterm getName]
+    set inst [successor [$bterm getNet]]
+    set length 0
+    while {$inst ne ""} {
+        dict set chain_of [$inst getName] $chain
+        incr length
+        set inst [successor [[$inst findITerm Q] getNet]]
+    }
+    dict set chain_length $chain $length
+}
+puts "eco: chains [join [lmap {chain length} $chain_length {format %s=%d $chain $length}] {, }]"
+
+set leaf_roots [dict create]
+dict for {root nets} $leaves {
+    foreach net $nets {
+        dict set leaf_roots $net $root
+    }
+}
+set gained [dict create]
+dict for {chain length} $chain_length {
+    dict set gained $chain 0
+}
+foreach name $registers {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set clock [[$inst findITerm CLK] getNet]
+    set candidates {}
+    foreach other [$block getInsts] {
+        set other_name [$other getName]
+        if {![dict exists $chain_of $other_name] || $other_name in $registers} {
+            continue
+        }
+        set other_clock [[$other findITerm CLK] getNet]
+        if {$other_clock eq "NULL" || ![dict exists $leaf_roots [$other_clock getName]]
+                || [dict get $clock_roots $name] ne [dict get $leaf_roots [$other_clock getName]]} {
+            continue
+        }
+        if {[successor [[$other findITerm Q] getNet]] eq ""} {
+            continue
+        }
+        lappend candidates [list [distance $other $x $y] $other]
+    }
+    set candidates [lrange [lsort -integer -index 0 $candidates] 0 19]
+    set choice ""
+    foreach candidate $candidates {
+        set other [lindex $candidate 1]
+        set chain [dict get $chain_of [$other getName]]
+        if {$choice eq "" || [dict get $gained $chain] < [dict get $gained $choice_chain]} {
+            set choice $other
+            set choice_chain $chain
+        }
+    }
+    if {$choice eq ""} {
+        error "eco: no chain register near $name"
+    }
+    set link [[$choice findITerm Q] getNet]
+    set next [successor $link]
+    set next_pin [expr {[$next findITerm SCD] ne "NULL" ? "SCD" : "D"}]
+    set output [[$inst findITerm Q] getNet]
+    [$next findITerm $next_pin] disconnect
+    [$next findITerm $next_pin] connect $output
+    dict set touched [$output getName] 1
+    [$inst findITerm SCD] connect $link
+    [$inst findITerm SCE] connect [[$choice findITerm SCE] getNet]
+    dict set touched [$link getName] 1
+    dict set touched [[$choice findITerm SCE] getNet] 1
+    dict set chain_of $name $choice_chain
+    dict incr gained $choice_chain
+    puts "eco: $name stitched behind [$choice getName] in $choice_chain"
+}
+
+# Legalisation
+# Release cells are locked, so only the new ones move into free sites.
+set release_status [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getName] ni $new_cells} {
+        dict set release_status [$inst getName] [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+check_placement -verbose
+dict for {name status} $release_status {
+    [$block findInst $name] setPlacementStatus $status
+}
+
+# Supply
+source flow/common/supply_nets.tcl
+global_connect
+
+# Fillers back
+# A filler goes back under its own name where no new cell came; the gaps
+# that the new cells left get fillers of their own.
+set covered {}
+foreach name $new_cells {
+    set box [[$block findInst $name] getBBox]
+    lappend covered [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set restored 0
+set given_way {}
+foreach filler $fillers {
+    lassign $filler name master_name x y orient
+    set master [$db findMaster $master_name]
+    set right [expr {$x + [$master getWidth]}]
+    set top [expr {$y + [$master getHeight]}]
+    set clear 1
+    foreach box $covered {
+        lassign $box left bottom box_right box_top
+        if {$x < $box_right && $right > $left && $y < $box_top && $top > $bottom} {
+            set clear 0
+            break
+        }
+    }
+    if {!$clear} {
+        lappend given_way $name
+        continue
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+}
+filler_placement -prefix PATCH_FILLER_ [split $fill_cells ,]
+global_connect
+puts "eco: [llength $given_way] fillers gave way, $restored back in place"
+
+# Outputs
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $release_status $name] && ![[$inst getMaster] isFiller]} {
+        continue
+    }
+}
+write_lines $build/patch/new_cells.txt $new_cells
+write_lines $build/patch/touched_nets.txt [lsort [dict keys $touched]]
+write_lines $build/patch/fillers_removed.txt $given_way
+write_db $build/1_patch.odb
+write_verilog $build/1_patch.v
+puts "eco: [llength $new_cells] new cells, [dict size $touched] touched nets"
