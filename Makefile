@@ -239,6 +239,7 @@ $(PARTITION)/reports/global_route_congestion.png: $(PARTITION)/reports/6_global_
 -include flow/top.mk
 include scripts/checks.mk
 include scripts/signoff_checks.mk
+include eco/source.mk
 
 # Pictures of both routed levels for the documents, cut to a few colours so
 # that they stay small
