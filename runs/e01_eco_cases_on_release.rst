@@ -27,7 +27,8 @@ decimation      fail    ``channel 4: unexpected trace header 0x54400000000011c9,
                         0x54400000000013c7``
 bist            fail    ``JTAG command 108: BIST not done after 30000 cycles``, the same for
                         commands 113 and 118
-the other eight pass
+other eight     pass    workload, resets, reset_sweep, restart, fast, counters, tail_train,
+                        time_load
 ==============  ======  ======================================================================
 
 In ``registers`` and ``backpressure`` a trace captured at TL = 256 went out with
