@@ -1,13 +1,13 @@
 --- a/model/moraine_model.py
 +++ b/model/moraine_model.py
-@@ -332,6 +332,7 @@
-         self.mask_end = 0
-         self.rearm_edge = 0
-         self.rearm_low = 0
+@@ -341,6 +341,7 @@
+         self.running_s = 0
+         self.s_by_step = {}
+         self.awaiting_energy = []
 +        self.rearm_pretrigger = self.settings.pretrigger
-         self.open_events = []
-         self.pending = []
-         self.step_values = []
+ 
+     # Filter restart
+ 
 @@ -401,6 +402,7 @@
                  self.clears.append(edge)
                  self.disturbances.append(edge)
