@@ -48,6 +48,17 @@ cycles with the status at 0. The test control's acknowledge is still high from
 the reset when the request arrives. The starts at about 108 and 146 ns ran and
 passed on 1.0, and the run ended after its nine errors.
 
+The copy now also holds the ``restart`` and ``time_load`` cases of the
+restart rule (run e02) and the model patch behind them. We ran the target
+again with them in, and the result is the same: both runs pass on 1.0, as
+that rule expects.
+
+With the RTL patches in eco/rtl (the trace buffer's held length and its
+fresh-sample count), the ECO's own configurations (``--out
+build/signoff/eco_bench`` and ``eco_bench_partition``) pass eleven runs at
+both levels. ``bist`` still fails with the same three dropped starts, because
+no patch for the test control is in yet.
+
 On 1.0 the ``registers`` and ``decimation`` runs go on past their first error and
 report the missing and misplaced packets that follow from it.
 ``backpressure`` stops at ten errors during the second wave, so on 1.0 the rest
