@@ -53,11 +53,12 @@ restart rule (run e02) and the model patch behind them. We ran the target
 again with them in, and the result is the same: both runs pass on 1.0, as
 that rule expects.
 
-With the RTL patches in eco/rtl (the trace buffer's held length and its
-fresh-sample count), the ECO's own configurations (``--out
-build/signoff/eco_bench`` and ``eco_bench_partition``) pass eleven runs at
-both levels. ``bist`` still fails with the same three dropped starts, because
-no patch for the test control is in yet.
+With all four RTL patches in eco/rtl (the trace buffer's held length and
+fresh-sample count, and the test control's request that waits out a refusing
+acknowledge), the ECO's own configurations (``--out build/signoff/eco_bench``
+and ``eco_bench_partition``) pass all twelve runs at both levels, in 3.8 s of
+simulation. ``bist`` then takes 93,322 cycles, with every one of the five
+starts running to done.
 
 On 1.0 the ``registers`` and ``decimation`` runs go on past their first error and
 report the missing and misplaced packets that follow from it.
