@@ -1,4 +1,4 @@
-include = "signoff/dpp_partition.limits.toml"
+include = ["signoff/dpp_partition.limits.toml", "signoff/dpp_partition.common.toml"]
 design = "eco/designs/dpp_partition$rtl.json"
 
 # The ECO's copy of the sources (make eco-source); -D rtl=_release pairs the
@@ -6,14 +6,19 @@ design = "eco/designs/dpp_partition$rtl.json"
 [vars]
 rtl = ""
 
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+# The ECO's filled layout (make eco-partition-fill), from release 1.0's filled
+# database. Sign-off's extraction leaves out the fill, as for the release.
+[files]
+synth = "build/eco/partition/synth/dpp_partition.v"
+def = "build/eco/partition/final/dpp_partition_filled.def"
+gds = "build/eco/partition/final/dpp_partition_filled.gds"
 
-[[macro]]
-name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are added by the layout flow; the RTL ties scan_out low"
+# Every release cell stays where it is, and the clock tree keeps its cells and
+# places. The fillers that made room for new cells are the only release cells
+# that go, and the new registers are the clock tree's only new sinks.
+[frozen]
+start = "build/partition/final/dpp_partition_filled.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER_*", "g_channel*.u_trace.covered*", "g_channel*.u_trace.capture_held*",
+          "g_channel*.u_trace.held_words*", "u_registers.capture_words*"]
+reason = "fillers give way to the ECO's cells; the new registers of the trace settings and the re-arm check are clocked from the nearest leaves"

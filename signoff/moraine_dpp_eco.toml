@@ -1,4 +1,4 @@
-include = "signoff/moraine_dpp.limits.toml"
+include = ["signoff/moraine_dpp.limits.toml", "signoff/moraine_dpp.common.toml"]
 design = "eco/designs/moraine_dpp$rtl.json"
 patience = 3
 
@@ -7,25 +7,25 @@ patience = 3
 [vars]
 rtl = ""
 
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+# The ECO's filled layout (make eco-top-fill), from release 1.0's filled
+# database, with the ECO's partition. Sign-off's extraction leaves out the
+# fill, as for the release.
+[files]
+synth = "build/eco/top/synth/moraine_dpp.v"
+def = "build/eco/top/final/moraine_dpp_filled.def"
+gds = "build/eco/top/final/moraine_dpp_filled.gds"
 
 [[macro]]
 name = "dpp_partition"
-lef = "build/partition/views/dpp_partition.lef"
-gds = "build/partition/final/dpp_partition_filled.gds"
-lib = { slow = "build/partition/views/dpp_partition_slow.lib", typical = "build/partition/views/dpp_partition_typ.lib", fast = "build/partition/views/dpp_partition_fast.lib" }
+lef = "build/eco/partition/views/dpp_partition.lef"
+gds = "build/eco/partition/final/dpp_partition_filled.gds"
+lib = { slow = "build/eco/partition/views/dpp_partition_slow.lib", typical = "build/eco/partition/views/dpp_partition_typ.lib", fast = "build/eco/partition/views/dpp_partition_fast.lib" }
 
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops, chains and lockup latches are added by the layout flow"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a chain leaves a partition or changes clock"
+# Every release cell stays where it is, and the clock tree keeps its cells and
+# places. Fillers that made room for new cells are the only release cells that
+# go, and the test control's new registers are the clock tree's only new sinks.
+[frozen]
+start = "build/top/final/moraine_dpp_filled.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER_*", "u_test_control.acknowledge_seen*", "u_test_control.refusal_wait*"]
+reason = "fillers give way to the ECO's cells; the test control's new registers are clocked from the nearest tck leaves with room"

@@ -67,13 +67,18 @@ foreach inst [$block getInsts] {
 remove_fillers
 
 # Nets and cells
+# The database keeps brackets of flattened names escaped.
+proc database_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 set touched [dict create]
 proc net_named {name} {
     set net [$::block findNet $name]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block $name]
+        set net [odb::dbNet_create $::block [database_name $name]]
     }
-    dict set ::touched $name 1
+    dict set ::touched [$net getName] 1
     return $net
 }
 
@@ -87,8 +92,8 @@ foreach entry $cells {
     if {[$block findInst $name] ne "NULL"} {
         error "eco: $name is already in the design"
     }
-    set inst [odb::dbInst_create $block $master $name]
-    lappend new_cells $name
+    set inst [odb::dbInst_create $block $master [database_name $name]]
+    lappend new_cells [$inst getName]
 }
 foreach entry $connections {
     lassign $entry name pin net_name
@@ -101,22 +106,23 @@ foreach entry $connections {
 foreach entry $rewires {
     lassign $entry name pin old_net net_name
     set iterm [[$block findInst $name] findITerm $pin]
-    if {[[$iterm getNet] getName] ne $old_net} {
+    if {[string map {\\ {}} [[$iterm getNet] getName]] ne $old_net} {
         error "eco: $name/$pin is on [[$iterm getNet] getName], not $old_net"
     }
-    dict set touched $old_net 1
+    dict set touched [[$iterm getNet] getName] 1
     $iterm disconnect
     $iterm connect [net_named $net_name]
 }
 
 # Starting places
 # Each new cell starts at the mean place of the placed cells that it shares
-# nets with, in rounds, so that a chain of new cells follows its ends.
-proc neighbours {inst} {
+# nets with, in rounds, so that a chain of new cells follows its ends. Nets of
+# more than 24 pins (resets, scan enable) pull no cell.
+proc neighbours {inst {largest 24}} {
     set places {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $largest} {
             continue
         }
         foreach other [$net getITerms] {
@@ -135,23 +141,30 @@ proc neighbours {inst} {
     return $places
 }
 
+proc move_to_mean {inst places} {
+    set x 0
+    set y 0
+    foreach place $places {
+        set x [expr {$x + [lindex $place 0]}]
+        set y [expr {$y + [lindex $place 1]}]
+    }
+    $inst setLocation [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]
+}
+
 set waiting $new_cells
 for {set round 0} {$round < 20 && [llength $waiting] > 0} {incr round} {
     set next {}
     foreach name $waiting {
         set inst [$block findInst $name]
         set places [neighbours $inst]
+        if {[llength $places] == 0 && $round > 10} {
+            set places [neighbours $inst 100000]
+        }
         if {[llength $places] == 0} {
             lappend next $name
             continue
         }
-        set x 0
-        set y 0
-        foreach place $places {
-            set x [expr {$x + [lindex $place 0]}]
-            set y [expr {$y + [lindex $place 1]}]
-        }
-        $inst setLocation [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]
+        move_to_mean $inst $places
         $inst setPlacementStatus PLACED
     }
     set waiting $next
@@ -160,25 +173,33 @@ if {[llength $waiting] > 0} {
     error "eco: no place found for [join $waiting {, }]"
 }
 
+# A few rounds more over every new cell, now that all have a place, draw the
+# new cells of one cone together.
+for {set round 0} {$round < 6} {incr round} {
+    foreach name $new_cells {
+        set inst [$block findInst $name]
+        set places [neighbours $inst]
+        if {[llength $places] > 0} {
+            move_to_mean $inst $places
+        }
+    }
+}
+
 # Clocks
-# A new register takes the nearest leaf net of its own clock that drives
-# fewer than six sinks, so that the leaf's slew stays as the tree left it.
+# A new register takes the nearest leaf net of its own clock with four sinks
+# or fewer within 80 um, so that the leaf's slew stays near what the tree left;
+# failing that, the nearest with seven or fewer, below the fanout limit of 8.
 proc distance {inst x y} {
     lassign [$inst getLocation] left bottom
     return [expr {abs($left - $x) + abs($bottom - $y)}]
 }
 
-dict for {name root} $clock_roots {
-    if {![dict exists $leaves $root]} {
-        error "eco: no leaf of clock $root for $name"
-    }
-    set inst [$block findInst $name]
-    lassign [$inst getLocation] x y
+proc nearest_leaf {root x y most} {
     set best ""
     set best_distance 0
-    foreach leaf_name [dict get $leaves $root] {
-        set leaf [$block findNet $leaf_name]
-        if {[llength [$leaf getITerms]] > 6} {
+    foreach leaf_name [dict get $::leaves $root] {
+        set leaf [$::block findNet $leaf_name]
+        if {[llength [$leaf getITerms]] - 1 > $most} {
             continue
         }
         foreach iterm [$leaf getITerms] {
@@ -191,39 +212,99 @@ dict for {name root} $clock_roots {
             }
         }
     }
+    return [list $best $best_distance]
+}
+
+dict for {name root} $clock_roots {
+    if {![dict exists $leaves $root]} {
+        error "eco: no leaf of clock $root for $name"
+    }
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    lassign [nearest_leaf $root $x $y 4] best best_distance
+    if {$best eq "" || $best_distance > 80 * $dbu} {
+        lassign [nearest_leaf $root $x $y 7] best best_distance
+    }
     if {$best eq ""} {
         error "eco: every leaf of clock $root is full"
     }
     [$inst findITerm CLK] connect $best
     dict set touched [$best getName] 1
-    puts [format "eco: %s clocked from %s, %.1f um from its driver" $name [$best getName] [expr {$best_distance / double($dbu)}]]
+
+    # A register whose leaf lies far from its logic is drawn two thirds of
+    # the way to the leaf's driver, so that the clock wire stays short.
+    if {$best_distance > 80 * $dbu} {
+        foreach iterm [$best getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [[$iterm getInst] getLocation] driver_x driver_y
+                $inst setLocation [expr {($x + 2 * $driver_x) / 3}] [expr {($y + 2 * $driver_y) / 3}]
+            }
+        }
+    }
+    puts [format "eco: %s at (%.1f %.1f) clocked from %s, %.1f um from its driver" $name [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # Scan chains
 # The chains are followed from their scan inputs, so that each new register
 # goes behind a chain register of the same clock net root, chosen among the
 # nearest by the chain that has gained the fewest.
-proc successor {net} {
+# The chain's next register, through buffers, inverter pairs and hold cells
+# that repair put on the way.
+proc successor {net {inverted 0} {depth 0}} {
+    if {$depth > 40} {
+        return ""
+    }
     foreach iterm [$net getITerms] {
-        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SCD"} {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {!$inverted && ($pin eq "SCD" || ([string match sg13g2_dll* $master] && $pin eq "D"))} {
             return [$iterm getInst]
         }
-        if {[string match sg13g2_dll* [[[$iterm getInst] getMaster] getName]]
-                && [[$iterm getMTerm] getName] eq "D"} {
-            return [$iterm getInst]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set cell [$iterm getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+            set next [successor [[$cell findITerm X] getNet] $inverted [expr {$depth + 1}]]
+        } elseif {[string match sg13g2_inv_* $master]} {
+            set next [successor [[$cell findITerm Y] getNet] [expr {!$inverted}] [expr {$depth + 1}]]
+        } else {
+            continue
+        }
+        if {$next ne ""} {
+            return $next
         }
     }
     return ""
 }
 
+# A chain starts at a scan input, or where it leaves a hardened partition.
+set chain_starts {}
+foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]]} {
+        lappend chain_starts [$bterm getName] [$bterm getNet]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[string match scan_out* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                lappend chain_starts "[$inst getName]/[[$iterm getMTerm] getName]" [$iterm getNet]
+            }
+        }
+    }
+}
 set chain_of [dict create]
 set chain_length [dict create]
-foreach bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]]} {
-        continue
-    }
-    set chain [$bterm getName]
-    set inst [successor [$bterm getNet]]
+foreach {chain start} $chain_starts {
+    set inst [successor $start]
     set length 0
     while {$inst ne ""} {
         dict set chain_of [$inst getName] $chain
@@ -246,6 +327,10 @@ dict for {chain length} $chain_length {
 }
 foreach name $registers {
     set inst [$block findInst $name]
+    if {[$inst findITerm SCD] eq "NULL"} {
+        puts "eco: $name stays out of the chains, as the release's registers of its clock do"
+        continue
+    }
     lassign [$inst getLocation] x y
     set clock [[$inst findITerm CLK] getNet]
     set candidates {}
@@ -254,7 +339,11 @@ foreach name $registers {
         if {![dict exists $chain_of $other_name] || $other_name in $registers} {
             continue
         }
-        set other_clock [[$other findITerm CLK] getNet]
+        set other_clock_pin [$other findITerm CLK]
+        if {$other_clock_pin eq "NULL"} {
+            continue
+        }
+        set other_clock [$other_clock_pin getNet]
         if {$other_clock eq "NULL" || ![dict exists $leaf_roots [$other_clock getName]]
                 || [dict get $clock_roots $name] ne [dict get $leaf_roots [$other_clock getName]]} {
             continue
@@ -287,7 +376,7 @@ foreach name $registers {
     [$inst findITerm SCD] connect $link
     [$inst findITerm SCE] connect [[$choice findITerm SCE] getNet]
     dict set touched [$link getName] 1
-    dict set touched [[$choice findITerm SCE] getNet] 1
+    dict set touched [[[$choice findITerm SCE] getNet] getName] 1
     dict set chain_of $name $choice_chain
     dict incr gained $choice_chain
     puts "eco: $name stitched behind [$choice getName] in $choice_chain"

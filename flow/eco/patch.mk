@@ -10,7 +10,7 @@ ECO_LIBERTY := $(addprefix --liberty ,$(SLOW_LIBS))
 
 $(ECO_RTL): eco-source
 
-# level, design, release folder, black box
+# level, design, release folder, black box, more liberty, its make target, its files
 define eco_patch
 eco-$(1)-patch: $(ECO)/$(1)/1_patch.odb
 
@@ -20,12 +20,12 @@ $(ECO)/$(1)/synth/inputs.sha: $(ECO_RTL) $(SYNTH_SCRIPT) $(wildcard constraints/
 $(ECO)/$(1)/synth/$(2).v: $(ECO)/$(1)/synth/inputs.sha
 	$$(call run,$$(SYNTH) $$(SYNTH_SCRIPT) $(2) constraints/$(2)/func.sdc $(ECO)/$(1)/synth "$(4)" $$(ECO_RTL),$(ECO)/$(1)/synth/synth.log)
 
-$(ECO)/$(1)/stamps/patch.sha: $(ECO)/$(1)/synth/$(2).v $(3)/9_fill.odb flow/eco/patch.py FORCE
-	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $(3)/final/$(2)_filled.v
+$(ECO)/$(1)/stamps/patch.sha: $(ECO)/$(1)/synth/$(2).v $(3)/9_fill.odb flow/eco/patch.py $(6) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $(3)/final/$(2)_filled.v $(7)
 
 $(ECO)/$(1)/patch/patch.txt: $(ECO)/$(1)/stamps/patch.sha
 	$$(call run,$$(PYTHON) flow/eco/patch.py --old $(3)/final/$(2)_filled.v --new $(ECO)/$(1)/synth/$(2).v \
-		--top $(2) $$(ECO_LIBERTY) --hold scan_en=0 --hold test_mode=0 --inserted scan_out \
+		--top $(2) $$(ECO_LIBERTY) $(5) --hold scan_en=0 --hold test_mode=0 --inserted scan_out \
 		--prefix eco_$(1) --output $$@,$(ECO)/$(1)/logs/patch.log)
 	grep -v '^patch: changed' $(ECO)/$(1)/logs/patch.log
 
@@ -41,4 +41,6 @@ $(ECO)/$(1)/patch/touched_nets.txt $(ECO)/$(1)/patch/new_cells.txt: $(ECO)/$(1)/
 	@test -f $$@
 endef
 
-$(eval $(call eco_patch,partition,dpp_partition,$(PARTITION),))
+$(eval $(call eco_patch,partition,dpp_partition,$(PARTITION),,,,))
+# The top's patch sees the partitions as blocks, with the release's pins.
+$(eval $(call eco_patch,top,moraine_dpp,$(TOP),dpp_partition,--liberty $(PARTITION)/views/dpp_partition_slow.lib,$(PARTITION)/views/dpp_partition.lef,$(PARTITION)/views/dpp_partition_slow.lib))

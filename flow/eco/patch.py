@@ -26,6 +26,7 @@ SCAN_TWINS = {
     "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
 }
 CHUNK = 256
+REGISTER_SUFFIX = re.compile(r"\$_(DFF|DFFE|SDFF|SDFFE|SDFFCE|ALDFF|DLATCH)_\w*$")
 TIE_CELLS = {0: ("sg13g2_tielo", "L_LO"), 1: ("sg13g2_tiehi", "L_HI")}
 
 
@@ -201,9 +202,9 @@ class Prover:
             function = cell.outputs.get(pin) if cell else None
             if cell is None or cell.sequential or function is None:
                 if function == "IQN":
-                    self.defined[(side, current)] = f"(not {self.source(f'state:{name}')})"
+                    self.defined[(side, current)] = f"(not {self.source(f'state:{base(name)}')})"
                 else:
-                    key_name = f"state:{name}" if function == "IQ" else f"state:{name}/{pin}"
+                    key_name = f"state:{base(name)}" if function == "IQ" else f"state:{base(name)}/{pin}"
                     self.defined[(side, current)] = self.source(key_name)
                 stack.pop()
                 continue
@@ -313,6 +314,11 @@ def normal(name):
     return name
 
 
+def base(name):
+    """A register's name without the suffix that synthesis gives its kind of flip-flop."""
+    return REGISTER_SUFFIX.sub("", name)
+
+
 def split_concatenation(text):
     return [part for part in re.split(r",(?![^\[]*\])", text) if part.strip()]
 
@@ -380,9 +386,9 @@ class Simulator:
             function = cell.outputs.get(pin) if cell else None
             if cell is None or cell.sequential or function is None:
                 if function == "IQN":
-                    self.nets[current] = ~self.source(f"state:{name}") & self.mask
+                    self.nets[current] = ~self.source(f"state:{base(name)}") & self.mask
                 else:
-                    key = f"state:{name}" if function == "IQ" else f"state:{name}/{pin}"
+                    key = f"state:{base(name)}" if function == "IQ" else f"state:{base(name)}/{pin}"
                     self.nets[current] = self.source(key)
                 stack.pop()
                 continue
@@ -412,7 +418,7 @@ def sinks(netlist):
         for pin, net in pins.items():
             if Netlist.is_output(cell, pin) or pin in CLOCK_PINS or pin in SCAN_PINS:
                 continue
-            result[(name, pin)] = net
+            result[(base(name), pin)] = net
     for port, kind in netlist.ports.items():
         if kind == "output":
             result[("", port)] = port
@@ -463,6 +469,8 @@ class Patch:
         self.floor = width // 128
         self.prefix = prefix
         self.resolved = {}
+        self.scan_roots = None
+        self.old_names = {base(name) for name in old.instances}
         self.modified = set()
         self.cells = []
         self.flops = []
@@ -480,6 +488,20 @@ class Patch:
             self.by_value.setdefault(value, []).append(net)
         for nets in self.by_value.values():
             nets.sort(key=lambda net: len(old.loads.get(net, [])))
+
+    def scanned(self, name):
+        """Whether the release's registers of this register's clock are mostly in scan chains."""
+        if self.scan_roots is None:
+            self.scan_roots = {}
+            for old_name, pins in self.old.instances.items():
+                cell = self.old.liberty.get(self.old.masters[old_name])
+                if cell is None or not cell.sequential or "CLK" not in pins:
+                    continue
+                root = clock_root(self.old, pins["CLK"])
+                counts = self.scan_roots.setdefault(root, [0, 0])
+                counts["SCD" in pins] += 1
+        counts = self.scan_roots.get(clock_root(self.new, self.new.instances[name]["CLK"]), [1, 0])
+        return counts[1] > counts[0]
 
     def strong(self, value):
         ones = bin(value).count("1")
@@ -540,7 +562,7 @@ class Patch:
         master = self.new.masters[name]
         cell = self.new.liberty[master]
         if cell.sequential:
-            if name in self.old.instances:
+            if base(name) in self.old_names:
                 raise SystemExit(f"patch: register {name} differs in its outputs")
             result = self.name("net")
             self.resolved[net] = result
@@ -572,7 +594,7 @@ class Patch:
                 continue
             if pin in cell.outputs and pin not in pins:
                 pins[pin] = self.resolve_output(net)
-        self.add_cell(SCAN_TWINS.get(master, master), pins, flop=name)
+        self.add_cell(SCAN_TWINS.get(master, master) if self.scanned(name) else master, pins, flop=name)
         for pin, net in self.new.instances[name].items():
             if pin not in CLOCK_PINS and pin not in cell.outputs:
                 self.connect(name, pin, self.resolve(net))
@@ -623,6 +645,7 @@ def main():
 
     old_sinks = sinks(old)
     new_sinks = sinks(new)
+    old_names = {base(name): name for name in old.instances}
     frozen = copy.deepcopy(old)
     prover = Prover({"o": frozen, "n": new}, held)
 
@@ -647,7 +670,7 @@ def main():
         del new_sinks[key]
     pairs = {}
     for key, net in sorted(new_sinks.items()):
-        if key[0] and key[0] not in old.instances:
+        if key[0] and key[0] not in old_names:
             added.append(key)
         elif key not in old_sinks:
             raise SystemExit(f"patch: {key[0]}/{key[1]} has no counterpart in the routed netlist")
@@ -661,7 +684,8 @@ def main():
           f"{len(set(k[0] for k in added))} registers added")
 
     patch = Patch(old, new, old_values, new_values, arguments.width, arguments.prefix, prover)
-    for name in sorted(set(k[0] for k in added)):
+    new_names = {base(name): name for name in new.instances}
+    for name in sorted(new_names[key] for key in set(k[0] for k in added)):
         if name not in patch.old.instances:
             cell = liberty[new.masters[name]]
             outputs = {pin: patch.resolve_output(net) for pin, net in new.instances[name].items() if pin in cell.outputs}
@@ -672,7 +696,7 @@ def main():
     for instance, pin in changed:
         if instance == "":
             raise SystemExit(f"patch: output port {pin} changes, which the ECO does not allow")
-        patch.fix(instance, pin, new_sinks[(instance, pin)])
+        patch.fix(old_names[instance], pin, new_sinks[(instance, pin)])
 
     # Check the patched netlist against the new one on fresh values.
     old.index()
