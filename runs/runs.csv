@@ -60,4 +60,4 @@ o12_partition_signoff,dpp_partition,signoff with --record (PASS),0.403,0.00,0.08
 o12_top_signoff,moraine_dpp,signoff with --record (PASS; own checks PASS),0.666,0.00,0.058,0,0,149000,62.0,2674.08 x 2676.24,2c4c64c,o12_release_signoff.rst
 o13_partition_signoff,dpp_partition,make signoff from a clean checkout with --release (PASS),0.403,0.00,0.089,0,0,446052,62.0,1245.12 x 1077.30,2c4c64c,o12_release_signoff.rst
 o13_top_signoff,moraine_dpp,make signoff from a clean checkout with --release (PASS; own checks PASS; handoff PASS),0.666,0.00,0.058,0,0,149000,62.0,2674.08 x 2676.24,2c4c64c,o12_release_signoff.rst
-e01_eco_cases_on_release,both,bench of the ECO runs on the 1.0 RTL (registers backpressure decimation bist fail with their cases' errors; eight pass),,,,,,,,,5065b63,e01_eco_cases_on_release.rst
+k01_cases_on_release,both,bench of the ECO runs on the 1.0 RTL (registers backpressure decimation bist fail with their cases' errors; eight pass),,,,,,,,,5065b63,k01_cases_on_release.rst

@@ -1,4 +1,4 @@
-e01: the ECO's new cases on the release RTL
+k01: the ECO's new cases on the release RTL
 ============================================
 
 Before the ECO changes any RTL, each of its findings must show as a failing
@@ -49,7 +49,7 @@ the reset when the request arrives. The starts at about 108 and 146 ns ran and
 passed on 1.0, and the run ended after its nine errors.
 
 The copy now also holds the ``restart`` and ``time_load`` cases of the
-restart rule (run e02) and the model patch behind them. We ran the target
+restart rule (run k02) and the model patch behind them. We ran the target
 again with them in, and the result is the same: both runs pass on 1.0, as
 that rule expects.
 

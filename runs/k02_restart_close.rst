@@ -1,4 +1,4 @@
-e02: a filter restart just after a short energy window
+k02: a filter restart just after a short energy window
 ======================================================
 
 The interface specification said that an event whose energy window has closed
