@@ -19,6 +19,6 @@ gds = "build/eco/partition/final/dpp_partition_filled.gds"
 [frozen]
 start = "build/partition/final/dpp_partition_filled.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "g_channel*.u_trace.covered*", "g_channel*.u_trace.capture_held*",
+except = ["g_channel*.u_trace.covered*", "g_channel*.u_trace.capture_held*",
           "g_channel*.u_trace.held_words*", "u_registers.capture_words*"]
-reason = "fillers give way to the ECO's cells; the new registers of the trace settings and the re-arm check are clocked from the nearest leaves"
+reason = "the new registers of the trace settings and the re-arm check are clocked from the nearest leaves"

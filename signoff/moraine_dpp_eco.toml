@@ -27,5 +27,5 @@ lib = { slow = "build/eco/partition/views/dpp_partition_slow.lib", typical = "bu
 [frozen]
 start = "build/top/final/moraine_dpp_filled.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_test_control.acknowledge_seen*", "u_test_control.refusal_wait*"]
-reason = "fillers give way to the ECO's cells; the test control's new registers are clocked from the nearest tck leaves with room"
+except = ["u_test_control.acknowledge_seen*", "u_test_control.refusal_wait*"]
+reason = "the test control's new registers are clocked from the nearest tck leaves with room"

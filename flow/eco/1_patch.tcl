@@ -21,6 +21,7 @@ set connections {}
 set rewires {}
 set clock_roots [dict create]
 set leaves [dict create]
+set spares [dict create]
 set handle [open $build/patch/patch.txt]
 while {[gets $handle line] >= 0} {
     if {[string match #* $line] || $line eq ""} {
@@ -46,6 +47,9 @@ while {[gets $handle line] >= 0} {
         }
         leaf {
             dict lappend leaves [lindex $fields 1] [lindex $fields 0]
+        }
+        spare {
+            dict lappend spares [lindex $fields 1] [lindex $fields 0]
         }
         default {
             error "eco: can't read the patch line '$line'"
@@ -83,8 +87,10 @@ proc net_named {name} {
 }
 
 set new_cells {}
+set function_of [dict create]
 foreach entry $cells {
-    lassign $entry name master_name
+    lassign $entry name master_name function
+    dict set function_of $name $function
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
         error "eco: no cell $master_name"
@@ -185,14 +191,80 @@ for {set round 0} {$round < 6} {incr round} {
     }
 }
 
-# Clocks
-# A new register takes the nearest leaf net of its own clock with four sinks
-# or fewer within 80 um, so that the leaf's slew stays near what the tree left;
-# failing that, the nearest with seven or fewer, below the fanout limit of 8.
 proc distance {inst x y} {
     lassign [$inst getLocation] left bottom
     return [expr {abs($left - $x) + abs($bottom - $y)}]
 }
+
+# Spares
+# A release gate that the patch left without loads takes the place of a new
+# gate of the same function within 40 um, so that fewer gates are added and
+# fewer stay unused. Its old output net goes with its wire.
+set reused 0
+set reused_as [dict create]
+set reuse_reach [expr {40 * $dbu}]
+foreach name $new_cells {
+    if {$name in $registers || ![dict exists $function_of $name]} {
+        continue
+    }
+    set function [dict get $function_of $name]
+    if {![dict exists $spares $function]} {
+        continue
+    }
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach spare_name [dict get $spares $function] {
+        set spare [$block findInst $spare_name]
+        set gap [distance $spare $x $y]
+        if {$gap <= $reuse_reach && ($best eq "" || $gap < $best_gap)} {
+            set best $spare_name
+            set best_gap $gap
+        }
+    }
+    if {$best eq ""} {
+        continue
+    }
+    dict set spares $function [lsearch -all -inline -not -exact [dict get $spares $function] $best]
+    set spare [$block findInst $best]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set spare_pin [$spare findITerm $pin]
+        set old_net [$spare_pin getNet]
+        $iterm disconnect
+        $spare_pin disconnect
+        if {$old_net ne "NULL"} {
+            if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+                dict unset touched [$old_net getName]
+                odb::dbNet_destroy $old_net
+            } else {
+                dict set touched [$old_net getName] 1
+            }
+        }
+        $spare_pin connect $net
+    }
+    odb::dbInst_destroy $inst
+    dict set reused_as $name $best
+    incr reused
+}
+set kept {}
+foreach name $new_cells {
+    if {![dict exists $reused_as $name]} {
+        lappend kept $name
+    }
+}
+set new_cells $kept
+puts "eco: $reused new gates placed on spare release gates, [llength $new_cells] cells added"
+
+# Clocks
+# A new register takes the nearest leaf net of its own clock with three sinks
+# or fewer within 60 um, else four within 100 um, so that the leaf's slew stays
+# near what the tree left; failing that, the nearest with seven or fewer,
+# below the fanout limit of 8.
 
 proc nearest_leaf {root x y most} {
     set best ""
@@ -221,8 +293,11 @@ dict for {name root} $clock_roots {
     }
     set inst [$block findInst $name]
     lassign [$inst getLocation] x y
-    lassign [nearest_leaf $root $x $y 4] best best_distance
-    if {$best eq "" || $best_distance > 80 * $dbu} {
+    lassign [nearest_leaf $root $x $y 3] best best_distance
+    if {$best eq "" || $best_distance > 60 * $dbu} {
+        lassign [nearest_leaf $root $x $y 4] best best_distance
+    }
+    if {$best eq "" || $best_distance > 100 * $dbu} {
         lassign [nearest_leaf $root $x $y 7] best best_distance
     }
     if {$best eq ""} {
@@ -231,9 +306,9 @@ dict for {name root} $clock_roots {
     [$inst findITerm CLK] connect $best
     dict set touched [$best getName] 1
 
-    # A register whose leaf lies far from its logic is drawn two thirds of
-    # the way to the leaf's driver, so that the clock wire stays short.
-    if {$best_distance > 80 * $dbu} {
+    # The register is drawn two thirds of the way to the leaf's driver, so
+    # that the leaf's wire and slew grow little.
+    if {$best_distance > 10 * $dbu} {
         foreach iterm [$best getITerms] {
             if {[$iterm isOutputSignal]} {
                 lassign [[$iterm getInst] getLocation] driver_x driver_y

@@ -15,6 +15,10 @@ set started [clock milliseconds]
 set fill_space [expr {round(0.42 * $dbu)}]
 set repair_rounds 3
 
+# Changed paths are repaired to 0.05 ns of setup slack, as sign-off's
+# extraction can differ from the flow's by some 25 ps.
+set setup_margin 0.05
+
 # Patch
 set touched [read_names $build/patch/touched_nets.txt]
 set new_cells [read_names $build/patch/new_cells.txt]
@@ -131,11 +135,16 @@ proc clear_cell_fill {name} {
 }
 
 # Timing on the extracted layout
+# Each corner reads the extraction scaled to its rules, as sign-off scales it,
+# so that the repair sees sign-off's slack.
+source flow/common/scaled_parasitics.tcl
 proc extract {path} {
-    global platform
+    global platform build
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $path
-    read_spef $path
+    foreach corner {slow fast} {
+        read_spef -corner $corner [scaled_parasitics $path $build/parasitics $corner]
+    }
 }
 
 # Endpoints under the margins whose worst path runs through a new cell or a
@@ -145,7 +154,7 @@ proc changed_endpoints {cells nets hold_margin} {
     set changed {}
     set other {}
     set path_nets {}
-    foreach {delay margin} [list max 0.0 min $hold_margin] {
+    foreach {delay margin} [list max $::setup_margin min $hold_margin] {
         foreach corner {slow fast} {
             set ends [find_timing_paths -path_delay $delay -scenes $corner -slack_max $margin \
                 -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
@@ -235,7 +244,7 @@ for {set round 2} {$round <= $repair_rounds + 1} {incr round} {
     set before_count [llength [$block getInsts]]
 
     repair_design
-    repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
     repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
     unset_dont_touch [get_nets $fixed_nets]
@@ -418,7 +427,7 @@ foreach {label figures} [list "after first route" $timing_first "final" $timing_
         lappend lines [format "  %-22s %-6s %8s %8s" $label $corner $setup $hold]
     }
 }
-lappend lines "Changed endpoints under the margins (setup 0, hold $hold_margin ns) before repair: [llength $changed_ends]"
+lappend lines "Changed endpoints under the margins (setup $setup_margin, hold $hold_margin ns) before repair: [llength $changed_ends]"
 foreach item $changed_ends {
     lappend lines "  [join $item]"
 }

@@ -25,7 +25,7 @@ $(ECO)/$(1)/stamps/patch.sha: $(ECO)/$(1)/synth/$(2).v $(3)/9_fill.odb flow/eco/
 
 $(ECO)/$(1)/patch/patch.txt: $(ECO)/$(1)/stamps/patch.sha
 	$$(call run,$$(PYTHON) flow/eco/patch.py --old $(3)/final/$(2)_filled.v --new $(ECO)/$(1)/synth/$(2).v \
-		--top $(2) $$(ECO_LIBERTY) $(5) --hold scan_en=0 --hold test_mode=0 --inserted scan_out \
+		--top $(2) $$(ECO_LIBERTY) $(5) --hold scan_en=0 --inserted scan_out \
 		--prefix eco_$(1) --output $$@,$(ECO)/$(1)/logs/patch.log)
 	grep -v '^patch: changed' $(ECO)/$(1)/logs/patch.log
 

@@ -11,6 +11,7 @@ same function there. Nothing of the routed netlist is removed.
 import argparse
 import concurrent.futures
 import copy
+import hashlib
 import os
 import random
 import re
@@ -425,6 +426,31 @@ def sinks(netlist):
     return result
 
 
+def function_id(cell):
+    """A short name for what a cell computes, the same for every drive strength."""
+    return hashlib.sha256(repr(cell.function_key()).encode()).hexdigest()[:10]
+
+
+def unloaded(netlist, names):
+    """Gates of the given ones whose outputs now reach nothing but other such gates."""
+    dead = set()
+    changed = True
+    while changed:
+        changed = False
+        for name in names:
+            if name in dead:
+                continue
+            cell = netlist.liberty.get(netlist.masters[name])
+            if cell is None or cell.sequential or not cell.outputs:
+                continue
+            outputs = [net for pin, net in netlist.instances[name].items() if pin in cell.outputs]
+            if outputs and all(net not in netlist.ports and all(load[0] in dead for load in netlist.loads.get(net, []))
+                               for net in outputs):
+                dead.add(name)
+                changed = True
+    return dead
+
+
 def clock_root(netlist, net):
     """The port or clock gate that a clock net comes from, through buffers and inverters."""
     inverted = False
@@ -713,12 +739,17 @@ def main():
     print(f"patch: {len(patch.cells)} cells added ({len(patch.flops)} registers), {len(patch.rewires)} pins rewired, "
           f"{len(wrong)} sinks still differ")
 
+    # Release gates that the patch leaves without loads may take new gates' places.
+    new_names = {name for name, _, _ in patch.cells}
+    spares = unloaded(old, [name for name in frozen.instances if name not in new_names])
+    print(f"patch: {len(spares)} release gates left without loads, offered as spares")
+
     os.makedirs(os.path.dirname(arguments.output) or ".", exist_ok=True)
     with open(arguments.output, "w") as handle:
         handle.write(f"# written by flow/eco/patch.py from {arguments.old} and {arguments.new}\n")
         for name, master, pins in patch.cells:
             kind = "register" if name in patch.flops else "cell"
-            handle.write(f"{kind} {{{name}}} {master}\n")
+            handle.write(f"{kind} {{{name}}} {master} {function_id(liberty[master])}\n")
             for pin, net in sorted(pins.items()):
                 handle.write(f"connect {{{name}}} {pin} {{{net}}}\n")
         for instance, pin, old_net, net in patch.rewires:
@@ -727,6 +758,8 @@ def main():
             handle.write(f"clock {{{name}}} {{{clock_root(new, new.instances[name]['CLK'])}}}\n")
         for net, root in sorted(clock_leaves(old).items()):
             handle.write(f"leaf {{{net}}} {{{root}}}\n")
+        for name in sorted(spares):
+            handle.write(f"spare {{{name}}} {function_id(liberty[old.masters[name]])}\n")
     return 1 if wrong else 0
 
 
