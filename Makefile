@@ -25,6 +25,7 @@ TOP_SETTINGS := flow/top/settings.tcl
 run = @echo "$(2)"; mkdir -p $(dir $(2)); start=$$(date +%s%3N); $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }; \
 	echo "elapsed $$(( $$(date +%s%3N) - start )) ms" | tee -a $(2)
 
+.PHONY: bench-partition-eco bench-top-eco equivalence-partition-eco equivalence-top-eco
 .PHONY: all synth synth-partition synth-top partition-floorplan partition-grid partition-scan \
 	partition-place partition-clock partition-global-route partition-route partition-final partition-fill \
 	partition-views partition-gds partition-image partition-congestion-image check-floorplan check-floorplan-case flow-gate \
@@ -300,6 +301,15 @@ equivalence-top: $(TOP)/8_final.odb
 	$(call run,$(EQUIVALENCE) --level moraine_dpp --netlist $(TOP)/8_final.v --black-box dpp_partition \
 		--output build/equivalence/top $(addprefix --liberty ,$(SLOW_LIBS)) $(RTL),build/equivalence/top.log)
 
+# The ECO's routed netlists against the patched RTL
+equivalence-partition-eco: build/eco/partition/2_route.odb
+	$(call run,$(EQUIVALENCE) --level dpp_partition --netlist build/eco/partition/2_route.v \
+		--output build/equivalence/partition_eco $(addprefix --liberty ,$(SLOW_LIBS)) $(ECO_RTL),build/equivalence/partition_eco.log)
+
+equivalence-top-eco: build/eco/top/2_route.odb
+	$(call run,$(EQUIVALENCE) --level moraine_dpp --netlist build/eco/top/2_route.v --black-box dpp_partition \
+		--output build/equivalence/top_eco $(addprefix --liberty ,$(SLOW_LIBS)) $(ECO_RTL),build/equivalence/top_eco.log)
+
 # Bench runs. With --only the best verdict is PARTIAL, which runs listed in
 # signoff/pending still reach; OPEN, FAIL or anything else fails.
 bench-partition:
@@ -314,6 +324,18 @@ bench-top:
 		| tee build/signoff/ci_top.log
 	tail -1 build/signoff/ci_top.log | grep -q '^SIGNOFF PARTIAL'
 
+bench-partition-eco: eco-source
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/dpp_partition_eco.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_partition_eco \
+		| tee build/signoff/ci_partition_eco.log
+	tail -1 build/signoff/ci_partition_eco.log | grep -q '^SIGNOFF PARTIAL'
+
+bench-top-eco: eco-source
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/moraine_dpp_eco.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top_eco \
+		| tee build/signoff/ci_top_eco.log
+	tail -1 build/signoff/ci_top_eco.log | grep -q '^SIGNOFF PARTIAL'
+
 # Continuous integration
 # Every step runs even after one has failed (-k), so that a run shows all
 # that is wrong, and CI fails if any did.
@@ -323,7 +345,9 @@ ci:
 		equivalence-partition equivalence-top check-floorplan check-floorplan-case flow-gate flow-gate-case \
 		power-sources power-sources-case topmetal2 topmetal2-case flat-timing flat-timing-case \
 		partition-timing partition-timing-case models-flat models-flat-case handoff-case density-case \
-		fill-gds-case ir-total-case antenna-strict-case chip-check chip-check-case
+		fill-gds-case ir-total-case antenna-strict-case chip-check chip-check-case \
+		bench-partition-eco bench-top-eco eco-model-check eco-cases-on-release eco-cases-on-release-case \
+		eco-partition-views eco-partition-fill eco-top-views eco-top-fill equivalence-partition-eco equivalence-top-eco
 
 # Full sign-off: every level from its RTL to GDS, the sign-off command on each
 # level (partition first, since the top's levels check reads its verdict), then
@@ -343,6 +367,19 @@ signoff-top: top-fill signoff-partition
 	$(SIGNOFF) run signoff/moraine_dpp.toml $(SIGNOFF_FLAGS) -j 8 | tee build/signoff/moraine_dpp.log
 	tail -1 build/signoff/moraine_dpp.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 
-signoff: signoff-top
+# Release 1.1: the ECO's configurations of both levels on the ECO's layouts,
+# after release 1.0's, the partition first for the top's levels check.
+.PHONY: signoff-partition-eco signoff-top-eco
+
+signoff-partition-eco: eco-partition-views eco-partition-fill | signoff-top
+	$(SIGNOFF) run signoff/dpp_partition_eco.toml $(SIGNOFF_FLAGS) -j 8 | tee build/signoff/dpp_partition_eco.log
+	tail -1 build/signoff/dpp_partition_eco.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
+
+signoff-top-eco: eco-top-views eco-top-fill signoff-partition-eco
+	$(SIGNOFF) run signoff/moraine_dpp_eco.toml $(SIGNOFF_FLAGS) -j 8 | tee build/signoff/moraine_dpp_eco.log
+	tail -1 build/signoff/moraine_dpp_eco.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
+
+signoff: signoff-top signoff-top-eco
 	$(MAKE) -k checks signoff-checks
+
 include flow/eco/patch.mk

@@ -3,7 +3,7 @@
 # applied to the release's filled database (1_patch.odb), where the stages of
 # flow/eco/eco.mk take over.
 
-ECO_RTL := $(patsubst rtl/%,$(ECO)/source/rtl/%,$(RTL))
+ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL))
 ECO_LIBERTY := $(addprefix --liberty ,$(SLOW_LIBS))
 
 .PHONY: eco-partition-patch eco-top-patch
