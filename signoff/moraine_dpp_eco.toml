@@ -29,3 +29,18 @@ start = "build/top/final/moraine_dpp_filled.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_test_control.acknowledge_seen*", "u_test_control.refusal_wait*"]
 reason = "the test control's new registers are clocked from the nearest tck leaves with room"
+
+# The ECO's own targets. The patch stage's estimate: 10 cells and 16 nets
+# touched; the router moves neighbouring nets of the few it reroutes, which
+# the route stage counted at 404 on this layout.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 20
+
+[[goal]]
+figure = "nets_rerouted"
+max = 500
