@@ -10,7 +10,11 @@ from a second reading of the plan later on, and their fixes are in the RTL.
 R14 was opened again when the bench run ``tail_train`` showed that its first
 fix fell short, and its row gives the case as that run showed it.
 R18 records the change from four to three channels a partition after trial
-synthesis in the same form. No requirement was eased.
+synthesis in the same form. No requirement was eased. R19 to R23 come from a
+reading of release 1.0's RTL against the interface specification, with
+concrete cases, after the release. Each was first shown by a bench run on the
+1.0 RTL (run k01, k02), and the fixes went into release 1.1 as an ECO on the
+1.0 layouts (runs k03 and k04).
 
 Names of the form +test=... are runs of the top-level testbench against the
 reference model. Names such as s02 or t05 are synthesis and layout runs in the
@@ -240,3 +244,73 @@ that exists but has no result in the runs record yet is marked as such.
        placement with ideal clocks), the routed p07 and t06 (6.67 mm², with
        sign-off's slack group passing on both levels), the floorplan check in
        CI, and the bench runs at 12 channels
+   * - R19
+     - serious
+     - Partition 0 at reset settings (TL 256, P 64). adc_ch01 crosses at
+       sample n1 and adc_ch00 at n0 = n1 + 10. While channel 1's trace holds
+       the link, TRACE_LENGTH = 8 is written at about n1 + 240. The trace
+       buffer took the readout start from the live TL, so channel 0's header
+       gave 2 words and the packet held n0 + 184 to n0 + 191. Raising TL to
+       500 instead read older ring contents. The same follows when
+       m_axis_tready holds a FIFO 0 packet.
+     - The decision takes its trace settings with it. The remaining length
+       (TL - P - 4) and TL are held per channel at the decision, from
+       ``capture_length`` and a new ``capture_words`` registered beside it,
+       and the readout start and the header use them. Release 1.1.
+     - ECO runs +test=registers (TL lowered to 8 in partition 0, raised to
+       500 in partition 2) and +test=backpressure (tready held low on a FIFO
+       0 packet); both fail on 1.0 and pass on 1.1 (k01)
+   * - R20
+     - serious
+     - TL 256, P 0. After a readout, writing resumes at sample w, and the
+       channel arms 7 writes later. PRETRIGGER = 252 written so that it
+       takes effect by about w + 50, then a crossing at w + 60 was accepted,
+       and the packet read ring words from n - 252 on, of which those for
+       w - 192 to w - 1 were older than the last readout. P was checked only
+       when the channel left its fill state.
+     - The fresh-sample count goes on while the channel is armed (up to
+       511), and an armed channel is ready only while the count covers
+       P + 4. The check is registered from P one cycle old, which is the P
+       that the decision's remaining length holds, so the trigger decision
+       keeps 1.0's depth. Release 1.1.
+     - ECO run +test=decimation (PRETRIGGER raised 42 cycles after the
+       channel arms); fails on 1.0, passes on 1.1 (k01)
+   * - R21
+     - to decide
+     - A filter restart just after a short energy window has closed (k + l
+       = 2, or a time load within 5 samples after the window's last sample)
+       ended the event with its energy invalid. The interface specification
+       said that an event whose window has closed keeps its energy, and the
+       design plan described what the RTL does. The model accepted a close
+       up to 16 cycles late, which left the case untested.
+     - The plan's rule stands, because the restart clears the accumulators
+       that the energy is read from, and a restart for a settings change
+       would otherwise read an energy computed with mixed settings. The
+       interface specification ("Filter restart") now gives the exact
+       sample at which a restart acts and when an event keeps its energy,
+       and the plan ("Restart") uses the same words. No RTL change.
+     - ECO runs +test=restart and +test=time_load, with the model's close
+       made exact for the case (k02); they pass on 1.0 and 1.1 and fail on
+       an RTL that follows the old wording
+   * - R22
+     - documents
+     - The design plan ("Trace buffer and dead time") gave the first sample
+       that can trigger again as w + P. The RTL and the interface
+       specification re-arm only after P + 4 fresh samples.
+     - The plan now gives w + P + 4, as the RTL does.
+     - ECO run +test=decimation checks the re-arm after a P change (k01)
+   * - R23
+     - test
+     - A BIST_START whose Update-DR fell about 40 to 150 ns after rst_n rose
+       was dropped, because the acknowledge that the core reset leaves high
+       was still high in tck. No run started and done never rose, so a
+       tester polling done would wait for ever. The interface specification
+       ("Where requests meet") refuses BIST_START only in reset or while a
+       request is still pending at its release.
+     - The tck side ends a request at a rising edge of the acknowledge, or
+       after four tck cycles of one that stays high, which is a refusal
+       (core in reset, or a request pending at its release). Release 1.1,
+       as an ECO of 10 cells in the top level.
+     - ECO run +test=bist (five starts at about 50 to 146 ns after rst_n
+       rises; the first three are dropped on 1.0) (k01)
+

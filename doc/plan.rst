@@ -537,8 +537,12 @@ active. If writing resumes with sample w, the first sample that can trigger
 is w + P + 4, the one after those P + 4 samples, so its pre-trigger samples
 from w + 4 onward are fresh with four to spare. The same rule holds after
 reset, and the first trigger after reset also needs P + 4 samples. The
-decision for sample m is made in the cycle in which sample m + 4 is written,
-and the limits follow from that lag. A trace must end no earlier than sample
+fresh samples go on counting while the channel is armed, so that a larger P
+written then keeps the channel dead until enough samples are fresh for it.
+The decision takes TL and P with it, and a TRACE_LENGTH or PRETRIGGER write
+after the decision does not reach its trace. The decision for sample m is
+made in the cycle in which sample m + 4 is written, and the limits follow
+from that lag. A trace must end no earlier than sample
 n + 3, which gives P <= TL - 4, and the samples written up to the decision
 must not wrap onto the trace. With up to four samples written past the end of
 a trace, TL <= 500 fills the 504-word ring exactly.
