@@ -200,56 +200,72 @@ proc distance {inst x y} {
 # A release gate that the patch left without loads takes the place of a new
 # gate of the same function within 40 um, so that fewer gates are added and
 # fewer stay unused. Its old output net goes with its wire.
+# Only a spare that drives nothing at all is taken, so that no other spare is
+# left with an undriven input. Taking it frees the spares that fed it.
+proc unloaded {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set reused 0
 set reused_as [dict create]
 set reuse_reach [expr {40 * $dbu}]
-foreach name $new_cells {
-    if {$name in $registers || ![dict exists $function_of $name]} {
-        continue
-    }
-    set function [dict get $function_of $name]
-    if {![dict exists $spares $function]} {
-        continue
-    }
-    set inst [$block findInst $name]
-    lassign [$inst getLocation] x y
-    set best ""
-    foreach spare_name [dict get $spares $function] {
-        set spare [$block findInst $spare_name]
-        set gap [distance $spare $x $y]
-        if {$gap <= $reuse_reach && ($best eq "" || $gap < $best_gap)} {
-            set best $spare_name
-            set best_gap $gap
-        }
-    }
-    if {$best eq ""} {
-        continue
-    }
-    dict set spares $function [lsearch -all -inline -not -exact [dict get $spares $function] $best]
-    set spare [$block findInst $best]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+for {set pass 0} {$pass < 4} {incr pass} {
+    foreach name $new_cells {
+        if {$name in $registers || ![dict exists $function_of $name] || [dict exists $reused_as $name]} {
             continue
         }
-        set pin [[$iterm getMTerm] getName]
-        set spare_pin [$spare findITerm $pin]
-        set old_net [$spare_pin getNet]
-        $iterm disconnect
-        $spare_pin disconnect
-        if {$old_net ne "NULL"} {
-            if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-                dict unset touched [$old_net getName]
-                odb::dbNet_destroy $old_net
-            } else {
-                dict set touched [$old_net getName] 1
+        set function [dict get $function_of $name]
+        if {![dict exists $spares $function]} {
+            continue
+        }
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        set best ""
+        foreach spare_name [dict get $spares $function] {
+            set spare [$block findInst $spare_name]
+            if {![unloaded $spare]} {
+                continue
+            }
+            set gap [distance $spare $x $y]
+            if {$gap <= $reuse_reach && ($best eq "" || $gap < $best_gap)} {
+                set best $spare_name
+                set best_gap $gap
             }
         }
-        $spare_pin connect $net
+        if {$best eq ""} {
+            continue
+        }
+        dict set spares $function [lsearch -all -inline -not -exact [dict get $spares $function] $best]
+        set spare [$block findInst $best]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            set spare_pin [$spare findITerm $pin]
+            set old_net [$spare_pin getNet]
+            $iterm disconnect
+            $spare_pin disconnect
+            if {$old_net ne "NULL"} {
+                if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+                    dict unset touched [$old_net getName]
+                    odb::dbNet_destroy $old_net
+                } else {
+                    dict set touched [$old_net getName] 1
+                }
+            }
+            $spare_pin connect $net
+        }
+        odb::dbInst_destroy $inst
+        dict set reused_as $name $best
+        incr reused
     }
-    odb::dbInst_destroy $inst
-    dict set reused_as $name $best
-    incr reused
 }
 set kept {}
 foreach name $new_cells {
