@@ -1,5 +1,5 @@
 {
- "purpose": "Decimation and energy arithmetic: D = 32 with full-scale pulses (the widest lane sums) and no pre-trigger, D = 4 with the shortest energy filter and L = 5, G = 3, the deepest fast line (L = 6, G = 4) with a negative energy under the largest pole-zero factor, and the longest trace. ENERGY_GAP and PRETRIGGER are written before the register they are clamped against, so the energy filter and the trace use the written values. On channel 10 a second pulse comes after the 500-sample trace has been read out but before P + 4 fresh samples are written, so it is lost. On partition 1, TRACE_LENGTH drops to 8 while the link still carries channel 4's trace of 256 samples, and channel 5's short trace, complete by then, follows it with no idle cycle and must carry the new length in its header. Then partition 1 goes back to TL = 256 with P = 0, and channel 4 triggers once. Its channel arms a few samples after writing resumes, and PRETRIGGER is raised to 252 while it is armed. The next crossing, after the new P is in force but with far fewer than P + 4 fresh samples written, must be lost and counted in LOST. The one after it, once 256 fresh samples are certain, must carry a trace of 252 pre-trigger samples in time order. Last, partitions 0 and 2 take traces at both ends of the pre-trigger range at TL = 256: P = 251, where TL - P - 4 = 1 sample is written after the decision, and P = 252, where none is. Partition 0 gets 251 and then a write of 300, which is clamped to 252, and partition 2 gets 252 and then 251. In each setting two channels of the partition cross ten samples apart three times, 1000 samples apart, so the second trace waits frozen behind the first one's readout, and every crossing must give a trace whose last samples hold the start of its pulse.",
+ "purpose": "Decimation and energy arithmetic: D = 32 with full-scale pulses (the widest lane sums) and no pre-trigger, D = 4 with the shortest energy filter and L = 5, G = 3, the deepest fast line (L = 6, G = 4) with a negative energy under the largest pole-zero factor, and the longest trace. ENERGY_GAP and PRETRIGGER are written before the register they are clamped against, so the energy filter and the trace use the written values. On channel 10 a second pulse comes after the 500-sample trace has been read out but before P + 4 fresh samples are written, so it is lost. On partition 1, TRACE_LENGTH drops to 8 while the link still carries channel 4's trace of 256 samples, and channel 5's short trace, complete by then, follows it with no idle cycle and must carry the new length in its header. Then partition 1 goes back to TL = 256 with P = 0, and channel 4 triggers once. Its channel arms a few samples after writing resumes, and PRETRIGGER is raised to 252 while it is armed. The next crossing, after the new P is in force but with far fewer than P + 4 fresh samples written, must be lost and counted in LOST. The one after it, once 256 fresh samples are certain, must carry a trace of 252 pre-trigger samples in time order. Last, partitions 0 and 2 take traces at both ends of the pre-trigger range at TL = 256: P = 251, where TL - P - 4 = 1 sample is written after the decision, and P = 252, where none is. Partition 0 gets 251 and then a write of 300, which is clamped to 252, and partition 2 gets 252 and then 251. In each setting channels 1 and 2, and channels 6 and 8, cross ten samples apart three times, 1000 samples apart, so that each of the three channel positions of a partition takes both values and the second trace waits frozen behind the first one's readout. Every crossing must give a trace whose last samples hold the start of its pulse.",
  "sections": [
   {"length": 13064}
  ],
@@ -47,7 +47,7 @@
   {"at": 8848, "write": "p2.PRETRIGGER", "value": 251},
   {"at": 8896, "read": "p0.PRETRIGGER", "expect": 252},
   {"at": 8944, "read": "p2.PRETRIGGER", "expect": 251},
-  {"at": 12000, "counters": ["ch0", "ch1", "ch6", "ch7"], "which": ["events", "lost"]},
+  {"at": 12000, "counters": ["ch1", "ch2", "ch6", "ch8"], "which": ["events", "lost"]},
   {"at": 12864, "end": true}
  ],
  "pulses": [
@@ -64,9 +64,9 @@
   {"at": 3950, "channels": [4], "shape": "fast", "amplitude": 3000},
   {"at": 4590, "channels": [4], "shape": "fast", "amplitude": 3000},
   {"at": 5100, "channels": [4], "shape": "fast", "amplitude": 3000},
-  {"at": 6000, "every": 1000, "count": 3, "channels": [0, 6], "shape": "fast", "amplitude": 3000},
-  {"at": 6010, "every": 1000, "count": 3, "channels": [1, 7], "shape": "fast", "amplitude": 3000},
-  {"at": 9200, "every": 1000, "count": 3, "channels": [0, 6], "shape": "fast", "amplitude": 3000},
-  {"at": 9210, "every": 1000, "count": 3, "channels": [1, 7], "shape": "fast", "amplitude": 3000}
+  {"at": 6000, "every": 1000, "count": 3, "channels": [1, 6], "shape": "fast", "amplitude": 3000},
+  {"at": 6010, "every": 1000, "count": 3, "channels": [2, 8], "shape": "fast", "amplitude": 3000},
+  {"at": 9200, "every": 1000, "count": 3, "channels": [1, 6], "shape": "fast", "amplitude": 3000},
+  {"at": 9210, "every": 1000, "count": 3, "channels": [2, 8], "shape": "fast", "amplitude": 3000}
  ]
 }
