@@ -183,6 +183,15 @@ def index_of(port):
     return int(match.group(1)) if match else -1
 
 
+# Flop count of each chain by its scan_out index
+def chain_lengths(level):
+    lengths = {}
+    for scan_out in (bit for bit in level.top.port_bits("output") if bit.startswith("scan_out[")):
+        _, elements = level.chain(scan_out)
+        lengths[index_of(scan_out)] = sum(1 for element in elements if element.kind == "flop")
+    return lengths
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", action="append", required=True,
@@ -193,6 +202,8 @@ def main():
     parser.add_argument("--spread", type=float, default=0.05, help="longest over shortest chain, less one")
     parser.add_argument("--synchronizer-first", action="append", default=[],
                         help="regular expression for the first stage of a synchronizer")
+    parser.add_argument("--before", action="append", default=[],
+                        help="netlists of an earlier layout of the level, whose chain lengths are listed beside these")
     parser.add_argument("--report", help="report file, besides standard output")
     arguments = parser.parse_args()
 
@@ -203,12 +214,22 @@ def main():
         lines.append(text)
 
     try:
-        netlist = Netlist(arguments.netlist, liberty_directions(arguments.liberty))
+        directions = liberty_directions(arguments.liberty)
+        netlist = Netlist(arguments.netlist, directions)
         level = Level(netlist, arguments.top)
     except (OSError, ValueError, ChainError) as error:
         print(f"scan report: cannot read the level: {error}")
         print("scan report: FAIL")
         return 2
+
+    before = {}
+    if arguments.before:
+        try:
+            before = chain_lengths(Level(Netlist(arguments.before, directions), arguments.top))
+        except (OSError, ValueError, ChainError) as error:
+            print(f"scan report: cannot trace the earlier layout: {error}")
+            print("scan report: FAIL")
+            return 2
 
     outputs = sorted((bit for bit in level.top.port_bits("output") if bit.startswith("scan_out[")), key=index_of)
     chains = []
@@ -303,6 +324,24 @@ def main():
         if index_of(scan_in) != index_of(scan_out):
             problems.append(f"{scan_out} is fed from {scan_in}")
     say()
+
+    # Lengths against the earlier layout
+    if arguments.before:
+        say(f"Chain lengths against {', '.join(arguments.before)}")
+        say(f"{'chain':<6} {'before':>7} {'after':>7} {'change':>7}")
+        after = {index_of(scan_out): sum(1 for element in elements if element.kind == "flop")
+                 for _, scan_out, elements in chains}
+        for index in sorted(set(before) | set(after)):
+            old = before.get(index)
+            new = after.get(index)
+            change = f"{new - old:+d}" if old is not None and new is not None else "-"
+            say(f"{index:<6} {'-' if old is None else old:>7} {'-' if new is None else new:>7} {change:>7}")
+        for name, figures in (("before", list(before.values())), ("after", list(after.values()))):
+            if figures:
+                spread = (max(figures) - min(figures)) / min(figures) if min(figures) else float("inf")
+                say(f"  {name + ':':<7} {sum(figures)} flops, {min(figures)} to {max(figures)} a chain, "
+                    f"spread {100 * spread:.2f}%")
+        say()
 
     # Figures
     say("Checks")
