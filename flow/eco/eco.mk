@@ -153,9 +153,13 @@ $(ECO_TOP)/views/constraints/%.sdc: constraints/moraine_dpp/%.sdc
 
 ECO_TOP_VIEW_SDC := $(addprefix $(ECO_TOP)/views/constraints/,$(notdir $(TOP_SDC)))
 
+ECO_PARTITION_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	$(call eco_partition_model,$(mode),$(corner))))
+
 $(ECO_TOP)/stamps/9_views.sha: $(ECO_TOP)/3_fill.odb $(ECO_PARTITION_VIEWS)/dpp_partition.lef flow/top/9_views.tcl \
 		flow/common/scaled_parasitics.tcl $(TOP_COMMON) $(ECO_TOP_VIEW_SDC) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(ECO_TOP)/final/moraine_dpp_filled.spef $(TOP)/floorplan/plan.tcl
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(ECO_TOP)/final/moraine_dpp_filled.spef $(TOP)/floorplan/plan.tcl \
+		$(ECO_PARTITION_MODELS)
 
 eco_top_view = $(call run,BUILD_DIR=$(ECO_TOP) MODE=$(1) CORNER=$(2) PARTITION_VIEWS=$(ECO_PARTITION_VIEWS) \
 	$(PNR) flow/top/9_views.tcl,$(ECO_TOP)/logs/9_views_$(1)_$(2).log)
