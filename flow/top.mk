@@ -13,7 +13,8 @@ top_step = $(call run,BUILD_DIR=$(TOP) TOP_NETLIST=$(TOP_NETLIST) PARTITION_VIEW
 	$(PNR) flow/top/$(1).tcl,$(TOP)/logs/$(1).log)
 
 .PHONY: top-floorplan top-grid top-scan top-place top-clock top-global-route top-route top-final top-gds \
-	top-fill top-image top-congestion-image top-views top-views-case handoff handoff-case
+	top-fill top-image top-congestion-image top-views top-views-case handoff handoff-1.0 handoff-files \
+	handoff-case
 
 top-floorplan: $(TOP)/1_floorplan.odb
 top-grid: $(TOP)/2_grid.odb $(TOP)/reports/2_grid.png
@@ -166,20 +167,30 @@ top-views-case: $(TOP)/views/moraine_dpp.lef
 	grep 'notch pin slots 168 on Metal2, Metal3, .* 84 in a slot' $(VIEWS_CASE)/stripe.rpt
 
 # Hand-off
+# handoff-files collects the hand-off of the levels in PARTITION and TOP. The
+# ECO's rules run it on their own folders for make handoff, with the chain
+# lengths of this release beside the ECO's (SCAN_BEFORE) and the ECO's own
+# files (HANDOFF_EXTRA).
 HANDOFF := build/handoff
+HANDOFF_RELEASE := 1.0
+HANDOFF_EXTRA :=
+SCAN_BEFORE :=
+
+handoff-1.0: handoff-files
 
 $(TOP)/reports/scan_chains.rpt: $(TOP)/8_final.odb $(PARTITION)/8_final.odb scripts/scan_report.py scripts/report_text.py
 	$(SCAN_REPORT) --netlist $(TOP)/final/moraine_dpp.v --netlist $(PARTITION)/final/dpp_partition.v \
-		--top moraine_dpp --chains 16 --report $@ | tail -9
+		--top moraine_dpp --chains 16 $(SCAN_BEFORE) --report $@ | tail -9
 
 # The tester's sequences come from the description that the netlist benches play.
 $(TOP)/reports/test_sequences.txt: $(TOP)/reports/scan_chains.rpt scripts/test_sequences.py \
 		tests/netlist/test_sequences.toml doc/interface.rst
 	$(TEST_SEQUENCES) --chains $< --text $@
 
-handoff: $(TOP)/final/moraine_dpp_filled.gds $(TOP)/reports/views.rpt $(TOP)/reports/scan_chains.rpt \
+handoff-files: $(TOP)/final/moraine_dpp_filled.gds $(TOP)/reports/views.rpt $(TOP)/reports/scan_chains.rpt \
 		$(TOP)/reports/test_sequences.txt scripts/handoff.py
-	$(PYTHON) scripts/handoff.py --output $(HANDOFF) --gds-cell dpp_partition $(SRAMS:%=--gds-cell %) \
+	$(PYTHON) scripts/handoff.py --output $(HANDOFF) --release $(HANDOFF_RELEASE) \
+		--gds-cell dpp_partition $(SRAMS:%=--gds-cell %) \
 		gds=$(TOP)/final/moraine_dpp_filled.gds lef=$(TOP)/views/moraine_dpp.lef \
 		$(foreach lib,$(TOP_LIBERTY),lib=$(lib)) lib=$(TOP_ARRIVAL) \
 		netlist=$(TOP)/final/moraine_dpp_filled.v netlist=$(PARTITION)/final/dpp_partition_filled.v \
@@ -187,7 +198,7 @@ handoff: $(TOP)/final/moraine_dpp_filled.gds $(TOP)/reports/views.rpt $(TOP)/rep
 		$(foreach sdc,$(TOP_SDC),sdc=$(sdc)) sdc=$(TOP)/views/moraine_dpp_func.sdc \
 		scan=$(TOP)/reports/scan_chains.rpt scan=$(TOP)/reports/test_sequences.txt \
 		reports=$(TOP)/reports/views.rpt \
-		runs=runs/runs.csv runs=runs/signoff.csv
+		runs=runs/runs.csv runs=runs/signoff.csv $(HANDOFF_EXTRA)
 
 # The hand-off must refuse a model whose library name is not its file's.
 HANDOFF_CASE := $(TOP)/reports/handoff_bad

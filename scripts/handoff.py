@@ -66,6 +66,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--output", required=True, help="hand-off folder, emptied first")
     parser.add_argument("--gds-cell", action="append", default=[], help="cell that each GDS must hold with shapes")
+    parser.add_argument("--release", help="release that the hand-off carries, named in the manifest's first line")
     parser.add_argument("files", nargs="+", metavar="FOLDER=FILE")
     arguments = parser.parse_args()
 
@@ -110,13 +111,16 @@ def main():
 
     manifest = output / "manifest.tsv"
     with open(manifest, "w") as handle:
+        if arguments.release:
+            handle.write(f"# release {arguments.release}\n")
         handle.write("file\tbytes\tsha256\tsource\n")
         for row in rows:
             handle.write("\t".join(str(item) for item in row) + "\n")
     width = max(len(row[0]) for row in rows)
     for name, size, digest, _ in rows:
         print(f"{name:<{width}}  {size:>10}  {digest[:16]}")
-    print(f"handoff: {len(rows)} files in {output}, manifest {manifest.name}")
+    release = f"release {arguments.release}, " if arguments.release else ""
+    print(f"handoff: {release}{len(rows)} files in {output}, manifest {manifest.name}")
 
     for problem in problems:
         print(f"ERROR {problem}")
