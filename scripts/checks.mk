@@ -46,7 +46,7 @@ scan-report:
 	$(SCAN_REPORT) --netlist $(NETLIST_PARTITION) --top dpp_partition --chains 4 \
 		--report $(CHECKS)/scan_partition.rpt
 	$(SCAN_REPORT) --netlist $(NETLIST_TOP) --netlist $(NETLIST_PARTITION) --top moraine_dpp --chains 16 \
-		--report $(CHECKS)/scan_top.rpt
+		$(SCAN_BEFORE) --report $(CHECKS)/scan_top.rpt
 
 scan-report-case:
 	$(call expect_failure,$(SCAN_REPORT) --netlist $(CASES)/scan_bad/moraine_dpp.v \
@@ -140,8 +140,10 @@ checks: scan-report scan-report-case test-sequences-case scan-shift scan-shift-c
 # Sign-off feed points against the top's tap pins
 .PHONY: power-sources power-sources-case
 
+TOP_SIGNOFF_CONFIG := signoff/moraine_dpp.toml
+
 power-sources: $(TOP)/final/moraine_dpp.def
-	$(PYTHON) scripts/check_power_sources.py --config signoff/moraine_dpp.toml --def $<
+	$(PYTHON) scripts/check_power_sources.py --config $(TOP_SIGNOFF_CONFIG) --def $<
 
 # The bad case moves one feed point off its tap, which must leave exactly that
 # point and that tap unmatched.
