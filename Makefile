@@ -240,6 +240,7 @@ $(PARTITION)/reports/global_route_congestion.png: $(PARTITION)/reports/6_global_
 include scripts/checks.mk
 include scripts/signoff_checks.mk
 include flow/eco/eco.mk
+include flow/eco/checks.mk
 
 # Pictures of both routed levels for the documents, cut to a few colours so
 # that they stay small
