@@ -21,11 +21,13 @@ the hand-off.
 Hand-off
 ========
 
-``make handoff`` builds whatever is missing from the RTL on and collects the
-files below into ``build/handoff/``. The collecting script stops when an
-input is missing, and it checks that the GDS holds the partitions and SRAMs
-with their layout and that each timing model's library carries its file's
-name.
+``make handoff-1.0`` builds whatever is missing from the RTL on and collects
+the files below into ``build/handoff/``. ``make handoff`` collects the same
+files for release 1.1 into ``build/eco/handoff/`` from the ECO's databases,
+which are release 1.0's routed layouts with the ECO applied. The collecting
+script stops when an input is missing, and it checks that the GDS holds the
+partitions and SRAMs with their layout and that each timing model's library
+carries its file's name. The first line of manifest.tsv names the release.
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +71,12 @@ name.
    * - runs/
      - runs.csv, signoff.csv
      - table of the runs and the sign-off figures
+   * - eco/
+     - rtl/\*.patch, dpp_partition/eco_measure.rpt,
+       moraine_dpp/eco_measure.rpt
+     - from release 1.1 on: the ECO's changes to the release 1.0 RTL, and
+       the slack, new registers' clocks and hold cells measured on each
+       level's ECO layout
    * -
      - manifest.tsv
      - size and SHA-256 of every file, with the build file it came from
@@ -650,6 +658,8 @@ Each lockup latch holds while its launching clock is high, which gives shift
 half a cycle of hold margin across separate clock trees. scan/scan_chains.rpt
 lists the test-pin order of every chain, and scan/test_sequences.txt the
 sequences that drive the TAP, the chains and the BIST (see Tester sequences).
+From release 1.1 on, the report also sets each chain's length in release 1.0
+beside its length after the ECO. The chains must stay within 5% of each other.
 
 .. list-table:: Chains of the hand-off build
    :header-rows: 1
