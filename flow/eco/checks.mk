@@ -73,6 +73,17 @@ eco-checks: $(ECO_CHECK_TARGETS)
 	cat $(ECO_RESULTS)/summary.rpt
 	! grep -q ' FAIL ' $(ECO_RESULTS)/summary.rpt
 
+# The guard must stop the chip-side check when the top's abstract is not
+# given as made, since the release's rules would then rebuild the ECO's top
+# from synthesis on.
+.PHONY: eco-checks-case
+
+eco-checks-case: eco-layouts
+	+! $(MAKE) --no-print-directory eco-check-chip-check ECO_MADE=$(ECO_TOP)/views/moraine_dpp_clock_arrival.txt \
+		ECO_RESULTS=$(ECO_RESULTS)/case > $(ECO)/checks_case.log 2>&1
+	grep 'eco checks: chip-check would rebuild a release stage' $(ECO)/checks_case.log
+	grep -q '$(SYNTH) ' $(ECO_RESULTS)/case/chip-check.plan
+
 # Hand-off
 # The release's file set from the ECO's databases, with the chain lengths of
 # release 1.0 beside the ECO's in the scan report, and the ECO's RTL patches
