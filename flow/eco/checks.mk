@@ -55,10 +55,13 @@ dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 $(ECO_CHECK_TARGETS): eco-check-%: eco-layouts
 	+@mkdir -p $(ECO_RESULTS)
+	@rm -f $(ECO_RESULTS)/$*.result
 	+@$(call eco_stage_guard,$*)
-	+@start=$$(date +%s); status=0; $(eco_release_make) $* > $(ECO_RESULTS)/$*.log 2>&1 || status=$$?; \
+	+@$(if $(dry_run),$(eco_release_make) $*,$(eco_check_run))
+
+# A dry run (make -n) prints each check's plan and keeps the last run's logs.
+eco_check_run = start=$$(date +%s); status=0; $(eco_release_make) $* > $(ECO_RESULTS)/$*.log 2>&1 || status=$$?; \
 	verdict=$$(test $$status -eq 0 && echo pass || echo FAIL); \
-	$(if $(dry_run),verdict="dry run";) \
 	printf '%-18s %-10s %6d s  %s\n' $* "$$verdict" $$(( $$(date +%s) - start )) $(ECO_RESULTS)/$*.log \
 		| tee $(ECO_RESULTS)/$*.result; \
 	test $$status -eq 0 || tail -20 $(ECO_RESULTS)/$*.log
