@@ -242,6 +242,7 @@ include scripts/checks.mk
 include scripts/signoff_checks.mk
 include eco/source.mk
 include flow/eco/eco.mk
+include flow/eco/checks.mk
 
 # Pictures of both routed levels for the documents, cut to a few colours so
 # that they stay small
