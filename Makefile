@@ -381,6 +381,6 @@ signoff-top-eco: eco-top-views eco-top-fill signoff-partition-eco
 	tail -1 build/signoff/moraine_dpp_eco.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 
 signoff: signoff-top signoff-top-eco
-	$(MAKE) -k checks signoff-checks
+	$(MAKE) -k checks signoff-checks eco-checks
 
 include flow/eco/patch.mk
