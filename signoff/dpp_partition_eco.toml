@@ -24,16 +24,16 @@ except = ["g_channel*.u_trace.covered*", "g_channel*.u_trace.capture_held*",
 reason = "the new registers of the trace settings and the re-arm check are clocked from the nearest leaves"
 
 # The ECO's own targets. The patch stage's estimate: 1,228 gates, of which it
-# placed 476 on release gates that the patch left unloaded, so 752 new cells,
-# and 2,485 nets touched. Repair of the changed paths may add a third again,
-# and the router moves about one neighbouring net for every four it reroutes.
+# placed 296 on release gates that the patch left unloaded, so 932 new cells,
+# and 2,330 nets touched. Repair of the changed paths may add a third again,
+# and the router moves about one neighbouring net for every three it reroutes.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1100
+max = 1300
 
 [[goal]]
 figure = "nets_rerouted"
