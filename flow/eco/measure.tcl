@@ -77,5 +77,17 @@ foreach name $new_cells {
             [expr {$time - [mean [dict get $arrivals $clock]]}] $leaf [get_property $pin slew_max] $net]
     }
 }
+# Worst paths through a cell of the patch, setup and hold
+set patch_cells [get_cells $new_cells]
+foreach {kind delay} {setup max hold min} {
+    set path [find_timing_paths -path_delay $delay -through $patch_cells -group_path_count 1]
+    if {[llength $path] == 0} {
+        lappend lines "path $mode $corner $kind - - -"
+        continue
+    }
+    lappend lines [format "path %s %s %s %.3f %s %s" $mode $corner $kind [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
 write_lines $folder/${mode}_$corner.txt $lines
 puts [join $lines \n]

@@ -19,7 +19,7 @@ def main():
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    slack, clocks, flops, missing = [], [], [], []
+    slack, clocks, flops, paths, missing = [], [], [], [], []
     for mode in args.modes.split():
         for corner in args.corners.split():
             path = Path(args.measure) / f"{mode}_{corner}.txt"
@@ -28,7 +28,7 @@ def main():
                 continue
             for line in path.read_text().splitlines():
                 kind, *fields = line.split()
-                {"slack": slack, "clock": clocks, "flop": flops}[kind].append(fields)
+                {"slack": slack, "clock": clocks, "flop": flops, "path": paths}[kind].append(fields)
 
     lines = [f"ECO measurements of {args.design}", ""]
     lines += ["Worst slack in ns (sign-off's capacitance factors, clocks propagated)",
@@ -55,6 +55,16 @@ def main():
                      f"{leaf:>7} {float(slew):6.3f}  {net}")
     if not flops:
         lines.append("  none: the patch adds no register")
+
+    lines += ["", "Worst paths through a cell of the patch, slack in ns",
+              f"  {'mode':<8} {'corner':<6} {'kind':<5} {'slack':>7}  start -> end"]
+    for mode, corner, kind, value, start, end in paths:
+        if value == "-":
+            lines.append(f"  {mode:<8} {corner:<6} {kind:<5} {'-':>7}  no path through the patch")
+        else:
+            lines.append(f"  {mode:<8} {corner:<6} {kind:<5} {float(value):7.3f}  {start} -> {end}")
+    if not paths:
+        missing.append("worst paths through the patch")
 
     lines += ["", "Hold repair cells"]
     hold = Path(args.hold)
