@@ -28,6 +28,18 @@ def tap_pins(def_path):
     return pins
 
 
+def feed_points(path):
+    """The configuration's power sources, from it or from a file that it includes."""
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    sources = dict(config.get("power", {}).get("sources", {}))
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        for net, points in feed_points(name).items():
+            sources.setdefault(net, []).extend(points)
+    return sources
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", required=True)
@@ -35,8 +47,7 @@ def main():
     parser.add_argument("--taps", type=int, default=5, help="taps a rail")
     args = parser.parse_args()
 
-    with open(args.config, "rb") as handle:
-        sources = tomllib.load(handle).get("power", {}).get("sources", {})
+    sources = feed_points(args.config)
     pins = tap_pins(args.def_path)
     failures = []
 
