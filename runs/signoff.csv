@@ -14,6 +14,21 @@ dpp_partition,setup_slack_ns,0.402513
 dpp_partition,synth_cells,22104
 dpp_partition,timed_endpoints,44064
 dpp_partition,wire_length_um,1.93993e+06
+dpp_partition_eco,bench_channel_event_rate_hz,50000
+dpp_partition_eco,bench_cycles,29164
+dpp_partition_eco,bench_lost_events,0
+dpp_partition_eco,cell_area_um2,459187
+dpp_partition_eco,core_area_um2,1.32579e+06
+dpp_partition_eco,die_area_um2,1.34137e+06
+dpp_partition_eco,excepted_endpoints,0
+dpp_partition_eco,exceptions,8
+dpp_partition_eco,hold_slack_ns,0.063015
+dpp_partition_eco,period_ns,7.6923
+dpp_partition_eco,power_mw,42.6877
+dpp_partition_eco,setup_slack_ns,0.17873
+dpp_partition_eco,synth_cells,22368
+dpp_partition_eco,timed_endpoints,44568
+dpp_partition_eco,wire_length_um,2.04514e+06
 moraine_dpp,bench_channel_event_rate_hz,50000
 moraine_dpp,bench_cycles,29164
 moraine_dpp,bench_lost_events,0

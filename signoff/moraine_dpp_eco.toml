@@ -31,8 +31,8 @@ except = ["u_test_control.acknowledge_seen*", "u_test_control.refusal_wait*"]
 reason = "the test control's new registers are clocked from the nearest tck leaves with room"
 
 # The ECO's own targets. The patch stage's estimate: 10 cells and 16 nets
-# touched; the router moves neighbouring nets of the few it reroutes, which
-# the route stage counted at 404 on this layout.
+# touched. The route holds the clock nets, and the router moves about one
+# neighbouring net for each one that it reroutes.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -43,4 +43,4 @@ max = 20
 
 [[goal]]
 figure = "nets_rerouted"
-max = 500
+max = 40

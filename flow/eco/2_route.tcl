@@ -97,6 +97,17 @@ proc reroute {nets cells round} {
         incr cleared [clear_cell_fill $name]
     }
     puts "eco: round $round rerouting [llength [lsort -unique $nets]] nets, $cleared fill shapes cleared"
+    set held {}
+    if {[info exists ::env(HOLD_CLOCKS)]} {
+        set clocks {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] eq "CLOCK" && [$net getName] ni $nets} {
+                lappend clocks [$net getName]
+            }
+        }
+        set held [hold_nets $clocks]
+        puts "eco: round $round holds [llength $held] clock nets"
+    }
     detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 
     # Antennas
@@ -122,6 +133,7 @@ proc reroute {nets cells round} {
         puts "eco: round $round antenna pass $pass, [llength $added] diodes"
         detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
     }
+    release_nets $held
     return $diodes
 }
 

@@ -130,3 +130,44 @@ proc fill_counts {removed} {
     }
     return $counts
 }
+
+# Held nets
+# The detailed router reroutes neighbours of the nets it routes, clock trunks
+# too. A held net is made special for the route, with a copy of its wire as
+# special wiring that the router only keeps clear of; its own wire stays as it
+# was.
+proc hold_nets {names} {
+    global block
+    set tech [[ord::get_db] getTech]
+    set held {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set boxes [wire_boxes $net]
+        if {![llength $boxes]} {
+            continue
+        }
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach box $boxes {
+            lassign $box layer left bottom right top
+            odb::dbSBox_create $swire [$tech findLayer $layer] $left $bottom $right $top NONE
+        }
+        $net setSpecial
+        lappend held $name
+    }
+    return $held
+}
+
+proc release_nets {names} {
+    global block
+    foreach name $names {
+        set net [$block findNet $name]
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+    }
+}
+

@@ -470,15 +470,16 @@ def clock_root(netlist, net):
 
 
 def clock_leaves(netlist):
-    """Nets that clock registers directly, by their root."""
+    """Nets that clock registers, latches or clock gates directly, by their root."""
     leaves = {}
     for name, pins in netlist.instances.items():
         cell = netlist.liberty.get(netlist.masters[name])
-        if cell is None or not cell.sequential or "CLK" not in pins:
+        if cell is None or not cell.sequential:
             continue
-        net = pins["CLK"]
-        if net not in leaves:
-            leaves[net] = clock_root(netlist, net)
+        clock_pins = ("CLK", "GATE", "GATE_N") if netlist.masters[name].startswith("sg13g2_dl") else ("CLK",)
+        for pin in clock_pins:
+            if pin in pins and pins[pin] not in leaves and pins[pin] not in ("const0", "const1"):
+                leaves[pins[pin]] = clock_root(netlist, pins[pin])
     return leaves
 
 
