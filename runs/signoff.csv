@@ -45,3 +45,19 @@ moraine_dpp,setup_slack_ns,0.665881
 moraine_dpp,synth_cells,5318
 moraine_dpp,timed_endpoints,18364
 moraine_dpp,wire_length_um,1.22167e+06
+moraine_dpp_eco,bench_channel_event_rate_hz,50000
+moraine_dpp_eco,bench_cycles,29164
+moraine_dpp_eco,bench_lost_events,0
+moraine_dpp_eco,cell_area_um2,149204
+moraine_dpp_eco,core_area_um2,7.13626e+06
+moraine_dpp_eco,die_area_um2,7.15648e+06
+moraine_dpp_eco,excepted_endpoints,3880
+moraine_dpp_eco,exceptions,16
+moraine_dpp_eco,hold_slack_ns,0.056852
+moraine_dpp_eco,max_delays_ns,73.0769
+moraine_dpp_eco,period_ns,7.6923
+moraine_dpp_eco,power_mw,185.452
+moraine_dpp_eco,setup_slack_ns,0.665958
+moraine_dpp_eco,synth_cells,5325
+moraine_dpp_eco,timed_endpoints,18388
+moraine_dpp_eco,wire_length_um,1.22636e+06

@@ -98,15 +98,19 @@ proc reroute {nets cells round} {
     }
     puts "eco: round $round rerouting [llength [lsort -unique $nets]] nets, $cleared fill shapes cleared"
     set held {}
-    if {[info exists ::env(HOLD_CLOCKS)]} {
-        set clocks {}
+    if {[info exists ::env(HOLD_NETS)]} {
+        set rerouted [dict create]
+        foreach name $nets {
+            dict set rerouted $name 1
+        }
+        set hold {}
         foreach net [$block getNets] {
-            if {[$net getSigType] eq "CLOCK" && [$net getName] ni $nets} {
-                lappend clocks [$net getName]
+            if {($::env(HOLD_NETS) eq "all" || [$net getSigType] eq "CLOCK") && ![dict exists $rerouted [$net getName]]} {
+                lappend hold [$net getName]
             }
         }
-        set held [hold_nets $clocks]
-        puts "eco: round $round holds [llength $held] clock nets"
+        set held [hold_nets $hold]
+        puts "eco: round $round holds [llength $held] nets ($::env(HOLD_NETS))"
     }
     detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 

@@ -35,7 +35,7 @@ eco_lefs_top := $(TECH_LEF) $(CELL_LEF) $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_
 	$(ECO_PARTITION_VIEWS)/dpp_partition.lef
 # The top's route holds its clock nets, whose trunks the router moved
 # otherwise (run k03).
-eco_environment_top := PARTITION_VIEWS=$(ECO_PARTITION_VIEWS) HOLD_CLOCKS=1
+eco_environment_top := PARTITION_VIEWS=$(ECO_PARTITION_VIEWS) HOLD_NETS=clock
 eco_fill_options_top := --block dpp_partition
 eco_gds_options_top := --boundary
 

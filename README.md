@@ -8,9 +8,33 @@ The block has two levels. The top level `moraine_dpp` holds the ADC port registe
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the review record is doc/design_review.rst, the notes for the chip integrator are doc/integration.rst, and the release note is doc/release.rst.
 
+## Release 1.1
+
+Release 1.1 answers five findings of a reading of the 1.0 RTL. Three are RTL faults, fixed as an ECO on the 1.0 routed databases rather than by a new layout, and two are corrections of the documents. The 1.0 RTL and scripts stay as they were. The RTL and bench changes are patches in eco/, which make applies to a copy (build/eco/source), and the ECO is a scripted stage on each level's filled 1.0 database (flow/eco/). Its patch stage synthesises the patched RTL, simulates both netlists on shared random values, and proves each register, SRAM and port input of the routed netlist against the new one with Z3. It then copies the new logic only down to nets that the routed netlist already computes, and rewires a routed gate in place where the new logic has a gate of the same function there. New cells go into free sites near their logic, some onto release gates that the patch left unloaded. New registers are clocked from the nearest clock-tree leaves that have room and are stitched into the nearest scan chains. Only the touched nets are rerouted, and the fill is drawn again only where it made room. Every release cell keeps its place, and fillers are the only release cells that give way.
+
+| | partition (`dpp_partition`) | top (`moraine_dpp`) |
+|---|---|---|
+| RTL change | trace settings held at the decision, re-arm check while armed (findings 1, 2) | BIST start handshake in the test control (finding 5) |
+| cells added (patch and repair) | 1,132 (58 registers) | 10 (3 registers) |
+| release cells moved or removed | none (fillers aside) | none (fillers aside) |
+| nets rerouted (sign-off's count) | 3,708 | see run k03 |
+| setup / hold slack, sign-off, slow / fast | +0.179 / +0.069 ns (1.0: +0.403 / +0.089) | see run k03 |
+
+The figures come from run k03 (`signoff run --record` on both ECO configurations in the working build). `make signoff` builds and signs off both releases, 1.0 first, and `make handoff` collects the 1.1 hand-off from the ECO's databases (doc/release.rst).
+
+### Faults of release 1.0
+
+| # | fault (doc/design_review.rst) | bench case, failing on 1.0 | fixed in |
+|---|---|---|---|
+| R19 | a TRACE_LENGTH write reached a trace already captured | +test=registers, +test=backpressure (run k01) | 1.1 |
+| R20 | raising PRETRIGGER while armed let stale samples into the next trace | +test=decimation (run k01) | 1.1 |
+| R21 | a restart just after a short energy window closed flushed its energy, against the interface specification | +test=restart, +test=time_load (run k02); the RTL follows the plan, whose rule now stands in both documents | documents, 1.1 |
+| R22 | the plan gave the first sample that can trigger again as w + P, not w + P + 4 | documents | 1.1 |
+| R23 | a BIST_START just after rst_n rose was dropped, and done never rose | +test=bist (run k01) | 1.1 |
+
 ## Release 1.0
 
-Release 1.0 is commit 2c4c64c, on the RTL frozen at 8df41cc. One `make signoff` from a clean checkout of that commit, with an empty build folder (run o13, 45 minutes), rebuilt both levels from RTL to the filled GDS and gave SIGNOFF PASS for `dpp_partition` and `moraine_dpp` under the sign-off command's release bars (`signoff run --release`: every check run, no sign-off item open, figures equal to the record), and every one of our own checks passed and failed on its bad input. `make handoff` then collected the hand-off with its manifest. The commits after 2c4c64c change only documents and run records, apart from two: signoff/pending gained rows of the project's own for the channel count and the density windows at the notch, which the sign-off command does not read, and scripts/corner_libraries.tcl lets flat timing and the model comparison share their library loading and SPEF scaling. Rerun on the o12 layouts, those checks and their bad cases gave byte-identical reports.
+Release 1.0 is commit 2c4c64c, on the RTL frozen at 8df41cc. One `make signoff` from a clean checkout of that commit, with an empty build folder (run o13, 45 minutes), rebuilt both levels from RTL to the filled GDS and gave SIGNOFF PASS for `dpp_partition` and `moraine_dpp` under the sign-off command's release bars (`signoff run --release`: every check run, no sign-off item open, figures equal to the record), and every one of our own checks passed and failed on its bad input. `make handoff` then collected the hand-off with its manifest. The commits after it leave the 1.0 RTL, bench, runs and flow as they were, so `make` still rebuilds 1.0's databases, and `make handoff-1.0` still collects its hand-off. They share the sign-off configurations' body between the releases, let two checks (flat timing and the model comparison) share their library loading, and let the feed-point check read included files. On the 1.0 layouts those checks gave the same results as before.
 
 ## Targets and results
 
@@ -47,13 +71,15 @@ Closed:
 - both levels from RTL to the filled GDS, with scan chains, clock trees, routing, fill drawn into the timed databases (f02), SRAM input hold margin and zero global-route overflow (t11), supply taps along the whole top edge (t12);
 - sign-off of both levels under the release bars, and the outline goals of RTL freeze;
 - the hand-off: GDS, LEF with a slot at each notch pin, timing models of all four modes at three corners checked against flat timing (h02), the mean clock arrivals, netlists, SPEF, constraints, chain report and the tester's sequences generated from the source that the netlist benches play (h04), checked from the chip side (h03);
-- CI: the sign-off command's lock, design, bench and mutant checks, both flows to GDS with the block's views, early constraint checks, equivalence, floorplan and scan checks, the flow gate, and the bad cases of our own checks.
+- CI: the sign-off command's lock, design, bench and mutant checks, both flows to GDS with the block's views, early constraint checks, equivalence, floorplan and scan checks, the flow gate, and the bad cases of our own checks;
+- the ECO of release 1.1 (R19 to R23): new bench cases that fail on 1.0 (k01, k02), the RTL patches, the patch, route and fill stages on both levels' 1.0 databases, their sign-off configurations with the locked limits, a [frozen] table and the ECO's own goals (k03), our own checks on the ECO's layouts (`make eco-checks`) and the 1.1 hand-off; in CI, the ECO's bench, mutants, model and release-case checks, its layouts and their equivalence with the patched RTL.
 
 Open:
 - The block serves 12 channels, not 16, and has 18 SRAMs, not 22: four channels a partition put the outline at 7.9 mm2 (doc/plan.rst, "Area and channel count").
 - The sign-off command's extraction leaves out the fill that the database holds (signoff/pending, fill_parasitics). Our own timing of the filled layouts stands in for its slack.
 - The kit's density windows that overlap the notch fail at block level (AFil.g2, M1Fil.h to M5Fil.h), because the deck counts the notch as empty. `make density` passes only those, and doc/integration.rst gives the coverage that the ADC bank's area must bring.
 - The die is as large as before the top's routing channels, since the square is set by the partitions, the spine and the FIFO stack (doc/plan.rst, "The square").
+- The ECO leaves 358 release gates in the partition without loads, because it keeps every release cell, and its router moved 786 partition nets that the patch did not touch (run k03). Only the top's route holds its clock nets.
 - Known weaknesses: six mutants survive because the ports cannot show them (tb/README.rst, "Faults the ports do not show"); the top's hold buffers take 1.82% of its cell area against the 2% limit; the FIFO channel's mouth is still the top's tightest routing place, and the top's global route reaches zero overflow only after two clock leaf nets give up their double-spacing rule; scripts/corner_libraries.tcl repeats the library part of flow/common/libraries.tcl, which the timing checks cannot source because it needs a database; rtl/partition_registers.sv computes the 48-bit time-stamp compare twice, which synthesis shares.
 
 ## Building and testing
@@ -62,18 +88,19 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks at both levels, synthesis, both levels' flows through detailed routing, fill and GDS, the timing views of every mode and the abstract with their check, the early constraint check on each placed layout, equivalence of each level's routed netlist with its RTL, the floorplan and scan check, the flow gate (scripts/flow_gate.py), the IR feed points, flat timing of the whole hierarchy and timing of the filled partition, the models against flat timing, the TopMetal2 spacing and the chip-side check of the views, each with the bad input on which it must fail, and the bad inputs of the density, fill, hand-off and strict antenna checks. A clean run takes about 15 to 20 minutes. `make all` builds every result, `make handoff-1.0` collects the hand-off files of release 1.0 into build/handoff and `make handoff` those of release 1.1 from the ECO's databases into build/eco/handoff (doc/integration.rst), `make eco-checks` runs our own layout and netlist checks again on the ECO's databases and writes build/eco/checks/summary.rpt, and `make signoff` rebuilds both levels, runs the full sign-off of each under the release bars and then our own checks (scan shift through all 16 chains, four-state reset, BIST through the TAP, hold-buffer area, flat and partition timing of the filled layouts, the models against flat timing, the kit's density deck, TopMetal2 spacing, the IR sum, the strict antenna check and the chip-side check). `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv instead, since a release run compares with the record.
+It runs the sign-off command's lock, design, bench and mutant checks at both levels, synthesis, both levels' flows through detailed routing, fill and GDS, the timing views of every mode and the abstract with their check, the early constraint check on each placed layout, equivalence of each level's routed netlist with its RTL, the floorplan and scan check, the flow gate (scripts/flow_gate.py), the IR feed points, flat timing of the whole hierarchy and timing of the filled partition, the models against flat timing, the TopMetal2 spacing and the chip-side check of the views, each with the bad input on which it must fail, and the bad inputs of the density, fill, hand-off and strict antenna checks. For release 1.1 it adds the ECO's lock, design, bench and mutant checks at both levels, the check that the patched model regenerates 1.0's runs unchanged, the check that the new cases fail on the 1.0 RTL (with its bad input), both levels' ECO layouts through fill and views, and the equivalence of the ECO's routed netlists with the patched RTL. `make all` builds every result, `make handoff-1.0` collects the hand-off files of release 1.0 into build/handoff and `make handoff` those of release 1.1 from the ECO's databases into build/eco/handoff (doc/integration.rst), `make eco-checks` runs our own layout and netlist checks again on the ECO's databases and writes build/eco/checks/summary.rpt, and `make signoff` rebuilds both levels and both ECOs, runs the full sign-off of each of the four configurations under the release bars (1.0's first) and then our own checks, on 1.0's layouts and again on the ECO's (scan shift through all 16 chains, four-state reset, BIST through the TAP, hold-buffer area, flat and partition timing of the filled layouts, the models against flat timing, the kit's density deck, TopMetal2 spacing, the IR sum, the strict antenna check and the chip-side check). `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv instead, since a release run compares with the record.
 
 The strict antenna check (scripts/check_antenna.py, `make antenna-strict`) runs on the top's merged GDS, because the partitions' abstracts carry no antenna values and the nets that cross a partition's edge are judged only there. It builds a copy of the kit's antenna deck in the build folder at each run. In the copy, a diode clears the area of the layer that joins it and of every layer above, and the rest is judged by the limits without a diode. The kit's deck also accepts a diode that only a higher metal reaches. Any item in its 31 categories fails the check, and so does a report that is missing, unreadable or short of a category. The run takes about 10 minutes on 4 threads. Its bad case (`make antenna-strict-case`) is an inverter whose input reaches a 1 mm Metal2 wire with no diode, drawn at run time.
 
-The build needs the installed sign-off command `signoff` (only its SIGNOFF PASS signs the design off), the synthesis, layout, simulation and equivalence tools named in tools/README.rst, Verilator, OpenROAD, KLayout, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`. `build/` is kept outside the checkout (a link to a folder under /var/cache); CI makes its own.
+The build needs the installed sign-off command `signoff` (only its SIGNOFF PASS signs the design off), the synthesis, layout, simulation and equivalence tools named in tools/README.rst, Verilator, OpenROAD, KLayout, Python 3, Z3 (for the ECO's patch stage) and the IHP SG13G2 kit under `$PDK_ROOT`. `build/` is kept outside the checkout (a link to a folder under /var/cache); CI makes its own.
 
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | tb/, model/, tests/ | top-level testbench, reference model, test cases and unit tests |
 | constraints/ | SDC for both levels and the four modes |
-| flow/, tools/ | layout stages (Tcl, with Python for floorplan and pins) and the tool layer |
+| flow/, tools/ | layout stages (Tcl, with Python for floorplan and pins) and the tool layer; flow/eco/ holds the ECO's stages |
+| eco/ | release 1.1's RTL, bench and model patches, its bench cases and design descriptions, applied to a copy by `make eco-source` |
 | scripts/ | our own checks (floorplan, flow gate, scan report, hold buffers, antenna, density, models, chip side), the fill and the tester's sequences |
 | signoff/, designs/ | sign-off configurations and the locked limits |
 | doc/, runs/ | specification, interface, review, integration notes, and the run records |
