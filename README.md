@@ -17,8 +17,10 @@ Release 1.1 answers five findings of a reading of the 1.0 RTL. Three are RTL fau
 | RTL change | trace settings held at the decision, re-arm check while armed (findings 1, 2) | BIST start handshake in the test control (finding 5) |
 | cells added (patch and repair) | 1,132 (58 registers) | 10 (3 registers) |
 | release cells moved or removed | none (fillers aside) | none (fillers aside) |
-| nets rerouted (sign-off's count) | 3,708 | see run k03 |
-| setup / hold slack, sign-off, slow / fast | +0.179 / +0.069 ns (1.0: +0.403 / +0.089) | see run k03 |
+| nets rerouted (sign-off's count) | 3,708, of which the router moved 786 that the patch did not touch | 30 (the route holds the clock nets) |
+| setup / hold slack, sign-off, slow / fast | +0.179 / +0.063 ns (1.0: +0.403 / +0.089) | +0.666 / +0.057 ns (1.0: +0.666 / +0.058) |
+| power at the workload, static IR drop | 42.69 mW (1.0: 42.19), 0.146% | 185.45 mW (1.0: 183.44), 0.741% (1.0: 0.733%) |
+| coverage, lines / branches; mutants, all / control | 99.8% / 99.8%; 29 of 30 / 18 of 20 | 99.9% / 99.3%; 28 of 30 / 17 of 20 |
 
 The figures come from run k03 (`signoff run --record` on both ECO configurations in the working build). `make signoff` builds and signs off both releases, 1.0 first, and `make handoff` collects the 1.1 hand-off from the ECO's databases (doc/release.rst).
 
