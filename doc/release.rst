@@ -1,6 +1,52 @@
 ==========================
-moraine_dpp release 1.0
+moraine_dpp releases
 ==========================
+
+Release 1.1
+===========
+
+Release 1.1 answers the five findings R19 to R23 of doc/design_review.rst,
+which a reading of the 1.0 RTL against the interface specification found
+after release 1.0. Three are RTL faults (R19 and R20 in the partition's
+trace buffer, R23 in the top's test control), fixed as an ECO on the 1.0
+routed databases. R21 and R22 were settled in the documents. The 1.0 RTL,
+bench, cases and scripts are unchanged, so make still rebuilds the 1.0
+databases and ``make handoff-1.0`` still collects the 1.0 hand-off.
+
+The ECO (run k03) added 1,132 cells to the partition, 58 of them
+registers, and 10 cells to the top, 3 of them registers. No release cell
+moved, and fillers were the only release cells removed. Both levels pass the
+sign-off command's release bars with their own configurations
+(signoff/dpp_partition_eco.toml and signoff/moraine_dpp_eco.toml), which
+include the same locked limits, a [frozen] table whose start is the 1.0
+database, and the ECO's own goals.
+
+``make handoff`` collects the 1.1 hand-off into build/eco/handoff, with the
+same files as 1.0 and manifest.tsv naming the release on its first line.
+Every file that comes from a layout or a netlist is new in 1.1: the GDS,
+both netlists and both SPEF files, the twelve timing models and the clock
+arrivals, the scan chain report (with each chain's length before and after
+the ECO) and the tester's sequences, views.rpt, and the sign-off record.
+The LEF keeps 1.0's pins, outline and blockages, and the constraints are
+1.0's. The 1.1 hand-off adds eco/, with the RTL patches and each level's
+ECO measurement report (slack in every mode and corner, the new registers'
+clock latency, skew and slew, the worst paths through the patch, hold
+cells, IR drop and power).
+
+The tester's rule for BIST_START is unchanged by R23: a start is refused
+while the core is in reset, and now also runs when its Update-DR falls
+just after rst_n rises.
+
+What release 1.1 did not check, besides the items listed for 1.0 below:
+
+* The 358 release gates in the partition that the patch left without
+  loads stay in the layout, since the ECO keeps every release cell. They
+  are not part of any function, and no check looks at them.
+* In the partition the router moved 786 nets that the patch did not touch;
+  the top's route held its clock nets and moved 13.
+
+Release 1.0
+===========
 
 Release 1.0 of ``moraine_dpp`` is commit 2c4c64c. It holds 12 channels in
 four hardened partitions with 18 SRAMs, on the RTL frozen at 8df41cc, and its
@@ -12,7 +58,7 @@ bars, and every one of our own checks passed and failed on its bad input.
 their sizes and SHA-256 sums in manifest.tsv.
 
 Hand-off files
-==============
+--------------
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +97,7 @@ Hand-off files
 doc/integration.rst explains each file and what the chip must provide.
 
 Runs behind the release
-=======================
+-----------------------
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +130,7 @@ Runs behind the release
        ext_sync, behind the last two RTL fixes
 
 What was not checked
-====================
+--------------------
 
 * Sign-off's timing with the fill. The sign-off command's extraction leaves
   the fill out although the database holds it (run f02, listed in

@@ -61,3 +61,6 @@ o12_top_signoff,moraine_dpp,signoff with --record (PASS; own checks PASS),0.666,
 o13_partition_signoff,dpp_partition,make signoff from a clean checkout with --release (PASS),0.403,0.00,0.089,0,0,446052,62.0,1245.12 x 1077.30,2c4c64c,o12_release_signoff.rst
 o13_top_signoff,moraine_dpp,make signoff from a clean checkout with --release (PASS; own checks PASS; handoff PASS),0.666,0.00,0.058,0,0,149000,62.0,2674.08 x 2676.24,2c4c64c,o12_release_signoff.rst
 k01_cases_on_release,both,bench of the ECO runs on the 1.0 RTL (registers backpressure decimation bist fail with their cases' errors; eight pass),,,,,,,,,5065b63,k01_cases_on_release.rst
+k02_restart_close,both,bench of the restart and time_load cases on the 1.0 and the patched RTL (pass; an RTL with the old interface wording fails),,,,,,,,,e2d0f66,k02_restart_close.rst
+k03_partition_eco,dpp_partition,ECO on the 1.0 filled database; sign-off of the ECO configuration with --record (PASS),0.179,0.00,0.063,,0,459187,,1245.12 x 1077.30,b14055b,k03_eco_layouts.rst
+k03_top_eco,moraine_dpp,ECO on the 1.0 filled database with the ECO partition; sign-off with --record (PASS),0.666,0.00,0.057,,0,149204,,2674.08 x 2676.24,5b34fe9,k03_eco_layouts.rst
