@@ -1025,7 +1025,7 @@ Where requests meet
    * - BIST_START while the core is in reset
      - Refused. The request is acknowledged without a run, also when it is
        still pending as rst_n is released. BIST_STATUS bit 1 shows the
-       reset.
+       reset. A BIST_START whose Update-DR falls after rst_n has risen runs.
    * - BIST_START while a run is in progress
      - Ignored. The run goes on.
    * - BIST_STATUS while a run is in progress

@@ -1720,6 +1720,10 @@ The IR is 4 bits and captures 0001. The BIST start crosses into clk as a
 request level with an acknowledge. A toggle would not do, because trst_n,
 which clears the tck side, would flip it and start a run. The clk side
 refuses the request while the core is in reset, both while rst_n is low and
-for a request still high when rst_n is released. The pass bits, the meaning
+for a request still high when rst_n is released. The tck side ends a
+request at a rising edge of the acknowledge, or once the acknowledge has
+stayed high for four tck cycles, which is a refusal. The acknowledge that
+the core reset leaves high for a few cycles after rst_n rises therefore
+does not take a request made just then. The pass bits, the meaning
 of the status while a run is in progress and the bit order are given in the
 interface specification.
