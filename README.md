@@ -40,27 +40,27 @@ Release 1.0 is commit 2c4c64c, on the RTL frozen at 8df41cc. One `make signoff` 
 
 ## Targets and results
 
-The figures come from run o12 (`make signoff` in the working build at 2c4c64c, which wrote runs/signoff.csv), and o13 repeated them from the clean checkout. runs/ holds the records.
+The figures are release 1.1's, from run k03 (the ECO's sign-off with `--record` in the working build) and `make eco-checks` on the same layouts; release 1.0's, from runs o12 and o13 at 2c4c64c, follow in parentheses where they differ. runs/ holds the records.
 
 | target (specification) | measured | from |
 |---|---|---|
-| sign-off at both levels, all four modes | SIGNOFF PASS at both levels under the release bars | `make signoff`, runs o12 and o13 |
+| sign-off at both levels, all four modes | SIGNOFF PASS at both levels for 1.1 and for 1.0 | `make signoff`, runs k03 (1.1), o12 and o13 (1.0) |
 | sustained workload, 50,000 events/s per channel, no loss | 50,000 events/s on the lowest channel, 0 lost | bench run `+test=workload` |
 | ADC port register to the pile-up and freeze decision, 6 cycles at most | 6 cycles | doc/plan.rst, bench |
-| 130 MHz at the slow corner, setup and hold in every mode | sign-off (without fill): partition +0.403 / +0.089 ns, top +0.666 / +0.058 ns; with fill: partition +0.340 / +0.079 ns, flat +0.355 / +0.068 ns | sign-off (extracted, 5% OCV), `make partition-timing`, `make flat-timing` |
+| 130 MHz at the slow corner, setup and hold in every mode | sign-off (without fill): partition +0.179 / +0.063 ns (+0.403 / +0.089), top +0.666 / +0.057 ns (+0.666 / +0.058); with fill: partition +0.120 / +0.079 ns (+0.340 / +0.079), flat +0.119 / +0.068 ns (+0.355 / +0.068) | sign-off (extracted, 5% OCV), partition and flat timing of the filled layouts |
 | outline within 7 mm2, and the outline at RTL freeze | 6.61 mm2; partition die 1,341,370 um2 (goal 1,345,000), top bounding box 7,156,479 um2 (goal 7,160,000) | sign-off goals, scripts/check_floorplan.py |
 | channels between partitions at most 30 um | 20 um | floorplan check |
 | starting utilization 62% at both levels | partition 62.0% (63.8% placed); top 62.0% of its own regions, 34.0% of all its area outside the partitions | floorplan, doc/plan.rst |
-| static IR drop 2% per rail at 1.25 x workload power | partition 0.146%, top 0.733%, sum 0.818% at workload power (limit 1.6%) and 1.022% at 1.25 times it | sign-off ir, scripts/check_ir.py |
-| 16 scan chains within 5%, lockup latches at crossings | 988 to 990 flops (0.20%), 17 lockup latches | scripts/scan_report.py |
+| static IR drop 2% per rail at 1.25 x workload power | partition 0.146%, top 0.741%, sum 0.826% at workload power (limit 1.6%) and 1.032% at 1.25 times it (1.0: 0.818% and 1.022%) | sign-off ir, scripts/check_ir.py |
+| 16 scan chains within 5%, lockup latches at crossings | 993 to 1,014 flops (2.11%; 1.0: 988 to 990, 0.20%), 17 lockup latches | scripts/scan_report.py |
 | scan shift through every chain | 16 chains with a capture, no mismatch | `make scan-shift` |
 | BIST of every SRAM through the TAP on the final netlist | 18 of 18 pass bits | `make bist-netlist` |
 | no control output unknown after reset (four-state) | every judged output known | `make four-state` |
-| hold buffers under 2% of cell area | partition 0.43%, top 1.82% | `make hold-buffers` |
+| hold buffers under 2% of cell area | partition 0.41% (0.43%), top 1.82% | `make hold-buffers` |
 | SRAM clock pins 0.3 to 0.5 ns early at the slow corner | partition 0.376 to 0.412 ns, top 0.366 ns | flow gate |
-| testbench coverage, 90% of lines and branches | partition 99.8% and 99.8%, top 99.8% and 99.3% | sign-off coverage |
-| mutants, 26 of 30 and 14 of 20 | partition 29 and 18, top 28 and 19 | sign-off mutants |
-| routed netlist equal to the RTL | proved at both levels | sign-off equiv and rtl, CI equivalence |
+| testbench coverage, 90% of lines and branches | partition 99.8% and 99.8%, top 99.9% and 99.3% (99.8% and 99.3%) | sign-off coverage |
+| mutants, 26 of 30 and 14 of 20 | partition 29 and 18, top 28 and 17 (28 and 19) | sign-off mutants |
+| routed netlist equal to the RTL | proved at both levels, the ECO's against the patched RTL | sign-off equiv and rtl, CI equivalence |
 | global route with no overflow | 0 edges at both levels | flow logs, run t11 |
 | antennas on nets that cross a partition's edge | no item in 31 categories of the stricter deck | `make antenna-strict` |
 | timing models of every mode against flat timing | 12 models of each level within 6.2 ps, tolerance 1% of the period and 25 ps | `make models-flat` |
