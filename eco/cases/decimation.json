@@ -43,10 +43,14 @@
   {"at": 5752, "write": "p2.PRETRIGGER", "value": 252},
   {"at": 5800, "read": "p0.PRETRIGGER", "expect": 251},
   {"at": 5848, "read": "p2.PRETRIGGER", "expect": 252},
+  {"at": 6300, "write": "p3.PRETRIGGER", "value": 100},
+  {"at": 7300, "write": "p3.TRACE_LENGTH", "value": 256},
   {"at": 8800, "write": "p0.PRETRIGGER", "value": 300},
   {"at": 8848, "write": "p2.PRETRIGGER", "value": 251},
   {"at": 8896, "read": "p0.PRETRIGGER", "expect": 252},
   {"at": 8944, "read": "p2.PRETRIGGER", "expect": 251},
+  {"at": 11800, "write": "p3.TRACE_LENGTH", "value": 500},
+  {"at": 11850, "write": "p3.PRETRIGGER", "value": 511},
   {"at": 12000, "counters": ["ch1", "ch2", "ch6", "ch8"], "which": ["events", "lost"]},
   {"at": 12864, "end": true}
  ],
@@ -66,6 +70,9 @@
   {"at": 5100, "channels": [4], "shape": "fast", "amplitude": 3000},
   {"at": 6000, "every": 1000, "count": 3, "channels": [1, 6], "shape": "fast", "amplitude": 3000},
   {"at": 6010, "every": 1000, "count": 3, "channels": [2, 8], "shape": "fast", "amplitude": 3000},
+  {"at": 7000, "channels": [9], "shape": "fast", "amplitude": 3000},
+  {"at": 7010, "channels": [10], "shape": "fast", "amplitude": 3000},
+  {"at": 7020, "channels": [11], "shape": "fast", "amplitude": 3000},
   {"at": 9200, "every": 1000, "count": 3, "channels": [1, 6], "shape": "fast", "amplitude": 3000},
   {"at": 9210, "every": 1000, "count": 3, "channels": [2, 8], "shape": "fast", "amplitude": 3000}
  ]

@@ -100,10 +100,13 @@
   {"read": "p3.CHANNEL_ENABLE", "at": 4920},
   {"at": 5000, "write": "p1.ENERGY_RISE", "value": 1},
   {"at": 5048, "write": "p1.ENERGY_GAP", "value": 1},
+  {"at": 5250, "write": "p1.TRACE_LENGTH", "value": 8},
+  {"at": 5350, "write": "p2.TRACE_LENGTH", "value": 400},
   {"at": 5440, "write": "p0.TRACE_LENGTH", "value": 8},
   {"at": 5490, "write": "p2.TRACE_LENGTH", "value": 500},
   {"at": 6100, "write": "p0.TRACE_LENGTH", "value": 256},
   {"at": 6150, "write": "p2.TRACE_LENGTH", "value": 256},
+  {"at": 7300, "write": "p1.TRACE_LENGTH", "value": 258},
   {"read": "TIME_LO", "expect": [4294967040, 4294967295], "at": 7844},
   {"read": "TIME_HI", "expect": 0, "at": 8064},
   {"time": true, "at": 8112},
@@ -138,10 +141,14 @@
   {"at": 10536, "end": true}
  ],
  "pulses": [
+  {"at": 5150, "channels": [3], "shape": "fast", "amplitude": 2500},
+  {"at": 5160, "channels": [4], "shape": "fast", "amplitude": 2500},
+  {"at": 5170, "channels": [5], "shape": "fast", "amplitude": 2500},
   {"at": 5200, "channels": [1], "shape": "fast", "amplitude": 2500},
   {"at": 5210, "channels": [0], "shape": "fast", "amplitude": 2500},
   {"at": 5250, "channels": [7], "shape": "fast", "amplitude": 2500},
   {"at": 5260, "channels": [6], "shape": "fast", "amplitude": 2500},
+  {"at": 5270, "channels": [8], "shape": "fast", "amplitude": 2500},
   {"at": 7564, "channels": [0, 5], "shape": "fast", "amplitude": 2500}
  ]
 }
