@@ -8,6 +8,7 @@
   {"length": 802},
   {"length": 802},
   {"length": 802},
+  {"length": 802},
   {"length": 600}
  ],
  "adc_base": 8292,
@@ -86,8 +87,12 @@
   {"section": 6, "at": 302, "jtag": "bist_start"},
   {"section": 6, "at": 502, "jtag": "bist_poll", "timeout": 30000},
   {"section": 7, "at": 0, "read": "STATUS", "mask": 7, "expect": 7},
-  {"section": 7, "at": 20, "jtag": "bist_status", "expect": 1048573},
-  {"section": 7, "at": 400, "end": true}
+  {"section": 7, "at": 198, "reset": "rst_n", "length": 200},
+  {"section": 7, "at": 302, "jtag": "bist_start"},
+  {"section": 7, "at": 502, "jtag": "bist_poll", "timeout": 30000},
+  {"section": 8, "at": 0, "read": "STATUS", "mask": 7, "expect": 7},
+  {"section": 8, "at": 20, "jtag": "bist_status", "expect": 1048573},
+  {"section": 8, "at": 400, "end": true}
  ],
  "pulses": [
   {"at": 3064, "channels": "all", "shape": "fast", "amplitude": [2000, 2400, 2800, 3600, 4000, 4400, 5200, 5600, 6000, 6800, 7200, 7600]},
