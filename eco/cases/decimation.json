@@ -1,5 +1,5 @@
 {
- "purpose": "Decimation and energy arithmetic: D = 32 with full-scale pulses (the widest lane sums) and no pre-trigger, D = 4 with the shortest energy filter and L = 5, G = 3, the deepest fast line (L = 6, G = 4) with a negative energy under the largest pole-zero factor, and the longest trace. ENERGY_GAP and PRETRIGGER are written before the register they are clamped against, so the energy filter and the trace use the written values. On channel 10 a second pulse comes after the 500-sample trace has been read out but before P + 4 fresh samples are written, so it is lost. On partition 1, TRACE_LENGTH drops to 8 while the link still carries channel 4's trace of 256 samples, and channel 5's short trace, complete by then, follows it with no idle cycle and must carry the new length in its header. Then partition 1 goes back to TL = 256 with P = 0, and channel 4 triggers once. Its channel arms a few samples after writing resumes, and PRETRIGGER is raised to 252 while it is armed. The next crossing, after the new P is in force but with far fewer than P + 4 fresh samples written, must be lost and counted in LOST. The one after it, once 256 fresh samples are certain, must carry a trace of 252 pre-trigger samples in time order. Last, partitions 0 and 2 take traces at both ends of the pre-trigger range at TL = 256: P = 251, where TL - P - 4 = 1 sample is written after the decision, and P = 252, where none is. Partition 0 gets 251 and then a write of 300, which is clamped to 252, and partition 2 gets 252 and then 251. In each setting channels 1 and 2, and channels 6 and 8, cross ten samples apart three times, 1000 samples apart, so that each of the three channel positions of a partition takes both values and the second trace waits frozen behind the first one's readout. Every crossing must give a trace whose last samples hold the start of its pulse.",
+ "purpose": "Decimation and energy arithmetic: D = 32 with full-scale pulses (the widest lane sums) and no pre-trigger, D = 4 with the shortest energy filter and L = 5, G = 3, the deepest fast line (L = 6, G = 4) with a negative energy under the largest pole-zero factor, and the longest trace. ENERGY_GAP and PRETRIGGER are written before the register they are clamped against, so the energy filter and the trace use the written values. On channel 10 a second pulse comes after the 500-sample trace has been read out but before P + 4 fresh samples are written, so it is lost. On partition 1, TRACE_LENGTH drops to 8 while the link still carries channel 4's trace of 256 samples, and channel 5's short trace, complete by then, follows it with no idle cycle and must carry the new length in its header. Then partition 1 goes back to TL = 256 with P = 0, and channel 4 triggers once. Its channel arms a few samples after writing resumes, and PRETRIGGER is raised to 252 while it is armed. The next crossing, after the new P is in force but with far fewer than P + 4 fresh samples written, must be lost and counted in LOST. The one after it, once 256 fresh samples are certain, must carry a trace of 252 pre-trigger samples in time order. Last, partitions 0 and 2 take traces at both ends of the pre-trigger range at TL = 256: P = 251, where TL - P - 4 = 1 sample is written after the decision, and P = 252, where none is. Partition 0 gets 251 and then a write of 300, which is clamped to 252, and partition 2 gets 252 and then 251. In each setting channels 1 and 2, and channels 6 and 8, cross ten samples apart three times, 1000 samples apart, so that each of the three channel positions of a partition takes both values and the second trace waits frozen behind the first one's readout. Every crossing must give a trace whose last samples hold the start of its pulse. Meanwhile partition 3 runs at TL = 500 with P = 100, channels 9, 10 and 11 cross ten samples apart, and TRACE_LENGTH drops to 256 before the first of the three readouts. All three traces must hold 500 samples. Partition 3 then goes back to TL = 500 and P = 511.",
  "sections": [
   {"length": 13064}
  ],

@@ -1,5 +1,5 @@
 {
- "purpose": "The register map: identification and status, scratch, error responses for unaligned and undecoded addresses and for partial strobes, reset values, clamping (stored for FAST_FILTER, ENERGY_RISE, TRACE_LENGTH and BASELINE, applied on use and read back for ENERGY_GAP and PRETRIGGER), read-only registers, and the time base with its snapshot rule across a 32-bit carry. While the time runs up to the carry, channel 1 and then channel 0 of partition 0 cross 10 samples apart at reset settings (TL = 256, P = 64), and TRACE_LENGTH drops to 8 while channel 0's complete trace waits behind channel 1's readout. Channel 0's trace must still hold the 256 samples from 64 before its trigger. Partition 2 does the same with channels 7 and 6, with TRACE_LENGTH raised to 500. Both partitions then go back to 256.",
+ "purpose": "The register map: identification and status, scratch, error responses for unaligned and undecoded addresses and for partial strobes, reset values, clamping (stored for FAST_FILTER, ENERGY_RISE, TRACE_LENGTH and BASELINE, applied on use and read back for ENERGY_GAP and PRETRIGGER), read-only registers, and the time base with its snapshot rule across a 32-bit carry. While the time runs up to the carry, channel 1 and then channel 0 of partition 0 cross 10 samples apart at reset settings (TL = 256, P = 64), and TRACE_LENGTH drops to 8 while channel 0's complete trace waits behind channel 1's readout. Channel 0's trace must still hold the 256 samples from 64 before its trigger. Partition 2 does the same with channels 7 and 6, with TRACE_LENGTH raised to 500. Both partitions then go back to 256. Channels 3, 4 and 5 cross just before, and partition 1 drops to TRACE_LENGTH = 8 after their decisions and before the first readout. Channel 8 crosses behind 7 and 6, and partition 2 is written to 400 before channel 7's readout starts. Every one of these traces must keep 256 samples.",
  "sections": [
   {"length": 10736}
  ],
