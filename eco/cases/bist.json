@@ -1,5 +1,5 @@
 {
- "purpose": "The test access port: IDCODE, BYPASS, a BIST start refused during core reset, then BIST started in mid-traffic with trst_n pulsed during the run; the stream must stay silent until the core restarts, and traffic must resume. A second run follows without a reset in between: the status read during it must show nothing done and nothing passed, and it must end as clean as the first, so that no engine state left over from the first run (march element, background, address, fail bits) goes unseen. After it, rst_n and axil_rst_n are pulsed while SCAN_MODE holds test_mode high, where the pins reset the core and the AXI4-Lite side directly, STATUS must show the core not ready during the pulse, and a written threshold and SCRATCH must read their reset values afterwards. Then BIST_START is sent five times, each with its Update-DR shortly after a release of rst_n (about 50, 70, 85, 108 and 146 ns after it). A start after the release is not refused, so every run must start, hold the core and end with done and every pass bit set. A sixth start has its Update-DR about 24 ns after the release, in the first tck cycle after the acknowledge falls, and must run as well.",
+ "purpose": "The test access port: IDCODE, BYPASS, a BIST start refused during core reset, then BIST started in mid-traffic with trst_n pulsed during the run; the stream must stay silent until the core restarts, and traffic must resume. A second run follows without a reset in between: the status read during it must show nothing done and nothing passed, and it must end as clean as the first, so that no engine state left over from the first run (march element, background, address, fail bits) goes unseen. After it, rst_n and axil_rst_n are pulsed while SCAN_MODE holds test_mode high, where the pins reset the core and the AXI4-Lite side directly, STATUS must show the core not ready during the pulse, and a written threshold and SCRATCH must read their reset values afterwards. Then BIST_START is sent five times, each with its Update-DR shortly after a release of rst_n (about 50, 70, 85, 108 and 146 ns after it). A start after the release is not refused, so every run must start, hold the core and end with done and every pass bit set. A sixth start has its Update-DR about 8 ns after the release, a tck cycle before the acknowledge reaches tck, and must run as well.",
  "sections": [
   {"length": 3864},
   {"length": 9500},
@@ -87,7 +87,7 @@
   {"section": 6, "at": 302, "jtag": "bist_start"},
   {"section": 6, "at": 502, "jtag": "bist_poll", "timeout": 30000},
   {"section": 7, "at": 0, "read": "STATUS", "mask": 7, "expect": 7},
-  {"section": 7, "at": 198, "reset": "rst_n", "length": 200},
+  {"section": 7, "at": 200, "reset": "rst_n", "length": 200},
   {"section": 7, "at": 302, "jtag": "bist_start"},
   {"section": 7, "at": 502, "jtag": "bist_poll", "timeout": 30000},
   {"section": 8, "at": 0, "read": "STATUS", "mask": 7, "expect": 7},
