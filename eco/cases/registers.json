@@ -1,5 +1,5 @@
 {
- "purpose": "The register map: identification and status, scratch, error responses for unaligned and undecoded addresses and for partial strobes, reset values, clamping (stored for FAST_FILTER, ENERGY_RISE, TRACE_LENGTH and BASELINE, applied on use and read back for ENERGY_GAP and PRETRIGGER), read-only registers, and the time base with its snapshot rule across a 32-bit carry. While the time runs up to the carry, channel 1 and then channel 0 of partition 0 cross 10 samples apart at reset settings (TL = 256, P = 64), and TRACE_LENGTH drops to 8 while channel 0's complete trace waits behind channel 1's readout. Channel 0's trace must still hold the 256 samples from 64 before its trigger. Partition 2 does the same with channels 7 and 6, with TRACE_LENGTH raised to 500. Both partitions then go back to 256.",
+ "purpose": "The register map: identification and status, scratch, error responses for unaligned and undecoded addresses and for partial strobes, reset values, clamping (stored for FAST_FILTER, ENERGY_RISE, TRACE_LENGTH and BASELINE, applied on use and read back for ENERGY_GAP and PRETRIGGER), read-only registers, and the time base with its snapshot rule across a 32-bit carry. While the time runs up to the carry, channel 1 and then channel 0 of partition 0 cross 10 samples apart at reset settings (TL = 256, P = 64), and TRACE_LENGTH drops to 8 while channel 0's complete trace waits behind channel 1's readout. Channel 0's trace must still hold the 256 samples from 64 before its trigger. Partition 2 does the same with channels 7 and 6, with TRACE_LENGTH raised to 500. Both partitions then go back to 256. Channels 3, 4 and 5 cross just before, and partition 1 drops to TRACE_LENGTH = 8 after their decisions and before the first readout. Channel 8 crosses behind 7 and 6, and partition 2 is written to 400 before channel 7's readout starts. Every one of these traces must keep 256 samples.",
  "sections": [
   {"length": 10736}
  ],
@@ -100,10 +100,13 @@
   {"read": "p3.CHANNEL_ENABLE", "at": 4920},
   {"at": 5000, "write": "p1.ENERGY_RISE", "value": 1},
   {"at": 5048, "write": "p1.ENERGY_GAP", "value": 1},
+  {"at": 5250, "write": "p1.TRACE_LENGTH", "value": 8},
+  {"at": 5350, "write": "p2.TRACE_LENGTH", "value": 400},
   {"at": 5440, "write": "p0.TRACE_LENGTH", "value": 8},
   {"at": 5490, "write": "p2.TRACE_LENGTH", "value": 500},
   {"at": 6100, "write": "p0.TRACE_LENGTH", "value": 256},
   {"at": 6150, "write": "p2.TRACE_LENGTH", "value": 256},
+  {"at": 7300, "write": "p1.TRACE_LENGTH", "value": 258},
   {"read": "TIME_LO", "expect": [4294967040, 4294967295], "at": 7844},
   {"read": "TIME_HI", "expect": 0, "at": 8064},
   {"time": true, "at": 8112},
@@ -138,10 +141,14 @@
   {"at": 10536, "end": true}
  ],
  "pulses": [
+  {"at": 5150, "channels": [3], "shape": "fast", "amplitude": 2500},
+  {"at": 5160, "channels": [4], "shape": "fast", "amplitude": 2500},
+  {"at": 5170, "channels": [5], "shape": "fast", "amplitude": 2500},
   {"at": 5200, "channels": [1], "shape": "fast", "amplitude": 2500},
   {"at": 5210, "channels": [0], "shape": "fast", "amplitude": 2500},
   {"at": 5250, "channels": [7], "shape": "fast", "amplitude": 2500},
   {"at": 5260, "channels": [6], "shape": "fast", "amplitude": 2500},
+  {"at": 5270, "channels": [8], "shape": "fast", "amplitude": 2500},
   {"at": 7564, "channels": [0, 5], "shape": "fast", "amplitude": 2500}
  ]
 }
