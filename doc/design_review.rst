@@ -258,8 +258,9 @@ that exists but has no result in the runs record yet is marked as such.
        ``capture_length`` and a new ``capture_words`` registered beside it,
        and the readout start and the header use them. Release 1.1.
      - ECO runs +test=registers (TL lowered to 8 in partition 0, raised to
-       500 in partition 2) and +test=backpressure (tready held low on a FIFO
-       0 packet); both fail on 1.0 and pass on 1.1 (k01)
+       500 in partition 2, and a TL write while traces wait on every channel
+       position), +test=backpressure (tready held low on a FIFO 0 packet) and
+       +test=decimation (partition 3); they fail on 1.0 and pass on 1.1 (k01)
    * - R20
      - serious
      - TL 256, P 0. After a readout, writing resumes at sample w, and the
@@ -311,6 +312,7 @@ that exists but has no result in the runs record yet is marked as such.
        after four tck cycles of one that stays high, which is a refusal
        (core in reset, or a request pending at its release). Release 1.1,
        as an ECO of 10 cells in the top level.
-     - ECO run +test=bist (five starts at about 50 to 146 ns after rst_n
-       rises; the first three are dropped on 1.0) (k01)
+     - ECO run +test=bist (starts from about 8 to 146 ns after rst_n rises,
+       the earlier ones dropped on 1.0) (k01); the refusal count's stuck
+       request mutant still survives (tb/README.rst)
 
