@@ -205,8 +205,14 @@ What was not done
   logic of the changed registers that no new gate could take. The ECO keeps
   every release cell, so they stay; they cost area and some switching power.
 * In the partition the router moved 786 nets that the patch did not touch.
-  Only the top's route holds its clock nets; the partition's passed
-  sign-off without it and was not routed again.
+  Only the top's route holds its clock nets. Two trials on the partition
+  were stopped: holding every untouched net left 192,824 router violations,
+  since the held copies clash with the nets' own pin shapes, and holding
+  the clock nets still left 24 violations after seven passes. The
+  partition's layout without a hold passed sign-off.
+* Sign-off's rtl check rests 51 of 11,934 compare points in the partition
+  on 20,000 random cycles, as 1.0 did with 50 (the energy filter's carry
+  registers).
 * The patch is as large as the new netlist's structure makes it. Where the
   new synthesis built a register's input from other gates than 1.0's, the
   patch copies that cone rather than rewiring the old one.
