@@ -206,9 +206,9 @@ What was not done
   every release cell, so they stay; they cost area and some switching power.
 * In the partition the router moved 786 nets that the patch did not touch.
   Only the top's route holds its clock nets. Two trials on the partition
-  were stopped: holding every untouched net left 192,824 router violations,
-  since the held copies clash with the nets' own pin shapes, and holding
-  the clock nets still left 24 violations after seven passes. The
+  were stopped: holding every untouched net left 192,824 router violations
+  (the cause was not traced), and holding the clock nets still left 24
+  violations after seven passes. The
   partition's layout without a hold passed sign-off.
 * Sign-off's rtl check rests 51 of 11,934 compare points in the partition
   on 20,000 random cycles, as 1.0 did with 50 (the energy filter's carry
