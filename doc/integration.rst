@@ -15,7 +15,12 @@ constrain and test the block.
 
 Each figure below names the run that made it. Run o12 is the sign-off of
 release 1.0, and run o13 rebuilt the same layout from a clean checkout for
-the hand-off.
+the hand-off. Run k03 is release 1.1's ECO on those layouts, with its own
+checks (``make eco-checks``). Where 1.1 changes a figure that the chip
+depends on (power, IR drop), both are given. The timing figures of the
+models, clock arrivals and port budgets below are 1.0's; the 1.1 hand-off's
+views.rpt, clock arrival file and the chip-side check of ``make eco-checks``
+hold 1.1's, and every budget is met there too.
 
 
 Hand-off
@@ -211,14 +216,15 @@ tap as a source.
      - Value
      - Source
    * - Workload power of the block
-     - 183.4 mW
-     - sign-off, run o12
+     - 185.5 mW (1.0: 183.4 mW)
+     - sign-off, runs k03 and o12
    * - Workload power of each partition
-     - 42.2 mW
-     - sign-off, run o12
+     - 42.7 mW (1.0: 42.2 mW)
+     - sign-off, runs k03 and o12
    * - Static IR drop, partition and top
-     - 0.146% + 0.671%, 0.818% summed at the worst placement
-     - run o12
+     - 0.146% + 0.679%, 0.826% summed at the worst placement (1.0:
+       0.146% + 0.671%, 0.818%)
+     - runs k03 and o12
    * - IR drop budget of the block
      - 2% at 1.25 times the workload power (1.6% at the workload)
      - doc/plan.rst, Power
@@ -834,12 +840,13 @@ What the chip must provide
 Supply
 ------
 
-The chip grid must join all ten taps and deliver 0.153 A at 1.2 V for the
-workload (183.4 mW), and 0.191 A at 1.25 times that power. The block's
-drops were found with ideal sources at the taps, 0.818% at the workload and
-1.022% at 1.25 times it, both levels summed at the worst placement. Under
-the requirements' 2% rule at 1.25 times the workload power, the chip's grid
-may therefore drop 0.98% at that power from its supply to the taps.
+The chip grid must join all ten taps and deliver 0.155 A at 1.2 V for the
+workload (185.5 mW in release 1.1), and 0.193 A at 1.25 times that power.
+The block's drops were found with ideal sources at the taps, 0.826% at the
+workload and 1.032% at 1.25 times it, both levels summed at the worst
+placement (run k03; 1.0: 0.818% and 1.022%). Under the requirements' 2% rule
+at 1.25 times the workload power, the chip's grid may therefore drop 0.96%
+at that power from its supply to the taps.
 
 Clocks and resets
 -----------------
