@@ -12,7 +12,8 @@ ECO_TOP := $(ECO)/top
 
 # Levels
 # An ECO of the top builds on the ECO's partition: its views, and its filled
-# GDS, which the top's GDS takes in.
+# GDS, which the top's GDS takes in. The partition's LEF comes first, since
+# its rule makes the models too.
 ECO_PARTITION_VIEWS ?= $(ECO_PARTITION)/views
 ECO_PARTITION_GDS ?= $(ECO_PARTITION)/final/dpp_partition_filled.gds
 
@@ -27,7 +28,7 @@ eco_gds_options_partition :=
 
 eco_design_top := moraine_dpp
 eco_release_top := $(TOP)
-eco_session_top := $(TOP_SESSION) $(TOP_SDC) $(ECO_PARTITION_VIEWS)/dpp_partition_slow.lib \
+eco_session_top := $(TOP_SESSION) $(TOP_SDC) $(ECO_PARTITION_VIEWS)/dpp_partition.lef $(ECO_PARTITION_VIEWS)/dpp_partition_slow.lib \
 	$(ECO_PARTITION_VIEWS)/dpp_partition_fast.lib
 eco_cells_top := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
 	$(ECO_PARTITION_GDS)
