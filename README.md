@@ -91,7 +91,7 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks at both levels, synthesis, both levels' flows through detailed routing, fill and GDS, the timing views of every mode and the abstract with their check, the early constraint check on each placed layout, equivalence of each level's routed netlist with its RTL, the floorplan and scan check, the flow gate (scripts/flow_gate.py), the IR feed points, flat timing of the whole hierarchy and timing of the filled partition, the models against flat timing, the TopMetal2 spacing and the chip-side check of the views, each with the bad input on which it must fail, and the bad inputs of the density, fill, hand-off and strict antenna checks. For release 1.1 it adds the ECO's lock, design, bench and mutant checks at both levels, the check that the patched model regenerates 1.0's runs unchanged, the check that the new cases fail on the 1.0 RTL (with its bad input), both levels' ECO layouts through fill and views, and the equivalence of the ECO's routed netlists with the patched RTL. `make all` builds every result, `make handoff-1.0` collects the hand-off files of release 1.0 into build/handoff and `make handoff` those of release 1.1 from the ECO's databases into build/eco/handoff (doc/integration.rst), `make eco-checks` runs our own layout and netlist checks again on the ECO's databases and writes build/eco/checks/summary.rpt, and `make signoff` rebuilds both levels and both ECOs, runs the full sign-off of each of the four configurations under the release bars (1.0's first) and then our own checks, on 1.0's layouts and again on the ECO's (scan shift through all 16 chains, four-state reset, BIST through the TAP, hold-buffer area, flat and partition timing of the filled layouts, the models against flat timing, the kit's density deck, TopMetal2 spacing, the IR sum, the strict antenna check and the chip-side check). `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv instead, since a release run compares with the record.
+It runs the sign-off command's lock, design, bench and mutant checks at both levels, synthesis, both levels' flows through detailed routing, fill and GDS, the timing views of every mode and the abstract with their check, the early constraint check on each placed layout, equivalence of each level's routed netlist with its RTL, the floorplan and scan check, the flow gate (scripts/flow_gate.py), the IR feed points, flat timing of the whole hierarchy and timing of the filled partition, the models against flat timing, the TopMetal2 spacing and the chip-side check of the views, each with the bad input on which it must fail, and the bad inputs of the density, fill, hand-off and strict antenna checks. For release 1.1 it adds the ECO's lock, design, bench and mutant checks at both levels, the check that the patched model regenerates 1.0's runs unchanged, the check that the new cases fail on the 1.0 RTL (with its bad input), both levels' ECO layouts through fill and views, and the equivalence of the ECO's routed netlists with the patched RTL. A clean run took 34 minutes at commit 4d773b5. `make all` builds every result, `make handoff-1.0` collects the hand-off files of release 1.0 into build/handoff and `make handoff` those of release 1.1 from the ECO's databases into build/eco/handoff (doc/integration.rst), `make eco-checks` runs our own layout and netlist checks again on the ECO's databases and writes build/eco/checks/summary.rpt, and `make signoff` rebuilds both levels and both ECOs, runs the full sign-off of each of the four configurations under the release bars (1.0's first) and then our own checks, on 1.0's layouts and again on the ECO's (scan shift through all 16 chains, four-state reset, BIST through the TAP, hold-buffer area, flat and partition timing of the filled layouts, the models against flat timing, the kit's density deck, TopMetal2 spacing, the IR sum, the strict antenna check and the chip-side check). `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv instead, since a release run compares with the record.
 
 The strict antenna check (scripts/check_antenna.py, `make antenna-strict`) runs on the top's merged GDS, because the partitions' abstracts carry no antenna values and the nets that cross a partition's edge are judged only there. It builds a copy of the kit's antenna deck in the build folder at each run. In the copy, a diode clears the area of the layer that joins it and of every layer above, and the rest is judged by the limits without a diode. The kit's deck also accepts a diode that only a higher metal reaches. Any item in its 31 categories fails the check, and so does a report that is missing, unreadable or short of a category. The run takes about 10 minutes on 4 threads. Its bad case (`make antenna-strict-case`) is an inverter whose input reaches a 1 mm Metal2 wire with no diode, drawn at run time.
 
