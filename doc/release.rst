@@ -5,6 +5,14 @@ moraine_dpp releases
 Release 1.1
 ===========
 
+Release 1.1 is commit 4d773b5. One ``make signoff`` from a clean checkout
+of that commit, with an empty build folder (run k04, 90 minutes), rebuilt
+release 1.0's layouts, applied the ECO to them, gave SIGNOFF PASS under the
+release bars for the four configurations (dpp_partition, moraine_dpp and
+their ECO configurations), and every one of our own checks passed on both
+releases' layouts and failed on its bad input. ``make handoff`` and
+``make handoff-1.0`` then collected both hand-offs.
+
 Release 1.1 answers the five findings R19 to R23 of doc/design_review.rst,
 which a reading of the 1.0 RTL against the interface specification found
 after release 1.0. Three are RTL faults (R19 and R20 in the partition's
@@ -23,19 +31,36 @@ database, and the ECO's own goals.
 
 ``make handoff`` collects the 1.1 hand-off into build/eco/handoff, with the
 same files as 1.0 and manifest.tsv naming the release on its first line.
-Every file that comes from a layout or a netlist is new in 1.1: the GDS,
+Against the 1.0 hand-off of run k04, these files are new in 1.1: the GDS,
 both netlists and both SPEF files, the twelve timing models and the clock
-arrivals, the scan chain report (with each chain's length before and after
-the ECO) and the tester's sequences, views.rpt, and the sign-off record.
-The LEF keeps 1.0's pins, outline and blockages, and the constraints are
-1.0's. The 1.1 hand-off adds eco/, with the RTL patches and each level's
-ECO measurement report (slack in every mode and corner, the new registers'
-clock latency, skew and slew, the worst paths through the patch, hold
-cells, IR drop and power).
+arrivals, views.rpt, the scan chain report (with each chain's length before
+and after the ECO) and the tester's sequences, and the resolved functional
+constraints, whose JTAG input budgets now name another reference register
+of tck. The LEF and the constraint files of the four modes are equal to
+1.0's. The 1.1 hand-off adds eco/ (38 files in all, against 31), with the
+RTL patches and each level's ECO measurement report (slack in every mode
+and corner, the new registers' clock latency, skew and slew, the worst
+paths through the patch, hold cells, IR drop and power).
 
 The tester's rule for BIST_START is unchanged by R23: a start is refused
 while the core is in reset, and now also runs when its Update-DR falls
 just after rst_n rises.
+
+.. list-table:: Runs behind release 1.1
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it gave
+   * - k04
+     - ``make signoff`` from a clean checkout of 4d773b5 under the release
+       bars, then both hand-offs
+   * - k03
+     - the ECO on both levels and its sign-off with ``--record``, which wrote
+       the ECO's rows of runs/signoff.csv
+   * - k01, k02
+     - the new bench cases on the 1.0 RTL (R19, R20, R23 fail there) and
+       the restart rule of R21
 
 What release 1.1 did not check, besides the items listed for 1.0 below:
 

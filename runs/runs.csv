@@ -64,3 +64,5 @@ k01_cases_on_release,both,bench of the ECO runs on the 1.0 RTL (registers backpr
 k02_restart_close,both,bench of the restart and time_load cases on the 1.0 and the patched RTL (pass; an RTL with the old interface wording fails),,,,,,,,,e2d0f66,k02_restart_close.rst
 k03_partition_eco,dpp_partition,ECO on the 1.0 filled database; sign-off of the ECO configuration with --record (PASS),0.179,0.00,0.063,,0,459187,,1245.12 x 1077.30,b14055b,k03_eco_layouts.rst
 k03_top_eco,moraine_dpp,ECO on the 1.0 filled database with the ECO partition; sign-off with --record (PASS),0.666,0.00,0.057,,0,149204,,2674.08 x 2676.24,5b34fe9,k03_eco_layouts.rst
+k04_partition_signoff,dpp_partition,make signoff from a clean checkout with --release: 1.0 and ECO configurations (PASS),0.179,0.00,0.063,0,0,459187,,1245.12 x 1077.30,4d773b5,k04_release_signoff.rst
+k04_top_signoff,moraine_dpp,make signoff from a clean checkout with --release: 1.0 and ECO configurations (PASS; own checks PASS; both hand-offs PASS),0.666,0.00,0.057,0,0,149204,,2674.08 x 2676.24,4d773b5,k04_release_signoff.rst

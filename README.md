@@ -22,7 +22,7 @@ Release 1.1 answers five findings of a reading of the 1.0 RTL. Three are RTL fau
 | power at the workload, static IR drop | 42.69 mW (1.0: 42.19), 0.146% | 185.45 mW (1.0: 183.44), 0.741% (1.0: 0.733%) |
 | coverage, lines / branches; mutants, all / control | 99.8% / 99.8%; 29 of 30 / 18 of 20 | 99.9% / 99.3%; 28 of 30 / 17 of 20 |
 
-The figures come from run k03 (`signoff run --record` on both ECO configurations in the working build). `make signoff` builds and signs off both releases, 1.0 first, and `make handoff` collects the 1.1 hand-off from the ECO's databases (doc/release.rst).
+Release 1.1 is commit 4d773b5. One `make signoff` from a clean checkout of that commit, with an empty build folder (run k04, 90 minutes), rebuilt release 1.0's layouts, applied the ECO, gave SIGNOFF PASS under the release bars for all four configurations (both levels of 1.0 and of the ECO), and every one of our own checks passed on both releases' layouts and failed on its bad input; `make handoff` and `make handoff-1.0` then collected both hand-offs. The commits after 4d773b5 change only documents and run records. The figures below come from run k03 (`signoff run --record` on both ECO configurations in the working build), and k04 gave the same.
 
 ### Faults of release 1.0
 
