@@ -14,7 +14,7 @@ Release 1.1 answers five findings of a reading of the 1.0 RTL. Three are RTL fau
 
 | | partition (`dpp_partition`) | top (`moraine_dpp`) |
 |---|---|---|
-| RTL change | trace settings held at the decision, re-arm check while armed (findings 1, 2) | BIST start handshake in the test control (finding 5) |
+| RTL change | trace settings held at the decision, re-arm check while armed (R19, R20) | BIST start handshake in the test control (R23) |
 | cells added (patch and repair) | 1,132 (58 registers) | 10 (3 registers) |
 | release cells moved or removed | none (fillers aside) | none (fillers aside) |
 | nets rerouted (sign-off's count) | 3,708, of which the router moved 786 that the patch did not touch | 30 (the route holds the clock nets) |
@@ -22,7 +22,7 @@ Release 1.1 answers five findings of a reading of the 1.0 RTL. Three are RTL fau
 | power at the workload, static IR drop | 42.69 mW (1.0: 42.19), 0.146% | 185.45 mW (1.0: 183.44), 0.741% (1.0: 0.733%) |
 | coverage, lines / branches; mutants, all / control | 99.8% / 99.8%; 29 of 30 / 18 of 20 | 99.9% / 99.3%; 28 of 30 / 17 of 20 |
 
-Release 1.1 is commit 4d773b5. One `make signoff` from a clean checkout of that commit, with an empty build folder (run k04, 90 minutes), rebuilt release 1.0's layouts, applied the ECO, gave SIGNOFF PASS under the release bars for all four configurations (both levels of 1.0 and of the ECO), and every one of our own checks passed on both releases' layouts and failed on its bad input; `make handoff` and `make handoff-1.0` then collected both hand-offs. The commits after 4d773b5 change only documents and run records. The figures below come from run k03 (`signoff run --record` on both ECO configurations in the working build), and k04 gave the same.
+Release 1.1 is commit 4d773b5. One `make signoff` from a clean checkout of that commit, with an empty build folder (run k04, 90 minutes), rebuilt release 1.0's layouts, applied the ECO, gave SIGNOFF PASS under the release bars for all four configurations (both levels of 1.0 and of the ECO), and every one of our own checks passed on both releases' layouts and failed on its bad input; `make handoff` and `make handoff-1.0` then collected both hand-offs. The commits after 4d773b5 change only documents and run records. The figures in the table above come from run k03 (`signoff run --record` on both ECO configurations in the working build), and k04 gave the same.
 
 ### Faults of release 1.0
 
