@@ -241,6 +241,7 @@ $(PARTITION)/reports/global_route_congestion.png: $(PARTITION)/reports/6_global_
 include scripts/checks.mk
 include scripts/signoff_checks.mk
 include eco/source.mk
+include dpp16/source.mk
 include flow/eco/eco.mk
 include flow/eco/checks.mk
 

@@ -1,4 +1,4 @@
-# Shared by the release's configuration and the ECO's: macros, modes, ports and scan.
+# Partition body shared by the 12-channel configurations (release and ECO) and the 16-channel derivative: macros, modes, ports and scan.
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
