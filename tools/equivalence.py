@@ -10,7 +10,8 @@ import sys
 # eqcheck refuses a path through a symbolic link and inputs in its working
 # folder, so the job runs in the real output folder with its inputs one
 # folder below.
-CLOCKS = {"dpp_partition": ["clk"], "moraine_dpp": ["clk", "axil_clk", "tck"]}
+CLOCKS = {"dpp_partition": ["clk"], "moraine_dpp": ["clk", "axil_clk", "tck"],
+          "dpp16_partition": ["clk"], "moraine_dpp16": ["clk", "axil_clk", "tck"]}
 SCAN_OUTPUTS = "scan_out"
 
 
