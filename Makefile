@@ -8,7 +8,26 @@ include tools/tools.mk
 PYTHON ?= python3
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Levels. The 16-channel derivative runs the same rules in a make of its own
+# (VARIANT=dpp16, see dpp16/dpp16.mk) on its patched copy of the sources.
+PARTITION_CONSTRAINTS := constraints/dpp_partition
+TOP_CONSTRAINTS := constraints/moraine_dpp
+ifeq ($(VARIANT),dpp16)
+BUILD := build/dpp16
+PARTITION_DESIGN := dpp16_partition
+TOP_DESIGN := moraine_dpp16
+RTL := $(sort $(wildcard build/dpp16/source/rtl/*.sv))
+PARTITION_SETTINGS := dpp16/flow/partition_settings.tcl
+TOP_SETTINGS := dpp16/flow/top_settings.tcl
+else
+BUILD := build
+PARTITION_DESIGN := dpp_partition
+TOP_DESIGN := moraine_dpp
 RTL := $(sort $(wildcard rtl/*.sv))
+PARTITION_SETTINGS := flow/partition/settings.tcl
+TOP_SETTINGS := flow/top/settings.tcl
+endif
 STAMP := $(PYTHON) flow/common/stamp.py
 SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
@@ -18,8 +37,6 @@ CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
 SRAM_LEFS := $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
 SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
-PARTITION_SETTINGS := flow/partition/settings.tcl
-TOP_SETTINGS := flow/top/settings.tcl
 
 # A step's log keeps its wall time on the last line.
 run = @echo "$(2)"; mkdir -p $(dir $(2)); start=$$(date +%s%3N); $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }; \
@@ -35,35 +52,35 @@ run = @echo "$(2)"; mkdir -p $(dir $(2)); start=$$(date +%s%3N); $(1) > $(2) 2>&
 all: synth partition-views partition-gds top-gds top-views
 
 # Synthesis
-PARTITION := build/partition
+PARTITION := $(BUILD)/partition
 PARTITION_SYNTH := $(PARTITION)/synth
-TOP_SYNTH := build/synth
+TOP_SYNTH := $(BUILD)/synth
 
 synth: synth-partition synth-top
 synth-partition: $(PARTITION_SYNTH)/summary.rpt
 synth-top: $(TOP_SYNTH)/summary.rpt
 
-$(PARTITION_SYNTH)/inputs.sha: $(RTL) $(SYNTH_SCRIPT) $(wildcard constraints/dpp_partition/*.sdc) FORCE
+$(PARTITION_SYNTH)/inputs.sha: $(RTL) $(SYNTH_SCRIPT) $(wildcard $(PARTITION_CONSTRAINTS)/*.sdc) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
-$(PARTITION_SYNTH)/dpp_partition.v: $(PARTITION_SYNTH)/inputs.sha
-	$(call run,$(SYNTH) $(SYNTH_SCRIPT) dpp_partition constraints/dpp_partition/func.sdc \
+$(PARTITION_SYNTH)/$(PARTITION_DESIGN).v: $(PARTITION_SYNTH)/inputs.sha
+	$(call run,$(SYNTH) $(SYNTH_SCRIPT) $(PARTITION_DESIGN) $(PARTITION_CONSTRAINTS)/func.sdc \
 		$(PARTITION_SYNTH) "" $(RTL),$(PARTITION_SYNTH)/synth.log)
 
-$(PARTITION_SYNTH)/summary.rpt: $(PARTITION_SYNTH)/dpp_partition.v flow/common/synth_report.py flow/common/netlist.py
-	$(PYTHON) flow/common/synth_report.py $< --top dpp_partition $(addprefix --liberty ,$(SLOW_LIBS)) \
+$(PARTITION_SYNTH)/summary.rpt: $(PARTITION_SYNTH)/$(PARTITION_DESIGN).v flow/common/synth_report.py flow/common/netlist.py
+	$(PYTHON) flow/common/synth_report.py $< --top $(PARTITION_DESIGN) $(addprefix --liberty ,$(SLOW_LIBS)) \
 		$(addprefix --macro ,$(SRAMS)) --output $@
 
-$(TOP_SYNTH)/inputs.sha: $(RTL) $(SYNTH_SCRIPT) $(wildcard constraints/moraine_dpp/*.sdc) FORCE
+$(TOP_SYNTH)/inputs.sha: $(RTL) $(SYNTH_SCRIPT) $(wildcard $(TOP_CONSTRAINTS)/*.sdc) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 # The top is built with the partition as a black box: its own cells only.
-$(TOP_SYNTH)/moraine_dpp.v: $(TOP_SYNTH)/inputs.sha
-	$(call run,$(SYNTH) $(SYNTH_SCRIPT) moraine_dpp constraints/moraine_dpp/func.sdc \
-		$(TOP_SYNTH) dpp_partition $(RTL),$(TOP_SYNTH)/synth.log)
+$(TOP_SYNTH)/$(TOP_DESIGN).v: $(TOP_SYNTH)/inputs.sha
+	$(call run,$(SYNTH) $(SYNTH_SCRIPT) $(TOP_DESIGN) $(TOP_CONSTRAINTS)/func.sdc \
+		$(TOP_SYNTH) $(PARTITION_DESIGN) $(RTL),$(TOP_SYNTH)/synth.log)
 
-$(TOP_SYNTH)/summary.rpt: $(TOP_SYNTH)/moraine_dpp.v flow/common/synth_report.py flow/common/netlist.py
-	$(PYTHON) flow/common/synth_report.py $< --top moraine_dpp $(addprefix --liberty ,$(SLOW_LIBS)) \
+$(TOP_SYNTH)/summary.rpt: $(TOP_SYNTH)/$(TOP_DESIGN).v flow/common/synth_report.py flow/common/netlist.py
+	$(PYTHON) flow/common/synth_report.py $< --top $(TOP_DESIGN) $(addprefix --liberty ,$(SLOW_LIBS)) \
 		$(addprefix --macro ,$(SRAMS)) --output $@
 
 # Partition layout
@@ -72,8 +89,8 @@ SESSION_SCRIPTS := flow/common/session.tcl flow/common/corners.tcl flow/common/s
 	flow/common/clock_report.tcl
 PARTITION_SESSION := flow/partition/level.tcl $(PARTITION_SETTINGS) flow/partition/flow.sdc $(SESSION_SCRIPTS)
 SCAN_SCRIPTS := flow/common/scan.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
-PARTITION_SDC := $(wildcard constraints/dpp_partition/*.sdc)
-partition_step = $(call run,BUILD_DIR=$(PARTITION) $(PNR) flow/partition/$(1).tcl,$(PARTITION)/logs/$(1).log)
+PARTITION_SDC := $(wildcard $(PARTITION_CONSTRAINTS)/*.sdc)
+partition_step = $(call run,BUILD_DIR=$(PARTITION) SETTINGS=$(PARTITION_SETTINGS) $(PNR) flow/partition/$(1).tcl,$(PARTITION)/logs/$(1).log)
 
 partition-floorplan: $(PARTITION)/1_floorplan.odb
 partition-grid: $(PARTITION)/2_grid.odb
@@ -84,20 +101,20 @@ partition-global-route: $(PARTITION)/6_global_route.odb
 partition-route: $(PARTITION)/7_route.odb
 partition-final: $(PARTITION)/8_final.odb
 partition-fill: $(PARTITION)/9_fill.odb
-partition-views: $(PARTITION)/views/dpp_partition.lef
-partition-gds: $(PARTITION)/final/dpp_partition.gds
+partition-views: $(PARTITION)/views/$(PARTITION_DESIGN).lef
+partition-gds: $(PARTITION)/final/$(PARTITION_DESIGN).gds
 partition-image: $(PARTITION)/reports/8_final.png
 
-$(PARTITION)/floorplan/inputs.sha: $(PARTITION_SYNTH)/dpp_partition.v flow/partition/floorplan.py \
+$(PARTITION)/floorplan/inputs.sha: $(PARTITION_SYNTH)/$(PARTITION_DESIGN).v flow/partition/floorplan.py \
 		flow/common/netlist.py flow/common/outline.py $(PARTITION_SETTINGS) $(TOP_SETTINGS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(PARTITION)/floorplan/plan.tcl: $(PARTITION)/floorplan/inputs.sha
-	$(PYTHON) flow/partition/floorplan.py --netlist $(PARTITION_SYNTH)/dpp_partition.v \
+	$(PYTHON) flow/partition/floorplan.py --netlist $(PARTITION_SYNTH)/$(PARTITION_DESIGN).v \
 		$(addprefix --liberty ,$(SLOW_LIBS)) $(addprefix --lef ,$(SRAM_LEFS)) --tech-lef $(TECH_LEF) \
 		--settings $(PARTITION_SETTINGS) --top-settings $(TOP_SETTINGS) --output $(PARTITION)/floorplan
 
-$(PARTITION)/stamps/1_floorplan.sha: $(PARTITION)/floorplan/plan.tcl $(PARTITION_SYNTH)/dpp_partition.v flow/partition/1_floorplan.tcl \
+$(PARTITION)/stamps/1_floorplan.sha: $(PARTITION)/floorplan/plan.tcl $(PARTITION_SYNTH)/$(PARTITION_DESIGN).v flow/partition/1_floorplan.tcl \
 		$(PARTITION_COMMON) $(PARTITION_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(PARTITION)/floorplan/pins.tcl
 
@@ -157,15 +174,15 @@ $(PARTITION)/8_final.odb: $(PARTITION)/stamps/8_final.sha
 # The abstract blocks every layer over the partition, so the partition fills
 # inside its own outline. The shapes are worked out on the routed GDS and drawn
 # into the database, from which extraction sees them.
-$(PARTITION)/stamps/fill_shapes.sha: $(PARTITION)/final/dpp_partition.gds scripts/fill.py FORCE
+$(PARTITION)/stamps/fill_shapes.sha: $(PARTITION)/final/$(PARTITION_DESIGN).gds scripts/fill.py FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
-$(PARTITION)/final/dpp_partition.fill: $(PARTITION)/stamps/fill_shapes.sha
-	$(call run,$(PYTHON) scripts/fill.py shapes --gds $(PARTITION)/final/dpp_partition.gds --cell dpp_partition \
+$(PARTITION)/final/$(PARTITION_DESIGN).fill: $(PARTITION)/stamps/fill_shapes.sha
+	$(call run,$(PYTHON) scripts/fill.py shapes --gds $(PARTITION)/final/$(PARTITION_DESIGN).gds --cell $(PARTITION_DESIGN) \
 		--output $@ --threads 4,$(PARTITION)/logs/fill_shapes.log)
 	grep '^fill:' $(PARTITION)/logs/fill_shapes.log
 
-$(PARTITION)/stamps/9_fill.sha: $(PARTITION)/8_final.odb $(PARTITION)/final/dpp_partition.fill flow/partition/9_fill.tcl \
+$(PARTITION)/stamps/9_fill.sha: $(PARTITION)/8_final.odb $(PARTITION)/final/$(PARTITION_DESIGN).fill flow/partition/9_fill.tcl \
 		flow/common/fill.tcl $(PARTITION_SESSION) $(PARTITION_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
@@ -174,13 +191,13 @@ $(PARTITION)/9_fill.odb: $(PARTITION)/stamps/9_fill.sha
 
 $(PARTITION)/stamps/9_views.sha: $(PARTITION)/9_fill.odb flow/partition/9_views.tcl \
 		flow/common/scaled_parasitics.tcl $(PARTITION_COMMON) $(PARTITION_SDC) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(PARTITION)/final/dpp_partition_filled.spef
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(PARTITION)/final/$(PARTITION_DESIGN)_filled.spef
 
 # One session for each mode and corner of the timing models. The functional
 # slow session also writes the abstract.
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift capture bist
-partition_view = $(call run,BUILD_DIR=$(PARTITION) MODE=$(1) CORNER=$(2) $(PNR) flow/partition/9_views.tcl,$(strip \
+partition_view = $(call run,BUILD_DIR=$(PARTITION) SETTINGS=$(PARTITION_SETTINGS) MODE=$(1) CORNER=$(2) $(PNR) flow/partition/9_views.tcl,$(strip \
 	$(PARTITION)/logs/9_views_$(1)_$(2).log))
 
 define next_line
@@ -188,7 +205,7 @@ define next_line
 
 endef
 
-$(PARTITION)/views/dpp_partition.lef: $(PARTITION)/stamps/9_views.sha
+$(PARTITION)/views/$(PARTITION_DESIGN).lef: $(PARTITION)/stamps/9_views.sha
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call partition_view,$(mode),$(corner))$(next_line)))
 
 # GDS
@@ -201,27 +218,27 @@ PARTITION_GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 $(PARTITION)/final/layout.lyt: $(PARTITION)/8_final.odb
 	$(call layout_tech,$@,$(dir $@),$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))
 
-$(PARTITION)/final/dpp_partition.gds: $(PARTITION)/final/layout.lyt $(PARTITION_GDS_CELLS)
-	$(call run,$(call stream,dpp_partition,$(PARTITION)/final/dpp_partition.def,$(PARTITION_GDS_CELLS),$@,$<),$(PARTITION)/logs/gds.log)
+$(PARTITION)/final/$(PARTITION_DESIGN).gds: $(PARTITION)/final/layout.lyt $(PARTITION_GDS_CELLS)
+	$(call run,$(call stream,$(PARTITION_DESIGN),$(PARTITION)/final/$(PARTITION_DESIGN).def,$(PARTITION_GDS_CELLS),$@,$<),$(PARTITION)/logs/gds.log)
 
 # The stream puts the database's fill on the fill datatype, and the Activ fill
 # is added after it.
-PARTITION_FILLED_GDS := $(PARTITION)/final/dpp_partition_filled.gds
-PARTITION_STREAMED_GDS := $(PARTITION)/final/dpp_partition_streamed.gds
+PARTITION_FILLED_GDS := $(PARTITION)/final/$(PARTITION_DESIGN)_filled.gds
+PARTITION_STREAMED_GDS := $(PARTITION)/final/$(PARTITION_DESIGN)_streamed.gds
 
 $(PARTITION_FILLED_GDS): $(PARTITION)/9_fill.odb $(PARTITION)/final/layout.lyt $(PARTITION_GDS_CELLS) scripts/fill.py
-	$(call run,$(call stream,dpp_partition,$(PARTITION)/final/dpp_partition_filled.def,$(PARTITION_GDS_CELLS),$(PARTITION_STREAMED_GDS),$(PARTITION)/final/layout.lyt),$(PARTITION)/logs/gds_filled.log)
-	$(call run,$(PYTHON) scripts/fill.py gds --gds $(PARTITION_STREAMED_GDS) --cell dpp_partition \
-		--fill $(PARTITION)/final/dpp_partition.fill --output $@,$(PARTITION)/logs/fill_gds.log)
+	$(call run,$(call stream,$(PARTITION_DESIGN),$(PARTITION)/final/$(PARTITION_DESIGN)_filled.def,$(PARTITION_GDS_CELLS),$(PARTITION_STREAMED_GDS),$(PARTITION)/final/layout.lyt),$(PARTITION)/logs/gds_filled.log)
+	$(call run,$(PYTHON) scripts/fill.py gds --gds $(PARTITION_STREAMED_GDS) --cell $(PARTITION_DESIGN) \
+		--fill $(PARTITION)/final/$(PARTITION_DESIGN).fill --output $@,$(PARTITION)/logs/fill_gds.log)
 	grep '^fill:' $(PARTITION)/logs/fill_gds.log
 	rm $(PARTITION_STREAMED_GDS)
 
 # The count check must fail on the partition's GDS streamed without its fill.
 .PHONY: fill-gds-case
-fill-gds-case: $(PARTITION)/final/dpp_partition.gds $(PARTITION)/final/dpp_partition.fill
-	$(call expect_failure,$(PYTHON) scripts/fill.py gds --gds $< --cell dpp_partition \
-		--fill $(PARTITION)/final/dpp_partition.fill --output build/fill_case.gds > build/fill_case.log)
-	grep -q '^fill: dpp_partition  Metal1  *0 shapes on 8/22, [1-9][0-9]* in the fill file, MISMATCH' build/fill_case.log
+fill-gds-case: $(PARTITION)/final/$(PARTITION_DESIGN).gds $(PARTITION)/final/$(PARTITION_DESIGN).fill
+	$(call expect_failure,$(PYTHON) scripts/fill.py gds --gds $< --cell $(PARTITION_DESIGN) \
+		--fill $(PARTITION)/final/$(PARTITION_DESIGN).fill --output build/fill_case.gds > build/fill_case.log)
+	grep -q '^fill: $(PARTITION_DESIGN)  Metal1  *0 shapes on 8/22, [1-9][0-9]* in the fill file, MISMATCH' build/fill_case.log
 
 $(PARTITION)/reports/%.png: $(PARTITION)/%.odb flow/partition/image.tcl
 	@mkdir -p $(PARTITION)/reports
@@ -242,17 +259,18 @@ include scripts/checks.mk
 include scripts/signoff_checks.mk
 include eco/source.mk
 include dpp16/source.mk
+include dpp16/dpp16.mk
 include flow/eco/eco.mk
 include flow/eco/checks.mk
 
 # Pictures of both routed levels for the documents, cut to a few colours so
 # that they stay small
-doc-images: doc/images/dpp_partition_routed.png doc/images/moraine_dpp_routed.png
+doc-images: doc/images/$(PARTITION_DESIGN)_routed.png doc/images/$(TOP_DESIGN)_routed.png
 
-doc/images/dpp_partition_routed.png: $(PARTITION)/reports/8_final.png
+doc/images/$(PARTITION_DESIGN)_routed.png: $(PARTITION)/reports/8_final.png
 	$(call shrink_image,$<,$@)
 
-doc/images/moraine_dpp_routed.png: $(TOP)/reports/8_final.png
+doc/images/$(TOP_DESIGN)_routed.png: $(TOP)/reports/8_final.png
 	$(call shrink_image,$<,$@)
 
 # Floorplan and scan checks of both levels
@@ -260,18 +278,18 @@ check-floorplan: $(PARTITION)/4_place.odb $(TOP)/4_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level partition --def $(PARTITION)/4_place.def \
 		--lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) \
 		--settings $(PARTITION_SETTINGS) --floorplan $(PARTITION)/floorplan/floorplan.json \
-		--limits signoff/dpp_partition.limits.toml
+		--limits signoff/$(PARTITION_DESIGN).limits.toml
 	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP)/4_place.def \
-		--lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) --lef $(PARTITION_VIEWS)/dpp_partition.lef \
+		--lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) --lef $(PARTITION_VIEWS)/$(PARTITION_DESIGN).lef \
 		--settings $(TOP_SETTINGS) --floorplan $(TOP)/floorplan/floorplan.json \
-		--limits signoff/moraine_dpp.limits.toml
+		--limits signoff/$(TOP_DESIGN).limits.toml
 
 # The check must fail on the committed bad floorplan.
 check-floorplan-case:
 	! $(PYTHON) scripts/check_floorplan.py --level partition --def tests/cases/floorplan_bad/dpp_partition.def \
 		--lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) \
 		--settings $(PARTITION_SETTINGS) --floorplan tests/cases/floorplan_bad/floorplan.json \
-		--limits signoff/dpp_partition.limits.toml
+		--limits signoff/$(PARTITION_DESIGN).limits.toml
 
 # Flow gate on the last stage of each level
 flow-gate: $(PARTITION)/8_final.odb $(TOP)/8_final.odb
@@ -287,21 +305,21 @@ flow-gate-case:
 early: early-partition early-top
 
 early-partition: $(PARTITION)/4_place.odb
-	$(SIGNOFF) run signoff/dpp_partition.toml --early $(PARTITION)/4_place.def --out build/signoff/ci_early_partition
+	$(SIGNOFF) run signoff/$(PARTITION_DESIGN).toml --early $(PARTITION)/4_place.def --out $(BUILD)/signoff/ci_early_partition
 
 early-top: $(TOP)/4_place.odb
-	$(SIGNOFF) run signoff/moraine_dpp.toml --early $(TOP)/4_place.def --out build/signoff/ci_early_top
+	$(SIGNOFF) run signoff/$(TOP_DESIGN).toml --early $(TOP)/4_place.def --out $(BUILD)/signoff/ci_early_top
 
 # The last netlist of each level's flow against its RTL
 equivalence: equivalence-partition equivalence-top
 
 equivalence-partition: $(PARTITION)/8_final.odb
-	$(call run,$(EQUIVALENCE) --level dpp_partition --netlist $(PARTITION)/8_final.v \
-		--output build/equivalence/partition $(addprefix --liberty ,$(SLOW_LIBS)) $(RTL),build/equivalence/partition.log)
+	$(call run,$(EQUIVALENCE) --level $(PARTITION_DESIGN) --netlist $(PARTITION)/8_final.v \
+		--output $(BUILD)/equivalence/partition $(addprefix --liberty ,$(SLOW_LIBS)) $(RTL),$(BUILD)/equivalence/partition.log)
 
 equivalence-top: $(TOP)/8_final.odb
-	$(call run,$(EQUIVALENCE) --level moraine_dpp --netlist $(TOP)/8_final.v --black-box dpp_partition \
-		--output build/equivalence/top $(addprefix --liberty ,$(SLOW_LIBS)) $(RTL),build/equivalence/top.log)
+	$(call run,$(EQUIVALENCE) --level $(TOP_DESIGN) --netlist $(TOP)/8_final.v --black-box $(PARTITION_DESIGN) \
+		--output $(BUILD)/equivalence/top $(addprefix --liberty ,$(SLOW_LIBS)) $(RTL),$(BUILD)/equivalence/top.log)
 
 # The ECO's routed netlists against the patched RTL
 equivalence-partition-eco: build/eco/partition/2_route.odb
@@ -316,15 +334,15 @@ equivalence-top-eco: build/eco/top/2_route.odb
 # signoff/pending still reach; OPEN, FAIL or anything else fails.
 bench-partition:
 	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/dpp_partition.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_partition \
-		| tee build/signoff/ci_partition.log
-	tail -1 build/signoff/ci_partition.log | grep -q '^SIGNOFF PARTIAL'
+	$(SIGNOFF) run signoff/$(PARTITION_DESIGN).toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_partition \
+		| tee $(BUILD)/signoff/ci_partition.log
+	tail -1 $(BUILD)/signoff/ci_partition.log | grep -q '^SIGNOFF PARTIAL'
 
 bench-top:
 	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/moraine_dpp.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top \
-		| tee build/signoff/ci_top.log
-	tail -1 build/signoff/ci_top.log | grep -q '^SIGNOFF PARTIAL'
+	$(SIGNOFF) run signoff/$(TOP_DESIGN).toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_top \
+		| tee $(BUILD)/signoff/ci_top.log
+	tail -1 $(BUILD)/signoff/ci_top.log | grep -q '^SIGNOFF PARTIAL'
 
 bench-partition-eco: eco-source
 	@mkdir -p build/signoff
@@ -362,12 +380,12 @@ SIGNOFF_FLAGS ?= --release
 
 signoff-partition: partition-views $(PARTITION_FILLED_GDS)
 	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/dpp_partition.toml $(SIGNOFF_FLAGS) -j 8 | tee build/signoff/dpp_partition.log
-	tail -1 build/signoff/dpp_partition.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
+	$(SIGNOFF) run signoff/$(PARTITION_DESIGN).toml $(SIGNOFF_FLAGS) -j 8 | tee build/signoff/$(PARTITION_DESIGN).log
+	tail -1 build/signoff/$(PARTITION_DESIGN).log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 
 signoff-top: top-fill signoff-partition
-	$(SIGNOFF) run signoff/moraine_dpp.toml $(SIGNOFF_FLAGS) -j 8 | tee build/signoff/moraine_dpp.log
-	tail -1 build/signoff/moraine_dpp.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
+	$(SIGNOFF) run signoff/$(TOP_DESIGN).toml $(SIGNOFF_FLAGS) -j 8 | tee build/signoff/$(TOP_DESIGN).log
+	tail -1 build/signoff/$(TOP_DESIGN).log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 
 # Release 1.1: the ECO's configurations of both levels on the ECO's layouts,
 # after release 1.0's, the partition first for the top's levels check.

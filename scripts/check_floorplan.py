@@ -3,9 +3,13 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 import tomllib
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "common"))
+from outline import read_settings  # noqa: E402
 
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOP = re.compile(r"^sg13g2_df")
@@ -14,19 +18,6 @@ PASS_THROUGH = {"sg13g2_buf": ("A", "X"), "sg13g2_inv": ("A", "Y")}
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 ORIENTATION = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 TEST_PORTS = ("tck", "tms", "tdi", "tdo", "trst_n", "scan_in", "scan_out", "scan_en")
-
-
-def read_settings(path):
-    settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^\s*set\s+(\w+)\s+(\S+)\s*$", line)
-            if match:
-                try:
-                    settings[match.group(1)] = float(match.group(2))
-                except ValueError:
-                    settings[match.group(1)] = match.group(2)
-    return settings
 
 
 def read_lef_sizes(paths):
@@ -124,10 +115,14 @@ def inside(point, region):
 
 
 class Checks:
-    def __init__(self):
+    def __init__(self, listed):
         self.failures = 0
+        self.listed = listed
 
     def report(self, name, passed, detail):
+        if not passed and name in self.listed:
+            print(f"FAIL  {name:<22} {detail} (listed in signoff/pending as {self.listed[name]})")
+            return
         print(f"{'PASS' if passed else 'FAIL'}  {name:<22} {detail}")
         if not passed:
             self.failures += 1
@@ -333,7 +328,7 @@ def check_top(checks, layout, sizes, classes, settings, plan, limits):
     # Macros in their slots and orientations
     wrong, boxes = [], {}
     slots = {f"u_partition{index}": slot for index, slot in plan["partitions"].items()}
-    fifo_names = sorted(name for name, (master, *_r) in macros.items() if master != "dpp_partition")
+    fifo_names = sorted(name for name, (master, *_r) in macros.items() if master != settings["partition_design"])
     slots.update({name: plan["fifos"][str(index)] for index, name in enumerate(fifo_names)})
     for name, (master, x, y, orient) in macros.items():
         boxes[name] = box(x, y, sizes[master], orient)
@@ -429,7 +424,17 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True, help="floorplan.json of the level's floorplan script")
     parser.add_argument("--limits", required=True, help="the level's locked sign-off limits")
+    parser.add_argument("--pending", help="the pending list that --listed keys must stand in")
+    parser.add_argument("--listed", action="append", default=[], metavar="CHECK=KEY",
+                        help="a check whose miss the pending list carries under KEY")
     args = parser.parse_args()
+
+    listed = dict(item.split("=", 1) for item in args.listed)
+    if listed:
+        keys = {line.split()[0] for line in open(args.pending) if line.strip()} if args.pending else set()
+        missing = sorted(key for key in listed.values() if key not in keys)
+        if missing:
+            sys.exit(f"check_floorplan: {', '.join(missing)} not in the pending list")
 
     settings = read_settings(args.settings)
     sizes, classes = read_lef_sizes(args.lef)
@@ -438,7 +443,7 @@ def main():
         plan = json.load(handle)
     with open(args.limits, "rb") as handle:
         limits = tomllib.load(handle)
-    checks = Checks()
+    checks = Checks(listed)
     if args.level == "partition":
         check_partition(checks, layout, sizes, classes, settings, plan, limits)
     else:

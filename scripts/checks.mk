@@ -7,7 +7,7 @@ include tools/netlist_sim.mk
 .PHONY: checks scan-report scan-report-case test-sequences-case scan-shift scan-shift-case four-state \
 	four-state-case bist-netlist bist-netlist-case hold-buffers hold-buffers-case
 
-CHECKS := build/netlist_checks
+CHECKS := $(BUILD)/netlist_checks
 BENCH := tests/netlist
 CASES := tests/cases
 
@@ -43,16 +43,16 @@ SCAN_REPORT = $(PYTHON) scripts/scan_report.py $(addprefix --liberty ,$(SLOW_LIB
 
 scan-report:
 	$(need_netlists)
-	$(SCAN_REPORT) --netlist $(NETLIST_PARTITION) --top dpp_partition --chains 4 \
+	$(SCAN_REPORT) --netlist $(NETLIST_PARTITION) --top $(PARTITION_DESIGN) --chains 4 \
 		--report $(CHECKS)/scan_partition.rpt
-	$(SCAN_REPORT) --netlist $(NETLIST_TOP) --netlist $(NETLIST_PARTITION) --top moraine_dpp --chains 16 \
+	$(SCAN_REPORT) --netlist $(NETLIST_TOP) --netlist $(NETLIST_PARTITION) --top $(TOP_DESIGN) --chains 16 \
 		$(SCAN_BEFORE) --report $(CHECKS)/scan_top.rpt
 
 scan-report-case:
 	$(call expect_failure,$(SCAN_REPORT) --netlist $(CASES)/scan_bad/moraine_dpp.v \
 		--netlist $(CASES)/scan_bad/dpp_partition.v --top moraine_dpp --chains 16 --report $(CHECKS)/scan_bad.rpt)
 	grep -q 'scan_out\[5\]: no lockup latch at clk -> axil_clk' $(CHECKS)/scan_bad.rpt
-	grep -q 'scan_out\[14\]: no lockup latch at u_partition3 -> moraine_dpp' $(CHECKS)/scan_bad.rpt
+	grep -q 'scan_out\[14\]: no lockup latch at u_partition3 -> $(TOP_DESIGN)' $(CHECKS)/scan_bad.rpt
 	grep -q 'scan_out\[12\] is fed from scan_in\[13\]' $(CHECKS)/scan_bad.rpt
 	grep -q 'chain lengths 5 to 6 differ by 20.0%' $(CHECKS)/scan_bad.rpt
 	grep -q 'scan_out\[9\] ends on the synchronizer stage' $(CHECKS)/scan_bad.rpt
@@ -70,7 +70,7 @@ TAP_SOURCES := $(CHECKS)/test_sequences.sv $(BENCH)/tap_master.sv
 $(CHECKS)/chains.rpt: $(NETLISTS) scripts/scan_report.py scripts/gate_netlist.py scripts/report_text.py
 	$(need_netlists)
 	mkdir -p $(CHECKS)
-	status=0; $(SCAN_REPORT) --netlist $(NETLIST_TOP) --netlist $(NETLIST_PARTITION) --top moraine_dpp \
+	status=0; $(SCAN_REPORT) --netlist $(NETLIST_TOP) --netlist $(NETLIST_PARTITION) --top $(TOP_DESIGN) \
 		--chains 16 --report $@ > $(CHECKS)/chains.log || status=$$?; test $$status -le 1
 
 $(CHECKS)/test_sequences.sv: $(CHECKS)/chains.rpt $(SEQUENCE_INPUTS)
@@ -116,11 +116,11 @@ bist-netlist-case: $(CHECKS)/test_sequences.sv
 # Hold cells, named by the repair's instance prefix
 # The last stage's netlists hold the fill cells, which are no part of the logic.
 HOLD_CHECK = $(PYTHON) scripts/check_hold_buffers.py $(addprefix --liberty ,$(SLOW_LIBS)) \
-	$(addprefix --macro ,$(SRAMS)) --block dpp_partition --filler 'sg13g2_fill_*' --prefix hold --limit 0.02
+	$(addprefix --macro ,$(SRAMS)) --block $(PARTITION_DESIGN) --filler 'sg13g2_fill_*' --prefix hold --limit 0.02
 
 hold-buffers:
 	$(need_netlists)
-	$(HOLD_CHECK) --level dpp_partition=$(NETLIST_PARTITION) --level moraine_dpp=$(NETLIST_TOP) \
+	$(HOLD_CHECK) --level $(PARTITION_DESIGN)=$(NETLIST_PARTITION) --level $(TOP_DESIGN)=$(NETLIST_TOP) \
 		--report $(CHECKS)/hold_buffers.rpt
 
 # The bad register must fail as well with 200 fill cells beside it, which
@@ -130,7 +130,7 @@ hold-buffers-case:
 		--report $(CHECKS)/hold_bad.rpt)
 	awk '/^endmodule/ { for (i = 0; i < 200; i++) printf " sg13g2_fill_8 fill%d ();\n", i } { print }' \
 		$(CASES)/hold_bad/dpp_partition.v > $(CHECKS)/hold_bad_filled.v
-	$(call expect_failure,$(HOLD_CHECK) --level dpp_partition=$(CHECKS)/hold_bad_filled.v \
+	$(call expect_failure,$(HOLD_CHECK) --level $(PARTITION_DESIGN)=$(CHECKS)/hold_bad_filled.v \
 		--report $(CHECKS)/hold_bad_filled.rpt)
 	grep -q '^  fill cells *200 ' $(CHECKS)/hold_bad_filled.rpt
 
@@ -140,14 +140,14 @@ checks: scan-report scan-report-case test-sequences-case scan-shift scan-shift-c
 # Sign-off feed points against the top's tap pins
 .PHONY: power-sources power-sources-case
 
-TOP_SIGNOFF_CONFIG := signoff/moraine_dpp.toml
+TOP_SIGNOFF_CONFIG := signoff/$(TOP_DESIGN).toml
 
-power-sources: $(TOP)/final/moraine_dpp.def
+power-sources: $(TOP)/final/$(TOP_DESIGN).def
 	$(PYTHON) scripts/check_power_sources.py --config $(TOP_SIGNOFF_CONFIG) --def $<
 
 # The bad case moves one feed point off its tap, which must leave exactly that
 # point and that tap unmatched.
-power-sources-case: $(TOP)/final/moraine_dpp.def
+power-sources-case: $(TOP)/final/$(TOP_DESIGN).def
 	@mkdir -p $(CHECKS)
 	$(call expect_failure,$(PYTHON) scripts/check_power_sources.py --config $(CASES)/power_sources_bad/moraine_dpp.toml \
 		--def $< > $(CHECKS)/power_sources_bad.rpt)

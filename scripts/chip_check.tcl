@@ -1,9 +1,11 @@
-# moraine_dpp's hand-off views in a chip of their own
+# The top level's hand-off views in a chip of their own
+
+set design $::env(DESIGN)
 
 set views $::env(VIEWS)
 set output $::env(OUTPUT)
 set step $::env(STEP)
-set block_lef [expr {[info exists ::env(BLOCK_LEF)] ? $::env(BLOCK_LEF) : "$views/moraine_dpp.lef"}]
+set block_lef [expr {[info exists ::env(BLOCK_LEF)] ? $::env(BLOCK_LEF) : "$views/$design.lef"}]
 file mkdir $output
 set_thread_count 4
 
@@ -45,13 +47,13 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $block_lef
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $views/moraine_dpp_func_slow.lib
+read_liberty $views/${design}_func_slow.lib
 
 # Chip netlist
 # Every signal port of the block gets a kit flop on the chip side, on the
 # port's own clock: a toggling launch flop for an input and a capture flop for
 # an output. Clocks, resets and scan_en come from die pins.
-set master [[ord::get_db] findMaster moraine_dpp]
+set master [[ord::get_db] findMaster $design]
 set buses {}
 set bits {}
 foreach mterm [$master getMTerms] {
@@ -89,7 +91,7 @@ dict for {bus indices} $buses {
     }
     lappend connections ".$bus\($bus\)"
 }
-puts $handle "  moraine_dpp u_block ([join $connections {, }]);"
+puts $handle "  $design u_block ([join $connections {, }]);"
 foreach {bit direction} $bits {
     regexp {^(\w+)} $bit -> bus
     set clock [dict get $port_groups [port_group $bus] clock]
@@ -446,7 +448,7 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 read_db $output/moraine_chip.odb
 read_liberty $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
-set model $views/moraine_dpp_${mode}_$corner.lib
+set model $views/${design}_${mode}_$corner.lib
 if {![file exists $model]} { error "no timing model of mode $mode at the $corner corner ($model)" }
 read_liberty $model
 read_spef $output/moraine_chip.spef
@@ -470,9 +472,9 @@ foreach clock {clk axil_clk tck} {
 
 # Mean register clock arrival
 # The budgets count from the mean clock arrival at the block's registers,
-# which the views give in moraine_dpp_clock_arrival.txt for each mode and
+# which the views give in the clock arrival file for each mode and
 # corner. The model's insertion range is reported beside it.
-set arrival_file [expr {[info exists ::env(ARRIVAL)] ? $::env(ARRIVAL) : "$views/moraine_dpp_clock_arrival.txt"}]
+set arrival_file [expr {[info exists ::env(ARRIVAL)] ? $::env(ARRIVAL) : "$views/${design}_clock_arrival.txt"}]
 set handle [open $arrival_file]
 set references {}
 foreach line [split [read $handle] \n] {

@@ -1,7 +1,8 @@
-# Timing of one level on the parasitics of its filled layout. At moraine_dpp the
+# Timing of one level on the parasitics of its filled layout. At the top the
 # partitions are timed flat, with their own netlist and parasitics.
 
 set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "moraine_dpp"}]
+set partition_design [expr {[info exists ::env(PARTITION_DESIGN)] ? $::env(PARTITION_DESIGN) : "dpp_partition"}]
 set flat [info exists ::env(PARTITION_NETLIST)]
 set label [expr {$flat ? "flat timing" : "$design timing"}]
 set corner $::env(CORNER)
@@ -34,7 +35,7 @@ if {$flat} {
 
 proc read_parasitics {} {
     if {$::flat} {
-        foreach partition [get_cells -filter "ref_name == dpp_partition" *] {
+        foreach partition [get_cells -filter "ref_name == $::partition_design" *] {
             read_spef -path [get_full_name $partition] $::partition_spef
         }
     }

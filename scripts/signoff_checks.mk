@@ -4,17 +4,18 @@
 	topmetal2 topmetal2-case ir-total ir-total-case antenna-strict antenna-strict-case \
 	models-flat models-flat-partition models-flat-top models-flat-case
 
-SIGNOFF_CHECKS := build/signoff_checks
+SIGNOFF_CHECKS := $(BUILD)/signoff_checks
 
 # Flat timing
 FLAT_TIMING := $(SIGNOFF_CHECKS)/flat_timing
-FLAT_INPUTS := $(TOP)/final/moraine_dpp_filled.v $(TOP)/final/moraine_dpp_filled.spef \
-	$(PARTITION)/final/dpp_partition_filled.v $(PARTITION)/final/dpp_partition_filled.spef
+FLAT_INPUTS := $(TOP)/final/$(TOP_DESIGN)_filled.v $(TOP)/final/$(TOP_DESIGN)_filled.spef \
+	$(PARTITION)/final/$(PARTITION_DESIGN)_filled.v $(PARTITION)/final/$(PARTITION_DESIGN)_filled.spef
 
 # corner, output folder, further settings
-flat_timing = mkdir -p $(2) && CORNER=$(1) OUTPUT=$(2) NETLIST=$(TOP)/final/moraine_dpp_filled.v \
-	SPEF=$(TOP)/final/moraine_dpp_filled.spef PARTITION_NETLIST=$(PARTITION)/final/dpp_partition_filled.v \
-	PARTITION_SPEF=$(PARTITION)/final/dpp_partition_filled.spef $(3) $(PNR) scripts/flat_timing.tcl > $(2)/$(1).log 2>&1
+flat_timing = mkdir -p $(2) && DESIGN=$(TOP_DESIGN) PARTITION_DESIGN=$(PARTITION_DESIGN) SDC_FOLDER=$(TOP_CONSTRAINTS) \
+	CORNER=$(1) OUTPUT=$(2) NETLIST=$(TOP)/final/$(TOP_DESIGN)_filled.v \
+	SPEF=$(TOP)/final/$(TOP_DESIGN)_filled.spef PARTITION_NETLIST=$(PARTITION)/final/$(PARTITION_DESIGN)_filled.v \
+	PARTITION_SPEF=$(PARTITION)/final/$(PARTITION_DESIGN)_filled.spef $(3) $(PNR) scripts/flat_timing.tcl > $(2)/$(1).log 2>&1
 
 need_flat_inputs = @for file in $(FLAT_INPUTS); do test -f $$file || { echo "flat timing: $$file missing"; exit 2; }; done
 
@@ -42,10 +43,10 @@ flat-timing-case:
 # netlist, with the SPEF scaled to the corner as the views read it.
 MODELS_FLAT := $(SIGNOFF_CHECKS)/models_flat
 MODEL_CORNERS := slow fast
-TIMED_TOP_NETLIST := $(TOP)/final/moraine_dpp_filled.v
-TIMED_TOP_SPEF := $(TOP)/final/moraine_dpp_filled.spef
-TIMED_PARTITION_NETLIST := $(PARTITION)/final/dpp_partition_filled.v
-TIMED_PARTITION_SPEF := $(PARTITION)/final/dpp_partition_filled.spef
+TIMED_TOP_NETLIST := $(TOP)/final/$(TOP_DESIGN)_filled.v
+TIMED_TOP_SPEF := $(TOP)/final/$(TOP_DESIGN)_filled.spef
+TIMED_PARTITION_NETLIST := $(PARTITION)/final/$(PARTITION_DESIGN)_filled.v
+TIMED_PARTITION_SPEF := $(PARTITION)/final/$(PARTITION_DESIGN)_filled.spef
 MODEL_TIMING := $(PNR) scripts/model_timing.tcl
 CHECK_MODELS = $(PYTHON) scripts/check_models.py
 
@@ -73,28 +74,28 @@ models_against_flat = mkdir -p $(2) && status=0; \
 
 models-flat: models-flat-partition models-flat-top
 
-models-flat-partition: $(PARTITION)/views/dpp_partition.lef
-	@$(call models_against_flat,dpp_partition,$(MODELS_FLAT)/partition,$(TIMED_PARTITION_NETLIST),\
-		dpp_partition=$(TIMED_PARTITION_SPEF),constraints/dpp_partition,partition_model)
+models-flat-partition: $(PARTITION)/views/$(PARTITION_DESIGN).lef
+	@$(call models_against_flat,$(PARTITION_DESIGN),$(MODELS_FLAT)/partition,$(TIMED_PARTITION_NETLIST),\
+		$(PARTITION_DESIGN)=$(TIMED_PARTITION_SPEF),$(PARTITION_CONSTRAINTS),partition_model)
 
-models-flat-top: $(TOP)/views/moraine_dpp.lef
-	@$(call models_against_flat,moraine_dpp,$(MODELS_FLAT)/top,$(TIMED_TOP_NETLIST) $(TIMED_PARTITION_NETLIST),\
-		moraine_dpp=$(TIMED_TOP_SPEF) dpp_partition=$(TIMED_PARTITION_SPEF),$(TOP)/views/constraints,top_model)
+models-flat-top: $(TOP)/views/$(TOP_DESIGN).lef
+	@$(call models_against_flat,$(TOP_DESIGN),$(MODELS_FLAT)/top,$(TIMED_TOP_NETLIST) $(TIMED_PARTITION_NETLIST),\
+		$(TOP_DESIGN)=$(TIMED_TOP_SPEF) $(PARTITION_DESIGN)=$(TIMED_PARTITION_SPEF),$(TOP)/views/constraints,top_model)
 
 # The bad case is the top's functional slow model with the clock-to-output of
 # m_axis_tdata[0] made 0.3 ns shorter, drawn from the built model at run time.
 # The session's derates take that to about 0.315 ns late and 0.285 ns early.
 MODELS_CASE := $(MODELS_FLAT)/bad
 
-models-flat-case: $(TOP)/views/moraine_dpp.lef
+models-flat-case: $(TOP)/views/$(TOP_DESIGN).lef
 	mkdir -p $(MODELS_CASE)
 	$(PYTHON) $(CASES)/models_flat_bad/shift_arc.py --liberty $(call top_model,func,slow) --pin 'm_axis_tdata[0]' \
-		--shift -0.3 --output $(MODELS_CASE)/moraine_dpp_func_slow.lib
-	$(call flat_figures,moraine_dpp,$(MODELS_CASE),$(TIMED_TOP_NETLIST) $(TIMED_PARTITION_NETLIST),\
-		moraine_dpp=$(TIMED_TOP_SPEF) dpp_partition=$(TIMED_PARTITION_SPEF),$(TOP)/views/constraints,slow,func)
-	$(call model_figures,moraine_dpp,$(MODELS_CASE),$(TIMED_TOP_NETLIST),$(TOP)/views/constraints,func,slow,\
-		$(MODELS_CASE)/moraine_dpp_func_slow.lib)
-	$(call expect_failure,$(CHECK_MODELS) --design moraine_dpp --flat slow=$(MODELS_CASE)/flat_slow.tsv \
+		--shift -0.3 --output $(MODELS_CASE)/$(TOP_DESIGN)_func_slow.lib
+	$(call flat_figures,$(TOP_DESIGN),$(MODELS_CASE),$(TIMED_TOP_NETLIST) $(TIMED_PARTITION_NETLIST),\
+		$(TOP_DESIGN)=$(TIMED_TOP_SPEF) $(PARTITION_DESIGN)=$(TIMED_PARTITION_SPEF),$(TOP)/views/constraints,slow,func)
+	$(call model_figures,$(TOP_DESIGN),$(MODELS_CASE),$(TIMED_TOP_NETLIST),$(TOP)/views/constraints,func,slow,\
+		$(MODELS_CASE)/$(TOP_DESIGN)_func_slow.lib)
+	$(call expect_failure,$(CHECK_MODELS) --design $(TOP_DESIGN) --flat slow=$(MODELS_CASE)/flat_slow.tsv \
 		--model func/slow=$(MODELS_CASE)/model_func_slow.tsv --report $(MODELS_CASE)/models.rpt > /dev/null)
 	grep '^ERROR' $(MODELS_CASE)/models.rpt
 	grep -q '^ERROR func slow: late of m_axis_tdata\[0\] against clk: .* error -0\.3[0-9]* ns (optimistic)' \
@@ -106,25 +107,25 @@ models-flat-case: $(TOP)/views/moraine_dpp.lef
 # from this run on the flow's extraction of the filled layout, with sign-off's
 # modes, corners and capacitance factors.
 PARTITION_TIMING := $(SIGNOFF_CHECKS)/partition_timing
-PARTITION_TIMING_INPUTS := $(PARTITION)/final/dpp_partition_filled.v $(PARTITION)/final/dpp_partition_filled.spef
+PARTITION_TIMING_INPUTS := $(PARTITION)/final/$(PARTITION_DESIGN)_filled.v $(PARTITION)/final/$(PARTITION_DESIGN)_filled.spef
 
-partition_timing = mkdir -p $(2) && DESIGN=dpp_partition CORNER=$(1) OUTPUT=$(2) \
-	NETLIST=$(PARTITION)/final/dpp_partition_filled.v SPEF=$(PARTITION)/final/dpp_partition_filled.spef \
+partition_timing = mkdir -p $(2) && DESIGN=$(PARTITION_DESIGN) SDC_FOLDER=$(PARTITION_CONSTRAINTS) CORNER=$(1) OUTPUT=$(2) \
+	NETLIST=$(PARTITION)/final/$(PARTITION_DESIGN)_filled.v SPEF=$(PARTITION)/final/$(PARTITION_DESIGN)_filled.spef \
 	$(3) $(PNR) scripts/flat_timing.tcl > $(2)/$(1).log 2>&1
 
 need_partition_inputs = @for file in $(PARTITION_TIMING_INPUTS); do test -f $$file || \
-	{ echo "dpp_partition timing: $$file missing"; exit 2; }; done
+	{ echo "$(PARTITION_DESIGN) timing: $$file missing"; exit 2; }; done
 
 partition-timing:
 	$(need_partition_inputs)
-	$(call both_corners,partition_timing,$(PARTITION_TIMING),dpp_partition timing)
+	$(call both_corners,partition_timing,$(PARTITION_TIMING),$(PARTITION_DESIGN) timing)
 
 # The bad case cuts clk to 6.5 ns.
 partition-timing-case:
 	$(need_partition_inputs)
 	$(call expect_failure,$(call partition_timing,slow,$(PARTITION_TIMING)/bad,MODES=func \
 		SDC_FOLDER=$(CASES)/partition_timing_bad))
-	grep '^dpp_partition timing:' $(PARTITION_TIMING)/bad/slow.log
+	grep '^$(PARTITION_DESIGN) timing:' $(PARTITION_TIMING)/bad/slow.log
 	awk -F'\t' '$$1 == "func" && $$3 < 0 && $$7 == "VIOLATED" { found = 1 } END { exit !found }' \
 		$(PARTITION_TIMING)/bad/slow.tsv
 
@@ -133,7 +134,7 @@ partition-timing-case:
 # this level, since the 800 um windows over the ADC notch count the notch as
 # empty. Only those windows may fail, and only on AFil.g2 and M1Fil.h to
 # M5Fil.h. The bad case is drawn at run time.
-DENSITY := build/density
+DENSITY := $(BUILD)/density
 DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 CHECK_DENSITY = $(PYTHON) scripts/check_density.py
 
@@ -143,9 +144,9 @@ CHECK_DENSITY = $(PYTHON) scripts/check_density.py
 density_deck = rm -rf $(3) && mkdir -p $(3) && { $(PYTHON) $(DENSITY_DECK) --path=$(1) --topcell=$(2) --density_only \
 	--density_thr=4 --run_dir=$(3) > $(3).log 2>&1 || true; }
 
-density: $(TOP)/final/moraine_dpp_filled.gds
-	$(call density_deck,$<,moraine_dpp,$(DENSITY)/top)
-	$(CHECK_DENSITY) --gds $< --top moraine_dpp --run-dir $(DENSITY)/top --report $(DENSITY)/top.rpt
+density: $(TOP)/final/$(TOP_DESIGN)_filled.gds
+	$(call density_deck,$<,$(TOP_DESIGN),$(DENSITY)/top)
+	$(CHECK_DENSITY) --gds $< --top $(TOP_DESIGN) --run-dir $(DENSITY)/top --report $(DENSITY)/top.rpt
 
 density-case:
 	@mkdir -p $(DENSITY)
@@ -161,7 +162,7 @@ TOPMETAL2_CHECK = $(PYTHON) scripts/check_topmetal2.py
 
 topmetal2:
 	@mkdir -p $(SIGNOFF_CHECKS)
-	$(TOPMETAL2_CHECK) --gds $(TOP)/final/moraine_dpp.gds --top moraine_dpp --report $(SIGNOFF_CHECKS)/topmetal2.rpt
+	$(TOPMETAL2_CHECK) --gds $(TOP)/final/$(TOP_DESIGN).gds --top $(TOP_DESIGN) --report $(SIGNOFF_CHECKS)/topmetal2.rpt
 
 topmetal2-case:
 	@mkdir -p $(SIGNOFF_CHECKS)
@@ -174,9 +175,11 @@ topmetal2-case:
 # IR drop over both levels
 # The shares are the levels' own ir_drop_pct limits. The sum is held at the
 # workload's power and at 1.25 times it.
-IR_PARTITION_REPORT ?= build/signoff/dpp_partition/report.json
-IR_TOP_REPORT ?= build/signoff/moraine_dpp/report.json
-IR_CHECK = $(PYTHON) scripts/check_ir.py --instances 'u_partition*' --partition-limit 0.6 --top-limit 1.0 \
+IR_PARTITION_REPORT ?= build/signoff/$(PARTITION_DESIGN)/report.json
+IR_TOP_REPORT ?= build/signoff/$(TOP_DESIGN)/report.json
+ir_share = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(1).limits.toml)
+IR_CHECK = $(PYTHON) scripts/check_ir.py --instances 'u_partition*' --partition-limit $(call ir_share,$(PARTITION_DESIGN)) \
+	--top-limit $(call ir_share,$(TOP_DESIGN)) \
 	--total-limit 1.6 --scaled-power 1.25 --scaled-limit 2.0
 IR_CASE := $(CASES)/ir_total_bad
 
@@ -206,7 +209,7 @@ ANTENNA := $(SIGNOFF_CHECKS)/antenna
 
 antenna-strict:
 	@mkdir -p $(ANTENNA)
-	$(ANTENNA_CHECK) --gds $(TOP)/final/moraine_dpp.gds --top moraine_dpp --output $(ANTENNA)/top \
+	$(ANTENNA_CHECK) --gds $(TOP)/final/$(TOP_DESIGN).gds --top $(TOP_DESIGN) --output $(ANTENNA)/top \
 		| tee $(ANTENNA)/top.rpt
 
 antenna-strict-case:

@@ -6,9 +6,14 @@ import sys
 
 
 def read_settings(path):
+    """Plain "set name value" lines, and the lines of a file that a "source" line names (from the project root)."""
     settings = {}
     with open(path) as handle:
         for line in handle:
+            source = re.match(r"^\s*source\s+(\S+)\s*$", line)
+            if source:
+                settings.update(read_settings(source.group(1)))
+                continue
             match = re.match(r"^\s*set\s+(\w+)\s+(\S+)\s*$", line)
             if match:
                 try:
@@ -72,8 +77,14 @@ def grow(box, margin):
 
 
 def spine_routing_width(settings, partition_signals, vertical_pitch):
-    """The spine's width for the signal pins of the two partitions above its busiest cut, on Metal2 and Metal4."""
-    return 2 * partition_signals * vertical_pitch / (2 * settings["through_track_share"])
+    """The spine's width for the wires at its busiest cut, on Metal2 and Metal4.
+
+    The 12-channel block counts the signal pins of the two partitions above
+    the cut. A level whose plan counts the cut's wires gives them as
+    spine_cut_wires.
+    """
+    wires = settings.get("spine_cut_wires", 2 * partition_signals)
+    return wires * vertical_pitch / (2 * settings["through_track_share"])
 
 
 def logic_channel(settings, sram_pins, flop_area, horizontal_pitch, sram_width, srams=2):

@@ -22,7 +22,7 @@ eco_release_partition := $(PARTITION)
 eco_session_partition := $(PARTITION_SESSION) $(PARTITION_SDC)
 eco_cells_partition := $(PARTITION_GDS_CELLS)
 eco_lefs_partition := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
-eco_environment_partition :=
+eco_environment_partition := SETTINGS=flow/partition/settings.tcl
 eco_fill_options_partition :=
 eco_gds_options_partition :=
 
@@ -36,7 +36,7 @@ eco_lefs_top := $(TECH_LEF) $(CELL_LEF) $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_
 	$(ECO_PARTITION_VIEWS)/dpp_partition.lef
 # The top's route holds its clock nets, whose trunks the router moved
 # otherwise (run k03).
-eco_environment_top := PARTITION_VIEWS=$(ECO_PARTITION_VIEWS) HOLD_NETS=clock
+eco_environment_top := SETTINGS=flow/top/settings.tcl PARTITION_VIEWS=$(ECO_PARTITION_VIEWS) HOLD_NETS=clock
 eco_fill_options_top := --block dpp_partition
 eco_gds_options_top := --boundary
 
@@ -128,7 +128,7 @@ $(ECO_PARTITION)/stamps/9_views.sha: $(ECO_PARTITION)/3_fill.odb flow/partition/
 		flow/common/scaled_parasitics.tcl $(PARTITION_COMMON) $(PARTITION_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(ECO_PARTITION)/final/dpp_partition_filled.spef
 
-eco_partition_view = $(call run,BUILD_DIR=$(ECO_PARTITION) MODE=$(1) CORNER=$(2) $(PNR) flow/partition/9_views.tcl,$(strip \
+eco_partition_view = $(call run,BUILD_DIR=$(ECO_PARTITION) SETTINGS=flow/partition/settings.tcl MODE=$(1) CORNER=$(2) $(PNR) flow/partition/9_views.tcl,$(strip \
 	$(ECO_PARTITION)/logs/9_views_$(1)_$(2).log))
 
 $(ECO_PARTITION)/views/dpp_partition.lef: $(ECO_PARTITION)/stamps/9_views.sha
@@ -164,7 +164,7 @@ $(ECO_TOP)/stamps/9_views.sha: $(ECO_TOP)/3_fill.odb $(ECO_PARTITION_VIEWS)/dpp_
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(ECO_TOP)/final/moraine_dpp_filled.spef $(TOP)/floorplan/plan.tcl \
 		$(ECO_PARTITION_MODELS)
 
-eco_top_view = $(call run,BUILD_DIR=$(ECO_TOP) MODE=$(1) CORNER=$(2) PARTITION_VIEWS=$(ECO_PARTITION_VIEWS) \
+eco_top_view = $(call run,BUILD_DIR=$(ECO_TOP) SETTINGS=flow/top/settings.tcl MODE=$(1) CORNER=$(2) PARTITION_VIEWS=$(ECO_PARTITION_VIEWS) \
 	$(PNR) flow/top/9_views.tcl,$(ECO_TOP)/logs/9_views_$(1)_$(2).log)
 
 $(ECO_TOP)/views/moraine_dpp.lef: $(ECO_TOP)/stamps/9_views.sha

@@ -1,4 +1,4 @@
-source flow/partition/settings.tcl
+source $::env(SETTINGS)
 set build $::env(BUILD_DIR)
 set_thread_count $threads
 
@@ -14,8 +14,8 @@ read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef
 source flow/common/libraries.tcl
 
 # Netlist
-read_verilog $build/synth/dpp_partition.v
-link_design dpp_partition
+read_verilog $build/synth/$design.v
+link_design $design
 
 # Die, rows and SRAM rows
 source $build/floorplan/plan.tcl

@@ -1,4 +1,4 @@
-source flow/partition/settings.tcl
+source $::env(SETTINGS)
 set build $::env(BUILD_DIR)
 set_thread_count $threads
 read_db $build/1_floorplan.odb

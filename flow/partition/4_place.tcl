@@ -1,4 +1,4 @@
-source flow/partition/settings.tcl
+source $::env(SETTINGS)
 set build $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports

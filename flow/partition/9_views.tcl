@@ -1,9 +1,9 @@
-source flow/partition/settings.tcl
+source $::env(SETTINGS)
 set build $::env(BUILD_DIR)
 set views $build/views
 set mode $::env(MODE)
 set timed_database $build/9_fill.odb
-set timed_parasitics $build/final/dpp_partition_filled.spef
+set timed_parasitics $build/final/${design}_filled.spef
 file mkdir $views
 set_thread_count 4
 read_db $timed_database
@@ -27,9 +27,9 @@ file delete $scaled
 report_clock_latency
 
 if {$corner eq "slow" && $mode eq "func"} {
-    write_abstract_lef -bloat_occupied_layers $views/dpp_partition.lef
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
 
 # The functional models keep the names that the top's flow and sign-off read.
-set library [expr {$mode eq "func" ? "dpp_partition_$corner" : "dpp_partition_${mode}_$corner"}]
+set library [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
 write_timing_model -library_name $library $views/$library.lib

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Die size, SRAM rows and west-edge pins of dpp_partition from its netlist and the top's square."""
+"""Die size, SRAM rows and west-edge pins of the partition from its netlist and the top's square."""
 
 import argparse
 import json
@@ -51,7 +51,6 @@ def sram_rows(history_width, trace_width, traces, gap):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--top", default="dpp_partition")
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--lef", action="append", required=True, help="SRAM LEFs")
     parser.add_argument("--tech-lef", required=True)
@@ -69,7 +68,7 @@ def main():
                 width, height, pins = lef_macro(path, master)
                 sizes[master] = (width, height)
                 sram_pins[master] = pins
-    design = netlist.Netlist(args.netlist, args.top)
+    design = netlist.Netlist(args.netlist, settings["design"])
     areas = netlist.liberty_areas(args.liberty)
     figures = netlist.summary(design, areas, (HISTORY, TRACE))
     if figures["unknown"]:

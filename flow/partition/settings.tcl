@@ -1,6 +1,9 @@
 # dpp_partition layout settings, read by the stage scripts and by the
 # floorplan and check scripts (plain "set name value" lines only)
 
+# Level
+set design dpp_partition
+
 # Floorplan
 # The outline is not set here: floorplan.py sizes the core for the cells and
 # SRAMs at core_utilization and takes its width from the top's square.

@@ -1,4 +1,4 @@
-source flow/top/settings.tcl
+source $::env(SETTINGS)
 set build $::env(BUILD_DIR)
 set views $::env(PARTITION_VIEWS)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -8,13 +8,13 @@ set_thread_count $threads
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_lef $views/dpp_partition.lef
+read_lef $views/$partition_design.lef
 source flow/common/libraries.tcl
-read_liberty $views/dpp_partition_slow.lib
+read_liberty $views/${partition_design}_slow.lib
 
 # Netlist
 read_verilog $::env(TOP_NETLIST)
-link_design moraine_dpp
+link_design $design
 read_sdc constraints/moraine_dpp/func.sdc
 source $build/floorplan/plan.tcl
 

@@ -1,4 +1,4 @@
-source flow/top/settings.tcl
+source $::env(SETTINGS)
 set build $::env(BUILD_DIR)
 set_thread_count $threads
 read_db $build/1_floorplan.odb
@@ -28,7 +28,7 @@ add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # Partitions
 # Their supply pins are TopMetal1 straps, reached from the TopMetal2 above.
-define_pdn_grid -name partitions -macro -cells dpp_partition -grid_over_boundary
+define_pdn_grid -name partitions -macro -cells $partition_design -grid_over_boundary
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 # FIFO SRAMs

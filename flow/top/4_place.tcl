@@ -1,4 +1,4 @@
-source flow/top/settings.tcl
+source $::env(SETTINGS)
 set build $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports
@@ -6,7 +6,7 @@ set_thread_count $threads
 read_db $build/3_scan.odb
 source $build/floorplan/plan.tcl
 source flow/common/libraries.tcl
-read_liberty $::env(PARTITION_VIEWS)/dpp_partition_slow.lib
+read_liberty $::env(PARTITION_VIEWS)/${partition_design}_slow.lib
 source flow/common/stage_report.tcl
 read_constraints constraints/moraine_dpp/func.sdc flow/top/flow.sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -76,7 +76,7 @@ foreach region {top_region spine_columns strip_rows adc_column} {
             set inst_box [$inst getBBox]
             set area [expr {double([$inst_box getDX]) * [$inst_box getDY]}]
             if {[[$inst getMaster] isBlock]} {
-                if {[[$inst getMaster] getName] ne "dpp_partition"} {
+                if {[[$inst getMaster] getName] ne $partition_design} {
                     set srams [expr {$srams + [overlap $box [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]]]}]
                 }
                 continue

@@ -23,7 +23,7 @@ proc centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 foreach partition [$block getInsts] {
-    if {[[$partition getMaster] getName] ne "dpp_partition"} continue
+    if {[[$partition getMaster] getName] ne $partition_design} continue
     foreach iterm [$partition getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue

@@ -1,13 +1,13 @@
-source flow/top/settings.tcl
+source $::env(SETTINGS)
 set build $::env(BUILD_DIR)
 set views $build/views
 set mode $::env(MODE)
 set timed_database $build/9_fill.odb
-set timed_parasitics $build/final/moraine_dpp_filled.spef
+set timed_parasitics $build/final/${design}_filled.spef
 set_thread_count 4
 read_db $timed_database
 source flow/common/libraries.tcl
-set partition_model [expr {$mode eq "func" ? "dpp_partition_$corner" : "dpp_partition_${mode}_$corner"}]
+set partition_model [expr {$mode eq "func" ? "${partition_design}_$corner" : "${partition_design}_${mode}_$corner"}]
 read_liberty $::env(PARTITION_VIEWS)/$partition_model.lib
 
 # Parasitics of the corner
@@ -38,17 +38,17 @@ foreach clock {clk axil_clk tck} {
 }
 close $arrivals
 
-write_timing_model -library_name moraine_dpp_${mode}_$corner $views/moraine_dpp_${mode}_$corner.lib
+write_timing_model -library_name ${design}_${mode}_$corner $views/${design}_${mode}_$corner.lib
 
 # Functional constraints with every value resolved, so that a chip flow can
 # read them without the sign-off command's procedures that the source files use
 if {$corner eq "slow" && $mode eq "func"} {
-    write_sdc -no_timestamp $views/moraine_dpp_func.sdc
+    write_sdc -no_timestamp $views/${design}_func.sdc
 }
 
 # Abstract, once from the slow functional session
 if {$corner eq "slow" && $mode eq "func"} {
-    write_abstract_lef -bloat_occupied_layers $views/moraine_dpp.lef
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
     # Notch pin slots
     # The notch pins stand back from the notch edges (notch_pin_clearance), and
@@ -123,10 +123,10 @@ if {$corner eq "slow" && $mode eq "func"} {
     # included. Each blockage is cut to the two rectangles of the die, less the
     # slots on its layer, and the two rectangles also go on the OVERLAP layer as
     # the block's outline.
-    set handle [open $views/moraine_dpp.lef]
+    set handle [open $views/$design.lef]
     set lines [split [read -nonewline $handle] \n]
     close $handle
-    set handle [open $views/moraine_dpp.lef w]
+    set handle [open $views/$design.lef w]
     set in_obstruction 0
     set layer_name ""
     foreach line $lines {

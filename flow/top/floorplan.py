@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Outline, macro slots and keep-outs of moraine_dpp, sized from the partition abstract."""
+"""Outline, macro slots and keep-outs of the top level, sized from the partition abstract."""
 
 import argparse
 import json
@@ -13,7 +13,6 @@ from outline import (Plan, lef_macro, logic_channel, read_settings, snap_up,  # 
                      spine_routing_width, top_region_min, track_pitches)
 
 FIFO_SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-PARTITION = "dpp_partition"
 SCAN_FLOP = "sg13g2_sdfrbp_1"
 TEST_PORTS = ("tck", "tms", "tdi", "tdo", "trst_n", "scan_in", "scan_out", "scan_en")
 
@@ -25,7 +24,6 @@ def tcl_list(values):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--top", default="moraine_dpp")
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--sram-lef", required=True)
@@ -35,20 +33,21 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
+    partition = settings["partition_design"]
     utilization = settings["core_utilization"]
     halo, share = settings["macro_halo"], settings["through_track_share"]
-    part_w, part_h, part_pins = lef_macro(args.partition_lef, PARTITION)
+    part_w, part_h, part_pins = lef_macro(args.partition_lef, partition)
     sram_w, sram_h, sram_pins = lef_macro(args.sram_lef, FIFO_SRAM)
     vertical_pitch, horizontal_pitch = track_pitches(args.tech_lef)
 
-    design = netlist.Netlist(args.netlist, args.top)
+    design = netlist.Netlist(args.netlist, settings["design"])
     areas = netlist.liberty_areas(args.liberty)
-    areas[PARTITION] = part_w * part_h
+    areas[partition] = part_w * part_h
     areas[FIFO_SRAM] = sram_w * sram_h
-    figures = netlist.summary(design, areas, (FIFO_SRAM, PARTITION))
+    figures = netlist.summary(design, areas, (FIFO_SRAM, partition))
     if figures["unknown"]:
         sys.exit("floorplan: cells without area: " + " ".join(figures["unknown"]))
-    partitions = sum(1 for cell, _ in design.instances if cell == PARTITION)
+    partitions = sum(1 for cell, _ in design.instances if cell == partition)
     fifos = sum(1 for cell, _ in design.instances if cell == FIFO_SRAM)
     if partitions != 4 or fifos != 2:
         sys.exit(f"floorplan: expected 4 partitions and 2 FIFO SRAMs, found {partitions} and {fifos}")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Port positions of moraine_dpp along the outline, grouped by interface."""
+"""Port positions of the top level along the outline, grouped by interface."""
 
 import argparse
 import json
@@ -44,7 +44,6 @@ def spread(names, start, end):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--top", default="moraine_dpp")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True, help="floorplan.json of floorplan.py")
     parser.add_argument("--output", required=True, help="pins.tcl to write")
@@ -52,7 +51,7 @@ def main():
 
     settings = read_settings(args.settings)
     plan = json.load(open(args.floorplan))
-    ports = {name: width for name, _, width in netlist.Netlist(args.netlist, args.top).ports}
+    ports = {name: width for name, _, width in netlist.Netlist(args.netlist, settings["design"]).ports}
     halo = settings["macro_halo"]
     length, width = settings["pin_length"], settings["pin_width"]
     notch_x, _, _, notch_top = plan["notch"]

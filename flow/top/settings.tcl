@@ -1,6 +1,10 @@
 # moraine_dpp layout settings, read by the stage scripts and by the floorplan
 # and pin scripts (plain "set name value" lines only)
 
+# Levels
+set design moraine_dpp
+set partition_design dpp_partition
+
 # Floorplan
 set core_utilization 0.62
 set outline_limit 7.0e6

@@ -1,0 +1,15 @@
+# moraine_dpp16 layout settings: the 12-channel top's, with the derivative's
+# names and its spine and strip
+source flow/top/settings.tcl
+
+# Levels
+set design moraine_dpp16
+set partition_design dpp16_partition
+
+# Floorplan
+# Channels 0 to 7 enter on the notch's left edge and 8 to 15 on its top edge.
+# The spine and the strip are sized from the wires at their busiest cuts
+# (doc/plan.rst, "Derivative: 16 channels").
+set adc_left_channels 8
+set spine_cut_wires 387
+set strip_height 65.0
