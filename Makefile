@@ -20,6 +20,7 @@ TOP_DESIGN := moraine_dpp16
 RTL := $(sort $(wildcard build/dpp16/source/rtl/*.sv))
 PARTITION_SETTINGS := dpp16/flow/partition_settings.tcl
 TOP_SETTINGS := dpp16/flow/top_settings.tcl
+TOP_FLOORPLAN_LISTED := --pending signoff/pending --listed outline=dpp16_outline
 else
 BUILD := build
 PARTITION_DESIGN := dpp_partition
@@ -282,7 +283,7 @@ check-floorplan: $(PARTITION)/4_place.odb $(TOP)/4_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP)/4_place.def \
 		--lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) --lef $(PARTITION_VIEWS)/$(PARTITION_DESIGN).lef \
 		--settings $(TOP_SETTINGS) --floorplan $(TOP)/floorplan/floorplan.json \
-		--limits signoff/$(TOP_DESIGN).limits.toml
+		--limits signoff/$(TOP_DESIGN).limits.toml $(TOP_FLOORPLAN_LISTED)
 
 # The check must fail on the committed bad floorplan.
 check-floorplan-case:
@@ -359,8 +360,14 @@ bench-top-eco: eco-source
 # Continuous integration
 # Every step runs even after one has failed (-k), so that a run shows all
 # that is wrong, and CI fails if any did.
+# The derivative's list runs beside the releases' in a make of its own; each
+# list runs one step at a time.
 ci:
-	$(MAKE) -k bench-partition bench-top synth partition-views partition-gds top-gds top-views top-views-case \
+	$(MAKE) -j2 ci-release dpp16-ci
+
+.PHONY: ci-release
+ci-release:
+	$(MAKE) -j1 -k bench-partition bench-top synth partition-views partition-gds top-gds top-views top-views-case \
 		early-partition early-top \
 		equivalence-partition equivalence-top check-floorplan check-floorplan-case flow-gate flow-gate-case \
 		power-sources power-sources-case topmetal2 topmetal2-case flat-timing flat-timing-case \
@@ -399,7 +406,9 @@ signoff-top-eco: eco-top-views eco-top-fill signoff-partition-eco
 	$(SIGNOFF) run signoff/moraine_dpp_eco.toml $(SIGNOFF_FLAGS) -j 8 | tee build/signoff/moraine_dpp_eco.log
 	tail -1 build/signoff/moraine_dpp_eco.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 
+# The derivative follows the releases, and runs even where they fail.
 signoff: signoff-top signoff-top-eco
-	$(MAKE) -k checks signoff-checks eco-checks
+	status=0; $(MAKE) -k checks signoff-checks eco-checks || status=1; \
+		$(MAKE) dpp16-signoff || status=1; exit $$status
 
 include flow/eco/patch.mk
