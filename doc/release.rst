@@ -64,9 +64,9 @@ just after rst_n rises.
 
 What release 1.1 did not check, besides the items listed for 1.0 below:
 
-* The 358 release gates in the partition that the patch left without
-  loads stay in the layout, since the ECO keeps every release cell. They
-  are not part of any function, and no check looks at them.
+* The 538 release gates in the partition that the patch left without a
+  function (reaching no register, SRAM or port) stay in the layout, since
+  the ECO keeps every release cell. No check looks at them.
 * In the partition the router moved 786 nets that the patch did not touch;
   the top's route held its clock nets and moved 13.
 

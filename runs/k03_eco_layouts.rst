@@ -201,9 +201,11 @@ the partitions' ECO gives 2.0 mW.
 What was not done
 -----------------
 
-* 358 release gates in the partition are left without loads, the old
-  logic of the changed registers that no new gate could take. The ECO keeps
-  every release cell, so they stay; they cost area and some switching power.
+* 538 release gates in the partition (4,843 um2) no longer reach any
+  register, SRAM or port, the old logic of the changed registers that no new
+  gate could take. The ECO keeps every release cell, so they stay; they cost
+  area and some switching power. The figure 358 given here before matches no
+  count of the run's netlists (see below).
 * In the partition the router moved 786 nets that the patch did not touch.
   Only the top's route holds its clock nets. Two trials on the partition
   were stopped: holding every untouched net left 192,824 router violations
@@ -216,3 +218,29 @@ What was not done
 * The patch is as large as the new netlist's structure makes it. Where the
   new synthesis built a register's input from other gates than 1.0's, the
   patch copies that cone rather than rewiring the old one.
+
+Unloaded release gates
+----------------------
+
+The patch offers as spares every release gate whose outputs reach nothing
+but other such gates once the patch is in, 833 gates or 7,587 um2. Three of
+them were already unused in 1.0 (a tie cell and the two inverters behind
+it). The patch stage placed new gates on 296, so 537 spares stay unused.
+The chains' new stitching took the only load, a scan input, from one more
+release gate (the buffer ``fanout4909``), which makes 538. Of these, 91 drive
+nothing at all and 447 drive only inputs of the others.
+
+Flat and partition timing count driver pins without parasitics, and a pin
+whose net has no load has none. A partition has 48 of them on the unused
+A_DOUT outputs of its three trace SRAMs, plus one for each gate that drives
+nothing: 49 in 1.0 (the last of those inverters) and 139 in 1.1 (the 91
+gates). Flat timing counts each of the four partition copies, so it reports
+196 and 556, and the top adds none. The counts come from the 1.0 and 1.1 partition
+netlists of the release run (final/dpp_partition_filled.v at each level, with
+the spare list of build/eco/partition/patch/patch.txt), read by a short
+script on the netlist reader of flow/eco/patch.py that is not kept here::
+
+    1.0  output pins on nets without a load   49: 48 on the trace SRAMs, 1 inverter
+    1.1  output pins on nets without a load  139: the same 48, 90 spares (the inverter among them), fanout4909
+    1.1  spares with a new output net        296
+    1.1  release gates reaching no sink      538 (537 spares, fanout4909), 4,843 um2

@@ -81,7 +81,7 @@ Open:
 - The sign-off command's extraction leaves out the fill that the database holds (signoff/pending, fill_parasitics). Our own timing of the filled layouts stands in for its slack.
 - The kit's density windows that overlap the notch fail at block level (AFil.g2, M1Fil.h to M5Fil.h), because the deck counts the notch as empty. `make density` passes only those, and doc/integration.rst gives the coverage that the ADC bank's area must bring.
 - The die is as large as before the top's routing channels, since the square is set by the partitions, the spine and the FIFO stack (doc/plan.rst, "The square").
-- The ECO leaves 358 release gates in the partition without loads, because it keeps every release cell, and its router moved 786 partition nets that the patch did not touch (run k03). Only the top's route holds its clock nets; in the partition's route, holding every untouched net left 192,824 router violations, and holding its clock nets still left 24 after seven passes, so both trials were stopped.
+- The ECO leaves 538 release gates in the partition that reach no register, SRAM or port (91 of them drive nothing at all), because it keeps every release cell, and its router moved 786 partition nets that the patch did not touch (run k03). Only the top's route holds its clock nets; in the partition's route, holding every untouched net left 192,824 router violations, and holding its clock nets still left 24 after seven passes, so both trials were stopped.
 - Two mutants of the ECO's own code survive (tb/README.rst, signoff/pending eco_mutant_survivors): the inverted exit test of the trace buffer's fill state, which the 1.1 re-arm check makes equivalent, and a refusal count in the test control that also counts without a request, which the bench's earliest start after a release has not been shown to reach. A third survivor, in the time interpolator's divider, was not looked into.
 - Known weaknesses: six mutants survive because the ports cannot show them (tb/README.rst, "Faults the ports do not show"); the top's hold buffers take 1.82% of its cell area against the 2% limit; the FIFO channel's mouth is still the top's tightest routing place, and the top's global route reaches zero overflow only after two clock leaf nets give up their double-spacing rule; scripts/corner_libraries.tcl repeats the library part of flow/common/libraries.tcl, which the timing checks cannot source because it needs a database; rtl/partition_registers.sv computes the 48-bit time-stamp compare twice, which synthesis shares.
 
