@@ -8,6 +8,8 @@ and is set up through a 32-bit AXI4-Lite port. A TAP gives the tester scan mode
 and the memory BIST. The design is built as four hardened partitions of three
 channels each under a top level. This specification is written to be verified
 from, and the design plan describes how the function is built.
+The 16-channel derivative is specified by its differences in `16-channel
+derivative`_.
 
 
 Conventions
@@ -1042,3 +1044,158 @@ Where requests meet
        cycle after VALID. After rst_n, core-side addresses wait for
        core_ready. After trst_n, the first IR scan selects an instruction as
        usual.
+
+
+16-channel derivative
+=====================
+
+The derivative ``moraine_dpp16`` has the function of this specification with
+four channels a partition. Its top level instantiates the partition
+``dpp16_partition`` four times (``u_partition0`` to ``u_partition3``) with
+no parameter override, and the partition's ``CHANNELS`` defaults to 4. That
+gives 16 channels and 22 SRAMs. Channel c of partition p (c = 0 to 3,
+p = 0 to 3) is ADC input ``adc_ch(4p + c)``, so ``adc_ch07`` is channel 3 of
+partition 1. Clocks, modes, resets, port prefixes and port budgets are those
+of the 12-channel block, and every rule of the earlier chapters holds unless
+the tables below change a port, register, field or bit.
+
+Ports
+-----
+
+.. list-table:: Top-level ports that differ
+   :header-rows: 1
+   :widths: 30 6 8 12 44
+
+   * - Port
+     - Dir
+     - Width
+     - Budget
+     - Description
+   * - ``adc_ch00`` to ``adc_ch15``
+     - in
+     - 14
+     - 2.7 ns
+     - ADC samples on clk, unsigned offset binary. Channels 0 to 7 enter on
+       the notch's left edge and channels 8 to 15 on its top edge, each edge
+       with its own ADC port register instance.
+
+The other top-level ports are those of the 12-channel block, among them the
+16 scan chains on ``scan_in[15:0]``, ``scan_out[15:0]`` and ``scan_en``.
+
+.. list-table:: Partition ports that differ
+   :header-rows: 1
+   :widths: 24 6 14 56
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``adc_data``
+     - in
+     - 56
+     - channel c in bits [14c+13:14c], straight from the top's ADC port
+       register (cycle 0). Partition p gets ``adc_ch(4p)`` to
+       ``adc_ch(4p + 3)``.
+   * - ``bist_fail``
+     - out
+     - 5
+     - [0] history SRAM, [1 + c] trace SRAM of channel c, sticky until the
+       next ``bist_start``
+
+Registers
+---------
+
+.. list-table:: Registers that differ
+   :header-rows: 1
+   :widths: 20 18 8 14 40
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x0004
+     - VERSION
+     - RO
+     - 0x00020000
+     - release 2.0
+   * - partition, r = 0x00
+     - PART_ID
+     - RO
+     - 0x5004
+     - 0x5000 + CHANNELS
+   * - partition, r = 0x01
+     - CHANNEL_ENABLE
+     - RW
+     - 0x000F
+     - [c] lets channel c trigger, c = 0 to 3
+   * - partition, r = 0x0B
+     - STATUS
+     - RO
+     -
+     - [0] restart window active, [1] bist_done, [6:2] bist_fail
+
+ID stays 0x4D445050, and the global STATUS bit 1 is still bist_done of all
+five engines. The channel registers keep their offsets at r = 0x10 + 0x10·c,
+so the four channels occupy r = 0x10 to 0x4B. THRESHOLD of channel 3 of
+partition 1, for example, is r = 0x41 at byte address 0x1504.
+
+Packets
+-------
+
+The trace packet and the event record keep their formats, and the channel
+field [59:58] of word 0 takes the values 0 to 3. Order, queues and stream
+are as in the 12-channel block, with two 512x64 FIFOs and four queues of 256
+words.
+
+Test access
+-----------
+
+.. list-table:: TAP registers that differ
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Instruction
+     - IR
+     - Data register and action
+   * - IDCODE
+     - 0x1
+     - 32 bits, 0x1D446001 (part number 0xD446)
+   * - BIST_START
+     - 0x9
+     - 1-bit bypass. Update-DR requests a BIST run of all 22 SRAMs.
+   * - BIST_STATUS
+     - 0xA
+     - 24 bits, captured in Capture-DR, described below
+
+.. list-table:: BIST_STATUS of the derivative
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - [0]
+     - done: all five engines have finished their last run
+   * - [1]
+     - the core is in reset (rst_n asserted)
+   * - [2]
+     - pass of FIFO 0
+   * - [3]
+     - pass of FIFO 1
+   * - [4 + 5p]
+     - pass of the history SRAM of partition p
+   * - [5 + 5p + c]
+     - pass of the trace SRAM of channel c of partition p (c = 0 to 3)
+
+Bit 4 + 5p + s is SRAM s of partition p, with s = 0 for the history SRAM and
+s = 1 to 4 for the trace SRAMs, the order of that partition's ``bist_fail``.
+The trace SRAM of ``adc_ch07`` is bit 13. The pass bits read 0 until done is
+1, and a run with no fault ends with 0xFFFFFD. The run length follows from
+the RTL. It is about 10,260 clk cycles in the 12-channel block and
+(figure from the derivative's RTL) in the derivative.
+
+A BIST run started in mid-traffic behaves at the ports as rst_n does (see
+`Resets at the ports`_). A stream packet cut by the internal reset ends
+without TLAST, and the link controller must discard it. A core-side
+AXI4-Lite transfer that was accepted before the core left ready ends with
+SLVERR and read data 0. The first packet after the run is a whole packet.
