@@ -969,6 +969,8 @@ its cells (see `The square`_).
 Three channels leave room to grow. With the top as it is, the partition's
 cells may grow to 0.458 mm² with scan flops before the outline reaches 7 mm²,
 12% more than s02 (derived with the floorplan script's geometry, not run).
+The 16-channel derivative goes back to four channels for a larger outline
+(see `Derivative: 16 channels`_).
 
 Flop budget
 -----------
@@ -1727,3 +1729,240 @@ the core reset leaves high for a few cycles after rst_n rises therefore
 does not take a request made just then. The pass bits, the meaning
 of the status while a run is in progress and the bit order are given in the
 interface specification.
+
+
+Derivative: 16 channels
+=======================
+
+The requirements ask for 16 channels and 22 SRAMs. Releases 1.0 and 1.1
+have 12 channels and 18 SRAMs, because four channels a partition overran the
+specification's 7 mm² outline (see `Area and channel count`_). The
+derivative ``moraine_dpp16`` is the 16-channel block for a product whose
+outline can be larger. It has release 1.1's function with four channels a
+partition, ``dpp16_partition`` placed four times (``u_partition0`` to
+``u_partition3``) with ``CHANNELS`` defaulting to 4. No unit is redesigned,
+and no requirement is eased. The 12-channel block stays the one that fits
+7 mm², and the derivative's outline is a listed miss of its own. Its ports
+and registers are given in the interface specification ("16-channel
+derivative").
+
+.. list-table:: What the derivative changes
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Releases 1.0 and 1.1
+     - Derivative
+   * - levels
+     - ``moraine_dpp``, ``dpp_partition``
+     - ``moraine_dpp16``, ``dpp16_partition``
+   * - channels a partition, channels, SRAMs
+     - 3, 12, 18
+     - 4, 16, 22
+   * - ADC channels on each notch edge
+     - 6 (84 pins)
+     - 8 (112 pins)
+   * - partition signal pins
+     - 172
+     - 187 (``adc_data`` 56 bits, ``bist_fail`` 5)
+   * - BIST_STATUS
+     - 20 bits, 18 pass bits
+     - 24 bits, 22 pass bits
+   * - IDCODE, VERSION, PART_ID
+     - 0x1D445001, 0x00010000, 0x5003
+     - 0x1D446001, 0x00020000, 0x5004
+   * - spine, strip
+     - 183.84 um, 11 rows
+     - 206.40 um, 17 rows
+   * - static IR share, partition and top
+     - 0.6% and 1.0%
+     - 0.4% and 1.2%
+   * - scan chain
+     - 993 to 1,014 flops
+     - about 1,250 flops
+   * - outline
+     - 6.61 mm²
+     - about 8.0 mm²
+
+The partition keeps the units of release 1.1, with one more of each unit
+that serves a single channel. The fourth lane of the history word and the
+fourth stage of the energy filter's ring, which stay 0 and idle at three
+channels, carry channel 3. The top has two ``adc_capture`` instances of
+eight channels each, one for each notch edge.
+
+Sources
+-------
+
+The derivative is kept as patches, so the released files stay as they are.
+``make dpp16-source`` copies release 1.1's sources (build/eco/source, the
+1.0 files with the ECO's patches) to build/dpp16/source, renames
+rtl/dpp_partition.sv, rtl/moraine_dpp.sv and tb/moraine_dpp_tb.sv to
+rtl/dpp16_partition.sv, rtl/moraine_dpp16.sv and tb/moraine_dpp16_tb.sv,
+and then applies the patches in dpp16/ in sorted order without fuzz. A
+patch is therefore written against the renamed paths
+(``diff -u a/rtl/dpp16_partition.sv b/rtl/dpp16_partition.sv``), and one
+that no longer applies stops the build. The derivative's bench cases are
+copied into the copy's tests/cases.
+
+Size
+----
+
+The derivative has about 130,000 cells, with sign-off's ceilings of 54,000
+cells for the partition and 44,000 for the top, and both levels start at
+62% utilization. The only four-channel synthesis so far, s01, gave 4,468
+flops and 503,923 um² of cells with scan flops in the partition (`Four
+channels`_). The derivative's own synthesis gives (figure from run d01)
+flops and (figure from run d01) um² of cells with scan flops in the
+partition, and (figure from run d01) flops at the top, and its unit counts
+replace the tables of `Flop budget`_ for the derivative.
+
+Spine and strip
+---------------
+
+The 12-channel spine is sized for 2 × 172 = 344 wires on Metal2 and Metal4
+at 45% of the tracks, and the released layouts route it with no global-route
+overflow (t11). We keep that share and add the wires that the derivative
+brings to the busiest cut. Each partition gains 15 pins, the 14 bits of its
+fourth ADC channel and one ``bist_fail`` bit. Counted by partition pins, as
+the 12-channel sizing counts them, the ADC buses come up the spine from the
+notch (the left-edge channels from the ADC column, the top-edge ones from
+the strip's west end), and every other partition pin runs up to the top
+region. A horizontal cut is therefore crossed by the other pins of the
+partitions whose pins lie below it and by the ADC buses of those whose pins
+lie above it.
+
+.. list-table:: Wires added at each cut of the spine
+   :header-rows: 1
+   :widths: 28 46 26
+
+   * - Cut
+     - Wires that cross it
+     - Added at 16 channels
+   * - between P1's and P0's pins
+     - P1's other pins, the ADC buses of P0, P2 and P3
+     - 1 + 3 × 14 = 43
+   * - between P0's and P2's pins
+     - the other pins of P1 and P0, the ADC buses of P2 and P3
+     - 2 + 2 × 14 = 30
+   * - between P2's and P3's pins
+     - the other pins of P1, P0 and P2, the ADC bus of P3
+     - 3 + 14 = 17
+   * - above P3's pins
+     - the other pins of all four
+     - 4
+
+The increases hold whether the shared time stamp and configuration buses
+are counted once or at every partition, because only the ADC buses and
+``bist_fail`` grow. The cut between P1's and P0's pins gains the most, so
+the spine becomes
+
+.. math::
+
+   (344 + 43) \cdot 0.48\ \mathrm{um} / (2 \cdot 0.45) = 206.40\ \mathrm{um}
+
+which lies on the site grid and is 22.56 um wider than the 12-channel spine.
+The floorplan script's rule, twice the partition's signal pins, covers only
+the 30 wires of the cut between P0's and P2's pins and would give
+2 × 187 × 0.48 / (2 × 0.45) = 199.47 um, so the derivative's floorplan is
+given the 387 wires instead.
+
+The strip holds the port registers of the notch's top edge in its three rows
+next to the notch, and above them the wires from those registers towards the
+spine. At the strip's west end all of them turn north into the spine, and
+along the strip they run on Metal3 and Metal5 at a 0.42 um pitch. The
+12-channel strip of 11 rows (41.58 um) carries 84 such wires on
+84 × 0.42 / (2 × 41.58) = 42% of its tracks. The derivative's 112 wires
+would take 59% of the tracks of a 40 um strip. At 45% they need
+112 × 0.42 / (2 × 0.45) = 52.27 um, and we leave the three register rows to
+the registers' own wiring, which makes the strip 52.27 + 3 × 3.78 =
+63.61 um, or 17 rows (64.26 um). The ADC column beside the notch's left
+edge holds 112 port registers instead of 84 and widens from 21.60 um to
+about 30 um at 62%.
+
+Outline
+-------
+
+Four channels a partition gave 7.86 mm² on the square at 62% starting
+utilization (s01 netlist, p05 record), 12% over 7 mm². That figure had the
+spine at 60% of its tracks (149.76 um) and the 11-row strip. With the
+206.40 um spine and the 17-row strip, the equations of `The square`_ give the
+same netlist a partition of about 1,362 × 1,206 um and an outline of about
+8.0 mm², 15% over, without the site and row grid, which added 0.03 mm² in
+p05 (estimate, not run). The floorplan of run d02 sets the partition die at
+(figure from run d02) um, (figure from run d02) um², the top's bounding box
+at (figure from run d02) um² and the outline at (figure from run d02) mm²,
+and these figures become the derivative's outline goals.
+
+Workload
+--------
+
+The derivative carries 50,000 events/s with a 256-sample trace on each of
+its 16 channels, with no event lost. The stream then carries
+16 × 50,000 × 67 = 53.6 M words/s, 41% of the clock, or 47% with the idle
+cycles after each packet, and each partition link carries
+4 × 50,000 × 268 = 53.6 M link words/s (41%). Each FIFO SRAM port serves
+eight channels, 26.8 M writes, 26.8 M reads and 4 M cycles of read
+reservation per second, 44%. In the aligned burst of `Throughput`_ each link
+sends four trace packets and four records. The remaining link words after
+the first packet, 3 × 260 + 4 × 8 = 812, take 1,250 cycles at 1.54 cycles
+each, so the last trace readout ends about 192 + 264 + 1,250 + 2 = 1,708
+cycles after the trigger and the last channel re-arms at about 1,777
+cycles, with 823 cycles (32%) to spare against 2,600. These are estimates,
+and the derivative's workload case checks them.
+
+Power
+-----
+
+The static drop budget stays 1.6% at the workload power (2% at 1.25 times
+it), split now as 0.4% for the partition and 1.2% for the top. Release 1.1
+measured 0.146% in the partition and 0.741% at the top. A partition with
+four channels draws about a third more current, and the top carries all
+four partitions' current through its grid. For a square fed along its
+edges the drop follows the total current rather than the die size, so the
+derivative should drop about 0.146% × 4/3 = 0.2% in the partition and
+0.741% × 4/3 = 1.0% at the top. The top's old 1.0% share would then be
+used up, while the partition's 0.6% is far from it. The two estimates sum
+to 1.2% at the workload power and 1.5% at 1.25 times it. Sign-off's IR
+check judges each level against its share, and the IR sum script judges
+the total.
+
+Clocks and hold buffers
+-----------------------
+
+The top's hold cells took 1.82% of its cell area in 1.1 (241 cells,
+2,722 um²) against 2%. In the 1.1 netlist of the release run, 202 of them
+sit before the FIFO SRAMs' inputs and 34 before the register file's
+registers, and none on the ADC path. The port registers are clocked ahead of
+the mean so that the ADC inputs meet hold at the pins (see `Clock
+distribution`_), and the transport from there into the partitions met hold
+with the wire's own delay. The derivative has a third more of that transport
+(224 port registers instead of 168) and the same two FIFO SRAMs. The share
+therefore holds as long as the ADC path still needs no hold cells, and two
+rules keep it so. The port registers are placed at the notch edges, in the
+strip's register rows and the ADC column, so that every transport wire runs
+from the notch to its partition. The clock branches towards the partitions
+keep their latency balanced to the partitions' insertion delay, so that no
+partition input register is clocked later than the transport covers. The
+hold-buffer check of each level judges the result against 2%.
+
+Test
+----
+
+Each of the 16 chains runs through one partition chain and one top segment,
+as in `Scan`_. The partition's flops grow by about a quarter, as from s02 to
+s01, and the top gains 56 port registers, so a chain holds about 1,250
+flops and shifts one pattern in about 50 us at 25 MHz. The 17 lockup
+latches stay.
+
+A BIST run covers all 22 SRAMs. The partition's engine serves one 1P and
+four 2P macros, and BIST_STATUS has 24 bits with 22 pass bits, one for each
+SRAM in the order of the interface specification.
+
+A BIST run started in mid-traffic is a core reset at the ports, as rst_n is.
+The internal reset drops TVALID before the handshake of the word in flight,
+so the packet ends without TLAST and the link controller discards it. A
+core-side AXI4-Lite transfer that was accepted before core_ready fell ends
+with SLVERR, because the bridge's rule for rst_n covers the BIST reset as
+well, and the first packet after the run is whole. The rule holds for
+releases 1.0 and 1.1 too, and the derivative's bench starts a run in
+mid-traffic to check it.
