@@ -14,7 +14,8 @@ synthesis in the same form. No requirement was eased. R19 to R23 come from a
 reading of release 1.0's RTL against the interface specification, with
 concrete cases, after the release. Each was first shown by a bench run on the
 1.0 RTL (run k01, k02), and the fixes went into release 1.1 as an ECO on the
-1.0 layouts (runs k03 and k04).
+1.0 layouts (runs k03 and k04). R24 to R27 concern the 16-channel
+derivative, and their answers are in its chapter of the plan.
 
 Names of the form +test=... are runs of the top-level testbench against the
 reference model. Names such as s02 or t05 are synthesis and layout runs in the
@@ -315,4 +316,51 @@ that exists but has no result in the runs record yet is marked as such.
      - ECO run +test=bist (starts from about 8 to 146 ns after rst_n rises,
        the earlier ones dropped on 1.0) (k01); the refusal count's stuck
        request mutant still survives (tb/README.rst)
-
+   * - R24
+     - serious
+     - Four channels a partition give a 7.86 mm² outline at 62% starting
+       utilization (s01 netlist, p05 record), 12% over the 7 mm² limit. The
+       derivative's wider spine and strip add about 0.2 mm² (the plan's
+       estimate).
+     - None to the outline. The four-channel block is kept as a derivative
+       for a larger outline, with no requirement eased, and the 12-channel
+       block stays the one within 7 mm². The miss stands as the
+       derivative's own row in signoff/pending.
+     - The derivative's pending row and its floorplan check (no recorded
+       result yet), and ``make signoff`` passing releases 1.0 and 1.1
+       (o13, k04)
+   * - R25
+     - minor
+     - A BIST run started in mid-packet. The internal reset drops TVALID
+       before the handshake of the word in flight, and the packet ends
+       without TLAST. A core-side read accepted before the run is answered
+       only if the SLVERR rule of rst_n also covers the BIST reset, which the
+       plan did not say.
+     - No change. The interface specification already has a BIST run
+       behave at the ports as rst_n, and the plan now says so for both
+       releases and the derivative.
+     - The derivative bench's BIST-in-mid-traffic case (no recorded result
+       yet)
+   * - R26
+     - minor
+     - Counting the 15 pins that each partition gains misses the cut between
+       P1's and P0's pins, which carries the ADC buses of P0, P2 and P3
+       beside P1's other wires and gains 43 wires. At the strip's west end
+       the 112 ADC wires from the notch's top edge turn towards the spine
+       and take 59% of the Metal3 and Metal5 tracks of a 40 um strip,
+       against 45%.
+     - Spine and strip sized from the wires at their busiest cuts: the spine
+       for 344 + 43 wires at 45%, 206.40 um, and the strip for 112 wires at
+       45% plus its three register rows, 17 rows (64.26 um).
+     - The floorplan derivation in the plan, and zero global-route overflow
+       at both derivative levels (no recorded result yet)
+   * - R27
+     - minor
+     - The partition's IR share falls from 0.6% to 0.4% while its power
+       rises by a third, and the plan gave no figure to show that the
+       drop fits.
+     - The plan now gives release 1.1's measured 0.146% (partition) and
+       0.741% (top), scaled by a third more current to about 0.2% and 1.0%,
+       inside the shares of 0.4% and 1.2%.
+     - Sign-off's ir check at both derivative levels and the IR sum script
+       (no recorded result yet)
