@@ -159,11 +159,21 @@ class Plan:
         self.logic_channel = (sram_x, fifo_lower[1] + self.sram_h, sram_x + self.sram_w, fifo_upper[1])
         return self
 
-    def fence_adc_column(self, bits, flop_area):
-        """Rows along the notch's left edge that hold the port registers of the channels entering there."""
-        site = self.settings["site_width"]
+    def fence_adc_column(self, bits, flop_area, buffer_area):
+        """Rows along the notch's left edge that hold the port registers of the channels entering there.
+
+        The width holds the registers at the target utilization. A register
+        with its port buffer is about as wide as that column at 12 channels,
+        so each row takes one, and where the rows are fewer than the registers
+        the column widens to take more of them side by side.
+        """
+        site, row = self.settings["site_width"], self.settings["row_height"]
         y0, y1 = self.core[0][1], self.notch[3]
         width = snap_up(bits * flop_area / self.settings["core_utilization"] / (y1 - y0), site)
+        register_width = (flop_area + buffer_area) / row
+        rows = math.floor((y1 - y0) / row + 1e-9)
+        if max(math.floor(width / register_width), 1) * rows < bits:
+            width = snap_up(math.ceil(bits / rows) * register_width, site)
         self.adc_column = (self.notch[0] - width, y0, self.notch[0], y1)
 
     def route_channels(self, area):

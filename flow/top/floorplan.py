@@ -14,6 +14,7 @@ from outline import (Plan, lef_macro, logic_channel, read_settings, snap_up,  # 
 
 FIFO_SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 SCAN_FLOP = "sg13g2_sdfrbp_1"
+PORT_BUFFER = "sg13g2_buf_1"
 TEST_PORTS = ("tck", "tms", "tdi", "tdo", "trst_n", "scan_in", "scan_out", "scan_en")
 
 
@@ -86,7 +87,7 @@ def main():
     left_channels = int(settings["adc_left_channels"])
     left_bits = sum(width for name, _, width in design.ports
                     if re.match(r"adc_ch\d+$", name) and int(name[6:]) < left_channels)
-    plan.fence_adc_column(left_bits, areas[SCAN_FLOP])
+    plan.fence_adc_column(left_bits, areas[SCAN_FLOP], areas[PORT_BUFFER])
 
     # Routing channels: the spine and the strip less their rows for cells
     route_channels = plan.route_channels(logic_area + sram_area)
