@@ -40,10 +40,10 @@ class SequenceError(Exception):
 
 # Interface specification
 
-def sections(text):
-    """Top-level sections of a reStructuredText file by title."""
+def sections(text, underline="="):
+    """Sections of a reStructuredText file by title, at the level that the underline character marks."""
     found = {}
-    matches = list(re.finditer(r"^(\S.*)\n=+\n", text, re.M))
+    matches = list(re.finditer(rf"^(\S.*)\n{re.escape(underline)}+\n", text, re.M))
     for index, match in enumerate(matches):
         end = matches[index + 1].start() if index + 1 < len(matches) else len(text)
         found[match.group(1).strip()] = text[match.end():end]
@@ -86,35 +86,57 @@ def find(pattern, text, where):
     return match
 
 
-def read_interface(path):
+def read_instructions(interface, access, where):
+    for row in table_with_header(list_tables(access), "Instruction", where):
+        name, code, text_of_register = row[0], row[1], row[2]
+        length = find(r"(\d+)(?:-bit| bits)", text_of_register, f"the {name} row").group(1)
+        interface["instructions"][name] = {"code": int(code, 16), "length": int(length)}
+        if name == "IDCODE":
+            interface["idcode"] = int(find(r"0x([0-9A-Fa-f]{8})", text_of_register, "the IDCODE row").group(1), 16)
+
+
+def read_chapter(interface, text, title):
+    """The TAP registers, fault-free BIST status and run length that a derivative's chapter changes."""
+    parts = sections(text, "-")
+    if "Test access" not in parts:
+        raise SequenceError(f"no section 'Test access' in the chapter '{title}'")
+    access = parts["Test access"]
+    where = f"{title}, Test access"
+    read_instructions(interface, access, where)
+    interface["bist_pass"] = int(find(r"ends\s+with\s+0x([0-9A-Fa-f]+)", access, where).group(1), 16)
+
+    # The chapter quotes the 12-channel run length beside its own, so only a
+    # figure said of the derivative counts.
+    cycles = re.search(r"(\d[\d,]*)\s+clk\s+cycles\s+in\s+the\s+derivative\b", access)
+    if not cycles:
+        raise SequenceError(f"no run length for the derivative ('N clk cycles in the derivative') in {where}")
+    interface["bist_cycles"] = int(cycles.group(1).replace(",", ""))
+
+
+def read_interface(path, chapter=None):
     text = Path(path).read_text()
     parts = sections(text)
-    for title in ("Top-level ports", "Test access"):
+    for title in ("Top-level ports", "Test access") + ((chapter,) if chapter else ()):
         if title not in parts:
             raise SequenceError(f"no section '{title}' in {path}")
     access = parts["Test access"]
-    interface = {}
+    interface = {"instructions": {}}
 
     match = find(r"(\d+)-bit IR that captures ([01]+)", access, "Test access")
     interface["ir_length"] = int(match.group(1))
     interface["ir_capture"] = int(match.group(2), 2)
 
-    instructions = {}
-    for row in table_with_header(list_tables(access), "Instruction", "Test access"):
-        name, code, text_of_register = row[0], row[1], row[2]
-        length = find(r"(\d+)(?:-bit| bits)", text_of_register, f"the {name} row").group(1)
-        instructions[name] = {"code": int(code, 16), "length": int(length)}
-        if name == "IDCODE":
-            interface["idcode"] = int(find(r"0x([0-9A-Fa-f]{8})", text_of_register, "the IDCODE row").group(1), 16)
+    read_instructions(interface, access, "Test access")
     for name in ("IDCODE", "SCAN_MODE", "BIST_START", "BIST_STATUS"):
-        if name not in instructions:
+        if name not in interface["instructions"]:
             raise SequenceError(f"no instruction {name} in Test access")
-    interface["instructions"] = instructions
 
     interface["bist_pass"] = int(find(r"ends with 0x([0-9A-Fa-f]+)", access, "Test access").group(1), 16)
     interface["bist_cycles"] = int(find(r"about ([\d,]+) clk cycles", access, "Test access").group(1).replace(",", ""))
     interface["shift_mhz"] = float(find(r"Shift uses clk and axil_clk at ([\d.]+) MHz", access,
                                         "Test access").group(1))
+    if chapter:
+        read_chapter(interface, parts[chapter], chapter)
 
     ports = {row[0].strip("`"): row for row in table_with_header(list_tables(parts["Top-level ports"]), "Port",
                                                                     "Top-level ports")}
@@ -137,7 +159,11 @@ def read_chains(path, count):
     lengths = {}
     latches = {}
     table = False
-    for line in Path(path).read_text().splitlines():
+    text = Path(path).read_text()
+    design = re.search(r"^Scan chains of (\S+):", text, re.M)
+    if not design:
+        raise SequenceError(f"{path}: no title line naming the design")
+    for line in text.splitlines():
         if line.startswith("chain ") and "scan_in" in line and "flops" in line:
             table = True
             continue
@@ -159,7 +185,7 @@ def read_chains(path, count):
         raise SequenceError(f"{path}: {len(lengths)} chains, {count} expected, missing {missing}")
     if min(lengths.values()) < 1:
         raise SequenceError(f"{path}: a chain without flops")
-    return [lengths[chain] for chain in range(count)], [latches[chain] for chain in range(count)]
+    return design.group(1), [lengths[chain] for chain in range(count)], [latches[chain] for chain in range(count)]
 
 
 # TAP steps
@@ -227,6 +253,8 @@ class Tap:
             value = expected_values[name]
             if name != "zero" and name != self.instruction and (name, self.instruction) != ("pass", "BIST_STATUS"):
                 raise SequenceError(f"DR scan of {self.instruction} cannot expect {name}")
+            if value >> length:
+                raise SequenceError(f"{name} 0x{value:X} is wider than the {length}-bit {self.instruction} register")
             step["read_first"] = self.scan(cycles, (1, 0, 0), length, 0, value)
             step["read_bits"] = length
             step["expect"] = value
@@ -402,7 +430,7 @@ def write_text(path, header, figures, interface, description):
     phases = figures["phases"]
     scan = description["scan"]
     bist = description["bist"]
-    lines = ["moraine_dpp tester sequences", ""] + header + [""]
+    lines = [f"{figures['design']} tester sequences", ""] + header + [""]
 
     # Modes
     lines.append("Pins held in each mode")
@@ -486,7 +514,7 @@ def write_text(path, header, figures, interface, description):
                  f"with a margin of {100 * (bist['run_margin'] - 1):.0f}%.")
     lines += tap_header() + bist_lines
     lines.append(f"  The last read gives 0x{interface['bist_pass']:X} when every SRAM passes. Bit 0 is done, bit 1")
-    lines.append("  the core reset, and bits 2 to 19 the pass bits of the SRAMs.")
+    lines.append(f"  the core reset, and bits 2 to {figures['status_bits'] - 1} the pass bits of the SRAMs.")
 
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     Path(path).write_text("\n".join(lines) + "\n")
@@ -496,6 +524,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--description", required=True, help="sequences in TOML")
     parser.add_argument("--interface", required=True, help="interface specification (reStructuredText)")
+    parser.add_argument("--chapter", help="chapter of a derivative, whose test access overrides the block's")
     parser.add_argument("--chains", required=True, help="chain report of the level")
     parser.add_argument("--package", help="SystemVerilog package for the benches")
     parser.add_argument("--text", help="text file for the tester")
@@ -505,9 +534,9 @@ def main():
 
     try:
         description = tomllib.loads(Path(arguments.description).read_text())
-        interface = read_interface(arguments.interface)
+        interface = read_interface(arguments.interface, arguments.chapter)
         count = int(description["chains"])
-        lengths, latches = read_chains(arguments.chains, count)
+        design, lengths, latches = read_chains(arguments.chains, count)
         scan = description["scan"]
         bist = description["bist"]
 
@@ -550,11 +579,13 @@ def main():
         print("test sequences: FAIL")
         return 1
 
-    sources = f"{arguments.description}, {arguments.interface} and {arguments.chains}"
+    specification = f"{arguments.interface} ({arguments.chapter})" if arguments.chapter else arguments.interface
+    sources = f"{arguments.description}, {specification} and {arguments.chains}"
     header = [f"Generated by scripts/test_sequences.py from {sources}.", "Do not edit."]
     status_bits = interface["instructions"]["BIST_STATUS"]["length"]
     figures = {
-        "lengths": lengths, "latches": latches, "entry": entry, "bist": bist_steps, "phases": phases,
+        "design": design, "status_bits": status_bits, "lengths": lengths, "latches": latches, "entry": entry,
+        "bist": bist_steps, "phases": phases,
         "run_cycles": run_cycles, "capture_at": capture_at, "shift_period": shift_period,
         "bist_test_mode": tap.test_mode,
         "pins": [("SCAN_ENTRY_PINS", scan["entry_pins"]), ("BIST_PINS", bist["pins"])],
