@@ -11,6 +11,20 @@ CHECKS := $(BUILD)/netlist_checks
 BENCH := tests/netlist
 CASES := tests/cases
 
+# Build under test: the benches' design and SRAM count, and the chapter of the
+# interface specification that the sequences take the test access from
+ifeq ($(VARIANT),dpp16)
+DUT_PORTS := dpp16/netlist/moraine_dpp16_ports.svh
+DUT_SRAMS := 22
+FOUR_STATE_BAD := $(CASES)/four_state_bad/moraine_dpp.v dpp16/netlist/four_state_bad/moraine_dpp16.v
+SPECIFICATION := --interface doc/interface.rst --chapter '16-channel derivative'
+else
+DUT_PORTS := $(BENCH)/dut_ports.svh
+DUT_SRAMS := 18
+FOUR_STATE_BAD := $(CASES)/four_state_bad/moraine_dpp.v
+SPECIFICATION := --interface doc/interface.rst
+endif
+
 # Netlists of the last stage each level has written; set these to check others.
 NETLIST_PARTITION ?= $(lastword $(sort $(wildcard $(PARTITION)/[0-9]_*.v)))
 NETLIST_TOP ?= $(lastword $(sort $(wildcard $(TOP)/[0-9]_*.v)))
@@ -33,7 +47,8 @@ sram_models = $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(1) \
 
 # bench top, verdict prefix, log name, netlists and models, further options, sources ahead of the bench
 netlist_bench = $(NETLIST_SIM) --bench $(1) --verdict "$(2)" --log $(CHECKS)/$(3).log --include $(BENCH) \
-	--define FUNCTIONAL $(5) $(6) $(BENCH)/$(1).sv $(CELL_MODELS) $(4)
+	--define FUNCTIONAL --define DUT=$(TOP_DESIGN) --define DUT_PORTS='"$(DUT_PORTS)"' --define DUT_SRAMS=$(DUT_SRAMS) \
+	$(5) $(6) $(BENCH)/$(1).sv $(CELL_MODELS) $(4)
 
 # Scan chains
 # The first stages of the synchronizers are the meta flop of bit_synchronizer
@@ -63,7 +78,7 @@ scan-report-case:
 # from the report even when one of its figures misses, so that the shift still
 # runs; a chain that cannot be traced stops the generator and the benches.
 TEST_SEQUENCES = $(PYTHON) scripts/test_sequences.py --description $(BENCH)/test_sequences.toml \
-	--interface doc/interface.rst
+	$(SPECIFICATION)
 SEQUENCE_INPUTS := scripts/test_sequences.py $(BENCH)/test_sequences.toml doc/interface.rst
 TAP_SOURCES := $(CHECKS)/test_sequences.sv $(BENCH)/tap_master.sv
 
@@ -103,7 +118,7 @@ four-state:
 
 four-state-case:
 	$(call expect_failure,$(call netlist_bench,four_state_tb,four-state,four_state_bad,\
-		$(CASES)/four_state_bad/moraine_dpp.v))
+		$(FOUR_STATE_BAD)))
 
 # BIST of all SRAMs through the TAP
 bist-netlist: $(CHECKS)/test_sequences.sv

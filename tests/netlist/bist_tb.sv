@@ -1,14 +1,16 @@
-// Memory BIST of all 18 SRAMs on the final netlist, started and read back through the TAP as the test sequence gives it
+// Memory BIST of every SRAM on the final netlist, started and read back through the TAP as the test sequence gives it
 `timescale 1ns/1ps
 module bist_tb;
   import test_sequences::*;
-  `include "dut_ports.svh"
+  `include `DUT_PORTS
 
   localparam realtime     TCK_OFFSET = 3.1;
   localparam logic [15:0] STATUS_ADDRESS = 16'h0008;
-  localparam int          SRAMS = 18;
+  localparam int          SRAMS = `DUT_SRAMS;
+  localparam int          PARTITIONS = 4;
+  localparam int          PARTITION_SRAMS = (SRAMS - 2) / PARTITIONS;
 
-  moraine_dpp dut (.*);
+  `DUT dut (.*);
 
   tap_master u_tap (
     .tck,
@@ -35,10 +37,10 @@ module bist_tb;
     if (index < 2) begin
       return $sformatf("top FIFO %0d", index);
     end
-    if ((index - 2) % 4 == 0) begin
-      return $sformatf("partition %0d history", (index - 2) / 4);
+    if ((index - 2) % PARTITION_SRAMS == 0) begin
+      return $sformatf("partition %0d history", (index - 2) / PARTITION_SRAMS);
     end
-    return $sformatf("partition %0d trace %0d", (index - 2) / 4, (index - 2) % 4 - 1);
+    return $sformatf("partition %0d trace %0d", (index - 2) / PARTITION_SRAMS, (index - 2) % PARTITION_SRAMS - 1);
   endfunction
 
   task automatic axil_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
@@ -62,6 +64,12 @@ module bist_tb;
     logic [31:0] register;
     logic [1:0]  response;
     int          wrong;
+
+    // Status length against the SRAM count
+    if (BIST_STATUS_BITS != SRAMS + 2) begin
+      $fatal(1, "BIST_STATUS has %0d bits, but done, core reset and %0d pass bits make %0d", BIST_STATUS_BITS,
+             SRAMS, SRAMS + 2);
+    end
 
     // Resets, then the TAP
     repeat (BIST_CORE_RESET_CYCLES) @(negedge clk);

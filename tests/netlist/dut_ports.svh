@@ -1,4 +1,4 @@
-// Signals of every moraine_dpp port, named as the ports, for `moraine_dpp dut (.*)`
+// Signals of every moraine_dpp port, named as the ports, for the benches' `DUT dut (.*)`
 logic        clk = 1'b0;
 logic        axil_clk = 1'b0;
 logic        tck = 1'b0;

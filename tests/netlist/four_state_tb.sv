@@ -1,7 +1,7 @@
 // Control outputs of the netlist must be known in reset and after it, from an all-X start
 `timescale 1ns/1ps
 module four_state_tb;
-  `include "dut_ports.svh"
+  `include `DUT_PORTS
 
   localparam realtime CLK_PERIOD = 7.6923;
   localparam realtime TCK_PERIOD = 50.0;
@@ -12,7 +12,7 @@ module four_state_tb;
   localparam int      SETTLE_CYCLES = 4;
   localparam int      WATCH_CYCLES = 400;
 
-  moraine_dpp dut (.*);
+  `DUT dut (.*);
 
   // The TAP is held in Test-Logic-Reset, so tdo is never shifting here.
   assign tms = 1'b1;

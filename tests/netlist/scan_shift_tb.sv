@@ -2,9 +2,9 @@
 `timescale 1ns/1ps
 module scan_shift_tb;
   import test_sequences::*;
-  `include "dut_ports.svh"
+  `include `DUT_PORTS
 
-  moraine_dpp dut (.*);
+  `DUT dut (.*);
 
   tap_master u_tap (
     .tck,
