@@ -15,9 +15,12 @@ dpp16-ci: $(DPP16_SOURCE)/patches.txt
 		early-partition early-top equivalence-partition equivalence-top check-floorplan flow-gate
 
 # Sign-off of the derivative: the partition, then the top, then the project's
-# own checks on its layouts. The bad cases ran on the releases' layouts.
-DPP16_CHECKS := scan-report scan-shift four-state bist-netlist hold-buffers power-sources \
-	flat-timing partition-timing models-flat density topmetal2 ir-total antenna-strict chip-check
+# own checks on its layouts. The netlist benches and the test sequences take
+# the derivative's design and test access, so their bad cases run again on its
+# netlists. The other bad cases ran on the releases' layouts.
+DPP16_CHECKS := scan-report scan-shift four-state bist-netlist hold-buffers test-sequences-case scan-shift-case \
+	four-state-case bist-netlist-case power-sources flat-timing partition-timing models-flat density topmetal2 \
+	ir-total antenna-strict chip-check
 
 dpp16-signoff: $(DPP16_SOURCE)/patches.txt
 	status=0; $(MAKE) VARIANT=dpp16 signoff-top || status=1; \
