@@ -1191,8 +1191,9 @@ Bit 4 + 5p + s is SRAM s of partition p, with s = 0 for the history SRAM and
 s = 1 to 4 for the trace SRAMs, the order of that partition's ``bist_fail``.
 The trace SRAM of ``adc_ch07`` is bit 13. The pass bits read 0 until done is
 1, and a run with no fault ends with 0xFFFFFD. The run length follows from
-the RTL. It is about 10,260 clk cycles in the 12-channel block and
-(figure from the derivative's RTL) in the derivative.
+the RTL. Every engine tests its SRAMs in parallel over the same 512
+addresses, so a run takes about 10,260 clk cycles in the derivative, as in the
+12-channel block.
 
 A BIST run started in mid-traffic behaves at the ports as rst_n does (see
 `Resets at the ports`_). A stream packet cut by the internal reset ends

@@ -1811,10 +1811,10 @@ The derivative has about 130,000 cells, with sign-off's ceilings of 54,000
 cells for the partition and 44,000 for the top, and both levels start at
 62% utilization. The only four-channel synthesis so far, s01, gave 4,468
 flops and 503,923 um² of cells with scan flops in the partition (`Four
-channels`_). The derivative's own synthesis gives (figure from run d01)
-flops and (figure from run d01) um² of cells with scan flops in the
-partition, and (figure from run d01) flops at the top, and its unit counts
-replace the tables of `Flop budget`_ for the derivative.
+channels`_). The derivative's own synthesis (run d01) gives 4,612
+flops and 513,455 um² of cells with scan flops in the partition, and 1,428
+flops at the top, and its unit counts replace the tables of `Flop budget`_
+for the derivative.
 
 Spine and strip
 ---------------
@@ -1889,9 +1889,11 @@ spine at 60% of its tracks (149.76 um) and the 11-row strip. With the
 same netlist a partition of about 1,362 × 1,206 um and an outline of about
 8.0 mm², 15% over, without the site and row grid, which added 0.03 mm² in
 p05 (estimate, not run). The floorplan of run d02 sets the partition die at
-(figure from run d02) um, (figure from run d02) um², the top's bounding box
-at (figure from run d02) um² and the outline at (figure from run d02) mm²,
-and these figures become the derivative's outline goals.
+1,369.44 × 1,213.38 um (1.6617 mm²), the top's bounding box at
+2,945.28 × 2,948.40 um (8.6839 mm²) and the outline at 8.1145 mm², 16% over
+7 mm². The partition comes out 7 um wider and 7 um taller than the estimate,
+on the site and row grids and the 319 rows that its core needs. These figures
+become the derivative's outline goals.
 
 Workload
 --------

@@ -12,8 +12,9 @@ was laid out for four lanes from the start.
 
 Both levels were synthesized the way the Makefile's synth-partition and
 synth-top rules do it, with the top built around the partition as a black box.
-The derivative has no constraints of its own yet, so the 12-channel ones were
-read. They name the ADC ports by wildcard and so cover the new ones. The
+The derivative reads the 12-channel block's constraints, since its clocks,
+modes, ports and budgets are the same, and they name the ADC ports by
+wildcard. The
 script ran from a copy of tools/synth.tcl (build/dpp16_trial/synth.tcl) whose
 only change is the thread count, 4 instead of 8, which changes nothing in the
 netlist. Release 1.1 was synthesized the same way from
@@ -73,6 +74,31 @@ The synthesis estimate meets the 7.69 ns clock with 0.17 ns to spare in the
 partition (1.1: 0.12 ns) and 0.19 ns at the top. The partition's latest path
 now runs from the restored time into a decimator lane sum. In 1.1 it ran into
 a fast filter difference.
+
+Flops by unit
+-------------
+
+Counted from the register names of both netlists (the synthesis keeps the
+hierarchy in them). The channel units count all four channels.
+
+=================================  ======  =================================  ======
+Partition                          Flops   Top                                Flops
+=================================  ======  =================================  ======
+channel_front_end × 4              1,220   event_fifo × 2                     402
+energy_filter                      1,094   event_merge × 2                    212
+pulse_inspector × 4                464     stream_output                      204
+partition_registers                400     axil_slave                         123
+trace_buffer × 4                   356     adc_capture, notch left edge       112
+sram_512x16_2p wrappers × 4        208     adc_capture, notch top edge        112
+event_builder                      206     register_file                      108
+baseline_restorer × 4              168     time_base                          53
+decimator                          162     jtag_tap                           46
+time_interpolator                  147     memory_bist                        29
+history_buffer                     147     test_control                       16
+memory_bist                        33      reset synchronizers                10
+veto and reset registers           7       core logic reset                   1
+Total                              4,612   Total                              1,428
+=================================  ======  =================================  ======
 
 Commands
 --------
