@@ -13,9 +13,11 @@ file delete $congestion_report
 global_route -verbose -congestion_report_file $congestion_report
 
 # Repair on routed wires
+# A level whose sign-off timing with fill reads below the flow's estimate
+# repairs setup to route_setup_margin.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+repair_timing -setup {*}[expr {[info exists route_setup_margin] ? [list -setup_margin $route_setup_margin] : {}}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
