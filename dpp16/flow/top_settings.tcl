@@ -13,3 +13,10 @@ set partition_design dpp16_partition
 set adc_left_channels 8
 set spine_cut_wires 387
 set strip_height 65.0
+
+# Placement
+# The hold cells of the top sit mostly before the FIFO SRAMs' inputs, whose
+# need falls as the SRAMs' clock lead grows. The tree gave 0.32 ns of lead for
+# 0.4 asked, which doubled those cells to 2.04% of the cell area (run d02), so
+# the derivative asks for 0.45 and lands near 0.46, inside the 0.3 to 0.5 ns.
+set sram_clock_advance 0.45
