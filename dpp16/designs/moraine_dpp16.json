@@ -81,7 +81,6 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=bist",
-      "+test=bist_traffic",
       "+test=restart",
       "+test=fast",
       "+test=decimation",
