@@ -1148,6 +1148,20 @@ field [59:58] of word 0 takes the values 0 to 3. Order, queues and stream
 are as in the 12-channel block, with two 512x64 FIFOs and four queues of 256
 words.
 
+Energy after a restart
+----------------------
+
+The energy side serves the channels of a partition in turn, one sample
+apart, so the fourth channel takes its energy one sample after the third. In
+the derivative an energy is taken 5 to 8 samples after the last sample of
+step jt + h + 1 (see `Filter restart`_). An event whose window has closed
+therefore ends if q is at most 4 samples after that sample, as in the
+12-channel block, and keeps its energy only if q is 8 or more samples after
+it. With k = l = 1 and D = 8, for example, a time load leaves the energy if
+its first TIME_PRESET sample comes 13 or more samples after c, where the
+12-channel block needs 12. No test may depend on a restart sample in
+between.
+
 Test access
 -----------
 
