@@ -21,6 +21,7 @@ RTL := $(sort $(wildcard build/dpp16/source/rtl/*.sv))
 PARTITION_SETTINGS := dpp16/flow/partition_settings.tcl
 TOP_SETTINGS := dpp16/flow/top_settings.tcl
 TOP_FLOORPLAN_LISTED := --pending signoff/pending --listed outline=dpp16_outline
+PARTITION_FILL_OPTIONS := --narrow
 else
 BUILD := build
 PARTITION_DESIGN := dpp_partition
@@ -180,7 +181,7 @@ $(PARTITION)/stamps/fill_shapes.sha: $(PARTITION)/final/$(PARTITION_DESIGN).gds 
 
 $(PARTITION)/final/$(PARTITION_DESIGN).fill: $(PARTITION)/stamps/fill_shapes.sha
 	$(call run,$(PYTHON) scripts/fill.py shapes --gds $(PARTITION)/final/$(PARTITION_DESIGN).gds --cell $(PARTITION_DESIGN) \
-		--output $@ --threads 4,$(PARTITION)/logs/fill_shapes.log)
+		--output $@ --threads 4 $(PARTITION_FILL_OPTIONS),$(PARTITION)/logs/fill_shapes.log)
 	grep '^fill:' $(PARTITION)/logs/fill_shapes.log
 
 $(PARTITION)/stamps/9_fill.sha: $(PARTITION)/8_final.odb $(PARTITION)/final/$(PARTITION_DESIGN).fill flow/partition/9_fill.tcl \

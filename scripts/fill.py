@@ -51,6 +51,12 @@ def metal(name, number, gap, srams):
     }
 
 
+# Narrower shapes, still of 4 um2 and more, for the slots between routed
+# wires. The 12-channel releases were filled without them, and the derivative
+# partition's logic band needs them for the 25% minimum of Metal2 in an 800 um
+# window (--narrow).
+NARROW_SIZES = [(2.0, 2.0), (2.5, 1.6), (1.6, 2.5), (3.4, 1.2), (1.2, 3.4)]
+
 # The SRAMs draw metal up to Metal4, and their arrays are kept free of fill.
 METALS = [
     metal("Metal1", 8, 0.6, True),
@@ -245,7 +251,10 @@ def shapes(args):
     blocks.merge()
     blocks.size(micron(BLOCK_SPACE))
 
-    found = fill_cell(cell, [ACTIV] + METALS + [TOPMETAL1], args.threads)
+    metals = METALS
+    if args.narrow:
+        metals = [dict(spec, sizes=spec["sizes"] + NARROW_SIZES) if spec["gap"] < 1.6 else spec for spec in METALS]
+    found = fill_cell(cell, [ACTIV] + metals + [TOPMETAL1], args.threads)
     with open(args.output, "w") as handle:
         for name, boxes in found.items():
             for box in boxes:
@@ -306,6 +315,7 @@ def main():
     command.add_argument("--block", action="append", default=[], help="placed block that fill keeps clear of")
     command.add_argument("--output", required=True)
     command.add_argument("--threads", type=int, default=4)
+    command.add_argument("--narrow", action="store_true", help="add the narrower metal shapes")
     command = commands.add_parser("gds", help="Activ fill into a streamed GDS")
     command.add_argument("--gds", required=True)
     command.add_argument("--cell", required=True)

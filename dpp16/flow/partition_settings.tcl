@@ -11,3 +11,8 @@ set design dpp16_partition
 # 0.44 ns off the flow's estimate (run d02: +0.35 ns in the flow, -0.088 ns
 # with fill), so setup is repaired on the global routes to 0.3 ns.
 set route_setup_margin 0.3
+# The global route keeps 60% of the Metal2 tracks where the 12-channel
+# partition keeps half. With half kept, 80 gcell edges around the selects
+# that gather all four channels went over the plan, while the routed layout
+# used 21 to 24% of the Metal2 tracks there (run d02); with 60%, 5 remain.
+set route_adjustment_metal2 0.40
