@@ -336,25 +336,25 @@ equivalence-top-eco: build/eco/top/2_route.odb
 # signoff/pending still reach; OPEN, FAIL or anything else fails.
 bench-partition:
 	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/$(PARTITION_DESIGN).toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_partition \
+	$(SIGNOFF) run signoff/$(PARTITION_DESIGN).toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci_partition \
 		| tee $(BUILD)/signoff/ci_partition.log
 	tail -1 $(BUILD)/signoff/ci_partition.log | grep -q '^SIGNOFF PARTIAL'
 
 bench-top:
 	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/$(TOP_DESIGN).toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_top \
+	$(SIGNOFF) run signoff/$(TOP_DESIGN).toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci_top \
 		| tee $(BUILD)/signoff/ci_top.log
 	tail -1 $(BUILD)/signoff/ci_top.log | grep -q '^SIGNOFF PARTIAL'
 
 bench-partition-eco: eco-source
 	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/dpp_partition_eco.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_partition_eco \
+	$(SIGNOFF) run signoff/dpp_partition_eco.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci_partition_eco \
 		| tee build/signoff/ci_partition_eco.log
 	tail -1 build/signoff/ci_partition_eco.log | grep -q '^SIGNOFF PARTIAL'
 
 bench-top-eco: eco-source
 	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/moraine_dpp_eco.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top_eco \
+	$(SIGNOFF) run signoff/moraine_dpp_eco.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci_top_eco \
 		| tee build/signoff/ci_top_eco.log
 	tail -1 build/signoff/ci_top_eco.log | grep -q '^SIGNOFF PARTIAL'
 
