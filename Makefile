@@ -21,6 +21,7 @@ RTL := $(sort $(wildcard build/dpp16/source/rtl/*.sv))
 PARTITION_SETTINGS := dpp16/flow/partition_settings.tcl
 TOP_SETTINGS := dpp16/flow/top_settings.tcl
 TOP_FLOORPLAN_LISTED := --pending signoff/pending --listed outline=dpp16_outline
+PARTITION_FILL_OPTIONS := --narrow
 else
 BUILD := build
 PARTITION_DESIGN := dpp_partition
@@ -180,7 +181,7 @@ $(PARTITION)/stamps/fill_shapes.sha: $(PARTITION)/final/$(PARTITION_DESIGN).gds 
 
 $(PARTITION)/final/$(PARTITION_DESIGN).fill: $(PARTITION)/stamps/fill_shapes.sha
 	$(call run,$(PYTHON) scripts/fill.py shapes --gds $(PARTITION)/final/$(PARTITION_DESIGN).gds --cell $(PARTITION_DESIGN) \
-		--output $@ --threads 4,$(PARTITION)/logs/fill_shapes.log)
+		--output $@ --threads 4 $(PARTITION_FILL_OPTIONS),$(PARTITION)/logs/fill_shapes.log)
 	grep '^fill:' $(PARTITION)/logs/fill_shapes.log
 
 $(PARTITION)/stamps/9_fill.sha: $(PARTITION)/8_final.odb $(PARTITION)/final/$(PARTITION_DESIGN).fill flow/partition/9_fill.tcl \
@@ -335,25 +336,25 @@ equivalence-top-eco: build/eco/top/2_route.odb
 # signoff/pending still reach; OPEN, FAIL or anything else fails.
 bench-partition:
 	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/$(PARTITION_DESIGN).toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_partition \
+	$(SIGNOFF) run signoff/$(PARTITION_DESIGN).toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci_partition \
 		| tee $(BUILD)/signoff/ci_partition.log
 	tail -1 $(BUILD)/signoff/ci_partition.log | grep -q '^SIGNOFF PARTIAL'
 
 bench-top:
 	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/$(TOP_DESIGN).toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_top \
+	$(SIGNOFF) run signoff/$(TOP_DESIGN).toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci_top \
 		| tee $(BUILD)/signoff/ci_top.log
 	tail -1 $(BUILD)/signoff/ci_top.log | grep -q '^SIGNOFF PARTIAL'
 
 bench-partition-eco: eco-source
 	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/dpp_partition_eco.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_partition_eco \
+	$(SIGNOFF) run signoff/dpp_partition_eco.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci_partition_eco \
 		| tee build/signoff/ci_partition_eco.log
 	tail -1 build/signoff/ci_partition_eco.log | grep -q '^SIGNOFF PARTIAL'
 
 bench-top-eco: eco-source
 	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/moraine_dpp_eco.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top_eco \
+	$(SIGNOFF) run signoff/moraine_dpp_eco.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci_top_eco \
 		| tee build/signoff/ci_top_eco.log
 	tail -1 build/signoff/ci_top_eco.log | grep -q '^SIGNOFF PARTIAL'
 
