@@ -1804,6 +1804,11 @@ patch is therefore written against the renamed paths
 that no longer applies stops the build. The derivative's bench cases are
 copied into the copy's tests/cases.
 
+The derivative's RTL is frozen with the patches in dpp16/rtl as they were
+written at commit c6decc0. Its first full pass (run d02) closed both levels
+without an RTL change, and later changes to the derivative are to its bench,
+model, cases, settings and documents only.
+
 Size
 ----
 
