@@ -364,6 +364,7 @@ bench-top-eco: eco-source
 # The derivative's list runs beside the releases' in a make of its own; each
 # list runs one step at a time.
 ci:
+	$(MAKE) dpp16-source
 	$(MAKE) -j2 ci-release dpp16-ci
 
 .PHONY: ci-release

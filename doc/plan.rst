@@ -1779,10 +1779,10 @@ derivative").
      - 0.4% and 1.2%
    * - scan chain
      - 993 to 1,014 flops
-     - about 1,250 flops
+     - 1,236 to 1,238 flops (run d02)
    * - outline
      - 6.61 mm²
-     - about 8.0 mm²
+     - 8.11 mm² (run d02)
 
 The partition keeps the units of release 1.1, with one more of each unit
 that serves a single channel. The fourth lane of the history word and the

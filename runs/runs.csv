@@ -67,3 +67,12 @@ k03_top_eco,moraine_dpp,ECO on the 1.0 filled database with the ECO partition; s
 k04_partition_signoff,dpp_partition,make signoff from a clean checkout with --release: 1.0 and ECO configurations (PASS),0.179,0.00,0.063,0,0,459187,,1245.12 x 1077.30,4d773b5,k04_release_signoff.rst
 k04_top_signoff,moraine_dpp,make signoff from a clean checkout with --release: 1.0 and ECO configurations (PASS; own checks PASS; both hand-offs PASS),0.666,0.00,0.057,0,0,149204,,2674.08 x 2676.24,4d773b5,k04_release_signoff.rst
 k04_first_attempt,both,make signoff from a clean checkout of f20362e: 1.0 sign-off PASS at both levels, then make stopped (no rule for the ECO partition's models ahead of its abstract); fixed in 4d773b5,,,,,,,,,f20362e,k04_release_signoff.rst
+d01_partition,dpp16_partition,synthesis,,,,,,446185,,,c6decc0,d01_trial_synthesis.rst
+d01_top,moraine_dpp16,synthesis,,,,,,105766,,,c6decc0,d01_trial_synthesis.rst
+d02_top_place,moraine_dpp16,placement stopped in detailed placement (3 ADC registers without a place in the ADC column),,,,,,,,2945.28 x 2948.40,d5e1c44,d02_first_pass.rst
+d02_partition_first,dpp16_partition,final (first pass; filled partition at -0.088 ns setup),0.316,0.00,0.056,81,0,559574,,1369.44 x 1213.38,1822756,d02_first_pass.rst
+d02_top_first,moraine_dpp16,final (first pass),-0.000,0.00,0.039,0,0,156623,,2945.28 x 2948.40,1822756,d02_first_pass.rst
+d02_partition_margin,dpp16_partition,final (setup repair to 0.3 ns on the global routes),0.340,0.00,0.062,86,0,564750,,1369.44 x 1213.38,17a1686,d02_first_pass.rst
+d02_top_margin,moraine_dpp16,final (hold cells 2.04% at 0.319 ns SRAM lead; 1.41% after asking 0.45 ns),0.701,0.00,0.027,0,0,153774,,2945.28 x 2948.40,c876347,d02_first_pass.rst
+d02_partition,dpp16_partition,final (Metal2 kept 60% on the global route; narrower fill),0.469,0.00,0.053,5,0,562444,,1369.44 x 1213.38,7bd5c63,d02_first_pass.rst
+d02_top,moraine_dpp16,final (with the step-3 partition),0.833,0.00,0.054,0,0,154309,,2945.28 x 2948.40,7bd5c63,d02_first_pass.rst
