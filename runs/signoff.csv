@@ -1,4 +1,19 @@
 name,figure,value
+dpp16_partition,bench_channel_event_rate_hz,50000
+dpp16_partition,bench_cycles,29164
+dpp16_partition,bench_lost_events,0
+dpp16_partition,cell_area_um2,562444
+dpp16_partition,core_area_um2,1.64435e+06
+dpp16_partition,die_area_um2,1.66165e+06
+dpp16_partition,excepted_endpoints,0
+dpp16_partition,exceptions,8
+dpp16_partition,hold_slack_ns,0.086063
+dpp16_partition,period_ns,7.6923
+dpp16_partition,power_mw,50.6303
+dpp16_partition,setup_slack_ns,0.215605
+dpp16_partition,synth_cells,27824
+dpp16_partition,timed_endpoints,55688
+dpp16_partition,wire_length_um,2.67271e+06
 dpp_partition,bench_channel_event_rate_hz,50000
 dpp_partition,bench_cycles,29164
 dpp_partition,bench_lost_events,0
