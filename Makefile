@@ -335,13 +335,13 @@ equivalence-top-eco: build/eco/top/2_route.odb
 # Bench runs. With --only the best verdict is PARTIAL, which runs listed in
 # signoff/pending still reach; OPEN, FAIL or anything else fails.
 bench-partition:
-	@mkdir -p build/signoff
+	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run signoff/$(PARTITION_DESIGN).toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci_partition \
 		| tee $(BUILD)/signoff/ci_partition.log
 	tail -1 $(BUILD)/signoff/ci_partition.log | grep -q '^SIGNOFF PARTIAL'
 
 bench-top:
-	@mkdir -p build/signoff
+	@mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run signoff/$(TOP_DESIGN).toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci_top \
 		| tee $(BUILD)/signoff/ci_top.log
 	tail -1 $(BUILD)/signoff/ci_top.log | grep -q '^SIGNOFF PARTIAL'
