@@ -60,6 +60,22 @@ moraine_dpp,setup_slack_ns,0.665881
 moraine_dpp,synth_cells,5318
 moraine_dpp,timed_endpoints,18364
 moraine_dpp,wire_length_um,1.22167e+06
+moraine_dpp16,bench_channel_event_rate_hz,50000
+moraine_dpp16,bench_cycles,29164
+moraine_dpp16,bench_lost_events,0
+moraine_dpp16,cell_area_um2,154309
+moraine_dpp16,core_area_um2,8.6616e+06
+moraine_dpp16,die_area_um2,8.68386e+06
+moraine_dpp16,excepted_endpoints,3912
+moraine_dpp16,exceptions,16
+moraine_dpp16,hold_slack_ns,0.068012
+moraine_dpp16,max_delays_ns,73.0769
+moraine_dpp16,period_ns,7.6923
+moraine_dpp16,power_mw,219.331
+moraine_dpp16,setup_slack_ns,0.848816
+moraine_dpp16,synth_cells,5399
+moraine_dpp16,timed_endpoints,19060
+moraine_dpp16,wire_length_um,1.44292e+06
 moraine_dpp_eco,bench_channel_event_rate_hz,50000
 moraine_dpp_eco,bench_cycles,29164
 moraine_dpp_eco,bench_lost_events,0
