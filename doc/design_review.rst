@@ -326,9 +326,9 @@ that exists but has no result in the runs record yet is marked as such.
        for a larger outline, with no requirement eased, and the 12-channel
        block stays the one within 7 mm². The miss stands as the
        derivative's own row in signoff/pending.
-     - The derivative's pending row and its floorplan check (no recorded
-       result yet), and ``make signoff`` passing releases 1.0 and 1.1
-       (o13, k04)
+     - The derivative's pending row (dpp16_outline, 8.1145 mm², run d02),
+       which its floorplan check reads for the outline it fails, and
+       ``make signoff`` passing releases 1.0 and 1.1 (o13, k04, d04)
    * - R25
      - minor
      - A BIST run started in mid-packet. The internal reset drops TVALID
@@ -339,8 +339,10 @@ that exists but has no result in the runs record yet is marked as such.
      - No change. The interface specification already has a BIST run
        behave at the ports as rst_n, and the plan now says so for both
        releases and the derivative.
-     - The derivative bench's BIST-in-mid-traffic case (no recorded result
-       yet)
+     - The derivative bench's ``+test=bist``, sections 8 and 9: the packet
+       is cut 10 cycles after the Update-DR, the read ends with SLVERR and
+       data 0, and the packets after the run are whole (passes at both
+       levels, sign-off run d03)
    * - R26
      - minor
      - Counting the 15 pins that each partition gains misses the cut between
@@ -352,8 +354,9 @@ that exists but has no result in the runs record yet is marked as such.
      - Spine and strip sized from the wires at their busiest cuts: the spine
        for 344 + 43 wires at 45%, 206.40 um, and the strip for 112 wires at
        45% plus its three register rows, 17 rows (64.26 um).
-     - The floorplan derivation in the plan, and zero global-route overflow
-       at both derivative levels (no recorded result yet)
+     - The floorplan derivation in the plan, and the derivative top's
+       global route with no overflow (d02). The partition's own 5 tracks of
+       overflow, around its wide selects, stand in signoff/pending.
    * - R27
      - minor
      - The partition's IR share falls from 0.6% to 0.4% while its power
@@ -362,5 +365,6 @@ that exists but has no result in the runs record yet is marked as such.
      - The plan now gives release 1.1's measured 0.146% (partition) and
        0.741% (top), scaled by a third more current to about 0.2% and 1.0%,
        inside the shares of 0.4% and 1.2%.
-     - Sign-off's ir check at both derivative levels and the IR sum script
-       (no recorded result yet)
+     - Sign-off's ir check at both derivative levels, 0.175% and 0.750%, and
+       the IR sum script, 0.903% at the workload's power and 1.129% at 1.25
+       times it (d03)

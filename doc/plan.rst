@@ -1931,7 +1931,10 @@ derivative should drop about 0.146% × 4/3 = 0.2% in the partition and
 used up, while the partition's 0.6% is far from it. The two estimates sum
 to 1.2% at the workload power and 1.5% at 1.25 times it. Sign-off's IR
 check judges each level against its share, and the IR sum script judges
-the total.
+the total. The derivative's sign-off (run d03) measured 0.175% in the
+partition and 0.750% at the top, at 50.63 mW a partition and 219.33 mW in
+all, and the sum at the worst placement is 0.903% (1.129% at 1.25 times the
+power), so the estimates above held with room.
 
 Clocks and hold buffers
 -----------------------
@@ -1952,6 +1955,12 @@ keep their latency balanced to the partitions' insertion delay, so that no
 partition input register is clocked later than the transport covers. The
 hold-buffer check of each level judges the result against 2%.
 
+The derivative met that on the ADC path, and the FIFO SRAMs' inputs decided
+the share. Their hold need falls as the SRAMs' clock lead grows, and with the
+tree at 0.32 ns of lead the top's hold cells rose to 2.04% of its cell area
+(run d02). The derivative asks for 0.45 ns of lead, which the top reaches at
+0.489 ns, and its hold cells take 1.03% (the partition's 0.42%).
+
 Test
 ----
 
@@ -1959,7 +1968,7 @@ Each of the 16 chains runs through one partition chain and one top segment,
 as in `Scan`_. The partition's flops grow by about a quarter, as from s02 to
 s01, and the top gains 56 port registers, so a chain holds about 1,250
 flops and shifts one pattern in about 50 us at 25 MHz. The 17 lockup
-latches stay.
+latches stay. The layout's chains hold 1,236 to 1,238 flops (run d02).
 
 A BIST run covers all 22 SRAMs. The partition's engine serves one 1P and
 four 2P macros, and BIST_STATUS has 24 bits with 22 pass bits, one for each
