@@ -12,6 +12,8 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 
 `moraine_dpp16` is the block at the requirements' full size: release 1.1's function with four channels a partition (`dpp16_partition`, placed four times as `u_partition0` to `u_partition3`), 16 ADC channels and 22 SRAMs. Four channels a partition at the specified 62% starting utilization need an outline of 8.1145 mm2, 16% over the requirements' 7 mm2, so the 12-channel block stays the one within 7 mm2 and the derivative's miss stands in signoff/pending (`dpp16_outline`). Its RTL, bench, model and cases are patches in dpp16/ that `make dpp16-source` applies to a copy of release 1.1's sources, and its layouts come from the same flow (`make dpp16-TARGET` runs any target of the Makefile for it). Its RTL froze with the patches of c6decc0 (edf4e80), since the first full pass (run d02) closed both levels without an RTL change. doc/plan.rst ("Derivative: 16 channels") and doc/interface.rst ("16-channel derivative") give what differs and why; the review rows R24 to R27 of doc/design_review.rst concern it.
 
+The derivative's figures come from run d02 (its layouts, built at commit 7bd5c63, and our own checks on them) and run d03 (the sign-off of those layouts with `--record`, commits 93f08af and a734f4e), with the bench results of 5bb177c.
+
 | target (specification) | measured | from |
 |---|---|---|
 | sign-off at both levels, all four modes | SIGNOFF PASS for `dpp16_partition` and `moraine_dpp16` | runs d03 (`signoff run --record`) |
