@@ -16,7 +16,7 @@ The derivative's figures come from run d02 (its layouts, built at commit 7bd5c63
 
 | target (specification) | measured | from |
 |---|---|---|
-| sign-off at both levels, all four modes | SIGNOFF PASS for `dpp16_partition` and `moraine_dpp16` | runs d03 (`signoff run --record`) |
+| sign-off at both levels, all four modes | SIGNOFF PASS for `dpp16_partition` and `moraine_dpp16` | runs d03 (`signoff run --record`) and d04 (`make signoff`, `--release`) |
 | outline within 7 mm2 | 8.1145 mm2, bounding box 2,945.28 x 2,948.40 um, partition die 1,369.44 x 1,213.38 um (listed miss) | run d02 |
 | sustained workload, 50,000 events/s on each of 16 channels, no loss | 50,000 events/s on the lowest channel, 0 lost | bench `+test=workload` |
 | 130 MHz at the slow corner, setup and hold in every mode | sign-off: partition +0.216 / +0.086 ns, top +0.849 / +0.068 ns; with fill: partition +0.145 / +0.089 ns, flat +0.145 / +0.063 ns | run d03, partition and flat timing (d02) |
@@ -32,7 +32,7 @@ The derivative's figures come from run d02 (its layouts, built at commit 7bd5c63
 | timing models against flat timing, abstract from the chip side | within 6.1 ps; 449 of 449 pins, every port budget met | `make dpp16-models-flat dpp16-chip-check` |
 | density, TopMetal2 spacing, strict antenna deck | pass (the notch's windows excepted, as at 12 channels), pass, no item | `make dpp16-density dpp16-topmetal2 dpp16-antenna-strict` |
 
-Open for the derivative: the outline over 7 mm2; 5 tracks of global-route overflow in the partition, whose detailed route is clean; eight surviving mutants, each without a port-visible effect under the specification's inputs (dpp16/tb/README.rst); @CLEAN_RUN@ The derivative's hand-off and release 2.0 are not built yet.
+Open for the derivative: the outline over 7 mm2; 5 tracks of global-route overflow in the partition, whose detailed route is clean; eight surviving mutants, each without a port-visible effect under the specification's inputs (dpp16/tb/README.rst). One `make signoff` from a clean checkout of a734f4e with an empty build folder (run d04, 2 hours 42 minutes) gave SIGNOFF PASS under the release bars for all six configurations, releases 1.0 and 1.1 against their records and the derivative against d03's, and every own check passed. The derivative's hand-off and release 2.0 are not built yet.
 
 ![Routed derivative top level with its four partitions (run d02)](doc/images/moraine_dpp16_routed.png)
 
@@ -119,7 +119,7 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, synthesis, both levels' flows through detailed routing, fill and GDS, the timing views of every mode and the abstract with their check, the early constraint check on each placed layout, equivalence of each level's routed netlist with its RTL, the floorplan and scan check, the flow gate (scripts/flow_gate.py), the IR feed points, flat timing of the whole hierarchy and timing of the filled partition, the models against flat timing, the TopMetal2 spacing and the chip-side check of the views, each with the bad input on which it must fail, and the bad inputs of the density, fill, hand-off and strict antenna checks. For release 1.1 it adds the ECO's lock, design, bench, mutant and coverage checks at both levels, the check that the patched model regenerates 1.0's runs unchanged, the check that the new cases fail on the 1.0 RTL (with its bad input), both levels' ECO layouts through fill and views, and the equivalence of the ECO's routed netlists with the patched RTL. Beside that list it runs the derivative's: the check that its patched model still regenerates every 1.0 and 1.1 run, its lock, design, bench, mutant and coverage checks at both levels, both levels' flows through detailed routing, the early check, the equivalence of each routed netlist with the derivative's RTL, the floorplan and scan check and the flow gate. @CI_TIME@ `make all` builds every result, `make handoff-1.0` collects the hand-off files of release 1.0 into build/handoff and `make handoff` those of release 1.1 from the ECO's databases into build/eco/handoff (doc/integration.rst), `make eco-checks` runs our own layout and netlist checks again on the ECO's databases and writes build/eco/checks/summary.rpt, and `make signoff` rebuilds both levels and both ECOs, runs the full sign-off of each of the four configurations under the release bars (1.0's first) and then our own checks, on 1.0's layouts and again on the ECO's (scan shift through all 16 chains, four-state reset, BIST through the TAP, hold-buffer area, flat and partition timing of the filled layouts, the models against flat timing, the kit's density deck, TopMetal2 spacing, the IR sum, the strict antenna check and the chip-side check). After the releases, `make signoff` builds the derivative, signs off both its levels and runs the same own checks on its layouts (`make dpp16-signoff`). `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv instead, since a release run compares with the record.
+It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, synthesis, both levels' flows through detailed routing, fill and GDS, the timing views of every mode and the abstract with their check, the early constraint check on each placed layout, equivalence of each level's routed netlist with its RTL, the floorplan and scan check, the flow gate (scripts/flow_gate.py), the IR feed points, flat timing of the whole hierarchy and timing of the filled partition, the models against flat timing, the TopMetal2 spacing and the chip-side check of the views, each with the bad input on which it must fail, and the bad inputs of the density, fill, hand-off and strict antenna checks. For release 1.1 it adds the ECO's lock, design, bench, mutant and coverage checks at both levels, the check that the patched model regenerates 1.0's runs unchanged, the check that the new cases fail on the 1.0 RTL (with its bad input), both levels' ECO layouts through fill and views, and the equivalence of the ECO's routed netlists with the patched RTL. Beside that list it runs the derivative's: the check that its patched model still regenerates every 1.0 and 1.1 run, its lock, design, bench, mutant and coverage checks at both levels, both levels' flows through detailed routing, the early check, the equivalence of each routed netlist with the derivative's RTL, the floorplan and scan check and the flow gate. A clean run took 40 minutes at commit 413bf4f, with another build running beside it. `make all` builds every result, `make handoff-1.0` collects the hand-off files of release 1.0 into build/handoff and `make handoff` those of release 1.1 from the ECO's databases into build/eco/handoff (doc/integration.rst), `make eco-checks` runs our own layout and netlist checks again on the ECO's databases and writes build/eco/checks/summary.rpt, and `make signoff` rebuilds both levels and both ECOs, runs the full sign-off of each of the four configurations under the release bars (1.0's first) and then our own checks, on 1.0's layouts and again on the ECO's (scan shift through all 16 chains, four-state reset, BIST through the TAP, hold-buffer area, flat and partition timing of the filled layouts, the models against flat timing, the kit's density deck, TopMetal2 spacing, the IR sum, the strict antenna check and the chip-side check). After the releases, `make signoff` builds the derivative, signs off both its levels and runs the same own checks on its layouts (`make dpp16-signoff`). `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv instead, since a release run compares with the record.
 
 The strict antenna check (scripts/check_antenna.py, `make antenna-strict`) runs on the top's merged GDS, because the partitions' abstracts carry no antenna values and the nets that cross a partition's edge are judged only there. It builds a copy of the kit's antenna deck in the build folder at each run. In the copy, a diode clears the area of the layer that joins it and of every layer above, and the rest is judged by the limits without a diode. The kit's deck also accepts a diode that only a higher metal reaches. Any item in its 31 categories fails the check, and so does a report that is missing, unreadable or short of a category. The run takes about 10 minutes on 4 threads. Its bad case (`make antenna-strict-case`) is an inverter whose input reaches a 1 mm Metal2 wire with no diode, drawn at run time.
 
