@@ -23,7 +23,10 @@ Sign-off::
     SIGNOFF PASS dpp16_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS moraine_dpp16: 31 passed; not applicable: frozen, rebuilt, faults
 
-The record check compared each configuration's figures with
+The filled DEF, netlists and SPEF of both 1.0 levels and both ECO levels,
+and the filled GDS of both 1.0 levels, are byte for byte those of run k04's
+build (compared with cmp after the run). The record check compared each
+configuration's figures with
 runs/signoff.csv, so releases 1.0 and 1.1 still come out of the shared rules
 as they were released, and the derivative as run d03 recorded it (partition
 setup +0.216 ns and hold +0.086 ns, top +0.849 and +0.068 ns, IR 0.175% and

@@ -104,7 +104,7 @@ Closed:
 - CI: the sign-off command's lock, design, bench and mutant checks, both flows to GDS with the block's views, early constraint checks, equivalence, floorplan and scan checks, the flow gate, and the bad cases of our own checks;
 - the ECO of release 1.1 (R19 to R23): new bench cases that fail on 1.0 (k01, k02), the RTL patches, the patch, route and fill stages on both levels' 1.0 databases, their sign-off configurations with the locked limits, a [frozen] table and the ECO's own goals (k03), our own checks on the ECO's layouts (`make eco-checks`) and the 1.1 hand-off; in CI, the ECO's bench, mutants, model and release-case checks, its layouts and their equivalence with the patched RTL.
 
-- the 16-channel derivative (`moraine_dpp16`, `dpp16_partition`): its specification, patched RTL, bench, model and cases, both levels from RTL to the filled GDS with SIGNOFF PASS and every own check (runs d01 to d04), its RTL freeze (edf4e80), and its lists in CI and `make signoff`; on the way, one set of make rules now serves both builds, and it rebuilt release 1.0's and 1.1's filled layouts, netlists and SPEF byte for byte before run d04 passed them again against their records.
+- the 16-channel derivative (`moraine_dpp16`, `dpp16_partition`): its specification, patched RTL, bench, model and cases, both levels from RTL to the filled GDS with SIGNOFF PASS and every own check (runs d01 to d04), its RTL freeze (edf4e80), and its lists in CI and `make signoff`; on the way, one set of make rules now serves both builds, and in run d04 it rebuilt release 1.0's and 1.1's filled DEF, netlists, SPEF and GDS byte for byte (compared with run k04's build), which then passed against their records.
 
 Open:
 - The block serves 12 channels, not 16, and has 18 SRAMs, not 22: four channels a partition put the outline at 7.9 mm2 (doc/plan.rst, "Area and channel count"). The 16-channel derivative has them, at 8.1145 mm2 (section above).
