@@ -32,6 +32,10 @@ ACTIV = {
 }
 
 
+# Layers whose fill gap is under this take the 1 um wide shapes.
+NARROW_GAP = 1.6
+
+
 def metal(name, number, gap, srams):
     # MFil.a1 and MFil.a2 bound the width from 1 to 5 um, MFil.b sets 0.6 um
     # between fill shapes, MFil.c 0.42 um to the metal, and MFil.d 1 um to TRANS.
@@ -40,7 +44,7 @@ def metal(name, number, gap, srams):
     # pass the global maximum of 60%. They take no 1 um shapes, which would fit
     # between the wider gaps.
     sizes = [(5.0, 5.0), (5.0, 2.4), (2.4, 5.0), (2.4, 2.4)]
-    if gap < 1.6:
+    if gap < NARROW_GAP:
         sizes += [(4.0, 1.0), (1.0, 4.0)]
     return {
         "name": name, "layer": (number, 0), "sizes": sizes,
@@ -253,7 +257,7 @@ def shapes(args):
 
     metals = METALS
     if args.narrow:
-        metals = [dict(spec, sizes=spec["sizes"] + NARROW_SIZES) if spec["gap"] < 1.6 else spec for spec in METALS]
+        metals = [dict(spec, sizes=spec["sizes"] + NARROW_SIZES) if spec["gap"] < NARROW_GAP else spec for spec in METALS]
     found = fill_cell(cell, [ACTIV] + metals + [TOPMETAL1], args.threads)
     with open(args.output, "w") as handle:
         for name, boxes in found.items():
