@@ -3,8 +3,11 @@ d04: make signoff from a clean checkout, releases 1.0 and 1.1 and the derivative
 
 Run d04 is one ``make signoff`` from a clean checkout of commit a734f4e with
 an empty build folder. That commit carries the derivative's RTL, bench,
-flow settings and sign-off record, and every commit after it changes only
-documents, run records and the project's own rows of signoff/pending. The
+flow settings and sign-off record. The commits after it change documents,
+run records and the project's own rows of signoff/pending, and one change of
+scripts/fill.py (8ba0fe1) gives its gap test a name of its own, after which
+the fill files of the 12-channel and derivative partitions are byte for byte
+as before. The
 run rebuilt release 1.0's layouts of both levels from the RTL with the
 shared rules of both builds, applied release 1.1's ECO to them, and signed
 off the four 12-channel configurations under the release bars
