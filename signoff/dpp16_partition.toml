@@ -7,7 +7,3 @@ synth = "build/dpp16/partition/synth/dpp16_partition.v"
 def = "build/dpp16/partition/final/dpp16_partition_filled.def"
 gds = "build/dpp16/partition/final/dpp16_partition_filled.gds"
 
-# The outline of the frozen RTL's floorplan (run d02): 1,369.44 x 1,213.38 um
-[[goal]]
-figure = "die_area_um2"
-max = 1665000

@@ -14,11 +14,6 @@ lef = "build/dpp16/partition/views/dpp16_partition.lef"
 gds = "build/dpp16/partition/final/dpp16_partition_filled.gds"
 lib = { slow = "build/dpp16/partition/views/dpp16_partition_slow.lib", typical = "build/dpp16/partition/views/dpp16_partition_typ.lib", fast = "build/dpp16/partition/views/dpp16_partition_fast.lib" }
 
-# The bounding box of the frozen RTL's floorplan (run d02): 2,945.28 x
-# 2,948.40 um, the notched outline 8.1145 mm2 inside it
-[[goal]]
-figure = "die_area_um2"
-max = 8688000
 
 # Supply enters at five taps a rail, as at 12 channels: three on the top edge
 # (TopMetal1, and TopMetal2 over P3) and two on the left edge (TopMetal2).
