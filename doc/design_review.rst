@@ -17,6 +17,15 @@ concrete cases, after the release. Each was first shown by a bench run on the
 1.0 layouts (runs k03 and k04). R24 to R27 concern the 16-channel
 derivative, and their answers are in its chapter of the plan.
 
+R28 to R30 come from a reading of the RTL that releases 1.0 and 1.1 share
+with the derivative, against the interface specification and after the
+derivative's sign-off. No case of lost data, corruption or a hang was found.
+The three rows are known faults of releases 1.0, 1.1 and 2.0. Release 2.0
+keeps its RTL for them, because its base layers are released as signed off.
+R28 and R30 are to be fixed in metal in release 2.1, and R29 is settled in
+the interface specification of release 2.1. No test covers them yet, so the
+rows stay open with the planned fix and the planned test.
+
 Names of the form +test=... are runs of the top-level testbench against the
 reference model. Names such as s02 or t05 are synthesis and layout runs in the
 runs record, and o01 and o02 are sign-off runs on the routed levels. A check
@@ -368,3 +377,57 @@ that exists but has no result in the runs record yet is marked as such.
      - Sign-off's ir check at both derivative levels, 0.175% and 0.750%, and
        the IR sum script, 0.903% at the workload's power and 1.129% at 1.25
        times it (d03)
+   * - R28
+     - moderate
+     - ext_sync is high while rst_n is low, while a BIST run holds the core,
+       or as a sync pulse that is still high when the reset ends. The time
+       base's two sync registers reset to 0, so the first sample of ext_sync
+       after the release reads as a rising edge. The time base loads
+       TIME_PRESET two cycles after the specification's time 0, the
+       partitions restart once more, and every later time stamp is 2 lower
+       than the interface specification ("Time stamps and sample
+       numbering") gives, since a load there needs a high sampled after a
+       sampled low. Known fault of releases 1.0, 1.1 and 2.0.
+     - Open. Release 2.1, metal-only ECO: the sync edge detector stops
+       taking its reset value for a sampled low, either with its registers
+       reset to the high level or with a load that needs a low sampled since
+       the release. A few gates at the top and no new register.
+     - Open, no test yet. Planned: a bench case that fails on the released
+       RTL, with ext_sync high through rst_n, through a BIST run and as a
+       pulse still high at the release, and the time stamps of the first
+       records checked against the specification.
+   * - R29
+     - moderate
+     - A BASELINE write while the restorer runs. The accumulator is divided
+       by the new shift at once, so BASELINE_VALUE jumps and then climbs
+       back over about 4.5 × 2^BLR_SHIFT samples. With x = 100 settled at
+       BLR_SHIFT 8, a write of 12 makes it read 6. The interface
+       specification gave neither, and the OFFSET trim, which reads
+       BASELINE_VALUE, gives a wrong OFFSET in that time. Known fault of
+       releases 1.0, 1.1 and 2.0.
+     - Open. Settled in the interface specification of release 2.1
+       (BASELINE): a write while the average runs makes it settle anew over
+       the stated number of samples, and the trim rule waits for that. No
+       RTL change.
+     - Open, no test yet. Planned: a bench case with a BASELINE write in
+       mid-run, BASELINE_VALUE read at once and after the stated settling
+       time, against the specification and the reference model.
+   * - R30
+     - minor
+     - rst_n asserts after a failing BIST run while BIST_STATUS is selected.
+       rst_n clears the fail registers and the core-side done at once, but
+       the tck-side done and core-running bits follow two tck edges later,
+       so a Capture-DR in that window reads done with every pass bit set and
+       the core out of reset. The quasi-static exception on the path from
+       the fail bits to the TAP assumes that those bits move only while done
+       is low, and rst_n breaks that. Known fault of releases 1.0, 1.1 and
+       2.0.
+     - Open. Release 2.1, metal-only ECO: rst_n also clears the tck-side
+       synchronizers of done and of the core reset asynchronously, so done
+       falls and the reset bit rises with the fail clear, and the
+       exception's assumption holds again. A few gates at the top and no
+       new register.
+     - Open, no test yet. Planned: a bench case that fails on the released
+       RTL (a failing BIST run, rst_n asserted, BIST_STATUS captured within
+       two tck edges), and the exception's reason restated in the
+       constraints.
