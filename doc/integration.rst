@@ -11,7 +11,9 @@ port. The block is the top level with four placed copies of the hardened
 partition ``dpp_partition``, and both levels are merged into one GDS. The
 ports and registers are specified in doc/interface.rst and the design in
 doc/plan.rst. These notes give what the chip needs to place, supply, clock,
-constrain and test the block.
+constrain and test the block. The 16-channel derivative ``moraine_dpp16``
+(release 2.0) differs in size, pins and supply figures, and its own chapter
+at the end gives those.
 
 Each figure below names the run that made it. Run o12 is the sign-off of
 release 1.0, and run o13 rebuilt the same layout from a clean checkout for
@@ -1014,3 +1016,328 @@ Not checked:
   patterns, and at-speed capture is not part of the sequences.
 * A chip supply grid and a chip clock tree. The chip-side check times the
   ports with ideal chip clocks, and does not time the resets or scan_en.
+
+
+16-channel derivative
+=====================
+
+``moraine_dpp16`` is release 2.0, the block with 16 ADC channels and 22
+SRAMs. Its top level places ``dpp16_partition`` four times (``u_partition0``
+to ``u_partition3``), with four channels a partition, and ADC input
+``adc_ch(4p + c)`` is channel c of partition p. Clocks, resets, modes, port
+budgets and test access follow the chapters above with the derivative's
+names, and the interface specification ("16-channel derivative") gives the
+ports and registers that differ, among them IDCODE and the 24-bit
+BIST_STATUS. The derivative has 449 signal pins where the 12-channel block
+has 393.
+
+The figures below come from the layouts of run d02 (floorplan, routing and
+fill of both levels), the sign-off of run d03 and the clean rebuild with our
+own checks of run d04. Release 2.0's hand-off has not been built yet.
+
+Outline and pins
+----------------
+
+The outline is again a square with its lower right corner cut away for the
+ADC bank. The LEF gives a bounding box of 2,945.28 × 2,948.40 um with its
+origin at the lower left corner. The notch runs from x = 1,575.84 um to the
+right edge and from the bottom edge up to y = 415.80 um, so it is
+1,369.44 um wide. The notched outline is 8.1145 mm², over the requirements'
+7 mm². This is a listed miss of the derivative (``dpp16_outline`` in
+signoff/pending), and the 12-channel block remains the one within 7 mm².
+
+.. list-table:: Floorplan of run d02, in um
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Item
+     - Lower left
+     - Upper right
+     - Note
+   * - die, bounding box
+     - (0, 0)
+     - (2,945.28, 2,948.40)
+     - core rows from y = 3.78 to 2,944.62
+   * - notch
+     - (1,575.84, 0)
+     - (2,945.28, 415.80)
+     - core rows start at y = 419.58 above it
+   * - partition 1 (mirrored about y)
+     - (0, 3.78)
+     - (1,369.44, 1,217.16)
+     - every partition is 1,369.44 × 1,213.38
+   * - partition 2 (mirrored about y)
+     - (0, 1,239.84)
+     - (1,369.44, 2,453.22)
+     -
+   * - partition 0
+     - (1,575.84, 495.18)
+     - (2,945.28, 1,708.56)
+     -
+   * - partition 3
+     - (1,575.84, 1,731.24)
+     - (2,945.28, 2,944.62)
+     -
+   * - top region
+     - (0, 2,453.22)
+     - (1,369.44, 2,944.62)
+     - FIFO SRAMs and the top's logic
+   * - FIFO SRAM 0 (mirrored about x)
+     - (50.40, 2,457.00)
+     - (834.88, 2,648.34)
+     - 103.50 um logic channel between the two
+   * - FIFO SRAM 1
+     - (50.40, 2,751.84)
+     - (834.88, 2,943.18)
+     -
+   * - spine
+     - (1,369.44, 3.78)
+     - (1,575.84, 2,944.62)
+     - 206.40 um wide
+   * - ADC column, in the spine
+     - (1,535.52, 3.78)
+     - (1,575.84, 415.80)
+     - port registers of the notch's left edge
+   * - strip
+     - (1,575.84, 419.58)
+     - (2,945.28, 485.18)
+     - port registers of the notch's top edge
+
+Pins lie on the same edges and layers as at 12 channels, each notch edge now
+with eight ADC channels. Positions are pin centres in the final DEF of run
+d02, and the pin script flow/top/pins.py spreads each group evenly along its
+stretch.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 20 8 10 26 36
+
+   * - Edge
+     - Pins
+     - Layer
+     - Stretch (um)
+     - Signals, in order
+   * - top
+     - 187
+     - Metal2
+     - x = 844.80 to 1,565.76
+     - AXI4-Stream, AXI4-Lite, axil_rst_n and axil_clk from the FIFO SRAMs'
+       right end, clk at the spine's centre (x = 1,472.64), then rst_n,
+       ext_sync and ext_veto
+   * - left, beside the top region
+     - 38
+     - Metal3
+     - y = 2,938.32 down to 2,463.30
+     - tck, tms, tdi, tdo, trst_n, scan_en, scan_in, scan_out
+   * - left edge of the notch
+     - 112
+     - Metal3
+     - y = 405.72 down to 10.08
+     - adc_ch00 to adc_ch07
+   * - top edge of the notch
+     - 112
+     - Metal2
+     - x = 1,585.92 to 2,935.20
+     - adc_ch08 to adc_ch15
+
+.. list-table:: ADC channels along the notch (run d02, pin centres in um)
+   :header-rows: 1
+   :widths: 18 30 12 20 20
+
+   * - Edge
+     - Order
+     - Partitions
+     - First pin
+     - Last pin
+   * - left edge of the notch
+     - adc_ch00 to adc_ch07 from the top down, bit 0 first in each bus,
+       about 3.56 um apart
+     - 0 and 1
+     - adc_ch00[0] at (1,575.06, 405.72)
+     - adc_ch07[13] at (1,575.06, 10.08)
+   * - top edge of the notch
+     - adc_ch08 to adc_ch15 from the spine eastwards, bit 0 first in each
+       bus, about 12.16 um apart
+     - 2 and 3
+     - adc_ch08[0] at (1,585.92, 416.58)
+     - adc_ch15[13] at (2,935.20, 416.58)
+
+The blockages, the notch and the pin slots follow the rules of the
+12-channel block. Every layer up to TopMetal2 is blocked over the notched
+outline and nothing in the notch, and each notch pin stands 0.42 um back from
+the notch edge in a slot of its layer's blockage. The derivative's views
+report finds all 449 pins on their layer and place and 224 slots with no
+layout shape in them. The chip-side check reached all 449 pins and met every
+port budget in four modes at three corners (runs d02 and d04).
+
+Supply
+------
+
+The supply enters at five taps a rail, placed as at 12 channels. Three lie
+on the top edge near a sixth, a half and five sixths of the width. The first
+two are on TopMetal1 (5 um wide), and the third, over partition 3, is on
+TopMetal2 (20 um wide). The other two lie on the left edge on TopMetal2
+(20 um along the edge), beside partitions 1 and 2. The sign-off
+configuration's ``[power]`` table holds the same ten centres as sources, and
+scripts/check_power_sources.py holds them to the layout.
+
+.. list-table:: Supply taps of run d02 (centres in um)
+   :header-rows: 1
+   :widths: 10 32 20 38
+
+   * - Rail
+     - Top edge, TopMetal1
+     - Top edge, TopMetal2
+     - Left edge, TopMetal2
+   * - VDD
+     - (510.0, 2941.6), (1470.0, 2942.4)
+     - (2482.0, 2941.6)
+     - (2.5, 625.8), (2.5, 1841.8)
+   * - VSS
+     - (490.0, 2941.4), (1490.0, 2944.3)
+     - (2450.0, 2925.6)
+     - (2.5, 593.8), (2.5, 1873.8)
+
+TopMetal2 carries the supply and nothing else. Its straps are 20 um wide and
+run across the whole width, VDD and VSS alternating every 32 um with 12 um
+between them, and they feed the partitions' TopMetal1 supply pins and the
+taps. The layer is 62.36% covered over the outline (run d04). Signals are
+routed on Metal2 to Metal5. The kit's TM2.bR (5 um beside a TopMetal2 line
+wider than 5 um over a run of more than 50 um) is not in the technology LEF,
+so scripts/check_topmetal2.py checks it on the GDS (``make
+dpp16-topmetal2``). It passes with the closest pair 12.000 um apart
+(run d04).
+
+.. list-table:: Power figures
+   :header-rows: 1
+   :widths: 50 28 22
+
+   * - Figure
+     - Value
+     - Source
+   * - Workload power of the block
+     - 219.33 mW
+     - sign-off, run d03
+   * - Workload power of each partition
+     - 50.63 mW
+     - sign-off, run d03
+   * - Static IR drop, partition and top, each at its worst point
+     - 0.175% and 0.750%
+     - sign-off, run d03
+   * - Both levels summed at the worst placement (VSS, u_partition0)
+     - 0.903% at the workload, 1.129% at 1.25 times it
+     - run d03 (``make dpp16-ir-total``)
+   * - IR drop budget of the block
+     - 1.6% at the workload (0.4% partition, 1.2% top), 2% at 1.25 times
+       the workload power
+     - design plan, "Derivative: 16 channels"
+
+The chip grid must join all ten taps, because the drops were found with
+every tap as an ideal source. It must deliver 0.183 A at 1.2 V for the
+workload and 0.228 A at 1.25 times that power. Under the requirements' 2%
+rule the chip's grid may then drop 0.87% at 1.25 times the workload power
+from its supply to the taps.
+
+Fill and density at the notch
+-----------------------------
+
+The derivative comes filled as the 12-channel block does, by the same fill
+stage and scripts/fill.py at each level, with the prBoundary of the notched
+outline in the top cell. Its partition also takes the narrower metal
+shapes (down to 1.2 um wide) between its wires, which an 800 um Metal2
+window inside the taller partition needed (run d02, at 26.7% after the
+change). On the filled GDS every global rule of the kit's density deck
+passes, Activ being the closest at 35.82% against its 35% minimum (run
+d04).
+
+Four of the deck's 800 um windows over the notch fail, against three at 12
+channels. They all lie at y = 0 and start at x = 1,200, 1,600, 2,000 and
+2,145 um, and they fail AFil.g2 and M1Fil.h to M5Fil.h in 19 cases, because
+the deck counts the notch in their area as empty. ``make dpp16-density`` excepts only these and finds no other marker.
+The ADC bank's shapes in the notch must bring each of these layers up to the
+deck's 25% minimum. The table gives the coverage that this asks of the
+notch's part of each window. The window at 1,200 um misses on Activ alone.
+
+.. list-table:: Coverage the notch must bring (run d04, make dpp16-density)
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Layer
+     - Window at 1,200 um (176,366 um² of notch)
+     - Window at 1,600 um (332,640 um² of notch)
+     - Window at 2,000 um (332,640 um² of notch)
+     - Window at 2,145 um (332,640 um² of notch)
+   * - Activ
+     - 2.2% (3,820 um² short)
+     - 13.4% (44,648 um² short)
+     - 14.1% (46,811 um² short)
+     - 15.0% (49,770 um² short)
+   * - Metal1
+     - passes
+     - 5.7% (19,034 um² short)
+     - 4.9% (16,152 um² short)
+     - 5.6% (18,517 um² short)
+   * - Metal2
+     - passes
+     - 7.5% (24,825 um² short)
+     - 7.9% (26,383 um² short)
+     - 8.2% (27,143 um² short)
+   * - Metal3
+     - passes
+     - 9.8% (32,478 um² short)
+     - 8.3% (27,680 um² short)
+     - 7.2% (23,955 um² short)
+   * - Metal4
+     - passes
+     - 2.2% (7,417 um² short)
+     - 2.8% (9,409 um² short)
+     - 2.5% (8,336 um² short)
+   * - Metal5
+     - passes
+     - 6.2% (20,717 um² short)
+     - 6.1% (20,236 um² short)
+     - 5.2% (17,315 um² short)
+
+The chip must run the deck with its own layout in the notch to show that
+these windows pass.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+Release 2.0 carries spare cells in both levels, so that a fault found later
+can be fixed in metal on the signed-off base layers. Release 2.1 is planned
+as such a fix, for rows R28 and R30 of the design review record. The spare
+cells stand in groups on a grid chosen so that every point where a level's
+logic can stand has a group within 200 um, measured as the Manhattan
+distance. The layouts of runs d02 to d04, from which the figures above come,
+hold no spare cells yet.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+   :widths: 12 34 54
+
+   * - Group
+     - Where
+     - Cells
+   * - full
+     - the partition, and the top region beside the FIFO SRAMs
+     - inverter x1 and x4, buffer x2, two NAND2, two NOR2, AOI21, OAI21,
+       AOI22, XOR2, MUX2, two reset registers (sg13g2_dfrbpq_1)
+   * - light
+     - the spine, the strip and the ADC column
+     - inverter, buffer, NAND2, NOR2, AOI21, one reset register
+       (sg13g2_dfrbpq_1)
+
+Every input of a spare is tied low through an sg13g2_tielo cell of its own
+group, and one tie cell serves up to eight inputs. The outputs are left
+open. A spare register has its clock, data and reset tied low, so it sits in
+reset, and it is kept off the scan chains and out of the clock tree. The
+cells of group NN are named ``spare_gNN_K`` and its tie cells
+``spare_gNN_tie_K``. Release 2.0's hand-off is to add a spare-cell list for
+each level, with the level, instance, cell type and location of every spare
+and the tie cell of each of its inputs.
+
+A metal-only fix cuts the inputs of the spares it uses from their tie net,
+and connects those inputs and the spares' outputs to the logic by routing on
+metal and via layers alone. No cell is added, moved or resized, and each
+spare's tie cell stays in place.
