@@ -1164,8 +1164,8 @@ stretch.
 
 The blockages, the notch and the pin slots follow the rules of the
 12-channel block. Every layer up to TopMetal2 is blocked over the notched
-outline and nothing in the notch, and each notch pin stands 0.42 um back from
-the notch edge in a slot of its layer's blockage. The derivative's views
+outline while the notch stays free, and each notch pin stands 0.42 um back
+from the notch edge in a slot of its layer's blockage. The derivative's views
 report finds all 449 pins on their layer and place and 224 slots with no
 layout shape in them. The chip-side check reached all 449 pins and met every
 port budget in four modes at three corners (runs d02 and d04).
@@ -1253,9 +1253,9 @@ d04).
 Four of the deck's 800 um windows over the notch fail, against three at 12
 channels. They all lie at y = 0 and start at x = 1,200, 1,600, 2,000 and
 2,145 um, and they fail AFil.g2 and M1Fil.h to M5Fil.h in 19 cases, because
-the deck counts the notch in their area as empty. ``make dpp16-density`` excepts only these and finds no other marker.
-The ADC bank's shapes in the notch must bring each of these layers up to the
-deck's 25% minimum. The table gives the coverage that this asks of the
+the deck counts the notch in their area as empty. ``make dpp16-density``
+excepts only these and finds no other marker. The ADC bank's shapes in the
+notch must bring each of these layers up to the deck's 25% minimum. The table gives the coverage that this asks of the
 notch's part of each window. The window at 1,200 um misses on Activ alone.
 
 .. list-table:: Coverage the notch must bring (run d04, make dpp16-density)
