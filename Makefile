@@ -136,8 +136,18 @@ $(PARTITION)/stamps/3_scan.sha: $(PARTITION)/2_grid.odb $(SCAN_SCRIPTS) $(PARTIT
 $(PARTITION)/3_scan.odb: $(PARTITION)/stamps/3_scan.sha
 	$(call run,BUILD_DIR=$(PARTITION) SETTINGS=$(PARTITION_SETTINGS) $(PNR) flow/common/scan_swap.tcl,$(PARTITION)/logs/3_scan.log)
 
+# Spare groups, placed after global placement where the level's settings
+# ask for them
+spare_plan = $(PYTHON) scripts/spares.py --def $(1)/1_floorplan.def --floorplan $(1)/floorplan/floorplan.json \
+	--settings $(2) --lef $(CELL_LEF) --output $(1)/floorplan
+
+$(PARTITION)/floorplan/spares.tcl: $(PARTITION)/1_floorplan.odb scripts/spares.py flow/common/outline.py \
+		$(PARTITION_SETTINGS)
+	$(call run,$(call spare_plan,$(PARTITION),$(PARTITION_SETTINGS)),$(PARTITION)/logs/spares.log)
+
 $(PARTITION)/stamps/4_place.sha: $(PARTITION)/3_scan.odb flow/partition/4_place.tcl flow/partition/flow.sdc \
 		flow/common/stage_report.tcl flow/common/port_buffers.tcl flow/common/place_repair.tcl $(SCAN_SCRIPTS) \
+		flow/common/spares.tcl $(PARTITION)/floorplan/spares.tcl \
 		$(PARTITION_COMMON) $(PARTITION_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
@@ -234,6 +244,20 @@ $(PARTITION_FILLED_GDS): $(PARTITION)/9_fill.odb $(PARTITION)/final/layout.lyt $
 		--fill $(PARTITION)/final/$(PARTITION_DESIGN).fill --output $@,$(PARTITION)/logs/fill_gds.log)
 	grep '^fill:' $(PARTITION)/logs/fill_gds.log
 	rm $(PARTITION_STREAMED_GDS)
+
+# Spare-cell lists from the filled DEFs and the plans that placed the spares
+SPARE_LIST = $(PYTHON) scripts/spare_list.py --lef $(CELL_LEF)
+spare_list = $(SPARE_LIST) --def $(1)/final/$(2)_filled.def --plan $(1)/floorplan/spares.json --level $(2) \
+	--output $(1)/reports/$(2)_spares.txt | grep '^ERROR\|^spares:'
+
+.PHONY: spare-list
+spare-list: $(PARTITION)/reports/$(PARTITION_DESIGN)_spares.txt $(TOP)/reports/$(TOP_DESIGN)_spares.txt
+
+$(PARTITION)/reports/$(PARTITION_DESIGN)_spares.txt: $(PARTITION)/9_fill.odb scripts/spare_list.py scripts/report_text.py
+	$(call spare_list,$(PARTITION),$(PARTITION_DESIGN))
+
+$(TOP)/reports/$(TOP_DESIGN)_spares.txt: $(TOP)/9_fill.odb scripts/spare_list.py scripts/report_text.py
+	$(call spare_list,$(TOP),$(TOP_DESIGN))
 
 # The count check must fail on the partition's GDS streamed without its fill.
 .PHONY: fill-gds-case

@@ -61,8 +61,12 @@ $(TOP)/stamps/3_scan.sha: $(TOP)/2_grid.odb $(SCAN_SCRIPTS) $(TOP_SETTINGS) FORC
 $(TOP)/3_scan.odb: $(TOP)/stamps/3_scan.sha
 	$(call run,BUILD_DIR=$(TOP) SETTINGS=$(TOP_SETTINGS) $(PNR) flow/common/scan_swap.tcl,$(TOP)/logs/3_scan.log)
 
+$(TOP)/floorplan/spares.tcl: $(TOP)/1_floorplan.odb scripts/spares.py flow/common/outline.py $(TOP_SETTINGS)
+	$(call run,$(call spare_plan,$(TOP),$(TOP_SETTINGS)),$(TOP)/logs/spares.log)
+
 $(TOP)/stamps/4_place.sha: $(TOP)/3_scan.odb flow/top/4_place.tcl flow/top/flow.sdc flow/common/stage_report.tcl \
 		flow/common/port_buffers.tcl flow/common/place_repair.tcl \
+		flow/common/spares.tcl $(TOP)/floorplan/spares.tcl \
 		$(SCAN_SCRIPTS) $(TOP_COMMON) $(TOP_VIEWS) $(TOP_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP)/floorplan/plan.tcl
 

@@ -16,3 +16,9 @@ set route_setup_margin 0.3
 # that gather all four channels went over the plan, while the routed layout
 # used 21 to 24% of the Metal2 tracks there (run d02); with 60%, 5 remain.
 set route_adjustment_metal2 0.40
+
+# Spare cells
+# A group within 200 um of every row site outside the SRAMs (doc/plan.rst,
+# "Spare cells")
+set spare_distance 200
+set spare_regions core:full

@@ -20,3 +20,9 @@ set strip_height 65.0
 # 0.4 asked, which doubled those cells to 2.04% of the cell area (run d02), so
 # the derivative asks for 0.45 and lands near 0.46, inside the 0.3 to 0.5 ns.
 set sram_clock_advance 0.45
+
+# Spare cells
+# Full groups beside the FIFO SRAMs, light ones in the spine's columns, the
+# ADC column and the strip's rows (doc/plan.rst, "Spare cells")
+set spare_distance 200
+set spare_regions top_region:full,spine_columns:light,adc_column:light,strip_rows:light

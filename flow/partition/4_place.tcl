@@ -69,6 +69,11 @@ foreach macro [$block getInsts] {
 }
 puts "place: $moved SRAM read registers and their buffers moved to the pins"
 
+# Spare cells
+if {[info exists spare_distance]} {
+    source flow/common/spares.tcl
+}
+
 source flow/common/place_repair.tcl
 
 # Congestion

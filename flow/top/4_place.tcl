@@ -41,6 +41,11 @@ foreach buffer [keep_port_buffers] {
     }
 }
 
+# Spare cells
+if {[info exists spare_distance]} {
+    source flow/common/spares.tcl
+}
+
 source flow/common/place_repair.tcl
 
 # Paths at the partitions
