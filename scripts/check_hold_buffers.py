@@ -23,6 +23,8 @@ def main():
     parser.add_argument("--filler", action="append", default=[],
                         help="pattern of fill cells, which are left out of the cell area")
     parser.add_argument("--prefix", default="hold", help="instance name prefix of the hold repair's cells")
+    parser.add_argument("--spare-prefix", default="spare_",
+                        help="instance name prefix of spare cells and their ties, counted apart from the logic")
     parser.add_argument("--limit", type=float, default=0.02, help="largest share of cell area")
     parser.add_argument("--report", help="report file, besides standard output")
     arguments = parser.parse_args()
@@ -45,6 +47,8 @@ def main():
             continue
 
         cell_area = 0.0
+        spare_area = 0.0
+        spares = 0
         hold_area = 0.0
         hold_cells = Counter()
         other_delays = 0
@@ -58,6 +62,10 @@ def main():
                 continue
             if cell not in areas:
                 unknown.add(cell)
+                continue
+            if name.startswith(arguments.spare_prefix):
+                spare_area += areas[cell]
+                spares += 1
                 continue
             cell_area += areas[cell]
             if added.match(name):
@@ -73,17 +81,19 @@ def main():
             continue
 
         share = hold_area / cell_area
-        lines.append(f"  cell area        {cell_area:12.1f} um2")
+        lines.append(f"  logic cell area  {cell_area:12.1f} um2")
+        lines.append(f"  spare cells      {spares:12d}  {spare_area:10.1f} um2 (not counted)")
         lines.append(f"  fill cells       {fillers:12d}  (not counted)")
         lines.append(f"  hold cells       {sum(hold_cells.values()):12d}")
         for cell, count in sorted(hold_cells.items()):
             lines.append(f"    {cell:<22} {count:8d}  {count * areas[cell]:10.1f} um2")
         lines.append(f"  hold area        {hold_area:12.1f} um2")
-        lines.append(f"  share            {100 * share:11.2f}%")
+        lines.append(f"  share            {100 * share:11.2f}%  of the logic "
+                     f"({100 * hold_area / (cell_area + spare_area):.2f}% of all cells with the spares)")
         if other_delays:
             lines.append(f"  delay cells under other names (not counted): {other_delays}")
         if share >= arguments.limit:
-            problems.append(f"{module}: hold cells take {100 * share:.2f}% of cell area, "
+            problems.append(f"{module}: hold cells take {100 * share:.2f}% of the logic's cell area, "
                             f"limit {100 * arguments.limit:.1f}%")
         lines.append("")
 

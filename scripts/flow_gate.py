@@ -10,7 +10,7 @@ SECTIONS = {
     "stage": ("level", "name", "clock_tree", "scan", "routed"),
     "timing": ("setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns"),
     "clock": ("sram_clock_pins", "sram_clock_pins_outside", "sram_lead_min_ns", "sram_lead_max_ns"),
-    "area": ("cell_area_um2", "hold_buffer_area_um2"),
+    "area": ("cell_area_um2", "spare_cells", "spare_area_um2", "hold_buffer_area_um2"),
     "unconstrained": ("count", "bounded_by_exceptions"),
     "constraints": ("unmatched",),
     "macros": ("count", "illegal"),
@@ -163,11 +163,15 @@ def gate_level(gate, level, path, not_judged):
         if any(value != "not_built" for value in clock.values()):
             raise ReportError(f"{path}: [clock] has figures, but the tree is not built")
 
+    # The share is judged against the logic, without the spare cells
     cells = number(sections, "area", "cell_area_um2", path)
+    spares = number(sections, "area", "spare_area_um2", path)
     hold_buffers = number(sections, "area", "hold_buffer_area_um2", path)
-    share = 100.0 * hold_buffers / cells if cells else 0.0
+    logic = cells - spares
+    share = 100.0 * hold_buffers / logic if logic > 0 else 100.0
     gate.judge(f"{prefix} hold buffers", share < HOLD_BUFFER_SHARE_PCT,
-               f"{hold_buffers:.0f} um2, {share:.2f}% of {cells:.0f} um2 of cells",
+               f"{hold_buffers:.0f} um2, {share:.2f}% of {logic:.0f} um2 of logic cells "
+               f"({100.0 * hold_buffers / cells if cells else 0.0:.2f}% with {spares:.0f} um2 of spares)",
                key=f"flow_{level}_hold_buffers")
 
 

@@ -47,11 +47,13 @@ proc read_constraints {args} {
     }
 }
 
-# Cell area without fill, and the share of it that hold repair added (its
-# buffers are named hold*)
+# Cell area without fill, the part of it in spare cells and their ties
+# (named spare_*), and the part that hold repair added (named hold*)
 proc cell_areas {} {
     set cells 0.0
     set hold 0.0
+    set spares 0.0
+    set spare_count 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
@@ -59,10 +61,13 @@ proc cell_areas {} {
         set cells [expr {$cells + $area}]
         if {[string match hold* [$inst getName]]} {
             set hold [expr {$hold + $area}]
+        } elseif {[string match spare_* [$inst getName]]} {
+            set spares [expr {$spares + $area}]
+            incr spare_count
         }
     }
     set scale [expr {pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}]
-    list [expr {$cells / $scale}] [expr {$hold / $scale}]
+    list [expr {$cells / $scale}] [expr {$hold / $scale}] [expr {$spares / $scale}] $spare_count
 }
 
 # With a built tree, sram_clock gives the SRAM clock pins' figures from
@@ -111,9 +116,11 @@ proc write_stage_report {path stage {sram_clock {}}} {
     }
 
     # Area
-    lassign [cell_areas] cells hold
+    lassign [cell_areas] cells hold spares spare_count
     puts $report "\n\[area\]"
     puts $report "cell_area_um2 [format %.0f $cells]"
+    puts $report "spare_cells $spare_count"
+    puts $report "spare_area_um2 [format %.0f $spares]"
     puts $report "hold_buffer_area_um2 [format %.0f $hold]"
 
     # Unconstrained endpoints
