@@ -19,7 +19,7 @@ dpp16-ci: $(DPP16_SOURCE)/patches.txt
 # the derivative's design and test access, so their bad cases run again on its
 # netlists. The other bad cases ran on the releases' layouts.
 DPP16_CHECKS := scan-report scan-shift four-state bist-netlist hold-buffers test-sequences-case scan-shift-case \
-	four-state-case bist-netlist-case power-sources flat-timing partition-timing models-flat density topmetal2 \
+	four-state-case bist-netlist-case spare-list power-sources flat-timing partition-timing models-flat density topmetal2 \
 	ir-total antenna-strict chip-check
 
 dpp16-signoff: $(DPP16_SOURCE)/patches.txt
@@ -27,43 +27,7 @@ dpp16-signoff: $(DPP16_SOURCE)/patches.txt
 		$(MAKE) -k VARIANT=dpp16 $(DPP16_CHECKS) || status=1; exit $$status
 
 # Spare cells
-# Each level's list comes from its filled DEF and the plan that placed the
-# spares. The DEFs are made by the derivative's make, which alone knows
-# whether its fill stages are out of date, so their rules always run it. The
-# top's waits for the partition's, so that two makes never build the
-# partition at once.
-.PHONY: dpp16-spare-list dpp16-spare-list-case dpp16-handoff
-
-SPARE_LIST = $(PYTHON) scripts/spare_list.py --lef $(CELL_LEF)
-dpp16_design_partition := dpp16_partition
-dpp16_design_top := moraine_dpp16
-dpp16_after_top := | build/dpp16/partition/final/dpp16_partition_filled.def
-
-# level
-define dpp16_spares
-build/dpp16/$(1)/final/$(dpp16_design_$(1))_filled.def: $(DPP16_SOURCE)/patches.txt FORCE $(dpp16_after_$(1))
-	+$$(MAKE) VARIANT=dpp16 build/dpp16/$(1)/9_fill.odb
-
-build/dpp16/$(1)/floorplan/spares.json: build/dpp16/$(1)/final/$(dpp16_design_$(1))_filled.def ;
-
-build/dpp16/$(1)/reports/spares.txt: build/dpp16/$(1)/final/$(dpp16_design_$(1))_filled.def \
-		build/dpp16/$(1)/floorplan/spares.json scripts/spare_list.py scripts/report_text.py
-	$$(SPARE_LIST) --def $$< --plan build/dpp16/$(1)/floorplan/spares.json --level $(dpp16_design_$(1)) \
-		--output $$@ | grep '^ERROR\|^spares:\|^  spare cells:\|^  tie cells:'
-
-# The hand-off keeps file names, so each level's list goes in under its design's name.
-build/dpp16/$(1)/reports/$(dpp16_design_$(1))_spares.txt: build/dpp16/$(1)/reports/spares.txt
-	cp $$< $$@
-endef
-
-# In the derivative's own make these paths are its flow's, and rules of the
-# same names here would override its recipes.
-ifneq ($(VARIANT),dpp16)
-$(eval $(call dpp16_spares,partition))
-$(eval $(call dpp16_spares,top))
-endif
-
-dpp16-spare-list: build/dpp16/partition/reports/spares.txt build/dpp16/top/reports/spares.txt
+.PHONY: dpp16-spare-list-case dpp16-handoff
 
 # The check must fail on the committed spares of tests/cases/spares with the
 # B input of spare_g01_1 moved onto a logic net and the output of spare_g00_2
@@ -85,12 +49,11 @@ dpp16-spare-list-case:
 	test $$(grep -c '^ERROR' $(DPP16_SPARES_CASE)/bad.txt) -eq 2
 
 # Hand-off of release 2.0: the release's file set from the derivative's
-# folders, with both levels' spare lists. These explicit rules take
-# precedence over dpp16-%, which would run the ECO's hand-off.
+# folders, with both levels' spare lists. This rule takes precedence over
+# dpp16-%, which would run the ECO's hand-off.
 DPP16_HANDOFF_EXTRA := spares=build/dpp16/partition/reports/dpp16_partition_spares.txt \
 	spares=build/dpp16/top/reports/moraine_dpp16_spares.txt
 
-dpp16-handoff: $(DPP16_SOURCE)/patches.txt build/dpp16/partition/reports/dpp16_partition_spares.txt \
-		build/dpp16/top/reports/moraine_dpp16_spares.txt
-	+$(MAKE) VARIANT=dpp16 HANDOFF=build/dpp16/handoff HANDOFF_RELEASE=2.0 \
-		HANDOFF_EXTRA="$(DPP16_HANDOFF_EXTRA)" handoff-files
+dpp16-handoff: $(DPP16_SOURCE)/patches.txt
+	$(MAKE) VARIANT=dpp16 HANDOFF=build/dpp16/handoff HANDOFF_RELEASE=2.0 \
+		HANDOFF_EXTRA="$(DPP16_HANDOFF_EXTRA)" spare-list handoff-files
