@@ -250,14 +250,8 @@ SPARE_LIST = $(PYTHON) scripts/spare_list.py --lef $(CELL_LEF)
 spare_list = $(SPARE_LIST) --def $(1)/final/$(2)_filled.def --plan $(1)/floorplan/spares.json --level $(2) \
 	--output $(1)/reports/$(2)_spares.txt | grep '^ERROR\|^spares:'
 
-.PHONY: spare-list
-spare-list: $(PARTITION)/reports/$(PARTITION_DESIGN)_spares.txt $(TOP)/reports/$(TOP_DESIGN)_spares.txt
-
 $(PARTITION)/reports/$(PARTITION_DESIGN)_spares.txt: $(PARTITION)/9_fill.odb scripts/spare_list.py scripts/report_text.py
 	$(call spare_list,$(PARTITION),$(PARTITION_DESIGN))
-
-$(TOP)/reports/$(TOP_DESIGN)_spares.txt: $(TOP)/9_fill.odb scripts/spare_list.py scripts/report_text.py
-	$(call spare_list,$(TOP),$(TOP_DESIGN))
 
 # The count check must fail on the partition's GDS streamed without its fill.
 .PHONY: fill-gds-case

@@ -170,6 +170,13 @@ top-views-case: $(TOP)/views/$(TOP_DESIGN).lef
 	grep -m 1 'ERROR Metal2 shape of VSS .* lies in the slot of adc_ch' $(VIEWS_CASE)/stripe.rpt
 	grep 'notch pin slots 168 on Metal2, Metal3, .* 84 in a slot' $(VIEWS_CASE)/stripe.rpt
 
+# Spare-cell lists of both levels
+.PHONY: spare-list
+spare-list: $(PARTITION)/reports/$(PARTITION_DESIGN)_spares.txt $(TOP)/reports/$(TOP_DESIGN)_spares.txt
+
+$(TOP)/reports/$(TOP_DESIGN)_spares.txt: $(TOP)/9_fill.odb scripts/spare_list.py scripts/report_text.py
+	$(call spare_list,$(TOP),$(TOP_DESIGN))
+
 # Hand-off
 # handoff-files collects the hand-off of the levels in PARTITION and TOP. The
 # ECO's rules run it on their own folders for make handoff, with the chain
