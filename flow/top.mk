@@ -177,6 +177,16 @@ spare-list: $(PARTITION)/reports/$(PARTITION_DESIGN)_spares.txt $(TOP)/reports/$
 $(TOP)/reports/$(TOP_DESIGN)_spares.txt: $(TOP)/9_fill.odb scripts/spare_list.py scripts/report_text.py
 	$(call spare_list,$(TOP),$(TOP_DESIGN))
 
+# The spare groups as rings on each level's cell picture of the whole die
+.PHONY: spare-images
+spare-images: doc/images/$(PARTITION_DESIGN)_spares.png doc/images/$(TOP_DESIGN)_spares.png
+
+doc/images/%_spares.png: scripts/spare_image.py scripts/congestion_image.py
+	level=$(if $(filter $(TOP_DESIGN),$*),$(TOP),$(PARTITION)); \
+	$(MAKE) --no-print-directory $$level/reports/6_global_route.png $$level/reports/$*_spares.txt && \
+	$(PYTHON) scripts/spare_image.py --image $$level/reports/6_global_route.png --def $$level/6_global_route.def \
+		--spares $$level/reports/$*_spares.txt --output $@
+
 # Hand-off
 # handoff-files collects the hand-off of the levels in PARTITION and TOP. The
 # ECO's rules run it on their own folders for make handoff, with the chain

@@ -24,6 +24,15 @@ def die_area(def_path):
     return min(xs), min(ys), max(xs), max(ys)
 
 
+def picture_frame(image, def_path):
+    """The die's lower left corner, the picture's height and its pixels per micron."""
+    x0, y0, x1, _ = die_area(def_path)
+    size = subprocess.run(["magick", "identify", "-format", "%w %h", image],
+                          capture_output=True, text=True, check=True).stdout.split()
+    width, height = int(size[0]), int(size[1])
+    return x0, y0, height, width / (x1 - x0)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--image", required=True, help="picture of the whole die from the stage's DEF")
@@ -34,11 +43,7 @@ def main():
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    x0, y0, x1, y1 = die_area(args.def_path)
-    size = subprocess.run(["magick", "identify", "-format", "%w %h", args.image],
-                          capture_output=True, text=True, check=True).stdout.split()
-    width, height = int(size[0]), int(size[1])
-    scale = width / (x1 - x0)
+    x0, y0, height, scale = picture_frame(args.image, args.def_path)
 
     gcells = []
     if os.path.exists(args.report):
