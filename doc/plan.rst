@@ -1982,3 +1982,118 @@ with SLVERR, because the bridge's rule for rst_n covers the BIST reset as
 well, and the first packet after the run is whole. The rule holds for
 releases 1.0 and 1.1 too, and the derivative's bench starts a run in
 mid-traffic to check it.
+
+Spare cells
+-----------
+
+Release 2.0 places spare cells in both levels, so that a later functional
+fix can be made in the metal and via layers alone. The spares sit in groups
+on a grid, and every row site where logic can stand has a group within
+200 um (Manhattan distance).
+
+The distance follows from the wire that a fix adds. A fix joins a spare by
+two legs, one from the driving gate to the spare and one from the spare to
+the load, each as long as the distance to the group. The routed partition
+has 0.172 fF of wire capacitance per um (460.9 pF on 2,682,636 um of wire,
+run d05's flow extraction), and sign-off's slow corner takes it 1.12 times,
+with fill adding about 5%, so we count 0.20 fF/um. An x1 gate at the slow
+corner (``sg13g2_inv_1``) adds 4.3 ps for each fF of load, so a 200 um leg
+costs 0.17 ns and both legs 0.35 ns, 4.5% of the 7.692 ns period. That is
+the most we want a fix to spend on wire, since both levels close with 0.3
+to 0.8 ns of setup slack (run d05). Where a fix lies on a tighter path, the group's
+``sg13g2_inv_4`` and ``sg13g2_buf_2`` drive a leg at 1.1 and 2.2 ps/fF.
+
+A full group follows the gate mix of release 1.1's patch, whose 1,228 cells
+were mostly inverters (17%), NAND2 and NOR2 (20%), AND-OR and OR-AND gates
+(AOI21, OAI21, AOI22, 32% with their larger forms), XOR and XNOR (6%) and
+registers with reset (5%). A light group serves the narrow columns and rows
+of the top, where a fix is a gate or a register on a wire that passes
+through.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Group
+     - Cells
+     - Area
+   * - full
+     - 2 ``inv_1``, ``inv_4``, ``buf_2``, 2 ``nand2_1``, 2 ``nor2_1``,
+       ``a21oi_1``, ``o21ai_1``, ``a22oi_1``, ``xor2_1``, ``mux2_1``,
+       2 ``dfrbpq_1``, and 5 ``tielo``
+     - 15 cells, 255.8 um²
+   * - light
+     - ``inv_1``, ``buf_2``, ``nand2_1``, ``nor2_1``, ``a21oi_1``,
+       ``dfrbpq_1``, and 2 ``tielo``
+     - 6 cells, 101.6 um²
+
+Every input is tied low through a ``sg13g2_tielo`` of its group, one tie
+for at most eight inputs of whole cells, and every output is left open. The
+registers have clock, data and reset tied low, so they hold 0, stay out of
+the clock tree and join no scan chain. A fix cuts the inputs it needs from
+the tie net and routes them to the logic, so each spare keeps its own tie
+wire. Spare cells are named ``spare_gNN_K`` and their ties
+``spare_gNN_tie_K``.
+
+scripts/spares.py lays the grid from the floorplan. It takes each region
+where the level's logic stands, cuts it into tiles whose width and height add
+up to at most 400 um, and puts a group at the free row site nearest each
+tile's centre, so that the whole tile lies within 200 um. Blocked rows, the
+SRAMs and the partitions are no part of any region. It then samples every
+free row site at 10 um and adds a group wherever a site is still farther
+than 200 um from one. The partition's region is its core, tiled at 195 x
+201 um. The top has full groups in the region beside the FIFO SRAMs and the
+logic channel between them, and light groups in the spine's two cell
+columns, in the ADC column and in the strip's rows, which are 4.8 to 40 um
+wide and take tiles of up to 395 um along their length.
+
+.. list-table:: Spares of each level (run d05)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``dpp16_partition``
+     - ``moraine_dpp16``
+   * - groups
+     - 37 full
+     - 15 full, 21 light
+   * - spare cells and tie cells
+     - 555 and 185
+     - 351 and 117
+   * - area
+     - 9,466 um²
+     - 5,971 um²
+   * - farthest row site from a group (plan)
+     - 186.9 um
+     - 185.2 um
+   * - share of the logic's cell area
+     - 1.68% (562,705 um² of logic)
+     - 3.88% (153,834 um² of logic)
+   * - utilization (cells and macros over the core), with and without
+     - 65.45% and 64.87%
+     - 82.05% and 81.98%
+
+The partition's spares take 1.7% of its logic's cell area, in the usual
+range of 1 to 2%. The top's take 3.9%, because its logic stands
+in long, narrow regions. The spine is 2,941 um tall, and its two cell
+columns alone need 15 groups to keep every site within 200 um, while the
+spine and the ADC column hold only 1,360 cells (run d04). We keep the distance and give those groups the light mix
+rather than space the grid wider there.
+
+.. figure:: images/moraine_dpp16_spares.png
+   :width: 60%
+
+   Spare groups of the top (rings) on its placed cells, run d05. The
+   partition's are in images/dpp16_partition_spares.png.
+
+The spares are placed by flow/common/spares.tcl in the placement stage,
+after global placement and the scan stitch and before repair and detailed
+placement, which legalises them. Gates and ties are dont_touch, so repair
+keeps them as they are. The registers are left free, since the tree
+builder stops on a dont_touch register, and their tied clock keeps them out
+of the tree. A group that starts inside a fence of the top joins it. Every
+figure of cells, cell area, utilization and hold cells is given with and
+without the spares, and the hold-cell share is judged against the logic
+without them. scripts/spare_list.py writes each level's spare-cell list from
+the filled layout for the hand-off, and fails if a spare is missing, has an
+input off its tie or drives anything.
