@@ -2,18 +2,18 @@ name,figure,value
 dpp16_partition,bench_channel_event_rate_hz,50000
 dpp16_partition,bench_cycles,29164
 dpp16_partition,bench_lost_events,0
-dpp16_partition,cell_area_um2,562444
+dpp16_partition,cell_area_um2,572171
 dpp16_partition,core_area_um2,1.64435e+06
 dpp16_partition,die_area_um2,1.66165e+06
 dpp16_partition,excepted_endpoints,0
 dpp16_partition,exceptions,8
-dpp16_partition,hold_slack_ns,0.086063
+dpp16_partition,hold_slack_ns,0.082909
 dpp16_partition,period_ns,7.6923
-dpp16_partition,power_mw,50.6303
-dpp16_partition,setup_slack_ns,0.215605
+dpp16_partition,power_mw,50.2995
+dpp16_partition,setup_slack_ns,0.297544
 dpp16_partition,synth_cells,27824
 dpp16_partition,timed_endpoints,55688
-dpp16_partition,wire_length_um,2.67271e+06
+dpp16_partition,wire_length_um,2.66766e+06
 dpp_partition,bench_channel_event_rate_hz,50000
 dpp_partition,bench_cycles,29164
 dpp_partition,bench_lost_events,0
@@ -63,19 +63,19 @@ moraine_dpp,wire_length_um,1.22167e+06
 moraine_dpp16,bench_channel_event_rate_hz,50000
 moraine_dpp16,bench_cycles,29164
 moraine_dpp16,bench_lost_events,0
-moraine_dpp16,cell_area_um2,154309
+moraine_dpp16,cell_area_um2,159805
 moraine_dpp16,core_area_um2,8.6616e+06
 moraine_dpp16,die_area_um2,8.68386e+06
 moraine_dpp16,excepted_endpoints,3912
 moraine_dpp16,exceptions,16
-moraine_dpp16,hold_slack_ns,0.068012
+moraine_dpp16,hold_slack_ns,0.066201
 moraine_dpp16,max_delays_ns,73.0769
 moraine_dpp16,period_ns,7.6923
-moraine_dpp16,power_mw,219.331
-moraine_dpp16,setup_slack_ns,0.848816
+moraine_dpp16,power_mw,217.981
+moraine_dpp16,setup_slack_ns,0.818797
 moraine_dpp16,synth_cells,5399
 moraine_dpp16,timed_endpoints,19060
-moraine_dpp16,wire_length_um,1.44292e+06
+moraine_dpp16,wire_length_um,1.3797e+06
 moraine_dpp_eco,bench_channel_event_rate_hz,50000
 moraine_dpp_eco,bench_cycles,29164
 moraine_dpp_eco,bench_lost_events,0
