@@ -1031,9 +1031,11 @@ ports and registers that differ, among them IDCODE and the 24-bit
 BIST_STATUS. The derivative has 449 signal pins where the 12-channel block
 has 393.
 
-The figures below come from the layouts of run d02 (floorplan, routing and
-fill of both levels), the sign-off of run d03 and the clean rebuild with our
-own checks of run d04. Release 2.0's hand-off has not been built yet.
+Release 2.0 is the layout of run d05, which rebuilt both levels with spare
+cells and kept the die, core, pins, supply taps and bounding box of the
+earlier runs. The figures below come from run d05, its sign-off and our own
+checks on it, except where a table or sentence names another run. Release
+2.0's hand-off is built by ``make dpp16-handoff``.
 
 Outline and pins
 ----------------
@@ -1046,7 +1048,7 @@ right edge and from the bottom edge up to y = 415.80 um, so it is
 7 mm². This is a listed miss of the derivative (``dpp16_outline`` in
 signoff/pending), and the 12-channel block remains the one within 7 mm².
 
-.. list-table:: Floorplan of run d02, in um
+.. list-table:: Floorplan of run d05, in um
    :header-rows: 1
    :widths: 30 22 22 26
 
@@ -1105,7 +1107,7 @@ signoff/pending), and the 12-channel block remains the one within 7 mm².
 
 Pins lie on the same edges and layers as at 12 channels, each notch edge now
 with eight ADC channels. Positions are pin centres in the final DEF of run
-d02, and the pin script flow/top/pins.py spreads each group evenly along its
+d05, and the pin script flow/top/pins.py spreads each group evenly along its
 stretch.
 
 .. list-table:: Pins by edge
@@ -1140,7 +1142,7 @@ stretch.
      - x = 1,585.92 to 2,935.20
      - adc_ch08 to adc_ch15
 
-.. list-table:: ADC channels along the notch (run d02, pin centres in um)
+.. list-table:: ADC channels along the notch (run d05, pin centres in um)
    :header-rows: 1
    :widths: 18 30 12 20 20
 
@@ -1167,8 +1169,9 @@ The blockages, the notch and the pin slots follow the rules of the
 outline while the notch stays free, and each notch pin stands 0.42 um back
 from the notch edge in a slot of its layer's blockage. The derivative's views
 report finds all 449 pins on their layer and place and 224 slots with no
-layout shape in them. The chip-side check reached all 449 pins and met every
-port budget in four modes at three corners (runs d02 and d04).
+layout shape in them. The chip-side check reached all 449 pins with no router
+or antenna violation and met every port budget in four modes at three
+corners (run d05).
 
 Supply
 ------
@@ -1181,7 +1184,7 @@ TopMetal2 (20 um wide). The other two lie on the left edge on TopMetal2
 configuration's ``[power]`` table holds the same ten centres as sources, and
 scripts/check_power_sources.py holds them to the layout.
 
-.. list-table:: Supply taps of run d02 (centres in um)
+.. list-table:: Supply taps of run d05 (centres in um)
    :header-rows: 1
    :widths: 10 32 20 38
 
@@ -1201,12 +1204,12 @@ scripts/check_power_sources.py holds them to the layout.
 TopMetal2 carries the supply and nothing else. Its straps are 20 um wide and
 run across the whole width, VDD and VSS alternating every 32 um with 12 um
 between them, and they feed the partitions' TopMetal1 supply pins and the
-taps. The layer is 62.36% covered over the outline (run d04). Signals are
+taps. The layer is 62.36% covered over the outline (run d05). Signals are
 routed on Metal2 to Metal5. The kit's TM2.bR (5 um beside a TopMetal2 line
 wider than 5 um over a run of more than 50 um) is not in the technology LEF,
 so scripts/check_topmetal2.py checks it on the GDS (``make
 dpp16-topmetal2``). It passes with the closest pair 12.000 um apart
-(run d04).
+(run d05).
 
 .. list-table:: Power figures
    :header-rows: 1
@@ -1247,18 +1250,19 @@ outline in the top cell. Its partition also takes the narrower metal
 shapes (down to 1.2 um wide) between its wires, which an 800 um Metal2
 window inside the taller partition needed (run d02, at 26.7% after the
 change). On the filled GDS every global rule of the kit's density deck
-passes, Activ being the closest at 35.82% against its 35% minimum (run
-d04).
+passes, Activ being the closest at 35.88% against its 35% minimum (run
+d05).
 
 Four of the deck's 800 um windows over the notch fail, against three at 12
 channels. They all lie at y = 0 and start at x = 1,200, 1,600, 2,000 and
 2,145 um, and they fail AFil.g2 and M1Fil.h to M5Fil.h in 19 cases, because
 the deck counts the notch in their area as empty. ``make dpp16-density``
 excepts only these and finds no other marker. The ADC bank's shapes in the
-notch must bring each of these layers up to the deck's 25% minimum. The table gives the coverage that this asks of the
-notch's part of each window. The window at 1,200 um misses on Activ alone.
+notch must bring each of these layers up to the deck's 25% minimum. The
+table gives the coverage that this asks of the notch's part of each window.
+The window at 1,200 um misses on Activ alone.
 
-.. list-table:: Coverage the notch must bring (run d04, make dpp16-density)
+.. list-table:: Coverage the notch must bring (run d05, make dpp16-density)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -1268,35 +1272,35 @@ notch's part of each window. The window at 1,200 um misses on Activ alone.
      - Window at 2,000 um (332,640 um² of notch)
      - Window at 2,145 um (332,640 um² of notch)
    * - Activ
-     - 2.2% (3,820 um² short)
-     - 13.4% (44,648 um² short)
-     - 14.1% (46,811 um² short)
-     - 15.0% (49,770 um² short)
+     - 1.9% (3,328 um² short)
+     - 13.4% (44,624 um² short)
+     - 14.0% (46,723 um² short)
+     - 14.9% (49,617 um² short)
    * - Metal1
      - passes
-     - 5.7% (19,034 um² short)
-     - 4.9% (16,152 um² short)
-     - 5.6% (18,517 um² short)
+     - 5.5% (18,409 um² short)
+     - 4.9% (16,374 um² short)
+     - 5.6% (18,774 um² short)
    * - Metal2
      - passes
-     - 7.5% (24,825 um² short)
-     - 7.9% (26,383 um² short)
-     - 8.2% (27,143 um² short)
+     - 7.2% (23,819 um² short)
+     - 7.7% (25,461 um² short)
+     - 7.9% (26,258 um² short)
    * - Metal3
      - passes
-     - 9.8% (32,478 um² short)
-     - 8.3% (27,680 um² short)
-     - 7.2% (23,955 um² short)
+     - 7.6% (25,204 um² short)
+     - 6.4% (21,280 um² short)
+     - 5.8% (19,187 um² short)
    * - Metal4
      - passes
-     - 2.2% (7,417 um² short)
-     - 2.8% (9,409 um² short)
-     - 2.5% (8,336 um² short)
+     - 1.4% (4,637 um² short)
+     - 2.2% (7,160 um² short)
+     - 2.3% (7,628 um² short)
    * - Metal5
      - passes
-     - 6.2% (20,717 um² short)
-     - 6.1% (20,236 um² short)
-     - 5.2% (17,315 um² short)
+     - 6.6% (22,002 um² short)
+     - 6.1% (20,144 um² short)
+     - 5.2% (17,269 um² short)
 
 The chip must run the deck with its own layout in the notch to show that
 these windows pass.
@@ -1307,10 +1311,8 @@ Spare cells and metal-only fixes
 Release 2.0 carries spare cells in both levels, so that a fault found later
 can be fixed in metal on the signed-off base layers. Release 2.1 is planned
 as such a fix, for rows R28 and R30 of the design review record. The spare
-cells stand in groups on a grid chosen so that every point where a level's
-logic can stand has a group within 200 um, measured as the Manhattan
-distance. The layouts of runs d02 to d04, from which the figures above come,
-hold no spare cells yet.
+cells stand in groups, and every row site where a level's logic can stand
+lies within 200 um of a group, measured as the Manhattan distance.
 
 .. list-table:: Spare groups
    :header-rows: 1
@@ -1321,21 +1323,72 @@ hold no spare cells yet.
      - Cells
    * - full
      - the partition, and the top region beside the FIFO SRAMs
-     - inverter x1 and x4, buffer x2, two NAND2, two NOR2, AOI21, OAI21,
-       AOI22, XOR2, MUX2, two reset registers (sg13g2_dfrbpq_1)
+     - two inverters x1, inverter x4, buffer x2, two NAND2, two NOR2, AOI21,
+       OAI21, AOI22, XOR2, MUX2, two reset registers (sg13g2_dfrbpq_1)
    * - light
      - the spine, the strip and the ADC column
      - inverter, buffer, NAND2, NOR2, AOI21, one reset register
        (sg13g2_dfrbpq_1)
+
+.. list-table:: Spares of run d05
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``dpp16_partition``
+     - ``moraine_dpp16``
+   * - groups
+     - 37 full
+     - 15 full, 21 light
+   * - spare cells
+     - 555
+     - 351
+   * - tie cells
+     - 185
+     - 117
+   * - area of spare and tie cells
+     - 9,466 um²
+     - 5,971 um²
+
+The top's full groups stand beside the FIFO SRAMs and in the logic channel
+between them, where the time base and the test control sit. Group g04, for
+example, is planned at (95.00, 2,700.81) um in the channel and g01 at
+(880.28, 2,534.49) um to the right of FIFO SRAM 0. The light groups are in
+the spine's two cell columns (15), the ADC column (2) and the strip (4).
 
 Every input of a spare is tied low through an sg13g2_tielo cell of its own
 group, and one tie cell serves up to eight inputs. The outputs are left
 open. A spare register has its clock, data and reset tied low, so it sits in
 reset, and it is kept off the scan chains and out of the clock tree. The
 cells of group NN are named ``spare_gNN_K`` and its tie cells
-``spare_gNN_tie_K``. Release 2.0's hand-off is to add a spare-cell list for
-each level, with the level, instance, cell type and location of every spare
-and the tie cell of each of its inputs.
+``spare_gNN_tie_K``.
+
+Release 2.0's hand-off holds a spare-cell list for each level,
+spares/dpp16_partition_spares.txt and spares/moraine_dpp16_spares.txt. Each
+is written from the level's filled DEF and has a line for every spare cell.
+
+.. list-table:: Columns of the spare-cell list
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Content
+   * - level
+     - ``dpp16_partition`` or ``moraine_dpp16``
+   * - instance
+     - spare cell (``spare_g04_0``)
+   * - cell
+     - cell type (``sg13g2_inv_1``)
+   * - x_um, y_um
+     - placed origin of the cell in the level's DEF, in um
+   * - orient
+     - DEF orientation
+   * - inputs
+     - each input pin with the tie cell that holds it low
+       (``A=spare_g04_tie_0``)
+
+A summary of groups, cells by type and area closes each list. The list step
+fails if a spare is missing, has an input off its tie cell or drives a net.
 
 A metal-only fix cuts the inputs of the spares it uses from their tie net,
 and connects those inputs and the spares' outputs to the logic by routing on
