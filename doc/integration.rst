@@ -1219,26 +1219,26 @@ dpp16-topmetal2``). It passes with the closest pair 12.000 um apart
      - Value
      - Source
    * - Workload power of the block
-     - 219.33 mW
-     - sign-off, run d03
+     - 217.98 mW
+     - sign-off, run d05
    * - Workload power of each partition
-     - 50.63 mW
-     - sign-off, run d03
+     - 50.30 mW
+     - sign-off, run d05
    * - Static IR drop, partition and top, each at its worst point
-     - 0.175% and 0.750%
-     - sign-off, run d03
+     - 0.183% and 0.756%
+     - sign-off, run d05
    * - Both levels summed at the worst placement (VSS, u_partition0)
-     - 0.903% at the workload, 1.129% at 1.25 times it
-     - run d03 (``make dpp16-ir-total``)
+     - 0.894% at the workload, 1.117% at 1.25 times it
+     - run d05 (``make dpp16-ir-total``)
    * - IR drop budget of the block
      - 1.6% at the workload (0.4% partition, 1.2% top), 2% at 1.25 times
        the workload power
      - design plan, "Derivative: 16 channels"
 
 The chip grid must join all ten taps, because the drops were found with
-every tap as an ideal source. It must deliver 0.183 A at 1.2 V for the
-workload and 0.228 A at 1.25 times that power. Under the requirements' 2%
-rule the chip's grid may then drop 0.87% at 1.25 times the workload power
+every tap as an ideal source. It must deliver 0.182 A at 1.2 V for the
+workload and 0.227 A at 1.25 times that power. Under the requirements' 2%
+rule the chip's grid may then drop 0.88% at 1.25 times the workload power
 from its supply to the taps.
 
 Fill and density at the notch
