@@ -1035,7 +1035,8 @@ Release 2.0 is the layout of run d05, which rebuilt both levels with spare
 cells and kept the die, core, pins, supply taps and bounding box of the
 earlier runs. The figures below come from run d05, its sign-off and our own
 checks on it, except where a table or sentence names another run. Release
-2.0's hand-off is built by ``make dpp16-handoff``.
+2.0's hand-off is built, and ``make dpp16-handoff`` collects its 33 files and
+manifest.tsv in build/dpp16/handoff.
 
 Outline and pins
 ----------------
