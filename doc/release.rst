@@ -2,6 +2,137 @@
 moraine_dpp releases
 ==========================
 
+Release 2.0
+===========
+
+Release 2.0 is the 16-channel derivative ``moraine_dpp16``: release 1.1's
+function with four channels in each of its four ``dpp16_partition``
+instances, 16 ADC channels and 22 SRAMs, on the RTL frozen at edf4e80, with
+spare cells placed in both levels so that a later fix can be made in the
+metal and via layers alone. It is commit the commit whose message begins "Release 2.0". Releases 1.0 and 1.1
+stay as they were released, and ``make`` still rebuilds them.
+
+Its outline is the one of the frozen RTL's floorplan: a partition die of
+1,369.44 x 1,213.38 um and a notched square in a bounding box of 2,945.28 x
+2,948.40 um, 8.1145 mm² in all. That is 16% over the requirements' 7 mm²,
+and the miss is listed in signoff/pending (``dpp16_outline``). Four
+channels a partition at the specified 62% starting utilization need it, and
+the 12-channel releases remain the block within 7 mm². The locked limits of
+both derivative levels hold the outline as their ``die_area_um2`` goals
+(1,665,000 and 8,688,000 um²), and the spares went in without changing the
+die, the core, the pins or the bounding box.
+
+Spare cells
+-----------
+
+Every row site where logic stands lies within 200 um of a spare group, the
+distance at which the two wires to and from a spare cost a fix at most
+4.5% of the period at the slow corner (doc/plan.rst, "Spare cells"). Full
+groups hold two inverters x1 and one x4, a buffer x2, two NAND2, two NOR2,
+an AOI21, an OAI21, an AOI22, an XOR2, a MUX2 and two registers with reset
+(``sg13g2_dfrbpq_1``). Light groups, in the top's narrow spine columns, ADC
+column and strip rows, hold an inverter, a buffer, a NAND2, a NOR2, an
+AOI21 and a register. Inputs are tied low through ``sg13g2_tielo`` cells,
+outputs are open, and the registers have clock, data and reset tied, so they
+stay off the scan chains and out of the clock tree.
+
+.. list-table:: Spares (run d05)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``dpp16_partition``
+     - ``moraine_dpp16``
+   * - groups, grid
+     - 37 full, 195 x 201 um tiles
+     - 15 full and 21 light
+   * - spare cells, tie cells
+     - 555, 185
+     - 351, 117
+   * - spare area
+     - 9,466 um² (1.7% of the logic)
+     - 5,971 um² (3.9% of the logic)
+   * - utilization (cells and macros over the core), with and without the spares
+     - 65.45% and 64.87%
+     - 82.05% and 81.98%
+
+Each hand-off carries a spare-cell list per level (spares/), with the
+instance, cell type, place and orientation of each spare and the tie cell of
+each of its inputs. doc/integration.rst ("16-channel derivative") explains how
+a metal-only fix uses them.
+
+Hand-off of release 2.0
+-----------------------
+
+``make dpp16-handoff`` collects the 2.0 hand-off into build/dpp16/handoff,
+with the same kinds of files as 1.1 (listed under 1.0) under
+the derivative's names, and manifest.tsv naming the release on its first
+line. All of them are new against 1.1, since the derivative is another
+block: the GDS, the LEF with its 449 pins and 224 notch slots, the twelve
+timing models and the clock arrivals, both netlists and both SPEF files, the
+scan chain report with the 16 chains of 1,236 to 1,238 flops, the tester's
+sequences with BIST_STATUS of 24 bits for 22 SRAMs, views.rpt, and the
+resolved functional constraints. The constraint files of the four modes are
+those of 1.0 and 1.1, which match the derivative's ports by pattern. New in
+kind are spares/dpp16_partition_spares.txt and
+spares/moraine_dpp16_spares.txt. The 2.0 hand-off has 33 files besides the
+manifest.
+
+Known faults
+------------
+
+Three faults of the RTL that 1.0, 1.1 and 2.0 share were found after the
+derivative's sign-off (doc/design_review.rst, R28 to R30). Release 2.0 keeps
+its RTL for them, because its base layers are released as signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - #
+     - Fault
+     - Planned fix
+   * - R28
+     - ext_sync high through a reset, a BIST run, or as a pulse still high at
+       the release loads the time base, so later time stamps are 2 lower
+       than the interface specification gives
+     - release 2.1, metal-only ECO
+   * - R29
+     - a BASELINE write while the restorer runs leaves BASELINE_VALUE
+       undefined in the interface specification for a while, and the OFFSET
+       trim reads it
+     - the interface specification, in release 2.1
+   * - R30
+     - BIST_STATUS reads a false pass for two tck edges after rst_n asserts
+     - release 2.1, metal-only ECO
+
+Runs behind release 2.0
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it gave
+   * - d05
+     - both derivative levels rebuilt from the frozen RTL with the spare
+       cells, our own checks on them, and ``signoff run --record`` on each,
+       which wrote the derivative's rows of runs/signoff.csv
+   * - d03, d04
+     - the derivative's first sign-off and clean ``make signoff``, without
+       spares
+   * - d01, d02
+     - the derivative's trial synthesis and first full pass
+
+What release 2.0 did not check, besides the items listed for 1.0 below:
+
+* A metal-only fix with the spares. The spare list is checked against the
+  layout, but no fix has been routed to a spare yet.
+* The density windows over the derivative's notch, 19 of them, which fail
+  at block level as at 12 channels (doc/integration.rst).
+* The mutant survivors listed in dpp16/tb/README.rst, four at each level.
+
 Release 1.1
 ===========
 

@@ -182,7 +182,7 @@ Own checks
     four-state: PASS (bad case fails)
     bist netlist: PASS, BIST_STATUS 0xFFFFFD (bad case fails)
     hold buffers: PASS, partition 0.41%, top 1.17% of the logic
-    spares: PASS at both levels
+    spares: PASS at both levels (the top's list from the run of make dpp16-handoff, after its rule moved to flow/top.mk)
     power sources: PASS (10 feed points, 10 tap pins)
     flat timing: func slow setup 0.195 ns, hold 0.167 ns; fast setup 2.521 ns, hold 0.053 ns; all four modes MET
     dpp16_partition timing: func slow setup 0.195 ns, hold 0.202 ns; fast hold 0.099 ns; all four modes MET

@@ -2,39 +2,52 @@
 
 Moraine-DPP is the pulse processor of a germanium gamma-spectroscopy digitizer, built in IHP SG13G2 at 130 MHz. It takes one 14-bit ADC sample per channel per cycle, finds pulses with a fast trapezoid, stamps them with a 48-bit time and a sub-sample fraction, measures their energy with a pole-zero corrected trapezoid, and streams event records and raw traces on a 64-bit AXI4-Stream port. Settings and counters sit behind an AXI4-Lite port, and an IEEE 1149.1 TAP selects scan mode and runs the memory BIST.
 
-The block has two levels. The top level `moraine_dpp` holds the ADC port registers, the time base, two event FIFOs, the stream output, the register file and the test logic, and places the hardened partition `dpp_partition` four times. Trial synthesis set the partition at three channels, so the block serves 12 channels with 18 SRAMs (the plan's four channels overflowed the 7 mm2 outline; doc/plan.rst, "Area and channel count"). The 16-channel derivative `moraine_dpp16` has four channels a partition on a larger outline (section below).
+The block has two levels. The top level `moraine_dpp` holds the ADC port registers, the time base, two event FIFOs, the stream output, the register file and the test logic, and places the hardened partition `dpp_partition` four times. Trial synthesis set the partition at three channels, so the block serves 12 channels with 18 SRAMs (the plan's four channels overflowed the 7 mm2 outline; doc/plan.rst, "Area and channel count"). Release 2.0 is the 16-channel derivative `moraine_dpp16`, with four channels a partition on a larger outline and spare cells for metal-only fixes (section below). Releases 1.0 and 1.1 are the 12-channel block.
 
 ![Routed top level with its four partitions (run o12)](doc/images/moraine_dpp_routed.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the review record is doc/design_review.rst, the notes for the chip integrator are doc/integration.rst, and the release note is doc/release.rst.
 
-## Derivative: 16 channels
+## Release 2.0: 16 channels with spare cells
 
-`moraine_dpp16` is the block at the requirements' full size: release 1.1's function with four channels a partition (`dpp16_partition`, placed four times as `u_partition0` to `u_partition3`), 16 ADC channels and 22 SRAMs. Four channels a partition at the specified 62% starting utilization need an outline of 8.1145 mm2, 16% over the requirements' 7 mm2, so the 12-channel block stays the one within 7 mm2 and the derivative's miss stands in signoff/pending (`dpp16_outline`). Its RTL, bench, model and cases are patches in dpp16/ that `make dpp16-source` applies to a copy of release 1.1's sources, and its layouts come from the same flow (`make dpp16-TARGET` runs any target of the Makefile for it). Its RTL froze with the patches of c6decc0 (edf4e80), since the first full pass (run d02) closed both levels without an RTL change. doc/plan.rst ("Derivative: 16 channels") and doc/interface.rst ("16-channel derivative") give what differs and why; the review rows R24 to R27 of doc/design_review.rst concern it.
+Release 2.0 is `moraine_dpp16`, the block at the requirements' full size: release 1.1's function with four channels a partition (`dpp16_partition`, placed four times as `u_partition0` to `u_partition3`), 16 ADC channels and 22 SRAMs, with spare cells in both levels so that a later fix can be made in the metal and via layers alone. It is commit the commit whose message begins "Release 2.0", on the RTL frozen at edf4e80. Four channels a partition at the specified 62% starting utilization need an outline of 8.1145 mm2, 16% over the requirements' 7 mm2, so the 12-channel releases stay the block within 7 mm2 and the miss stands in signoff/pending (`dpp16_outline`). Its RTL, bench, model and cases are patches in dpp16/ that `make dpp16-source` applies to a copy of release 1.1's sources, and its layouts come from the same flow (`make dpp16-TARGET` runs any target of the Makefile for it). doc/plan.rst ("Derivative: 16 channels", with "Spare cells") and doc/interface.rst ("16-channel derivative") give what differs and why, doc/integration.rst ("16-channel derivative") the chip's side, and doc/release.rst ("Release 2.0") the release. `make dpp16-handoff` collects its hand-off into build/dpp16/handoff (33 files and the manifest).
 
-The derivative's figures come from run d02 (its layouts, built at commit 7bd5c63, and our own checks on them) and run d03 (the sign-off of those layouts with `--record`, commits 93f08af and a734f4e), with the bench results of 5bb177c.
+Every row site where logic stands is within 200 um of a spare group, a distance at which the wires to and from a spare cost a fix at most 4.5% of the period. The partition has 37 full groups (555 spare cells, 185 tie cells, 9,466 um2, 1.7% of its logic), the top 15 full groups beside the FIFO SRAMs and 21 light groups in its spine, ADC column and strip (351 spare cells, 117 tie cells, 5,971 um2, 3.9%). Inputs are tied low through tie cells, outputs are open, and the spare registers are off the scan chains and out of the clock tree.
+
+The figures come from run d05 (both levels rebuilt with the spares, our own checks on them, and `signoff run --record` on each, in the working build at commit 7e046f3), with the bench results of the same run.
 
 | target (specification) | measured | from |
 |---|---|---|
-| sign-off at both levels, all four modes | SIGNOFF PASS for `dpp16_partition` and `moraine_dpp16` | runs d03 (`signoff run --record`) and d04 (`make signoff`, `--release`) |
-| outline within 7 mm2 | 8.1145 mm2, bounding box 2,945.28 x 2,948.40 um, partition die 1,369.44 x 1,213.38 um (listed miss) | run d02 |
+| sign-off at both levels, all four modes | SIGNOFF PASS for `dpp16_partition` and `moraine_dpp16` | run d05 (`signoff run --record`) |
+| outline within 7 mm2 | 8.1145 mm2, bounding box 2,945.28 x 2,948.40 um, partition die 1,369.44 x 1,213.38 um (listed miss; the locked goals of 1,665,000 and 8,688,000 um2 pass) | runs d02, d05 |
 | sustained workload, 50,000 events/s on each of 16 channels, no loss | 50,000 events/s on the lowest channel, 0 lost | bench `+test=workload` |
-| 130 MHz at the slow corner, setup and hold in every mode | sign-off: partition +0.216 / +0.086 ns, top +0.849 / +0.068 ns; with fill: partition +0.145 / +0.089 ns, flat +0.145 / +0.063 ns | run d03, partition and flat timing (d02) |
-| cells (about 130,000; ceilings 54,000 and 44,000) | 27,824 and 5,399 synthesized (116,695 in all), 32,812 and 8,839 placed (140,087 in all) | runs d01, d03 |
-| static IR drop, 0.4% and 1.2% shares, 1.6% in all | partition 0.175%, top 0.750%, sum 0.903% at the workload's power and 1.129% at 1.25 times it | sign-off ir, scripts/check_ir.py |
-| 16 scan chains within 5%, lockup latches at crossings | 1,236 to 1,238 flops (0.16%), 17 lockup latches | scripts/scan_report.py |
+| 130 MHz at the slow corner, setup and hold in every mode | sign-off: partition +0.298 / +0.083 ns, top +0.819 / +0.066 ns; with fill: partition +0.195 / +0.099 ns, flat +0.195 / +0.053 ns | run d05, partition and flat timing |
+| cells (about 130,000; ceilings 54,000 and 44,000) | 27,824 and 5,399 synthesized (116,695 in all), 33,719 and 9,201 placed with the spares (144,077 in all; 32,979 and 8,733 without spares and ties) | runs d01, d05 |
+| static IR drop, 0.4% and 1.2% shares, 1.6% in all | partition 0.183%, top 0.756%, sum 0.894% at the workload's power and 1.117% at 1.25 times it | sign-off ir, scripts/check_ir.py |
+| 16 scan chains within 5%, lockup latches at crossings | 1,236 to 1,238 flops (0.16%), 17 lockup latches; no spare register on a chain | scripts/scan_report.py |
 | scan shift through every chain, BIST of all 22 SRAMs through the TAP, four-state reset | all pass, BIST_STATUS 0xFFFFFD | `make dpp16-scan-shift dpp16-bist-netlist dpp16-four-state` |
-| hold buffers under 2% of cell area | partition 0.42%, top 1.03% | `make dpp16-hold-buffers` |
-| SRAM clock pins 0.3 to 0.5 ns early at the slow corner | partition 0.381 to 0.399 ns, top 0.489 ns | flow gate |
-| global route with no overflow | top 0; partition 5 tracks on 5 gcell edges (listed) | run d02 |
+| hold buffers under 2% of cell area | partition 0.41% of the logic (0.40% with the spares), top 1.17% (1.13%) | `make dpp16-hold-buffers` |
+| SRAM clock pins 0.3 to 0.5 ns early at the slow corner | partition 0.347 to 0.385 ns, top 0.470 ns | flow gate |
+| global route with no overflow | top 0; partition 1 track on 1 gcell edge (listed) | run d05 |
 | testbench coverage, 90% of lines and branches | partition 99.8% and 99.8%, top 99.9% and 99.3% | sign-off coverage |
 | mutants, 26 of 30 and 14 of 20 | 28 and 18 at both levels | sign-off mutants |
-| timing models against flat timing, abstract from the chip side | within 6.1 ps; 449 of 449 pins, every port budget met | `make dpp16-models-flat dpp16-chip-check` |
-| density, TopMetal2 spacing, strict antenna deck | pass (the notch's windows excepted, as at 12 channels), pass, no item | `make dpp16-density dpp16-topmetal2 dpp16-antenna-strict` |
+| timing models against flat timing, abstract from the chip side | PASS; 449 of 449 pins, every port budget met | `make dpp16-models-flat dpp16-chip-check` |
+| density, TopMetal2 spacing, strict antenna deck | pass (the notch's 19 windows excepted, as at 12 channels), pass, no item | `make dpp16-density dpp16-topmetal2 dpp16-antenna-strict` |
+| spare cells placed, tied and open | both levels' lists pass | `make dpp16-spare-list` |
 
-Open for the derivative: the outline over 7 mm2; 5 tracks of global-route overflow in the partition, whose detailed route is clean; eight surviving mutants, each without a port-visible effect under the specification's inputs (dpp16/tb/README.rst). One `make signoff` from a clean checkout of a734f4e with an empty build folder (run d04, 2 hours 42 minutes) gave SIGNOFF PASS under the release bars for all six configurations, releases 1.0 and 1.1 against their records and the derivative against d03's, and every own check passed. The derivative's hand-off and release 2.0 are not built yet.
+Open for release 2.0: the outline over 7 mm2; 1 track of global-route overflow in the partition, whose detailed route is clean; eight surviving mutants, each without a port-visible effect under the specification's inputs (dpp16/tb/README.rst); the known faults below. One `make signoff` from a clean checkout of the release commit with an empty build folder is run d06 (runs/).
 
-![Routed derivative top level with its four partitions (run d02)](doc/images/moraine_dpp16_routed.png)
+![Routed derivative top level with its four partitions and spare groups (run d05)](doc/images/moraine_dpp16_routed.png)
+
+### Known faults of releases 1.0, 1.1 and 2.0
+
+A reading of the shared RTL against the interface specification after the derivative's sign-off found three faults (doc/design_review.rst). Each release keeps its RTL for them.
+
+| # | fault | planned fix |
+|---|---|---|
+| R28 | ext_sync high through a reset, a BIST run, or as a pulse still high at the release loads the time base, so later time stamps are 2 lower than the specification gives | release 2.1, metal-only ECO on 2.0's spares; open for 1.0 and 1.1 |
+| R29 | a BASELINE write while the restorer runs leaves BASELINE_VALUE undefined in the specification for a while, and the OFFSET trim reads it | the interface specification, in release 2.1 |
+| R30 | BIST_STATUS reads a false pass for two tck edges after rst_n asserts | release 2.1, metal-only ECO on 2.0's spares; open for 1.0 and 1.1 |
 
 ## Release 1.1
 
@@ -105,6 +118,7 @@ Closed:
 - the ECO of release 1.1 (R19 to R23): new bench cases that fail on 1.0 (k01, k02), the RTL patches, the patch, route and fill stages on both levels' 1.0 databases, their sign-off configurations with the locked limits, a [frozen] table and the ECO's own goals (k03), our own checks on the ECO's layouts (`make eco-checks`) and the 1.1 hand-off; in CI, the ECO's bench, mutants, model and release-case checks, its layouts and their equivalence with the patched RTL.
 
 - the 16-channel derivative (`moraine_dpp16`, `dpp16_partition`): its specification, patched RTL, bench, model and cases, both levels from RTL to the filled GDS with SIGNOFF PASS and every own check (runs d01 to d04), its RTL freeze (edf4e80), and its lists in CI and `make signoff`; on the way, one set of make rules now serves both builds, and in run d04 it rebuilt release 1.0's and 1.1's filled DEF, netlists, SPEF and GDS byte for byte (compared with run k04's build), which then passed against their records.
+- release 2.0, the 16-channel derivative with spare cells: the spare plan (doc/plan.rst, "Spare cells"), the spare stage in both levels' placement, spare cells counted apart in the stage reports, the flow gate and the hold-cell check, the spare-cell lists and their check, both levels rebuilt and signed off with the spares (run d05), the hand-off (`make dpp16-handoff`) and the integration chapter; the locked limits of both derivative levels with their outline goals.
 
 Open:
 - The block serves 12 channels, not 16, and has 18 SRAMs, not 22: four channels a partition put the outline at 7.9 mm2 (doc/plan.rst, "Area and channel count"). The 16-channel derivative has them, at 8.1145 mm2 (section above).
@@ -113,6 +127,9 @@ Open:
 - The die is as large as before the top's routing channels, since the square is set by the partitions, the spine and the FIFO stack (doc/plan.rst, "The square").
 - The ECO leaves 538 release gates in the partition that reach no register, SRAM or port (91 of them drive nothing at all), because it keeps every release cell, and its router moved 786 partition nets that the patch did not touch (run k03). Only the top's route holds its clock nets; in the partition's route, holding every untouched net left 192,824 router violations, and holding its clock nets still left 24 after seven passes, so both trials were stopped.
 - Two mutants of the ECO's own code survive (tb/README.rst, signoff/pending eco_mutant_survivors): the inverted exit test of the trace buffer's fill state, which the 1.1 re-arm check makes equivalent, and a refusal count in the test control that also counts without a request, which the bench's earliest start after a release has not been shown to reach. A third survivor, in the time interpolator's divider, was not looked into.
+- R28, R29 and R30 (doc/design_review.rst) are known faults of 1.0, 1.1 and 2.0, to be fixed in release 2.1 (R28 and R30 by a metal-only ECO on 2.0's spares, R29 in the specification). 1.0 and 1.1 have no spares and stay as released.
+- No metal-only fix has been routed to a spare yet; the spare lists are checked against the layouts only.
+- The 12-channel bench lowers rst_n 1 ns after time zero but does not wait for the partitions' asynchronous resets before its assertions sample, which the derivative's bench now does (dpp16/tb/README.rst). Its gate-level runs pass with their seeds' start states, and another start state could stop one at the first clock edge.
 - Known weaknesses: six mutants survive because the ports cannot show them (tb/README.rst, "Faults the ports do not show"); the top's hold buffers take 1.82% of its cell area against the 2% limit; the FIFO channel's mouth is still the top's tightest routing place, and the top's global route reaches zero overflow only after two clock leaf nets give up their double-spacing rule; scripts/corner_libraries.tcl repeats the library part of flow/common/libraries.tcl, which the timing checks cannot source because it needs a database; rtl/partition_registers.sv computes the 48-bit time-stamp compare twice, which synthesis shares.
 
 ## Building and testing
@@ -121,7 +138,7 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, synthesis, both levels' flows through detailed routing, fill and GDS, the timing views of every mode and the abstract with their check, the early constraint check on each placed layout, equivalence of each level's routed netlist with its RTL, the floorplan and scan check, the flow gate (scripts/flow_gate.py), the IR feed points, flat timing of the whole hierarchy and timing of the filled partition, the models against flat timing, the TopMetal2 spacing and the chip-side check of the views, each with the bad input on which it must fail, and the bad inputs of the density, fill, hand-off and strict antenna checks. For release 1.1 it adds the ECO's lock, design, bench, mutant and coverage checks at both levels, the check that the patched model regenerates 1.0's runs unchanged, the check that the new cases fail on the 1.0 RTL (with its bad input), both levels' ECO layouts through fill and views, and the equivalence of the ECO's routed netlists with the patched RTL. Beside that list it runs the derivative's: the check that its patched model still regenerates every 1.0 and 1.1 run, its lock, design, bench, mutant and coverage checks at both levels, both levels' flows through detailed routing, the early check, the equivalence of each routed netlist with the derivative's RTL, the floorplan and scan check and the flow gate. A clean run took 40 minutes at commit 413bf4f, with another build running beside it. `make all` builds every result, `make handoff-1.0` collects the hand-off files of release 1.0 into build/handoff and `make handoff` those of release 1.1 from the ECO's databases into build/eco/handoff (doc/integration.rst), `make eco-checks` runs our own layout and netlist checks again on the ECO's databases and writes build/eco/checks/summary.rpt, and `make signoff` rebuilds both levels and both ECOs, runs the full sign-off of each of the four configurations under the release bars (1.0's first) and then our own checks, on 1.0's layouts and again on the ECO's (scan shift through all 16 chains, four-state reset, BIST through the TAP, hold-buffer area, flat and partition timing of the filled layouts, the models against flat timing, the kit's density deck, TopMetal2 spacing, the IR sum, the strict antenna check and the chip-side check). After the releases, `make signoff` builds the derivative, signs off both its levels and runs the same own checks on its layouts (`make dpp16-signoff`). `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv instead, since a release run compares with the record.
+It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, synthesis, both levels' flows through detailed routing, fill and GDS, the timing views of every mode and the abstract with their check, the early constraint check on each placed layout, equivalence of each level's routed netlist with its RTL, the floorplan and scan check, the flow gate (scripts/flow_gate.py), the IR feed points, flat timing of the whole hierarchy and timing of the filled partition, the models against flat timing, the TopMetal2 spacing and the chip-side check of the views, each with the bad input on which it must fail, and the bad inputs of the density, fill, hand-off and strict antenna checks. For release 1.1 it adds the ECO's lock, design, bench, mutant and coverage checks at both levels, the check that the patched model regenerates 1.0's runs unchanged, the check that the new cases fail on the 1.0 RTL (with its bad input), both levels' ECO layouts through fill and views, and the equivalence of the ECO's routed netlists with the patched RTL. Beside that list it runs the derivative's: the check that its patched model still regenerates every 1.0 and 1.1 run, its lock, design, bench, mutant and coverage checks at both levels, the spare list's bad case, both levels' flows through detailed routing with the spare stage, the early check, the equivalence of each routed netlist with the derivative's RTL, the floorplan and scan check and the flow gate. A clean run took 40 minutes at commit 413bf4f, with another build running beside it. `make all` builds every result, `make handoff-1.0` collects the hand-off files of release 1.0 into build/handoff and `make handoff` those of release 1.1 from the ECO's databases into build/eco/handoff (doc/integration.rst), `make eco-checks` runs our own layout and netlist checks again on the ECO's databases and writes build/eco/checks/summary.rpt, and `make signoff` rebuilds both levels and both ECOs, runs the full sign-off of each of the four configurations under the release bars (1.0's first) and then our own checks, on 1.0's layouts and again on the ECO's (scan shift through all 16 chains, four-state reset, BIST through the TAP, hold-buffer area, flat and partition timing of the filled layouts, the models against flat timing, the kit's density deck, TopMetal2 spacing, the IR sum, the strict antenna check and the chip-side check). After the releases, `make signoff` builds the derivative, signs off both its levels and runs the same own checks on its layouts with its spare lists (`make dpp16-signoff`), and `make dpp16-handoff` collects release 2.0's hand-off into build/dpp16/handoff. `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv instead, since a release run compares with the record.
 
 The strict antenna check (scripts/check_antenna.py, `make antenna-strict`) runs on the top's merged GDS, because the partitions' abstracts carry no antenna values and the nets that cross a partition's edge are judged only there. It builds a copy of the kit's antenna deck in the build folder at each run. In the copy, a diode clears the area of the layer that joins it and of every layer above, and the rest is judged by the limits without a diode. The kit's deck also accepts a diode that only a higher metal reaches. Any item in its 31 categories fails the check, and so does a report that is missing, unreadable or short of a category. The run takes about 10 minutes on 4 threads. Its bad case (`make antenna-strict-case`) is an inverter whose input reaches a 1 mm Metal2 wire with no diode, drawn at run time.
 
@@ -134,7 +151,7 @@ The build needs the installed sign-off command `signoff` (only its SIGNOFF PASS 
 | constraints/ | SDC for both levels and the four modes |
 | flow/, tools/ | layout stages (Tcl, with Python for floorplan and pins) and the tool layer; flow/eco/ holds the ECO's stages |
 | eco/ | release 1.1's RTL, bench and model patches, its bench cases and design descriptions, applied to a copy by `make eco-source` |
-| dpp16/ | the 16-channel derivative's RTL, bench and model patches, cases, design descriptions, layout settings, netlist bench files and make rules (`make dpp16-source`, `make dpp16-TARGET`) |
+| dpp16/ | release 2.0, the 16-channel derivative: RTL, bench and model patches, cases, design descriptions, layout settings with the spare plan's regions, netlist bench files and make rules (`make dpp16-source`, `make dpp16-TARGET`, `make dpp16-handoff`) |
 | scripts/ | our own checks (floorplan, flow gate, scan report, hold buffers, antenna, density, models, chip side), the fill and the tester's sequences |
 | signoff/, designs/ | sign-off configurations and the locked limits |
 | doc/, runs/ | specification, interface, review, integration notes, and the run records |
