@@ -195,9 +195,13 @@ def check_common(checks, layout, sizes, settings, limits):
 
     # Plain flops
     scan = [name for name, (master, *_r) in layout.components.items() if SCAN_FLOP.match(master)]
+    # Spare registers stay off the chains and are counted apart
     plain = [name for name, (master, *_r) in layout.components.items() if PLAIN_FLOP.match(master)]
+    spares = [name for name in plain if name.startswith("spare_")]
+    plain = [name for name in plain if not name.startswith("spare_")]
     checks.report("scan flops", len(plain) <= settings["plain_flops_max"] and len(scan) > 0,
-                  f"{len(scan)} scan flops, {len(plain)} plain (at most {settings['plain_flops_max']:g})")
+                  f"{len(scan)} scan flops, {len(plain)} plain (at most {settings['plain_flops_max']:g}), "
+                  f"{len(spares)} spare registers")
     return scan
 
 
