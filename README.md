@@ -10,7 +10,7 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 
 ## Release 2.0: 16 channels with spare cells
 
-Release 2.0 is `moraine_dpp16`, the block at the requirements' full size: release 1.1's function with four channels a partition (`dpp16_partition`, placed four times as `u_partition0` to `u_partition3`), 16 ADC channels and 22 SRAMs, with spare cells in both levels so that a later fix can be made in the metal and via layers alone. It is commit the commit whose message begins "Release 2.0", on the RTL frozen at edf4e80. Four channels a partition at the specified 62% starting utilization need an outline of 8.1145 mm2, 16% over the requirements' 7 mm2, so the 12-channel releases stay the block within 7 mm2 and the miss stands in signoff/pending (`dpp16_outline`). Its RTL, bench, model and cases are patches in dpp16/ that `make dpp16-source` applies to a copy of release 1.1's sources, and its layouts come from the same flow (`make dpp16-TARGET` runs any target of the Makefile for it). doc/plan.rst ("Derivative: 16 channels", with "Spare cells") and doc/interface.rst ("16-channel derivative") give what differs and why, doc/integration.rst ("16-channel derivative") the chip's side, and doc/release.rst ("Release 2.0") the release. `make dpp16-handoff` collects its hand-off into build/dpp16/handoff (33 files and the manifest).
+Release 2.0 is `moraine_dpp16`, the block at the requirements' full size: release 1.1's function with four channels a partition (`dpp16_partition`, placed four times as `u_partition0` to `u_partition3`), 16 ADC channels and 22 SRAMs, with spare cells in both levels so that a later fix can be made in the metal and via layers alone. It is commit the commit whose message begins "Release 2.0", on the RTL frozen at edf4e80. Four channels a partition at the specified 62% starting utilization need an outline of 8.1145 mm2, 16% over the requirements' 7 mm2, so the 12-channel releases stay the block within 7 mm2 and the miss stands in signoff/pending (`dpp16_outline`). Its RTL, bench, model and cases are patches in dpp16/ that `make dpp16-source` applies to a copy of release 1.1's sources, and its layouts come from the same flow (`make dpp16-TARGET` runs any target of the Makefile for it). doc/plan.rst ("Derivative: 16 channels", with "Spare cells") and doc/interface.rst ("16-channel derivative") give what differs and why, doc/integration.rst ("16-channel derivative") the chip's side, and doc/release.rst ("Release 2.0") the release. `make dpp16-handoff` collects its hand-off into build/dpp16/handoff (33 files and the manifest). From release 2.0 on, dpp16/ stays as released, and later changes to the derivative come as patches in a folder of their own, as eco/ did for 1.1.
 
 Every row site where logic stands is within 200 um of a spare group, a distance at which the wires to and from a spare cost a fix at most 4.5% of the period. The partition has 37 full groups (555 spare cells, 185 tie cells, 9,466 um2, 1.7% of its logic), the top 15 full groups beside the FIFO SRAMs and 21 light groups in its spine, ADC column and strip (351 spare cells, 117 tie cells, 5,971 um2, 3.9%). Inputs are tied low through tie cells, outputs are open, and the spare registers are off the scan chains and out of the clock tree.
 
@@ -138,7 +138,7 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, synthesis, both levels' flows through detailed routing, fill and GDS, the timing views of every mode and the abstract with their check, the early constraint check on each placed layout, equivalence of each level's routed netlist with its RTL, the floorplan and scan check, the flow gate (scripts/flow_gate.py), the IR feed points, flat timing of the whole hierarchy and timing of the filled partition, the models against flat timing, the TopMetal2 spacing and the chip-side check of the views, each with the bad input on which it must fail, and the bad inputs of the density, fill, hand-off and strict antenna checks. For release 1.1 it adds the ECO's lock, design, bench, mutant and coverage checks at both levels, the check that the patched model regenerates 1.0's runs unchanged, the check that the new cases fail on the 1.0 RTL (with its bad input), both levels' ECO layouts through fill and views, and the equivalence of the ECO's routed netlists with the patched RTL. Beside that list it runs the derivative's: the check that its patched model still regenerates every 1.0 and 1.1 run, its lock, design, bench, mutant and coverage checks at both levels, the spare list's bad case, both levels' flows through detailed routing with the spare stage, the early check, the equivalence of each routed netlist with the derivative's RTL, the floorplan and scan check and the flow gate. A clean run took 40 minutes at commit 413bf4f, with another build running beside it. `make all` builds every result, `make handoff-1.0` collects the hand-off files of release 1.0 into build/handoff and `make handoff` those of release 1.1 from the ECO's databases into build/eco/handoff (doc/integration.rst), `make eco-checks` runs our own layout and netlist checks again on the ECO's databases and writes build/eco/checks/summary.rpt, and `make signoff` rebuilds both levels and both ECOs, runs the full sign-off of each of the four configurations under the release bars (1.0's first) and then our own checks, on 1.0's layouts and again on the ECO's (scan shift through all 16 chains, four-state reset, BIST through the TAP, hold-buffer area, flat and partition timing of the filled layouts, the models against flat timing, the kit's density deck, TopMetal2 spacing, the IR sum, the strict antenna check and the chip-side check). After the releases, `make signoff` builds the derivative, signs off both its levels and runs the same own checks on its layouts with its spare lists (`make dpp16-signoff`), and `make dpp16-handoff` collects release 2.0's hand-off into build/dpp16/handoff. `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv instead, since a release run compares with the record.
+It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, synthesis, both levels' flows through detailed routing, fill and GDS, the timing views of every mode and the abstract with their check, the early constraint check on each placed layout, equivalence of each level's routed netlist with its RTL, the floorplan and scan check, the flow gate (scripts/flow_gate.py), the IR feed points, flat timing of the whole hierarchy and timing of the filled partition, the models against flat timing, the TopMetal2 spacing and the chip-side check of the views, each with the bad input on which it must fail, and the bad inputs of the density, fill, hand-off and strict antenna checks. For release 1.1 it adds the ECO's lock, design, bench, mutant and coverage checks at both levels, the check that the patched model regenerates 1.0's runs unchanged, the check that the new cases fail on the 1.0 RTL (with its bad input), both levels' ECO layouts through fill and views, and the equivalence of the ECO's routed netlists with the patched RTL. Beside that list it runs the derivative's: the check that its patched model still regenerates every 1.0 and 1.1 run, its lock, design, bench, mutant and coverage checks at both levels, the spare list's bad case, both levels' flows through detailed routing with the spare stage, the early check, the equivalence of each routed netlist with the derivative's RTL, the floorplan and scan check and the flow gate. A clean run took 34 minutes at commit 54b333f, with the release run d06 beside it. `make all` builds every result, `make handoff-1.0` collects the hand-off files of release 1.0 into build/handoff and `make handoff` those of release 1.1 from the ECO's databases into build/eco/handoff (doc/integration.rst), `make eco-checks` runs our own layout and netlist checks again on the ECO's databases and writes build/eco/checks/summary.rpt, and `make signoff` rebuilds both levels and both ECOs, runs the full sign-off of each of the four configurations under the release bars (1.0's first) and then our own checks, on 1.0's layouts and again on the ECO's (scan shift through all 16 chains, four-state reset, BIST through the TAP, hold-buffer area, flat and partition timing of the filled layouts, the models against flat timing, the kit's density deck, TopMetal2 spacing, the IR sum, the strict antenna check and the chip-side check). After the releases, `make signoff` builds the derivative, signs off both its levels and runs the same own checks on its layouts with its spare lists (`make dpp16-signoff`), and `make dpp16-handoff` collects release 2.0's hand-off into build/dpp16/handoff. `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv instead, since a release run compares with the record.
 
 The strict antenna check (scripts/check_antenna.py, `make antenna-strict`) runs on the top's merged GDS, because the partitions' abstracts carry no antenna values and the nets that cross a partition's edge are judged only there. It builds a copy of the kit's antenna deck in the build folder at each run. In the copy, a diode clears the area of the layer that joins it and of every layer above, and the rest is judged by the limits without a diode. The kit's deck also accepts a diode that only a higher metal reaches. Any item in its 31 categories fails the check, and so does a report that is missing, unreadable or short of a category. The run takes about 10 minutes on 4 threads. Its bad case (`make antenna-strict-case`) is an inverter whose input reaches a 1 mm Metal2 wire with no diode, drawn at run time.
 
