@@ -9,8 +9,16 @@ Release 2.0 is the 16-channel derivative ``moraine_dpp16``: release 1.1's
 function with four channels in each of its four ``dpp16_partition``
 instances, 16 ADC channels and 22 SRAMs, on the RTL frozen at edf4e80, with
 spare cells placed in both levels so that a later fix can be made in the
-metal and via layers alone. It is commit the commit whose message begins "Release 2.0". Releases 1.0 and 1.1
-stay as they were released, and ``make`` still rebuilds them.
+metal and via layers alone. It is commit 0481537. One ``make signoff`` from a clean checkout of that
+commit, with an empty build folder (run d06, 2 hours 26 minutes), gave
+SIGNOFF PASS under the release bars for all six configurations (releases 1.0
+and 1.1 against their records, the derivative against run d05's), every one
+of our own checks passed and failed on its bad input, and ``make handoff-1.0
+handoff dpp16-handoff`` then collected the three hand-offs. Releases 1.0 and
+1.1 stay as they were released: their layouts from that run are byte for byte
+those of run d04. The commits after 0481537 change documents and run
+records, and the floorplan check (54b333f), which now counts spare registers
+apart from the plain flops.
 
 Its outline is the one of the frozen RTL's floorplan: a partition die of
 1,369.44 x 1,213.38 um and a notched square in a bounding box of 2,945.28 x
@@ -115,6 +123,9 @@ Runs behind release 2.0
 
    * - Run
      - What it gave
+   * - d06
+     - ``make signoff`` from a clean checkout of 0481537 under the release
+       bars, then the hand-offs of 1.0, 1.1 and 2.0
    * - d05
      - both derivative levels rebuilt from the frozen RTL with the spare
        cells, our own checks on them, and ``signoff run --record`` on each,

@@ -81,3 +81,4 @@ d03_top_signoff,moraine_dpp16,signoff run --record (PASS; IR sum 0.903%),0.849,0
 d04_signoff,both,make signoff from a clean checkout with --release: 1.0 and 1.1 configurations and the derivative's two (PASS; own checks PASS),0.849,0.00,0.068,0,0,154309,,2945.28 x 2948.40,a734f4e,d04_clean_signoff.rst
 d05_partition_signoff,dpp16_partition,signoff run --record with 37 spare groups (PASS; overflow 1 track),0.298,0.00,0.083,1,0,572171,65.4,1369.44 x 1213.38,7e046f3,d05_spares.rst
 d05_top_signoff,moraine_dpp16,signoff run --record with 36 spare groups (PASS; IR sum 0.894%),0.819,0.00,0.066,0,0,159805,82.1,2945.28 x 2948.40,7e046f3,d05_spares.rst
+d06_signoff,all,make signoff of release 2.0 from a clean checkout with --release: six configurations (PASS; own checks PASS; three hand-offs),0.819,0.00,0.066,0,0,159805,,2945.28 x 2948.40,0481537,d06_release_signoff.rst

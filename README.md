@@ -10,7 +10,7 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 
 ## Release 2.0: 16 channels with spare cells
 
-Release 2.0 is `moraine_dpp16`, the block at the requirements' full size: release 1.1's function with four channels a partition (`dpp16_partition`, placed four times as `u_partition0` to `u_partition3`), 16 ADC channels and 22 SRAMs, with spare cells in both levels so that a later fix can be made in the metal and via layers alone. It is commit the commit whose message begins "Release 2.0", on the RTL frozen at edf4e80. Four channels a partition at the specified 62% starting utilization need an outline of 8.1145 mm2, 16% over the requirements' 7 mm2, so the 12-channel releases stay the block within 7 mm2 and the miss stands in signoff/pending (`dpp16_outline`). Its RTL, bench, model and cases are patches in dpp16/ that `make dpp16-source` applies to a copy of release 1.1's sources, and its layouts come from the same flow (`make dpp16-TARGET` runs any target of the Makefile for it). doc/plan.rst ("Derivative: 16 channels", with "Spare cells") and doc/interface.rst ("16-channel derivative") give what differs and why, doc/integration.rst ("16-channel derivative") the chip's side, and doc/release.rst ("Release 2.0") the release. `make dpp16-handoff` collects its hand-off into build/dpp16/handoff (33 files and the manifest). From release 2.0 on, dpp16/ stays as released, and later changes to the derivative come as patches in a folder of their own, as eco/ did for 1.1.
+Release 2.0 is `moraine_dpp16`, the block at the requirements' full size: release 1.1's function with four channels a partition (`dpp16_partition`, placed four times as `u_partition0` to `u_partition3`), 16 ADC channels and 22 SRAMs, with spare cells in both levels so that a later fix can be made in the metal and via layers alone. It is commit 0481537, on the RTL frozen at edf4e80. Four channels a partition at the specified 62% starting utilization need an outline of 8.1145 mm2, 16% over the requirements' 7 mm2, so the 12-channel releases stay the block within 7 mm2 and the miss stands in signoff/pending (`dpp16_outline`). Its RTL, bench, model and cases are patches in dpp16/ that `make dpp16-source` applies to a copy of release 1.1's sources, and its layouts come from the same flow (`make dpp16-TARGET` runs any target of the Makefile for it). doc/plan.rst ("Derivative: 16 channels", with "Spare cells") and doc/interface.rst ("16-channel derivative") give what differs and why, doc/integration.rst ("16-channel derivative") the chip's side, and doc/release.rst ("Release 2.0") the release. `make dpp16-handoff` collects its hand-off into build/dpp16/handoff (33 files and the manifest). From release 2.0 on, dpp16/ stays as released, and later changes to the derivative come as patches in a folder of their own, as eco/ did for 1.1.
 
 Every row site where logic stands is within 200 um of a spare group, a distance at which the wires to and from a spare cost a fix at most 4.5% of the period. The partition has 37 full groups (555 spare cells, 185 tie cells, 9,466 um2, 1.7% of its logic), the top 15 full groups beside the FIFO SRAMs and 21 light groups in its spine, ADC column and strip (351 spare cells, 117 tie cells, 5,971 um2, 3.9%). Inputs are tied low through tie cells, outputs are open, and the spare registers are off the scan chains and out of the clock tree.
 
@@ -18,7 +18,7 @@ The figures come from run d05 (both levels rebuilt with the spares, our own chec
 
 | target (specification) | measured | from |
 |---|---|---|
-| sign-off at both levels, all four modes | SIGNOFF PASS for `dpp16_partition` and `moraine_dpp16` | run d05 (`signoff run --record`) |
+| sign-off at both levels, all four modes | SIGNOFF PASS for `dpp16_partition` and `moraine_dpp16` | runs d05 (`signoff run --record`) and d06 (`make signoff`, `--release`) |
 | outline within 7 mm2 | 8.1145 mm2, bounding box 2,945.28 x 2,948.40 um, partition die 1,369.44 x 1,213.38 um (listed miss; the locked goals of 1,665,000 and 8,688,000 um2 pass) | runs d02, d05 |
 | sustained workload, 50,000 events/s on each of 16 channels, no loss | 50,000 events/s on the lowest channel, 0 lost | bench `+test=workload` |
 | 130 MHz at the slow corner, setup and hold in every mode | sign-off: partition +0.298 / +0.083 ns, top +0.819 / +0.066 ns; with fill: partition +0.195 / +0.099 ns, flat +0.195 / +0.053 ns | run d05, partition and flat timing |
@@ -35,7 +35,7 @@ The figures come from run d05 (both levels rebuilt with the spares, our own chec
 | density, TopMetal2 spacing, strict antenna deck | pass (the notch's 19 windows excepted, as at 12 channels), pass, no item | `make dpp16-density dpp16-topmetal2 dpp16-antenna-strict` |
 | spare cells placed, tied and open | both levels' lists pass | `make dpp16-spare-list` |
 
-Open for release 2.0: the outline over 7 mm2; 1 track of global-route overflow in the partition, whose detailed route is clean; eight surviving mutants, each without a port-visible effect under the specification's inputs (dpp16/tb/README.rst); the known faults below. One `make signoff` from a clean checkout of the release commit with an empty build folder is run d06 (runs/).
+Open for release 2.0: the outline over 7 mm2; 1 track of global-route overflow in the partition, whose detailed route is clean; eight surviving mutants, each without a port-visible effect under the specification's inputs (dpp16/tb/README.rst); the known faults below. One `make signoff` from a clean checkout of 0481537 with an empty build folder (run d06, 2 hours 26 minutes) gave SIGNOFF PASS under the release bars for all six configurations, 1.0 and 1.1 against their records and the derivative against d05's, every own check passed and its bad cases failed, and `make handoff-1.0 handoff dpp16-handoff` then collected the three hand-offs. Its 1.0 and 1.1 layouts are byte for byte those of run d04, and its 2.0 layouts those of d05. The commits after 0481537 change documents, run records and the floorplan check (54b333f counts spare registers apart, as CI needed).
 
 ![Routed derivative top level with its four partitions and spare groups (run d05)](doc/images/moraine_dpp16_routed.png)
 
@@ -118,7 +118,7 @@ Closed:
 - the ECO of release 1.1 (R19 to R23): new bench cases that fail on 1.0 (k01, k02), the RTL patches, the patch, route and fill stages on both levels' 1.0 databases, their sign-off configurations with the locked limits, a [frozen] table and the ECO's own goals (k03), our own checks on the ECO's layouts (`make eco-checks`) and the 1.1 hand-off; in CI, the ECO's bench, mutants, model and release-case checks, its layouts and their equivalence with the patched RTL.
 
 - the 16-channel derivative (`moraine_dpp16`, `dpp16_partition`): its specification, patched RTL, bench, model and cases, both levels from RTL to the filled GDS with SIGNOFF PASS and every own check (runs d01 to d04), its RTL freeze (edf4e80), and its lists in CI and `make signoff`; on the way, one set of make rules now serves both builds, and in run d04 it rebuilt release 1.0's and 1.1's filled DEF, netlists, SPEF and GDS byte for byte (compared with run k04's build), which then passed against their records.
-- release 2.0, the 16-channel derivative with spare cells: the spare plan (doc/plan.rst, "Spare cells"), the spare stage in both levels' placement, spare cells counted apart in the stage reports, the flow gate and the hold-cell check, the spare-cell lists and their check, both levels rebuilt and signed off with the spares (run d05), the hand-off (`make dpp16-handoff`) and the integration chapter; the locked limits of both derivative levels with their outline goals.
+- release 2.0, the 16-channel derivative with spare cells: the spare plan (doc/plan.rst, "Spare cells"), the spare stage in both levels' placement, spare cells counted apart in the stage reports, the flow gate and the hold-cell check, the spare-cell lists and their check, both levels rebuilt and signed off with the spares (run d05), the hand-off (`make dpp16-handoff`) and the integration chapter; the locked limits of both derivative levels with their outline goals; the clean `make signoff` of release 2.0 (0481537, run d06) with all six configurations and the three hand-offs.
 
 Open:
 - The block serves 12 channels, not 16, and has 18 SRAMs, not 22: four channels a partition put the outline at 7.9 mm2 (doc/plan.rst, "Area and channel count"). The 16-channel derivative has them, at 8.1145 mm2 (section above).
