@@ -2043,9 +2043,9 @@ SRAMs and the partitions are no part of any region. It then samples every
 free row site at 10 um and adds a group wherever a site is still farther
 than 200 um from one. The partition's region is its core, tiled at 195 x
 201 um. The top has full groups in the region beside the FIFO SRAMs and the
-logic channel between them, and light groups in the spine's two cell
-columns, in the ADC column and in the strip's rows, which are 4.8 to 40 um
-wide and take tiles of up to 395 um along their length.
+logic channel between them, tiled at 196 x 164 um, and light groups in the
+spine's two cell columns, in the ADC column and in the strip's rows. Those
+are 4.8 to 40 um wide and take tiles of 206 to 368 um along their length.
 
 .. list-table:: Spares of each level (run d05)
    :header-rows: 1
