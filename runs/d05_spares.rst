@@ -88,8 +88,12 @@ one placement to the next, and no path of the last stage goes through a
 spare, since their outputs are open. The top's worst setup at placement,
 0.00 ns, is the scan lockup latch ``scan_lockup_7`` borrowing time under
 ideal clocks, which the tree resolves (+0.811 ns at the end). The top's
-largest legalisation move, 1,381 um (646 um in d04), was not traced to its
-cell.
+largest legalisation move, 1,381 um (646 um in d04), is a buffer of the
+setup repair, not a spare. Repair put ``rebuffer217`` at x = 0 over the left
+partitions, where no row is, and the legaliser moved it to the spine's cell
+column at x = 1,379.5 um. The next three moves (1,165 to 1,381 um) are buffers
+of the same kind. This was traced after the run from a DEF written before the
+detailed placement in a scratch session of the placement stage.
 
 Flat and partition timing count driver pins whose net has no load. A
 partition had 64 of them, the unused outputs of its four trace SRAMs, and
