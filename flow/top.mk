@@ -181,11 +181,17 @@ $(TOP)/reports/$(TOP_DESIGN)_spares.txt: $(TOP)/9_fill.odb scripts/spare_list.py
 .PHONY: spare-images
 spare-images: doc/images/$(PARTITION_DESIGN)_spares.png doc/images/$(TOP_DESIGN)_spares.png
 
-doc/images/%_spares.png: scripts/spare_image.py scripts/congestion_image.py
-	level=$(if $(filter $(TOP_DESIGN),$*),$(TOP),$(PARTITION)); \
-	$(MAKE) --no-print-directory $$level/reports/6_global_route.png $$level/reports/$*_spares.txt && \
-	$(PYTHON) scripts/spare_image.py --image $$level/reports/6_global_route.png --def $$level/6_global_route.def \
-		--spares $$level/reports/$*_spares.txt --output $@
+spare_image = $(PYTHON) scripts/spare_image.py --image $(1)/reports/6_global_route.png --def $(1)/6_global_route.def \
+	--spares $(1)/reports/$(2)_spares.txt --output $@
+SPARE_IMAGE_SCRIPTS := scripts/spare_image.py scripts/congestion_image.py
+
+doc/images/$(PARTITION_DESIGN)_spares.png: $(PARTITION)/reports/6_global_route.png \
+		$(PARTITION)/reports/$(PARTITION_DESIGN)_spares.txt $(SPARE_IMAGE_SCRIPTS)
+	$(call spare_image,$(PARTITION),$(PARTITION_DESIGN))
+
+doc/images/$(TOP_DESIGN)_spares.png: $(TOP)/reports/6_global_route.png $(TOP)/reports/$(TOP_DESIGN)_spares.txt \
+		$(SPARE_IMAGE_SCRIPTS)
+	$(call spare_image,$(TOP),$(TOP_DESIGN))
 
 # Hand-off
 # handoff-files collects the hand-off of the levels in PARTITION and TOP. The
