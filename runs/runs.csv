@@ -79,6 +79,9 @@ d02_top,moraine_dpp16,final (with the step-3 partition),0.833,0.00,0.054,0,0,154
 d03_partition_signoff,dpp16_partition,signoff run --record (PASS),0.216,0.00,0.086,5,0,562444,64.9,1369.44 x 1213.38,93f08af,d03_signoff.rst
 d03_top_signoff,moraine_dpp16,signoff run --record (PASS; IR sum 0.903%),0.849,0.00,0.068,0,0,154309,82.0,2945.28 x 2948.40,a734f4e,d03_signoff.rst
 d04_signoff,both,make signoff from a clean checkout with --release: 1.0 and 1.1 configurations and the derivative's two (PASS; own checks PASS),0.849,0.00,0.068,0,0,154309,,2945.28 x 2948.40,a734f4e,d04_clean_signoff.rst
+d05_try1_partition,dpp16_partition,final with spares planned over the partial blockage between the south SRAMs (one group pushed 183 um by legalisation; plan changed),0.451,0.00,0.034,2,0,568773,,1369.44 x 1213.38,0d8753d (spare code uncommitted),d05_spares.rst
+d05_try2_partition,dpp16_partition,final with clusters started at the grid point whatever the row room (same group moved 168 um; plan changed),0.533,0.00,0.043,1,0,571795,,1369.44 x 1213.38,0d8753d (spare code uncommitted),d05_spares.rst
+d05_top_signoff_first,moraine_dpp16,signoff run --record with spares (FAIL: gatesim on the final netlist with seed 1; bench changed),0.819,0.00,0.066,0,0,159805,82.1,2945.28 x 2948.40,8bb14d4,d05_spares.rst
 d05_partition_signoff,dpp16_partition,signoff run --record with 37 spare groups (PASS; overflow 1 track),0.298,0.00,0.083,1,0,572171,65.4,1369.44 x 1213.38,7e046f3,d05_spares.rst
 d05_top_signoff,moraine_dpp16,signoff run --record with 36 spare groups (PASS; IR sum 0.894%),0.819,0.00,0.066,0,0,159805,82.1,2945.28 x 2948.40,7e046f3,d05_spares.rst
 d06_signoff,all,make signoff of release 2.0 from a clean checkout with --release: six configurations (PASS; own checks PASS; three hand-offs),0.819,0.00,0.066,0,0,159805,,2945.28 x 2948.40,0481537,d06_release_signoff.rst
