@@ -66,7 +66,7 @@ k03_partition_eco,dpp_partition,ECO on the 1.0 filled database; sign-off of the 
 k03_top_eco,moraine_dpp,ECO on the 1.0 filled database with the ECO partition; sign-off with --record (PASS),0.666,0.00,0.057,,0,149204,,2674.08 x 2676.24,5b34fe9,k03_eco_layouts.rst
 k04_partition_signoff,dpp_partition,make signoff from a clean checkout with --release: 1.0 and ECO configurations (PASS),0.179,0.00,0.063,0,0,459187,,1245.12 x 1077.30,4d773b5,k04_release_signoff.rst
 k04_top_signoff,moraine_dpp,make signoff from a clean checkout with --release: 1.0 and ECO configurations (PASS; own checks PASS; both hand-offs PASS),0.666,0.00,0.057,0,0,149204,,2674.08 x 2676.24,4d773b5,k04_release_signoff.rst
-k04_first_attempt,both,make signoff from a clean checkout of f20362e: 1.0 sign-off PASS at both levels, then make stopped (no rule for the ECO partition's models ahead of its abstract); fixed in 4d773b5,,,,,,,,,f20362e,k04_release_signoff.rst
+k04_first_attempt,both,make signoff from a clean checkout of f20362e: 1.0 sign-off PASS at both levels; then make stopped (no rule for the ECO partition's models ahead of its abstract); fixed in 4d773b5,,,,,,,,,f20362e,k04_release_signoff.rst
 d01_partition,dpp16_partition,synthesis,,,,,,446185,,,c6decc0,d01_trial_synthesis.rst
 d01_top,moraine_dpp16,synthesis,,,,,,105766,,,c6decc0,d01_trial_synthesis.rst
 d02_top_place,moraine_dpp16,placement stopped in detailed placement (3 ADC registers without a place in the ADC column),,,,,,,,2945.28 x 2948.40,d5e1c44,d02_first_pass.rst
