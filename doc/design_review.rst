@@ -392,10 +392,15 @@ that exists but has no result in the runs record yet is marked as such.
        taking its reset value for a sampled low, either with its registers
        reset to the high level or with a load that needs a low sampled since
        the release. A few gates at the top and no new register.
-     - Open, no test yet. Planned: a bench case that fails on the released
-       RTL, with ext_sync high through rst_n, through a BIST run and as a
-       pulse still high at the release, and the time stamps of the first
-       records checked against the specification.
+     - Release 2.1's copy of the bench. ``+test=resets`` holds ext_sync
+       high from inside a 40-cycle rst_n until 560 cycles after its release,
+       then raises a pulse six cycles before the release of a 100-cycle
+       rst_n and lowers it ten cycles after. ``+test=bist`` holds it high
+       through a BIST run and the rst_n that follows. The first traces and
+       records after each release must carry time stamps counted from it.
+       Release 2.0 gives stamps 2 lower in all three, and the patched RTL
+       passes (run m01). The release at the end of a BIST run alone is not
+       checked, because the host does not know its cycle.
    * - R29
      - moderate
      - A BASELINE write while the restorer runs. The accumulator is divided
@@ -427,7 +432,10 @@ that exists but has no result in the runs record yet is marked as such.
        falls and the reset bit rises with the fail clear, and the
        exception's assumption holds again. A few gates at the top and no
        new register.
-     - Open, no test yet. Planned: a bench case that fails on the released
-       RTL (a failing BIST run, rst_n asserted, BIST_STATUS captured within
-       two tck edges), and the exception's reason restated in the
-       constraints.
+     - Release 2.1's copy of the bench, ``+test=bist``, sections 10 to 13:
+       four BIST runs, each followed by rst_n with BIST_STATUS selected and
+       one Capture-DR at the first, second, third or fourth rising tck edge
+       after rst_n falls. Each must read 0x000002. Release 2.0 reads
+       0xFFFFFD at the first two, and the patched RTL passes (run m01). The
+       runs pass, because the bench cannot make an SRAM fail, so the case
+       shows a stale status rather than a failing one turned into a pass.

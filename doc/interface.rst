@@ -947,6 +947,16 @@ in progress therefore shows done = 0 and no pass bits, and a run with no
 fault ends with 0xFFFFD. A run takes
 about 10,260 clk cycles, 79 us at 130 MHz.
 
+From release 2.1 on, rst_n clears done and the pass bits as it falls. A
+Capture-DR at any rising tck edge after rst_n has fallen reads done = 0,
+bit 1 = 1 and every pass bit 0 (0x00002, and 0x000002 in the derivative), also
+when BIST_STATUS was selected before the reset and the last run found a fault.
+Releases 1.0, 1.1 and 2.0 lag by two tck edges. A capture at the first or
+second rising edge after rst_n falls still reads done = 1 and bit 1 = 0, with
+every pass bit set whatever the run found. A tester of those releases
+therefore captures BIST_STATUS no earlier than the third rising tck edge after
+it asserts rst_n.
+
 In test mode the core and AXI4-Lite reset synchronizers are replaced by their
 pins, and the tester holds the resets inactive during shift. The TAP's reset
 synchronizer is not bypassed, because test_mode is a TAP register and would
