@@ -85,3 +85,4 @@ d05_top_signoff_first,moraine_dpp16,signoff run --record with spares (FAIL: gate
 d05_partition_signoff,dpp16_partition,signoff run --record with 37 spare groups (PASS; overflow 1 track),0.298,0.00,0.083,1,0,572171,65.4,1369.44 x 1213.38,7e046f3,d05_spares.rst
 d05_top_signoff,moraine_dpp16,signoff run --record with 36 spare groups (PASS; IR sum 0.894%),0.819,0.00,0.066,0,0,159805,82.1,2945.28 x 2948.40,7e046f3,d05_spares.rst
 d06_signoff,all,make signoff of release 2.0 from a clean checkout with --release: six configurations (PASS; own checks PASS; three hand-offs),0.819,0.00,0.066,0,0,159805,,2945.28 x 2948.40,0481537,d06_release_signoff.rst
+m01_cases_on_2_0,moraine_dpp16,bench of release 2.1's runs on the 2.0 RTL (resets and bist fail with the R28 and R30 cases' errors; ten pass; all twelve pass on the patched RTL),,,,,,,,,e4e5c0a,m01_cases_on_2_0.rst
