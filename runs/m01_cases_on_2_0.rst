@@ -18,7 +18,8 @@ sections, each after a clean BIST run that leaves BIST_STATUS selected. Each
 asserts rst_n and takes one Capture-DR of BIST_STATUS, at the first, second,
 third and fourth rising tck edge after rst_n falls, and each capture must read
 0x000002. ext_sync goes high before the last of these BIST runs and stays high
-through it, through the reset after it and for 500 cycles after the release.
+through it, through the reset after it and for about 500 cycles after the
+release.
 After every release two channels cross (2 and 13, 6 and 9, 3 and 12), and
 their traces and records must carry time stamps counted from the release as
 "Time stamps and sample numbering" gives them. The model needed no change.
@@ -59,14 +60,42 @@ other ten       pass    pass     workload, backpressure, reset_sweep, restart, f
 ==============  ======  =======  ==================================================================
 
 On 2.0 every trace and record after the three releases with ext_sync high
-carries a stamp 2 lower than expected (0x484 for 0x486 in the first), and the
-records' energies differ as well, because the extra load restarts the
-filters once more. ``resets`` stops at its tenth error, on channel 9's record
-after the second release. The first two BIST_STATUS captures read 0xFFFFFD,
+carries a stamp 2 lower than expected (0x484 for 0x486 in the first), and
+word 1 of each record differs as well. ``resets`` stops at its tenth error,
+on channel 9's record after the second release. The first two BIST_STATUS captures read 0xFFFFFD,
 the status of the clean run before the reset, with done set and bit 1 clear.
 The third and fourth read 0x000002 on both RTLs, which matches the two-edge
 lag of 2.0's synchronizers. ``bist`` takes 171,626 cycles, and the twelve runs
 took about 6 s of simulation together on the patched RTL.
+
+Sign-off's mutant and coverage checks on the copy with the patched RTL
+(``--only lock,design,bench,mutants,coverage -j 8 --out
+build/signoff/ci_top_dpp16_eco``, on the same kind of configuration) pass with
+28 of 30 mutants over all modules and 18 of 20 in control logic, and 99.85% of
+lines and 99.27% of branches, as release 2.0 scored in its own check. The four
+survivors are 2.0's own, listed in the derivative's testbench notes (the
+refusal count's request term in the test control, the front end's unreset
+fast sum, the trace buffer's fill-exit test and the divider's ``dividing``
+term). The draw puts three mutants in time_base.sv and test_control.sv. A time
+stamp bit stuck at 0 is caught by ``backpressure``, the core-reset
+synchronizer's output stuck at 0 by ``reset_sweep``, and the third is the
+refusal count.
+
+No drawn mutant falls in the lines that release 2.1 changes, so we ran five
+changes of those lines by hand with the copy's bench. Each is caught.
+
+=================================================  ==========  ===================================
+change to the patched RTL                          run         first error
+=================================================  ==========  ===================================
+done synchronizer reset by tck_rst_n alone         ``bist``    command 183 reads 0x05ffffff
+core-reset synchronizer reset by tck_rst_n alone   ``bist``    command 183 reads 0x05000000
+sync register (``sync_q``) keeps its value in      ``resets``  epoch 4, channel 2, stamp 0x484
+reset                                                          for 0x486
+``sync_previous`` keeps its value in reset         ``resets``  epoch 1, channel 0, stamp 0x525
+                                                               for 0x526
+``sync_q`` reset to 1, a sampled low               ``bist``,   epoch 25, channel 3, and epoch 4,
+                                                   ``resets``  channel 2, both 2 low
+=================================================  ==========  ===================================
 
 ``make dpp16-eco-cases-on-release-case`` runs the check on a made-up result in
 dpp16_eco/tests/on_release_bad (``bist`` passing, ``resets`` without the error
