@@ -60,13 +60,14 @@ other ten       pass    pass     workload, backpressure, reset_sweep, restart, f
 ==============  ======  =======  ==================================================================
 
 On 2.0 every trace and record after the three releases with ext_sync high
-carries a stamp 2 lower than expected (0x484 for 0x486 in the first), and
-word 1 of each record differs as well. ``resets`` stops at its tenth error,
-on channel 9's record after the second release. The first two BIST_STATUS captures read 0xFFFFFD,
-the status of the clean run before the reset, with done set and bit 1 clear.
-The third and fourth read 0x000002 on both RTLs, which matches the two-edge
-lag of 2.0's synchronizers. ``bist`` takes 171,626 cycles, and the twelve runs
-took about 6 s of simulation together on the patched RTL.
+carries a stamp 2 lower than expected (0x484 for 0x486 in the first), and word
+1 of each record differs as well. ``resets`` stops at its tenth error, on
+channel 9's record after the second release. The first two BIST_STATUS
+captures read 0xFFFFFD, the status of the clean run before the reset, with
+done set and bit 1 clear. The third and fourth read 0x000002 on both RTLs,
+which matches the two-edge lag of 2.0's synchronizers. ``bist`` takes 171,626
+cycles, and the twelve runs took about 6 s of simulation together on the
+patched RTL.
 
 Sign-off's mutant and coverage checks on the copy with the patched RTL
 (``--only lock,design,bench,mutants,coverage -j 8 --out
