@@ -280,6 +280,7 @@ include scripts/signoff_checks.mk
 include eco/source.mk
 include dpp16/source.mk
 include dpp16/dpp16.mk
+include dpp16_eco/eco.mk
 include flow/eco/eco.mk
 include flow/eco/checks.mk
 

@@ -1,0 +1,118 @@
+# Release 2.1: metal-only ECO of release 2.0's top on its spare cells. The
+# rules run in the derivative's make (VARIANT=dpp16, so TOP is 2.0's top), for
+# example make dpp16-metal-eco-fill. The partition is 2.0's.
+METAL_ECO := build/dpp16_eco
+METAL_TOP := $(METAL_ECO)/top
+METAL_EDITS := dpp16_eco/metal_edits.txt
+METAL_LEFS := $(TECH_LEF) $(CELL_LEF) $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	$(PARTITION_VIEWS)/$(PARTITION_DESIGN).lef
+METAL_START_DEF := $(TOP)/final/$(TOP_DESIGN)_filled.def
+# Metal1 is reached through the Via1 pads on the cells' pins. The routers
+# stop at Metal4, the top layer of a net that gains a pin (u_time_base.sync_q),
+# which keeps its wire there.
+METAL_ROUTE_LAYERS := Metal2-Metal4
+
+.PHONY: metal-eco-route metal-eco-fill metal-eco-views metal-eco-checks metal-eco-equivalence metal-eco-masks \
+	metal-eco-handoff
+
+metal-eco-route: $(METAL_TOP)/routed.def
+metal-eco-fill: $(METAL_TOP)/9_fill.odb $(METAL_TOP)/final/$(TOP_DESIGN)_filled.gds
+
+# Wires cut back from the pins that leave their nets
+$(METAL_TOP)/stamps/cut.sha: $(TOP)/9_fill.odb $(METAL_EDITS) flow/metal_eco/def_edit.py FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(METAL_START_DEF)
+
+$(METAL_TOP)/cut/cut_wires.tcl: $(METAL_TOP)/stamps/cut.sha
+	@mkdir -p $(dir $@)
+	$(PYTHON) flow/metal_eco/def_edit.py cut --def $(METAL_START_DEF) --edits $(METAL_EDITS) --lef $(CELL_LEF) \
+		--output $@ --report $(METAL_TOP)/cut/cut.rpt
+
+# Route of the nets that gained a pin, every other net held
+$(METAL_TOP)/stamps/route.sha: $(METAL_TOP)/cut/cut_wires.tcl flow/metal_eco/route.tcl flow/eco/eco.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP)/9_fill.odb $(METAL_EDITS)
+
+$(METAL_TOP)/routed.def: $(METAL_TOP)/stamps/route.sha
+	$(call run,BUILD_DIR=$(METAL_TOP) THREADS=8 START_DB=$(TOP)/9_fill.odb CUT_WIRES=$(METAL_TOP)/cut/cut_wires.tcl \
+		EDITS=$(METAL_EDITS) ROUTE_LAYERS=$(METAL_ROUTE_LAYERS) $(PNR) flow/metal_eco/route.tcl,$(METAL_TOP)/logs/route.log)
+	grep '^metal eco:' $(METAL_TOP)/logs/route.log | cut -c1-160
+
+# The routed and cut nets go into 2.0's DEF, which keeps every other line,
+# and the fill that the route cleared leaves it and the fill file.
+$(METAL_TOP)/final/$(TOP_DESIGN)_filled.def: $(METAL_TOP)/routed.def
+	@mkdir -p $(dir $@)
+	$(PYTHON) flow/metal_eco/def_edit.py splice --start $(METAL_START_DEF) --routed $< --nets $(METAL_TOP)/routed_nets.txt \
+		--fill-removed $(METAL_TOP)/fill_removed.txt --filled $@ --unfilled $(METAL_TOP)/final/$(TOP_DESIGN).def \
+		--fill $(TOP)/final/$(TOP_DESIGN).fill --fill-output $(METAL_TOP)/final/$(TOP_DESIGN).fill
+
+$(METAL_TOP)/stamps/9_fill.sha: $(METAL_TOP)/final/$(TOP_DESIGN)_filled.def flow/metal_eco/final.tcl $(TOP_SESSION) \
+		$(TOP_CORNER_VIEWS) $(TOP_SDC) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(PARTITION_VIEWS)/$(PARTITION_DESIGN).lef
+
+$(METAL_TOP)/9_fill.odb: $(METAL_TOP)/stamps/9_fill.sha
+	$(call run,BUILD_DIR=$(METAL_TOP) SETTINGS=$(TOP_SETTINGS) PARTITION_VIEWS=$(PARTITION_VIEWS) LEFS="$(METAL_LEFS)" \
+		$(PNR) flow/metal_eco/final.tcl,$(METAL_TOP)/logs/9_fill.log)
+	grep '^metal eco final:' $(METAL_TOP)/logs/9_fill.log
+
+# GDS, streamed from beside the DEF as the release's is
+$(METAL_TOP)/final/layout.lyt: $(METAL_TOP)/9_fill.odb
+	$(call layout_tech,$@,$(dir $@),$(METAL_LEFS))
+
+$(METAL_TOP)/final/$(TOP_DESIGN)_filled.gds: $(METAL_TOP)/final/layout.lyt $(TOP_GDS_CELLS) scripts/fill.py
+	$(call run,$(call stream,$(TOP_DESIGN),$(METAL_TOP)/final/$(TOP_DESIGN)_filled.def,$(TOP_GDS_CELLS),$(METAL_TOP)/final/$(TOP_DESIGN)_streamed.gds,$<),$(METAL_TOP)/logs/gds_filled.log)
+	$(call run,$(PYTHON) scripts/fill.py gds --gds $(METAL_TOP)/final/$(TOP_DESIGN)_streamed.gds --cell $(TOP_DESIGN) \
+		--fill $(METAL_TOP)/final/$(TOP_DESIGN).fill --boundary --output $@,$(METAL_TOP)/logs/fill_gds.log)
+	grep '^fill:' $(METAL_TOP)/logs/fill_gds.log
+	rm $(METAL_TOP)/final/$(TOP_DESIGN)_streamed.gds
+
+# Masks: the GDS layers whose shapes differ from 2.0's
+metal-eco-masks: $(METAL_TOP)/reports/masks.rpt
+
+$(METAL_TOP)/reports/masks.rpt: $(METAL_TOP)/final/$(TOP_DESIGN)_filled.gds $(TOP)/final/$(TOP_DESIGN)_filled.gds \
+		scripts/mask_diff.py
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) scripts/mask_diff.py --before $(TOP)/final/$(TOP_DESIGN)_filled.gds --after $< \
+		--layer-map $(LAYER_MAP) --report $@
+	cat $@
+
+# Release rules on 2.1's folder
+# 2.1's own rules make what the release's rules would build from 2.0's
+# stages. The second make takes those files as old (-o), so that it never runs
+# a stage of 2.0 in 2.1's folder, and as new (-W), so that what it derives from
+# them is redone.
+METAL_MADE := $(METAL_TOP)/8_final.odb $(METAL_TOP)/9_fill.odb $(METAL_TOP)/final/$(TOP_DESIGN).def \
+	$(METAL_TOP)/final/$(TOP_DESIGN)_filled.def $(METAL_TOP)/final/$(TOP_DESIGN)_filled.gds \
+	$(METAL_TOP)/final/layout.lyt
+METAL_SIGNOFF_REPORT ?= build/signoff/$(TOP_DESIGN)_eco/report.json
+metal_release_make = $(MAKE) --no-print-directory $(foreach file,$(METAL_MADE),-o $(file) -W $(file)) VARIANT=dpp16 \
+	TOP=$(METAL_TOP) NETLIST_TOP=$(METAL_TOP)/final/$(TOP_DESIGN)_filled.v \
+	NETLIST_PARTITION=$(PARTITION)/final/$(PARTITION_DESIGN)_filled.v CHECKS=$(METAL_ECO)/netlist_checks \
+	SIGNOFF_CHECKS=$(METAL_ECO)/signoff_checks CHIP_CHECK=$(METAL_ECO)/chip_check DENSITY=$(METAL_ECO)/density \
+	IR_TOP_REPORT=$(METAL_SIGNOFF_REPORT) TOP_SIGNOFF_CONFIG=signoff/$(TOP_DESIGN)_eco.toml
+
+# Views of 2.1's top, with 2.0's floorplan plan
+metal-eco-views: metal-eco-fill
+	@mkdir -p $(METAL_TOP)
+	ln -sfn $(abspath $(TOP)/floorplan) $(METAL_TOP)/floorplan
+	+$(metal_release_make) top-views
+
+# Own checks on 2.1's layout, each run even when another has failed
+METAL_CHECKS := scan-report scan-shift four-state bist-netlist hold-buffers test-sequences-case power-sources \
+	flat-timing partition-timing models-flat density topmetal2 ir-total antenna-strict chip-check
+METAL_RESULTS := $(METAL_ECO)/checks
+
+metal-eco-checks: metal-eco-views
+	@mkdir -p $(METAL_RESULTS)
+	status=0; for check in $(METAL_CHECKS); do \
+		start=$$(date +%s); \
+		if $(metal_release_make) $$check > $(METAL_RESULTS)/$$check.log 2>&1; then verdict=pass; \
+		else verdict=FAIL; status=1; tail -20 $(METAL_RESULTS)/$$check.log; fi; \
+		printf '%-20s %-6s %6d s  %s\n' $$check $$verdict $$(( $$(date +%s) - start )) $(METAL_RESULTS)/$$check.log \
+			| tee $(METAL_RESULTS)/$$check.result; \
+	done; cat $(METAL_RESULTS)/*.result > $(METAL_RESULTS)/summary.rpt; exit $$status
+
+# The ECO's routed netlist against the patched RTL
+DPP16_ECO_RTL = $(sort $(wildcard $(DPP16_ECO_SOURCE)/rtl/*.sv))
+
+metal-eco-equivalence: $(METAL_TOP)/9_fill.odb
+	$(call run,$(EQUIVALENCE) --level $(TOP_DESIGN) --netlist $(METAL_TOP)/9_fill.v --black-box $(PARTITION_DESIGN) \
+		--output $(METAL_ECO)/equivalence/top $(addprefix --liberty ,$(SLOW_LIBS)) $(DPP16_ECO_RTL),$(METAL_ECO)/equivalence/top.log)
