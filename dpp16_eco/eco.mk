@@ -110,8 +110,20 @@ metal-eco-checks: metal-eco-views
 			| tee $(METAL_RESULTS)/$$check.result; \
 	done; cat $(METAL_RESULTS)/*.result > $(METAL_RESULTS)/summary.rpt; exit $$status
 
-# The ECO's routed netlist against the patched RTL
+# The patched RTL, synthesised as 2.0's top was, for sign-off's equiv, and
+# the ECO's routed netlist against it
 DPP16_ECO_RTL = $(sort $(wildcard $(DPP16_ECO_SOURCE)/rtl/*.sv))
+METAL_SYNTH := $(METAL_ECO)/synth
+
+.PHONY: metal-eco-synth
+metal-eco-synth: $(METAL_SYNTH)/$(TOP_DESIGN).v
+
+$(METAL_SYNTH)/inputs.sha: $(DPP16_ECO_SOURCE)/patches.txt $(SYNTH_SCRIPT) $(TOP_SDC) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(DPP16_ECO_RTL)
+
+$(METAL_SYNTH)/$(TOP_DESIGN).v: $(METAL_SYNTH)/inputs.sha
+	$(call run,$(SYNTH) $(SYNTH_SCRIPT) $(TOP_DESIGN) $(TOP_CONSTRAINTS)/func.sdc $(METAL_SYNTH) $(PARTITION_DESIGN) \
+		$(DPP16_ECO_RTL),$(METAL_SYNTH)/synth.log)
 
 metal-eco-equivalence: $(METAL_TOP)/9_fill.odb
 	$(call run,$(EQUIVALENCE) --level $(TOP_DESIGN) --netlist $(METAL_TOP)/9_fill.v --black-box $(PARTITION_DESIGN) \

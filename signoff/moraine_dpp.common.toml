@@ -1,5 +1,5 @@
 # Shared by the release's configuration and the ECO's: the top level body and the supply taps.
-include = ["signoff/top_level.common.toml"]
+include = ["signoff/top_level.common.toml", "signoff/top_level.crossings.toml"]
 
 # Supply enters at five taps a rail, three on the top edge (TopMetal1, and
 # TopMetal2 over P3) and two on the left edge (TopMetal2). Sign-off would feed

@@ -1,4 +1,4 @@
-include = ["signoff/moraine_dpp16.limits.toml", "signoff/top_level.common.toml"]
+include = ["signoff/moraine_dpp16.limits.toml", "signoff/top_level.common.toml", "signoff/top_level.crossings.toml"]
 design = "dpp16/designs/moraine_dpp16.json"
 patience = 3
 
