@@ -384,8 +384,20 @@ bench-top-eco: eco-source
 # The derivative's list runs beside the releases' in a make of its own; each
 # list runs one step at a time.
 ci:
-	$(MAKE) dpp16-source
-	$(MAKE) -j2 ci-release dpp16-ci
+	$(MAKE) dpp16-source dpp16-eco-source
+	$(MAKE) -j3 ci-release dpp16-ci ci-dpp16-eco
+
+# Release 2.1's bench, mutants and coverage, and its cases on 2.0's RTL. Its
+# layout stage runs in dpp16-ci, after 2.0's top.
+.PHONY: ci-dpp16-eco bench-top-dpp16-eco
+ci-dpp16-eco:
+	$(MAKE) -j1 -k bench-top-dpp16-eco dpp16-eco-cases-on-release dpp16-eco-cases-on-release-case
+
+bench-top-dpp16-eco: $(DPP16_ECO_SOURCE)/patches.txt
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/moraine_dpp16_eco.toml --only lock,design,bench,mutants,coverage -j 8 \
+		--out build/signoff/ci_top_dpp16_eco | tee build/signoff/ci_top_dpp16_eco.log
+	tail -1 build/signoff/ci_top_dpp16_eco.log | grep -q '^SIGNOFF PARTIAL'
 
 .PHONY: ci-release
 ci-release:
@@ -431,6 +443,8 @@ signoff-top-eco: eco-top-views eco-top-fill signoff-partition-eco
 # The derivative follows the releases, and runs even where they fail.
 signoff: signoff-top signoff-top-eco
 	status=0; $(MAKE) -k checks signoff-checks eco-checks || status=1; \
-		$(MAKE) dpp16-signoff || status=1; exit $$status
+		$(MAKE) dpp16-signoff || status=1; \
+		$(MAKE) -k dpp16-metal-eco-signoff dpp16-metal-eco-checks dpp16-metal-eco-equivalence dpp16-metal-eco-masks \
+			dpp16-eco-cases-on-release dpp16-eco-cases-on-release-case || status=1; exit $$status
 
 include flow/eco/patch.mk

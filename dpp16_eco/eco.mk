@@ -6,12 +6,15 @@ METAL_TOP := $(METAL_ECO)/top
 METAL_EDITS := dpp16_eco/metal_edits.txt
 METAL_LEFS := $(TECH_LEF) $(CELL_LEF) $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 	$(PARTITION_VIEWS)/$(PARTITION_DESIGN).lef
-METAL_START_DEF := $(TOP)/final/$(TOP_DESIGN)_filled.def
+METAL_BASE := $(BUILD)/top
+METAL_START_DEF := $(METAL_BASE)/final/$(TOP_DESIGN)_filled.def
 # Metal1 is reached through the Via1 pads on the cells' pins. The routers
 # stop at Metal4, the top layer of a net that gains a pin (u_time_base.sync_q),
 # which keeps its wire there.
 METAL_ROUTE_LAYERS := Metal2-Metal4
 
+# 2.1's own rules stay out of the release make that runs in 2.1's folder.
+ifneq ($(TOP),$(METAL_TOP))
 .PHONY: metal-eco-route metal-eco-fill metal-eco-views metal-eco-checks metal-eco-equivalence metal-eco-masks \
 	metal-eco-handoff
 
@@ -19,7 +22,7 @@ metal-eco-route: $(METAL_TOP)/routed.def
 metal-eco-fill: $(METAL_TOP)/9_fill.odb $(METAL_TOP)/final/$(TOP_DESIGN)_filled.gds
 
 # Wires cut back from the pins that leave their nets
-$(METAL_TOP)/stamps/cut.sha: $(TOP)/9_fill.odb $(METAL_EDITS) flow/metal_eco/def_edit.py FORCE
+$(METAL_TOP)/stamps/cut.sha: $(METAL_BASE)/9_fill.odb $(METAL_EDITS) flow/metal_eco/def_edit.py FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(METAL_START_DEF)
 
 $(METAL_TOP)/cut/cut_wires.tcl: $(METAL_TOP)/stamps/cut.sha
@@ -29,10 +32,10 @@ $(METAL_TOP)/cut/cut_wires.tcl: $(METAL_TOP)/stamps/cut.sha
 
 # Route of the nets that gained a pin, every other net held
 $(METAL_TOP)/stamps/route.sha: $(METAL_TOP)/cut/cut_wires.tcl flow/metal_eco/route.tcl flow/eco/eco.tcl FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP)/9_fill.odb $(METAL_EDITS)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(METAL_BASE)/9_fill.odb $(METAL_EDITS)
 
 $(METAL_TOP)/routed.def: $(METAL_TOP)/stamps/route.sha
-	$(call run,BUILD_DIR=$(METAL_TOP) THREADS=8 START_DB=$(TOP)/9_fill.odb CUT_WIRES=$(METAL_TOP)/cut/cut_wires.tcl \
+	$(call run,BUILD_DIR=$(METAL_TOP) THREADS=8 START_DB=$(METAL_BASE)/9_fill.odb CUT_WIRES=$(METAL_TOP)/cut/cut_wires.tcl \
 		EDITS=$(METAL_EDITS) ROUTE_LAYERS=$(METAL_ROUTE_LAYERS) $(PNR) flow/metal_eco/route.tcl,$(METAL_TOP)/logs/route.log)
 	grep '^metal eco:' $(METAL_TOP)/logs/route.log | cut -c1-160
 
@@ -42,7 +45,7 @@ $(METAL_TOP)/final/$(TOP_DESIGN)_filled.def: $(METAL_TOP)/routed.def
 	@mkdir -p $(dir $@)
 	$(PYTHON) flow/metal_eco/def_edit.py splice --start $(METAL_START_DEF) --routed $< --nets $(METAL_TOP)/routed_nets.txt \
 		--fill-removed $(METAL_TOP)/fill_removed.txt --filled $@ --unfilled $(METAL_TOP)/final/$(TOP_DESIGN).def \
-		--fill $(TOP)/final/$(TOP_DESIGN).fill --fill-output $(METAL_TOP)/final/$(TOP_DESIGN).fill
+		--fill $(METAL_BASE)/final/$(TOP_DESIGN).fill --fill-output $(METAL_TOP)/final/$(TOP_DESIGN).fill
 
 $(METAL_TOP)/stamps/9_fill.sha: $(METAL_TOP)/final/$(TOP_DESIGN)_filled.def flow/metal_eco/final.tcl $(TOP_SESSION) \
 		$(TOP_CORNER_VIEWS) $(TOP_SDC) FORCE
@@ -67,10 +70,10 @@ $(METAL_TOP)/final/$(TOP_DESIGN)_filled.gds: $(METAL_TOP)/final/layout.lyt $(TOP
 # Masks: the GDS layers whose shapes differ from 2.0's
 metal-eco-masks: $(METAL_TOP)/reports/masks.rpt
 
-$(METAL_TOP)/reports/masks.rpt: $(METAL_TOP)/final/$(TOP_DESIGN)_filled.gds $(TOP)/final/$(TOP_DESIGN)_filled.gds \
+$(METAL_TOP)/reports/masks.rpt: $(METAL_TOP)/final/$(TOP_DESIGN)_filled.gds $(METAL_BASE)/final/$(TOP_DESIGN)_filled.gds \
 		scripts/mask_diff.py
 	@mkdir -p $(dir $@)
-	$(PYTHON_EXE) scripts/mask_diff.py --before $(TOP)/final/$(TOP_DESIGN)_filled.gds --after $< \
+	$(PYTHON_EXE) scripts/mask_diff.py --before $(METAL_BASE)/final/$(TOP_DESIGN)_filled.gds --after $< \
 		--layer-map $(LAYER_MAP) --report $@
 	cat $@
 
@@ -92,7 +95,7 @@ metal_release_make = $(MAKE) --no-print-directory $(foreach file,$(METAL_MADE),-
 # Views of 2.1's top, with 2.0's floorplan plan
 metal-eco-views: metal-eco-fill
 	@mkdir -p $(METAL_TOP)
-	ln -sfn $(abspath $(TOP)/floorplan) $(METAL_TOP)/floorplan
+	ln -sfn $(abspath $(METAL_BASE)/floorplan) $(METAL_TOP)/floorplan
 	+$(metal_release_make) top-views
 
 # Own checks on 2.1's layout, each run even when another has failed
@@ -128,3 +131,23 @@ $(METAL_SYNTH)/$(TOP_DESIGN).v: $(METAL_SYNTH)/inputs.sha
 metal-eco-equivalence: $(METAL_TOP)/9_fill.odb
 	$(call run,$(EQUIVALENCE) --level $(TOP_DESIGN) --netlist $(METAL_TOP)/9_fill.v --black-box $(PARTITION_DESIGN) \
 		--output $(METAL_ECO)/equivalence/top $(addprefix --liberty ,$(SLOW_LIBS)) $(DPP16_ECO_RTL),$(METAL_ECO)/equivalence/top.log)
+
+# Sign-off of 2.1's top after 2.0's, and the hand-off: 2.0's file set from
+# 2.1's folder, both levels' spare lists of 2.0, the RTL patches, the edit list
+# that names the spare cells used, and the mask comparison
+.PHONY: metal-eco-signoff
+
+metal-eco-signoff: metal-eco-fill metal-eco-synth $(DPP16_ECO_SOURCE)/patches.txt
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/$(TOP_DESIGN)_eco.toml $(SIGNOFF_FLAGS) -j 8 | tee build/signoff/$(TOP_DESIGN)_eco.log
+	tail -1 build/signoff/$(TOP_DESIGN)_eco.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
+
+METAL_HANDOFF_EXTRA := spares=$(PARTITION)/reports/$(PARTITION_DESIGN)_spares.txt \
+	spares=$(METAL_BASE)/reports/$(TOP_DESIGN)_spares.txt \
+	$(foreach patch,$(sort $(wildcard dpp16_eco/rtl/*.patch)),eco=$(patch)) eco=$(METAL_EDITS) \
+	eco=$(METAL_TOP)/reports/masks.rpt
+
+metal-eco-handoff: metal-eco-views $(METAL_TOP)/reports/masks.rpt
+	+$(metal_release_make) HANDOFF=$(METAL_ECO)/handoff HANDOFF_RELEASE=2.1 HANDOFF_EXTRA="$(METAL_HANDOFF_EXTRA)" \
+		handoff-files
+endif
