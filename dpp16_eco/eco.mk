@@ -8,10 +8,13 @@ METAL_LEFS := $(TECH_LEF) $(CELL_LEF) $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm
 	$(PARTITION_VIEWS)/$(PARTITION_DESIGN).lef
 METAL_BASE := $(BUILD)/top
 METAL_START_DEF := $(METAL_BASE)/final/$(TOP_DESIGN)_filled.def
-# Metal1 is reached through the Via1 pads on the cells' pins. The routers
-# stop at Metal4, the top layer of a net that gains a pin (u_time_base.sync_q),
-# which keeps its wire there.
-METAL_ROUTE_LAYERS := Metal2-Metal4
+# Metal1 is reached through the Via1 pads on the cells' pins. A changed net
+# with wire on Metal4 (u_time_base.sync_q) keeps it only if the detailed
+# router may use Metal4, so Metal4 is blocked round the changed pins instead,
+# clear of that wire.
+METAL_ROUTE_LAYERS := Metal2-Metal3
+METAL_DETAILED_ROUTE_LAYERS := Metal2-Metal4
+METAL_BLOCKED_LAYERS := Metal4
 
 # 2.1's own rules stay out of the release make that runs in 2.1's folder.
 ifneq ($(TOP),$(METAL_TOP))
@@ -28,7 +31,7 @@ $(METAL_TOP)/stamps/cut.sha: $(METAL_BASE)/9_fill.odb $(METAL_EDITS) flow/metal_
 $(METAL_TOP)/cut/cut_wires.tcl: $(METAL_TOP)/stamps/cut.sha
 	@mkdir -p $(dir $@)
 	$(PYTHON) flow/metal_eco/def_edit.py cut --def $(METAL_START_DEF) --edits $(METAL_EDITS) --lef $(CELL_LEF) \
-		--output $@ --report $(METAL_TOP)/cut/cut.rpt
+		--block-layers $(METAL_BLOCKED_LAYERS) --output $@ --report $(METAL_TOP)/cut/cut.rpt
 
 # Route of the nets that gained a pin, every other net held
 $(METAL_TOP)/stamps/route.sha: $(METAL_TOP)/cut/cut_wires.tcl flow/metal_eco/route.tcl flow/eco/eco.tcl FORCE
@@ -36,7 +39,8 @@ $(METAL_TOP)/stamps/route.sha: $(METAL_TOP)/cut/cut_wires.tcl flow/metal_eco/rou
 
 $(METAL_TOP)/routed.def: $(METAL_TOP)/stamps/route.sha
 	$(call run,BUILD_DIR=$(METAL_TOP) THREADS=8 START_DB=$(METAL_BASE)/9_fill.odb CUT_WIRES=$(METAL_TOP)/cut/cut_wires.tcl \
-		EDITS=$(METAL_EDITS) ROUTE_LAYERS=$(METAL_ROUTE_LAYERS) $(PNR) flow/metal_eco/route.tcl,$(METAL_TOP)/logs/route.log)
+		EDITS=$(METAL_EDITS) ROUTE_LAYERS=$(METAL_ROUTE_LAYERS) \
+		DETAILED_ROUTE_LAYERS=$(METAL_DETAILED_ROUTE_LAYERS) FILL_LAYERS="Metal1 Metal2 Metal3" $(PNR) flow/metal_eco/route.tcl,$(METAL_TOP)/logs/route.log)
 	grep '^metal eco:' $(METAL_TOP)/logs/route.log | cut -c1-160
 
 # The routed and cut nets go into 2.0's DEF, which keeps every other line,
@@ -66,6 +70,19 @@ $(METAL_TOP)/final/$(TOP_DESIGN)_filled.gds: $(METAL_TOP)/final/layout.lyt $(TOP
 		--fill $(METAL_TOP)/final/$(TOP_DESIGN).fill --boundary --output $@,$(METAL_TOP)/logs/fill_gds.log)
 	grep '^fill:' $(METAL_TOP)/logs/fill_gds.log
 	rm $(METAL_TOP)/final/$(TOP_DESIGN)_streamed.gds
+
+# Slack of the changed paths: ext_sync into the time base through the spare
+# inverter, and the new reset of the tck synchronizers through the spare mux
+METAL_PATHS := ext_sync_to_time_base spare_g22_0/Y status_reset_to_tck_synchronizers spare_g03_12/X
+
+.PHONY: metal-eco-paths
+metal-eco-paths: $(METAL_TOP)/reports/metal_paths.rpt
+
+$(METAL_TOP)/reports/metal_paths.rpt: $(METAL_TOP)/9_fill.odb flow/metal_eco/paths.tcl
+	rm -f $(METAL_TOP)/reports/metal_paths_detail.rpt
+	$(call run,BUILD_DIR=$(METAL_TOP) SETTINGS=$(TOP_SETTINGS) PARTITION_VIEWS=$(PARTITION_VIEWS) \
+		PATHS="$(METAL_PATHS)" $(PNR) flow/metal_eco/paths.tcl,$(METAL_TOP)/logs/paths.log)
+	cat $@
 
 # Masks: the GDS layers whose shapes differ from 2.0's
 metal-eco-masks: $(METAL_TOP)/reports/masks.rpt

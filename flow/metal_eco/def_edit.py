@@ -209,6 +209,36 @@ def prune(elements, removed_boxes, kept_boxes):
     return [elements[index] for index in alive], removed
 
 
+def held_element(element, layers):
+    """True for a wire, patch or via that touches one of the layers."""
+    return any(node[0] in layers for node in nodes_of(element))
+
+
+def element_box(element):
+    """Bounding box of a wire, patch or via, widened by 1 um, which covers any wire or via width here."""
+    xs = [node[1] for node in nodes_of(element)]
+    ys = [node[2] for node in nodes_of(element)]
+    return (element["layer"], min(xs) - 1000, min(ys) - 1000, max(xs) + 1000, max(ys) + 1000)
+
+
+def subtract(box, hole):
+    """A rectangle less another, as up to four rectangles."""
+    x0, y0, x1, y1 = box
+    h0, k0, h1, k1 = hole
+    if h0 >= x1 or h1 <= x0 or k0 >= y1 or k1 <= y0:
+        return [box]
+    pieces = []
+    if k0 > y0:
+        pieces.append((x0, y0, x1, k0))
+    if k1 < y1:
+        pieces.append((x0, k1, x1, y1))
+    if h0 > x0:
+        pieces.append((x0, max(y0, k0), h0, min(y1, k1)))
+    if h1 < x1:
+        pieces.append((h1, max(y0, k0), x1, min(y1, k1)))
+    return pieces
+
+
 def tcl_element(element):
     """One path of the wire encoder: layer, points, then a via or a patch."""
     words = [element["layer"]] + [f"{{{x} {y}}}" for x, y in element["points"]]
@@ -245,6 +275,7 @@ def cut(args):
             return [place(box, origin, orient, macros[master]["size"]) for box in boxes]
 
         wires = []
+        keep_clear = []
         losing = defaultdict(list)
         gaining = defaultdict(list)
         for instance, pin, old, new in moves:
@@ -258,16 +289,38 @@ def cut(args):
             if new != "-":
                 gaining[new].append((instance, pin))
 
-        for net, pins in losing.items():
+        for net in sorted(set(losing) | {net for net in gaining if net in design.nets}):
             head, wiring = split_net(design.nets[net])
-            kept = [(i, p) for i, p in connections(head) if i != "PIN" and (i, p) not in pins]
-            kept_boxes = [box for i, p in kept for box in pin_boxes(i, p)]
-            removed_boxes = [box for i, p in pins for box in pin_boxes(i, p)]
             parsed, tail = parse_wiring(wiring)
-            left, count = prune(parsed, removed_boxes, kept_boxes)
+            left = parsed
+            if net in losing:
+                pins = losing[net]
+                kept = [(i, p) for i, p in connections(head) if i != "PIN" and (i, p) not in pins]
+                kept_boxes = [box for i, p in kept for box in pin_boxes(i, p)]
+                removed_boxes = [box for i, p in pins for box in pin_boxes(i, p)]
+                left, count = prune(parsed, removed_boxes, kept_boxes)
+                lines.append(f"cut {net}: {len(pins)} pins off, {count} of {len(parsed)} routing elements removed")
             wires.append((net, left))
-            lines.append(f"cut {net}: {len(pins)} pins off, {count} of {len(parsed)} routing elements removed")
+            if net in gaining:
+                keep_clear.extend(element_box(element) for element in left if held_element(element, args.block_layers))
 
+        # The route may not use the blocked layers round the changed pins, but
+        # keeps clear of the changed nets' own wire there.
+        blockages = []
+        if args.block_layers:
+            points = [box for net in gaining for instance, pin in gaining[net] for box in pin_boxes(instance, pin)]
+            points += [box for net in gaining if net in design.nets
+                       for i, p in connections(split_net(design.nets[net])[0]) if i != "PIN" for box in pin_boxes(i, p)]
+            margin = round(args.block_margin * 1000)
+            area = (min(box[1] for box in points) - margin, min(box[2] for box in points) - margin,
+                    max(box[3] for box in points) + margin, max(box[4] for box in points) + margin)
+            blockages = [area]
+            space = round(args.block_space * 1000)
+            for layer, x0, y0, x1, y1 in keep_clear:
+                blockages = [piece for box in blockages for piece in subtract(box, (x0 - space, y0 - space, x1 + space, y1 + space))]
+            lines.append(f"blocked {', '.join(args.block_layers)}: {len(blockages)} rectangles round "
+                         f"({area[0] / 1000:.2f} {area[1] / 1000:.2f}) ({area[2] / 1000:.2f} {area[3] / 1000:.2f}), "
+                         f"{len(keep_clear)} shapes of the changed nets kept clear")
     except EditError as error:
         print(f"ERROR {error}", file=sys.stderr)
         return 1
@@ -279,6 +332,9 @@ def cut(args):
             for element in elements:
                 handle.write("    " + tcl_element(element) + "\n")
             handle.write("}\n")
+        for layer in args.block_layers:
+            for box in blockages:
+                handle.write(f"lappend blockages {{{layer} {' '.join(map(str, box))}}}\n")
     Path(args.report).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     return 0
@@ -293,9 +349,10 @@ def splice(args):
         if name not in routed.nets:
             print(f"ERROR net {name} is not in {args.routed}", file=sys.stderr)
             return 1
+        statement = routed.nets[name]
         if name not in start.nets:
             start.order.append(name)
-        start.nets[name] = routed.nets[name]
+        start.nets[name] = statement
     removed = set()
     for line in Path(args.fill_removed).read_text().splitlines():
         if line.strip():
@@ -344,6 +401,10 @@ def main():
     command.add_argument("--lef", action="append", required=True)
     command.add_argument("--output", required=True, help="Tcl list of the cut-back wires, net by net")
     command.add_argument("--report", required=True)
+    command.add_argument("--block-layers", default="", type=lambda text: [name for name in text.split(",") if name],
+                         help="layers that the route may not use round the changed pins")
+    command.add_argument("--block-margin", type=float, default=20.0, help="um round the changed nets' pins")
+    command.add_argument("--block-space", type=float, default=1.0, help="um kept from the changed nets' own wire")
     command = commands.add_parser("splice", help="the routed nets put into the start DEF")
     command.add_argument("--start", required=True)
     command.add_argument("--routed", required=True)

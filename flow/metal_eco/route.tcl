@@ -15,13 +15,9 @@ set dbu [$block getDbUnitsPerMicron]
 set start_wires [wire_signatures $block]
 
 
-# Wires cut back from the pins that leave their nets
-set cut_wires [dict create]
-source $::env(CUT_WIRES)
-dict for {name paths} $cut_wires {
-    set net [$block findNet $name]
-    odb::dbWire_destroy [$net getWire]
-    if {![llength $paths]} continue
+# Wires of the changed nets, cut back from the pins that leave them
+proc encode_wire {net paths} {
+    global tech
     set wire [odb::dbWire_create $net]
     set encoder [odb::dbWireEncoder]
     $encoder begin $wire
@@ -36,6 +32,18 @@ dict for {name paths} $cut_wires {
         }
     }
     $encoder end
+    return $wire
+}
+
+set cut_wires [dict create]
+set blockages {}
+source $::env(CUT_WIRES)
+dict for {name paths} $cut_wires {
+    set net [$block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    if {[llength $paths]} {
+        encode_wire $net $paths
+    }
 }
 
 # Connections
@@ -87,13 +95,17 @@ global_route -end_incremental -verbose
 # The router keeps clear of fill, so fill goes from the new guides and the
 # spare cells' pins.
 set fill_space [expr {round(0.42 * $dbu)}]
+set fill_layers $::env(FILL_LAYERS)
 index_fill $block
 set fill_start [llength [$block getFills]]
 set cleared 0
 foreach name $routed_nets {
     foreach guide [[$block findNet $name] getGuides] {
         set box [$guide getBox]
-        incr cleared [clear_fill [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0 "guide of $name"]
+        set layer [[$guide getLayer] getName]
+        if {$layer in $fill_layers} {
+            incr cleared [clear_fill $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0 "guide of $name"]
+        }
     }
 }
 puts "metal eco: $cleared fill shapes cleared from the guides"
@@ -111,8 +123,20 @@ foreach net [$block getNets] {
 set held [hold_nets $hold]
 puts "metal eco: [llength $held] nets held"
 
+# Blockages keep the route off the layers above its own round the changed
+# pins, where the detailed router would otherwise take them.
+set obstructions {}
+foreach item $blockages {
+    lassign $item layer left bottom right top
+    lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $left $bottom $right $top]
+}
+puts "metal eco: [llength $obstructions] blockages"
+set_routing_layers -signal $::env(DETAILED_ROUTE_LAYERS)
 detailed_route -output_drc $reports/metal_route_drc.rpt -verbose 1
 release_nets $held
+foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
 
 # Fill kept apart from every wire that changed
 set end_wires [wire_signatures $block]
@@ -130,6 +154,37 @@ foreach name $routed_nets {
 }
 puts "metal eco: [llength $changed] nets with new wire, of which [llength $routed_nets] are spliced"
 puts "metal eco: $cleared_after more fill shapes cleared"
+
+# Fill back where no new wire came
+set new_boxes [dict create]
+foreach name $routed_nets {
+    foreach box [wire_boxes [$block findNet $name]] {
+        dict lappend new_boxes [lindex $box 0] [lrange $box 1 end]
+    }
+}
+set removed {}
+set restored 0
+foreach item $::fill_removed {
+    lassign $item layer left bottom right top
+    set clash 0
+    if {[dict exists $new_boxes $layer]} {
+        foreach box [dict get $new_boxes $layer] {
+            lassign $box x0 y0 x1 y1
+            if {$left < $x1 + $fill_space && $right > $x0 - $fill_space && $bottom < $y1 + $fill_space && $top > $y0 - $fill_space} {
+                set clash 1
+                break
+            }
+        }
+    }
+    if {$clash} {
+        lappend removed $item
+    } else {
+        odb::dbFill_create $block 0 0 [$tech findLayer $layer] $left $bottom $right $top
+        incr restored
+    }
+}
+set ::fill_removed $removed
+puts "metal eco: $restored fill shapes put back, [llength $removed] stay removed"
 
 detailed_route -check_only -output_drc $reports/metal_final_drc.rpt
 set handle [open $reports/metal_final_drc.rpt]
