@@ -26,17 +26,17 @@ sources.VDD = [["TopMetal1", 510.0, 2941.59], ["TopMetal1", 1470.0, 2942.435], [
 sources.VSS = [["TopMetal1", 490.0, 2941.41], ["TopMetal1", 1490.0, 2944.325], ["TopMetal2", 2450.0, 2925.59],
                ["TopMetal2", 2.5, 593.78], ["TopMetal2", 2.5, 1873.78]]
 
-# Metal only: every cell, filler and base layer as on 2.0. The changed nets
-# are routed on Metal2 (vertical) and Metal3 (horizontal), with Via1 and its
-# Metal1 pad on each pin that they reach or leave, and Via2 between the two.
-# The route keeps the changed nets' wire on Metal4 as it was and may not use
-# Metal4 round the changed pins. The fill that gave way lies on Metal2 and
-# Metal3.
+# Metal only: every cell, filler and base layer as on 2.0, and every layer
+# from Via3 up. The changed nets need Metal2 for their vertical runs, Metal3
+# for the horizontal ones, Via2 between the two, and Via1 with its Metal1 pad
+# on each pin that they reach or leave. The route keeps the changed nets' wire
+# on Metal4 as it was and may not use Metal4 round the changed pins. The fill
+# that gave way lies on Metal2 and Metal3.
 [frozen]
 start = "build/dpp16/top/final/moraine_dpp16_filled.def"
 keep = ["base_layers", "pins", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
-reason = "release 2.1 is a metal-only revision of release 2.0 on its spare cells"
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 2.1 is a metal-only revision of release 2.0 on its spare cells, in Metal1 to Metal3 and Via1 and Via2"
 
 [[goal]]
 figure = "cells_added"
