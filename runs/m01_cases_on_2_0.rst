@@ -36,13 +36,9 @@ RTL and then holds every run to its expected result::
 
     signoff run signoff/moraine_dpp16_eco.toml -D rtl=_release --only design,bench -j 4 --out build/signoff/dpp16_eco_on_release
 
-The sign-off configuration of release 2.1 was not yet in the repository, so
-the same command ran on a configuration of the same form, with the design
-file moraine_dpp16_eco_release.json, and its result was then checked with
-eco/check_on_release.py and the target's five expected errors. The check
-printed ``ECO CASES ON RELEASE PASS``. The patched RTL, release 2.0's with the
-metal ECO's patches of time_base.sv and test_control.sv, passed all twelve
-runs with the same bench and runs.
+The target printed ``ECO CASES ON RELEASE PASS``. The patched RTL, release
+2.0's with the metal ECO's patches of time_base.sv and test_control.sv, passed
+all twelve runs with the same bench and runs.
 
 ==============  ======  =======  ==================================================================
 run             2.0     patched  first error lines on 2.0
@@ -70,8 +66,7 @@ cycles, and the twelve runs took about 6 s of simulation together on the
 patched RTL.
 
 Sign-off's mutant and coverage checks on the copy with the patched RTL
-(``--only lock,design,bench,mutants,coverage -j 8 --out
-build/signoff/ci_top_dpp16_eco``, on the same kind of configuration) pass with
+(``make bench-top-dpp16-eco``, folder build/signoff/ci_top_dpp16_eco) pass with
 28 of 30 mutants over all modules and 18 of 20 in control logic, and 99.85% of
 lines and 99.27% of branches, as release 2.0 scored in its own check. The four
 survivors are 2.0's own, listed in the derivative's testbench notes (the
