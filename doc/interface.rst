@@ -606,6 +606,27 @@ OFFSET + BASELINE_VALUE to OFFSET then brings it to 0. Between energy windows
 the average does take in the rest of long decay tails, so a reading taken at
 a high count rate lies above the level under the pulses.
 
+A BASELINE write leaves the restorer's accumulator as it is and divides it by
+the new shift from the sample at which the register changes (see
+`Latencies`_). BASELINE_VALUE therefore jumps and then settles anew at the
+same x. From a value v settled under shift s0, the new shift s gives
+floor(v × 2^(s0 - s)) at once if s is larger, and a value from
+v × 2^(s0 - s) to (v + 1) × 2^(s0 - s) - 1 if s is smaller. Let E be the
+size of that jump in LSB, taken to the end of the range farther from v for a
+smaller shift. If E is at least 1, BASELINE_VALUE is within 1 LSB of v after
+at most 2^s × ln E samples and equals v after at most 2^s × (ln E + 1)
+samples, counted from the sample at which the register changes. Samples in
+which the average is frozen do not count.
+
+For example, with v = 100 settled at BLR_SHIFT 8, a write of 12 makes
+BASELINE_VALUE read 6 at once (E = 94). It is back within 1 LSB of 100 after
+at most 18,610 samples and reads 100 again after at most 22,706 samples,
+175 us at 130 MHz.
+
+The trim needs the settled value, so after a BASELINE write the host waits
+2^s × (ln E + 1) samples and the write latency before it reads BASELINE_VALUE
+for a trim. A value read earlier can leave OFFSET wrong by up to E.
+
 No energy depends on BASELINE_VALUE or BLR_SHIFT. The energy filter sums x,
 though, so it sees an OFFSET write as a step in x. An event whose span from
 step jt - 2 to step jt + h overlaps the k + l steps that follow the write gets

@@ -130,6 +130,25 @@ lies between x · 2^s and x · 2^s + 2^s - 1, which needs 27 signed bits at
 s = 12. It is cleared by the core reset only, not by a filter restart, because
 a settled baseline stays valid across a change of the filter settings.
 
+A write of BLR_SHIFT keeps b, so the baseline jumps to b >> s for the new s and
+settles again from there. We bound that settling as follows. If b lies below
+x · 2^s, call its deficit D = x · 2^s - b. Each sample then lowers D by
+x - (b >> s), which is the ceiling of D / 2^s and so at least D / 2^s. After n
+samples D is at most D_0 · (1 - 2^-s)^n, which is below D_0 · e^(-n / 2^s). The
+baseline is within 1 LSB of x once D is at most 2^s, and a jump of E LSB starts
+with D_0 at most E · 2^s, so 2^s · ln E samples are enough. From there D falls
+by at least 1 a sample and reaches 0 within 2^s more, where the baseline equals
+x. From above, the step is the floor of D / 2^s instead, and the same argument
+applied to D - 2^s + 1 gives the same two bounds. The interface specification
+states them (section "Baseline value"). Over shifts 4 to 12 and inputs across
+the 15-bit range the exact counts never exceed the bounds. The first comes
+within 4% of its bound, and the second meets its bound for a jump of 1 LSB. For
+x = 100 and s going from 8 to 12 the baseline reads 6 at once and 99 after
+16,887 samples, against a bound of 18,610, and it reaches 100 after 20,983
+samples, against 22,706. The remainder that b held below 2^8 moves these counts
+by at most 3 samples. The law is monotonic in b, so the reference model bounds
+a reading in that time by running it from both extreme remainders.
+
 The host reads the baseline as BASELINE_VALUE and trims OFFSET with it. Once
 OFFSET has been raised by the value read, the average settles near 0, and a
 later reading away from 0 shows that the ADC's baseline has drifted. The
