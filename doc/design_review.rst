@@ -409,9 +409,14 @@ that exists but has no result in the runs record yet is marked as such.
        (BASELINE): a write while the average runs makes it settle anew over
        the stated number of samples, and the trim rule waits for that. No
        RTL change.
-     - Open, no test yet. Planned: a bench case with a BASELINE write in
-       mid-run, BASELINE_VALUE read at once and after the stated settling
-       time, against the specification and the reference model.
+     - ``+test=registers`` of release 2.1, its last part: BASELINE of
+       partition 3 goes from 8 to 12 with channels 12 and 13 settled at
+       x = 100. BASELINE_VALUE is read before the write, just after it (6 to
+       8 and 7 to 9 from the model), after the specification's 18,610
+       samples (within 1 LSB of 100) and after its 22,706 samples (100).
+       Channel 12 is checked against the reference model and channel 13
+       against the specification's figures. No result in the runs record
+       yet.
    * - R30
      - minor
      - rst_n asserts after a failing BIST run while BIST_STATUS is selected.
