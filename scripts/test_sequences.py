@@ -135,6 +135,12 @@ def read_interface(path, chapter=None):
     interface["bist_cycles"] = int(find(r"about ([\d,]+) clk cycles", access, "Test access").group(1).replace(",", ""))
     interface["shift_mhz"] = float(find(r"Shift uses clk and axil_clk at ([\d.]+) MHz", access,
                                         "Test access").group(1))
+
+    # Only the sequences that assert rst_n with BIST_STATUS selected need the
+    # status it reads then, so a specification without it is refused there.
+    after_reset = re.search(r"after\s+rst_n\s+has\s+fallen\s+reads\b[^()]*\((0x[0-9A-Fa-f]+),\s+and\s+"
+                            r"(0x[0-9A-Fa-f]+)\s+in\s+the\s+derivative\)", access)
+    interface["reset_status"] = int(after_reset.group(2 if chapter else 1), 16) if after_reset else None
     if chapter:
         read_chapter(interface, parts[chapter], chapter)
 
@@ -251,9 +257,10 @@ class Tap:
             if name not in expected_values:
                 raise SequenceError(f"unknown expected value {name}")
             value = expected_values[name]
-            if name != "zero" and name != self.instruction and (name, self.instruction) != ("pass", "BIST_STATUS"):
+            if name not in ("zero", "any", self.instruction) and \
+                    (name, self.instruction) not in (("pass", "BIST_STATUS"), ("reset", "BIST_STATUS")):
                 raise SequenceError(f"DR scan of {self.instruction} cannot expect {name}")
-            if value >> length:
+            if value is not None and value >> length:
                 raise SequenceError(f"{name} 0x{value:X} is wider than the {length}-bit {self.instruction} register")
             step["read_first"] = self.scan(cycles, (1, 0, 0), length, 0, value)
             step["read_bits"] = length
@@ -291,6 +298,35 @@ def expand_phases(phases, longest):
     if sum(1 for phase in expanded if phase["clocks"] == "capture") != 1:
         raise SequenceError("the scan sequence needs exactly one capture phase")
     return expanded
+
+
+# BIST status read after rst_n
+
+def expand_reset(reset, interface, expected, run_cycles):
+    """Entry and one try of the reset sequence, the try ending with the capture that rst_n precedes."""
+    if interface["reset_status"] is None:
+        raise SequenceError("no BIST_STATUS value after rst_n falls ('(0x..., and 0x... in the derivative)') "
+                            "in Test access")
+    values = dict(expected, reset=interface["reset_status"], any=None)
+    tap = Tap(interface)
+    entry = [tap.step(action, values, run_cycles) for action in reset["entry"]]
+    start = tap.state
+    steps = [tap.step(action, values, run_cycles) for action in reset["steps"]]
+    if tap.state != start or tap.instruction != "BIST_STATUS":
+        raise SequenceError(f"a try ends in {tap.state} with {tap.instruction}, not in {start} with BIST_STATUS")
+    last = reset["steps"][-1] if steps else {}
+    if last.get("action") != "data" or last.get("expect") != "reset":
+        raise SequenceError("a try must end with a DR scan that expects the status after reset")
+
+    # rst_n stays low from the first counted edge to the end of the try.
+    edges = [int(edge) for edge in reset["capture_edges"]]
+    if not edges or min(edges) < 1:
+        raise SequenceError(f"capture edges {edges}: at least one, each 1 or more")
+    minimum, unit = interface["reset_minimum"]["rst_n"]
+    low = (len(steps[-1]["cycles"]) - steps[-1]["read_first"] + 1) * interface["tck_period"]
+    if unit != "clk" or low < minimum * interface["clk_period"]:
+        raise SequenceError(f"rst_n low for {low:g} ns after the capture, the specification asks {minimum} {unit}")
+    return {"entry": entry, "steps": steps, "edges": edges, "status": interface["reset_status"]}
 
 
 # Package for the benches
@@ -356,10 +392,20 @@ def write_package(path, header, figures):
     lines.append(f"  localparam int CHAIN_LENGTH [CHAINS] = '{{{lengths}}};")
     lines.append("")
 
-    for name, steps in (("SCAN_ENTRY", figures["entry"]), ("BIST_STEPS", figures["bist"])):
+    step_lists = [("SCAN_ENTRY", figures["entry"]), ("BIST_STEPS", figures["bist"])]
+    if "reset" in figures:
+        step_lists += [("BIST_RESET_ENTRY", figures["reset"]["entry"]), ("BIST_RESET_STEPS", figures["reset"]["steps"])]
+    for name, steps in step_lists:
         lines.append(f"  localparam int {name}_COUNT = {len(steps)};")
         lines.append(f"  localparam tap_step_t {name} [{name}_COUNT] = '{{")
         lines.append(",\n".join(f"    {step_literal(step)}" for step in steps) + "};")
+        lines.append("")
+
+    if "reset" in figures:
+        edges = figures["reset"]["edges"]
+        lines.append(f"  localparam int BIST_RESET_EDGE_COUNT = {len(edges)};")
+        lines.append(f"  localparam int BIST_RESET_EDGES [BIST_RESET_EDGE_COUNT] = "
+                     f"'{{{', '.join(str(edge) for edge in edges)}}};")
         lines.append("")
 
     lines.append(f"  localparam int SCAN_PHASE_COUNT = {len(figures['phases'])};")
@@ -392,8 +438,8 @@ def tap_table(steps, start=1):
         total = len(cycles) + step["idle"]
         lines.append(f"  {index}. {step['name']}, {total} TCK cycles")
         if step["read_bits"]:
-            lines.append(f"     {step['read_bits']} bit{'s' if step['read_bits'] > 1 else ''} shifted, "
-                         f"expected 0x{step['expect']:X} (bit 0 first)")
+            expected = "not compared" if step["expect"] is None else f"expected 0x{step['expect']:X} (bit 0 first)"
+            lines.append(f"     {step['read_bits']} bit{'s' if step['read_bits'] > 1 else ''} shifted, {expected}")
         groups = []
         for cycle in cycles:
             if groups and groups[-1][0] == cycle["state"]:
@@ -516,13 +562,30 @@ def write_text(path, header, figures, interface, description):
     lines.append(f"  The last read gives 0x{interface['bist_pass']:X} when every SRAM passes. Bit 0 is done, bit 1")
     lines.append(f"  the core reset, and bits 2 to {figures['status_bits'] - 1} the pass bits of the SRAMs.")
 
+    # BIST status after rst_n
+    if "reset" in figures:
+        reset = figures["reset"]
+        entry_lines, entry_total = tap_table(reset["entry"])
+        try_lines, try_total = tap_table(reset["steps"], entry_total + 1)
+        edges = ", ".join(str(edge) for edge in reset["edges"])
+        lines.append("")
+        lines.append(f"4. BIST status after rst_n, {entry_total} TCK cycles after trst_n rises, then one try of "
+                     f"{try_total} TCK cycles")
+        lines.append(f"  for each capture edge ({edges}). Every try runs the BIST, and its last DR scan captures")
+        lines.append("  BIST_STATUS at the given rising TCK edge after rst_n falls. rst_n falls on a falling TCK")
+        lines.append("  edge, in Run-Test/Idle cycles added ahead of the last scan when the edge comes earlier")
+        lines.append(f"  than its own, stays low to the end of the try and then rises. The capture reads "
+                     f"0x{reset['status']:X}.")
+        lines += tap_header() + entry_lines + try_lines
+
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     Path(path).write_text("\n".join(lines) + "\n")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--description", required=True, help="sequences in TOML")
+    parser.add_argument("--description", required=True, action="append",
+                        help="sequences in TOML, given again for tables that add to the first file's")
     parser.add_argument("--interface", required=True, help="interface specification (reStructuredText)")
     parser.add_argument("--chapter", help="chapter of a derivative, whose test access overrides the block's")
     parser.add_argument("--chains", required=True, help="chain report of the level")
@@ -533,7 +596,13 @@ def main():
         parser.error("give --package, --text or both")
 
     try:
-        description = tomllib.loads(Path(arguments.description).read_text())
+        description = {}
+        for path in arguments.description:
+            tables = tomllib.loads(Path(path).read_text())
+            for key in tables:
+                if key in description:
+                    raise SequenceError(f"{path}: {key} is already given")
+            description.update(tables)
         interface = read_interface(arguments.interface, arguments.chapter)
         count = int(description["chains"])
         design, lengths, latches = read_chains(arguments.chains, count)
@@ -570,6 +639,10 @@ def main():
             if phase["clocks"] == "shift" and phase["scan_en"]:
                 capture_at += phase["cycles"]
         shift_period = 1000.0 / interface["shift_mhz"]
+
+        reset = None
+        if "bist_reset" in description:
+            reset = expand_reset(description["bist_reset"], interface, expected, run_cycles)
     except KeyError as error:
         print(f"test sequences: {error} missing from the description")
         print("test sequences: FAIL")
@@ -580,7 +653,7 @@ def main():
         return 1
 
     specification = f"{arguments.interface} ({arguments.chapter})" if arguments.chapter else arguments.interface
-    sources = f"{arguments.description}, {specification} and {arguments.chains}"
+    sources = f"{', '.join(arguments.description)}, {specification} and {arguments.chains}"
     header = [f"Generated by scripts/test_sequences.py from {sources}.", "Do not edit."]
     status_bits = interface["instructions"]["BIST_STATUS"]["length"]
     figures = {
@@ -603,6 +676,9 @@ def main():
             ("logic [31:0]", "BIST_STATUS_PASS", f"32'h{interface['bist_pass']:08X}"),
         ],
     }
+    if reset:
+        figures["reset"] = reset
+        figures["constants"].append(("logic [31:0]", "BIST_RESET_STATUS", f"32'h{reset['status']:08X}"))
     if arguments.package:
         write_package(arguments.package, header, figures)
     if arguments.text:
