@@ -282,6 +282,7 @@ include dpp16/source.mk
 include dpp16/dpp16.mk
 include dpp16_eco/source.mk
 include dpp16_eco/eco.mk
+include dpp16_eco/netlist.mk
 include flow/eco/eco.mk
 include flow/eco/checks.mk
 
@@ -445,6 +446,7 @@ signoff: signoff-top signoff-top-eco
 	status=0; $(MAKE) -k checks signoff-checks eco-checks || status=1; \
 		$(MAKE) dpp16-signoff || status=1; \
 		$(MAKE) -k dpp16-metal-eco-signoff dpp16-metal-eco-checks dpp16-metal-eco-equivalence dpp16-metal-eco-masks \
+			dpp16-metal-eco-paths dpp16-metal-eco-bist-reset dpp16-metal-eco-bist-reset-case \
 			dpp16-eco-cases-on-release dpp16-eco-cases-on-release-case || status=1; exit $$status
 
 include flow/eco/patch.mk

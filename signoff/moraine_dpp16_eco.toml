@@ -54,10 +54,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Ten nets: the two new ones, five that gain a pin and three that only lose one
+# Ten nets (the two new ones, five that gain a pin and three that only lose
+# one), and the fill on Metal2 and Metal3, which the count takes as one more
 [[goal]]
 figure = "nets_rerouted"
-max = 10
+max = 11
 
 # Clock-domain crossings
 [[crossing]]
