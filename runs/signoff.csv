@@ -76,6 +76,22 @@ moraine_dpp16,setup_slack_ns,0.818797
 moraine_dpp16,synth_cells,5399
 moraine_dpp16,timed_endpoints,19060
 moraine_dpp16,wire_length_um,1.3797e+06
+moraine_dpp16_eco,bench_channel_event_rate_hz,50000
+moraine_dpp16_eco,bench_cycles,29164
+moraine_dpp16_eco,bench_lost_events,0
+moraine_dpp16_eco,cell_area_um2,159805
+moraine_dpp16_eco,core_area_um2,8.6616e+06
+moraine_dpp16_eco,die_area_um2,8.68386e+06
+moraine_dpp16_eco,excepted_endpoints,3944
+moraine_dpp16_eco,exceptions,16
+moraine_dpp16_eco,hold_slack_ns,0.066201
+moraine_dpp16_eco,max_delays_ns,73.0769
+moraine_dpp16_eco,period_ns,7.6923
+moraine_dpp16_eco,power_mw,217.981
+moraine_dpp16_eco,setup_slack_ns,0.818797
+moraine_dpp16_eco,synth_cells,5393
+moraine_dpp16_eco,timed_endpoints,19060
+moraine_dpp16_eco,wire_length_um,1.37998e+06
 moraine_dpp_eco,bench_channel_event_rate_hz,50000
 moraine_dpp_eco,bench_cycles,29164
 moraine_dpp_eco,bench_lost_events,0
