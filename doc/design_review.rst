@@ -22,9 +22,9 @@ with the derivative, against the interface specification and after the
 derivative's sign-off. No case of lost data, corruption or a hang was found.
 The three rows are known faults of releases 1.0, 1.1 and 2.0. Release 2.0
 keeps its RTL for them, because its base layers are released as signed off.
-R28 and R30 are to be fixed in metal in release 2.1, and R29 is settled in
-the interface specification of release 2.1. No test covers them yet, so the
-rows stay open with the planned fix and the planned test.
+R28 and R30 are fixed in metal in release 2.1, on 2.0's spare cells, and R29
+is settled in the interface specification of release 2.1. Releases 1.0 and
+1.1 have no spares and keep R28 and R30 as known faults.
 
 Names of the form +test=... are runs of the top-level testbench against the
 reference model. Names such as s02 or t05 are synthesis and layout runs in the
@@ -388,10 +388,11 @@ that exists but has no result in the runs record yet is marked as such.
        than the interface specification ("Time stamps and sample
        numbering") gives, since a load there needs a high sampled after a
        sampled low. Known fault of releases 1.0, 1.1 and 2.0.
-     - Open. Release 2.1, metal-only ECO: the sync edge detector stops
-       taking its reset value for a sampled low, either with its registers
-       reset to the high level or with a load that needs a low sampled since
-       the release. A few gates at the top and no new register.
+     - Fixed in release 2.1 (dpp16_eco/rtl/time_base.patch): the two sync
+       registers hold ext_sync inverted, so their reset value reads as a
+       sampled high, and the edge gate takes its inputs the other way round.
+       In metal, a spare inverter (``spare_g22_0``, 40 um away) and the two
+       inputs of the existing gate swapped (run m02). Open for 1.0 and 1.1.
      - Release 2.1's copy of the bench. ``+test=resets`` holds ext_sync
        high from inside a 40-cycle rst_n until 560 cycles after its release,
        then raises a pulse six cycles before the release of a 100-cycle
@@ -410,18 +411,19 @@ that exists but has no result in the runs record yet is marked as such.
        specification gave neither, and the OFFSET trim, which reads
        BASELINE_VALUE, gives a wrong OFFSET in that time. Known fault of
        releases 1.0, 1.1 and 2.0.
-     - Open. Settled in the interface specification of release 2.1
-       (BASELINE): a write while the average runs makes it settle anew over
-       the stated number of samples, and the trim rule waits for that. No
-       RTL change.
+     - Settled in the interface specification of release 2.1 ("Baseline
+       value"): a write while the average runs makes it settle anew, within
+       1 LSB after 2^s ln E samples and exactly after 2^s (ln E + 1), and the
+       OFFSET trim waits that long. The model of release 2.1 follows. No RTL
+       change, so the rule holds for every release.
      - ``+test=registers`` of release 2.1, its last part: BASELINE of
        partition 3 goes from 8 to 12 with channels 12 and 13 settled at
        x = 100. BASELINE_VALUE is read before the write, just after it (6 to
        8 and 7 to 9 from the model), after the specification's 18,610
        samples (within 1 LSB of 100) and after its 22,706 samples (100).
        Channel 12 is checked against the reference model and channel 13
-       against the specification's figures. No result in the runs record
-       yet.
+       against the specification's figures. Passes on 2.0's RTL and in
+       release 2.1's sign-off record (run m02).
    * - R30
      - minor
      - rst_n asserts after a failing BIST run while BIST_STATUS is selected.
@@ -432,15 +434,23 @@ that exists but has no result in the runs record yet is marked as such.
        the fail bits to the TAP assumes that those bits move only while done
        is low, and rst_n breaks that. Known fault of releases 1.0, 1.1 and
        2.0.
-     - Open. Release 2.1, metal-only ECO: rst_n also clears the tck-side
-       synchronizers of done and of the core reset asynchronously, so done
-       falls and the reset bit rises with the fail clear, and the
-       exception's assumption holds again. A few gates at the top and no
-       new register.
+     - Fixed in release 2.1 (dpp16_eco/rtl/test_control.patch): the core
+       reset also clears the tck-side synchronizers of done and of the core
+       reset, so done falls and the reset bit rises with the fail clear. In
+       metal, a spare MUX2 (``spare_g03_12``, 69 to 108 um from the four
+       flops) as the AND of the two resets (run m02). The crossing entry of
+       the fail bits restates its reason, and the new reset has an entry of
+       its own. Open for 1.0 and 1.1.
      - Release 2.1's copy of the bench, ``+test=bist``, sections 10 to 13:
        four BIST runs, each followed by rst_n with BIST_STATUS selected and
        one Capture-DR at the first, second, third or fourth rising tck edge
        after rst_n falls. Each must read 0x000002. Release 2.0 reads
        0xFFFFFD at the first two, and the patched RTL passes (run m01). The
-       runs pass, because the bench cannot make an SRAM fail, so the case
-       shows a stale status rather than a failing one turned into a pass.
+       BIST runs there are clean, because the RTL bench cannot make an SRAM
+       fail, so that case shows a stale status rather than a failing one
+       turned into a pass.
+       The failing run is at netlist level: ``make
+       dpp16-metal-eco-bist-reset`` runs BIST four times with a stuck SRAM
+       (status f7bde1) and captures at the first to fourth edge. 2.1's
+       netlist reads 000002 at each, and 2.0's reads fffffd at the first two
+       (run m02).

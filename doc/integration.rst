@@ -1310,8 +1310,8 @@ Spare cells and metal-only fixes
 --------------------------------
 
 Release 2.0 carries spare cells in both levels, so that a fault found later
-can be fixed in metal on the signed-off base layers. Release 2.1 is planned
-as such a fix, for rows R28 and R30 of the design review record. The spare
+can be fixed in metal on the signed-off base layers. Release 2.1 is such a
+fix, for rows R28 and R30 of the design review record. The spare
 cells stand in groups, and every row site where a level's logic can stand
 lies within 200 um of a group, measured as the Manhattan distance.
 
@@ -1395,3 +1395,17 @@ A metal-only fix cuts the inputs of the spares it uses from their tie net,
 and connects those inputs and the spares' outputs to the logic by routing on
 metal and via layers alone. No cell is added, moved or resized, and each
 spare's tie cell stays in place.
+
+Release 2.1 uses two spares of the top: ``spare_g22_0`` (inverter, light
+group in the spine) on the time base's sync input, and ``spare_g03_12``
+(MUX2, full group beside FIFO SRAM 0) as the reset of the test control's tck
+synchronizers. Its hand-off keeps 2.0's two spare lists and adds the edit
+list (eco/metal_edits.txt), which names them. For the chip, 2.1 changes the
+top's GDS on Metal1, Via1, Metal2, Via2 and Metal3 inside the block. The
+timing models differ from 2.0's at ext_sync, whose arcs are up to 0.15 ns
+longer through the spare inverter, at rst_n in the scan modes, which gains an
+arc to the resets of the tck synchronizers, and elsewhere by under 1 ps. The
+LEF has 2.0's pins and shapes (two supply pins are written in another
+order), and the supply and the partition are 2.0's. A chip built on 2.0
+takes 2.1 by replacing the block's GDS, models, netlist and SPEF, and by
+ordering those five masks.

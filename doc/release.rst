@@ -2,6 +2,78 @@
 moraine_dpp releases
 ==========================
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with two faults of the top fixed in metal (R28
+and R30, doc/design_review.rst) and a third settled in the interface
+specification (R29). Every cell, filler and base layer is 2.0's, the
+partition is 2.0's, and five masks change: Metal1, Via1, Metal2, Via2 and
+Metal3. It is commit RELEASE_COMMIT. RELEASE_RUN_TEXT
+
+The sources of the change are patches in dpp16_eco/, which ``make
+dpp16-eco-source`` applies to a copy of release 2.0's sources
+(build/dpp16_eco/source); dpp16/ and the 2.0 layouts stay as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - #
+     - Change
+     - In the layout
+   * - R28
+     - The time base's sync registers hold ext_sync inverted, so their reset
+       value reads as a sampled high: ext_sync high through a reset, a BIST
+       run or as a pulse still high at the release no longer loads the time
+       base, and time stamps follow "Time stamps and sample numbering".
+     - spare inverter ``spare_g22_0`` on the sync register's input, the
+       edge gate's two inputs swapped
+   * - R30
+     - The core reset also clears the tck-side synchronizers of done and of
+       the core reset, so from the first tck edge after rst_n falls
+       BIST_STATUS reads done low, the core in reset and no pass bit.
+     - spare MUX2 ``spare_g03_12`` as the AND of the tck reset and the core
+       reset, on the four synchronizer flops' resets
+   * - R29
+     - The interface specification ("Baseline value") states how
+       BASELINE_VALUE settles after a BASELINE write and how long the OFFSET
+       trim waits. The model follows. The rule holds for every release.
+     - none
+
+The change was made by a scripted stage on 2.0's filled top (flow/metal_eco/,
+dpp16_eco/eco.mk, run m02): the edit list dpp16_eco/metal_edits.txt moves
+twelve pins between nets, the wire of each pin that leaves its net is cut
+back, and only the nets that gained a pin are routed, on Metal2 and Metal3
+with every other net held. Eleven items are rerouted by sign-off's count: ten
+nets and the fill, of which 25 shapes on Metal2 and Metal3 gave way. Timing,
+IR drop and power are 2.0's to the figures printed (setup +0.819 ns, hold
++0.066 ns, 0.756%, 217.98 mW). The VERSION register reads 0x00020000 as in
+2.0, because changing it would take further spares, so a host tells 2.1 from
+2.0 only by its behaviour.
+
+Hand-off of release 2.1
+-----------------------
+
+``make dpp16-metal-eco-handoff`` collects the 2.1 hand-off into
+build/dpp16_eco/handoff: 2.0's file set, with the top's GDS, timing models,
+clock arrivals, netlist, SPEF, views report, chain report and tester's
+sequences taken from 2.1's layout, the top's LEF (2.0's pins and shapes,
+two supply pins written in another order) and the partition's files as in
+2.0. The models differ from 2.0's at ext_sync (up to 0.15 ns, the spare
+inverter) and at rst_n in the scan modes (a new arc to the tck
+synchronizers' resets), and elsewhere by under 1 ps. It adds under eco/ the two RTL patches, the
+edit list that names the spare cells used, and the mask comparison, and
+keeps under spares/ 2.0's lists of both levels; in the top's list,
+``spare_g22_0`` and ``spare_g03_12`` are in use from 2.1 on. The 2.1 hand-off has 37 files besides the manifest.
+
+Known faults and limits
+-----------------------
+
+R28 and R30 stay open for releases 1.0 and 1.1, which have no spares. The
+R30 case runs with a failing SRAM only at netlist level, since the RTL bench
+cannot make an SRAM fail, and without timing.
+
 Release 2.0
 ===========
 
@@ -99,7 +171,7 @@ its RTL for them, because its base layers are released as signed off.
 
    * - #
      - Fault
-     - Planned fix
+     - Fix
    * - R28
      - ext_sync high through a reset, a BIST run, or as a pulse still high at
        the release loads the time base, so later time stamps are 2 lower
@@ -109,7 +181,7 @@ its RTL for them, because its base layers are released as signed off.
      - a BASELINE write while the restorer runs leaves BASELINE_VALUE
        undefined in the interface specification for a while, and the OFFSET
        trim reads it
-     - the interface specification, in release 2.1
+     - the interface specification of release 2.1
    * - R30
      - BIST_STATUS reads a false pass for two tck edges after rst_n asserts
      - release 2.1, metal-only ECO

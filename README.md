@@ -2,11 +2,37 @@
 
 Moraine-DPP is the pulse processor of a germanium gamma-spectroscopy digitizer, built in IHP SG13G2 at 130 MHz. It takes one 14-bit ADC sample per channel per cycle, finds pulses with a fast trapezoid, stamps them with a 48-bit time and a sub-sample fraction, measures their energy with a pole-zero corrected trapezoid, and streams event records and raw traces on a 64-bit AXI4-Stream port. Settings and counters sit behind an AXI4-Lite port, and an IEEE 1149.1 TAP selects scan mode and runs the memory BIST.
 
-The block has two levels. The top level `moraine_dpp` holds the ADC port registers, the time base, two event FIFOs, the stream output, the register file and the test logic, and places the hardened partition `dpp_partition` four times. Trial synthesis set the partition at three channels, so the block serves 12 channels with 18 SRAMs (the plan's four channels overflowed the 7 mm2 outline; doc/plan.rst, "Area and channel count"). Release 2.0 is the 16-channel derivative `moraine_dpp16`, with four channels a partition on a larger outline and spare cells for metal-only fixes (section below). Releases 1.0 and 1.1 are the 12-channel block.
+The block has two levels. The top level `moraine_dpp` holds the ADC port registers, the time base, two event FIFOs, the stream output, the register file and the test logic, and places the hardened partition `dpp_partition` four times. Trial synthesis set the partition at three channels, so the block serves 12 channels with 18 SRAMs (the plan's four channels overflowed the 7 mm2 outline; doc/plan.rst, "Area and channel count"). Release 2.0 is the 16-channel derivative `moraine_dpp16`, with four channels a partition on a larger outline and spare cells for metal-only fixes, and release 2.1 is 2.0 with two faults fixed in metal on those spares (sections below). Releases 1.0 and 1.1 are the 12-channel block.
 
 ![Routed top level with its four partitions (run o12)](doc/images/moraine_dpp_routed.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the review record is doc/design_review.rst, the notes for the chip integrator are doc/integration.rst, and the release note is doc/release.rst.
+
+## Release 2.1: metal-only fixes on release 2.0
+
+Release 2.1 is release 2.0 with two faults of the top fixed in the metal and via layers alone, on 2.0's spare cells, and a third settled in the interface specification. It is commit RELEASE_COMMIT. Every cell, filler, base layer and partition is 2.0's, and a revision of 2.0 orders five masks: Metal1, Via1, Metal2, Via2 and Metal3. The patches are in dpp16_eco/, which `make dpp16-eco-source` applies to a copy of 2.0's sources, and the layout comes from a scripted stage on 2.0's filled top (flow/metal_eco/, `make dpp16-metal-eco-fill`); doc/release.rst ("Release 2.1") has the details and run m02 the record.
+
+| # | fix | spare cells used |
+|---|---|---|
+| R28 | the time base's sync registers hold ext_sync inverted, so their reset reads as a sampled high and a level held through a reset or a BIST run loads nothing | `spare_g22_0` (inv_1, 40 um from the sync register), and the edge gate's inputs swapped |
+| R29 | the interface specification gives how BASELINE_VALUE settles after a BASELINE write and how long the OFFSET trim waits (no RTL change) | none |
+| R30 | the core reset also clears the tck-side done and core-reset synchronizers, so BIST_STATUS shows no false pass after rst_n | `spare_g03_12` (mux2_1 as an AND, 69 to 108 um from the four flops) |
+
+The figures come from run m02 (the ECO stage on 2.0's filled top, `signoff run --record` on `moraine_dpp16_eco` and our own checks, in the working build at commit 1ef367e, sign-off configuration of bbf42af).
+
+| target | measured | from |
+|---|---|---|
+| sign-off of the top, all four modes | SIGNOFF PASS for `moraine_dpp16_eco` (31 checks) | run m02, RELEASE_RUN |
+| metal only | frozen base layers, pins, outline and every layer from Via3 up unchanged; 0 cells added, removed, moved or resized; 11 rerouted (ten nets and the fill) | sign-off frozen and goals |
+| masks changed | 5: Metal1, Via1, Metal2, Via2, Metal3 | `make dpp16-metal-eco-masks` |
+| routed netlist equal to the patched RTL | proved (eqcheck; sign-off equiv and rtl) | `make dpp16-metal-eco-equivalence` |
+| 130 MHz, setup and hold | +0.819 / +0.066 ns, as 2.0; ext_sync to the time base +1.999 / +0.179 ns; the new reset's recovery +5.218 ns | sign-off slack, `make dpp16-metal-eco-paths` |
+| IR drop, power | 0.756%, 217.98 mW, as 2.0 | sign-off ir and power |
+| the R28 and R30 cases fail on 2.0 and pass on 2.1 | RTL bench `resets` and `bist` (m01); netlist BIST with a failing SRAM and rst_n, captures at the first to fourth tck edge (m02) | `make dpp16-eco-cases-on-release dpp16-metal-eco-bist-reset` |
+| coverage and mutants at the 12-channel bars | 99.85% lines, 99.27% branches; 28 of 30 and 18 of 20 | sign-off coverage and mutants |
+| own checks on the layout | CHECKS_SUMMARY | `make dpp16-metal-eco-checks` |
+
+Open for release 2.1: the outline and the partition's overflow of 2.0 (unchanged), the eight mutant survivors of 2.0, and the VERSION register, which reads 0x00020000 as in 2.0. RELEASE_RUN_TEXT
 
 ## Release 2.0: 16 channels with spare cells
 
@@ -43,10 +69,10 @@ Open for release 2.0: the outline over 7 mm2; 1 track of global-route overflow i
 
 A reading of the shared RTL against the interface specification after the derivative's sign-off found three faults (doc/design_review.rst). Each release keeps its RTL for them.
 
-| # | fault | planned fix |
+| # | fault | fix |
 |---|---|---|
 | R28 | ext_sync high through a reset, a BIST run, or as a pulse still high at the release loads the time base, so later time stamps are 2 lower than the specification gives | release 2.1, metal-only ECO on 2.0's spares; open for 1.0 and 1.1 |
-| R29 | a BASELINE write while the restorer runs leaves BASELINE_VALUE undefined in the specification for a while, and the OFFSET trim reads it | the interface specification, in release 2.1 |
+| R29 | a BASELINE write while the restorer runs left BASELINE_VALUE undefined in the specification for a while, and the OFFSET trim reads it | the interface specification of release 2.1, which holds for every release |
 | R30 | BIST_STATUS reads a false pass for two tck edges after rst_n asserts | release 2.1, metal-only ECO on 2.0's spares; open for 1.0 and 1.1 |
 
 ## Release 1.1
@@ -118,6 +144,7 @@ Closed:
 - the ECO of release 1.1 (R19 to R23): new bench cases that fail on 1.0 (k01, k02), the RTL patches, the patch, route and fill stages on both levels' 1.0 databases, their sign-off configurations with the locked limits, a [frozen] table and the ECO's own goals (k03), our own checks on the ECO's layouts (`make eco-checks`) and the 1.1 hand-off; in CI, the ECO's bench, mutants, model and release-case checks, its layouts and their equivalence with the patched RTL.
 
 - the 16-channel derivative (`moraine_dpp16`, `dpp16_partition`): its specification, patched RTL, bench, model and cases, both levels from RTL to the filled GDS with SIGNOFF PASS and every own check (runs d01 to d04), its RTL freeze (edf4e80), and its lists in CI and `make signoff`; on the way, one set of make rules now serves both builds, and in run d04 it rebuilt release 1.0's and 1.1's filled DEF, netlists, SPEF and GDS byte for byte (compared with run k04's build), which then passed against their records.
+- release 2.1, the metal-only ECO of release 2.0 (R28, R30) with R29 in the specification: the cases that fail on 2.0 (m01, and the netlist R30 case in m02), the RTL and model patches in dpp16_eco/, the metal-only stage on 2.0's filled top (cut, route with every other net held, splice, checks), its sign-off configuration with the locked limits, a [frozen] table and its goals, `signoff run --record` with SIGNOFF PASS, our own checks on its layout, the mask list and the hand-off (run m02); in CI, its bench, mutants, coverage and cases on 2.0, its layout stage and equivalence; RELEASE_STATUS_TEXT
 - release 2.0, the 16-channel derivative with spare cells: the spare plan (doc/plan.rst, "Spare cells"), the spare stage in both levels' placement, spare cells counted apart in the stage reports, the flow gate and the hold-cell check, the spare-cell lists and their check, both levels rebuilt and signed off with the spares (run d05), the hand-off (`make dpp16-handoff`) and the integration chapter; the locked limits of both derivative levels with their outline goals; the clean `make signoff` of release 2.0 (0481537, run d06) with all six configurations and the three hand-offs.
 
 Open:
@@ -127,8 +154,8 @@ Open:
 - The die is as large as before the top's routing channels, since the square is set by the partitions, the spine and the FIFO stack (doc/plan.rst, "The square").
 - The ECO leaves 538 release gates in the partition that reach no register, SRAM or port (91 of them drive nothing at all), because it keeps every release cell, and its router moved 786 partition nets that the patch did not touch (run k03). Only the top's route holds its clock nets; in the partition's route, holding every untouched net left 192,824 router violations, and holding its clock nets still left 24 after seven passes, so both trials were stopped.
 - Two mutants of the ECO's own code survive (tb/README.rst, signoff/pending eco_mutant_survivors): the inverted exit test of the trace buffer's fill state, which the 1.1 re-arm check makes equivalent, and a refusal count in the test control that also counts without a request, which the bench's earliest start after a release has not been shown to reach. A third survivor, in the time interpolator's divider, was not looked into.
-- R28, R29 and R30 (doc/design_review.rst) are known faults of 1.0, 1.1 and 2.0, to be fixed in release 2.1 (R28 and R30 by a metal-only ECO on 2.0's spares, R29 in the specification). 1.0 and 1.1 have no spares and stay as released.
-- No metal-only fix has been routed to a spare yet; the spare lists are checked against the layouts only.
+- R28 and R30 (doc/design_review.rst) stay known faults of 1.0 and 1.1, which have no spares and stay as released; release 2.1 fixes them for the derivative.
+- Release 2.1 keeps 2.0's VERSION value (0x00020000), since a new value would take more spares. Its R30 case runs with a failing SRAM only at netlist level and without timing, because the RTL bench cannot make an SRAM fail. Its edit list names nets by 2.0's generated names, which hold for 2.0's database as released and rebuilt byte for byte. The mask comparison takes 6 minutes and runs in `make signoff` only, not in CI.
 - The 12-channel bench lowers rst_n 1 ns after time zero but does not wait for the partitions' asynchronous resets before its assertions sample, which the derivative's bench now does (dpp16/tb/README.rst). Its gate-level runs pass with their seeds' start states, and another start state could stop one at the first clock edge.
 - Known weaknesses: six mutants survive because the ports cannot show them (tb/README.rst, "Faults the ports do not show"); the top's hold buffers take 1.82% of its cell area against the 2% limit; the FIFO channel's mouth is still the top's tightest routing place, and the top's global route reaches zero overflow only after two clock leaf nets give up their double-spacing rule; scripts/corner_libraries.tcl repeats the library part of flow/common/libraries.tcl, which the timing checks cannot source because it needs a database; rtl/partition_registers.sv computes the 48-bit time-stamp compare twice, which synthesis shares.
 
@@ -138,7 +165,7 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, synthesis, both levels' flows through detailed routing, fill and GDS, the timing views of every mode and the abstract with their check, the early constraint check on each placed layout, equivalence of each level's routed netlist with its RTL, the floorplan and scan check, the flow gate (scripts/flow_gate.py), the IR feed points, flat timing of the whole hierarchy and timing of the filled partition, the models against flat timing, the TopMetal2 spacing and the chip-side check of the views, each with the bad input on which it must fail, and the bad inputs of the density, fill, hand-off and strict antenna checks. For release 1.1 it adds the ECO's lock, design, bench, mutant and coverage checks at both levels, the check that the patched model regenerates 1.0's runs unchanged, the check that the new cases fail on the 1.0 RTL (with its bad input), both levels' ECO layouts through fill and views, and the equivalence of the ECO's routed netlists with the patched RTL. Beside that list it runs the derivative's: the check that its patched model still regenerates every 1.0 and 1.1 run, its lock, design, bench, mutant and coverage checks at both levels, the spare list's bad case, both levels' flows through detailed routing with the spare stage, the early check, the equivalence of each routed netlist with the derivative's RTL, the floorplan and scan check and the flow gate. A clean run took 34 minutes at commit 54b333f, with the release run d06 beside it. `make all` builds every result, `make handoff-1.0` collects the hand-off files of release 1.0 into build/handoff and `make handoff` those of release 1.1 from the ECO's databases into build/eco/handoff (doc/integration.rst), `make eco-checks` runs our own layout and netlist checks again on the ECO's databases and writes build/eco/checks/summary.rpt, and `make signoff` rebuilds both levels and both ECOs, runs the full sign-off of each of the four configurations under the release bars (1.0's first) and then our own checks, on 1.0's layouts and again on the ECO's (scan shift through all 16 chains, four-state reset, BIST through the TAP, hold-buffer area, flat and partition timing of the filled layouts, the models against flat timing, the kit's density deck, TopMetal2 spacing, the IR sum, the strict antenna check and the chip-side check). After the releases, `make signoff` builds the derivative, signs off both its levels and runs the same own checks on its layouts with its spare lists (`make dpp16-signoff`), and `make dpp16-handoff` collects release 2.0's hand-off into build/dpp16/handoff. `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv instead, since a release run compares with the record.
+It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, synthesis, both levels' flows through detailed routing, fill and GDS, the timing views of every mode and the abstract with their check, the early constraint check on each placed layout, equivalence of each level's routed netlist with its RTL, the floorplan and scan check, the flow gate (scripts/flow_gate.py), the IR feed points, flat timing of the whole hierarchy and timing of the filled partition, the models against flat timing, the TopMetal2 spacing and the chip-side check of the views, each with the bad input on which it must fail, and the bad inputs of the density, fill, hand-off and strict antenna checks. For release 1.1 it adds the ECO's lock, design, bench, mutant and coverage checks at both levels, the check that the patched model regenerates 1.0's runs unchanged, the check that the new cases fail on the 1.0 RTL (with its bad input), both levels' ECO layouts through fill and views, and the equivalence of the ECO's routed netlists with the patched RTL. Beside that list it runs the derivative's: the check that its patched model still regenerates every 1.0 and 1.1 run, its lock, design, bench, mutant and coverage checks at both levels, the spare list's bad case, both levels' flows through detailed routing with the spare stage, the early check, the equivalence of each routed netlist with the derivative's RTL, the floorplan and scan check and the flow gate. For release 2.1 it adds the ECO's lock, design, bench, mutant and coverage checks, the check that its R28 and R30 cases fail on 2.0's RTL (with its bad input), the metal-only stage on 2.0's filled top (for which the derivative's list takes 2.0's top through fill) and the equivalence of its routed netlist with the patched RTL. CI_TIME_TEXT `make all` builds every result, `make handoff-1.0` collects the hand-off files of release 1.0 into build/handoff and `make handoff` those of release 1.1 from the ECO's databases into build/eco/handoff (doc/integration.rst), `make eco-checks` runs our own layout and netlist checks again on the ECO's databases and writes build/eco/checks/summary.rpt, and `make signoff` rebuilds both levels and both ECOs, runs the full sign-off of each of the four configurations under the release bars (1.0's first) and then our own checks, on 1.0's layouts and again on the ECO's (scan shift through all 16 chains, four-state reset, BIST through the TAP, hold-buffer area, flat and partition timing of the filled layouts, the models against flat timing, the kit's density deck, TopMetal2 spacing, the IR sum, the strict antenna check and the chip-side check). After the releases, `make signoff` builds the derivative, signs off both its levels and runs the same own checks on its layouts with its spare lists (`make dpp16-signoff`), and `make dpp16-handoff` collects release 2.0's hand-off into build/dpp16/handoff. Last, `make signoff` signs off release 2.1's top and runs the own checks on its layout (`make dpp16-metal-eco-signoff dpp16-metal-eco-checks`), its equivalence, mask comparison, changed paths and netlist R30 case, and its cases on 2.0's RTL; `make dpp16-metal-eco-handoff` collects its hand-off into build/dpp16_eco/handoff. `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv instead, since a release run compares with the record.
 
 The strict antenna check (scripts/check_antenna.py, `make antenna-strict`) runs on the top's merged GDS, because the partitions' abstracts carry no antenna values and the nets that cross a partition's edge are judged only there. It builds a copy of the kit's antenna deck in the build folder at each run. In the copy, a diode clears the area of the layer that joins it and of every layer above, and the rest is judged by the limits without a diode. The kit's deck also accepts a diode that only a higher metal reaches. Any item in its 31 categories fails the check, and so does a report that is missing, unreadable or short of a category. The run takes about 10 minutes on 4 threads. Its bad case (`make antenna-strict-case`) is an inverter whose input reaches a 1 mm Metal2 wire with no diode, drawn at run time.
 
@@ -149,9 +176,10 @@ The build needs the installed sign-off command `signoff` (only its SIGNOFF PASS 
 | rtl/ | SystemVerilog, one module per file |
 | tb/, model/, tests/ | top-level testbench, reference model, test cases and unit tests |
 | constraints/ | SDC for both levels and the four modes |
-| flow/, tools/ | layout stages (Tcl, with Python for floorplan and pins) and the tool layer; flow/eco/ holds the ECO's stages |
+| flow/, tools/ | layout stages (Tcl, with Python for floorplan and pins) and the tool layer; flow/eco/ holds release 1.1's ECO stages and flow/metal_eco/ release 2.1's metal-only stage |
 | eco/ | release 1.1's RTL, bench and model patches, its bench cases and design descriptions, applied to a copy by `make eco-source` |
 | dpp16/ | release 2.0, the 16-channel derivative: RTL, bench and model patches, cases, design descriptions, layout settings with the spare plan's regions, netlist bench files and make rules (`make dpp16-source`, `make dpp16-TARGET`, `make dpp16-handoff`) |
+| dpp16_eco/ | release 2.1: RTL, bench and model patches, cases, design descriptions, the edit list on 2.0's spare cells, the netlist R30 bench and make rules (`make dpp16-eco-source`, `make dpp16-metal-eco-TARGET`) |
 | scripts/ | our own checks (floorplan, flow gate, scan report, hold buffers, antenna, density, models, chip side), the fill and the tester's sequences |
 | signoff/, designs/ | sign-off configurations and the locked limits |
 | doc/, runs/ | specification, interface, review, integration notes, and the run records |
