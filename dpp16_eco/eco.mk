@@ -22,7 +22,7 @@ ifneq ($(TOP),$(METAL_TOP))
 	metal-eco-handoff
 
 metal-eco-route: $(METAL_TOP)/routed.def
-metal-eco-fill: $(METAL_TOP)/9_fill.odb $(METAL_TOP)/final/$(TOP_DESIGN)_filled.gds
+metal-eco-fill: $(METAL_TOP)/9_fill.odb $(METAL_TOP)/final/$(TOP_DESIGN)_filled.gds $(METAL_TOP)/final/$(TOP_DESIGN).gds
 
 # Wires cut back from the pins that leave their nets
 $(METAL_TOP)/stamps/cut.sha: $(METAL_BASE)/9_fill.odb $(METAL_EDITS) flow/metal_eco/def_edit.py FORCE
@@ -64,6 +64,10 @@ $(METAL_TOP)/9_fill.odb: $(METAL_TOP)/stamps/9_fill.sha
 $(METAL_TOP)/final/layout.lyt: $(METAL_TOP)/9_fill.odb
 	$(call layout_tech,$@,$(dir $@),$(METAL_LEFS))
 
+# The unfilled GDS, which the TopMetal2 and strict antenna checks read
+$(METAL_TOP)/final/$(TOP_DESIGN).gds: $(METAL_TOP)/final/layout.lyt $(TOP_GDS_CELLS)
+	$(call run,$(call stream,$(TOP_DESIGN),$(METAL_TOP)/final/$(TOP_DESIGN).def,$(TOP_GDS_CELLS),$@,$<),$(METAL_TOP)/logs/gds.log)
+
 $(METAL_TOP)/final/$(TOP_DESIGN)_filled.gds: $(METAL_TOP)/final/layout.lyt $(TOP_GDS_CELLS) scripts/fill.py
 	$(call run,$(call stream,$(TOP_DESIGN),$(METAL_TOP)/final/$(TOP_DESIGN)_filled.def,$(TOP_GDS_CELLS),$(METAL_TOP)/final/$(TOP_DESIGN)_streamed.gds,$<),$(METAL_TOP)/logs/gds_filled.log)
 	$(call run,$(PYTHON) scripts/fill.py gds --gds $(METAL_TOP)/final/$(TOP_DESIGN)_streamed.gds --cell $(TOP_DESIGN) \
@@ -101,7 +105,7 @@ $(METAL_TOP)/reports/masks.rpt: $(METAL_TOP)/final/$(TOP_DESIGN)_filled.gds $(ME
 # them is redone.
 METAL_MADE := $(METAL_TOP)/8_final.odb $(METAL_TOP)/9_fill.odb $(METAL_TOP)/final/$(TOP_DESIGN).def \
 	$(METAL_TOP)/final/$(TOP_DESIGN)_filled.def $(METAL_TOP)/final/$(TOP_DESIGN)_filled.gds \
-	$(METAL_TOP)/final/layout.lyt
+	$(METAL_TOP)/final/$(TOP_DESIGN).gds $(METAL_TOP)/final/layout.lyt
 METAL_SIGNOFF_REPORT ?= build/signoff/$(TOP_DESIGN)_eco/report.json
 metal_release_make = $(MAKE) --no-print-directory $(foreach file,$(METAL_MADE),-o $(file) -W $(file)) VARIANT=dpp16 \
 	TOP=$(METAL_TOP) NETLIST_TOP=$(METAL_TOP)/final/$(TOP_DESIGN)_filled.v \

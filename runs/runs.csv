@@ -86,3 +86,10 @@ d05_partition_signoff,dpp16_partition,signoff run --record with 37 spare groups 
 d05_top_signoff,moraine_dpp16,signoff run --record with 36 spare groups (PASS; IR sum 0.894%),0.819,0.00,0.066,0,0,159805,82.1,2945.28 x 2948.40,7e046f3,d05_spares.rst
 d06_signoff,all,make signoff of release 2.0 from a clean checkout with --release: six configurations (PASS; own checks PASS; three hand-offs),0.819,0.00,0.066,0,0,159805,,2945.28 x 2948.40,0481537,d06_release_signoff.rst
 m01_cases_on_2_0,moraine_dpp16,bench of release 2.1's runs on the 2.0 RTL (resets and bist fail with the R28 and R30 cases' errors; ten pass; all twelve pass on the patched RTL),,,,,,,,,e4e5c0a,m01_cases_on_2_0.rst
+m02_try1_top,moraine_dpp16_eco,metal-only route from the cut DEF read into a fresh database (no stored guides: 2666 nets rerouted; dropped),,,,,,159805,,2945.28 x 2948.40,152ebbe (route uncommitted),m02_metal_eco.rst
+m02_try2_top,moraine_dpp16_eco,metal-only route on 2.0's database with neighbours free or held within 20 um (420 and 323 nets with other wire; every other net held since),,,,,,159805,,2945.28 x 2948.40,152ebbe (route uncommitted),m02_metal_eco.rst
+m02_try3_top,moraine_dpp16_eco,metal-only route with the detailed router on Metal2-Metal3 (sync_q rerouted from scratch; its Metal4 run lost),0.815,0.00,0.051,0,0,159805,,2945.28 x 2948.40,152ebbe,m02_metal_eco.rst
+m02_try4_top,moraine_dpp16_eco,metal-only route up to Metal4 (three new Metal4 runs; 7 masks),0.815,0.00,0.051,0,0,159805,,2945.28 x 2948.40,152ebbe,m02_metal_eco.rst
+m02_metal_route,moraine_dpp16_eco,metal-only route on Metal2-Metal3 with Metal4 blocked round the changed pins (10 nets; 25 fill shapes removed; 5 masks),0.815,0.00,0.051,0,0,159805,,2945.28 x 2948.40,1ef367e,m02_metal_eco.rst
+m02_top_signoff_first,moraine_dpp16_eco,signoff run --record (FAIL: frozen layers read as the changing ones; nets_rerouted 11 over 10),0.819,0.00,0.066,0,0,159805,82.0,2945.28 x 2948.40,1ef367e,m02_metal_eco.rst
+m02_top_signoff,moraine_dpp16_eco,signoff run --record of release 2.1's top (PASS; 0 cells changed; 11 rerouted),0.819,0.00,0.066,0,0,159805,82.0,2945.28 x 2948.40,bbf42af,m02_metal_eco.rst
