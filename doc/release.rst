@@ -9,7 +9,7 @@ Release 2.1 is release 2.0 with two faults of the top fixed in metal (R28
 and R30, doc/design_review.rst) and a third settled in the interface
 specification (R29). Every cell, filler and base layer is 2.0's, the
 partition is 2.0's, and five masks change: Metal1, Via1, Metal2, Via2 and
-Metal3. It is commit RELEASE_COMMIT. RELEASE_RUN_TEXT
+Metal3. Its clean sign-off run from the release commit is recorded in run m03.
 
 The sources of the change are patches in dpp16_eco/, which ``make
 dpp16-eco-source`` applies to a copy of release 2.0's sources

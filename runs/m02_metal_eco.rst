@@ -226,7 +226,58 @@ stuck SRAM so that every BIST run before a reset fails (status f7bde1). Its
 captures at the first to fourth tck edge after rst_n read 000002 on 2.1's
 netlist, and fffffd at the first two on 2.0's, which its bad case expects.
 
-CHECKS_TABLE
+.. list-table:: Own checks on 2.1's layout (2.0's figures of run d05 where they differ from none)
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - check
+     - result
+     - time
+   * - flat timing with fill
+     - all four modes met; slow +0.195 / +0.167 ns, fast +2.521 / +0.053 ns
+       (2.0: +0.195 / +0.053 ns)
+     - 126 s
+   * - partition timing
+     - met, +0.195 / +0.099 ns (2.0's partition)
+     - 16 s
+   * - models against flat timing
+     - PASS, all twelve
+     - 75 s
+   * - hold cells
+     - top 1.17% of the logic (1.13% with the spares), partition 0.41%
+     - 1 s
+   * - IR sum
+     - 0.894% at the workload's power, 1.117% at 1.25 times it
+     - 1 s
+   * - scan report and shift
+     - 16 chains, 0 flops off a chain, 0 chain ends on a synchronizer; shift
+       through all chains PASS
+     - 12 s
+   * - four-state, BIST through the TAP
+     - PASS, PASS (BIST_STATUS 0xFFFFFD)
+     - 6 s
+   * - R30 at netlist level
+     - PASS on 2.1 (000002 at edges 1 to 4), FAIL on 2.0 as its case expects
+     - 22 s
+   * - chip-side check
+     - 449 of 449 pins reached, 0 router and antenna violations, timing PASS
+       in four modes at three corners
+     - 5 s
+   * - density
+     - PASS, 0 markers outside the notch's 19 excepted windows
+     - 751 s
+   * - TopMetal2 spacing
+     - PASS
+     - 3 s
+   * - strict antenna deck
+     - PASS, 31 of 31 categories, 0 items
+     - 835 s
+   * - IR feed points
+     - PASS
+     - 0 s
+
+The first run of the list stopped TopMetal2 and the antenna check for want
+of the unfilled GDS, which the stage did not stream yet; with it they passed.
 
 Not checked: the top's spare-cell list, since ``spare_g22_0`` and
 ``spare_g03_12`` are no longer spares and the list's check would reject them
