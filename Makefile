@@ -392,7 +392,8 @@ ci:
 # layout stage runs in dpp16-ci, after 2.0's top.
 .PHONY: ci-dpp16-eco bench-top-dpp16-eco
 ci-dpp16-eco:
-	$(MAKE) -j1 -k bench-top-dpp16-eco dpp16-eco-cases-on-release dpp16-eco-cases-on-release-case
+	$(MAKE) -j1 -k bench-top-dpp16-eco dpp16-eco-cases-on-release dpp16-eco-cases-on-release-case \
+		dpp16-metal-eco-masks-case
 
 bench-top-dpp16-eco: $(DPP16_ECO_SOURCE)/patches.txt
 	@mkdir -p build/signoff
@@ -447,6 +448,7 @@ signoff: signoff-top signoff-top-eco
 		$(MAKE) dpp16-signoff || status=1; \
 		$(MAKE) -k dpp16-metal-eco-signoff dpp16-metal-eco-checks dpp16-metal-eco-equivalence dpp16-metal-eco-masks \
 			dpp16-metal-eco-paths dpp16-metal-eco-bist-reset dpp16-metal-eco-bist-reset-case \
+			dpp16-metal-eco-masks-case dpp16-metal-eco-edits-case \
 			dpp16-eco-cases-on-release dpp16-eco-cases-on-release-case || status=1; exit $$status
 
 include flow/eco/patch.mk

@@ -15,6 +15,8 @@ METAL_START_DEF := $(METAL_BASE)/final/$(TOP_DESIGN)_filled.def
 METAL_ROUTE_LAYERS := Metal2-Metal3
 METAL_DETAILED_ROUTE_LAYERS := Metal2-Metal4
 METAL_BLOCKED_LAYERS := Metal4
+# The masks that the revision may change
+METAL_MASKS := Metal1,Via1,Metal2,Via2,Metal3
 
 # 2.1's own rules stay out of the release make that runs in 2.1's folder.
 ifneq ($(TOP),$(METAL_TOP))
@@ -95,8 +97,29 @@ $(METAL_TOP)/reports/masks.rpt: $(METAL_TOP)/final/$(TOP_DESIGN)_filled.gds $(ME
 		scripts/mask_diff.py
 	@mkdir -p $(dir $@)
 	$(PYTHON_EXE) scripts/mask_diff.py --before $(METAL_BASE)/final/$(TOP_DESIGN)_filled.gds --after $< \
-		--layer-map $(LAYER_MAP) --report $@
+		--layer-map $(LAYER_MAP) --allowed $(METAL_MASKS) --report $@
 	cat $@
+
+# The comparison must fail on two small layouts that differ on Metal4 as well
+# as on Metal2.
+.PHONY: metal-eco-masks-case
+metal-eco-masks-case:
+	@mkdir -p $(METAL_ECO)/masks_case
+	$(PYTHON_EXE) dpp16_eco/tests/mask_case.py $(METAL_ECO)/masks_case
+	! $(PYTHON_EXE) scripts/mask_diff.py --before $(METAL_ECO)/masks_case/before.gds \
+		--after $(METAL_ECO)/masks_case/after.gds --layer-map $(LAYER_MAP) --allowed $(METAL_MASKS) \
+		--report $(METAL_ECO)/masks_case/masks.rpt
+	grep -q '^ERROR mask Metal4 changed' $(METAL_ECO)/masks_case/masks.rpt
+	! grep -q '^ERROR mask Metal2' $(METAL_ECO)/masks_case/masks.rpt
+
+# The cut must refuse an edit whose pin is not on the net it names.
+.PHONY: metal-eco-edits-case
+metal-eco-edits-case: $(METAL_BASE)/9_fill.odb
+	@mkdir -p $(METAL_ECO)/edits_case
+	! $(PYTHON) flow/metal_eco/def_edit.py cut --def $(METAL_START_DEF) --edits dpp16_eco/tests/edits_bad.txt \
+		--lef $(CELL_LEF) --block-layers $(METAL_BLOCKED_LAYERS) --output $(METAL_ECO)/edits_case/cut_wires.tcl \
+		--report $(METAL_ECO)/edits_case/cut.rpt 2> $(METAL_ECO)/edits_case/cut.log
+	grep -q '^ERROR _05149_ B is not on net u_time_base.sync_previous' $(METAL_ECO)/edits_case/cut.log
 
 # Release rules on 2.1's folder
 # 2.1's own rules make what the release's rules would build from 2.0's

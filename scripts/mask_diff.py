@@ -48,6 +48,8 @@ def main():
     parser.add_argument("--after", required=True)
     parser.add_argument("--layer-map", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--allowed", default=None, type=lambda text: [name for name in text.split(",") if name],
+                        help="masks that may change; any other one fails")
     args = parser.parse_args()
 
     names = layer_names(args.layer_map)
@@ -95,6 +97,8 @@ def main():
             masks.append(mask)
     lines.append("")
     lines.append(f"Masks changed: {len(masks)} ({', '.join(masks) if masks else 'none'})")
+    if args.allowed is not None:
+        problems += [f"mask {mask} changed, which the revision may not change" for mask in masks if mask not in args.allowed]
     for problem in problems:
         lines.append(f"ERROR {problem}")
     Path(args.report).write_text("\n".join(lines) + "\n")
