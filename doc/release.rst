@@ -9,7 +9,13 @@ Release 2.1 is release 2.0 with two faults of the top fixed in metal (R28
 and R30, doc/design_review.rst) and a third settled in the interface
 specification (R29). Every cell, filler and base layer is 2.0's, the
 partition is 2.0's, and five masks change: Metal1, Via1, Metal2, Via2 and
-Metal3. Its clean sign-off run from the release commit is recorded in run m03.
+Metal3. It is commit 6772b04. One ``make signoff`` from a clean checkout of
+that commit, with an empty build folder (run m03, 4 hours 21 minutes), gave SIGNOFF
+PASS under the release bars for all seven configurations, every one of our
+own checks passed and failed on its bad input, and ``make handoff-1.0 handoff
+dpp16-handoff dpp16-metal-eco-handoff`` then collected the four hand-offs.
+Releases 1.0, 1.1 and 2.0 came out byte for byte as in run d06, and 2.1 as in
+run m02. The commits after 6772b04 change documents and run records only.
 
 The sources of the change are patches in dpp16_eco/, which ``make
 dpp16-eco-source`` applies to a copy of release 2.0's sources
@@ -185,6 +191,24 @@ its RTL for them, because its base layers are released as signed off.
    * - R30
      - BIST_STATUS reads a false pass for two tck edges after rst_n asserts
      - release 2.1, metal-only ECO
+
+Runs behind release 2.1
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it gave
+   * - m03
+     - ``make signoff`` from a clean checkout of 6772b04 under the release
+       bars, then the hand-offs of 1.0, 1.1, 2.0 and 2.1
+   * - m02
+     - the metal-only stage on 2.0's filled top, ``signoff run --record`` on
+       ``moraine_dpp16_eco``, our own checks on its layout and the masks
+   * - m01
+     - the R28 and R30 cases failing on 2.0's RTL and passing on the patch
 
 Runs behind release 2.0
 -----------------------

@@ -93,3 +93,4 @@ m02_try4_top,moraine_dpp16_eco,metal-only route up to Metal4 (three new Metal4 r
 m02_metal_route,moraine_dpp16_eco,metal-only route on Metal2-Metal3 with Metal4 blocked round the changed pins (10 nets; 25 fill shapes removed; 5 masks),0.815,0.00,0.051,0,0,159805,,2945.28 x 2948.40,1ef367e,m02_metal_eco.rst
 m02_top_signoff_first,moraine_dpp16_eco,signoff run --record (FAIL: frozen layers read as the changing ones; nets_rerouted 11 over 10),0.819,0.00,0.066,0,0,159805,82.0,2945.28 x 2948.40,1ef367e,m02_metal_eco.rst
 m02_top_signoff,moraine_dpp16_eco,signoff run --record of release 2.1's top (PASS; 0 cells changed; 11 rerouted),0.819,0.00,0.066,0,0,159805,82.0,2945.28 x 2948.40,bbf42af,m02_metal_eco.rst
+m03_signoff,all,make signoff of release 2.1 from a clean checkout with --release: seven configurations (PASS; own checks PASS; four hand-offs),0.819,0.00,0.066,0,0,159805,,2945.28 x 2948.40,6772b04,m03_release_signoff.rst

@@ -10,7 +10,7 @@ The specification is doc/plan.rst, the ports and registers are in doc/interface.
 
 ## Release 2.1: metal-only fixes on release 2.0
 
-Release 2.1 is release 2.0 with two faults of the top fixed in the metal and via layers alone, on 2.0's spare cells, and a third settled in the interface specification. Its clean sign-off run is run m03. Every cell, filler, base layer and partition is 2.0's, and a revision of 2.0 orders five masks: Metal1, Via1, Metal2, Via2 and Metal3. The patches are in dpp16_eco/, which `make dpp16-eco-source` applies to a copy of 2.0's sources, and the layout comes from a scripted stage on 2.0's filled top (flow/metal_eco/, `make dpp16-metal-eco-fill`); doc/release.rst ("Release 2.1") has the details and run m02 the record.
+Release 2.1 is release 2.0 with two faults of the top fixed in the metal and via layers alone, on 2.0's spare cells, and a third settled in the interface specification. It is commit 6772b04. One `make signoff` from a clean checkout of it with an empty build folder (run m03, 4 hours 21 minutes) gave SIGNOFF PASS under the release bars for all seven configurations, every own check passed and failed on its bad input, and the hand-offs of 1.0, 1.1, 2.0 and 2.1 followed; its 1.0, 1.1 and 2.0 layouts are byte for byte those of run d06, and its 2.1 layout that of run m02. The commits after 6772b04 change documents and run records only. Every cell, filler, base layer and partition is 2.0's, and a revision of 2.0 orders five masks: Metal1, Via1, Metal2, Via2 and Metal3. The patches are in dpp16_eco/, which `make dpp16-eco-source` applies to a copy of 2.0's sources, and the layout comes from a scripted stage on 2.0's filled top (flow/metal_eco/, `make dpp16-metal-eco-fill`); doc/release.rst ("Release 2.1") has the details and run m02 the record.
 
 | # | fix | spare cells used |
 |---|---|---|
@@ -22,7 +22,7 @@ The figures come from run m02 (the ECO stage on 2.0's filled top, `signoff run -
 
 | target | measured | from |
 |---|---|---|
-| sign-off of the top, all four modes | SIGNOFF PASS for `moraine_dpp16_eco` (31 checks) | run m02 |
+| sign-off of the top, all four modes | SIGNOFF PASS for `moraine_dpp16_eco` (31 checks; 32 under the release bars) | runs m02 (`signoff run --record`) and m03 (`make signoff`, `--release`) |
 | metal only | frozen base layers, pins, outline and every layer from Via3 up unchanged; 0 cells added, removed, moved or resized; 11 rerouted (ten nets and the fill) | sign-off frozen and goals |
 | masks changed | 5: Metal1, Via1, Metal2, Via2, Metal3 | `make dpp16-metal-eco-masks` |
 | routed netlist equal to the patched RTL | proved (eqcheck; sign-off equiv and rtl) | `make dpp16-metal-eco-equivalence` |
@@ -144,7 +144,7 @@ Closed:
 - the ECO of release 1.1 (R19 to R23): new bench cases that fail on 1.0 (k01, k02), the RTL patches, the patch, route and fill stages on both levels' 1.0 databases, their sign-off configurations with the locked limits, a [frozen] table and the ECO's own goals (k03), our own checks on the ECO's layouts (`make eco-checks`) and the 1.1 hand-off; in CI, the ECO's bench, mutants, model and release-case checks, its layouts and their equivalence with the patched RTL.
 
 - the 16-channel derivative (`moraine_dpp16`, `dpp16_partition`): its specification, patched RTL, bench, model and cases, both levels from RTL to the filled GDS with SIGNOFF PASS and every own check (runs d01 to d04), its RTL freeze (edf4e80), and its lists in CI and `make signoff`; on the way, one set of make rules now serves both builds, and in run d04 it rebuilt release 1.0's and 1.1's filled DEF, netlists, SPEF and GDS byte for byte (compared with run k04's build), which then passed against their records.
-- release 2.1, the metal-only ECO of release 2.0 (R28, R30) with R29 in the specification: the cases that fail on 2.0 (m01, and the netlist R30 case in m02), the RTL and model patches in dpp16_eco/, the metal-only stage on 2.0's filled top (cut, route with every other net held, splice, checks), its sign-off configuration with the locked limits, a [frozen] table and its goals, `signoff run --record` with SIGNOFF PASS, our own checks on its layout, the mask list and the hand-off (run m02); in CI, its bench, mutants, coverage and cases on 2.0, its layout stage and equivalence;
+- release 2.1 (6772b04), the metal-only ECO of release 2.0 (R28, R30) with R29 in the specification: the cases that fail on 2.0 (m01, and the netlist R30 case in m02), the RTL and model patches in dpp16_eco/, the metal-only stage on 2.0's filled top (cut, route with every other net held, splice, checks), its sign-off configuration with the locked limits, a [frozen] table and its goals, `signoff run --record` with SIGNOFF PASS, our own checks on its layout, the mask list and the hand-off (run m02); in CI, its bench, mutants, coverage and cases on 2.0, its layout stage and equivalence; the clean `make signoff` of release 2.1 (run m03) with all seven configurations and the four hand-offs.
 - release 2.0, the 16-channel derivative with spare cells: the spare plan (doc/plan.rst, "Spare cells"), the spare stage in both levels' placement, spare cells counted apart in the stage reports, the flow gate and the hold-cell check, the spare-cell lists and their check, both levels rebuilt and signed off with the spares (run d05), the hand-off (`make dpp16-handoff`) and the integration chapter; the locked limits of both derivative levels with their outline goals; the clean `make signoff` of release 2.0 (0481537, run d06) with all six configurations and the three hand-offs.
 
 Open:
@@ -165,7 +165,7 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, synthesis, both levels' flows through detailed routing, fill and GDS, the timing views of every mode and the abstract with their check, the early constraint check on each placed layout, equivalence of each level's routed netlist with its RTL, the floorplan and scan check, the flow gate (scripts/flow_gate.py), the IR feed points, flat timing of the whole hierarchy and timing of the filled partition, the models against flat timing, the TopMetal2 spacing and the chip-side check of the views, each with the bad input on which it must fail, and the bad inputs of the density, fill, hand-off and strict antenna checks. For release 1.1 it adds the ECO's lock, design, bench, mutant and coverage checks at both levels, the check that the patched model regenerates 1.0's runs unchanged, the check that the new cases fail on the 1.0 RTL (with its bad input), both levels' ECO layouts through fill and views, and the equivalence of the ECO's routed netlists with the patched RTL. Beside that list it runs the derivative's: the check that its patched model still regenerates every 1.0 and 1.1 run, its lock, design, bench, mutant and coverage checks at both levels, the spare list's bad case, both levels' flows through detailed routing with the spare stage, the early check, the equivalence of each routed netlist with the derivative's RTL, the floorplan and scan check and the flow gate. For release 2.1 it adds the ECO's lock, design, bench, mutant and coverage checks, the check that its R28 and R30 cases fail on 2.0's RTL (with its bad input), the metal-only stage on 2.0's filled top (for which the derivative's list takes 2.0's top through fill) and the equivalence of its routed netlist with the patched RTL. `make all` builds every result, `make handoff-1.0` collects the hand-off files of release 1.0 into build/handoff and `make handoff` those of release 1.1 from the ECO's databases into build/eco/handoff (doc/integration.rst), `make eco-checks` runs our own layout and netlist checks again on the ECO's databases and writes build/eco/checks/summary.rpt, and `make signoff` rebuilds both levels and both ECOs, runs the full sign-off of each of the four configurations under the release bars (1.0's first) and then our own checks, on 1.0's layouts and again on the ECO's (scan shift through all 16 chains, four-state reset, BIST through the TAP, hold-buffer area, flat and partition timing of the filled layouts, the models against flat timing, the kit's density deck, TopMetal2 spacing, the IR sum, the strict antenna check and the chip-side check). After the releases, `make signoff` builds the derivative, signs off both its levels and runs the same own checks on its layouts with its spare lists (`make dpp16-signoff`), and `make dpp16-handoff` collects release 2.0's hand-off into build/dpp16/handoff. Last, `make signoff` signs off release 2.1's top and runs the own checks on its layout (`make dpp16-metal-eco-signoff dpp16-metal-eco-checks`), its equivalence, mask comparison, changed paths and netlist R30 case, and its cases on 2.0's RTL; `make dpp16-metal-eco-handoff` collects its hand-off into build/dpp16_eco/handoff. `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv instead, since a release run compares with the record.
+It runs the sign-off command's lock, design, bench, mutant and coverage checks at both levels, synthesis, both levels' flows through detailed routing, fill and GDS, the timing views of every mode and the abstract with their check, the early constraint check on each placed layout, equivalence of each level's routed netlist with its RTL, the floorplan and scan check, the flow gate (scripts/flow_gate.py), the IR feed points, flat timing of the whole hierarchy and timing of the filled partition, the models against flat timing, the TopMetal2 spacing and the chip-side check of the views, each with the bad input on which it must fail, and the bad inputs of the density, fill, hand-off and strict antenna checks. For release 1.1 it adds the ECO's lock, design, bench, mutant and coverage checks at both levels, the check that the patched model regenerates 1.0's runs unchanged, the check that the new cases fail on the 1.0 RTL (with its bad input), both levels' ECO layouts through fill and views, and the equivalence of the ECO's routed netlists with the patched RTL. Beside that list it runs the derivative's: the check that its patched model still regenerates every 1.0 and 1.1 run, its lock, design, bench, mutant and coverage checks at both levels, the spare list's bad case, both levels' flows through detailed routing with the spare stage, the early check, the equivalence of each routed netlist with the derivative's RTL, the floorplan and scan check and the flow gate. For release 2.1 it adds the ECO's lock, design, bench, mutant and coverage checks, the check that its R28 and R30 cases fail on 2.0's RTL (with its bad input), the metal-only stage on 2.0's filled top (for which the derivative's list takes 2.0's top through fill) and the equivalence of its routed netlist with the patched RTL, the bad cases of its edit list and mask comparison, and the netlist R30 case with its bad case. A clean run took 42 minutes at commit 6772b04, with the release run m03 beside it. `make all` builds every result, `make handoff-1.0` collects the hand-off files of release 1.0 into build/handoff and `make handoff` those of release 1.1 from the ECO's databases into build/eco/handoff (doc/integration.rst), `make eco-checks` runs our own layout and netlist checks again on the ECO's databases and writes build/eco/checks/summary.rpt, and `make signoff` rebuilds both levels and both ECOs, runs the full sign-off of each of the four configurations under the release bars (1.0's first) and then our own checks, on 1.0's layouts and again on the ECO's (scan shift through all 16 chains, four-state reset, BIST through the TAP, hold-buffer area, flat and partition timing of the filled layouts, the models against flat timing, the kit's density deck, TopMetal2 spacing, the IR sum, the strict antenna check and the chip-side check). After the releases, `make signoff` builds the derivative, signs off both its levels and runs the same own checks on its layouts with its spare lists (`make dpp16-signoff`), and `make dpp16-handoff` collects release 2.0's hand-off into build/dpp16/handoff. Last, `make signoff` signs off release 2.1's top and runs the own checks on its layout (`make dpp16-metal-eco-signoff dpp16-metal-eco-checks`), its equivalence, mask comparison, changed paths and netlist R30 case, and its cases on 2.0's RTL; `make dpp16-metal-eco-handoff` collects its hand-off into build/dpp16_eco/handoff. `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv instead, since a release run compares with the record.
 
 The strict antenna check (scripts/check_antenna.py, `make antenna-strict`) runs on the top's merged GDS, because the partitions' abstracts carry no antenna values and the nets that cross a partition's edge are judged only there. It builds a copy of the kit's antenna deck in the build folder at each run. In the copy, a diode clears the area of the layer that joins it and of every layer above, and the rest is judged by the limits without a diode. The kit's deck also accepts a diode that only a higher metal reaches. Any item in its 31 categories fails the check, and so does a report that is missing, unreadable or short of a category. The run takes about 10 minutes on 4 threads. Its bad case (`make antenna-strict-case`) is an inverter whose input reaches a 1 mm Metal2 wire with no diode, drawn at run time.
 
