@@ -66,5 +66,6 @@ Hand-offs::
 ``make signoff`` took 15,665 s (4 hours 21 minutes), against d06's 8,759 s:
 the clean-clone CI ran beside its first 42 minutes, release 2.1 adds its
 sign-off, own checks and mask comparison (about 55 minutes), and the strict
-antenna and density runs took up to half as long again as in d06. The
+antenna check ran longer, 1,066 s on 2.1's top against 676 s on 2.0's top in
+d06. The
 hand-offs took another 112 s.
