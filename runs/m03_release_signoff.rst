@@ -67,5 +67,4 @@ Hand-offs::
 the clean-clone CI ran beside its first 42 minutes, release 2.1 adds its
 sign-off, own checks and mask comparison (about 55 minutes), and the strict
 antenna check ran longer, 1,066 s on 2.1's top against 676 s on 2.0's top in
-d06. The
-hand-offs took another 112 s.
+d06. The hand-offs took another 112 s.
