@@ -281,6 +281,8 @@ include eco/source.mk
 include dpp16/source.mk
 include dpp16/dpp16.mk
 include dpp16_eco/source.mk
+include release12/source.mk
+include release22/source.mk
 include dpp16_eco/eco.mk
 include dpp16_eco/netlist.mk
 include flow/eco/eco.mk
