@@ -276,6 +276,7 @@ $(PARTITION)/reports/global_route_congestion.png: $(PARTITION)/reports/6_global_
 
 -include flow/top.mk
 include scripts/checks.mk
+include scripts/reset_crossings.mk
 include scripts/signoff_checks.mk
 include eco/source.mk
 include dpp16/source.mk
