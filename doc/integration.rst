@@ -355,8 +355,11 @@ alone or together.
      - 8 axil_clk cycles
      - the AXI4-Lite slave and SCRATCH
    * - trst_n
-     - 4 tck cycles
-     - the TAP, test_mode and the BIST start request
+     - 4 tck cycles, and low at power-up, since the TAP has no power-on reset
+     - the TAP, test_mode and the BIST start request. The TAP leaves reset at
+       the second rising tck edge after trst_n rises and ignores TMS until
+       then, so an IR scan from Test-Logic-Reset starts at the third rising
+       edge.
 
 The constraints bound the path from each reset pin to one period of its
 domain and check no hold on it, so the models carry a setup check for each
@@ -871,8 +874,9 @@ Clocks and resets
        edge. Asynchronous to clk and axil_clk.
    * - rst_n, axil_rst_n, trst_n
      - Active low, asserted at any time, held for at least 16 clk, 8 axil_clk
-       and 4 tck cycles. In shift and capture rst_n and axil_rst_n must be
-       held high (scan/test_sequences.txt lists the levels of each mode).
+       and 4 tck cycles. trst_n must also be low at power-up (see Resets).
+       In shift and capture rst_n and axil_rst_n must be held high
+       (scan/test_sequences.txt lists the levels of each mode).
    * - scan_en
      - Constant within a mode, low in func, capture and bist.
 

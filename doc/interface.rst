@@ -29,7 +29,8 @@ while the core is in reset. The ADC value captured by the ADC port register at
 clock edge e carries the time stamp T(e), the value that the time base
 register takes at the same edge. Time stamps in packets are therefore the
 stamps of samples, and two samples captured k edges apart differ by exactly k
-unless the time base was loaded between them.
+unless the time base was loaded between them. T wraps from 2^48 - 1 to 0,
+which is a step of one and restarts nothing.
 
 If rst_n is sampled high at clk edge r after being low, the synchronized core
 reset is released after edge r + 1. The time base sits behind one more
@@ -45,7 +46,9 @@ time base with ext_sync.
 ext_sync is registered at the top. If it is sampled high at edge e after
 being low at edge e - 1, the time base takes TIME_PRESET at edge e + 1. The
 sample captured at edge e + 1 has the time stamp TIME_PRESET, and counting
-goes on from there. A load restarts the filters of every partition (see
+goes on from there. After rst_n, the first rise that can load is one sampled
+high at edge r + 4 after a low at r + 3, and a level high before that loads
+nothing. A load restarts the filters of every partition (see
 `Filter restart`_). The partitions see the load as a break in the
 sequence of time stamps. A load of exactly the value that T would have taken
 anyway therefore changes nothing and restarts nothing.
@@ -112,7 +115,8 @@ driver and a 20 fF load.
      - in
      - 1
      -
-     - TAP reset, at least 4 tck cycles
+     - TAP reset, at least 4 tck cycles, and low at power-up, since the TAP
+       has no power-on reset
    * - ``adc_ch00`` to ``adc_ch11``
      - in
      - 14
@@ -336,7 +340,7 @@ request to the core side.
      - Response
    * - any address with [1:0] ≠ 0
      - SLVERR, nothing written, read data 0
-   * - 0x0000 to 0x0028, listed below
+   * - 0x0000 to 0x0028, the addresses listed below (0x000C is not one)
      - OKAY
    * - 0x1000 to 0x1FFF
      - partition registers, OKAY. A write needs wstrb[1:0] = 2'b11, or it
@@ -349,10 +353,13 @@ registers take byte strobes, and a partial write changes only the strobed
 bytes.
 
 Core-side addresses (0x0010 to 0x0024 and the partitions) are accepted only
-while the core is ready (STATUS bit 0). While it is not, AWREADY, WREADY and
-ARREADY stay low for these addresses and the transfer waits. A core-side
-transfer that was accepted before the core dropped out of ready ends with
-SLVERR and read data 0.
+while the core is ready (STATUS bit 0). An address that gets SLVERR or DECERR
+is answered at once, also while the core is not ready. For the other
+core-side addresses AWREADY, WREADY and ARREADY stay low while the core is
+not ready, and the transfer waits. A partition write with wstrb[1:0] other
+than 2'b11 waits in the same way before it gets SLVERR. A core-side transfer
+that was accepted before the core dropped out of ready ends with SLVERR and
+read data 0, apart from the case under rst_n given in `Where requests meet`_.
 
 Global registers
 ----------------
@@ -616,7 +623,9 @@ size of that jump in LSB, taken to the end of the range farther from v for a
 smaller shift. If E is at least 1, BASELINE_VALUE is within 1 LSB of v after
 at most 2^s × ln E samples and equals v after at most 2^s × (ln E + 1)
 samples, counted from the sample at which the register changes. Samples in
-which the average is frozen do not count.
+which the average is frozen do not count. BASELINE_VALUE shows bits [15:0] of
+the average, which wrap while it lies outside the 16-bit range after a
+BASELINE write.
 
 For example, with v = 100 settled at BLR_SHIFT 8, a write of 12 makes
 BASELINE_VALUE read 6 at once (E = 94). It is back within 1 LSB of 100 after
@@ -700,6 +709,9 @@ has these effects at the ports:
 - Energies of events that trigger after the window count the data before the
   restart as zero.
 
+From the release of a core reset to the end of the first 2L + G samples of the
+restart that follows, no crossing is detected or counted.
+
 The energy comes after the window has closed only for short windows, with
 k + l = 2 at every D and with k + l = 3 or 4 at D = 4. For example, with
 k = l = 1 and D = 8 the window of an event ends with the last sample c of
@@ -739,7 +751,8 @@ a test must not depend on where inside a bound the design sits.
      - the baseline freeze starts and ends within 2 samples of the points
        given in `Baseline value`_
    * - decision of a sample
-     - LOST and DEAD include it within 10 cycles, DEAD to within 8 samples
+     - LOST and DEAD include it within 10 cycles. DEAD may differ from the
+       number of dead samples by up to 8 either way.
    * - trigger of an event
      - EVENTS includes it, and PILEUP a flagged record, no later than the
        cycle in which its record leaves the partition
@@ -882,7 +895,8 @@ Resets at the ports
    * - ``rst_n``
      - TVALID is low. A packet cut by the reset ends without TLAST, and the
        link controller must discard it. With core_ready at 0, core-side
-       AXI4-Lite accesses wait, and an accepted one ends with SLVERR. ID,
+       AXI4-Lite accesses wait, and an accepted one ends with SLVERR unless
+       the core had already completed it (see `Where requests meet`_). ID,
        VERSION, STATUS and SCRATCH stay accessible. The TAP works, and
        BIST_STATUS bit 1 reads 1.
      - core_ready is 1 from edge r + 2, with r as in `Time stamps and sample
@@ -894,13 +908,16 @@ Resets at the ports
      - All AXI4-Lite outputs are low. The core runs on, and the stream goes
        on. A core-side access already handed to the core completes there (a
        write is performed whole), and its response is lost.
-     - The slave accepts transfers two axil_clk edges after the release, and
-       a core-side transfer as soon as the acknowledge of any earlier one has
-       fallen. SCRATCH is 0.
+     - The slave's reset is released at the second axil_clk edge after the
+       pin rises, so READY rises at the third edge at the earliest and the
+       first handshake is at the fourth. A core-side transfer is accepted
+       only once the acknowledge of any earlier one has fallen. SCRATCH is 0.
    * - ``trst_n``
      - The TAP is in Test-Logic-Reset with IDCODE selected, and test_mode
        is 0. A BIST run goes on.
-     - The BIST status can be read as before.
+     - The TAP leaves reset at the second rising tck edge after trst_n rises
+       and ignores TMS until then, so an IR scan from Test-Logic-Reset starts
+       at the third rising edge. The BIST status can be read as before.
 
 A BIST run holds the core in an internal reset from its start until all five
 engines are done, and the ports then behave as under rst_n, with core_ready
@@ -909,6 +926,9 @@ register is back at its reset value, among them TIME_PRESET, the partition
 settings, the counters and BASELINE_VALUE. The run's result is kept outside
 that reset, in STATUS bits 1 and 2, bits [5:1] of each partition's STATUS and
 the BIST status of the TAP. SCRATCH keeps its value.
+
+At the end of a run STATUS bits 1 and 2 rise one clk cycle before bit 0 (bit 2
+only if the run passed).
 
 
 Test access
@@ -1006,8 +1026,11 @@ Where requests meet
        transfer on the other channel can pass it: a pending core-side read
        does not block a write, and the other way round.
    * - rst_n during an accepted core-side transfer
-     - SLVERR, read data 0. A write may have been performed before the reset,
-       which then clears the register in any case.
+     - SLVERR, read data 0, unless the core completed the access no later
+       than the second clk edge after rst_n fell. Such a transfer ends OKAY,
+       and a read returns the value from before the reset. A write that ends
+       with SLVERR may still have been performed, and the reset then clears
+       the register in any case.
    * - axil_rst_n during a core-side transfer
      - The response is lost. The core side finishes the access, and a write
        is performed whole or not at all, never in part.
@@ -1056,9 +1079,10 @@ Where requests meet
        and TIME_PRESET_HI are separate writes, and a load between them takes
        the new low half with the old high half.
    * - BIST_START while the core is in reset
-     - Refused. The request is acknowledged without a run, also when it is
-       still pending as rst_n is released. BIST_STATUS bit 1 shows the
-       reset. A BIST_START whose Update-DR falls after rst_n has risen runs.
+     - Refused. The request is acknowledged without a run, and BIST_STATUS
+       bit 1 shows the reset. A BIST_START whose Update-DR falls after rst_n
+       has risen runs. One whose Update-DR falls less than one tck cycle
+       before rst_n rises may run or be refused.
    * - BIST_START while a run is in progress
      - Ignored. The run goes on.
    * - BIST_STATUS while a run is in progress
@@ -1070,11 +1094,12 @@ Where requests meet
      - The run goes on, and its status can be read once the TAP is set up
        again.
    * - An access in the first cycle after a reset
-     - After axil_rst_n, the slave's own reset is released two axil_clk
-       edges after the pin, and it then answers as usual, with READY one
-       cycle after VALID. After rst_n, core-side addresses wait for
-       core_ready. After trst_n, the first IR scan selects an instruction as
-       usual.
+     - After axil_rst_n, the slave's reset is released at the second
+       axil_clk edge after the pin rises, so READY rises at the third edge at
+       the earliest and the first handshake is at the fourth. After rst_n,
+       core-side addresses wait for core_ready. The TAP leaves reset at the
+       second rising tck edge after trst_n rises and ignores TMS until then,
+       so an IR scan from Test-Logic-Reset starts at the third rising edge.
 
 
 16-channel derivative
