@@ -10,18 +10,27 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # Levels. The 16-channel derivative runs the same rules in a make of its own
-# (VARIANT=dpp16, see dpp16/dpp16.mk) on its patched copy of the sources.
+# (VARIANT=dpp16, see dpp16/dpp16.mk) on its patched copy of the sources, and
+# so do the tops of releases 1.2 and 2.2 (VARIANT=release12 and release22, see
+# flow/release_top.mk), on the partitions of releases 1.1 and 2.0.
 PARTITION_CONSTRAINTS := constraints/dpp_partition
 TOP_CONSTRAINTS := constraints/moraine_dpp
-ifeq ($(VARIANT),dpp16)
-BUILD := build/dpp16
+ifneq ($(filter dpp16 release22,$(VARIANT)),)
+BUILD := build/$(VARIANT)
 PARTITION_DESIGN := dpp16_partition
 TOP_DESIGN := moraine_dpp16
-RTL := $(sort $(wildcard build/dpp16/source/rtl/*.sv))
+RTL := $(sort $(wildcard build/$(VARIANT)/source/rtl/*.sv))
 PARTITION_SETTINGS := dpp16/flow/partition_settings.tcl
 TOP_SETTINGS := dpp16/flow/top_settings.tcl
 TOP_FLOORPLAN_LISTED := --pending signoff/pending --listed outline=dpp16_outline
 PARTITION_FILL_OPTIONS := --narrow
+else ifeq ($(VARIANT),release12)
+BUILD := build/release12
+PARTITION_DESIGN := dpp_partition
+TOP_DESIGN := moraine_dpp
+RTL := $(sort $(wildcard build/release12/source/rtl/*.sv))
+PARTITION_SETTINGS := flow/partition/settings.tcl
+TOP_SETTINGS := flow/top/settings.tcl
 else
 BUILD := build
 PARTITION_DESIGN := dpp_partition
@@ -283,6 +292,7 @@ include dpp16/dpp16.mk
 include dpp16_eco/source.mk
 include release12/source.mk
 include release22/source.mk
+include flow/release_top.mk
 include dpp16_eco/eco.mk
 include dpp16_eco/netlist.mk
 include flow/eco/eco.mk

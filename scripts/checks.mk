@@ -13,7 +13,7 @@ CASES := tests/cases
 
 # Build under test: the benches' design and SRAM count, and the chapter of the
 # interface specification that the sequences take the test access from
-ifeq ($(VARIANT),dpp16)
+ifneq ($(filter dpp16 release22,$(VARIANT)),)
 DUT_PORTS := dpp16/netlist/moraine_dpp16_ports.svh
 DUT_SRAMS := 22
 FOUR_STATE_BAD := $(CASES)/four_state_bad/moraine_dpp.v dpp16/netlist/four_state_bad/moraine_dpp16.v
