@@ -6,15 +6,16 @@
 
 # release_top: release, partition folder, partition design, top design,
 # partition's sign-off configuration, make variables of the partition's
-# netlist, own checks
+# netlist, own checks, release number, extra hand-off files
 define release_top
 $(1)_made := $(2)/views/$(3).lef $(2)/8_final.odb $(2)/9_fill.odb $(2)/final/$(3)_filled.gds
 $(1)_make = $$(MAKE) --no-print-directory VARIANT=$(1) ECO=build/$(1)/unused METAL_ECO=build/$(1)/unused \
 	PARTITION=$(2) PARTITION_VIEWS=$(2)/views $(6) TOP_SIGNOFF_CONFIG=signoff/$(4)_$(1).toml \
 	IR_PARTITION_REPORT=build/signoff/$(5)/report.json IR_TOP_REPORT=build/signoff/$(4)_$(1)/report.json \
+	RESET_CROSSINGS_PARTITION=$(2)/final/$(3)_filled.v \
 	$$(foreach file,$$($(1)_made),-o $$(file))
 
-.PHONY: $(1)-signoff $(1)-signoff-partition $(1)-checks
+.PHONY: $(1)-signoff $(1)-signoff-partition $(1)-checks $(1)-handoff
 
 # A plan that would run a partition stage or synthesise the partition stops
 # the target before it starts.
@@ -38,10 +39,15 @@ $(1)-signoff: $(1)-top-fill $(1)-top-views $(1)-signoff-partition
 
 $(1)-checks: build/$(1)/source/patches.txt $(1)-partition
 	+$$($(1)_make) -k $(7)
+
+# Hand-off: the release's file set, with its RTL patches
+$(1)-handoff: build/$(1)/source/patches.txt $(1)-partition
+	+$$($(1)_make) HANDOFF=build/$(1)/handoff HANDOFF_RELEASE=$(8) \
+		HANDOFF_EXTRA="$$(foreach patch,$$(sort $$(wildcard $(1)/rtl/*.patch)),$(1)/rtl=$$(patch)) $(9)" handoff-files
 endef
 
 RELEASE_CHECKS := scan-report scan-shift four-state bist-netlist hold-buffers power-sources flat-timing \
-	partition-timing models-flat density topmetal2 ir-total antenna-strict chip-check
+	partition-timing models-flat density topmetal2 ir-total antenna-strict chip-check reset-crossings
 
 .PHONY: release12-partition release22-partition
 
@@ -51,6 +57,11 @@ release22-partition: $(DPP16_SOURCE)/patches.txt
 	$(MAKE) VARIANT=dpp16 partition-views build/dpp16/partition/final/dpp16_partition_filled.gds
 
 $(eval $(call release_top,release12,build/eco/partition,dpp_partition,moraine_dpp,dpp_partition_eco,\
-	NETLIST_PARTITION=build/eco/partition/final/dpp_partition_filled.v,$(RELEASE_CHECKS)))
+	NETLIST_PARTITION=build/eco/partition/final/dpp_partition_filled.v,$(RELEASE_CHECKS),1.2,\
+	eco/dpp_partition=build/eco/partition/reports/eco_measure.rpt))
 $(eval $(call release_top,release22,build/dpp16/partition,dpp16_partition,moraine_dpp16,dpp16_partition,,\
-	$(RELEASE_CHECKS) spare-list))
+	$(RELEASE_CHECKS) spare-list,2.2,spares=build/dpp16/partition/reports/dpp16_partition_spares.txt \
+	spares=build/release22/top/reports/moraine_dpp16_spares.txt))
+
+# The hand-off of release 1.2 carries the measurements of 1.1's partition ECO.
+release12-handoff: eco-partition-report

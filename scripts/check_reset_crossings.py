@@ -578,6 +578,7 @@ class Check:
         self.resets = resets
         self.clocks = clocks
         self.undecided = []
+        self.tied_clock = []
         self.values = {design.constant["1'b0"]: 0, design.constant["1'b1"]: 1}
         self.held = {}
         for name, value in held.items():
@@ -701,6 +702,8 @@ class Check:
                         self.undecided.append(f"{name}: {kind} pin {unconnected[0]} is not connected")
                         continue
                     constant, _ = dependence(function, names, fixed)
+                    if constant == 1 and pins[model.clock_pins[0]] in self.values:
+                        continue
                     if constant == 1:
                         self.undecided.append(f"{name}: held in {kind} with the held nets in place")
                     elif constant is None:
@@ -726,13 +729,17 @@ class Check:
                 self.undecided.append(f"{register.name}: clock pin not connected")
                 continue
             register.clock, problem = self.clock_of(register.clock_net)
-            if problem:
+            if register.clock_net in self.values:
+                # A register on a tied clock (a spare cell) never captures, so it
+                # receives nothing and its output moves only with its clear.
+                self.tied_clock.append(register.name)
+            elif problem:
                 self.undecided.append(f"{register.name}: no clock found, {problem}")
             register.first_stage = any(pattern.search(register.name) for pattern in synchronizer_first)
 
         # data inputs, each in the domain of the clock it is checked against
         for register in self.registers:
-            if self.design.cells[register.cell][1].kind != "macro":
+            if self.design.cells[register.cell][1].kind != "macro" and register.clock is not None:
                 for net in register.data:
                     self.receivers.append((net, register.clock, register.first_stage))
         for index, (name, model, pins) in enumerate(self.design.cells):
@@ -940,8 +947,11 @@ def main():
     clock_counts = Counter(register.clock for register in registers)
     for clock in arguments.clock:
         say(f"  {clock:<12} {clock_counts.get(clock, 0):>7}")
-    if clock_counts.get(None):
-        say(f"  {'(none)':<12} {clock_counts[None]:>7}")
+    if check.tied_clock:
+        say(f"  {'tied':<12} {len(check.tied_clock):>7}  (spare registers, which never capture)")
+    undecided_clock = clock_counts.get(None, 0) - len(check.tied_clock)
+    if undecided_clock:
+        say(f"  {'(none)':<12} {undecided_clock:>7}")
     say()
 
     say("Clear nets")
