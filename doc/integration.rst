@@ -337,9 +337,13 @@ at fast. In a chip the chip's clock driver takes that place.
 Resets
 ======
 
-All three resets are active low, assert asynchronously and are released
-through a synchronizer in their own domain. They may assert at any time,
-alone or together.
+All three resets are active low, may assert at any time, alone or together,
+and are released through a synchronizer in their own domain. The core and
+the AXI4-Lite slave enter reset on the second edge of their clock after the
+pin falls, so that every register that feeds the other of the two domains
+changes only on a clock edge, and the AXI4-Lite outputs are held low from the
+pin's fall on. In releases 1.0 to 2.1 both asserted with the pin. The TAP's
+reset asserts with trst_n.
 
 .. list-table::
    :header-rows: 1

@@ -236,8 +236,8 @@ clk.
    * - ``rst_n``
      - in
      - 1
-     - core reset from the top, already synchronized (asynchronous assertion,
-       synchronous release)
+     - core reset from the top, already synchronized (asserted and released
+       on clk edges; in releases 1.0 to 2.1 asserted with the pin)
    * - ``adc_data``
      - in
      - 42
@@ -893,7 +893,9 @@ Resets at the ports
      - While asserted
      - After release
    * - ``rst_n``
-     - TVALID is low. A packet cut by the reset ends without TLAST, and the
+     - The core enters reset at the second clk edge after the pin falls
+       (releases 1.0 to 2.1: at once), and from then on TVALID is low. A
+       packet cut by the reset ends without TLAST, and the
        link controller must discard it. With core_ready at 0, core-side
        AXI4-Lite accesses wait, and an accepted one ends with SLVERR unless
        the core had already completed it (see `Where requests meet`_). ID,
@@ -905,7 +907,10 @@ Resets at the ports
        before it can trigger. The first packet on the stream is a whole
        packet.
    * - ``axil_rst_n``
-     - All AXI4-Lite outputs are low. The core runs on, and the stream goes
+     - All AXI4-Lite outputs are low from the pin's fall on. The slave
+       itself enters reset at the second axil_clk edge after it, and a
+       transfer that it takes at the first or second edge is served,
+       although the port no longer shows READY. The core runs on, and the stream goes
        on. A core-side access already handed to the core completes there (a
        write is performed whole), and its response is lost.
      - The slave's reset is released at the second axil_clk edge after the
@@ -988,7 +993,8 @@ in progress therefore shows done = 0 and no pass bits, and a run with no
 fault ends with 0xFFFFD. A run takes
 about 10,260 clk cycles, 79 us at 130 MHz.
 
-From release 2.1 on, rst_n clears done and the pass bits as it falls. A
+In releases 1.2, 2.1 and 2.2, rst_n clears done and the pass bits of
+BIST_STATUS as it falls. A
 Capture-DR at any rising tck edge after rst_n has fallen reads done = 0,
 bit 1 = 1 and every pass bit 0 (0x00002, and 0x000002 in the derivative), also
 when BIST_STATUS was selected before the reset and the last run found a fault.
@@ -1088,8 +1094,9 @@ Where requests meet
    * - BIST_STATUS while a run is in progress
      - done = 0 and all pass bits 0. The final status appears once done is 1.
    * - rst_n during a run
-     - The run stops at once, and done and the fail bits are cleared. The
-       SRAM contents are discarded with the reset.
+     - The run stops at the second clk edge after rst_n falls (releases 1.0
+       to 2.1: at once), and done and the fail bits are cleared. The SRAM
+       contents are discarded with the reset.
    * - trst_n during a run
      - The run goes on, and its status can be read once the TAP is set up
        again.

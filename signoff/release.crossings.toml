@@ -12,21 +12,21 @@ reason = "The BIST start request and its acknowledge form a four-phase handshake
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.async_stages[1]", "rst_n"]
+from = ["u_core_reset.sync_stages[1]", "rst_n"]
 to = ["u_test_control.u_core_reset_sync.meta"]
-reason = "The core reset's state reaches BIST_STATUS through a two-flop bit_synchronizer in tck. It samples core_rst_n, which is the rst_n pin itself in test mode."
+reason = "The core reset's state reaches BIST_STATUS through a two-flop bit_synchronizer in tck. It samples the core's reset, the synchronously asserted copy, which is the rst_n pin itself in test mode."
 
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.async_stages[1]", "rst_n"]
 to = ["u_test_control.u_done_sync.*", "u_test_control.u_core_reset_sync.*"]
-reason = "The core reset, which is the rst_n pin itself in test mode, also clears the tck-side done and core-reset synchronizers, at once, so that done falls with the fail bits. It is released while done_all is still low, and into the first stage of the core-reset synchronizer, whose second stage holds its reset value for that tck cycle, so the release needs no timing against tck."
+reason = "The core reset's asynchronously asserted copy, which is the rst_n pin itself in test mode, also clears the tck-side done and core-reset synchronizers as the pin falls, two clk edges before the fail bits clear. It is released at the same clk edge as the core's copy, while done_all is still low, and into the first stage of the core-reset synchronizer, whose second stage holds its reset value for that tck cycle, so the release needs no timing against tck."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_memory_bist.fail", "u_partition*.bist_fail"]
 to = ["u_jtag_tap.dr_shift"]
-reason = "The engines' fail bits hold still from the end of a run until the next start or the core reset, and test_control ANDs each pass bit with the synchronized done. The core reset clears that done in tck at the same time as the fail bits, so the TAP captures the bits only once done has crossed and never while they move."
+reason = "The engines' fail bits hold still from the end of a run until the next start or the core reset, and test_control ANDs each pass bit with the synchronized done. The pin's copy of the core reset clears that done in tck two clk edges before the fail bits clear, so the TAP captures the bits only once done has crossed and never while they move."
 
 [[crossing]]
 scheme = "static"
