@@ -53,7 +53,8 @@ SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
 run = @echo "$(2)"; mkdir -p $(dir $(2)); start=$$(date +%s%3N); $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }; \
 	echo "elapsed $$(( $$(date +%s%3N) - start )) ms" | tee -a $(2)
 
-.PHONY: bench-partition-eco bench-top-eco equivalence-partition-eco equivalence-top-eco
+.PHONY: bench-partition-eco equivalence-partition-eco
+.PHONY: check-floorplan-partition check-floorplan-top flow-gate-partition flow-gate-top
 .PHONY: all synth synth-partition synth-top partition-floorplan partition-grid partition-scan \
 	partition-place partition-clock partition-global-route partition-route partition-final partition-fill \
 	partition-views partition-gds partition-image partition-congestion-image check-floorplan check-floorplan-case flow-gate \
@@ -294,10 +295,7 @@ include dpp16_eco/source.mk
 include release12/source.mk
 include release22/source.mk
 include flow/release_top.mk
-include dpp16_eco/eco.mk
-include dpp16_eco/netlist.mk
 include flow/eco/eco.mk
-include flow/eco/checks.mk
 
 # Pictures of both routed levels for the documents, cut to a few colours so
 # that they stay small
@@ -310,11 +308,15 @@ doc/images/$(TOP_DESIGN)_routed.png: $(TOP)/reports/8_final.png
 	$(call shrink_image,$<,$@)
 
 # Floorplan and scan checks of both levels
-check-floorplan: $(PARTITION)/4_place.odb $(TOP)/4_place.odb
+check-floorplan: check-floorplan-partition check-floorplan-top
+
+check-floorplan-partition: $(PARTITION)/4_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level partition --def $(PARTITION)/4_place.def \
 		--lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) \
 		--settings $(PARTITION_SETTINGS) --floorplan $(PARTITION)/floorplan/floorplan.json \
 		--limits signoff/$(PARTITION_DESIGN).limits.toml
+
+check-floorplan-top: $(TOP)/4_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP)/4_place.def \
 		--lef $(CELL_LEF) $(addprefix --lef ,$(SRAM_LEFS)) --lef $(PARTITION_VIEWS)/$(PARTITION_DESIGN).lef \
 		--settings $(TOP_SETTINGS) --floorplan $(TOP)/floorplan/floorplan.json \
@@ -328,9 +330,13 @@ check-floorplan-case:
 		--limits signoff/$(PARTITION_DESIGN).limits.toml
 
 # Flow gate on the last stage of each level
-flow-gate: $(PARTITION)/8_final.odb $(TOP)/8_final.odb
-	$(PYTHON) scripts/flow_gate.py --report partition=$(PARTITION)/reports/8_final.gate \
-		--report top=$(TOP)/reports/8_final.gate --pending signoff/pending
+flow-gate: flow-gate-partition flow-gate-top
+
+flow-gate-partition: $(PARTITION)/8_final.odb
+	$(PYTHON) scripts/flow_gate.py --report partition=$(PARTITION)/reports/8_final.gate --pending signoff/pending
+
+flow-gate-top: $(TOP)/8_final.odb
+	$(PYTHON) scripts/flow_gate.py --report top=$(TOP)/reports/8_final.gate --pending signoff/pending
 
 # The gate must fail on the committed bad stage report.
 flow-gate-case:
@@ -344,7 +350,7 @@ early-partition: $(PARTITION)/4_place.odb
 	$(SIGNOFF) run signoff/$(PARTITION_DESIGN).toml --early $(PARTITION)/4_place.def --out $(BUILD)/signoff/ci_early_partition
 
 early-top: $(TOP)/4_place.odb
-	$(SIGNOFF) run signoff/$(TOP_DESIGN).toml --early $(TOP)/4_place.def --out $(BUILD)/signoff/ci_early_top
+	$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) --early $(TOP)/4_place.def --out $(BUILD)/signoff/ci_early_top
 
 # The last netlist of each level's flow against its RTL
 equivalence: equivalence-partition equivalence-top
@@ -357,14 +363,11 @@ equivalence-top: $(TOP)/8_final.odb
 	$(call run,$(EQUIVALENCE) --level $(TOP_DESIGN) --netlist $(TOP)/8_final.v --black-box $(PARTITION_DESIGN) \
 		--output $(BUILD)/equivalence/top $(addprefix --liberty ,$(SLOW_LIBS)) $(RTL),$(BUILD)/equivalence/top.log)
 
-# The ECO's routed netlists against the patched RTL
+# The partition ECO's routed netlist against the patched RTL
 equivalence-partition-eco: build/eco/partition/2_route.odb
 	$(call run,$(EQUIVALENCE) --level dpp_partition --netlist build/eco/partition/2_route.v \
 		--output build/equivalence/partition_eco $(addprefix --liberty ,$(SLOW_LIBS)) $(ECO_RTL),build/equivalence/partition_eco.log)
 
-equivalence-top-eco: build/eco/top/2_route.odb
-	$(call run,$(EQUIVALENCE) --level moraine_dpp --netlist build/eco/top/2_route.v --black-box dpp_partition \
-		--output build/equivalence/top_eco $(addprefix --liberty ,$(SLOW_LIBS)) $(ECO_RTL),build/equivalence/top_eco.log)
 
 # Bench runs. With --only the best verdict is PARTIAL, which runs listed in
 # signoff/pending still reach; OPEN, FAIL or anything else fails.
@@ -376,7 +379,7 @@ bench-partition:
 
 bench-top:
 	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run signoff/$(TOP_DESIGN).toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci_top \
+	$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci_top \
 		| tee $(BUILD)/signoff/ci_top.log
 	tail -1 $(BUILD)/signoff/ci_top.log | grep -q '^SIGNOFF PARTIAL'
 
@@ -386,44 +389,35 @@ bench-partition-eco: eco-source
 		| tee build/signoff/ci_partition_eco.log
 	tail -1 build/signoff/ci_partition_eco.log | grep -q '^SIGNOFF PARTIAL'
 
-bench-top-eco: eco-source
-	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/moraine_dpp_eco.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci_top_eco \
-		| tee build/signoff/ci_top_eco.log
-	tail -1 build/signoff/ci_top_eco.log | grep -q '^SIGNOFF PARTIAL'
 
 # Continuous integration
 # Every step runs even after one has failed (-k), so that a run shows all
-# that is wrong, and CI fails if any did.
-# The derivative's list runs beside the releases' in a make of its own; each
-# list runs one step at a time.
+# that is wrong, and CI fails if any did. The lists of releases 1.2 and 2.2
+# run side by side, each one step at a time. Release 1.2's partition is
+# release 1.0's, placed and routed anew, with release 1.1's ECO on it; release
+# 2.2's is release 2.0's.
+.PHONY: ci ci-release12 ci-release22 ci-cases
+
 ci:
-	$(MAKE) dpp16-source dpp16-eco-source
-	$(MAKE) -j3 ci-release dpp16-ci ci-dpp16-eco
+	$(MAKE) release12-source release22-source
+	$(MAKE) -j3 ci-release12 ci-release22 ci-cases
 
-# Release 2.1's bench, mutants and coverage, and its cases on 2.0's RTL. Its
-# layout stage runs in dpp16-ci, after 2.0's top.
-.PHONY: ci-dpp16-eco bench-top-dpp16-eco
-ci-dpp16-eco:
-	$(MAKE) -j1 -k bench-top-dpp16-eco dpp16-eco-cases-on-release dpp16-eco-cases-on-release-case \
-		dpp16-metal-eco-masks-case
+ci-release12:
+	$(MAKE) -j1 -k bench-partition-eco eco-model-check check-floorplan-partition early-partition \
+		equivalence-partition-eco release12-ci
 
-bench-top-dpp16-eco: $(DPP16_ECO_SOURCE)/patches.txt
-	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/moraine_dpp16_eco.toml --only lock,design,bench,mutants,coverage -j 8 \
-		--out build/signoff/ci_top_dpp16_eco | tee build/signoff/ci_top_dpp16_eco.log
-	tail -1 build/signoff/ci_top_dpp16_eco.log | grep -q '^SIGNOFF PARTIAL'
+ci-release22:
+	$(MAKE) -j1 -k dpp16-model-check dpp16-spare-list-case
+	$(MAKE) -j1 -k VARIANT=dpp16 bench-partition partition-views check-floorplan-partition early-partition \
+		equivalence-partition flow-gate-partition
+	$(MAKE) -j1 -k release22-ci
 
-.PHONY: ci-release
-ci-release:
-	$(MAKE) -j1 -k bench-partition bench-top synth partition-views partition-gds top-gds top-views top-views-case \
-		early-partition early-top \
-		equivalence-partition equivalence-top check-floorplan check-floorplan-case flow-gate flow-gate-case \
-		power-sources power-sources-case topmetal2 topmetal2-case flat-timing flat-timing-case \
-		partition-timing partition-timing-case models-flat models-flat-case handoff-case density-case \
-		fill-gds-case ir-total-case antenna-strict-case chip-check chip-check-case \
-		bench-partition-eco bench-top-eco eco-model-check eco-cases-on-release eco-cases-on-release-case \
-		eco-partition-views eco-partition-fill eco-top-views eco-top-fill equivalence-partition-eco equivalence-top-eco
+# Bad cases of our own checks that need no layout, and the new cases on the
+# RTL of releases 1.1 and 2.1
+ci-cases:
+	$(MAKE) -j1 -k check-floorplan-case flow-gate-case reset-crossings-case \
+		release12-cases-on-release release12-cases-on-release-case \
+		release22-cases-on-release release22-cases-on-release-case
 
 # Full sign-off: every level from its RTL to GDS, the sign-off command on each
 # level (partition first, since the top's levels check reads its verdict), then
@@ -443,25 +437,17 @@ signoff-top: top-fill signoff-partition
 	$(SIGNOFF) run signoff/$(TOP_DESIGN).toml $(SIGNOFF_FLAGS) -j 8 | tee build/signoff/$(TOP_DESIGN).log
 	tail -1 build/signoff/$(TOP_DESIGN).log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 
-# Release 1.1: the ECO's configurations of both levels on the ECO's layouts,
-# after release 1.0's, the partition first for the top's levels check.
-.PHONY: signoff-partition-eco signoff-top-eco
-
-signoff-partition-eco: eco-partition-views eco-partition-fill | signoff-top
-	$(SIGNOFF) run signoff/dpp_partition_eco.toml $(SIGNOFF_FLAGS) -j 8 | tee build/signoff/dpp_partition_eco.log
-	tail -1 build/signoff/dpp_partition_eco.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
-
-signoff-top-eco: eco-top-views eco-top-fill signoff-partition-eco
-	$(SIGNOFF) run signoff/moraine_dpp_eco.toml $(SIGNOFF_FLAGS) -j 8 | tee build/signoff/moraine_dpp_eco.log
-	tail -1 build/signoff/moraine_dpp_eco.log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
-
-# The derivative follows the releases, and runs even where they fail.
-signoff: signoff-top signoff-top-eco
-	status=0; $(MAKE) -k checks signoff-checks eco-checks || status=1; \
-		$(MAKE) dpp16-signoff || status=1; \
-		$(MAKE) -k dpp16-metal-eco-signoff dpp16-metal-eco-checks dpp16-metal-eco-equivalence dpp16-metal-eco-masks \
-			dpp16-metal-eco-paths dpp16-metal-eco-bist-reset dpp16-metal-eco-bist-reset-case \
-			dpp16-metal-eco-masks-case dpp16-metal-eco-edits-case \
-			dpp16-eco-cases-on-release dpp16-eco-cases-on-release-case || status=1; exit $$status
+# make signoff signs off releases 1.2 and 2.2: each release's partition and
+# new top (flow/release_top.mk), its own checks with their bad cases, and the
+# new cases on the RTL of releases 1.1 and 2.1. Each part runs even where
+# another has failed. The rules of releases 1.0, 1.1 and 2.0 above stay for
+# the partitions they build and for rebuilding those releases.
+signoff:
+	status=0; $(MAKE) release12-signoff || status=1; \
+		$(MAKE) release12-checks || status=1; \
+		$(MAKE) release22-signoff || status=1; \
+		$(MAKE) release22-checks || status=1; \
+		$(MAKE) -k -j1 release12-cases-on-release release12-cases-on-release-case release22-cases-on-release \
+			release22-cases-on-release-case dpp16-spare-list-case || status=1; exit $$status
 
 include flow/eco/patch.mk

@@ -4,18 +4,6 @@
 dpp16-%: $(DPP16_SOURCE)/patches.txt
 	$(MAKE) VARIANT=dpp16 $*
 
-# CI of the derivative: its bench, model and mutants, both levels' flows through
-# detailed routing with equivalence against its RTL, the early check, the
-# floorplan and scan check, and release 2.1's metal-only stage on 2.0's filled
-# top with its equivalence, its edit list's bad case and the netlist R30 case
-.PHONY: dpp16-ci dpp16-signoff
-
-dpp16-ci: $(DPP16_SOURCE)/patches.txt
-	$(MAKE) -j1 -k dpp16-model-check dpp16-spare-list-case
-	$(MAKE) -j1 -k VARIANT=dpp16 bench-partition bench-top synth partition-views top-route \
-		early-partition early-top equivalence-partition equivalence-top check-floorplan flow-gate \
-		metal-eco-fill metal-eco-equivalence metal-eco-edits-case metal-eco-bist-reset metal-eco-bist-reset-case
-
 # Sign-off of the derivative: the partition, then the top, then the project's
 # own checks on its layouts. The netlist benches and the test sequences take
 # the derivative's design and test access, so their bad cases run again on its

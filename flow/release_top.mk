@@ -6,7 +6,7 @@
 
 # release_top: release, partition folder, partition design, top design,
 # partition's sign-off configuration, make variables of the partition's
-# netlist, own checks, release number, extra hand-off files
+# netlist, own checks, release number, extra hand-off files, further CI steps
 define release_top
 $(1)_made := $(2)/views/$(3).lef $(2)/8_final.odb $(2)/9_fill.odb $(2)/final/$(3)_filled.gds
 $(1)_make = $$(MAKE) --no-print-directory VARIANT=$(1) ECO=build/$(1)/unused METAL_ECO=build/$(1)/unused \
@@ -15,7 +15,14 @@ $(1)_make = $$(MAKE) --no-print-directory VARIANT=$(1) ECO=build/$(1)/unused MET
 	RESET_CROSSINGS_PARTITION=$(2)/final/$(3)_filled.v \
 	$$(foreach file,$$($(1)_made),-o $$(file))
 
-.PHONY: $(1)-signoff $(1)-signoff-partition $(1)-checks $(1)-handoff
+.PHONY: $(1)-signoff $(1)-signoff-partition $(1)-checks $(1)-handoff $(1)-ci
+
+# CI of the top: its bench, mutants and coverage, its flow with the early
+# check, equivalence, floorplan and flow gate, and the layout checks of the
+# list given
+$(1)-ci: build/$(1)/source/patches.txt $(1)-partition
+	+$$($(1)_make) -j1 -k bench-top synth-top early-top equivalence-top check-floorplan-top flow-gate-top \
+		reset-crossings $(10)
 
 # A plan that would run a partition stage or synthesise the partition stops
 # the target before it starts.
@@ -46,8 +53,13 @@ $(1)-handoff: build/$(1)/source/patches.txt $(1)-partition
 		HANDOFF_EXTRA="$$(foreach patch,$$(sort $$(wildcard $(1)/rtl/*.patch)),$(1)/rtl=$$(patch)) $(9)" handoff-files
 endef
 
-RELEASE_CHECKS := scan-report scan-shift four-state bist-netlist hold-buffers power-sources flat-timing \
-	partition-timing models-flat density topmetal2 ir-total antenna-strict chip-check reset-crossings
+RELEASE_CHECKS := checks signoff-checks reset-crossings reset-crossings-case
+
+# Release 1.2's CI takes its top through fill and views, with the layout
+# checks that CI ran on release 1.0 and their bad cases.
+RELEASE12_CI := top-gds top-views top-views-case power-sources power-sources-case topmetal2 topmetal2-case \
+	flat-timing flat-timing-case partition-timing partition-timing-case models-flat models-flat-case \
+	handoff-case density-case fill-gds-case ir-total-case antenna-strict-case chip-check chip-check-case
 
 .PHONY: release12-partition release22-partition
 
@@ -58,10 +70,10 @@ release22-partition: $(DPP16_SOURCE)/patches.txt
 
 $(eval $(call release_top,release12,build/eco/partition,dpp_partition,moraine_dpp,dpp_partition_eco,\
 	NETLIST_PARTITION=build/eco/partition/final/dpp_partition_filled.v,$(RELEASE_CHECKS),1.2,\
-	eco/dpp_partition=build/eco/partition/reports/eco_measure.rpt))
+	eco/dpp_partition=build/eco/partition/reports/eco_measure.rpt,$(RELEASE12_CI)))
 $(eval $(call release_top,release22,build/dpp16/partition,dpp16_partition,moraine_dpp16,dpp16_partition,,\
 	$(RELEASE_CHECKS) spare-list,2.2,spares=build/dpp16/partition/reports/dpp16_partition_spares.txt \
-	spares=build/release22/top/reports/moraine_dpp16_spares.txt))
+	spares=build/release22/top/reports/moraine_dpp16_spares.txt,top-route))
 
 # The hand-off of release 1.2 carries the measurements of 1.1's partition ECO.
 release12-handoff: eco-partition-report
