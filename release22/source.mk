@@ -27,3 +27,31 @@ $(RELEASE22_SOURCE)/patches.txt: build/release22/stamps/source.sha
 	$(if $(RELEASE22_CASES),cd $(RELEASE22_SOURCE).new && $(PYTHON) model/generate.py $(basename $(notdir $(RELEASE22_CASES))))
 	printf '%s\n' $(RELEASE22_PATCHES) $(RELEASE22_CASES) > $(RELEASE22_SOURCE).new/patches.txt
 	mv $(RELEASE22_SOURCE).new $(RELEASE22_SOURCE)
+
+# The new case on release 2.1's RTL: reset_sweep must fail with the errors of
+# its own case, and the other eleven runs pass.
+RELEASE22_ON_RELEASE := \
+	--fails 'reset_sweep=read 0x001c \(command 773\), rst_n fell 0\.156 ns after its handshake: OKAY with data 0x00000000,' \
+	--fails 'reset_sweep=read 0x001c \(command 801\), rst_n fell 7\.156 ns after its handshake: OKAY with data 0x00000000,'
+
+.PHONY: release22-cases-on-release release22-cases-on-release-case
+
+# Sign-off ends in FAIL here by design, so its status is left to the check,
+# which fails on a missing or unreadable report.
+release22-cases-on-release: $(RELEASE22_SOURCE)/patches.txt
+	rm -rf build/signoff/release22_on_release
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/moraine_dpp16_release22.toml -D rtl=_release --only design,bench -j 4 \
+		--out build/signoff/release22_on_release > build/signoff/release22_on_release.log 2>&1 || true
+	$(PYTHON) eco/check_on_release.py --design release22/designs/moraine_dpp16.json $(RELEASE22_ON_RELEASE) \
+		--out build/signoff/release22_on_release
+
+# The check must fail on sign-off results where the case fails for another
+# reason or a run is missing.
+release22-cases-on-release-case:
+	! $(PYTHON) eco/check_on_release.py --design release22/designs/moraine_dpp16.json $(RELEASE22_ON_RELEASE) \
+		--out release22/tests/on_release_bad > build/release22_on_release_case.log
+	grep -qF "ERROR on_release_bad: run reset_sweep lacks the case's error /read 0x001c \(command 801\)" \
+		build/release22_on_release_case.log
+	grep -q 'ERROR on_release_bad: run workload should pass but is fail' build/release22_on_release_case.log
+	grep -q 'ERROR on_release_bad: run time_load did not run' build/release22_on_release_case.log
