@@ -23,8 +23,13 @@ derivative's sign-off. No case of lost data, corruption or a hang was found.
 The three rows are known faults of releases 1.0, 1.1 and 2.0. Release 2.0
 keeps its RTL for them, because its base layers are released as signed off.
 R28 and R30 are fixed in metal in release 2.1, on 2.0's spare cells, and R29
-is settled in the interface specification of release 2.1. Releases 1.0 and
-1.1 have no spares and keep R28 and R30 as known faults.
+is settled in the interface specification of release 2.1. Release 1.2 fixes
+R28 and R30 for the 12-channel block.
+
+R31 and R32 come from a reading of the resets against the bridge between the
+AXI4-Lite slave and the register file, in releases 1.1 and 2.1. Both are
+fixed in releases 1.2 and 2.2, which are new layouts of the top level on the
+partitions of releases 1.1 and 2.0, whose RTL the fixes leave unchanged.
 
 Names of the form +test=... are runs of the top-level testbench against the
 reference model. Names such as s02 or t05 are synthesis and layout runs in the
@@ -392,7 +397,8 @@ that exists but has no result in the runs record yet is marked as such.
        registers hold ext_sync inverted, so their reset value reads as a
        sampled high, and the edge gate takes its inputs the other way round.
        In metal, a spare inverter (``spare_g22_0``, 40 um away) and the two
-       inputs of the existing gate swapped (run m02). Open for 1.0 and 1.1.
+       inputs of the existing gate swapped (run m02). Fixed in the RTL of
+       release 1.2 (release12/rtl/time_base.patch).
      - Release 2.1's copy of the bench. ``+test=resets`` holds ext_sync
        high from inside a 40-cycle rst_n until 560 cycles after its release,
        then raises a pulse six cycles before the release of a 100-cycle
@@ -440,7 +446,10 @@ that exists but has no result in the runs record yet is marked as such.
        metal, a spare MUX2 (``spare_g03_12``, 69 to 108 um from the four
        flops) as the AND of the two resets (run m02). The crossing entry of
        the fail bits restates its reason, and the new reset has an entry of
-       its own. Open for 1.0 and 1.1.
+       its own. Fixed in the RTL of release 1.2
+       (release12/rtl/test_control.patch), where the core reset's copy that
+       clears the two synchronizers is the one that asserts with the pin
+       (see R31).
      - Release 2.1's copy of the bench, ``+test=bist``, sections 10 to 13:
        four BIST runs, each followed by rst_n with BIST_STATUS selected and
        one Capture-DR at the first, second, third or fourth rising tck edge
@@ -454,3 +463,54 @@ that exists but has no result in the runs record yet is marked as such.
        (status f7bde1) and captures at the first to fourth edge. 2.1's
        netlist reads 000002 at each, and 2.0's reads fffffd at the first two
        (run m02).
+   * - R31
+     - serious
+     - rst_n falls in the clk cycle after the handshake of a core-side read
+       of TIME_PRESET_HI, which holds 0x1030. The register file's answer to
+       the bridge is cleared by the synchronously asserted core reset, two
+       clk edges after the pin, while the registers and partitions it reads
+       and writes were cleared by the pin at once. The read ends OKAY with
+       data 0, and a write in the same window is acknowledged OKAY and lost.
+       In silicon the clear meets the capture edge at any time, so a read can
+       return some bits cleared and others not. Known fault of releases 1.0
+       to 2.1.
+     - Releases 1.2 and 2.2: the whole core (top logic, partitions, FIFOs,
+       BIST engines and the test control's clk side) takes the synchronously
+       asserted copy, so the answer and all it reads or writes enter reset at
+       the same clk edge, the second after the pin falls. An access that the
+       core completed by then ends OKAY with the value from before the reset
+       (interface specification, "Where requests meet"). Only the TAP's
+       status synchronizers keep the copy that asserts with the pin (R30).
+     - ``+test=reset_sweep`` of releases 1.2 and 2.2, its last part: 124
+       trials with rst_n falling 1 ns later each time, from about seven clk
+       cycles before the handshake of a TIME_PRESET_HI read to nine after it,
+       each after a write of 0x1030 and with a 16-cycle reset, then the same
+       for THRESHOLD of channel 1 of partition 2. A read must end SLVERR with
+       data 0 or OKAY with the value from before the reset. Releases 1.1 and
+       2.1 give OKAY with data 0 in the eight trials 0.156 to 7.156 ns after
+       the handshake (``make release12-cases-on-release``,
+       ``release22-cases-on-release``), and 1.2 and 2.2 end those OKAY with
+       0x1030 (run n01). The clear meeting the capture edge in silicon is the
+       reset-crossing check's (``make reset-crossings``): 787 violations in
+       1.1's register file, 791 in 2.1's, none in 1.2 and 2.2 (run n01).
+   * - R32
+     - serious
+     - axil_rst_n falls shortly before the axil_clk edge of a read handshake
+       while the last core-side transfer was a write. The pin clears the
+       slave's READY registers at once, and that change reaches
+       bridge_request and the load enables of the bridge address and data,
+       which cross into clk, over paths that nothing relates to the edge. At
+       the edge bridge_request can be captured high with bridge_write still
+       1 and the address mixed, and the register file performs a
+       configuration write that the host never made. RTL simulation cannot
+       show it. Known fault of releases 1.0 to 2.1.
+     - Releases 1.2 and 2.2: every register of the slave takes the
+       synchronously asserted reset, so the bridge registers and all that
+       steers them change only on axil_clk edges. The outputs are gated by a
+       register that the pin's copy clears, so they are still low from the
+       pin's fall on.
+     - ``make reset-crossings`` on the synthesized top with the partitions'
+       netlists: 98 violations in the AXI4-Lite slave of releases 1.1 and 2.1
+       (bridge_request, bridge_write, the address, data and strobes reading
+       the READY registers that axil_rst_n clears), none in 1.2 and 2.2 (run
+       n01). Its bad case (``make reset-crossings-case``) runs in CI.

@@ -837,14 +837,23 @@ test_mode.
 Resets
 ------
 
-There are three reset pins, all active low and asserted asynchronously. Each
-has a ``reset_synchronizer`` in its clock domain with two outputs. One
-asserts asynchronously and releases after two clock edges, and the other is a
-plain two-flop copy that asserts and releases on clock edges. The synchronous
-copy resets each register that feeds the other domain of the clk and
-axil_clk pair. Such a register can then only change on a clock edge, which the
-other domain's timing covers, whereas an asynchronous clear arriving next to a
-capturing edge would be timed by nothing. In test mode the outputs of the
+There are three reset pins, all active low and asynchronous to every clock.
+Each has a ``reset_synchronizer`` in its clock domain with two outputs. One
+asserts with the pin and releases after two clock edges, and the other is a
+plain two-flop copy that asserts and releases on clock edges, both at the
+same release edge. A register that feeds the other domain of the clk and
+axil_clk pair must change only on a clock edge, which the other domain's
+timing covers, whereas a clear arriving next to a capturing edge would be
+timed by nothing. The same holds for every register that such a register
+reads, or it may capture a clear half done. The core and the AXI4-Lite slave
+therefore take the synchronous copy throughout, and enter reset together at
+the second edge after the pin falls. The copy that asserts with the pin is
+left with two jobs: the AXI4-Lite outputs go low with the pin, through a
+register that it clears, and the TAP's status synchronizers of done and of
+the core reset are cleared by it, so that BIST_STATUS never shows a pass
+after rst_n. Releases 1.0 to 2.1 cleared the core and the slave's handshake
+registers with the copy that asserts with the pin, which the reset-crossing
+check (scripts/check_reset_crossings.py) finds in their netlists. In test mode the outputs of the
 core and AXI4-Lite synchronizers are replaced by their pins, and the tester
 holds the resets inactive during shift. Each of these bypasses is one kit mux
 cell in a ``reset_bypass`` wrapper. Written as a plain select, it was built by
@@ -870,8 +879,8 @@ its own clear, and the tck flops are not scanned anyway.
        the core side of the register bridge. core_ready falls. The AXI4-Lite
        side, SCRATCH and the TAP are untouched.
      - 16 clk cycles
-     - The synchronous copy needs two edges to assert, and core_ready then
-       falls. It then stays low for at least 14 cycles, long enough for the
+     - The core asserts its reset on the second edge, and core_ready
+       falls with it. It then stays low for at least 14 cycles, long enough for the
        axil_clk registers to see it 7 times and end a pending core-side
        transfer with SLVERR.
    * - ``axil_rst_n``
@@ -894,8 +903,9 @@ reset (rst_n, or the internal reset of a BIST run) is seen at the ports as
 specified in the interface specification. After rst_n the partitions restart
 their filters, the FIFOs are empty, and core_ready rises one cycle after the
 synchronized release. A reset of the AXI4-Lite side cannot cut a configuration
-write in half, because the bus's address and data registers have no reset and
-its strobes are cleared on a clk edge.
+write in half, because the bus's address and data registers have no reset,
+what loads them changes only on axil_clk edges, and its strobes are cleared
+on a clk edge.
 
 
 Area and channel count

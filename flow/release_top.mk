@@ -15,7 +15,7 @@ $(1)_make = $$(MAKE) --no-print-directory VARIANT=$(1) ECO=build/$(1)/unused MET
 	RESET_CROSSINGS_PARTITION=$(2)/final/$(3)_filled.v \
 	$$(foreach file,$$($(1)_made),-o $$(file))
 
-.PHONY: $(1)-signoff $(1)-signoff-partition $(1)-checks $(1)-handoff $(1)-ci
+.PHONY: $(1)-signoff $(1)-signoff-partition $(1)-checks $(1)-handoff $(1)-ci $(1)-image
 
 # CI of the top: its bench, mutants and coverage, its flow with the early
 # check, equivalence, floorplan and flow gate, and the layout checks of the
@@ -46,6 +46,10 @@ $(1)-signoff: $(1)-top-fill $(1)-top-views $(1)-signoff-partition
 
 $(1)-checks: build/$(1)/source/patches.txt $(1)-partition
 	+$$($(1)_make) -k $(7)
+
+# The README's picture of the routed top
+$(1)-image: build/$(1)/source/patches.txt $(1)-partition
+	+$$($(1)_make) doc/images/$(4)_routed.png
 
 # Hand-off: the release's file set, with its RTL patches
 $(1)-handoff: build/$(1)/source/patches.txt $(1)-partition
