@@ -57,7 +57,10 @@ $(1)-handoff: build/$(1)/source/patches.txt $(1)-partition
 		HANDOFF_EXTRA="$$(foreach patch,$$(sort $$(wildcard $(1)/rtl/*.patch)),$(1)/rtl=$$(patch)) $(9)" handoff-files
 endef
 
-RELEASE_CHECKS := checks signoff-checks reset-crossings reset-crossings-case
+# Release 1.2 runs every own check with its bad case. Release 2.2 runs the
+# checks and those bad cases that take the derivative's design, as release 2.0
+# did (DPP16_CHECKS); the others are drawn for the 12-channel layouts.
+RELEASE12_CHECKS := checks signoff-checks reset-crossings reset-crossings-case
 
 # Release 1.2's CI takes its top through fill and views, with the layout
 # checks that CI ran on release 1.0 and their bad cases.
@@ -73,10 +76,10 @@ release22-partition: $(DPP16_SOURCE)/patches.txt
 	$(MAKE) VARIANT=dpp16 partition-views build/dpp16/partition/final/dpp16_partition_filled.gds
 
 $(eval $(call release_top,release12,build/eco/partition,dpp_partition,moraine_dpp,dpp_partition_eco,\
-	NETLIST_PARTITION=build/eco/partition/final/dpp_partition_filled.v,$(RELEASE_CHECKS),1.2,\
+	NETLIST_PARTITION=build/eco/partition/final/dpp_partition_filled.v,$(RELEASE12_CHECKS),1.2,\
 	eco/dpp_partition=build/eco/partition/reports/eco_measure.rpt,$(RELEASE12_CI)))
 $(eval $(call release_top,release22,build/dpp16/partition,dpp16_partition,moraine_dpp16,dpp16_partition,,\
-	$(RELEASE_CHECKS) spare-list,2.2,spares=build/dpp16/partition/reports/dpp16_partition_spares.txt \
+	$(DPP16_CHECKS) reset-crossings,2.2,spares=build/dpp16/partition/reports/dpp16_partition_spares.txt \
 	spares=build/release22/top/reports/moraine_dpp16_spares.txt,top-route))
 
 # The hand-off of release 1.2 carries the measurements of 1.1's partition ECO.
