@@ -25,6 +25,24 @@ views.rpt, clock arrival file and the chip-side check of ``make eco-checks``
 hold 1.1's, and every budget is met there too.
 
 
+The current releases are 1.2 (12 channels) and 2.2 (16 channels). Each has a
+new top level, on release 1.1's and release 2.0's partition, with the same
+outline, pins, supply taps and partition as those releases. For the chip they
+change the reset behaviour (the core and the AXI4-Lite slave enter reset at
+the second edge of their clock after the pin falls, and the AXI4-Lite outputs
+are still low from the fall on; see "Resets" below and the interface
+specification) and the top's GDS, timing models, clock arrivals, netlist and
+SPEF. Their figures of timing, IR drop and power come from run n03 and stand
+in doc/release.rst ("Releases 1.2 and 2.2"); the figures below name the
+earlier runs that made them, and the pins, outline and supply figures hold for
+the new releases unchanged. ``make release12-handoff`` and ``make
+release22-handoff`` collect their hand-offs into build/release12/handoff and
+build/release22/handoff, with the file set described below. The timing models
+of both new tops overstate the hold requirement of some AXI4-Lite write inputs
+at the slow corner by up to 49 ps (1.2) and 70 ps (2.2) against flat timing,
+so a chip that fixes hold from them adds more delay there than it needs.
+
+
 Hand-off
 ========
 

@@ -2,6 +2,149 @@
 moraine_dpp releases
 ==========================
 
+Releases 1.2 and 2.2
+====================
+
+Releases 1.2 and 2.2 fix how the resets meet the register bridge between
+the AXI4-Lite slave and the register file (R31 and R32 in
+doc/design_review.rst), and release 1.2 also takes release 2.1's fixes R28
+and R30 into the 12-channel block. All four changes lie in the top level, so
+each release keeps its partition: 1.2 places release 1.1's ``dpp_partition``
+(release 1.0's layout with 1.1's ECO) and 2.2 places release 2.0's
+``dpp16_partition``. The tops are new runs of the flow from the patched RTL,
+on the same floorplan, pins and supply taps as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 42
+
+   * - #
+     - Change
+     - Where
+   * - R31
+     - The core (top logic, partitions, FIFOs, BIST engines, the test
+       control's clk side) takes the synchronously asserted copy of rst_n,
+       so it enters reset at the second clk edge after the pin falls,
+       together with the register file's answer to the bridge. An access
+       that the core completed by then ends OKAY with the value from before
+       the reset.
+     - moraine_dpp.sv, reset_synchronizer.sv (comment), test_control.sv
+   * - R32
+     - Every register of the AXI4-Lite slave takes the synchronously
+       asserted copy of axil_rst_n, so nothing that steers the bridge
+       registers changes between axil_clk edges. The outputs are held low
+       from the pin's fall by a register that the pin's copy clears.
+     - axil_slave.sv
+   * - R28
+     - 1.2 only, as in 2.1: the time base's sync registers hold ext_sync
+       inverted.
+     - time_base.sv
+   * - R30
+     - 1.2 only, as in 2.1: the copy of rst_n that asserts with the pin also
+       clears the tck-side synchronizers of done and of the core reset.
+     - test_control.sv
+
+The patches are in release12/ and release22/, which ``make release12-source``
+and ``make release22-source`` apply to copies of release 1.1's and 2.1's
+sources. ``make release12-TARGET`` and ``release22-TARGET`` run any top-level
+target of the Makefile on them (flow/release_top.mk), with the earlier
+partition's folder taken as made. The VERSION register reads 0x00010000 in
+1.2 and 0x00020000 in 2.2, as in 1.1 and 2.0.
+
+Sign-off of the new tops
+------------------------
+
+Both new tops pass the sign-off command with ``--record`` (run n03), and
+their partitions pass it under the release bars against their records of
+releases 1.1 and 2.0. Slack is the sign-off's,
+without the fill; flat timing of the whole hierarchy with the fill is our
+own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - 1.2 (``moraine_dpp_release12``)
+     - 2.2 (``moraine_dpp16_release22``)
+   * - sign-off verdict
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+   * - setup / hold, worst mode and corner
+     - +0.779 / +0.040 ns
+     - +0.815 / +0.049 ns
+   * - flat timing with fill
+     - +0.119 / +0.030 ns
+     - +0.195 / +0.052 ns
+   * - static IR drop, top; sum with the partition
+     - 0.756%; 0.826% (1.032% at 1.25 times the power)
+     - 0.742%; 0.893% (1.116%)
+   * - power at the workload
+     - 185.39 mW
+     - 217.82 mW
+   * - top cells, synthesized / placed
+     - 5,359 / 8,596
+     - 5,458 / 9,330
+   * - coverage, lines / branches
+     - 99.85% / 99.27%
+     - 99.85% / 99.27%
+   * - mutants, all / control
+     - 28 of 30 / 18 of 20
+     - 28 of 30 / 18 of 20
+   * - hold cells, partition / top
+     - 0.41% / 1.63% of the logic
+     - 0.41% / 1.21%
+   * - scan chains
+     - 16 of 993 to 1,014 flops, 17 lockup latches
+     - 16 of 1,237 to 1,238 flops, 17 lockup latches
+   * - chip-side check
+     - 393 of 393 pins
+     - 449 of 449 pins
+   * - reset crossings
+     - 16,159 registers, 104 feed another domain, no violation
+     - 20,211 registers, 108, no violation
+
+Every own check passes on both layouts (scan shift, four-state, BIST through
+the TAP, hold cells, spare lists at 2.2, feed points, flat and partition
+timing, density with the notch's windows excepted, TopMetal2, IR sum, strict
+antenna with 0 items, chip side, reset crossings), with one listed miss: the
+top's models give the hold of some AXI4-Lite write inputs at the slow corner
+up to 49 ps (1.2) and 70 ps (2.2) above flat timing, against the check's
+25 ps, all pessimistic (signoff/pending, release_model_axil_hold). No
+``make signoff`` from a clean checkout has run on the two releases yet.
+
+Hand-off of releases 1.2 and 2.2
+--------------------------------
+
+``make release12-handoff`` collects the 1.2 hand-off into
+build/release12/handoff: the file set of release 1.0 with the new top's GDS,
+LEF, timing models, clock arrivals, netlist, SPEF, views report, chain report
+and tester's sequences, release 1.1's partition files, and under release12/rtl
+the RTL patches, with 1.1's partition ECO measurement under eco/.
+``make release22-handoff`` collects 2.2's into build/release22/handoff, with
+2.0's partition files and both levels' spare lists. For the chip, the pins,
+outline, supply taps and partition of each release are those of 1.1 and
+2.0, and the GDS, models, netlist and SPEF of the top are new.
+
+Runs behind releases 1.2 and 2.2
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it gave
+   * - n03
+     - ``signoff run --record`` on both new tops, the partitions' sign-off
+       under the release bars, and our own checks on both releases' layouts
+   * - n02
+     - the new tops' layouts, with the two mends the first runs needed
+   * - n01
+     - the new cases failing on 1.1's and 2.1's RTL, and the reset-crossing
+       check on the netlists of 1.1, 2.1, 1.2 and 2.2
+
+
 Release 2.1
 ===========
 

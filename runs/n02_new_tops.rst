@@ -54,24 +54,24 @@ release22's).
 Third run
 ---------
 
-============================  ============  ============
-figure                        1.2           2.2
-============================  ============  ============
-synthesized cells             5,359         5,440
-setup / hold at final         +0.779 /      +0.796 /
-(flow, slow / fast)           +0.044 ns     +0.035 ns
-global route overflow         0 (2 clock    0
-                              leaf nets
-                              give up their
-                              rule)
-router violations             0             0
-cell area                     149,583 um2   160,476 um2
-hold buffer area              2,444 um2     1,876 um2
-spare cells                   none          468 (5,971 um2)
-flat timing with fill, worst  +0.119 /      +0.195 /
-setup / hold                  +0.030 ns     +0.052 ns
-views                         PASS          PASS
-============================  ============  ============
+=============================  ================  ================
+figure                         1.2               2.2
+=============================  ================  ================
+synthesized cells              5,359             5,440
+setup / hold at final (flow)   +0.779 /          +0.796 /
+                               +0.044 ns         +0.035 ns
+global route overflow          0, after two      0
+                               clock leaf nets
+                               give up their
+                               rule
+router violations              0                 0
+cell area                      149,583 um2       160,476 um2
+hold buffer area               2,444 um2         1,876 um2
+spare cells                    none              468 (5,971 um2)
+flat timing with fill, worst   +0.119 /          +0.195 /
+setup / hold                   +0.030 ns         +0.052 ns
+views                          PASS              PASS
+=============================  ================  ================
 
 Flat timing in shift now reads +2.278 ns at 1.2 and +1.847 ns at 2.2.
 1.2's global route reaches zero overflow the way 1.0's did, after two clock

@@ -94,3 +94,16 @@ m02_metal_route,moraine_dpp16_eco,metal-only route on Metal2-Metal3 with Metal4 
 m02_top_signoff_first,moraine_dpp16_eco,signoff run --record (FAIL: frozen layers read as the changing ones; nets_rerouted 11 over 10),0.819,0.00,0.066,0,0,159805,82.0,2945.28 x 2948.40,1ef367e,m02_metal_eco.rst
 m02_top_signoff,moraine_dpp16_eco,signoff run --record of release 2.1's top (PASS; 0 cells changed; 11 rerouted),0.819,0.00,0.066,0,0,159805,82.0,2945.28 x 2948.40,bbf42af,m02_metal_eco.rst
 m03_signoff,all,make signoff of release 2.1 from a clean checkout with --release: seven configurations (PASS; own checks PASS; four hand-offs),0.819,0.00,0.066,0,0,159805,,2945.28 x 2948.40,6772b04,m03_release_signoff.rst
+n01_cases_12,moraine_dpp_release12,bench on release 1.1's RTL (reset_sweep eight OKAY-with-0 trials; resets R28; bist R30: FAIL as expected) and on 1.2's (PASS),,,,,,,,,9150445,n01_reset_cases.rst
+n01_cases_22,moraine_dpp16_release22,bench on release 2.1's RTL (reset_sweep eight OKAY-with-0 trials: FAIL as expected) and on 2.2's (PASS),,,,,,,,,9150445,n01_reset_cases.rst
+n01_reset_crossings,all,reset-crossing check on synthesized netlists: 1.1 885 and 2.1 889 violations (FAIL); 1.2 and 2.2 none (PASS),,,,,,,,,97b22a4,n01_reset_cases.rst
+n02_top12_first,moraine_dpp,release 1.2's top to fill and views (views FAIL: arcs from axil_rst_n to the AXI4-Lite outputs in shift and capture),0.766,0.00,0.032,0,0,,,2674.08 x 2676.24,199a24a,n02_new_tops.rst
+n02_top22_first,moraine_dpp16,release 2.2's top to fill and views (views FAIL as at 1.2),0.766,0.00,0.049,0,0,,,2945.28 x 2948.40,199a24a,n02_new_tops.rst
+n02_top12_second,moraine_dpp,release 1.2's top with the output-enable register (views PASS; sign-off gatesim 0 of 24: assertions on the random start state),0.766,0.00,0.032,0,0,,,2674.08 x 2676.24,58141d5,n02_new_tops.rst
+n02_top22_second,moraine_dpp16,release 2.2's top with the output-enable register (views PASS; sign-off slack 94 of 96 and flat timing -0.477 ns in shift and capture: the pin through two reset trees),0.709,0.00,0.014,0,0,,,2945.28 x 2948.40,58141d5,n02_new_tops.rst
+n02_top12,moraine_dpp,release 1.2's top with the logic reset bypass on the pin and the bench's assertion start (views PASS),0.779,0.00,0.044,0,0,149583,,2674.08 x 2676.24,5f3a513,n02_new_tops.rst
+n02_top22,moraine_dpp16,release 2.2's top as 1.2's (views PASS),0.796,0.00,0.035,0,0,160476,,2945.28 x 2948.40,5f3a513,n02_new_tops.rst
+n03_partitions,dpp_partition_eco and dpp16_partition,signoff run --release on the partitions of 1.1 and 2.0 (PASS both),,,,,,,,,9150445,n03_signoff_checks.rst
+n03_top12_signoff,moraine_dpp_release12,signoff run --record (PASS; mutants 28 of 30 and 18 of 20 after the bench checks of 574d88d; 27 and 17 before),0.779,0.00,0.040,0,0,149583,81.5,2674.08 x 2676.24,763d55e,n03_signoff_checks.rst
+n03_top22_signoff,moraine_dpp16_release22,signoff run --record (PASS; mutants as at 1.2),0.815,0.00,0.049,0,0,160476,82.1,2945.28 x 2948.40,763d55e,n03_signoff_checks.rst
+n03_checks,all,own checks on both releases' layouts (PASS; models with the listed miss release_model_axil_hold),0.119,0.00,0.030,,,,,,763d55e,n03_signoff_checks.rst
