@@ -437,15 +437,18 @@ signoff-top: top-fill signoff-partition
 	$(SIGNOFF) run signoff/$(TOP_DESIGN).toml $(SIGNOFF_FLAGS) -j 8 | tee build/signoff/$(TOP_DESIGN).log
 	tail -1 build/signoff/$(TOP_DESIGN).log | grep -q '^SIGNOFF \(PASS\|OPEN\)'
 
-# make signoff signs off releases 1.2 and 2.2 side by side: each release's
-# partition and new top (flow/release_top.mk), then its own checks with their
-# bad cases, and last the new cases on the RTL of releases 1.1 and 2.1. Each
+# make signoff signs off releases 1.2 and 2.2 side by side, once their
+# sources, which share the copies of the earlier releases, are made: each
+# release's partition and new top (flow/release_top.mk), then its own checks
+# with their bad cases, and last the new cases on the RTL of releases 1.1 and
+# 2.1. Each
 # part runs even where another has failed. The rules of releases 1.0, 1.1 and
 # 2.0 above stay for the partitions they build and for rebuilding those
 # releases.
 .PHONY: signoff signoff-release12 signoff-release22
 
 signoff:
+	$(MAKE) release12-source release22-source
 	status=0; $(MAKE) -j2 -k signoff-release12 signoff-release22 || status=1; \
 		$(MAKE) -k -j1 release12-cases-on-release release12-cases-on-release-case release22-cases-on-release \
 			release22-cases-on-release-case dpp16-spare-list-case || status=1; exit $$status
