@@ -292,6 +292,7 @@ include eco/source.mk
 include dpp16/source.mk
 include dpp16/dpp16.mk
 include dpp16_eco/source.mk
+include flow/patched_source.mk
 include release12/source.mk
 include release22/source.mk
 include flow/release_top.mk
