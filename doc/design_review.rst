@@ -458,7 +458,7 @@ that exists but has no result in the runs record yet is marked as such.
        BIST runs there are clean, because the RTL bench cannot make an SRAM
        fail, so that case shows a stale status rather than a failing one
        turned into a pass.
-       The failing run is at netlist level: ``make
+       The failing run is at netlist level: at commit e4eae1a, ``make
        dpp16-metal-eco-bist-reset`` runs BIST four times with a stuck SRAM
        (status f7bde1) and captures at the first to fourth edge. 2.1's
        netlist reads 000002 at each, and 2.0's reads fffffd at the first two

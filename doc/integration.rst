@@ -18,11 +18,10 @@ at the end gives those.
 Each figure below names the run that made it. Run o12 is the sign-off of
 release 1.0, and run o13 rebuilt the same layout from a clean checkout for
 the hand-off. Run k03 is release 1.1's ECO on those layouts, with its own
-checks (``make eco-checks``). Where 1.1 changes a figure that the chip
-depends on (power, IR drop), both are given. The timing figures of the
-models, clock arrivals and port budgets below are 1.0's; the 1.1 hand-off's
-views.rpt, clock arrival file and the chip-side check of ``make eco-checks``
-hold 1.1's, and every budget is met there too.
+checks. Where 1.1 changes a figure that the chip depends on (power, IR drop),
+both are given. The timing figures of the models, clock arrivals and port
+budgets below are 1.0's; the 1.1 hand-off's views.rpt, clock arrival file and
+chip-side check hold 1.1's, and every budget is met there too.
 
 
 The current releases are 1.2 (12 channels) and 2.2 (16 channels). Each has a
@@ -47,9 +46,11 @@ Hand-off
 ========
 
 ``make handoff-1.0`` builds whatever is missing from the RTL on and collects
-the files below into ``build/handoff/``. ``make handoff`` collects the same
-files for release 1.1 into ``build/eco/handoff/`` from the ECO's databases,
-which are release 1.0's routed layouts with the ECO applied. The collecting
+the files below into ``build/handoff/``. At commit e4eae1a, ``make handoff``
+collects the same files for release 1.1 into ``build/eco/handoff/`` from the
+ECO's databases, which are release 1.0's routed layouts with the ECO applied.
+``make release12-handoff`` and ``make release22-handoff`` collect the same
+set for releases 1.2 and 2.2 (37 files and the manifest each). The collecting
 script stops when an input is missing, and it checks that the GDS holds the
 partitions and SRAMs with their layout and that each timing model's library
 carries its file's name. The first line of manifest.tsv names the release.

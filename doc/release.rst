@@ -117,11 +117,12 @@ Hand-off of releases 1.2 and 2.2
 --------------------------------
 
 ``make release12-handoff`` collects the 1.2 hand-off into
-build/release12/handoff: the file set of release 1.0 with the new top's GDS,
+build/release12/handoff, 37 files and the manifest: the file set of release 1.0 with the new top's GDS,
 LEF, timing models, clock arrivals, netlist, SPEF, views report, chain report
 and tester's sequences, release 1.1's partition files, and under release12/rtl
 the RTL patches, with 1.1's partition ECO measurement under eco/.
-``make release22-handoff`` collects 2.2's into build/release22/handoff, with
+``make release22-handoff`` collects 2.2's into build/release22/handoff, also
+37 files, with
 2.0's partition files and both levels' spare lists. For the chip, the pins,
 outline, supply taps and partition of each release are those of 1.1 and
 2.0, and the GDS, models, netlist and SPEF of the top are new.
@@ -204,7 +205,7 @@ IR drop and power are 2.0's to the figures printed (setup +0.819 ns, hold
 Hand-off of release 2.1
 -----------------------
 
-``make dpp16-metal-eco-handoff`` collects the 2.1 hand-off into
+At commit e4eae1a, ``make dpp16-metal-eco-handoff`` collects the 2.1 hand-off into
 build/dpp16_eco/handoff: 2.0's file set, with the top's GDS, timing models,
 clock arrivals, netlist, SPEF, views report, chain report and tester's
 sequences taken from 2.1's layout, the top's LEF (2.0's pins and shapes,
@@ -410,7 +411,7 @@ sign-off command's release bars with their own configurations
 include the same locked limits, a [frozen] table whose start is the 1.0
 database, and the ECO's own goals.
 
-``make handoff`` collects the 1.1 hand-off into build/eco/handoff, with the
+At commit e4eae1a, ``make handoff`` collects the 1.1 hand-off into build/eco/handoff, with the
 same files as 1.0 and manifest.tsv naming the release on its first line.
 Against the 1.0 hand-off of run k04, these files are new in 1.1: the GDS,
 both netlists and both SPEF files, the twelve timing models and the clock
