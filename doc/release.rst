@@ -110,8 +110,13 @@ timing, density with the notch's windows excepted, TopMetal2, IR sum, strict
 antenna with 0 items, chip side, reset crossings), with one listed miss: the
 top's models give the hold of some AXI4-Lite write inputs at the slow corner
 up to 49 ps (1.2) and 70 ps (2.2) above flat timing, against the check's
-25 ps, all pessimistic (signoff/pending, release_model_axil_hold). No
-``make signoff`` from a clean checkout has run on the two releases yet.
+25 ps, all pessimistic (signoff/pending, release_model_axil_hold).
+
+One ``make signoff`` from a clean checkout of commit 7069dbd (run n04) gave
+SIGNOFF PASS under the release bars for all four configurations, and its
+filled DEF, netlists, SPEF and GDS are byte for byte those of n02 and n03.
+It was stopped before its own checks ended, so the two releases are not yet
+signed off by a clean run.
 
 Hand-off of releases 1.2 and 2.2
 --------------------------------
@@ -136,6 +141,10 @@ Runs behind releases 1.2 and 2.2
 
    * - Run
      - What it gave
+   * - n04
+     - ``make signoff`` from a clean checkout of 7069dbd: SIGNOFF PASS under
+       the release bars for all four configurations; stopped during its own
+       checks
    * - n03
      - ``signoff run --record`` on both new tops, the partitions' sign-off
        under the release bars, and our own checks on both releases' layouts

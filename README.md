@@ -23,7 +23,7 @@ The figures come from runs n02 and n03 (the new tops' flows, `signoff run --reco
 
 | target | 1.2 (12 channels) | 2.2 (16 channels) | from |
 |---|---|---|---|
-| sign-off at both levels, all four modes | SIGNOFF PASS: top (record), `dpp_partition_eco` (release bars) | SIGNOFF PASS: top (record), `dpp16_partition` (release bars) | run n03 |
+| sign-off at both levels, all four modes | SIGNOFF PASS for the top and `dpp_partition_eco` | SIGNOFF PASS for the top and `dpp16_partition` | runs n03 (record) and n04 (release bars, clean checkout) |
 | 130 MHz at the slow corner, setup and hold, every mode | top +0.779 / +0.040 ns; flat with fill +0.119 / +0.030 ns | top +0.815 / +0.049 ns; flat with fill +0.195 / +0.052 ns | sign-off slack, `make flat-timing` |
 | static IR drop, shares of 1.6% | top 0.756%, sum 0.826% (1.032% at 1.25 times the power) | top 0.742%, sum 0.893% (1.116%) | sign-off ir, scripts/check_ir.py |
 | power at the workload | 185.39 mW | 217.82 mW | sign-off power |
@@ -34,7 +34,7 @@ The figures come from runs n02 and n03 (the new tops' flows, `signoff run --reco
 | no register that feeds another domain reads a net that a reset pin changes without a clock edge | 0 violations | 0 violations | `make release12-reset-crossings` |
 | own checks on the layouts | all pass but the listed model miss: flat timing with fill, partition timing, models (listed miss), chip side 393 of 393 pins, hold cells 0.41% and 1.63%, scan shift through 16 chains of 993 to 1,014 flops, four-state, BIST through the TAP, feed points, density (notch windows excepted), TopMetal2, strict antenna 0 items | the same: chip side 449 of 449 pins, hold cells 0.41% and 1.21%, 16 chains of 1,237 to 1,238 flops, spare lists, strict antenna 0 items | `make release12-checks`, `make release22-checks` |
 
-Open for releases 1.2 and 2.2: no `make signoff` from a clean checkout has run on them yet, so neither is signed off by this project's rule; the timing models of both tops overstate the hold of eight and twelve AXI4-Lite write inputs at the slow corner by up to 49 and 70 ps against the model check's 25 ps (signoff/pending, release_model_axil_hold); the VERSION register reads 0x00010000 and 0x00020000, as in 1.1 and 2.0.
+One `make signoff` from a clean checkout of 7069dbd (run n04) gave SIGNOFF PASS under the release bars for all four configurations, and its layouts are byte for byte those of n02 and n03; its own checks had not all finished when the run was stopped, so neither release is signed off by this project's rule yet, although every own check passed on the same layouts in n03. Open for releases 1.2 and 2.2: the timing models of both tops overstate the hold of eight and twelve AXI4-Lite write inputs at the slow corner by up to 49 and 70 ps against the model check's 25 ps (signoff/pending, release_model_axil_hold); the VERSION register reads 0x00010000 and 0x00020000, as in 1.1 and 2.0.
 
 ## Earlier releases
 
@@ -54,10 +54,10 @@ doc/release.rst gives each release's changes, hand-off and runs.
 Closed:
 - specification, reference model, RTL of both levels and the top-level testbench, with RTL freeze at 8df41cc, and both levels from RTL to the filled GDS with scan chains, clock trees, fill in the timed databases, zero global-route overflow and supply taps along the top and left edges;
 - releases 1.0, 1.1, 2.0 and 2.1, each signed off by a clean `make signoff` with every own check and its hand-off (runs o13, k04, d06, m03), with the design review rows R1 to R30 answered (doc/design_review.rst);
-- releases 1.2 and 2.2: the cases of R28, R30 and R31 failing on 1.1's and 2.1's RTL and passing on the patched RTL, the reset-crossing check with its bad case failing on 1.1's and 2.1's netlists and passing on the new ones (n01), the new tops' layouts (n02), their sign-off with `--record` and SIGNOFF PASS, the partitions' sign-off under the release bars, and our own checks on both releases' layouts (n03); in CI, both releases' benches, mutants and coverage, their flows with early check, equivalence, floorplan, flow gate and reset-crossing check, 1.2's top through fill and views with the layout checks and their bad cases, and the new cases on 1.1's and 2.1's RTL with their bad cases.
+- releases 1.2 and 2.2: the cases of R28, R30 and R31 failing on 1.1's and 2.1's RTL and passing on the patched RTL, the reset-crossing check with its bad case failing on 1.1's and 2.1's netlists and passing on the new ones (n01), the new tops' layouts (n02), their sign-off with `--record` and SIGNOFF PASS, the partitions' sign-off under the release bars, and our own checks on both releases' layouts (n03); a clean `make signoff` with SIGNOFF PASS under the release bars for all four configurations and layouts byte for byte those of n02 (n04, stopped during its own checks); in CI, both releases' benches, mutants and coverage, their flows with early check, equivalence, floorplan, flow gate and reset-crossing check, 1.2's top through fill and views with the layout checks and their bad cases, and the new cases on 1.1's and 2.1's RTL with their bad cases.
 
 Open:
-- No clean `make signoff` has run on releases 1.2 and 2.2, and their hand-offs have not been collected from one.
+- The clean `make signoff` of releases 1.2 and 2.2 (run n04) passed sign-off at all four configurations but was stopped before its own checks ended, and its hand-offs were not collected; the hand-offs of the working build passed the collecting script's checks (37 files and the manifest each).
 - The timing models of the new tops overstate the hold of some AXI4-Lite write inputs at the slow corner beyond the model check's tolerance (signoff/pending, release_model_axil_hold), so `make models-flat` fails on both releases.
 - The 12-channel block serves 12 channels and 18 SRAMs, not 16 and 22, within 7 mm2; the 16-channel derivative has them on 8.1145 mm2 (signoff/pending, channel_count and dpp16_outline), and its partition's global route leaves 1 track of overflow (dpp16_partition_overflow).
 - The sign-off command's extraction leaves out the fill that the database holds (signoff/pending, fill_parasitics; tried again in run n03 with sign-off 1.6d). Our own timing of the filled layouts stands in for its slack.
@@ -73,7 +73,7 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It builds the sources of releases 1.2 and 2.2 and runs three lists side by side. For release 1.2 it runs the sign-off command's lock, design, bench, mutant and coverage checks on the partition (release 1.1's configuration) and on the new top, the check that 1.1's patched model regenerates 1.0's runs, release 1.0's partition flow with its floorplan check and early check, release 1.1's ECO on it with the equivalence of the routed netlist, and the new top's flow through fill, views and the abstract with the early check, equivalence, floorplan check, flow gate and reset-crossing check, then the layout checks that need no sign-off run (IR feed points, TopMetal2 spacing, flat timing, partition timing, the models against flat timing, the chip-side check) and the bad cases of those and of the hand-off, density, fill, IR sum and strict antenna checks. For release 2.2 it runs the derivative's model check and spare-list bad case, release 2.0's partition bench, mutants, coverage, flow, floorplan check, early check, equivalence and flow gate, and the new top's bench, mutants and coverage, its flow through detailed routing with the early check, equivalence, floorplan check, flow gate and reset-crossing check. The third list runs the bad cases of the floorplan check, the flow gate and the reset-crossing check, and the new cases on 1.1's and 2.1's RTL with their bad cases. A clean run took 65 minutes at commit 763d55e, beside two sign-off runs and a clean `make signoff`.
+It builds the sources of releases 1.2 and 2.2 and runs three lists side by side. For release 1.2 it runs the sign-off command's lock, design, bench, mutant and coverage checks on the partition (release 1.1's configuration) and on the new top, the check that 1.1's patched model regenerates 1.0's runs, release 1.0's partition flow with its floorplan check and early check, release 1.1's ECO on it with the equivalence of the routed netlist, and the new top's flow through fill, views and the abstract with the early check, equivalence, floorplan check, flow gate and reset-crossing check, then the layout checks that need no sign-off run (IR feed points, TopMetal2 spacing, flat timing, partition timing, the models against flat timing, the chip-side check) and the bad cases of those and of the hand-off, density, fill, IR sum and strict antenna checks. For release 2.2 it runs the derivative's model check and spare-list bad case, release 2.0's partition bench, mutants, coverage, flow, floorplan check, early check, equivalence and flow gate, and the new top's bench, mutants and coverage, its flow through detailed routing with the early check, equivalence, floorplan check, flow gate and reset-crossing check. The third list runs the bad cases of the floorplan check, the flow gate and the reset-crossing check, and the new cases on 1.1's and 2.1's RTL with their bad cases. A clean run took 74 minutes at commit 6405a3a, beside a clean `make signoff`.
 
 `make signoff` signs off both releases side by side: the partition under the release bars and then the new top (`make release12-signoff`, `release22-signoff`), then each release's own checks (`make release12-checks`, `release22-checks`: scan shift through all 16 chains, four-state reset, BIST through the TAP, hold-buffer area, spare lists, feed points, flat and partition timing of the filled layouts, the models against flat timing, the kit's density deck, TopMetal2 spacing, the IR sum, the strict antenna check, the chip-side check and the reset-crossing check, with their bad cases), and last the new cases on 1.1's and 2.1's RTL. `make release12-handoff` and `make release22-handoff` collect the hand-offs into build/release12/handoff and build/release22/handoff (doc/integration.rst). A release run compares with the record in runs/signoff.csv; `signoff run CONFIG --record` renews a configuration's record.
 
