@@ -115,8 +115,10 @@ up to 49 ps (1.2) and 70 ps (2.2) above flat timing, against the check's
 One ``make signoff`` from a clean checkout of commit 7069dbd (run n04) gave
 SIGNOFF PASS under the release bars for all four configurations, and its
 filled DEF, netlists, SPEF and GDS are byte for byte those of n02 and n03.
-It was stopped before its own checks ended, so the two releases are not yet
-signed off by a clean run.
+Every own check of release 1.2 passed in it, which signs release 1.2 off.
+It was stopped before release 2.2's strict antenna, chip-side and
+reset-crossing checks ended, so release 2.2 is not yet signed off by a clean
+run.
 
 Hand-off of releases 1.2 and 2.2
 --------------------------------
@@ -143,8 +145,8 @@ Runs behind releases 1.2 and 2.2
      - What it gave
    * - n04
      - ``make signoff`` from a clean checkout of 7069dbd: SIGNOFF PASS under
-       the release bars for all four configurations; stopped during its own
-       checks
+       the release bars for all four configurations and every own check of
+       1.2; stopped during 2.2's last checks
    * - n03
      - ``signoff run --record`` on both new tops, the partitions' sign-off
        under the release bars, and our own checks on both releases' layouts

@@ -17,11 +17,17 @@ netlists, SPEF and GDS of both partitions and both tops are byte for byte
 those of the working build of n02 and n03, on which our own checks passed.
 
 The own checks of both releases then ran, side by side and one at a time in
-each release. At the stop that ended the session's runs, scan report, scan
-shift, four-state, BIST through the TAP, hold cells, feed points, flat and
-partition timing and the models against flat timing (with the listed miss)
-had passed with their bad cases, and the density, TopMetal2, IR sum, strict
-antenna, chip-side and reset-crossing checks had not finished, nor had the
-hand-offs. The run is therefore not the clean run that signs the two
-releases off. It took 1 hour 25 minutes to the last sign-off, beside a CI
-run (74 minutes, commit 6405a3a, passed).
+each release. Release 1.2's list ended with every check passed and every bad
+case failed as it should: scan report, scan shift, four-state, BIST through
+the TAP, hold cells, feed points, flat and partition timing, the models
+against flat timing (with the listed miss), density with the notch's
+windows excepted, TopMetal2, the IR sum, the strict antenna check (0 items,
+1,269 s), the chip-side check (393 of 393 pins) and the reset-crossing
+check. Release 2.2's list had passed the same checks up to the IR sum, and
+its strict antenna check, chip-side check and reset-crossing check had not
+finished when the session's runs stopped, nor had the last list (the cases
+on 1.1's and 2.1's RTL) or the hand-offs. Release 1.2 is therefore signed off
+by this run, and release 2.2 not yet, although its remaining checks passed
+on the same layout in n03. The run took 1 hour 25 minutes to the last
+sign-off and 2 hours 13 minutes to the end of release 1.2's checks, beside a
+CI run (74 minutes, commit 6405a3a, passed).
