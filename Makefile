@@ -442,10 +442,9 @@ signoff-top: top-fill signoff-partition
 # sources, which share the copies of the earlier releases, are made: each
 # release's partition and new top (flow/release_top.mk), then its own checks
 # with their bad cases, and last the new cases on the RTL of releases 1.1 and
-# 2.1. Each
-# part runs even where another has failed. The rules of releases 1.0, 1.1 and
-# 2.0 above stay for the partitions they build and for rebuilding those
-# releases.
+# 2.1. Each part runs even where another has failed. The rules of releases
+# 1.0, 1.1 and 2.0 above stay for the partitions they build and for
+# rebuilding those releases.
 .PHONY: signoff signoff-release12 signoff-release22
 
 signoff:

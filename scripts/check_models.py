@@ -8,6 +8,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+from flow_gate import read_pending  # noqa: E402
 from report_text import finish  # noqa: E402
 
 # The late figures may be off by 1% of the clock's period, the early ones by
@@ -97,8 +98,7 @@ def main():
         if listed:
             if not arguments.pending:
                 raise ValueError("--listed needs --pending")
-            keys = {line.split()[0] for line in open(arguments.pending) if line.strip()}
-            missing = sorted({entry[4] for entry in listed} - keys)
+            missing = sorted({entry[4] for entry in listed} - set(read_pending(arguments.pending)))
             if missing:
                 raise ValueError(f"{', '.join(missing)} not in the pending list")
     except (OSError, ValueError) as error:
