@@ -5,9 +5,8 @@
 # release and its files as made, so no partition stage runs there.
 
 # release_top: release, partition folder, partition design, top design,
-# partition's sign-off configuration, make variables of the partition's
-# netlist and of listed misses, own checks, release number, extra hand-off
-# files, further CI steps
+# partition's sign-off configuration, make variable of the partition's netlist,
+# own checks, release number, extra hand-off files, further CI steps
 define release_top
 $(1)_made := $(2)/views/$(3).lef $(2)/8_final.odb $(2)/9_fill.odb $(2)/final/$(3)_filled.gds
 $(1)_make = $$(MAKE) --no-print-directory VARIANT=$(1) ECO=build/$(1)/unused METAL_ECO=build/$(1)/unused \
@@ -63,10 +62,6 @@ endef
 # did (DPP16_CHECKS); the others are drawn for the 12-channel layouts.
 RELEASE12_CHECKS := checks signoff-checks reset-crossings reset-crossings-case
 
-# The models' listed miss: the hold of AXI4-Lite write inputs at the slow
-# corner, pessimistic, up to the bound given (signoff/pending)
-listed_models = MODELS_LISTED="--pending signoff/pending --listed 'hold/slow/s_axil_w*/$(1)=release_model_axil_hold'"
-
 # Release 1.2's CI takes its top through fill and views, with the layout
 # checks that CI ran on release 1.0 and their bad cases.
 RELEASE12_CI := top-gds top-views top-views-case power-sources power-sources-case topmetal2 topmetal2-case \
@@ -81,9 +76,9 @@ release22-partition: $(DPP16_SOURCE)/patches.txt
 	$(MAKE) VARIANT=dpp16 partition-views build/dpp16/partition/final/dpp16_partition_filled.gds
 
 $(eval $(call release_top,release12,build/eco/partition,dpp_partition,moraine_dpp,dpp_partition_eco,\
-	NETLIST_PARTITION=build/eco/partition/final/dpp_partition_filled.v $(call listed_models,0.05),$(RELEASE12_CHECKS),1.2,\
+	NETLIST_PARTITION=build/eco/partition/final/dpp_partition_filled.v,$(RELEASE12_CHECKS),1.2,\
 	eco/dpp_partition=build/eco/partition/reports/eco_measure.rpt,$(RELEASE12_CI)))
-$(eval $(call release_top,release22,build/dpp16/partition,dpp16_partition,moraine_dpp16,dpp16_partition,$(call listed_models,0.075),\
+$(eval $(call release_top,release22,build/dpp16/partition,dpp16_partition,moraine_dpp16,dpp16_partition,,\
 	$(DPP16_CHECKS) reset-crossings,2.2,spares=build/dpp16/partition/reports/dpp16_partition_spares.txt \
 	spares=build/release22/top/reports/moraine_dpp16_spares.txt,top-route))
 

@@ -120,7 +120,8 @@ $(TOP)/views/constraints/%.sdc: $(TOP_CONSTRAINTS)/%.sdc
 	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
 	! grep -n 'set_driving_cell' $@
 
-$(TOP)/stamps/9_views.sha: $(TOP)/9_fill.odb $(PARTITION_VIEWS)/$(PARTITION_DESIGN).lef flow/top/9_views.tcl \
+$(TOP)/stamps/9_views.sha: $(TOP)/9_fill.odb $(PARTITION_VIEWS)/$(PARTITION_DESIGN).lef flow/top/9_views.tcl flow/top/views_session.tcl \
+		flow/top/model_checks.tcl scripts/port_figures.tcl \
 		flow/common/scaled_parasitics.tcl $(TOP_COMMON) $(TOP_VIEW_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP)/final/$(TOP_DESIGN)_filled.spef $(TOP)/floorplan/plan.tcl \
 		$(PARTITION_MODELS)
@@ -150,10 +151,15 @@ $(TOP)/reports/views.rpt: $(TOP)/views/$(TOP_DESIGN).lef scripts/check_views.py 
 # The check must fail on a fast view that carries the slow delays, on an
 # abstract whose Metal3 blockage closes the slots of the notch's left edge, and
 # on a layout with a VSS stripe along the notch's top edge, 0.21 um above it.
+# The model checks of the views sessions must stop on a hold table whose slope
+# along the input transition is not the path search's.
 VIEWS_CASE := $(TOP)/reports/views_bad
 
 top-views-case: $(TOP)/views/$(TOP_DESIGN).lef
 	mkdir -p $(VIEWS_CASE)
+	$(call run,BUILD_DIR=$(TOP) SETTINGS=$(TOP_SETTINGS) MODE=func CORNER=slow PARTITION_VIEWS=$(PARTITION_VIEWS) \
+		PORT=s_axil_wvalid CASE_FOLDER=$(VIEWS_CASE) $(PNR) flow/top/model_checks_case.tcl,$(VIEWS_CASE)/model_checks.log)
+	grep -h '^model checks' $(VIEWS_CASE)/model_checks.log | tail -2
 	$(call expect_failure,$(CHECK_TOP_VIEWS) --liberty func/slow=$(call top_model,func,slow) \
 		--liberty func/fast=$(call top_model,func,slow) --report $(VIEWS_CASE)/models.rpt)
 	grep -q 'func fast clock to output .* ns is not below slow' $(VIEWS_CASE)/models.rpt

@@ -3,12 +3,10 @@
 
 import argparse
 import csv
-import fnmatch
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from flow_gate import read_pending  # noqa: E402
 from report_text import finish  # noqa: E402
 
 # The late figures may be off by 1% of the clock's period, the early ones by
@@ -59,16 +57,11 @@ def main():
                         help="figures of one mode's model at one corner")
     parser.add_argument("--table", help="every compared figure, tab-separated")
     parser.add_argument("--report", help="report file, besides standard output")
-    parser.add_argument("--pending", help="the pending list that --listed keys must stand in")
-    parser.add_argument("--listed", action="append", default=[], metavar="FIGURE/CORNER/PORTS/NS=KEY",
-                        help="pessimistic errors of FIGURE at CORNER on ports matching PORTS, up to NS, that the "
-                             "pending list carries under KEY")
     arguments = parser.parse_args()
 
     lines = []
     problems = []
     compared = []
-    carried_lines = []
     try:
         flat = {}
         for item in arguments.flat:
@@ -88,19 +81,6 @@ def main():
             if {key[0] for key in figures} - {mode}:
                 raise ValueError(f"{path} holds figures of modes other than {mode}")
             models.append((mode, corner, figures))
-        listed = []
-        for item in arguments.listed:
-            spec, separator, key = item.rpartition("=")
-            parts = spec.split("/")
-            if not separator or len(parts) != 4 or parts[0] not in FIGURES:
-                raise ValueError(f"give a listed miss as FIGURE/CORNER/PORTS/NS=KEY, not {item}")
-            listed.append((parts[0], parts[1], parts[2], float(parts[3]), key))
-        if listed:
-            if not arguments.pending:
-                raise ValueError("--listed needs --pending")
-            missing = sorted({entry[4] for entry in listed} - set(read_pending(arguments.pending)))
-            if missing:
-                raise ValueError(f"{', '.join(missing)} not in the pending list")
     except (OSError, ValueError) as error:
         print(f"models: cannot read the figures: {error}")
         print("models: FAIL")
@@ -133,14 +113,6 @@ def main():
                 worst[group] = (error, port, clock, figure)
             if abs(error) > limit + 5e-5:
                 outside += 1
-                carried = [entry for entry in listed if side == "pessimistic" and entry[0] == figure
-                           and entry[1] == corner and fnmatch.fnmatchcase(port, entry[2])
-                           and abs(error) <= entry[3] + 5e-5]
-                if carried:
-                    carried_lines.append(f"LISTED {mode} {corner}: {figure} of {port} against {clock}: model "
-                                         f"{model_value:.4f}, flat {flat_value:.4f}, error {error:+.4f} ns ({side}), "
-                                         f"tolerance {limit:.4f} ns, in signoff/pending as {carried[0][4]}")
-                    continue
                 problems.append(f"{mode} {corner}: {figure} of {port} against {clock}: model {model_value:.4f}, "
                                 f"flat {flat_value:.4f}, error {error:+.4f} ns ({side}), tolerance {limit:.4f} ns")
 
@@ -154,10 +126,6 @@ def main():
                      f"{text(worst['early']):<42} {outside}")
     lines.append(f"  tolerance: late figures (setup, latest output) {LATE_SHARE:.0%} of the clock's period, "
                  f"early figures (hold, earliest output) {EARLY_LIMIT_NS * 1000:.0f} ps")
-
-    if carried_lines:
-        lines.append(f"  {len(carried_lines)} figures outside the tolerance are listed misses:")
-        lines.extend(f"  {line}" for line in carried_lines)
 
     if arguments.table:
         Path(arguments.table).parent.mkdir(parents=True, exist_ok=True)

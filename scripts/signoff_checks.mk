@@ -50,10 +50,6 @@ TIMED_PARTITION_SPEF := $(PARTITION)/final/$(PARTITION_DESIGN)_filled.spef
 MODEL_TIMING := $(PNR) scripts/model_timing.tcl
 CHECK_MODELS = $(PYTHON) scripts/check_models.py
 
-# Figures outside the tolerance that signoff/pending carries, as
-# FIGURE/CORNER/PORTS/NS=KEY, for the levels that have such a miss
-MODELS_LISTED ?=
-
 # design, folder, netlists (the design's first), SPEF files as CELL=FILE, constraints, corner, modes
 flat_figures = ROLE=flat DESIGN=$(1) CORNER=$(6) MODES="$(7)" OUTPUT=$(2) TABLE=$(2)/flat_$(6).tsv \
 	NETLISTS="$(strip $(3))" SPEFS="$(strip $(4))" SDC_FOLDER=$(strip $(5)) $(MODEL_TIMING) > $(2)/flat_$(6).log 2>&1
@@ -73,7 +69,7 @@ models_against_flat = mkdir -p $(2) && status=0; \
 	{ grep -h '^model timing:' $(2)/*.log | tail -1; exit 2; }; \
 	$(CHECK_MODELS) --design $(1) $(foreach corner,$(MODEL_CORNERS),--flat $(corner)=$(2)/flat_$(corner).tsv \
 		$(foreach mode,$(VIEW_MODES),--model $(mode)/$(corner)=$(2)/model_$(mode)_$(corner).tsv)) \
-		$(MODELS_LISTED) --table $(2)/figures.tsv --report $(2)/models.rpt > /dev/null || status=$$?; \
+		--table $(2)/figures.tsv --report $(2)/models.rpt > /dev/null || status=$$?; \
 	grep -v '^ERROR' $(2)/models.rpt; { grep '^ERROR' $(2)/models.rpt || true; } | head -20; exit $$status
 
 models-flat: models-flat-partition models-flat-top
@@ -100,7 +96,7 @@ models-flat-case: $(TOP)/views/$(TOP_DESIGN).lef
 	$(call model_figures,$(TOP_DESIGN),$(MODELS_CASE),$(TIMED_TOP_NETLIST),$(TOP)/views/constraints,func,slow,\
 		$(MODELS_CASE)/$(TOP_DESIGN)_func_slow.lib)
 	$(call expect_failure,$(CHECK_MODELS) --design $(TOP_DESIGN) --flat slow=$(MODELS_CASE)/flat_slow.tsv \
-		--model func/slow=$(MODELS_CASE)/model_func_slow.tsv $(MODELS_LISTED) --report $(MODELS_CASE)/models.rpt > /dev/null)
+		--model func/slow=$(MODELS_CASE)/model_func_slow.tsv --report $(MODELS_CASE)/models.rpt > /dev/null)
 	grep '^ERROR' $(MODELS_CASE)/models.rpt
 	grep -q '^ERROR func slow: late of m_axis_tdata\[0\] against clk: .* error -0\.3[0-9]* ns (optimistic)' \
 		$(MODELS_CASE)/models.rpt

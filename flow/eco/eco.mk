@@ -160,6 +160,7 @@ ECO_PARTITION_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_COR
 	$(call eco_partition_model,$(mode),$(corner))))
 
 $(ECO_TOP)/stamps/9_views.sha: $(ECO_TOP)/3_fill.odb $(ECO_PARTITION_VIEWS)/dpp_partition.lef flow/top/9_views.tcl \
+		flow/top/views_session.tcl flow/top/model_checks.tcl scripts/port_figures.tcl \
 		flow/common/scaled_parasitics.tcl $(TOP_COMMON) $(ECO_TOP_VIEW_SDC) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(ECO_TOP)/final/moraine_dpp_filled.spef $(TOP)/floorplan/plan.tcl \
 		$(ECO_PARTITION_MODELS)

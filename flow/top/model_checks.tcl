@@ -1,0 +1,175 @@
+# Input checks of a written timing model against the session's own path search
+#
+# The model writer gives some inputs' setup and hold checks an offset that
+# the same session's path search does not show: at the slow corner of release
+# 2.2 the hold of s_axil_wdata[26] for rising data came out as 1.381 ns where
+# every path from the port gives 1.311 ns. The offset is the same at every
+# input transition of the table, comes with the writer's own session (the
+# constraints, derates and parasitics are those of the views), and appears only
+# on the AXI4-Lite write data and strobe inputs whose earliest path runs
+# through the A2 pin of the bridge register's a21oi. The writer's source is not
+# open, so its cause inside the writer is not known.
+#
+# correct_input_checks times every setup_rising and hold_rising arc of the
+# model by the session's path search, as the models check times flat
+# netlists: the input at the clock's edge with no delay, no clock uncertainty,
+# and the setup bounds from inputs taken out. Where the model's value at zero
+# transitions differs by more than CHECK_OFFSET_NS, the whole table is shifted
+# by that difference, and the shifted table is checked at a second input
+# transition and a second clock transition; a point off by more than
+# CHECK_SHAPE_NS stops the session. The constraints are changed, so this runs
+# last in a session.
+
+set CHECK_OFFSET_NS 0.001
+set CHECK_SHAPE_NS 0.002
+
+source scripts/port_figures.tcl
+
+proc read_lines {path} {
+    set handle [open $path]
+    set lines [split [read -nonewline $handle] \n]
+    close $handle
+    return $lines
+}
+
+# Table rows of a values( ... ); block as lists of numbers
+proc table_rows {block} {
+    set rows {}
+    foreach line $block {
+        if {[regexp {"([^"]*)"} $line - text]} {
+            lappend rows [split $text ,]
+        }
+    }
+    return $rows
+}
+
+proc write_rows {indent rows} {
+    set lines {}
+    set count [llength $rows]
+    set index 0
+    foreach row $rows {
+        set text [join [lmap value $row {format %.5f $value}] ,]
+        set head [expr {$index == 0 ? "${indent}values(\"" : "${indent}\""}]
+        set tail [expr {$index == $count - 1 ? "\");" : "\",\\"}]
+        lappend lines "$head$text$tail"
+        incr index
+    }
+    return $lines
+}
+
+proc correct_input_checks {liberty} {
+    set lines [read_lines $liberty]
+
+    # Table templates: index values of both axes
+    set templates {}
+    set name ""
+    foreach line $lines {
+        if {[regexp {lu_table_template\((\S+)\)} $line - name]} {
+            dict set templates $name {}
+        } elseif {$name ne "" && [regexp {variable_(\d) : (\S+);} $line - axis variable]} {
+            dict set templates $name variable_$axis $variable
+        } elseif {$name ne "" && [regexp {index_(\d)\("([^"]*)"\)} $line - axis values]} {
+            dict set templates $name index_$axis [split $values ,]
+        } elseif {[string trim $line] eq "\}"} {
+            set name ""
+        }
+    }
+
+    # Clocks by the port that they enter
+    set clock_of_port {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            dict set clock_of_port [get_full_name $source] $clock
+        }
+    }
+
+    # The constraints of the models check
+    set inputs [set_port_delays [dict keys $clock_of_port]]
+    unset_path_exceptions -setup -from $inputs
+
+    set output {}
+    set pin ""
+    set related ""
+    set check ""
+    set block {}
+    set in_block 0
+    set timed 0
+    set corrected {}
+    foreach line $lines {
+        if {$in_block} {
+            lappend block $line
+            if {[string match {*);} [string trim $line]]} {
+                set in_block 0
+                set rows [table_rows $block]
+                set figure [input_figure [dict get $clock_of_port $related] [get_ports $pin] $check $rf]
+                if {$figure eq ""} {
+                    error "model checks: no $check path from $pin ($rf) to $related"
+                }
+                incr timed
+                set offset [expr {$figure - [lindex $rows 0 0]}]
+                if {abs($offset) > $::CHECK_OFFSET_NS} {
+                    set rows [lmap row $rows {lmap value $row {expr {$value + $offset}}}]
+                    lappend corrected [list $pin $related $check $rf $offset $template $rows]
+                    regexp {^(\s*)} [lindex $block 0] - indent
+                    set block [write_rows $indent $rows]
+                }
+                lappend output {*}$block
+            }
+            continue
+        }
+        regexp {^\s*pin\("([^"]+)"\)} $line - pin
+        regexp {related_pin : "([^"]+)";} $line - related
+        if {[regexp {timing_type : (\S+);} $line - type]} {
+            set checks {setup_rising setup hold_rising hold}
+            set check [expr {[dict exists $checks $type] ? [dict get $checks $type] : ""}]
+        }
+        if {$check ne "" && [regexp {^\s*(rise|fall)_constraint\((\S+)\)} $line - rf template]} {
+            if {![dict exists $clock_of_port $related]} {
+                error "model checks: $pin has a check against $related, which no clock enters"
+            }
+            lappend output $line
+            set block {}
+            set in_block 1
+            continue
+        }
+        lappend output $line
+    }
+
+    # The shifted tables at a second transition of each axis
+    set largest 0
+    foreach entry $corrected {
+        lassign $entry pin related check rf offset template rows
+        set clock [dict get $clock_of_port $related]
+        if {[dict get $templates $template variable_1] ne "related_pin_transition" ||
+            [dict get $templates $template variable_2] ne "constrained_pin_transition"} {
+            error "model checks: template $template has axes other than the clock's and the input's transition"
+        }
+        set column 5
+        set transition [lindex [dict get $templates $template index_2] $column]
+        set_input_transition $transition [get_ports $pin]
+        set figure [input_figure $clock [get_ports $pin] $check $rf]
+        set_input_transition 0 [get_ports $pin]
+        set model [lindex $rows 0 $column]
+        if {abs($figure - $model) > $::CHECK_SHAPE_NS} {
+            error [format "model checks: %s of %s (%s) against %s at input transition %s: table %.4f, path search %.4f" \
+                $check $pin $rf $related $transition $model $figure]
+        }
+        set row 5
+        set transition [lindex [dict get $templates $template index_1] $row]
+        set_input_transition $transition [get_ports $related]
+        set figure [input_figure $clock [get_ports $pin] $check $rf]
+        set_input_transition 0 [get_ports $related]
+        set model [lindex $rows $row 0]
+        if {abs($figure - $model) > $::CHECK_SHAPE_NS} {
+            error [format "model checks: %s of %s (%s) against %s at clock transition %s: table %.4f, path search %.4f" \
+                $check $pin $rf $related $transition $model $figure]
+        }
+        puts [format "model checks: %s of %s (%s) against %s shifted by %+.4f ns" $check $pin $rf $related $offset]
+        set largest [expr {max($largest, abs($offset))}]
+    }
+
+    set handle [open $liberty w]
+    puts $handle [join $output \n]
+    close $handle
+    puts [format "model checks: %d of %d input checks shifted, largest %.4f ns" [llength $corrected] $timed $largest]
+}
