@@ -127,6 +127,19 @@ the core reset is the pin itself, and BIST_STATUS samples it through a
 synchronizer in tck. In shift, axil_clk is a clock of its own and has a
 least period.
 
+The model writer gave some inputs' setup and hold checks an offset that the
+path search of its own session does not show: the AXI4-Lite write data
+inputs whose earliest path runs through the bridge register's a21oi came out
+up to 77 ps too high in hold at the slow corner. Each session therefore
+times every setup and hold check of an input again with its path search,
+under the conditions of the models check below, and shifts a table that
+differs by more than 1 ps at zero transitions by that difference. The
+shifted table must then agree with the path search within 2 ps at a second
+input transition and a second clock transition, or the views are not
+written (flow/top/model_checks.tcl). Every shift so far has lowered a
+requirement. The partitions' models agree with their netlists within 3 ps
+and are written without this step.
+
 The models' setup and hold checks contain the constraints' derates of 5%,
 but their clock-to-output delays contain none. A chip flow should therefore
 time the block with the derates of common.sdc

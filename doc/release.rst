@@ -107,10 +107,10 @@ own.
 Every own check passes on both layouts (scan shift, four-state, BIST through
 the TAP, hold cells, spare lists at 2.2, feed points, flat and partition
 timing, density with the notch's windows excepted, TopMetal2, IR sum, strict
-antenna with 0 items, chip side, reset crossings), with one listed miss: the
-top's models give the hold of some AXI4-Lite write inputs at the slow corner
-up to 49 ps (1.2) and 70 ps (2.2) above flat timing, against the check's
-25 ps, all pessimistic (signoff/pending, release_model_axil_hold).
+antenna with 0 items, chip side, reset crossings, the models against flat
+timing). The tops' models agree with flat timing within 4.5 ps, with the
+model writer's input checks timed again and shifted in each views session
+(integration notes, "Hand-off"; run n05).
 
 One ``make signoff`` from a clean checkout of commit 7069dbd (run n04) gave
 SIGNOFF PASS under the release bars for all four configurations, and its

@@ -19,7 +19,7 @@ Releases 1.2 and 2.2 fix two faults that all earlier releases share (doc/design_
 | R28 | (1.2) ext_sync held through a reset loaded the time base | as in release 2.1 | `resets` |
 | R30 | (1.2) BIST_STATUS showed a pass for two tck edges after rst_n fell | as in release 2.1, with the copy of rst_n that asserts with the pin | `bist` |
 
-The figures come from runs n02 and n03 (the new tops' flows, `signoff run --record` on `moraine_dpp_release12` and `moraine_dpp16_release22`, the partitions' sign-off under the release bars, and our own checks, in the working build, layouts of commit 5f3a513 and sign-off and checks at 763d55e).
+The figures come from runs n02 and n03 (the new tops' flows, `signoff run --record` on `moraine_dpp_release12` and `moraine_dpp16_release22`, the partitions' sign-off under the release bars, and our own checks, in the working build, layouts of commit 5f3a513 and sign-off and checks at 763d55e), and the models against flat timing from run n05 (the views with their model checks, ec7f224).
 
 | target | 1.2 (12 channels) | 2.2 (16 channels) | from |
 |---|---|---|---|
@@ -32,9 +32,9 @@ The figures come from runs n02 and n03 (the new tops' flows, `signoff run --reco
 | mutants, 26 of 30 and 14 of 20 | 28 and 18 | 28 and 18 | sign-off mutants |
 | routed netlist equal to the RTL | proved | proved | sign-off equiv and rtl, CI equivalence |
 | no register that feeds another domain reads a net that a reset pin changes without a clock edge | 0 violations | 0 violations | `make release12-reset-crossings` |
-| own checks on the layouts | all pass but the listed model miss: flat timing with fill, partition timing, models (listed miss), chip side 393 of 393 pins, hold cells 0.41% and 1.63%, scan shift through 16 chains of 993 to 1,014 flops, four-state, BIST through the TAP, feed points, density (notch windows excepted), TopMetal2, strict antenna 0 items | the same: chip side 449 of 449 pins, hold cells 0.41% and 1.21%, 16 chains of 1,237 to 1,238 flops, spare lists, strict antenna 0 items | `make release12-checks`, `make release22-checks` |
+| own checks on the layouts | all pass: flat timing with fill, partition timing, models against flat timing (within 4.5 ps since the views' model checks, run n05), chip side 393 of 393 pins, hold cells 0.41% and 1.63%, scan shift through 16 chains of 993 to 1,014 flops, four-state, BIST through the TAP, feed points, density (notch windows excepted), TopMetal2, strict antenna 0 items | the same: chip side 449 of 449 pins, hold cells 0.41% and 1.21%, 16 chains of 1,237 to 1,238 flops, spare lists, strict antenna 0 items | `make release12-checks`, `make release22-checks` |
 
-One `make signoff` from a clean checkout of 7069dbd (run n04) gave SIGNOFF PASS under the release bars for all four configurations, and its layouts are byte for byte those of n02 and n03; release 1.2's own checks all passed in it (the models with their listed miss), so release 1.2 is signed off, while release 2.2's strict antenna, chip-side and reset-crossing checks had not finished when the run was stopped, so 2.2 is not yet signed off by this project's rule, although those checks passed on the same layout in n03. Open for releases 1.2 and 2.2: the timing models of both tops overstate the hold of eight and twelve AXI4-Lite write inputs at the slow corner by up to 49 and 70 ps against the model check's 25 ps (signoff/pending, release_model_axil_hold); the VERSION register reads 0x00010000 and 0x00020000, as in 1.1 and 2.0.
+One `make signoff` from a clean checkout of 7069dbd (run n04) gave SIGNOFF PASS under the release bars for all four configurations, and its layouts are byte for byte those of n02 and n03; release 1.2's own checks all passed in it (the models then with a listed miss, since mended), so release 1.2 is signed off, while release 2.2's strict antenna, chip-side and reset-crossing checks had not finished when the run was stopped, so 2.2 is not yet signed off by this project's rule, although those checks passed on the same layout in n03. Open for releases 1.2 and 2.2: the VERSION register reads 0x00010000 and 0x00020000, as in 1.1 and 2.0.
 
 ## Earlier releases
 
@@ -58,7 +58,6 @@ Closed:
 
 Open:
 - The clean `make signoff` (run n04) was stopped before release 2.2's strict antenna, chip-side and reset-crossing checks, the cases on 1.1's and 2.1's RTL and the hand-offs ended, so release 2.2 awaits a clean run that ends; the hand-offs of the working build passed the collecting script's checks (37 files and the manifest each).
-- The timing models of the new tops overstate the hold of some AXI4-Lite write inputs at the slow corner beyond the model check's tolerance (signoff/pending, release_model_axil_hold), so `make models-flat` fails on both releases.
 - The 12-channel block serves 12 channels and 18 SRAMs, not 16 and 22, within 7 mm2; the 16-channel derivative has them on 8.1145 mm2 (signoff/pending, channel_count and dpp16_outline), and its partition's global route leaves 1 track of overflow (dpp16_partition_overflow).
 - The sign-off command's extraction leaves out the fill that the database holds (signoff/pending, fill_parasitics; tried again in run n03 with sign-off 1.6d). Our own timing of the filled layouts stands in for its slack.
 - The kit's density windows that overlap the notch fail at block level, because the deck counts the notch as empty; `make density` passes only those (signoff/pending, density_notch_windows).
@@ -73,7 +72,7 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It builds the sources of releases 1.2 and 2.2 and runs three lists side by side. For release 1.2 it runs the sign-off command's lock, design, bench, mutant and coverage checks on the partition (release 1.1's configuration) and on the new top, the check that 1.1's patched model regenerates 1.0's runs, release 1.0's partition flow with its floorplan check and early check, release 1.1's ECO on it with the equivalence of the routed netlist, and the new top's flow through fill, views and the abstract with the early check, equivalence, floorplan check, flow gate and reset-crossing check, then the layout checks that need no sign-off run (IR feed points, TopMetal2 spacing, flat timing, partition timing, the models against flat timing, the chip-side check) and the bad cases of those and of the hand-off, density, fill, IR sum and strict antenna checks. For release 2.2 it runs the derivative's model check and spare-list bad case, release 2.0's partition bench, mutants, coverage, flow, floorplan check, early check, equivalence and flow gate, and the new top's bench, mutants and coverage, its flow through detailed routing with the early check, equivalence, floorplan check, flow gate and reset-crossing check. The third list runs the bad cases of the floorplan check, the flow gate and the reset-crossing check, and the new cases on 1.1's and 2.1's RTL with their bad cases. A clean run took 74 minutes at commit 6405a3a, beside a clean `make signoff`.
+It builds the sources of releases 1.2 and 2.2 and runs three lists side by side. For release 1.2 it runs the sign-off command's lock, design, bench, mutant and coverage checks on the partition (release 1.1's configuration) and on the new top, the check that 1.1's patched model regenerates 1.0's runs, release 1.0's partition flow with its floorplan check and early check, release 1.1's ECO on it with the equivalence of the routed netlist, and the new top's flow through fill, views (with the model checks of each views session and their bad case) and the abstract with the early check, equivalence, floorplan check, flow gate and reset-crossing check, then the layout checks that need no sign-off run (IR feed points, TopMetal2 spacing, flat timing, partition timing, the models against flat timing, the chip-side check) and the bad cases of those and of the hand-off, density, fill, IR sum and strict antenna checks. For release 2.2 it runs the derivative's model check and spare-list bad case, release 2.0's partition bench, mutants, coverage, flow, floorplan check, early check, equivalence and flow gate, and the new top's bench, mutants and coverage, its flow through detailed routing with the early check, equivalence, floorplan check, flow gate and reset-crossing check. The third list runs the bad cases of the floorplan check, the flow gate and the reset-crossing check, and the new cases on 1.1's and 2.1's RTL with their bad cases. A clean run took 74 minutes at commit 6405a3a, beside a clean `make signoff`.
 
 `make signoff` signs off both releases side by side: the partition under the release bars and then the new top (`make release12-signoff`, `release22-signoff`), then each release's own checks (`make release12-checks`, `release22-checks`: scan shift through all 16 chains, four-state reset, BIST through the TAP, hold-buffer area, spare lists, feed points, flat and partition timing of the filled layouts, the models against flat timing, the kit's density deck, TopMetal2 spacing, the IR sum, the strict antenna check, the chip-side check and the reset-crossing check, with their bad cases), and last the new cases on 1.1's and 2.1's RTL. `make release12-handoff` and `make release22-handoff` collect the hand-offs into build/release12/handoff and build/release22/handoff (doc/integration.rst). A release run compares with the record in runs/signoff.csv; `signoff run CONFIG --record` renews a configuration's record.
 
