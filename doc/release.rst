@@ -112,13 +112,12 @@ timing). The tops' models agree with flat timing within 4.5 ps, with the
 model writer's input checks timed again and shifted in each views session
 (integration notes, "Hand-off"; run n05).
 
-One ``make signoff`` from a clean checkout of commit 7069dbd (run n04) gave
-SIGNOFF PASS under the release bars for all four configurations, and its
-filled DEF, netlists, SPEF and GDS are byte for byte those of n02 and n03.
-Every own check of release 1.2 passed in it, which signs release 1.2 off.
-It was stopped before release 2.2's strict antenna, chip-side and
-reset-crossing checks ended, so release 2.2 is not yet signed off by a clean
-run.
+One ``make signoff`` from a clean checkout of commit ec7f224 (run n06) gave
+SIGNOFF PASS under the release bars for all four configurations, passed
+every own check of both releases and the cases on 1.1's and 2.1's RTL, and
+collected both hand-offs. Its filled DEF, netlists, SPEF and GDS are byte
+for byte those of n02 and n03, and its views those of n05. This signs
+releases 1.2 and 2.2 off at commit ec7f224.
 
 Hand-off of releases 1.2 and 2.2
 --------------------------------
@@ -143,6 +142,13 @@ Runs behind releases 1.2 and 2.2
 
    * - Run
      - What it gave
+   * - n06
+     - ``make signoff`` and both hand-offs from a clean checkout of ec7f224:
+       SIGNOFF PASS under the release bars for all four configurations,
+       every own check of both releases, the cases on 1.1's and 2.1's RTL
+   * - n05
+     - the top models' input checks timed again by each views session; the
+       models against flat timing within 4.5 ps on both tops
    * - n04
      - ``make signoff`` from a clean checkout of 7069dbd: SIGNOFF PASS under
        the release bars for all four configurations and every own check of

@@ -109,3 +109,4 @@ n03_top22_signoff,moraine_dpp16_release22,signoff run --record (PASS; mutants as
 n03_checks,all,own checks on both releases' layouts (PASS; models with the listed miss release_model_axil_hold),0.119,0.00,0.030,,,,,,763d55e,n03_signoff_checks.rst
 n04_signoff,all,make signoff of 7069dbd from a clean checkout: SIGNOFF PASS under --release for dpp_partition_eco and dpp16_partition and both new tops; layouts byte for byte n02's; release 1.2's own checks PASS; stopped during 2.2's strict antenna check,0.779,0.00,0.040,0,0,149583,,2674.08 x 2676.24,7069dbd,n04_release_signoff.rst
 n05_models,moraine_dpp and moraine_dpp16,views with the model checks (largest shift 0.093 ns at 1.2 and 0.075 ns at 2.2); models against flat timing PASS with none outside the tolerance,,,,,,,,,ec7f224,n05_model_checks.rst
+n06_signoff,all,make signoff of ec7f224 from a clean checkout: SIGNOFF PASS under --release for dpp_partition_eco and dpp16_partition and both new tops; layouts byte for byte n02s; own checks of both releases and the cases on 1.1 and 2.1 PASS; both hand-offs PASS,0.779,0.00,0.040,0,0,149583,,2674.08 x 2676.24,ec7f224,n06_release_signoff.rst

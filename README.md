@@ -23,7 +23,7 @@ The figures come from runs n02 and n03 (the new tops' flows, `signoff run --reco
 
 | target | 1.2 (12 channels) | 2.2 (16 channels) | from |
 |---|---|---|---|
-| sign-off at both levels, all four modes | SIGNOFF PASS for the top and `dpp_partition_eco` | SIGNOFF PASS for the top and `dpp16_partition` | runs n03 (record) and n04 (release bars, clean checkout) |
+| sign-off at both levels, all four modes | SIGNOFF PASS for the top and `dpp_partition_eco` | SIGNOFF PASS for the top and `dpp16_partition` | runs n03 (record) and n06 (release bars, clean checkout) |
 | 130 MHz at the slow corner, setup and hold, every mode | top +0.779 / +0.040 ns; flat with fill +0.119 / +0.030 ns | top +0.815 / +0.049 ns; flat with fill +0.195 / +0.052 ns | sign-off slack, `make flat-timing` |
 | static IR drop, shares of 1.6% | top 0.756%, sum 0.826% (1.032% at 1.25 times the power) | top 0.742%, sum 0.893% (1.116%) | sign-off ir, scripts/check_ir.py |
 | power at the workload | 185.39 mW | 217.82 mW | sign-off power |
@@ -34,7 +34,7 @@ The figures come from runs n02 and n03 (the new tops' flows, `signoff run --reco
 | no register that feeds another domain reads a net that a reset pin changes without a clock edge | 0 violations | 0 violations | `make release12-reset-crossings` |
 | own checks on the layouts | all pass: flat timing with fill, partition timing, models against flat timing (within 4.5 ps since the views' model checks, run n05), chip side 393 of 393 pins, hold cells 0.41% and 1.63%, scan shift through 16 chains of 993 to 1,014 flops, four-state, BIST through the TAP, feed points, density (notch windows excepted), TopMetal2, strict antenna 0 items | the same: chip side 449 of 449 pins, hold cells 0.41% and 1.21%, 16 chains of 1,237 to 1,238 flops, spare lists, strict antenna 0 items | `make release12-checks`, `make release22-checks` |
 
-One `make signoff` from a clean checkout of 7069dbd (run n04) gave SIGNOFF PASS under the release bars for all four configurations, and its layouts are byte for byte those of n02 and n03; release 1.2's own checks all passed in it (the models then with a listed miss, since mended), so release 1.2 is signed off, while release 2.2's strict antenna, chip-side and reset-crossing checks had not finished when the run was stopped, so 2.2 is not yet signed off by this project's rule, although those checks passed on the same layout in n03. Open for releases 1.2 and 2.2: the VERSION register reads 0x00010000 and 0x00020000, as in 1.1 and 2.0.
+One `make signoff` from a clean checkout of ec7f224 (run n06) gave SIGNOFF PASS under the release bars for all four configurations, passed every own check of both releases and the cases on 1.1's and 2.1's RTL, and collected both hand-offs (37 files and the manifest each); its layouts are byte for byte those of n02 and n03 and its views those of n05, so releases 1.2 and 2.2 are signed off at ec7f224. Open for releases 1.2 and 2.2: the VERSION register reads 0x00010000 and 0x00020000, as in 1.1 and 2.0.
 
 ## Earlier releases
 
@@ -54,12 +54,11 @@ doc/release.rst gives each release's changes, hand-off and runs.
 Closed:
 - specification, reference model, RTL of both levels and the top-level testbench, with RTL freeze at 8df41cc, and both levels from RTL to the filled GDS with scan chains, clock trees, fill in the timed databases, zero global-route overflow and supply taps along the top and left edges;
 - releases 1.0, 1.1, 2.0 and 2.1, each signed off by a clean `make signoff` with every own check and its hand-off (runs o13, k04, d06, m03), with the design review rows R1 to R30 answered (doc/design_review.rst);
-- releases 1.2 and 2.2: the cases of R28, R30 and R31 failing on 1.1's and 2.1's RTL and passing on the patched RTL, the reset-crossing check with its bad case failing on 1.1's and 2.1's netlists and passing on the new ones (n01), the new tops' layouts (n02), their sign-off with `--record` and SIGNOFF PASS, the partitions' sign-off under the release bars, and our own checks on both releases' layouts (n03); a clean `make signoff` with SIGNOFF PASS under the release bars for all four configurations, layouts byte for byte those of n02 and every own check of release 1.2 passed (n04); in CI, both releases' benches, mutants and coverage, their flows with early check, equivalence, floorplan, flow gate and reset-crossing check, 1.2's top through fill and views with the layout checks and their bad cases, and the new cases on 1.1's and 2.1's RTL with their bad cases.
+- releases 1.2 and 2.2: the cases of R28, R30 and R31 failing on 1.1's and 2.1's RTL and passing on the patched RTL, the reset-crossing check with its bad case failing on 1.1's and 2.1's netlists and passing on the new ones (n01), the new tops' layouts (n02), their sign-off with `--record` and SIGNOFF PASS, the partitions' sign-off under the release bars, and our own checks on both releases' layouts (n03); the top models' input checks timed again by each views session, with the models against flat timing within 4.5 ps (n05); a clean `make signoff` of ec7f224 with SIGNOFF PASS under the release bars for all four configurations, every own check of both releases, the cases on 1.1's and 2.1's RTL and both hand-offs passed, layouts byte for byte those of n02 (n06), which signs releases 1.2 and 2.2 off; in CI, both releases' benches, mutants and coverage, their flows with early check, equivalence, floorplan, flow gate and reset-crossing check, 1.2's top through fill and views with the layout checks and their bad cases, and the new cases on 1.1's and 2.1's RTL with their bad cases.
 
 Open:
-- The clean `make signoff` (run n04) was stopped before release 2.2's strict antenna, chip-side and reset-crossing checks, the cases on 1.1's and 2.1's RTL and the hand-offs ended, so release 2.2 awaits a clean run that ends; the hand-offs of the working build passed the collecting script's checks (37 files and the manifest each).
 - The 12-channel block serves 12 channels and 18 SRAMs, not 16 and 22, within 7 mm2; the 16-channel derivative has them on 8.1145 mm2 (signoff/pending, channel_count and dpp16_outline), and its partition's global route leaves 1 track of overflow (dpp16_partition_overflow).
-- The sign-off command's extraction leaves out the fill that the database holds (signoff/pending, fill_parasitics; tried again in run n03 with sign-off 1.6d). Our own timing of the filled layouts stands in for its slack.
+- The sign-off command's extraction leaves out the fill that the database holds (signoff/pending, fill_parasitics; tried again in runs n03 and n06 with sign-off 1.6d). Our own timing of the filled layouts stands in for its slack.
 - The kit's density windows that overlap the notch fail at block level, because the deck counts the notch as empty; `make density` passes only those (signoff/pending, density_notch_windows).
 - Release 1.2's partition is release 1.1's ECO, with its 538 gates that reach nothing and 786 nets that its router moved (signoff/pending, eco_unloaded_gates, eco_moved_nets).
 - Four mutants survive at both new tops, the ones listed for 1.1 and 2.0 (tb/README.rst, dpp16/tb/README.rst): the test control's refusal count counting without a request, the front end's unreset fast sum, the trace buffer's fill-exit test and the divider's `dividing` term. The two that the new RTL first let survive (the AXI4-Lite reset's asynchronous stage never reset, the read-ready term of the slave's idle test) are caught by `reset_sweep` since run n03.
