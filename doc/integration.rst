@@ -128,9 +128,8 @@ synchronizer in tck. In shift, axil_clk is a clock of its own and has a
 least period.
 
 The model writer gave some inputs' setup and hold checks an offset that the
-path search of its own session does not show: the AXI4-Lite write data
-inputs whose earliest path runs through the bridge register's a21oi came out
-up to 77 ps too high in hold at the slow corner. Each session therefore
+path search of its own session does not show: some AXI4-Lite write data and
+strobe inputs came out up to 77 ps too high in hold at the slow corner. Each session therefore
 times every setup and hold check of an input again with its path search,
 under the conditions of the models check below, and shifts a table that
 differs by more than 1 ps at zero transitions by that difference. The

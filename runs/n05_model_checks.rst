@@ -24,11 +24,13 @@ netlists of the models check), and the model written from that session gives
   A2 arc disabled, the model's figure falls to 1.297 ns. Disabling the
   gate's A1 arc, the a22oi arcs into the same register or the path to the
   scratch register leaves it unchanged.
-- At 2.2 it is carried by the 12 write data bits whose input buffer drives
-  such an a21oi at A2 besides the two a22oi gates, and by s_axil_wstrb[2];
-  every other of the 73 AXI4-Lite inputs agrees within 0.1 ps.
-  s_axil_wdata[27], whose input buffer drives the two a22oi gates alone,
-  agrees to the picosecond.
+- At 2.2 it is carried by 13 of the 73 AXI4-Lite inputs, and every other
+  agrees within 1 ps. Each of the 13 has an input buffer that drives, besides
+  the a22oi gates into the bridge and scratch registers, an a21oi at A2 (11
+  write data bits and s_axil_wstrb[2]) or an a21o at A1 (s_axil_wdata[31]).
+  The inputs whose buffer drives the a22oi gates alone agree, s_axil_wdata[27]
+  to the picosecond, but so does s_axil_wstrb[1], whose buffer drives an
+  a21oi at A2 as well, so the rule behind the offset is not known.
 - The setup checks of the same inputs are pessimistic too, by up to 75 ps
   (2.2) and 93 ps (1.2), within the check's 1% of the 15.4 ns period.
 - In shift mode, where scan_en selects the scan input, the offsets fall

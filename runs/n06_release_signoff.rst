@@ -53,3 +53,9 @@ and the row stays.
 
 The CI run of ec7f224 from a clean checkout with an empty HOME passed in
 4,037 s beside this run.
+
+After this run the comment at the head of flow/top/model_checks.tcl was
+corrected (the inputs that carry the model writer's offset are described as
+found, not as all inputs through an a21oi's A2 pin). Both tops' views,
+remade from that commit in the working build, are byte for byte those of
+this run, and the views check passed on both.

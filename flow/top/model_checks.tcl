@@ -4,11 +4,13 @@
 # the same session's path search does not show: at the slow corner of release
 # 2.2 the hold of s_axil_wdata[26] for rising data came out as 1.381 ns where
 # every path from the port gives 1.311 ns. The offset is the same at every
-# input transition of the table, comes with the writer's own session (the
-# constraints, derates and parasitics are those of the views), and appears only
-# on the AXI4-Lite write data and strobe inputs whose earliest path runs
-# through the A2 pin of the bridge register's a21oi. The writer's source is not
-# open, so its cause inside the writer is not known.
+# input transition of the table and comes with the writer's own session (the
+# constraints, derates and parasitics are those of the views). At 2.2 it
+# appears on 13 of the 73 AXI4-Lite inputs, write data and strobe bits whose
+# input buffer also drives an a21oi or a21o of the bridge registers' logic;
+# at s_axil_wdata[26] it sits on the path through that a21oi's A2 pin. Not
+# every such input has it (s_axil_wstrb[1] agrees), and the writer's source is
+# not open, so its cause inside the writer is not known.
 #
 # correct_input_checks times every setup_rising and hold_rising arc of the
 # model by the session's path search, as the models check times flat
