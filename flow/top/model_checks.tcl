@@ -59,6 +59,70 @@ proc write_rows {indent rows} {
     return $lines
 }
 
+# Constraint tables of the Liberty LINES whose timing type is one of TYPES, as
+# dicts: first and last line of the values block (start, end), its indent and
+# rows, and the pin, related pin, timing type, edge of the pin (rise or fall)
+# and template of the table
+proc constraint_tables {lines types} {
+    set tables {}
+    set pin ""
+    set related ""
+    set type ""
+    set table {}
+    set index -1
+    foreach line $lines {
+        incr index
+        if {$table ne ""} {
+            if {![dict exists $table start]} {
+                regexp {^(\s*)} $line - indent
+                dict set table start $index
+                dict set table indent $indent
+                set block {}
+            }
+            lappend block $line
+            if {[string match {*);} [string trim $line]]} {
+                dict set table end $index
+                dict set table rows [table_rows $block]
+                lappend tables $table
+                set table {}
+            }
+            continue
+        }
+        regexp {^\s*pin\("([^"]+)"\)} $line - pin
+        regexp {related_pin : "([^"]+)";} $line - related
+        regexp {timing_type : (\S+);} $line - type
+        if {$type in $types && [regexp {^\s*(rise|fall)_constraint\((\S+)\)} $line - rf template]} {
+            set table [dict create pin $pin related $related type $type rf $rf template $template]
+        }
+    }
+    return $tables
+}
+
+# LINES with the values block of each table in TABLES written anew from its rows
+proc replace_tables {lines tables} {
+    set starts {}
+    foreach table $tables {
+        dict set starts [dict get $table start] $table
+    }
+    set output {}
+    set skip_to -1
+    set index -1
+    foreach line $lines {
+        incr index
+        if {$index <= $skip_to} {
+            continue
+        }
+        if {[dict exists $starts $index]} {
+            set table [dict get $starts $index]
+            lappend output {*}[write_rows [dict get $table indent] [dict get $table rows]]
+            set skip_to [dict get $table end]
+            continue
+        }
+        lappend output $line
+    }
+    return $output
+}
+
 proc correct_input_checks {liberty} {
     set lines [read_lines $liberty]
 
@@ -89,58 +153,32 @@ proc correct_input_checks {liberty} {
     set inputs [set_port_delays [dict keys $clock_of_port]]
     unset_path_exceptions -setup -from $inputs
 
-    set output {}
-    set pin ""
-    set related ""
-    set check ""
-    set block {}
-    set in_block 0
+    set checks {setup_rising setup hold_rising hold}
     set timed 0
     set corrected {}
-    foreach line $lines {
-        if {$in_block} {
-            lappend block $line
-            if {[string match {*);} [string trim $line]]} {
-                set in_block 0
-                set rows [table_rows $block]
-                set figure [input_figure [dict get $clock_of_port $related] [get_ports $pin] $check $rf]
-                if {$figure eq ""} {
-                    error "model checks: no $check path from $pin ($rf) to $related"
-                }
-                incr timed
-                set offset [expr {$figure - [lindex $rows 0 0]}]
-                if {abs($offset) > $::CHECK_OFFSET_NS} {
-                    set rows [lmap row $rows {lmap value $row {expr {$value + $offset}}}]
-                    lappend corrected [list $pin $related $check $rf $offset $template $rows]
-                    regexp {^(\s*)} [lindex $block 0] - indent
-                    set block [write_rows $indent $rows]
-                }
-                lappend output {*}$block
-            }
-            continue
-        }
-        regexp {^\s*pin\("([^"]+)"\)} $line - pin
-        regexp {related_pin : "([^"]+)";} $line - related
-        if {[regexp {timing_type : (\S+);} $line - type]} {
-            set checks {setup_rising setup hold_rising hold}
-            set check [expr {[dict exists $checks $type] ? [dict get $checks $type] : ""}]
-        }
-        if {$check ne "" && [regexp {^\s*(rise|fall)_constraint\((\S+)\)} $line - rf template]} {
+    foreach table [constraint_tables $lines [dict keys $checks]] {
+        dict with table {
             if {![dict exists $clock_of_port $related]} {
                 error "model checks: $pin has a check against $related, which no clock enters"
             }
-            lappend output $line
-            set block {}
-            set in_block 1
-            continue
+            set check [dict get $checks $type]
+            set figure [input_figure [dict get $clock_of_port $related] [get_ports $pin] $check $rf]
+            if {$figure eq ""} {
+                error "model checks: no $check path from $pin ($rf) to $related"
+            }
+            incr timed
+            set offset [expr {$figure - [lindex $rows 0 0]}]
+            if {abs($offset) > $::CHECK_OFFSET_NS} {
+                set rows [lmap row $rows {lmap value $row {expr {$value + $offset}}}]
+                lappend corrected [dict merge $table [dict create check $check offset $offset rows $rows]]
+            }
         }
-        lappend output $line
     }
 
     # The shifted tables at a second transition of each axis
     set largest 0
-    foreach entry $corrected {
-        lassign $entry pin related check rf offset template rows
+    foreach table $corrected {
+        dict with table {}
         set clock [dict get $clock_of_port $related]
         if {[dict get $templates $template variable_1] ne "related_pin_transition" ||
             [dict get $templates $template variable_2] ne "constrained_pin_transition"} {
@@ -171,7 +209,7 @@ proc correct_input_checks {liberty} {
     }
 
     set handle [open $liberty w]
-    puts $handle [join $output \n]
+    puts $handle [join [replace_tables $lines $corrected] \n]
     close $handle
     puts [format "model checks: %d of %d input checks shifted, largest %.4f ns" [llength $corrected] $timed $largest]
 }

@@ -14,41 +14,21 @@ file mkdir $case_folder
 set model $case_folder/${design}_${mode}_$corner.lib
 set lines [read_lines $views/${design}_${mode}_$corner.lib]
 
-set output {}
-set pin ""
-set type ""
-set in_table 0
-set tilted 0
-foreach line $lines {
-    regexp {^\s*pin\("([^"]+)"\)} $line - pin
-    regexp {timing_type : (\S+);} $line - type
-    if {$pin eq $port && $type eq "hold_rising" && [regexp {^\s*rise_constraint\(} $line]} {
-        set in_table 1
-        set block {}
-        lappend output $line
-        continue
+set tilted {}
+foreach table [constraint_tables $lines hold_rising] {
+    if {[dict get $table pin] eq $port && [dict get $table rf] eq "rise"} {
+        dict set table rows [lmap row [dict get $table rows] {
+            set column -1
+            lmap value $row {expr {$value + 0.02 + 0.01 * [incr column]}}
+        }]
+        lappend tilted $table
     }
-    if {$in_table} {
-        lappend block $line
-        if {[string match {*);} [string trim $line]]} {
-            set in_table 0
-            set rows [lmap row [table_rows $block] {
-                set column -1
-                lmap value $row {expr {$value + 0.02 + 0.01 * [incr column]}}
-            }]
-            regexp {^(\s*)} [lindex $block 0] - indent
-            lappend output {*}[write_rows $indent $rows]
-            incr tilted
-        }
-        continue
-    }
-    lappend output $line
 }
-if {$tilted != 1} {
-    error "model checks case: $tilted hold tables of $port for rising data, expected 1"
+if {[llength $tilted] != 1} {
+    error "model checks case: [llength $tilted] hold tables of $port for rising data, expected 1"
 }
 set handle [open $model w]
-puts $handle [join $output \n]
+puts $handle [join [replace_tables $lines $tilted] \n]
 close $handle
 
 if {![catch {correct_input_checks $model} message]} {
