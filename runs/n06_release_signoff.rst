@@ -56,6 +56,10 @@ The CI run of ec7f224 from a clean checkout with an empty HOME passed in
 
 After this run the comment at the head of flow/top/model_checks.tcl was
 corrected (the inputs that carry the model writer's offset are described as
-found, not as all inputs through an a21oi's A2 pin). Both tops' views,
-remade from that commit in the working build, are byte for byte those of
-this run, and the views check passed on both.
+found, not as all inputs through an a21oi's A2 pin), and its walk over the
+Liberty tables became one pair of procedures that the step and its bad case
+share. Both tops' views, remade from each of those commits in the working
+build, are byte for byte those of this run, the views check passed on both,
+the models against flat timing passed, and the bad case stopped at the
+0.3294 ns input transition as before (table 1.1709 against 1.1209 ns at 1.2,
+1.0251 against 0.9750 ns at 2.2).

@@ -34,7 +34,7 @@ The figures come from runs n02 and n03 (the new tops' flows, `signoff run --reco
 | no register that feeds another domain reads a net that a reset pin changes without a clock edge | 0 violations | 0 violations | `make release12-reset-crossings` |
 | own checks on the layouts | all pass: flat timing with fill, partition timing, models against flat timing (within 4.5 ps since the views' model checks, run n05), chip side 393 of 393 pins, hold cells 0.41% and 1.63%, scan shift through 16 chains of 993 to 1,014 flops, four-state, BIST through the TAP, feed points, density (notch windows excepted), TopMetal2, strict antenna 0 items | the same: chip side 449 of 449 pins, hold cells 0.41% and 1.21%, 16 chains of 1,237 to 1,238 flops, spare lists, strict antenna 0 items | `make release12-checks`, `make release22-checks` (runs n03 and n06) |
 
-One `make signoff` from a clean checkout of ec7f224 (run n06) gave SIGNOFF PASS under the release bars for all four configurations, passed every own check of both releases and the cases on 1.1's and 2.1's RTL, and collected both hand-offs (37 files and the manifest each); its layouts are byte for byte those of n02 and n03 and its views those of n05, so releases 1.2 and 2.2 are signed off at ec7f224. The later commits change documents, run records, the pending list's text and one comment of flow/top/model_checks.tcl, from which both tops' views were remade byte for byte the same. Open for releases 1.2 and 2.2: the VERSION register reads 0x00010000 and 0x00020000, as in 1.1 and 2.0.
+One `make signoff` from a clean checkout of ec7f224 (run n06) gave SIGNOFF PASS under the release bars for all four configurations, passed every own check of both releases and the cases on 1.1's and 2.1's RTL, and collected both hand-offs (37 files and the manifest each); its layouts are byte for byte those of n02 and n03 and its views those of n05, so releases 1.2 and 2.2 are signed off at ec7f224. The later commits change documents, run records, the pending list's text and, in flow/top/model_checks.tcl, one comment and the Liberty table walk that the step and its bad case now share; both tops' views remade from the last of these are byte for byte the same, and the step's bad case still stops at 0.3294 ns. Open for releases 1.2 and 2.2: the VERSION register reads 0x00010000 and 0x00020000, as in 1.1 and 2.0.
 
 ## Earlier releases
 
