@@ -1,6 +1,10 @@
 n06: make signoff of releases 1.2 and 2.2 from a clean checkout, to the end
 ===========================================================================
 
+A first clean ``make signoff`` of commit 8b307b5, started at 22:00, was
+stopped at 22:29 while it filled release 1.2's top, because the views
+change of n05 made its result stale; it decided nothing.
+
 One ``make signoff`` from a clean checkout of commit ec7f224 (the views
 with their model checks, run n05), with an empty build folder, started at
 22:29 beside a CI run of the same commit, followed by

@@ -63,7 +63,7 @@ Open:
 - Release 1.2's partition is release 1.1's ECO, with its 538 gates that reach nothing and 786 nets that its router moved (signoff/pending, eco_unloaded_gates, eco_moved_nets).
 - Four mutants survive at both new tops, the ones listed for 1.1 and 2.0 (tb/README.rst, dpp16/tb/README.rst): the test control's refusal count counting without a request, the front end's unreset fast sum, the trace buffer's fill-exit test and the divider's `dividing` term. The two that the new RTL first let survive (the AXI4-Lite reset's asynchronous stage never reset, the read-ready term of the slave's idle test) are caught by `reset_sweep` since run n03.
 - The VERSION register does not tell 1.2 from 1.1 or 2.2 from 2.0.
-- Known weaknesses: the top's hold buffers take 1.63% of the 12-channel top's logic against the 2% limit; the 12-channel top's global route reaches zero overflow only after two clock leaf nets give up their double-spacing rule; the reset-crossing check looks one register deep and does not judge a register that is itself cleared at once (the BIST fail bits into the TAP, treated as quasi-static); scripts/corner_libraries.tcl repeats the library part of flow/common/libraries.tcl; rtl/partition_registers.sv computes the 48-bit time-stamp compare twice, which synthesis shares. The views' bad cases of `top-views-case` other than the model checks' are drawn for the 12-channel die, so `make release22-top-views-case` fails on its closed-slot case and is run neither by CI nor by `make signoff`. By reading register_file.sv and axil_slave.sv (not simulated): a core-side transfer that a BIST run cuts ends OKAY if the slave saw the acknowledge before the hold dropped it, and a write that ends SLVERR may have been performed, which the interface specification ("AXI4-Lite", "Test access") and the plan's derivative section do not state.
+- Known weaknesses: the top's hold buffers take 1.63% of the 12-channel top's logic against the 2% limit; the 12-channel top's global route reaches zero overflow only after two clock leaf nets give up their double-spacing rule; the reset-crossing check looks one register deep and does not judge a register that is itself cleared at once (the BIST fail bits into the TAP, treated as quasi-static); scripts/corner_libraries.tcl repeats the library part of flow/common/libraries.tcl; rtl/partition_registers.sv computes the 48-bit time-stamp compare twice, which synthesis shares. The views' bad cases of `top-views-case` other than the model checks' are drawn for the 12-channel die, so `make release22-top-views-case` fails on its closed-slot case and is run neither by CI nor by `make signoff` (signoff/pending, dpp16_views_case_geometry). By reading register_file.sv and axil_slave.sv (not simulated): a core-side transfer that a BIST run cuts ends OKAY if the slave saw the acknowledge before the hold dropped it, and a write that ends SLVERR may have been performed, which the interface specification ("AXI4-Lite", "Test access") and the plan's derivative section do not state (signoff/pending, bist_hold_transfer_text).
 
 ## Building and testing
 
