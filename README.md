@@ -71,7 +71,7 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It builds the sources of releases 1.2 and 2.2 and runs three lists side by side. For release 1.2 it runs the sign-off command's lock, design, bench, mutant and coverage checks on the partition (release 1.1's configuration) and on the new top, the check that 1.1's patched model regenerates 1.0's runs, release 1.0's partition flow with its floorplan check and early check, release 1.1's ECO on it with the equivalence of the routed netlist, and the new top's flow through fill, views (with the model checks of each views session and their bad case) and the abstract with the early check, equivalence, floorplan check, flow gate and reset-crossing check, then the layout checks that need no sign-off run (IR feed points, TopMetal2 spacing, flat timing, partition timing, the models against flat timing, the chip-side check) and the bad cases of those and of the hand-off, density, fill, IR sum and strict antenna checks. For release 2.2 it runs the derivative's model check and spare-list bad case, release 2.0's partition bench, mutants, coverage, flow, floorplan check, early check, equivalence and flow gate, and the new top's bench, mutants and coverage, its flow through detailed routing with the early check, equivalence, floorplan check, flow gate and reset-crossing check. The third list runs the bad cases of the floorplan check, the flow gate and the reset-crossing check, and the new cases on 1.1's and 2.1's RTL with their bad cases. A clean run took 57 minutes at commit a9edb8b (and 67 minutes at ec7f224, beside a clean `make signoff`).
+It builds the sources of releases 1.2 and 2.2 and runs three lists side by side. For release 1.2 it runs the sign-off command's lock, design, bench, mutant and coverage checks on the partition (release 1.1's configuration) and on the new top, the check that 1.1's patched model regenerates 1.0's runs, release 1.0's partition flow with its floorplan check and early check, release 1.1's ECO on it with the equivalence of the routed netlist, and the new top's flow through fill, views (with the model checks of each views session and their bad case) and the abstract with the early check, equivalence, floorplan check, flow gate and reset-crossing check, then the layout checks that need no sign-off run (IR feed points, TopMetal2 spacing, flat timing, partition timing, the models against flat timing, the chip-side check) and the bad cases of those and of the hand-off, density, fill, IR sum and strict antenna checks. For release 2.2 it runs the derivative's model check and spare-list bad case, release 2.0's partition bench, mutants, coverage, flow, floorplan check, early check, equivalence and flow gate, and the new top's bench, mutants and coverage, its flow through detailed routing with the early check, equivalence, floorplan check, flow gate and reset-crossing check. The third list runs the bad cases of the floorplan check, the flow gate and the reset-crossing check, and the new cases on 1.1's and 2.1's RTL with their bad cases. A clean run took 67 minutes at commit 08dc5b5 (57 at a9edb8b, and 67 at ec7f224 beside a clean `make signoff`).
 
 `make signoff` signs off both releases side by side: the partition under the release bars and then the new top (`make release12-signoff`, `release22-signoff`), then each release's own checks (`make release12-checks`, `release22-checks`: scan shift through all 16 chains, four-state reset, BIST through the TAP, hold-buffer area, spare lists, feed points, flat and partition timing of the filled layouts, the models against flat timing, the kit's density deck, TopMetal2 spacing, the IR sum, the strict antenna check, the chip-side check and the reset-crossing check, with their bad cases), and last the new cases on 1.1's and 2.1's RTL. `make release12-handoff` and `make release22-handoff` collect the hand-offs into build/release12/handoff and build/release22/handoff (doc/integration.rst). A release run compares with the record in runs/signoff.csv; `signoff run CONFIG --record` renews a configuration's record.
 
