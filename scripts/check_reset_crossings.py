@@ -864,8 +864,9 @@ def reset_text(register):
     return f"reset {' + '.join(register.reset_names)} {kind}"
 
 
-def crossings(check, reached):
-    """Registers that feed another domain, and the asynchronously asserted nets each reads."""
+def crossings(check, reached, host_inputs):
+    """Registers that feed another domain, the asynchronously asserted nets each reads, and the
+    host inputs each reads through gates alone."""
     feeding = []
     for register in check.registers:
         if register.clock is None:
@@ -880,6 +881,7 @@ def crossings(check, reached):
     # A source whose clear can be asserted from a reset pin that does not clear the
     # register as well changes under it without a clock edge.
     violations = []
+    host_reads = []
     for register, domains in feeding:
         for source in sorted(check.cone(register.data), key=str):
             if source[0] == "undriven":
@@ -889,11 +891,15 @@ def crossings(check, reached):
             if source[0] == "port":
                 if source[1] in check.resets and source[1] not in register.origins:
                     violations.append((register, domains, None, source[1]))
+                # A host may change these once a reset pin falls, at no fixed time
+                # against the clock, so a register that crosses may not sample them.
+                if any(pattern.fullmatch(source[1].split("[")[0]) for pattern in host_inputs):
+                    host_reads.append((register, domains, source[1]))
                 continue
             other = check.register_of(source) if source[0] == "cell" else None
             if other is not None and other.origins - register.origins:
                 violations.append((register, domains, other, None))
-    return feeding, violations
+    return feeding, violations, host_reads
 
 
 def main():
@@ -908,6 +914,9 @@ def main():
                         help="net of the top held at a value, by its name or as the one net named *.NET")
     parser.add_argument("--synchronizer-first", action="append", default=[],
                         help="regular expression for the first stage of a synchronizer")
+    parser.add_argument("--host-input", action="append", default=[], metavar="REGEX",
+                        help="input port (by name without its bit index) that the host may change when a "
+                             "reset pin falls")
     parser.add_argument("--report", help="report file, besides standard output")
     arguments = parser.parse_args()
 
@@ -928,7 +937,13 @@ def main():
         check = Check(design, held, arguments.reset, arguments.clock,
                       [re.compile(pattern) for pattern in arguments.synchronizer_first])
         check.classify_resets()
-        feeding, violations = crossings(check, check.domains_reached())
+        host_inputs = [re.compile(pattern) for pattern in arguments.host_input]
+        unmatched = [pattern.pattern for pattern in host_inputs
+                     if not any(pattern.fullmatch(port.split("[")[0]) and direction == "input"
+                                for port, (direction, _) in design.ports.items())]
+        if unmatched:
+            raise Undecided(f"--host-input {unmatched[0]} names no input port of the top")
+        feeding, violations, host_reads = crossings(check, check.domains_reached(), host_inputs)
     except (OSError, ValueError, KeyError, Undecided) as error:
         print(f"reset crossings: cannot read the design: {error}")
         print("reset crossings: FAIL")
@@ -1007,6 +1022,27 @@ def main():
         say("(none)")
     say()
 
+    # Host inputs
+    say("Host inputs read through gates alone by registers that feed another domain")
+    host_groups = defaultdict(list)
+    for item in host_reads:
+        host_groups[group_of(item[0].name)].append(item)
+    for group in sorted(host_groups):
+        items = host_groups[group]
+        count = len({item[0].name for item in items})
+        say(f"{group}: {counted(count, 'register')}, {counted(len(items), 'host input read')}")
+        for register, domains, port in items:
+            say(f"  VIOLATION {register.name} ({register.clock}, {reset_text(register)}) reads host input {port}, "
+                f"feeds {', '.join(domains)}")
+        domains = ", ".join(sorted({domain for item in items for domain in item[1]}))
+        problems.append(f"{group}: {counted(len(items), 'host input read')} in {counted(count, 'register')} "
+                        f"feeding {domains}")
+    if not arguments.host_input:
+        say("(no host inputs given)")
+    elif not host_reads:
+        say("(none)")
+    say()
+
     # Outside the rule
     say("Registers that feed another domain and are cleared asynchronously themselves (not judged)")
     own = [(register, domains) for register, domains in feeding if register.origins]
@@ -1021,6 +1057,7 @@ def main():
     say(f"reset crossings: {counted(len(registers), 'register')}, {len(feeding)} feed another domain, "
         f"{len({item[0].name for item in violations})} of them in violation "
         f"({counted(len(violations), 'violation')} in {counted(len(by_group), 'group')}), "
+        f"{len({item[0].name for item in host_reads})} reading host inputs, "
         f"{len(own)} cleared asynchronously themselves, {len(check.undecided)} undecided; "
         f"{time.monotonic() - start:.1f} s")
     status = finish(lines, problems, "reset crossings", arguments.report)

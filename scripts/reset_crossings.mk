@@ -14,8 +14,10 @@ RESET_CROSSINGS_REPORT ?= $(CHECKS)/reset_crossings.rpt
 # The first stages of the synchronizers are those of the scan report.
 RESET_CROSSINGS = $(PYTHON) scripts/check_reset_crossings.py $(addprefix --liberty ,$(SLOW_LIBS)) \
 	--synchronizer-first '_sync\.meta\b' --synchronizer-first '\.(async|sync)_stages\[0\]'
+# A host whose AXI4-Lite master shares axil_rst_n may change every input of
+# that port once the pin falls, so no register that crosses may read them.
 RESET_CROSSINGS_PORTS := --clock clk --clock axil_clk --clock tck --reset rst_n --reset axil_rst_n --reset trst_n \
-	--hold test_mode=0 --hold scan_en=0
+	--hold test_mode=0 --hold scan_en=0 --host-input 's_axil_(awaddr|awvalid|wdata|wstrb|wvalid|bready|araddr|arvalid|rready)'
 RESET_CROSSINGS_INPUTS := scripts/check_reset_crossings.py scripts/gate_netlist.py scripts/report_text.py
 
 # The violation lines go to the report only.
@@ -54,3 +56,11 @@ reset-crossings-case: $(RESET_CASE) $(RESET_CROSSINGS_INPUTS)
 	$(call expect_undecided,$(call reset_case,$(RESET_CASE_OUT)/data_clock.v,data_clock))
 	grep -q '^ERROR cannot decide: u_bad.capture$$_DFF_P_: no clock found, its clock comes from port request$$' \
 		$(RESET_CASE_OUT)/data_clock.rpt
+	$(call expect_failure,$(call reset_case,$(RESET_CASE_OUT)/good.v --host-input request,host_input))
+	grep -qxF '  VIOLATION u_good.answer$$_DFF_PN0_ (clk, reset u_core_reset.sync_stages[1] synchronous) reads host input request, feeds axil_clk' \
+		$(RESET_CASE_OUT)/host_input.rpt
+	grep -q '^ERROR u_good: 1 host input read in 1 register feeding axil_clk$$' $(RESET_CASE_OUT)/host_input.rpt
+	test $$(grep -c 'VIOLATION' $(RESET_CASE_OUT)/host_input.rpt) -eq 2
+	$(call expect_undecided,$(call reset_case,$(RESET_CASE_OUT)/good.v --host-input 'requests?_valid',no_host_input))
+	grep -q "^reset crossings: cannot read the design: --host-input requests?_valid names no input port of the top$$" \
+		$(RESET_CASE_OUT)/no_host_input.log
