@@ -204,6 +204,7 @@ def main():
 
     # Outcome of each trial
     counts = Counter()
+    outcomes = []
     unreadable = []
     failures = []
     for number, kind, variant, offset in trials:
@@ -235,6 +236,7 @@ def main():
         else:
             outcome = "whole"
         counts[variant, kind, outcome] += 1
+        outcomes.append((offset, outcome))
         if outcome in ("mixed", "repeated", "unknown"):
             shown = wrong[0] if wrong else (cut[0] if cut else None)
             text = f"{kind} {variant}, axil_rst_n fell {abs(offset) / 1000:.3f} ns " \
@@ -258,6 +260,18 @@ def main():
               for outcome in OUTCOMES}
     lines.append(f"{'total':<16}{sum(totals.values()):>7}{totals['whole']:>7}{totals['not launched']:>14}"
                  f"{totals['mixed']:>7}{totals['repeated']:>10}{totals['unknown']:>9}")
+    lines.append("")
+
+    # Windows of the fall time against the handshake edge h
+    lines.append(f"{'fall':<16}{'trials':>7}{'whole':>7}{'not launched':>14}{'failed':>8}  failed fall times (ns)")
+    windows = (("before h", -10 ** 9, 0), ("h to h+1", 0, AXIL_PERIOD_PS),
+               ("h+1 to h+2", AXIL_PERIOD_PS, 2 * AXIL_PERIOD_PS), ("past h+2", 2 * AXIL_PERIOD_PS, 10 ** 9))
+    for name, low, high in windows:
+        inside = [(offset, outcome) for offset, outcome in outcomes if low <= offset < high]
+        tally = Counter(outcome for offset, outcome in inside)
+        failed = sorted(offset for offset, outcome in inside if outcome in ("mixed", "repeated", "unknown"))
+        span = f"{failed[0] / 1000:+.3f} to {failed[-1] / 1000:+.3f}" if failed else "-"
+        lines.append(f"{name:<16}{len(inside):>7}{tally['whole']:>7}{tally['not launched']:>14}{len(failed):>8}  {span}")
     lines.append("")
 
     for outcome in ("mixed", "repeated", "unknown"):
