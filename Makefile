@@ -296,6 +296,7 @@ include flow/patched_source.mk
 include release12/source.mk
 include release22/source.mk
 include flow/release_top.mk
+include scripts/bridge_race.mk
 include flow/eco/eco.mk
 
 # Pictures of both routed levels for the documents, cut to a few colours so
@@ -416,7 +417,7 @@ ci-release22:
 # Bad cases of our own checks that need no layout, and the new cases on the
 # RTL of releases 1.1 and 2.1
 ci-cases:
-	$(MAKE) -j1 -k check-floorplan-case flow-gate-case reset-crossings-case \
+	$(MAKE) -j1 -k check-floorplan-case flow-gate-case reset-crossings-case bridge-race-case \
 		release12-cases-on-release release12-cases-on-release-case \
 		release22-cases-on-release release22-cases-on-release-case
 

@@ -22,7 +22,7 @@ $(1)_make = $$(MAKE) --no-print-directory VARIANT=$(1) ECO=build/$(1)/unused MET
 # list given
 $(1)-ci: build/$(1)/source/patches.txt $(1)-partition
 	+$$($(1)_make) -j1 -k bench-top synth-top early-top equivalence-top check-floorplan-top flow-gate-top \
-		reset-crossings $(10)
+		reset-crossings bridge-race $(10)
 
 # A plan that would run a partition stage or synthesise the partition stops
 # the target before it starts.
@@ -60,7 +60,7 @@ endef
 # Release 1.2 runs every own check with its bad case. Release 2.2 runs the
 # checks and those bad cases that take the derivative's design, as release 2.0
 # did (DPP16_CHECKS); the others are drawn for the 12-channel layouts.
-RELEASE12_CHECKS := checks signoff-checks reset-crossings reset-crossings-case
+RELEASE12_CHECKS := checks signoff-checks reset-crossings reset-crossings-case bridge-race bridge-race-case
 
 # Release 1.2's CI takes its top through fill and views, with the layout
 # checks that CI ran on release 1.0 and their bad cases.
@@ -79,7 +79,7 @@ $(eval $(call release_top,release12,build/eco/partition,dpp_partition,moraine_dp
 	NETLIST_PARTITION=build/eco/partition/final/dpp_partition_filled.v,$(RELEASE12_CHECKS),1.2,\
 	eco/dpp_partition=build/eco/partition/reports/eco_measure.rpt,$(RELEASE12_CI)))
 $(eval $(call release_top,release22,build/dpp16/partition,dpp16_partition,moraine_dpp16,dpp16_partition,,\
-	$(DPP16_CHECKS) reset-crossings,2.2,spares=build/dpp16/partition/reports/dpp16_partition_spares.txt \
+	$(DPP16_CHECKS) reset-crossings bridge-race,2.2,spares=build/dpp16/partition/reports/dpp16_partition_spares.txt \
 	spares=build/release22/top/reports/moraine_dpp16_spares.txt,top-route))
 
 # The hand-off of release 1.2 carries the measurements of 1.1's partition ECO.
