@@ -359,7 +359,9 @@ core-side addresses AWREADY, WREADY and ARREADY stay low while the core is
 not ready, and the transfer waits. A partition write with wstrb[1:0] other
 than 2'b11 waits in the same way before it gets SLVERR. A core-side transfer
 that was accepted before the core dropped out of ready ends with SLVERR and
-read data 0, apart from the case under rst_n given in `Where requests meet`_.
+read data 0, unless the core completed the access before a BIST run took it
+out of ready. Such a transfer ends OKAY, and a read returns the value from
+before the run. The case under rst_n is given in `Where requests meet`_.
 
 Global registers
 ----------------
@@ -1276,4 +1278,8 @@ A BIST run started in mid-traffic behaves at the ports as rst_n does (see
 `Resets at the ports`_). A stream packet cut by the internal reset ends
 without TLAST, and the link controller must discard it. A core-side
 AXI4-Lite transfer that was accepted before the core left ready ends with
-SLVERR and read data 0. The first packet after the run is a whole packet.
+SLVERR and read data 0, unless the core completed the access before the run
+took it out of ready. Such a transfer ends OKAY, and a read returns the value
+from before the run. A write that ends with SLVERR may still have been
+performed, and the run returns the register to its reset value in any case.
+The first packet after the run is a whole packet.

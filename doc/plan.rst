@@ -2008,7 +2008,9 @@ The internal reset drops TVALID before the handshake of the word in flight,
 so the packet ends without TLAST and the link controller discards it. A
 core-side AXI4-Lite transfer that was accepted before core_ready fell ends
 with SLVERR, because the bridge's rule for rst_n covers the BIST reset as
-well, and the first packet after the run is whole. The rule holds for
+well, unless the core completed the access before the run took it out of
+ready. Such a transfer ends OKAY, and a read returns the value from before
+the run. The first packet after the run is whole. The rule holds for
 releases 1.0 and 1.1 too, and the derivative's bench starts a run in
 mid-traffic to check it.
 
