@@ -402,6 +402,13 @@ reset pin and no hold check. In test mode the core and AXI4-Lite resets go
 round their synchronizers, and the tester must hold them inactive during
 shift.
 
+The host's AXI4-Lite master may share axil_rst_n and change its outputs as
+soon as the pin falls, as the AXI protocol allows. The block drops a
+transfer taken after the fall and performs one taken before it whole (the
+interface specification, "Resets at the ports"). Its inputs must keep to the
+protocol until the pin has fallen at the block's port, so axil_rst_n should
+reach the block no later than it reaches the host's master.
+
 
 Port timing
 ===========

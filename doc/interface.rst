@@ -330,7 +330,8 @@ ARREADY one cycle after ARVALID. The response follows after the access is
 done, and the next transfer is accepted once the response has been taken.
 ID, VERSION, STATUS and SCRATCH are answered by the slave itself in the next
 cycle. Every other register lives in the clk domain and is reached through a
-request to the core side.
+request to the core side, which starts two axil_clk cycles after the
+handshake.
 
 .. list-table::
    :header-rows: 1
@@ -909,12 +910,13 @@ Resets at the ports
        before it can trigger. The first packet on the stream is a whole
        packet.
    * - ``axil_rst_n``
-     - All AXI4-Lite outputs are low from the pin's fall on. The slave
-       itself enters reset at the second axil_clk edge after it, and a
-       transfer that it takes at the first or second edge is served,
-       although the port no longer shows READY. The core runs on, and the stream goes
-       on. A core-side access already handed to the core completes there (a
-       write is performed whole), and its response is lost.
+     - All AXI4-Lite outputs are low from the pin's fall on, and the slave
+       enters reset at the second axil_clk edge after it. A core-side
+       transfer is handed to the core if the pin falls after the axil_clk
+       edge that follows its handshake. It then completes there (a write is
+       performed whole), and its response is lost. A transfer whose pin fall
+       comes earlier is dropped, whatever the host's inputs do once the pin
+       has fallen. The core runs on, and the stream goes on.
      - The slave's reset is released at the second axil_clk edge after the
        pin rises, so READY rises at the third edge at the earliest and the
        first handshake is at the fourth. A core-side transfer is accepted
@@ -1040,8 +1042,11 @@ Where requests meet
        with SLVERR may still have been performed, and the reset then clears
        the register in any case.
    * - axil_rst_n during a core-side transfer
-     - The response is lost. The core side finishes the access, and a write
-       is performed whole or not at all, never in part.
+     - The response is lost. The access is performed whole if the pin falls
+       after the axil_clk edge that follows the handshake, and not at all if
+       it falls before that edge. A write is never performed in part, and the
+       core never sees a transfer that the host did not make, whatever the
+       host's inputs do once the pin has fallen.
    * - A configuration write during a restart window
      - The write is performed. A write to a restart register starts the
        window again. Any other write takes effect as usual.

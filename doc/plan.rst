@@ -670,7 +670,8 @@ both kinds has [63:62] = 2'b00 (a sample word, or word 1 of a record), and
 every packet has at least two words, so a header is never last.
 
 The AXI4-Lite slave hands each core-side access to the register file through
-a four-phase request and acknowledge. Because axil_clk is divided from clk and
+a four-phase request and acknowledge, two axil_clk edges after the handshake
+(see `Resets`_). Because axil_clk is divided from clk and
 its edges coincide with every other clk edge, these paths are timed as
 synchronous and need no synchronizers.
 
@@ -902,10 +903,27 @@ Any reset may assert at any time, alone or together with the others. A core
 reset (rst_n, or the internal reset of a BIST run) is seen at the ports as
 specified in the interface specification. After rst_n the partitions restart
 their filters, the FIFOs are empty, and core_ready rises one cycle after the
-synchronized release. A reset of the AXI4-Lite side cannot cut a configuration
-write in half, because the bus's address and data registers have no reset,
-what loads them changes only on axil_clk edges, and its strobes are cleared
-on a clk edge.
+synchronized release.
+
+A reset of the AXI4-Lite side cannot cut a configuration write in half or
+launch one that the host never made. The AXI protocol lets a master in reset
+drop its VALIDs and change its address and data at once, so a host whose
+master shares axil_rst_n changes the slave's inputs at no fixed time against
+axil_clk, while the slave still takes handshakes until its reset asserts. The
+edge that takes a core-side transfer therefore loads only the slave's
+staging registers. At the next edge a launch register samples outputs_on,
+which the pin's copy clears at once, and one edge later the bridge registers
+and the request load from the staging registers. A transfer taken after the
+pin fell finds outputs_on low for a whole cycle and goes no further, and one
+taken before goes on whole. The launch register is the only place where the
+pin's asynchronous copy reaches the bridge, and it has a whole axil_clk cycle
+to settle before anything reads it. The bridge registers have no reset, and
+the register file's strobes are cleared on a clk edge. The AXI4-Lite inputs
+are the only ports whose protocol lets them change at a reset and that steer
+a register crossing into clk. The reset-crossing check fails any register
+that feeds another domain and reads one of them through gates alone, and a
+timing simulation of the slave sweeps the fall across the handshake
+(scripts/check_bridge_race.py).
 
 
 Area and channel count
