@@ -4,10 +4,14 @@ RELEASE12_SOURCE := build/release12/source
 $(eval $(call patched_source,release12,$(ECO_SOURCE),release 1.1))
 
 # The new cases on release 1.1's RTL: reset_sweep, resets and bist must fail
-# with the errors of their own cases, and the other nine runs pass.
+# with the errors of their own cases, and the other nine runs pass. reset_sweep
+# stops at the bench's tenth error, so its axil_rst_n trials show only their
+# first failure for each register.
 RELEASE12_ON_RELEASE := \
 	--fails 'reset_sweep=read 0x001c \(command 772\), rst_n fell 0\.156 ns after its handshake: OKAY with data 0x00000000,' \
 	--fails 'reset_sweep=read 0x001c \(command 800\), rst_n fell 7\.156 ns after its handshake: OKAY with data 0x00000000,' \
+	--fails 'reset_sweep=write 0x1884 \(command 2236\), axil_rst_n fell 0\.134 ns after its handshake \(15\.250 ns before the next axil_clk edge\): read 0x1884 gives OKAY with data 0x0000302e,' \
+	--fails 'reset_sweep=write 0x0018 \(command 2242\), axil_rst_n fell 0\.134 ns after its handshake \(15\.250 ns before the next axil_clk edge\): read 0x0018 gives OKAY with data 0x2222002e,' \
 	--fails 'resets=epoch 4, channel 0: unexpected +trace header 0x4040000000000484, next expected 0x4040000000000486' \
 	--fails 'resets=epoch 5, channel 2: unexpected +trace header 0x4840000000000484, next expected 0x4840000000000486' \
 	--fails 'resets=epoch 6, channel 6: unexpected +trace header 0x60400000000005d8, next expected 0x60400000000005da' \

@@ -4,10 +4,14 @@ RELEASE22_SOURCE := build/release22/source
 $(eval $(call patched_source,release22,$(DPP16_ECO_SOURCE),release 2.1))
 
 # The new case on release 2.1's RTL: reset_sweep must fail with the errors of
-# its own case, and the other eleven runs pass.
+# its own case, and the other eleven runs pass. The run stops at the bench's
+# tenth error, so its axil_rst_n trials show only their first failure for each
+# register.
 RELEASE22_ON_RELEASE := \
 	--fails 'reset_sweep=read 0x001c \(command 773\), rst_n fell 0\.156 ns after its handshake: OKAY with data 0x00000000,' \
-	--fails 'reset_sweep=read 0x001c \(command 801\), rst_n fell 7\.156 ns after its handshake: OKAY with data 0x00000000,'
+	--fails 'reset_sweep=read 0x001c \(command 801\), rst_n fell 7\.156 ns after its handshake: OKAY with data 0x00000000,' \
+	--fails 'reset_sweep=write 0x1884 \(command 2237\), axil_rst_n fell 0\.134 ns after its handshake \(15\.250 ns before the next axil_clk edge\): read 0x1884 gives OKAY with data 0x0000302e,' \
+	--fails 'reset_sweep=write 0x0018 \(command 2243\), axil_rst_n fell 0\.134 ns after its handshake \(15\.250 ns before the next axil_clk edge\): read 0x0018 gives OKAY with data 0x2222002e,'
 
 .PHONY: release22-cases-on-release release22-cases-on-release-case
 
