@@ -10,7 +10,7 @@ BRIDGE_RACE_SOURCE ?= $(filter %/axil_slave.sv,$(RTL))
 BRIDGE_RACE_OUT ?= $(BUILD)/bridge_race
 BRIDGE_RACE_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 BRIDGE_RACE_CHECK = $(PYTHON) scripts/check_bridge_race.py --bench scripts/bridge_race_bench.v \
-	--cell-models $(KIT)/sg13g2_stdcell/verilog --threads 4
+	--cell-models $(KIT)/sg13g2_stdcell/verilog --threads 4 --compile '$(TIMING_SIM_COMPILE)' --run '$(TIMING_SIM_RUN)'
 BRIDGE_RACE_INPUTS := scripts/check_bridge_race.py scripts/report_text.py scripts/bridge_race_bench.v
 
 # bridge_race: output folder, slave source. The check's status is left to the
@@ -25,7 +25,7 @@ $(1)/synth/axil_slave.v: $(1)/synth/inputs.sha
 
 $(1)/axil_slave.sdf: $(1)/synth/axil_slave.v scripts/bridge_race_sdf.tcl
 	$$(call run,LIBERTY=$$(BRIDGE_RACE_LIBERTY) NETLIST=$$< TOP=axil_slave SDF=$$@ \
-		sta -no_init -no_splash -exit scripts/bridge_race_sdf.tcl,$(1)/sdf.log)
+		$$(STA) scripts/bridge_race_sdf.tcl,$(1)/sdf.log)
 	test -s $$@
 
 $(1)/inputs.sha: $(1)/synth/axil_slave.v $(1)/axil_slave.sdf $$(BRIDGE_RACE_INPUTS) FORCE

@@ -4,6 +4,7 @@ handshake: every request that reaches the register file must carry the cut trans
 
 import argparse
 import re
+import shlex
 import subprocess
 import sys
 import time
@@ -79,7 +80,7 @@ def run_simulations(arguments, trials, out):
     if problems:
         return "", problems
     compiled = out / "bench.vvp"
-    command = ["iverilog", "-g2012", "-gspecify", "-Tmax", f'-DSDF_FILE="{sdf}"',
+    command = [*shlex.split(arguments.compile), "-g2012", "-gspecify", "-Tmax", f'-DSDF_FILE="{sdf}"',
                "-o", str(compiled), arguments.bench, arguments.netlist,
                str(cells / "sg13g2_stdcell.v"), str(cells / "sg13g2_udp.v")]
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -91,9 +92,9 @@ def run_simulations(arguments, trials, out):
               if line.strip() and "ifnone with an edge-sensitive path is not supported" not in line
               and "Timing checks are not supported" not in line]
     if result.returncode != 0 or not compiled.exists():
-        return "", [f"iverilog ended with status {result.returncode}, see {out / 'compile.log'}"]
+        return "", [f"{arguments.compile} ended with status {result.returncode}, see {out / 'compile.log'}"]
     if others:
-        return "", [f"iverilog: {others[0].strip()} ({len(others)} messages, see {out / 'compile.log'})"]
+        return "", [f"{arguments.compile}: {others[0].strip()} ({len(others)} messages, see {out / 'compile.log'})"]
 
     chunks = [trials[index::arguments.threads] for index in range(arguments.threads)]
     processes = []
@@ -103,7 +104,7 @@ def run_simulations(arguments, trials, out):
         path = out / f"trials_{index}.txt"
         path.write_text("".join(f"{number} {kind} {variant} {offset}\n" for number, kind, variant, offset in chunk))
         log = open(out / f"simulation_{index}.log", "w")
-        process = subprocess.Popen(["vvp", "-n", str(compiled), f"+trials={path}"], stdout=log,
+        process = subprocess.Popen([*shlex.split(arguments.run), "-n", str(compiled), f"+trials={path}"], stdout=log,
                                    stderr=subprocess.STDOUT, text=True)
         processes.append((index, process, log))
 
@@ -142,6 +143,8 @@ def main():
     parser.add_argument("--variant", action="append", default=[],
                         help="what the host's address, data and strobe do at the fall: held, changed or zero")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--compile", required=True, help="Verilog compiler with SDF timing, such as iverilog")
+    parser.add_argument("--run", required=True, help="its simulator, such as vvp")
     parser.add_argument("--time-limit", type=float, default=600.0, help="seconds for all simulations")
     arguments = parser.parse_args()
 

@@ -24,5 +24,10 @@ shrink_image = mkdir -p $(dir $(2)) && magick $(1) -colors 64 PNG8:$(2)
 # Equivalence of a layout netlist with the RTL (reference and proof)
 EQUIVALENCE = $(PYTHON) tools/equivalence.py
 
+# Delays of a block's netlist as SDF, and its timing simulation
+STA := sta -no_init -no_splash -exit
+TIMING_SIM_COMPILE := iverilog
+TIMING_SIM_RUN := vvp
+
 # Sign-off
 SIGNOFF := signoff
