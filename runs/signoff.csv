@@ -95,19 +95,19 @@ moraine_dpp16_eco,wire_length_um,1.37998e+06
 moraine_dpp16_release22,bench_channel_event_rate_hz,50000
 moraine_dpp16_release22,bench_cycles,29164
 moraine_dpp16_release22,bench_lost_events,0
-moraine_dpp16_release22,cell_area_um2,160476
+moraine_dpp16_release22,cell_area_um2,165040
 moraine_dpp16_release22,core_area_um2,8.6616e+06
 moraine_dpp16_release22,die_area_um2,8.68386e+06
-moraine_dpp16_release22,excepted_endpoints,3952
+moraine_dpp16_release22,excepted_endpoints,3960
 moraine_dpp16_release22,exceptions,16
-moraine_dpp16_release22,hold_slack_ns,0.049149
+moraine_dpp16_release22,hold_slack_ns,0.061331
 moraine_dpp16_release22,max_delays_ns,73.0769
 moraine_dpp16_release22,period_ns,7.6923
-moraine_dpp16_release22,power_mw,217.822
-moraine_dpp16_release22,setup_slack_ns,0.815415
-moraine_dpp16_release22,synth_cells,5458
-moraine_dpp16_release22,timed_endpoints,19070
-moraine_dpp16_release22,wire_length_um,1.40932e+06
+moraine_dpp16_release22,power_mw,217.758
+moraine_dpp16_release22,setup_slack_ns,0.856757
+moraine_dpp16_release22,synth_cells,5587
+moraine_dpp16_release22,timed_endpoints,19446
+moraine_dpp16_release22,wire_length_um,1.3989e+06
 moraine_dpp_eco,bench_channel_event_rate_hz,50000
 moraine_dpp_eco,bench_cycles,29164
 moraine_dpp_eco,bench_lost_events,0
@@ -127,16 +127,16 @@ moraine_dpp_eco,wire_length_um,1.22636e+06
 moraine_dpp_release12,bench_channel_event_rate_hz,50000
 moraine_dpp_release12,bench_cycles,29164
 moraine_dpp_release12,bench_lost_events,0
-moraine_dpp_release12,cell_area_um2,149583
+moraine_dpp_release12,cell_area_um2,153848
 moraine_dpp_release12,core_area_um2,7.13626e+06
 moraine_dpp_release12,die_area_um2,7.15648e+06
-moraine_dpp_release12,excepted_endpoints,3920
+moraine_dpp_release12,excepted_endpoints,3928
 moraine_dpp_release12,exceptions,16
-moraine_dpp_release12,hold_slack_ns,0.039605
+moraine_dpp_release12,hold_slack_ns,0.049876
 moraine_dpp_release12,max_delays_ns,73.0769
 moraine_dpp_release12,period_ns,7.6923
-moraine_dpp_release12,power_mw,185.385
-moraine_dpp_release12,setup_slack_ns,0.77885
-moraine_dpp_release12,synth_cells,5359
-moraine_dpp_release12,timed_endpoints,18398
-moraine_dpp_release12,wire_length_um,1.21675e+06
+moraine_dpp_release12,power_mw,185.479
+moraine_dpp_release12,setup_slack_ns,0.688572
+moraine_dpp_release12,synth_cells,5546
+moraine_dpp_release12,timed_endpoints,18806
+moraine_dpp_release12,wire_length_um,1.20461e+06
