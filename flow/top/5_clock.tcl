@@ -61,7 +61,7 @@ puts "clock: $delays buffers ahead of axil_clk, which now ends [format %.3f $lag
 # at the bottom of its range. While the advance is short of the target, the
 # SRAM clock pins move to the net above their leaf buffer, one level at a time,
 # and a move that takes the advance further from the target, or past the
-# largest lead allowed, is undone.
+# largest lead allowed less a margin for the repair that follows, is undone.
 proc sram_advance {} {
     global sram_clock_pins
     set times [register_arrivals [::clock_arrival::sinks clk] slow $sram_clock_pins]
@@ -99,7 +99,7 @@ while {$advance < $sram_clock_advance} {
     }
     estimate_parasitics -placement
     set new_advance [sram_advance]
-    if {[llength $moves] < 2 * [llength $sram_iterms] || $new_advance > $sram_clock_lead_max
+    if {[llength $moves] < 2 * [llength $sram_iterms] || $new_advance > $sram_clock_lead_max - $sram_clock_lead_margin
             || abs($new_advance - $sram_clock_advance) >= abs($advance - $sram_clock_advance)} {
         foreach {iterm leaf} $moves {
             $iterm disconnect

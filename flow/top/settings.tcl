@@ -73,6 +73,10 @@ set adc_clock_advance 0.3
 set clock_cluster_size 8
 set sram_clock_lead_min 0.3
 set sram_clock_lead_max 0.5
+# The repair after the tree lengthened the SRAMs' lead by up to 0.021 ns after
+# their pins moved up the tree (run n07), so a move keeps this much below the
+# largest lead.
+set sram_clock_lead_margin 0.03
 set axil_delay_cell sg13g2_buf_4
 set axil_delay_limit 24
 set hold_margin 0.05
