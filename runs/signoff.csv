@@ -95,19 +95,19 @@ moraine_dpp16_eco,wire_length_um,1.37998e+06
 moraine_dpp16_release22,bench_channel_event_rate_hz,50000
 moraine_dpp16_release22,bench_cycles,29164
 moraine_dpp16_release22,bench_lost_events,0
-moraine_dpp16_release22,cell_area_um2,165040
+moraine_dpp16_release22,cell_area_um2,165315
 moraine_dpp16_release22,core_area_um2,8.6616e+06
 moraine_dpp16_release22,die_area_um2,8.68386e+06
 moraine_dpp16_release22,excepted_endpoints,3960
 moraine_dpp16_release22,exceptions,16
-moraine_dpp16_release22,hold_slack_ns,0.061331
+moraine_dpp16_release22,hold_slack_ns,0.063097
 moraine_dpp16_release22,max_delays_ns,73.0769
 moraine_dpp16_release22,period_ns,7.6923
-moraine_dpp16_release22,power_mw,217.758
-moraine_dpp16_release22,setup_slack_ns,0.856757
+moraine_dpp16_release22,power_mw,217.843
+moraine_dpp16_release22,setup_slack_ns,0.719433
 moraine_dpp16_release22,synth_cells,5587
 moraine_dpp16_release22,timed_endpoints,19446
-moraine_dpp16_release22,wire_length_um,1.3989e+06
+moraine_dpp16_release22,wire_length_um,1.39962e+06
 moraine_dpp_eco,bench_channel_event_rate_hz,50000
 moraine_dpp_eco,bench_cycles,29164
 moraine_dpp_eco,bench_lost_events,0
