@@ -31,6 +31,11 @@ AXI4-Lite slave and the register file, in releases 1.1 and 2.1. Both are
 fixed in releases 1.2 and 2.2, which are new layouts of the top level on the
 partitions of releases 1.1 and 2.0, whose RTL the fixes leave unchanged.
 
+R33 comes from a timing simulation of release 2.2's AXI4-Lite slave, with
+the host's VALIDs falling together with axil_rst_n. It is fixed in new
+layouts of the tops of releases 1.2 and 2.2, and the layouts signed off
+before the fix (commit ec7f224) have the fault.
+
 Names of the form +test=... are runs of the top-level testbench against the
 reference model. Names such as s02 or t05 are synthesis and layout runs in the
 runs record, and o01 and o02 are sign-off runs on the routed levels. A check
@@ -514,3 +519,39 @@ that exists but has no result in the runs record yet is marked as such.
        (bridge_request, bridge_write, the address, data and strobes reading
        the READY registers that axil_rst_n clears), none in 1.2 and 2.2 (run
        n01). Its bad case (``make reset-crossings-case``) runs in CI.
+   * - R33
+     - serious
+     - axil_rst_n falls shortly before the axil_clk edge of a core-side
+       handshake, and the host's master, reset by the same pin, drops its
+       VALIDs and may change its address and data at once, as the AXI
+       protocol allows. The slave takes handshakes until its reset asserts
+       at the second edge after the pin, and the handshake edge loaded
+       bridge_request and the bridge registers straight from the host's
+       inputs over different paths. The request could then be launched with
+       registers of neither transfer (a read's address with the previous
+       write's data and bridge_write = 1, or address 0x000), and the register
+       file performed a write that the host never made. R32's fix covered
+       the slave's own registers, not its inputs. Known fault of releases
+       1.0 to 2.2 as signed off at ec7f224.
+     - Releases 1.2 and 2.2 (release12/rtl/axil_slave.patch and release22's):
+       the handshake edge loads staging registers only, a launch register
+       samples outputs_on (cleared by the pin at once) at the next edge, and
+       the bridge registers and the request load from registers one edge
+       later. A transfer taken after the pin fell is dropped, and one taken
+       before goes on whole (interface specification, "Where requests
+       meet").
+     - Three checks, each failing on the signed-off slaves and passing on
+       the fixed ones (run n07). ``make bridge-race``: a timing simulation of
+       the slave synthesized alone, with axil_rst_n and the VALIDs falling in
+       10 ps steps from 4 ns before the handshake edge to past the second
+       edge after it (21,462 trials), gives 296 (1.2) and 399 (2.2) mixed
+       launches, none after the fix; its bad case runs in CI. ``make
+       reset-crossings`` with the AXI4-Lite inputs as host inputs: 49
+       registers of the slave read them in both signed-off netlists, none
+       after the fix. ``+test=reset_sweep``: 172 pairs of writes (a channel's
+       THRESHOLD and TIME_PRESET_LO) cut by axil_rst_n in 0.5 ns steps from
+       22.9 ns before the handshake to 62.6 ns after it, with the host
+       switching address, data and strobe at the fall, each judged by the
+       interface specification's rule. The signed-off slaves, like 1.1's and
+       2.1's, perform the 62 writes cut 0.134 to 15.134 ns after the
+       handshake, which must be dropped.
