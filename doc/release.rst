@@ -6,13 +6,15 @@ Releases 1.2 and 2.2
 ====================
 
 Releases 1.2 and 2.2 fix how the resets meet the register bridge between
-the AXI4-Lite slave and the register file (R31 and R32 in
+the AXI4-Lite slave and the register file (R31 to R33 in
 doc/design_review.rst), and release 1.2 also takes release 2.1's fixes R28
-and R30 into the 12-channel block. All four changes lie in the top level, so
+and R30 into the 12-channel block. All five changes lie in the top level, so
 each release keeps its partition: 1.2 places release 1.1's ``dpp_partition``
 (release 1.0's layout with 1.1's ECO) and 2.2 places release 2.0's
 ``dpp16_partition``. The tops are new runs of the flow from the patched RTL,
-on the same floorplan, pins and supply taps as before.
+on the same floorplan, pins and supply taps as before. The tops signed off at
+commit ec7f224 (run n06) did not have the fix of R33; the current ones are
+laid out again with it (run n07), without an ECO.
 
 .. list-table::
    :header-rows: 1
@@ -35,6 +37,15 @@ on the same floorplan, pins and supply taps as before.
        registers changes between axil_clk edges. The outputs are held low
        from the pin's fall by a register that the pin's copy clears.
      - axil_slave.sv
+   * - R33
+     - The handshake edge of a core-side transfer loads the slave's staging
+       registers only. A launch register samples outputs_on at the next edge,
+       and the bridge registers and the request load from registers one edge
+       later, so a transfer taken after axil_rst_n fell is dropped and one
+       taken before goes on whole, whatever the host's inputs do at the fall.
+       A core-side request reaches the core two axil_clk edges after its
+       handshake.
+     - axil_slave.sv
    * - R28
      - 1.2 only, as in 2.1: the time base's sync registers hold ext_sync
        inverted.
@@ -54,7 +65,7 @@ partition's folder taken as made. The VERSION register reads 0x00010000 in
 Sign-off of the new tops
 ------------------------
 
-Both new tops pass the sign-off command with ``--record`` (run n03), and
+Both new tops pass the sign-off command with ``--record`` (run n07), and
 their partitions pass it under the release bars against their records of
 releases 1.1 and 2.0. Slack is the sign-off's,
 without the fill; flat timing of the whole hierarchy with the fill is our
@@ -71,20 +82,20 @@ own.
      - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 30 checks
    * - setup / hold, worst mode and corner
-     - +0.779 / +0.040 ns
-     - +0.815 / +0.049 ns
+     - +0.689 / +0.050 ns
+     - +0.719 / +0.063 ns
    * - flat timing with fill
-     - +0.119 / +0.030 ns
-     - +0.195 / +0.052 ns
+     - +0.119 / +0.041 ns
+     - +0.195 / +0.058 ns
    * - static IR drop, top; sum with the partition
-     - 0.756%; 0.826% (1.032% at 1.25 times the power)
-     - 0.742%; 0.893% (1.116%)
+     - 0.732%; 0.825% (1.032% at 1.25 times the power)
+     - 0.773%; 0.893% (1.116%)
    * - power at the workload
-     - 185.39 mW
-     - 217.82 mW
+     - 185.48 mW
+     - 217.84 mW
    * - top cells, synthesized / placed
-     - 5,359 / 8,596
-     - 5,458 / 9,330
+     - 5,546 / 8,782
+     - 5,587 / 9,590
    * - coverage, lines / branches
      - 99.85% / 99.27%
      - 99.85% / 99.27%
@@ -92,32 +103,40 @@ own.
      - 28 of 30 / 18 of 20
      - 28 of 30 / 18 of 20
    * - hold cells, partition / top
-     - 0.41% / 1.63% of the logic
-     - 0.41% / 1.21%
+     - 0.41% / 1.68% of the logic
+     - 0.41% / 1.44%
    * - scan chains
-     - 16 of 993 to 1,014 flops, 17 lockup latches
-     - 16 of 1,237 to 1,238 flops, 17 lockup latches
+     - 16 of 997 to 1,017 flops, 17 lockup latches
+     - 16 of 1,240 to 1,241 flops, 17 lockup latches
    * - chip-side check
      - 393 of 393 pins
      - 449 of 449 pins
    * - reset crossings
-     - 16,159 registers, 104 feed another domain, no violation
-     - 20,211 registers, 108, no violation
+     - 16,209 registers, 104 feed another domain, no violation, none
+       reads an AXI4-Lite input
+     - 20,261 registers, 108, no violation, none
+   * - bridge race
+     - 21,462 trials, 0 mixed launches
+     - 21,462 trials, 0 mixed launches
 
 Every own check passes on both layouts (scan shift, four-state, BIST through
 the TAP, hold cells, spare lists at 2.2, feed points, flat and partition
 timing, density with the notch's windows excepted, TopMetal2, IR sum, strict
-antenna with 0 items, chip side, reset crossings, the models against flat
-timing). The tops' models agree with flat timing within 4.5 ps, with the
+antenna with 0 items, chip side, reset crossings, the bridge race, the models
+against flat timing). The tops' models agree with flat timing within 4.4 ps, with the
 model writer's input checks timed again and shifted in each views session
 (integration notes, "Hand-off"; run n05).
 
-One ``make signoff`` from a clean checkout of commit ec7f224 (run n06) gave
-SIGNOFF PASS under the release bars for all four configurations, passed
-every own check of both releases and the cases on 1.1's and 2.1's RTL, and
-collected both hand-offs. Its filled DEF, netlists, SPEF and GDS are byte
-for byte those of n02 and n03, and its views those of n05. This signs
-releases 1.2 and 2.2 off at commit ec7f224.
+One ``make signoff`` from a clean checkout of commit f8a6e91 (run n08, 7,749
+s) gave SIGNOFF PASS under the release bars for all four configurations,
+passed every own check of both releases, the bridge race's bad case and the
+cases on 1.1's and 2.1's RTL, and collected both hand-offs. Its filled DEF,
+netlists, SPEF, GDS and views are byte for byte those of n07. This signs
+releases 1.2 and 2.2 off at commit f8a6e91.
+
+The tops signed off at commit ec7f224 (run n06, the same checks without the
+three of R33) are superseded: they launch a mixed bridge request when the
+host's VALIDs fall with axil_rst_n.
 
 Hand-off of releases 1.2 and 2.2
 --------------------------------
@@ -142,6 +161,15 @@ Runs behind releases 1.2 and 2.2
 
    * - Run
      - What it gave
+   * - n08
+     - ``make signoff`` and both hand-offs from a clean checkout of f8a6e91:
+       SIGNOFF PASS under the release bars for all four configurations,
+       every own check of both releases, the cases on 1.1's and 2.1's RTL
+   * - n07
+     - R33: the bridge race, the reset-crossing check's host inputs and the
+       axil_rst_n trials of ``reset_sweep``, each failing on the slaves
+       signed off at ec7f224; both tops laid out again with the fix, their
+       sign-off with ``--record`` and our own checks
    * - n06
      - ``make signoff`` and both hand-offs from a clean checkout of ec7f224:
        SIGNOFF PASS under the release bars for all four configurations,

@@ -110,3 +110,5 @@ n03_checks,all,own checks on both releases' layouts (PASS; models with the liste
 n04_signoff,all,make signoff of 7069dbd from a clean checkout: SIGNOFF PASS under --release for dpp_partition_eco and dpp16_partition and both new tops; layouts byte for byte n02's; release 1.2's own checks PASS; stopped during 2.2's strict antenna check,0.779,0.00,0.040,0,0,149583,,2674.08 x 2676.24,7069dbd,n04_release_signoff.rst
 n05_models,moraine_dpp and moraine_dpp16,views with the model checks (largest shift 0.093 ns at 1.2 and 0.075 ns at 2.2); models against flat timing PASS with none outside the tolerance,,,,,,,,,ec7f224,n05_model_checks.rst
 n06_signoff,all,make signoff of ec7f224 from a clean checkout: SIGNOFF PASS under --release for dpp_partition_eco and dpp16_partition and both new tops; layouts byte for byte n02s; own checks of both releases and the cases on 1.1 and 2.1 PASS; both hand-offs PASS,0.779,0.00,0.040,0,0,149583,,2674.08 x 2676.24,ec7f224,n06_release_signoff.rst
+n07_tops,moraine_dpp and moraine_dpp16,new tops with the launch-staged AXI4-Lite slave: signoff run --record PASS on both; own checks PASS; 2.2 again after the SRAM clock lead margin,0.689,0.00,0.050,0,0,153848,,2674.08 x 2676.24,f8a6e91,n07_bridge_launch.rst
+n08_signoff,all,make signoff of f8a6e91 from a clean checkout: SIGNOFF PASS under --release for dpp_partition_eco and dpp16_partition and both new tops; layouts byte for byte n07s; own checks of both releases and the cases on 1.1 and 2.1 PASS; both hand-offs PASS,0.689,0.00,0.050,0,0,153848,,2674.08 x 2676.24,f8a6e91,n08_release_signoff.rst
